@@ -1,0 +1,90 @@
+# Block transfer engine: limits from the specification
+
+kind = "block"
+kit = "asap7"
+
+# planned size 50,000 cells; this ceiling is twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power.macro_mw]
+fakeram_256x128 = 4.0
+fakeram_256x64 = 3.0
+fakeregfile_128x64 = 3.0
+fakeregfile_64x64 = 2.5
+fakeram7_256x34 = 2.0
+
+# clocks: the divided clock comes first, so that its own period binds;
+# in shift mode every clock gate is open and only core_clk runs
+[[timing.clock]]
+name = ["ctrl_clk"]
+modes = ["func"]
+period_ns = 1.882353
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.941177
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+# functional port budgets, by interface
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["tx_*", "ack_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["desc_*", "cmpl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["func"]
+input_ns = [0.0, 1.030]
+output_ns = [0.0, 1.030]
+
+# north-edge test and phase pins
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "ctrl_phase"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# scan shift: every port, 40% of the shift period on each side
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# drivers and loads at every port, in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[goal]]
+figure = "bench_line_rate_pct"
+min = 99.0
