@@ -8,30 +8,30 @@ All ports are synchronous to ``core_clk`` except the AXI4-Lite slave, which is s
 Ports
 -----
 
-============================ ====== ===== ===================================================
-Port                         Dir    Width Description
-============================ ====== ===== ===================================================
-``core_clk``                 in     1     Core clock, 1.0625 GHz
-``core_rst_n``               in     1     Core domain reset, active low
-``ctrl_rst_n``               in     1     Control domain reset, active low
-``ctrl_phase``               out    1     High in the core cycle before each ``ctrl_clk`` edge
-``scan_en``                  in     1     Scan shift enable, 0 in functional mode
-``scan_in``                  in     16    Scan chain inputs
-``scan_out``                 out    16    Scan chain outputs
-``m_axi_ar*``                out    92    AXI4 read address: valid, addr[63:0], id[5:0], len, size, burst, cache, prot (ready in)
-``m_axi_r*``                 in     523   AXI4 read data: valid, data[511:0], id[5:0], resp[1:0], last (ready out)
-``tx_valid``, ``tx_ready``   out/in 2     Transmit handshake
-``tx_header``                out    96    Packet header
-``tx_payload``               out    512   Packet payload, remote byte lanes
-``ack_valid``, ``ack_ready`` in/out 2     Acknowledgment handshake
-``ack_data``                 in     64    Acknowledgment
-``desc_valid``, ``desc_ready`` in/out 2   Descriptor handshake
-``desc_queue``               in     4     Queue of the descriptor
-``desc_data``                in     256   Descriptor
-``cmpl_valid``, ``cmpl_ready`` out/in 2   Completion handshake
-``cmpl_data``                out    128   Completion event
-``s_axil_*``                 mixed  114   AXI4-Lite slave, 16-bit address, 32-bit data, no protection signals
-============================ ====== ===== ===================================================
+================================== ======== ====== ============================================================
+Port                               Dir      Width  Description
+================================== ======== ====== ============================================================
+``core_clk``                       in       1      Core clock, 1.0625 GHz
+``core_rst_n``                     in       1      Core domain reset, active low
+``ctrl_rst_n``                     in       1      Control domain reset, active low
+``ctrl_phase``                     out      1      High in the core cycle before each ``ctrl_clk`` edge
+``scan_en``                        in       1      Scan shift enable, 0 in functional mode
+``scan_in``                        in       16     Scan chain inputs
+``scan_out``                       out      16     Scan chain outputs
+``m_axi_ar*``                      out      92     AXI4 read address: valid, addr[63:0], id[5:0], len, size, burst, cache, prot (ready in)
+``m_axi_r*``                       in       523    AXI4 read data: valid, data[511:0], id[5:0], resp[1:0], last (ready out)
+``tx_valid``, ``tx_ready``         out, in  2      Transmit handshake
+``tx_header``                      out      96     Packet header
+``tx_payload``                     out      512    Packet payload, remote byte lanes
+``ack_valid``, ``ack_ready``       in, out  2      Acknowledgment handshake
+``ack_data``                       in       64     Acknowledgment
+``desc_valid``, ``desc_ready``     in, out  2      Descriptor handshake
+``desc_queue``                     in       4      Queue of the descriptor
+``desc_data``                      in       256    Descriptor
+``cmpl_valid``, ``cmpl_ready``     out, in  2      Completion handshake
+``cmpl_data``                      out      128    Completion event
+``s_axil_*``                       both     114    AXI4-Lite slave, 16-bit address, 32-bit data, no protection signals
+================================== ======== ====== ============================================================
 
 Descriptor
 ----------
@@ -126,7 +126,7 @@ Bits     Field            Meaning
 
 The network acknowledges each put packet once it is delivered, and each get request once its data has landed, with the packet's byte count. It may combine packets of one transfer into one acknowledgment, and acknowledgments may arrive in any order. Each acknowledgment subtracts its bytes from the transfer's count. The transfer completes when the count reaches zero.
 
-An acknowledgment is accepted and dropped when its generation is not the current one (counted in ``STALE_ACKS``) or when its ID is not in flight (counted in ``STRAY_ACKS``). An acknowledgment that takes the count below zero completes the transfer at once with the over-count status (counted in ``OVERCOUNTS``), and later acknowledgments of that transfer are stray. A duplicated acknowledgment therefore shows as an over-count, or, when it comes before the transfer's last one, as an early completion followed by a stray acknowledgment. The engine cannot tell the second case from a correct run.
+An acknowledgment is accepted and dropped when its generation is not the current one (counted in ``STALE_ACKS``) or when its ID is not in flight (counted in ``STRAY_ACKS``). An acknowledgment that takes the count below zero completes the transfer at once with the over-count status (counted in ``OVERCOUNTS``), and later acknowledgments of that transfer are stray. A duplicated acknowledgment therefore shows as an over-count, or, when it comes before the transfer's last one, as an early completion followed by a stray acknowledgment. The engine cannot tell the second case from a correct run. Once the ID is taken again, 128 transfers later in the same generation, a late acknowledgment of the earlier transfer counts against the new one.
 
 ``ack_ready`` may be held low for single cycles while the tracker writes a new transfer's count or retires bytes that a transfer will never send.
 
@@ -153,7 +153,7 @@ A status of zero means every byte was delivered. Completions of one queue leave 
 Clocks and resets
 -----------------
 
-``ctrl_clk`` runs at half the core rate. It is made inside the block, has a rising edge on every second ``core_clk`` edge, and never two in consecutive core cycles. ``ctrl_phase`` is high in the core cycle before each ``ctrl_clk`` edge, so the register master can align its AXI4-Lite signals to it. In scan shift (``scan_en`` high) every clock gate is open and ``ctrl_clk`` follows ``core_clk``.
+``ctrl_clk`` runs at half the core rate. It is made inside the block, has a rising edge on every second ``core_clk`` edge, and never two in consecutive core cycles. ``ctrl_phase`` is high in the core cycle before each ``ctrl_clk`` edge, so the register master can align its AXI4-Lite signals to it. While both resets are asserted together, ``ctrl_clk`` and ``ctrl_phase`` stay low, and they start again after the release. In scan shift (``scan_en`` high) every clock gate is open and ``ctrl_clk`` follows ``core_clk``.
 
 Each reset is asserted asynchronously and released synchronously inside the block. Each must be held low for at least 32 ``core_clk`` cycles (16 ``ctrl_clk`` cycles).
 
@@ -215,7 +215,7 @@ cycles                                             left by the first
 Acknowledgment before the transfer's count is      The count is taken from the waiting queue, not the RAM
 written
 Table write or counter read during a core reset    SLVERR; a table write hit by the reset may or may not land
-Control reset during a table access                The access is abandoned, and both sides of the handshake clear
+Control reset during a table access                The access is abandoned and both sides clear; a write may or may not land
 Completions of different queues ready together     Round robin over queues
 Put packet and get request ready together          The put packet goes first
 ================================================== ===============================================================
