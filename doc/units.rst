@@ -75,7 +75,7 @@ Signal          Width Meaning
 ``rd_valid``    1     Read request
 ``rd_ready``    1     Read master has a free ROB slot and takes it
 ``rd_addr``     58    Physical line address, bits 63:6
-``rd_yield``    2     0 nothing, 1 one packet, 2 one packet and then a flush packet
+``rd_yield``    2     0 nothing, 1 one packet, 2 one packet and then a flush, 3 a flush alone
 ``rd_shift``    6     Rotation, ``(ro - lo) mod 64`` of the line's segment
 ``rd_first``    1     First line of a segment (the merge register holds nothing of it)
 =============== ===== =========================================================
@@ -85,7 +85,7 @@ The read master allocates ROB slots in order, keeps the tag fields (yield, shift
 Reorder buffer, rotator and transmit
 ------------------------------------
 
-The ROB reads the oldest slot once it is written, and the rotator merges it with the previous line. For output lane ``b`` the rotator takes byte ``64 + b - shift`` of the 128-byte word {current line, previous line}, where bytes 0 to 63 are the previous line. A flush packet takes the previous line alone. ``rd_yield`` 0 only loads the merge register.
+The ROB reads the oldest slot once it is written, and the rotator merges it with the previous line. For output lane ``b`` the rotator takes byte ``64 + b - shift`` of the 128-byte word {current line, previous line}, where bytes 0 to 63 are the previous line. A flush packet takes the previous line alone. ``rd_yield`` 0 only loads the merge register, and 3 loads it and then sends a flush, which a one-line segment needs when its local offset is above its remote offset.
 
 ================ ===== ====================================================
 Signal           Width Meaning

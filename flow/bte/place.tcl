@@ -1,0 +1,50 @@
+# bte placement: global placement, port buffers and electrical repair, detailed placement, placed timing
+
+source $::env(FLOW_DIR)/lib/openroad.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+
+load_stage 2_floorplan
+read_constraints func
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $routing_layers -] $layer_adjustment
+
+# global placement
+set_dont_use $dont_use_placement
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+save_stage 3_1_global
+
+# scan chains
+if {$scan_chains > 0} {
+    stitch_scan_chains $scan_chains
+}
+
+# ports and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx4[cell_suffix $main_flavour]
+# Case analysis holds scan_en in func, and the resizer skips a constant net, so the hold is lifted while
+# its thousands of loads are buffered.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+report_design_area
+
+# detailed placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of the cells added since the floorplan
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 3_place
+
+# placed timing at SS, ideal clocks
+estimate_parasitics -placement
+report_stage_timing 3_place
+check_constraints func
+
+# routing congestion estimate
+set_thread_count $::env(NUM_THREADS)
+global_route -allow_congestion -congestion_iterations $congestion_iterations -congestion_report_file $reports/3_place_congestion.rpt -verbose

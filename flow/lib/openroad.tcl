@@ -1,0 +1,120 @@
+# Helpers shared by the OpenROAD stages
+
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(NUM_THREADS)
+
+proc read_physical_views {} {
+    global tech_lef flavours
+    read_lef $tech_lef
+    foreach flavour $flavours {
+        read_lef [cell_lef $flavour]
+    }
+    foreach lef [macro_lefs] {
+        read_lef $lef
+    }
+}
+
+# Standard cells first: their units (ps, fF) become the session's.
+proc read_timing_views {corner} {
+    global flavours platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    foreach flavour $flavours {
+        foreach lib [cell_libs $flavour $corner] {
+            read_liberty $lib
+        }
+    }
+    foreach lib [macro_libs] {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {name} {
+    global build timing_corner
+    read_timing_views $timing_corner
+    read_db $build/$name.odb
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+}
+
+# Read the mode's SDC and stop on any STA warning, so that a name which matches nothing fails the stage.
+proc read_constraints {mode} {
+    global reports
+    set ::bte_mode $mode
+    set sdc [file normalize $::env(SDC_FILE)]
+    utl::teeStringBegin
+    set failed [catch { read_sdc $sdc } message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        utl::error FLW 1 "reading $sdc in mode $mode: $message"
+    }
+    set warnings [regexp -all -inline {\[WARNING STA-\d+\][^\n]*} $log]
+    if {[llength $warnings]} {
+        utl::error FLW 2 "$sdc in mode $mode: [join $warnings {; }]"
+    }
+    set_wire_rc_for_estimates
+}
+
+proc set_wire_rc_for_estimates {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+}
+
+# Unconstrained endpoints and check_setup findings stop CI.
+proc check_constraints {mode} {
+    global reports
+    set file $reports/check_setup_$mode.txt
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    set log [utl::teeStringEnd]
+    set handle [open $file w]
+    puts $handle $log
+    close $handle
+    if {[string trim $log] ne ""} {
+        utl::error FLW 3 "check_setup in mode $mode is not clean, see $file"
+    }
+}
+
+proc report_stage_timing {stage} {
+    global reports
+    set file $reports/${stage}_timing.txt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $file
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+    report_tns -digits 1 >> $file
+    report_wns -digits 1 >> $file
+    report_worst_slack -max -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    report_clock_properties >> $file
+    report_design_area >> $file
+    puts [format {%s: wns %.1f ps tns %.1f ps hold %.1f ps} $stage [slack_ps [sta::worst_slack_cmd max]] \
+        [slack_ps [sta::total_negative_slack_cmd max]] [slack_ps [sta::worst_slack_cmd min]]]
+}
+
+proc slack_ps {seconds} {
+    return [sta::time_sta_ui $seconds]
+}
+
+proc macro_instances {{master ""}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set cell [$inst getMaster]
+        if {![$cell isBlock]} continue
+        if {$master ne "" && [$cell getName] ne $master} continue
+        dict set found [$inst getName] $inst
+    }
+    return [lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }]
+}
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_to_um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
