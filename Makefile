@@ -1,4 +1,4 @@
-# bte implementation flow: synthesis, floorplan and placement in ASAP7
+# bte implementation flow in ASAP7: synthesis to GDS, the own checks and sign-off
 
 DESIGN      ?= bte
 BUILD       ?= build/$(DESIGN)
@@ -19,8 +19,9 @@ export RTL_FILES
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place ci-flow check-sdc check-floorplan test-check-floorplan picture early \
-        cts route final clean
+.PHONY: ci synth floorplan place cts grt route final gds ci-flow check-sdc check-floorplan test-check-floorplan \
+        picture early check-scan test-check-scan check-clocks test-check-clocks check-final test-check-slvt \
+        checks test-checks scan-sim reset-sim signoff clean
 
 # Each stage's stamp is named after a hash of its inputs' content, its settings, the tool versions and the
 # previous stage's stamp, so a stage reruns when any of them changes and never for a date alone.
@@ -29,19 +30,41 @@ content_key = $(shell cat $(1) /dev/null | { cat; echo '$(2) $(TOOLS)'; } | sha1
 STAMPS := $(BUILD)/stamps
 LIB_FILES := flow/lib/platform.tcl flow/lib/openroad.tcl
 SETUP := flow/$(DESIGN)/setup.tcl
+# Settings from the top of setup.tcl down to a section's heading, the part that the stages before it read
+setup_through = $(shell sed '/^\# $(1)/,$$d' $(SETUP) | sha1sum | cut -c1-16)
+
+# Cell layouts for the GDS; the SRAMs have none in the kit and stay empty.
+GDS_INPUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fake.*
+KLAYOUT ?= klayout
 
 # A stage whose output is gone is stale whatever its stamp says.
 stale = $(if $(wildcard $(BUILD)/$(1)),,$(shell rm -f $(STAMPS)/$(1).*))
 $(call stale,1_synth.v)
 $(call stale,2_floorplan.odb)
 $(call stale,3_place.odb)
+$(call stale,4_cts.odb)
+$(call stale,5_1_grt.odb)
+$(call stale,5_2_route.odb)
+$(call stale,6_final.odb)
+$(call stale,6_final.gds)
 
-SYNTH_KEY := $(call content_key,$(RTL_FILES) flow/$(DESIGN)/synth.tcl flow/$(DESIGN)/abc.script $(SETUP) flow/lib/platform.tcl,$(RTL_FILES) $(PLATFORM_DIR))
+SYNTH_KEY := $(call content_key,$(RTL_FILES) flow/$(DESIGN)/synth.tcl flow/$(DESIGN)/abc.script flow/lib/platform.tcl,$(RTL_FILES) $(PLATFORM_DIR) $(call setup_through,floorplan))
 SYNTH_STAMP := $(STAMPS)/1_synth.v.$(SYNTH_KEY)
-FLOORPLAN_KEY := $(call content_key,flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl $(LIB_FILES) $(SETUP) $(SDC_FILE),$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call content_key,flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl $(LIB_FILES) $(SDC_FILE),$(SYNTH_KEY) $(call setup_through,placement))
 FLOORPLAN_STAMP := $(STAMPS)/2_floorplan.odb.$(FLOORPLAN_KEY)
-PLACE_KEY := $(call content_key,flow/$(DESIGN)/place.tcl flow/lib/scan.tcl $(LIB_FILES) $(SETUP) $(SDC_FILE),$(FLOORPLAN_KEY))
+PLACE_KEY := $(call content_key,flow/$(DESIGN)/place.tcl flow/lib/scan.tcl $(LIB_FILES) $(SDC_FILE),$(FLOORPLAN_KEY) $(call setup_through,clock tree))
 PLACE_STAMP := $(STAMPS)/3_place.odb.$(PLACE_KEY)
+CTS_KEY := $(call content_key,flow/$(DESIGN)/clock.tcl $(LIB_FILES) $(SDC_FILE),$(PLACE_KEY) $(call setup_through,routing))
+CTS_STAMP := $(STAMPS)/4_cts.odb.$(CTS_KEY)
+GRT_KEY := $(call content_key,flow/lib/global_route.tcl $(LIB_FILES) $(SDC_FILE),$(CTS_KEY) $(call setup_through,floorplan check))
+GRT_STAMP := $(STAMPS)/5_1_grt.odb.$(GRT_KEY)
+ROUTE_KEY := $(call content_key,flow/lib/detail_route.tcl $(LIB_FILES),$(GRT_KEY))
+ROUTE_STAMP := $(STAMPS)/5_2_route.odb.$(ROUTE_KEY)
+FINAL_KEY := $(call content_key,flow/lib/final.tcl $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY))
+FINAL_STAMP := $(STAMPS)/6_final.odb.$(FINAL_KEY)
+GDS_KEY := $(call content_key,flow/lib/stream_gds.py $(GDS_INPUTS),$(FINAL_KEY))
+GDS_STAMP := $(STAMPS)/6_final.gds.$(GDS_KEY)
 
 # Run one stage with its log, its time and its stamp.
 define run_stage
@@ -68,6 +91,35 @@ place: $(PLACE_STAMP)
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	$(call run_stage,3_place.odb,openroad,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/$(DESIGN)/place.tcl,$(PLACE_KEY))
 	@grep -E "^3_place: " $(BUILD)/logs/3_place.odb.log
+
+cts: $(CTS_STAMP)
+$(CTS_STAMP): $(PLACE_STAMP)
+	$(call run_stage,4_cts.odb,openroad,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/$(DESIGN)/clock.tcl,$(CTS_KEY))
+	@grep -E "^4_(1_tree|cts): " $(BUILD)/logs/4_cts.odb.log
+
+grt: $(GRT_STAMP)
+$(GRT_STAMP): $(CTS_STAMP)
+	$(call run_stage,5_1_grt.odb,openroad,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/global_route.tcl,$(GRT_KEY))
+	@grep -E "^5_1_(routed|grt): " $(BUILD)/logs/5_1_grt.odb.log
+
+route: $(ROUTE_STAMP)
+$(ROUTE_STAMP): $(GRT_STAMP)
+	$(call run_stage,5_2_route.odb,openroad,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/detail_route.tcl,$(ROUTE_KEY))
+	@grep -E "^5_2_route: " $(BUILD)/logs/5_2_route.odb.log
+
+final: $(FINAL_STAMP)
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	$(call run_stage,6_final.odb,openroad,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/final.tcl,$(FINAL_KEY))
+	@grep -E "^6_final: " $(BUILD)/logs/6_final.odb.log
+
+# GDS from the final DEF, with the platform's layer map in its .lyt
+GDS_LEFS = $(PICTURE_LEFS)
+gds: $(GDS_STAMP)
+$(GDS_STAMP): $(FINAL_STAMP)
+	$(call run_stage,6_final.gds,klayout,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -r flow/lib/stream_gds.py \
+		-rd design=$(DESIGN) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/6_final.def \
+		-rd lefs="$(abspath $(GDS_LEFS))" -rd gds_files="$(GDS_INPUTS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		-rd gds_file=$(BUILD)/6_final.gds,$(GDS_KEY))
 
 # Both modes' constraints on the placed design: no unmatched name, no unconstrained endpoint
 check-sdc: $(PLACE_STAMP)
@@ -111,8 +163,16 @@ picture: $(PLACE_STAMP)
 early: $(PLACE_STAMP)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff-early -j $(NUM_THREADS)
 
-cts route final:
-	@echo "$@: this stage is not in the flow yet"; exit 1
-
 clean:
 	rm -rf $(BUILD)
+
+# The test command of CI: sign-off's function checks on the RTL, then the flow through placement with its
+# own checks, then sign-off's early run on the placed database
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci -j $(NUM_THREADS)
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early
+
+# protocol models, outside CI
+include model/model.mk

@@ -1,0 +1,227 @@
+Block transfer engine: protocol models
+======================================
+
+The tracker's rules decide whether a transfer's bytes are counted once, against the right transfer, and whether its completion leaves in posting order. We check them in two Murphi models before the tracker's RTL is written. ``model/bte_messages.m`` follows the messages of whole transfers from post to completion, with the network free to reorder acknowledgments and a core reset free to strike at any point. ``model/bte_tracker.m`` follows the tracker's count pipeline one ``core_clk`` cycle at a time, with the count RAM, the initial-count queue, the forward register and the write-port arbitration. Both are checked with rumur (Debian package ``rumur``, 2025.02.02), whose generated C is built with ``cc -std=c11 -O2 -mcx16`` and run on two threads.
+
+``make model`` runs both models and fails on any error, on a cover that is never hit and on a run longer than five minutes. ``make model-selftest`` applies each broken case in tests/cases/ (``model_*.patch``) to a copy of its model and requires the check to fail with the message that the case names. The self-test runs on one thread, so that the first violation found is the same in every run. Neither target is part of CI.
+
+Message model
+-------------
+
+Two queues of two descriptor slots each receive two posts each, four transfers in all. A context loads the next descriptor of a queue and takes the next transfer ID in sequence, waiting while that ID is still in flight. There are two IDs, so every run reuses them, and two generations, which stand for the design's eight. Each queue first posts a whole transfer of two packets. The second post of queue 0 meets an invalid translation after its first packet and withholds the rest, and the second post of queue 1 is a descriptor of length 0. Every packet is one full line, and any packet can come from a read that returned an error, in which case it leaves poisoned.
+
+The network holds each acknowledgment until the model chooses to deliver it, in any order, across core resets. Two faults are allowed: an acknowledgment of an old generation may be delivered twice, and the last outstanding acknowledgment of a transfer may report one line too many, which is the over-count of design review finding 7. Up to two resets happen at any time, each a core reset, a control reset or a whole-NIC reset. The tracker is atomic here. Each acknowledgment is checked for generation and in-flight ID, subtracted, and either written back or completed in one step.
+
+The model checks these properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Property
+     - Check
+   * - Ownership
+     - No two live transfers hold one ID. An accepted acknowledgment belongs to the transfer that sent its packet. An acknowledgment of the current generation in the network always belongs to a live transfer, so no ID is freed while its acknowledgments are out.
+   * - Data
+     - A completion reports success only if every packet sent was acknowledged exactly once with its own byte count. The poison and fault flags are exactly the ones that happened, and an over-count is reported only after an extra acknowledgment. The completion record lands on its own ring entry.
+   * - Order
+     - A completion leaves only after every earlier post of its queue has left or was abandoned by a reset.
+   * - Deadlock
+     - In every state with a posted, running or completed transfer, some load, send, delivery or completion can still happen.
+
+It leaves out byte counts below a full line, page crossings after the first, the read master and the reorder buffer, ``cmpl_ready`` back-pressure (a completion at the head of its queue leaves whenever the model chooses), the counters and all timing. The network may combine the acknowledgments of one transfer (Block transfer engine: interface, Acknowledgment). A combined acknowledgment acts as its packets' acknowledgments delivered back to back, which the model does include, but the model does not send combined acknowledgments itself. A control reset alone is modelled with the queues enabled again at once, so loads can go on after it.
+
+Tracker model
+-------------
+
+One rule firing is one cycle. In each cycle the environment offers one input (nothing, a network acknowledgment of any packet still unacknowledged, the splitter's withheld acknowledgment, an acknowledgment of an old generation, or one for an ID that is not in flight) and may start a transfer on the next ID when that ID is free and the initial-count queue has room. The pipeline has two stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work
+   * - Accept
+     - Takes the withheld acknowledgment if one is offered (``ack_ready`` low in that cycle), or else a network acknowledgment while ``ack_ready`` is high. Presents the ID to the count RAM's read port. The read data appears in the next cycle.
+   * - Update
+     - Drops the acknowledgment if its generation is old or its ID is not in flight. Otherwise takes the count from the forward register if it holds this ID, else from the initial-count queue if the ID's count still waits there, else from the RAM. Subtracts and tests for zero. A positive result is written back. A zero or negative result writes nothing, completes the transfer and frees the ID at the end of the cycle.
+
+The write port takes the update stage's write-back. In any other cycle it takes the oldest waiting initial count. ``ack_ready`` is low while the queue holds at least its nearly-full level. The model has four IDs, five transfers (so one ID is reused), a queue of two entries with the nearly-full level at one, and transfers of three bytes. The environment picks each transfer's kind at start: whole (packets of 2 and 1 bytes), stopped (a 2-byte packet and a withheld byte), over-count (its second packet acknowledged with 2 bytes) or empty (length 0, a withheld acknowledgment of 0 bytes). A network acknowledgment can arrive in the cycle after its transfer starts, and a withheld one too. The RAM word of a free ID, and the read data of a read made in the same cycle as a write to its address, are undefined, and the model fails on any use of an undefined value.
+
+It checks that every update stage sees the transfer's latest count (data), that the RAM or the queue always holds a live transfer's count and that no initial count is dropped on a full queue (no write lost), that the write port never takes two writes, that no transfer completes with bytes outstanding and no acknowledgment is applied to a free ID, and that from every state a run exists in which every transfer completes and the queue drains (deadlock, a rumur liveness property).
+
+It leaves out the generation's value (an old acknowledgment is a flag), the status flags, the completion ring and the ID's owner record, the 128 IDs and the planned queue of 4 with its nearly-full level at 3, and counts above 3 bytes.
+
+Decisions
+---------
+
+Each rule below had to be decided to write the models, and the specification must state it. Rule 1 is a fixed design decision that the message model confirms. The rules marked with a counterexample were found by the models, and the design must follow them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 80 16
+
+   * - #
+     - Rule
+     - Source
+   * - 1
+     - A transfer completes only when its count reaches zero or goes below. Poison and withheld bytes only mark its status. A poisoned line is still sent and acknowledged.
+     - fixed
+   * - 2
+     - The poison and fault flags of a transfer are kept in flops beside its in-flight bit, cleared when the ID is taken, set by ``poison_valid`` and by a withheld acknowledgment, and read when the completion record is written. The poison flag is set no later than the cycle after the poisoned packet leaves on ``tx_*``, because an acknowledgment does not carry poison.
+     - message model
+   * - 3
+     - The engine relies on the network for one acknowledgment per packet (or per group of packets of one transfer) that carries its exact byte count. A duplicate or an over-report is caught only when the count goes below zero or the ID is not in flight. Otherwise the transfer completes early with success and its later acknowledgments are stray, or count against the ID's next transfer.
+     - CE-M1, CE-M2
+   * - 4
+     - An over-count completes the transfer at once. Its remaining acknowledgments are then unaccounted, so software should take an over-count as a network fault and apply a core reset, whose generation step fences them off.
+     - message model
+   * - 5
+     - A core reset abandons posted descriptors, running transfers and completions still waiting in the ring, with no completion for any of them. The ring's done bits clear and ID allocation restarts at ID 0.
+     - message model
+   * - 6
+     - No acknowledgment may outlive seven core resets, because the eighth brings its generation back.
+     - CE-M4
+   * - 7
+     - A whole-NIC reset clears the generation, so it must only be applied while the network holds no acknowledgment for this NIC.
+     - CE-M5
+   * - 8
+     - A control reset alone keeps the generation.
+     - CE-M6
+   * - 9
+     - IDs are taken in sequence, and a start waits for the next ID even when others are free. An ID is freed when the completion record is written, and the descriptor slot when the completion leaves.
+     - message model
+   * - 10
+     - The forward register takes every RAM write of the previous cycle, an initial count as well as a write-back. A read in the same cycle as a write to its address returns stale data, and an acknowledgment can be accepted in the very cycle its initial count leaves the queue.
+     - CE-T1
+   * - 11
+     - The in-flight and generation tests are made in the update stage, one cycle after acceptance, so an acknowledgment right behind the one that completes its ID is dropped.
+     - CE-T3
+   * - 12
+     - ``start_ready`` is low while the initial-count queue is full, and a start then waits. The ``ack_ready`` hold alone cannot keep the queue from overflowing, because a withheld acknowledgment enters during the hold and takes the write slot.
+     - CE-T2
+   * - 13
+     - A free write slot is any cycle without a write-back, not only the cycle of an acknowledgment that reaches zero. With zero-only slots the queue can wait forever.
+     - tracker model
+   * - 14
+     - A cycle can remove two queue entries, one whose count an acknowledgment took by the forward and one written to the RAM. An entry taken by the forward is never written afterwards, since its stale initial count would overwrite the newer count.
+     - tracker model
+   * - 15
+     - An acknowledgment that goes below zero writes nothing, like one that reaches zero. A dropped acknowledgment writes nothing and leaves the slot free.
+     - tracker model
+   * - 16
+     - A withheld acknowledgment is taken in any cycle it is offered, ahead of the network, and carries the transfer's length less the bytes of the packets already sent. A descriptor of length 0 still needs its 0-byte withheld acknowledgment to complete.
+     - tracker model
+
+Note that rule 10 and rule 12 add to the bypasses and stalls listed in the plan. With only an acknowledgment's result in the forward register, the tracker model fails in three cycles (CE-T1). Note also that the write-port select depends on the zero test of the same cycle, so the port's address and data multiplexers sit behind the single-cycle loop.
+
+Results
+-------
+
+Measured with ``make model MODEL_BUILD=...`` on two threads.
+
+================ ========== ============ ======== ======
+Model            States     Rules fired  Run time Result
+================ ========== ============ ======== ======
+``bte_messages`` 3,564,430  18,981,727   87 s     pass
+``bte_tracker``  879,446    7,593,705    146 s    pass
+================ ========== ============ ======== ======
+
+The tracker's 146 s are about 40 s of search and 100 s of liveness proof. Compiling each verifier takes about 4 s more. Every cover in both models was hit, among them an old acknowledgment dropped while its ID was live again, an ID reused while its last completion still waited in the ring, a completion written behind an earlier transfer of its queue, an acknowledgment read in the cycle its initial count was written, and a cycle in which the queue lost one entry to the forward and wrote another.
+
+Counterexamples and bench cases
+-------------------------------
+
+Each counterexample below becomes a case of the testbench's ``model_cases`` run, at the design's real sizes. Cycle 0 is the first cycle of the stimulus, and "port busy" means the update stage writes back in that cycle. Counts are in bytes, and every packet is a full 64-byte line unless stated.
+
+**CE-T1, initial count written in the cycle of its first read.** The model fails with ``count read before it was written`` when the forward register takes only write-backs (case ``model_tracker_stated_forward``). Bench case at the tracker's ports, with the initial-count queue empty and ID 5's RAM word left at 64 by an earlier transfer:
+
+====== ================================================================================
+Cycle  Stimulus and expected behaviour
+====== ================================================================================
+0      Start on ID 5 with ``start_length`` 128. No acknowledgment.
+1      Withheld acknowledgment {ID 5, 64 bytes, translation fault}. The port is free, so the queue writes 128 to ID 5.
+2      The update stage must take 128 from the forward and write 64. A stale read of 64 would reach zero and complete the transfer here.
+10     Network acknowledgment {ID 5, current generation, 64}. The count reaches 0 and the completion carries the translation fault. ``STRAY_ACKS`` is unchanged.
+====== ================================================================================
+
+A second form needs no withheld acknowledgment. Hold ID 7's count in the queue behind a port kept busy, accept in cycle c-1 an acknowledgment that brings another ID to zero, so that the port is free in cycle c, and accept ID 7's first acknowledgment (64 of 128) in cycle c. The queue writes ID 7 in cycle c, and in cycle c+1 the update stage must take 128 from the forward.
+
+**CE-T2, initial-count queue overflow.** Without rule 12 the model fails with ``initial count lost on a full queue`` (case ``model_tracker_no_start_wait``). The model's run starts transfers of 3 bytes on IDs 0 to 3 in cycles 0, 2, 3 and 4, accepts ID 0's first acknowledgment in cycle 2 and withheld acknowledgments of IDs 0 and 1 in cycles 3 and 4, and loses the start on ID 0 again in cycle 5. At the design's sizes (4 entries, ``ack_ready`` low from 3) the bench case is:
+
+====== ================================================================================
+Cycle  Stimulus and expected behaviour
+====== ================================================================================
+setup  Transfers on IDs 10, 11 and 12 run with 256 bytes each, counts in the RAM. The queue is empty.
+0 to 2 Starts on IDs 20, 21 and 22. Network acknowledgments {10, 64} in cycles 0, 1 and 2, so the port is busy in cycles 1, 2 and 3 and the queue holds 3 entries after cycle 2.
+3      ``ack_ready`` is low. Withheld acknowledgment {11, 64}. Start on ID 23, so the queue is full.
+4      Withheld acknowledgment {12, 64}. The port is busy with ID 11. ``start_ready`` must be low, so the start on ID 24 waits. Without rule 12 its count would be lost here.
+5      Port busy with ID 12. ``start_ready`` stays low.
+6      The port is free and writes ID 20's count. ID 24 starts in cycle 7.
+====== ================================================================================
+
+Every count must then finish at its right value, checked by acknowledging each transfer to zero.
+
+**CE-T3, acknowledgment right behind a completion.** With the in-flight test at acceptance the model fails with ``acknowledgment applied to a free ID`` (case ``model_tracker_inflight_at_accept``). Bench case: ID 9 runs with 64 bytes left. In cycle 0 accept {9, current generation, 64}. In cycle 1 the update stage completes ID 9, and a second {9, current generation, 64} is accepted. In cycle 2 it must be dropped, ``STRAY_ACKS`` rises by one, and no second completion, write or over-count appears.
+
+**CE-M1, duplicate of a live acknowledgment.** With ``DUPLICATE_LIVE`` set the model fails with ``success reported without every byte acknowledged exactly once`` (case ``model_messages_duplicate_live``). The model's run posts a two-line put on queue 0, sends line 0 and delivers its acknowledgment twice, before line 1 is sent. Bench case: post a 128-byte put on queue 0 and hold back both acknowledgments. Return line 0's acknowledgment {id, generation, 64} twice. The transfer completes with success after the second copy. Line 1's acknowledgment, sent afterwards, is dropped and ``STRAY_ACKS`` rises by one. This pins down the behaviour that the interface states for a duplicate and that rule 3 accepts.
+
+**CE-M2, over-report before the last acknowledgment.** With ``INFLATE_EARLY`` set the model fails with the same message (case ``model_messages_inflate_early``). Bench case: a 128-byte put whose first acknowledgment reports 128 bytes completes with success at once, and its second acknowledgment is stray. A first acknowledgment of 192 bytes completes it with the over-count status (``OVERCOUNTS`` rises by one), and the second is stray.
+
+**CE-M3, poisoned line completing at once.** A design that completes a transfer when a poisoned line leaves fails with ``a current acknowledgment in the network belongs to a live transfer`` (case ``model_messages_poison_completes``). Bench case: a 128-byte put whose read of line 0 returns SLVERR. Line 0 leaves with poison set and both lines are acknowledged as usual. Hold both acknowledgments back and run 127 single-line transfers to completion. The next start must wait, because the poisoned transfer's ID comes next. Release the acknowledgments. The poisoned transfer completes with the read-error status after the second one, and only then does the waiting transfer start.
+
+**CE-M4, generation wrap.** Without the guard on the core reset the model fails with ``a current acknowledgment in the network belongs to a live transfer`` after two core resets with an acknowledgment still out (case ``model_messages_generation_wrap``). Bench case: send a one-line put on ID 0 and hold its acknowledgment. Apply seven core resets, reading the generation in ``STATUS`` after each (it steps by one, modulo 8), and start a one-line put on ID 0 after the last one. Return the held acknowledgment. It is dropped, ``STALE_ACKS`` rises by one, and the new put completes only on its own acknowledgment. An eighth reset would bring the generation back, which rule 6 forbids.
+
+**CE-M5, whole-NIC reset with acknowledgments out.** A whole-NIC reset applied with an acknowledgment in the network fails the same invariant (case ``model_messages_reset_undrained``). Bench case: after a core reset (generation 1), assert both resets together and check that ``STATUS`` shows generation 0 and the first header after the reset carries generation 0. The bench never returns an acknowledgment from before this reset, following rule 7.
+
+**CE-M6, control reset clearing the generation.** A control reset alone that clears the generation fails the same invariant (case ``model_messages_control_reset_clears``). Bench case: core reset (generation 1), send a one-line put on ID 0 and hold its acknowledgment, and keep an acknowledgment of generation 0 from before the core reset. Apply ``ctrl_rst_n`` alone and enable the engine again. ``STATUS`` still shows generation 1, the old acknowledgment is dropped (``STALE_ACKS`` rises by one), and the held generation-1 acknowledgment completes the put.
+
+Broken cases
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Case
+     - Change
+     - Expected failure
+   * - ``model_tracker_stated_forward``
+     - Forward register fed by write-backs only
+     - ``count read before it was written``
+   * - ``model_tracker_no_forward``
+     - Forward register removed
+     - ``count read before it was written``
+   * - ``model_tracker_no_start_wait``
+     - Start ignores a full initial-count queue
+     - ``initial count lost on a full queue``
+   * - ``model_tracker_inflight_at_accept``
+     - In-flight test at acceptance
+     - ``acknowledgment applied to a free ID``
+   * - ``model_tracker_zero_slot_only``
+     - Initial counts written only in zero slots
+     - liveness property violated
+   * - ``model_messages_poison_completes``
+     - Poisoned line completes its transfer
+     - ``a current acknowledgment in the network belongs to a live transfer``
+   * - ``model_messages_duplicate_live``
+     - Network duplicates a live acknowledgment
+     - ``success reported without every byte acknowledged exactly once``
+   * - ``model_messages_inflate_early``
+     - Network over-reports an early acknowledgment
+     - ``success reported without every byte acknowledged exactly once``
+   * - ``model_messages_generation_wrap``
+     - Core reset onto a generation still in the network
+     - ``a current acknowledgment in the network belongs to a live transfer``
+   * - ``model_messages_reset_undrained``
+     - Whole-NIC reset with acknowledgments out
+     - ``a current acknowledgment in the network belongs to a live transfer``
+   * - ``model_messages_control_reset_clears``
+     - Control reset alone clears the generation
+     - ``a current acknowledgment in the network belongs to a live transfer``
+   * - ``model_messages_id_never_freed``
+     - Completion leaves its ID in flight
+     - ``a posted transfer can always make progress``
+
+All twelve fail as expected. The last one is a check of the deadlock property itself and has no bench case.

@@ -1,0 +1,343 @@
+-- bte_tracker count update pipeline, one rule firing per core_clk cycle
+
+const
+  IDS: 4;
+  DEPTH: 2;
+  NEARLY_FULL: DEPTH - 1;
+  TRANSFERS: 5;
+  PACKETS: 2;
+  LENGTH: 3;
+
+type
+  id_t: 0..IDS-1;
+  entry_t: 0..DEPTH-1;
+  occupancy_t: 0..DEPTH;
+  serial_t: 0..TRANSFERS;
+  packet_t: 0..PACKETS-1;
+  count_t: 0..LENGTH;
+  bytes_t: 0..LENGTH;
+  result_t: -LENGTH..LENGTH;
+
+  -- Stopped withholds its last byte after packet 0, Overcount has packet 1
+  -- acknowledged with one byte too many, Empty is a descriptor of length 0
+  kind_t: enum {Whole, Stopped, Overcount, Empty};
+
+  -- what arrives at the tracker's input in a cycle
+  input_t: enum {Idle, Network, Withheld, OldGeneration, NotInFlight};
+
+  initial_t: record
+    id: id_t;
+    count: count_t;
+  end;
+
+  operation_t: record
+    valid: boolean;
+    id: id_t;
+    bytes: bytes_t;
+    old: boolean;
+    read: count_t;
+  end;
+
+  forward_t: record
+    valid: boolean;
+    id: id_t;
+    count: count_t;
+  end;
+
+  -- reference count of a transfer, never read by the design
+  ghost_t: record
+    live: boolean;
+    kind: kind_t;
+    remaining: result_t;
+    unacked: array [packet_t] of boolean;
+    withheld: boolean;
+  end;
+
+var
+  count_ram: array [id_t] of count_t;
+  in_flight: array [id_t] of boolean;
+  initial: array [entry_t] of initial_t;
+  occupancy: occupancy_t;
+  update: operation_t;
+  forward: forward_t;
+  next_id: id_t;
+  started: serial_t;
+  ghost: array [id_t] of ghost_t;
+
+function length_of(kind: kind_t): count_t;
+begin
+  if kind = Empty then return 0; else return LENGTH; endif;
+end;
+
+function packet_bytes(kind: kind_t; k: packet_t): bytes_t;
+begin
+  if k = 0 then return 2; endif;
+  if kind = Overcount then return 2; else return 1; endif;
+end;
+
+function packets_of(kind: kind_t): 0..PACKETS;
+begin
+  switch kind
+    case Whole, Overcount: return 2;
+    case Stopped: return 1;
+    else return 0;
+  endswitch;
+end;
+
+function withheld_bytes(kind: kind_t): bytes_t;
+begin
+  if kind = Stopped then return LENGTH - 2; else return 0; endif;
+end;
+
+-- the update stage completes this ID in the current cycle
+function freeing(id: id_t): boolean;
+begin
+  return update.valid & !update.old & update.id = id & ghost[id].live
+       & ghost[id].remaining - update.bytes <= 0;
+end;
+
+function done(): boolean;
+begin
+  return started = TRANSFERS & occupancy = 0 & !update.valid
+       & forall id: id_t do !in_flight[id] end;
+end;
+
+-- Every cycle the environment picks one input and whether the splitter starts
+-- a transfer. Guards pin the parameters an input does not use, so that each
+-- stimulus fires once.
+ruleset input: input_t; id: id_t; k: packet_t; start: boolean; kind: kind_t do
+  rule "cycle"
+    (input = Idle -> (id = 0 & k = 0))
+    & (input = Network -> (ghost[id].live & k < packets_of(ghost[id].kind) & ghost[id].unacked[k]))
+    & (input = Withheld -> (ghost[id].live & ghost[id].withheld & k = 0))
+    & (input = OldGeneration -> (id = 0 & k = 0))
+    & (input = NotInFlight -> ((!ghost[id].live | freeing(id)) & k = 0 & !(start & next_id = id)))
+    & (start -> (started < TRANSFERS & !in_flight[next_id] & occupancy < DEPTH))
+    & (!start -> kind = Whole)
+  ==>
+  var writes: 0..2;
+      operand: count_t;
+      result: result_t;
+      hit: boolean;
+      forwarded: boolean;
+      forwarded_entry: entry_t;
+      drained: boolean;
+      drained_entry: entry_t;
+      removed: array [entry_t] of boolean;
+      kept: occupancy_t;
+      write_id: id_t;
+      write_count: count_t;
+      ack_ready: boolean;
+      accepted: boolean;
+      bytes: bytes_t;
+      new_id: id_t;
+      freed: boolean;
+      freed_id: id_t;
+      read_during_write: boolean;
+  begin
+    writes := 0;
+    forwarded := false;
+    drained := false;
+    freed := false;
+    ack_ready := occupancy < NEARLY_FULL;
+
+    -- update stage
+    cover update.valid & !update.old & !in_flight[update.id] "acknowledgment for a freed ID dropped";
+    if update.valid & !update.old & in_flight[update.id] then
+      assert ghost[update.id].live "acknowledgment applied to a free ID";
+      if forward.valid & forward.id = update.id then
+        operand := forward.count;
+      else
+        hit := false;
+        for e: entry_t do
+          if !hit & e < occupancy & initial[e].id = update.id then
+            hit := true;
+            operand := initial[e].count;
+            forwarded := true;
+            forwarded_entry := e;
+          endif;
+        endfor;
+        if !hit then
+          assert !isundefined(update.read) "count read before it was written";
+          operand := update.read;
+        endif;
+      endif;
+
+      -- data
+      assert operand = ghost[update.id].remaining "read misses the latest count";
+
+      result := operand - update.bytes;
+      ghost[update.id].remaining := result;
+      if result > 0 then
+        writes := writes + 1;
+        write_id := update.id;
+        write_count := result;
+      else
+        assert forall e: packet_t do !ghost[update.id].unacked[e] end
+               & !ghost[update.id].withheld
+          "transfer completes with bytes still outstanding";
+        cover result < 0 "over-count completes";
+        cover ghost[update.id].kind = Empty "empty transfer completes";
+        cover ghost[update.id].kind = Stopped "stopped transfer completes";
+        cover forward.valid & forward.id = update.id "completion through the forward";
+        cover forwarded "completion on a count still queued";
+        freed := true;
+        freed_id := update.id;
+      endif;
+    endif;
+
+    -- free slot goes to the oldest waiting initial count
+    if writes = 0 then
+      for e: entry_t do
+        if writes = 0 & e < occupancy & !(forwarded & e = forwarded_entry) then
+          writes := writes + 1;
+          write_id := initial[e].id;
+          write_count := initial[e].count;
+          drained := true;
+          drained_entry := e;
+        endif;
+      endfor;
+    endif;
+    assert writes <= 1 "write port takes two writes";
+    cover forwarded & drained "queue drops one entry and writes another";
+
+    -- input, with the withheld acknowledgment ahead of the stream
+    accepted := false;
+    switch input
+      case Withheld:
+        accepted := true;
+        bytes := withheld_bytes(ghost[id].kind);
+        ghost[id].withheld := false;
+      case Network:
+        if ack_ready then
+          accepted := true;
+          bytes := packet_bytes(ghost[id].kind, k);
+          ghost[id].unacked[k] := false;
+          cover k = 0 & ghost[id].kind != Stopped & !ghost[id].unacked[1]
+            "second packet acknowledged first";
+        endif;
+      case OldGeneration, NotInFlight:
+        accepted := ack_ready;
+        bytes := 1;
+    endswitch;
+    cover input = Network & !ack_ready "acknowledgment held for a waiting initial count";
+
+    -- transfer start
+    if start then
+      new_id := next_id;
+      assert !ghost[new_id].live "ID reused while live";
+    endif;
+
+    -- clock edge
+    -- The forward register takes every RAM write, the initial counts included,
+    -- because a read in the same cycle as a write to its ID sees stale data.
+    undefine forward;
+    forward.valid := false;
+    if writes = 1 then
+      forward.valid := true;
+      forward.id := write_id;
+      forward.count := write_count;
+    endif;
+
+    if writes = 1 then
+      read_during_write := write_id = id;
+    else
+      read_during_write := false;
+    endif;
+    cover accepted & read_during_write & drained "acknowledgment read while its initial count is written";
+    if accepted then
+      undefine update;
+      update.valid := true;
+      update.id := id;
+      update.bytes := bytes;
+      update.old := input = OldGeneration;
+      if input != OldGeneration & !read_during_write & !isundefined(count_ram[id]) then
+        update.read := count_ram[id];
+      endif;
+    else
+      undefine update;
+      update.valid := false;
+    endif;
+
+    if writes = 1 then
+      count_ram[write_id] := write_count;
+    endif;
+
+    -- a cycle can drop one entry by the forward and write out another
+    for e: entry_t do
+      removed[e] := (forwarded & e = forwarded_entry) | (drained & e = drained_entry);
+    endfor;
+    kept := 0;
+    for e: entry_t do
+      if e < occupancy & !removed[e] then
+        initial[kept] := initial[e];
+        kept := kept + 1;
+      endif;
+    endfor;
+    for e: entry_t do
+      if e >= kept then
+        undefine initial[e];
+      endif;
+    endfor;
+    occupancy := kept;
+
+    if freed then
+      in_flight[freed_id] := false;
+      undefine count_ram[freed_id];
+      ghost[freed_id].live := false;
+      undefine ghost[freed_id].kind;
+      undefine ghost[freed_id].remaining;
+      undefine ghost[freed_id].unacked;
+      undefine ghost[freed_id].withheld;
+    endif;
+
+    if start then
+      assert occupancy < DEPTH "initial count lost on a full queue";
+      initial[occupancy].id := new_id;
+      initial[occupancy].count := length_of(kind);
+      occupancy := occupancy + 1;
+      in_flight[new_id] := true;
+      ghost[new_id].live := true;
+      ghost[new_id].kind := kind;
+      ghost[new_id].remaining := length_of(kind);
+      for e: packet_t do
+        ghost[new_id].unacked[e] := e < packets_of(kind);
+      endfor;
+      ghost[new_id].withheld := kind = Stopped | kind = Empty;
+      next_id := (new_id + 1) % IDS;
+      started := started + 1;
+    endif;
+  end;
+end;
+
+startstate "core reset"
+begin
+  undefine count_ram;
+  undefine initial;
+  undefine update;
+  undefine forward;
+  undefine ghost;
+  for id: id_t do
+    in_flight[id] := false;
+    ghost[id].live := false;
+  endfor;
+  occupancy := 0;
+  update.valid := false;
+  forward.valid := false;
+  next_id := 0;
+  started := 0;
+end;
+
+-- no write lost
+invariant "a live count is in the RAM or the queue"
+  forall id: id_t do
+    (in_flight[id] & !(exists e: entry_t do e < occupancy & initial[e].id = id end))
+    -> (!isundefined(count_ram[id]) & count_ram[id] = ghost[id].remaining)
+  end;
+
+invariant "at most one queued initial count per ID"
+  forall e: entry_t do forall f: entry_t do
+    (e < f & f < occupancy) -> initial[e].id != initial[f].id end end;
+
+-- deadlock
+liveness "every transfer completes and the queue drains" done();
