@@ -118,7 +118,8 @@ module bte_rotator (
 
     assign source = {line_data, merge_data};
     assign shift = flush_pending ? merge_shift : line_shift;
-    assign poison_next = flush_pending ? merge_poison : (line_poison || (merge_poison && !line_first));
+    // The previous line gives bytes to a packet only when the segment continues and the shift is not zero.
+    assign poison_next = flush_pending ? merge_poison : (line_poison || (merge_poison && !line_first && line_shift != 6'd0));
 
     // Source byte 57 + k - 8 * shift[5:3] goes to window byte k, built as three
     // 2:1 levels of 32, 16 and 8 bytes. Each level only keeps the bytes that the
