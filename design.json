@@ -18,23 +18,69 @@
     "rtl/bte.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.941177, "target_ns": 0.941177}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941177,
+      "target_ns": 0.941177
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bte_tb",
-    "files": ["tb/bte_tb.sv"],
+    "files": [
+      "tb/bte_ref.sv",
+      "tb/bte_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=misaligned",
+      "+test=queues",
+      "+test=registers",
+      "+test=errors",
+      "+test=resets",
+      "+test=handshake_reset",
+      "+test=model_cases",
+      "+test=random"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/bte_ref.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bte/setup.tcl", "sdc": ["constraints/bte.sdc"]},
-  "goal": {"figure": "line_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bte/setup.tcl",
+    "sdc": [
+      "constraints/bte.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "line_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

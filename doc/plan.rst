@@ -330,8 +330,16 @@ Both are prepared in the base design. Bit 62 of every translation entry is store
 Sizing
 ------
 
-The cell count at the first synthesis, and the value of ``SPLIT_CONTEXTS`` chosen from it (the one between 2 and 6 that comes nearest 50,000 cells), will be written here.
+The first synthesis of the whole RTL (run place_01 in runs/, commit 30e6878) gave these counts. Logic cells leave out the buffers that synthesis puts on assignments and ports, and the two tie cells, as the sign-off size figure does.
 
-**Not measured yet.** No synthesis of the full RTL has run, so there is no cell count, and ``SPLIT_CONTEXTS`` stays at the plan's 4.
+=================== ============ ============ =====================
+``SPLIT_CONTEXTS``  All cells    Logic cells  Full-rate transfer
+=================== ============ ============ =====================
+2                   45,071       41,613       512 bytes
+3                   49,467       45,681       384 bytes
+4                   54,079       49,891       256 bytes
+=================== ============ ============ =====================
+
+We keep ``SPLIT_CONTEXTS`` at 4, whose 49,891 logic cells come nearest the planned 50,000. The splitter at 4 contexts and the tracker are larger than the plan's estimate (about 11,700 and 7,600 cells against 14,000 and 5,000), and the other units smaller.
 
 The specification's cell limit of 100,000 is a ceiling at twice the plan's 50,000, not the estimate itself, so the count is reported against 50,000.
