@@ -45,18 +45,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=misaligned",
+      "+test=random +seed=2",
+      "+test=random +seed=7",
       "+test=queues",
       "+test=registers",
       "+test=errors",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=resets +seed=3 +verilator+rand+reset+1",
       "+test=handshake_reset",
-      "+test=model_cases",
-      "+test=random"
+      "+test=model_cases"
     ]
   },
   "spec": "doc/interface.rst",
