@@ -3,7 +3,7 @@ Block transfer engine: design review
 
 The plan was read against the statement of work, before any design work, in passes that worked concrete cases through it by hand. Each finding below has the case that fails, and the plan now carries every fix (Design review of the architecture plan). A second review of the plan gave four more cases, each settled by a decision that the specification now states.
 
-Covering tests are runs of the top-level testbench (``+test=NAME``) or stages of the flow. None of them exists yet, so every one is marked planned.
+Covering tests are runs of the top-level testbench (``+test=NAME``) or stages of the flow. The results named here come from the bench at commit a648d89 and from the placement run place_01 in runs/. An item that has not run yet is marked planned.
 
 Findings of the plan's review
 -----------------------------
@@ -21,27 +21,27 @@ Findings of the plan's review
      - A 256-byte put at local offset 8 and remote offset 0 reads 5 lines but makes 4 packets, and at local 0 and remote 40 it reads 4 and makes 5. With one header entry per line, every later header slips by one. A lone 64-byte put at local 0 and remote 40 leaves its second packet in the merge register.
      - High
      - Packets are counted on the remote side. Each ROB slot is tagged with its yield (nothing, one packet, or one packet and a flush), the rotator makes the flush cycle itself, and header entries are kept per packet.
-     - ``+test=misaligned``, with local offsets below and above the remote one and a lone small put against the 8-cycle bound (planned)
+     - ``+test=misaligned``, with local offsets below and above the remote one and a lone small put against the 8-cycle bound (passes, 7 cycles)
    * - 2
      - The count RAM has one write port, but a transfer needs its initial count written and every acknowledgment written back. At 256 bytes that is 5 writes in 4 cycles, so line rate stops near 80%.
      - High
      - The acknowledgment that brings a count to zero writes nothing, and the next transfer's initial count takes that cycle from a small queue. The queue also forwards a waiting count to the transfer's first acknowledgment.
-     - ``+test=workload`` (``line_rate_pct`` at the full-rate size), ``+test=model_cases`` with an acknowledgment that arrives while its initial count waits, and the tracker pipeline model (all planned)
+     - ``+test=workload`` (``line_rate_pct`` at the full-rate size), ``+test=model_cases`` with an acknowledgment that arrives while its initial count waits, and the tracker pipeline model. The model and the cases pass. The workload measures 98.83 against the limit of 99, so this stays open
    * - 3
      - No read latency was stated, and the per-transfer header queue ran out first. With 16 entries, 192-byte transfers at 50 cycles of read latency reach 79% of line rate.
      - Medium
      - Full rate is specified up to 48 cycles from AR to R. The per-transfer queue holds ceil((48+n+8)/n) entries for the full-rate transfer of n lines.
-     - ``+test=workload`` at 48 cycles with reordering, printing ``line_rate_pct`` (planned)
+     - ``+test=workload`` at 48 cycles with reordering, printing ``line_rate_pct``. It measures 98.83 against the limit of 99, so this stays open
    * - 4
      - A core reset alone reused read IDs and transfer IDs while old reads and acknowledgments were out. An R beat for slot 5 from before the reset filled slot 5 of a new transfer, and a late acknowledgment of old ID 0 retired bytes of a new transfer.
      - Critical
      - The AXI4 read port is reset by ``core_rst_n`` at both ends. Transfer IDs carry a generation number, kept in the control domain and advanced at each core reset, so old acknowledgments are dropped and counted in ``STALE_ACKS``.
-     - ``+test=resets``, with a core reset in mid-traffic, reads and acknowledgments outstanding, stale acknowledgments after it and an access in the first cycle after it ends (planned)
+     - ``+test=resets``, with a core reset in mid-traffic, reads and acknowledgments outstanding, stale acknowledgments after it and an access in the first cycle after it ends (passes)
    * - 5
      - The two halves of a clock-crossing handshake were reset apart. With both toggles at 1 after a table load, ``ctrl_rst_n`` alone cleared the request toggle, and the core side wrote the old data to entry 0.
      - Critical
      - Every handshake is reset on both sides by either reset. Address and data are taken with the request, and an access that needs the core domain while it is in reset completes with SLVERR.
-     - ``+test=handshake_reset``, with each reset alone in every cycle of a table load, starting with both toggles at 1 (planned)
+     - ``+test=handshake_reset``, with each reset alone in every cycle of a table load, starting with both toggles at 1 (passes)
    * - 6
      - ``ctrl_clk`` arrived on a port and was timed as if in phase with ``core_clk``. An outside divider flop adds 30 to 70 ps that no sign-off check sees, and in shift the control chains would get half the pulses.
      - High
@@ -51,32 +51,32 @@ Findings of the plan's review
      - Over-counts, stray acknowledgments and R errors hung a queue or reported false success. An acknowledgment of 128 bytes arriving as the last of a 256-byte transfer wrapped the count, so the transfer never completed and every later completion of its queue waited for it.
      - High
      - A count that goes below zero completes the transfer with the over-count status. The 128 in-flight bits drop acknowledgments for IDs not in flight, and a poison bit per ROB line turns an R error into the read-error status.
-     - ``+test=errors``, with an over-count, a duplicate, an acknowledgment for an idle ID and an R error response (planned)
+     - ``+test=errors``, with an over-count, a duplicate, an acknowledgment for an idle ID and an R error response (passes)
    * - 8
      - The specification's cell limit of 100,000 lets up to 150,000 cells through synthesis.
      - Medium
      - Not changed. The planned 50,000 is an estimate that synthesis settings alone move by half, so the locked figure is a ceiling at twice the estimate. The count is held near 50,000 through ``SPLIT_CONTEXTS`` and reported against 50,000, and the floorplan check counts the 14 macros, so a memory built in flops shows.
-     - The plan's Sizing section after the first synthesis, and the floorplan check in CI (planned)
+     - The plan's Sizing section after the first synthesis (49,891 logic cells at four contexts), and the floorplan check in CI, which counts 14 macros
    * - 9
      - The mouth was overfull and the arm nearly empty. Header queues, the first rotator stages and both tracker macros took 64% of the mouth's free area, and the 256x34 macro left 14 um of M4 below it for the 512-bit payload.
      - High
      - The header queues and the tracker with its macros move into the arm, and the floorplan table gives each region's density.
-     - Density map and global-route overflow in the mouth and the arm at the first placement (planned)
+     - Density map and global-route overflow at the first placement (place_01): an overflow of 19 at the ROB's east border, none in the arm
    * - 10
      - The queue region could not hold two 256x128 macros with their channels. At 48 um wide it left 14.6 um beside 33.4 um of macros.
      - Medium
      - The region starts at x = 100 um, 68 um wide, with both macros facing one shared channel.
-     - A legal first floorplan in CI (planned)
+     - A legal first floorplan in CI (place_01 is legal)
    * - 11
      - The north band was shorter than the 256x64 macros and overlapped the west band. The macros are 42 um tall in a 30 um band.
      - Medium
      - The north band starts at y = 98 um, and the west band stops there.
-     - A legal first floorplan in CI (planned)
+     - A legal first floorplan in CI (place_01 is legal)
    * - 12
      - Descriptor pins were planned on M5 on the notch's west-facing edge. M5 runs vertically in ASAP7, so it cannot take pins on a vertical edge.
      - Medium
      - Vertical edges take pins on M4 and M6, horizontal edges on M5.
-     - The floorplan check of pin sides and layers in CI (planned)
+     - The floorplan check of pin sides and layers in CI (holds on place_01)
 
 The review also worked the following through without a fault: the clock and port limits in both modes, the two late changes against 150 added and 400 moved cells, the descriptor RAM's single port (at most two thirds busy at 192 bytes), translation lookups (at most 0.75 per cycle), SRAM read timing, the inside share of every port budget (at least 441 ps), pin counts per edge against their tracks, and the 7 stages of the put path.
 
@@ -96,19 +96,19 @@ Second review of the plan
      - A put whose last line returns an R error. If the poisoned line completed the transfer at once, its ID would be freed while acknowledgments of its packets are still in the network, and they would later retire bytes of the ID's next transfer.
      - High
      - A line whose read returned an error is still sent, with the header's ``poison`` bit set, and the network acknowledges it. Poison only sets the ``read_error`` status. The transfer completes and frees its ID when its count reaches zero.
-     - ``+test=errors``, R error case (planned)
+     - ``+test=errors``, R error case (passes)
    * - 14
      - A control reset alone lets transfers in flight finish. If it cleared the generation, their acknowledgments would carry the old value, be dropped as stale, and the transfers would never complete.
      - High
      - The generation is cleared only when both resets are asserted together. Neither reset alone clears it, and only a core reset advances it.
-     - ``+test=resets`` (planned)
+     - ``+test=resets`` (passes)
    * - 15
      - A 64-byte get at local page offset 0xFE0 sent as one request would land its second 32 bytes after the end of the first page's frame, in memory that the next virtual page does not map.
      - Critical
      - No packet crosses a local page. Each page segment is cut on its own, so that get makes two 32-byte requests.
-     - ``+test=misaligned`` (planned)
+     - ``+test=misaligned`` (passes)
    * - 16
      - While a long put's acknowledgments arrive every cycle, each count-RAM write is a write-back and no acknowledgment reaches zero. The initial counts of the short transfers behind it wait in their queue until the put completes, and the splitter stalls.
      - Medium
      - The tracker holds ``ack_ready`` low for a cycle to write an initial count when its queue is nearly full.
-     - ``+test=workload``, long-then-short phase (planned)
+     - ``+test=workload``, long-then-short phase. It runs at 75.7% of line rate, because IDs are taken in sequence and the long put's ID stays in flight, so this stays open
