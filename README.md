@@ -1,0 +1,63 @@
+# bte: block transfer engine
+
+`bte` moves data between host memory and the network for one NIC of a supercomputer. Software posts 32-byte descriptors into sixteen queues. The engine cuts every transfer into 64-byte line packets at remote lines and local 4 KB pages, reads put payload over a 512-bit AXI4 read master into a 64-line reorder buffer, aligns it with a byte rotator and sends each packet with a 96-bit header. Gets send header-only requests. Acknowledgments from the network retire bytes, and a completion leaves for each transfer in posting order within its queue. The block is about 50,000 ASAP7 cells and 14 SRAM macros, placed flat in an L-shaped outline, at 1.0625 GHz.
+
+![Placed bte, run place_01](doc/bte_placed.png)
+
+The picture shows run place_01 (commit 2e49295): the ROB's eight register files on the south edge, the translation and descriptor RAMs on the north edge, the tracker's two macros under the notch, which belongs to the neighbouring block.
+
+## Status
+
+The design is not signed off. The RTL is complete and passes its testbench, and the flow runs through placement. Clock tree, routing and sign-off are open.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 941.176 ps | WNS -20.5 ps, TNS -569 ps after placement, ideal clocks (trial target -47 ps) | place_01, 2e49295 |
+| Hold at SS and FF | met | 18.7 ps at SS, ideal clocks; FF not run | place_01, 2e49295 |
+| Line rate, 256-byte puts at 48 cycles of read latency | at least 99 packets per 100 cycles | 98.83 | bench `+test=workload`, a648d89 |
+| Line rate, long put then 256-byte puts, acknowledgments 200 cycles late | line rate | 75.7 | bench `+test=workload`, a648d89 |
+| Put latency, R beat to `tx_*` | at most 8 cycles | 7 | bench `+test=workload`, a648d89 |
+| Cells | about 50,000 planned | 49,891 logic cells (54,079 with port buffers) at `SPLIT_CONTEXTS` = 4 | place_01, 2e49295 |
+| Utilization over the L | 46% at the start | 48.1% after placement | place_01, 2e49295 |
+| SLVT share | at most 35% | 0% (LVT only so far) | place_01, 2e49295 |
+| Scan chains | 16, one clock domain each, within 10% | 15 chains of 724 or 725 flops on `core_clk`, 1 of 172 on `ctrl_clk` | place_01, 2e49295 |
+| Global-route overflow | none | 19, at the ROB's east border | place_01, 2e49295 |
+| Static IR drop | at most 3% per rail | not run | |
+| DRC, LVS | clean | not run | |
+
+## Closed and open
+
+Closed: the specification (doc/plan.rst, doc/interface.rst, doc/units.rst), the review table (doc/design_review.rst), the two protocol models (doc/models.rst), the whole RTL, the testbench with its reference model, synthesis, the floorplan with its check, and placement within the trial target.
+
+Open, each with its row in signoff/pending or tb/pending:
+- `line_rate_pct` is 98.83 against the limit of 99.
+- The long-then-short phase runs at 75.7%: IDs are taken in sequence, so starts wait for the long put's ID.
+- The `ctrl_clk` domain has 172 flops, so its one chain cannot come within 10% of the 15 `core_clk` chains without mixing domains.
+- Clock tree, routing, GDS, power, IR drop, DRC and LVS have not run on the real design.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file, top `bte` |
+| tb/ | testbench `bte_tb`, reference model, macro models, scan and reset benches |
+| doc/ | plan, interface, unit interfaces, review, models, integration notes |
+| model/ | Murphi models of the message flow and the tracker pipeline |
+| constraints/ | SDC for the `func` and `shift` modes |
+| flow/ | Tcl flow library (lib/) and the block's stage scripts (bte/) |
+| scripts/ | own checks: floorplan and scan targets, clocks, scan-shift and reset simulations |
+| signoff/ | sign-off configuration, locked limits and pending items |
+| runs/ | run table and records |
+| tests/cases/ | bad inputs that each own check must reject |
+
+## Running
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks, the flow through placement with the constraint, floorplan and scan checks, and sign-off's early run on the placed database. `make place` builds through placement, `make model` runs the protocol models (outside CI), and `make signoff` is the full rebuild to GDS with the whole sign-off run. `build/` should be a link to a scratch folder.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `make model` needs Debian's `rumur`, which it installs when missing.
