@@ -55,13 +55,13 @@ FLOORPLAN_KEY := $(call content_key,flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/
 FLOORPLAN_STAMP := $(STAMPS)/2_floorplan.odb.$(FLOORPLAN_KEY)
 PLACE_KEY := $(call content_key,flow/$(DESIGN)/place.tcl flow/lib/scan.tcl $(LIB_FILES) $(SDC_FILE),$(FLOORPLAN_KEY) $(call setup_through,clock tree))
 PLACE_STAMP := $(STAMPS)/3_place.odb.$(PLACE_KEY)
-CTS_KEY := $(call content_key,flow/$(DESIGN)/clock.tcl $(LIB_FILES) $(SDC_FILE),$(PLACE_KEY) $(call setup_through,routing))
+CTS_KEY := $(call content_key,flow/$(DESIGN)/clock.tcl flow/lib/scan.tcl $(LIB_FILES) $(SDC_FILE),$(PLACE_KEY) $(call setup_through,routing))
 CTS_STAMP := $(STAMPS)/4_cts.odb.$(CTS_KEY)
-GRT_KEY := $(call content_key,flow/lib/global_route.tcl $(LIB_FILES) $(SDC_FILE),$(CTS_KEY) $(call setup_through,floorplan check))
+GRT_KEY := $(call content_key,flow/lib/global_route.tcl $(LIB_FILES) $(SDC_FILE),$(CTS_KEY) $(call setup_through,final))
 GRT_STAMP := $(STAMPS)/5_1_grt.odb.$(GRT_KEY)
 ROUTE_KEY := $(call content_key,flow/lib/detail_route.tcl $(LIB_FILES),$(GRT_KEY))
 ROUTE_STAMP := $(STAMPS)/5_2_route.odb.$(ROUTE_KEY)
-FINAL_KEY := $(call content_key,flow/lib/final.tcl $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY))
+FINAL_KEY := $(call content_key,flow/lib/final.tcl $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,floorplan check))
 FINAL_STAMP := $(STAMPS)/6_final.odb.$(FINAL_KEY)
 GDS_KEY := $(call content_key,flow/lib/stream_gds.py $(GDS_INPUTS),$(FINAL_KEY))
 GDS_STAMP := $(STAMPS)/6_final.gds.$(GDS_KEY)
@@ -143,10 +143,80 @@ test-check-floorplan: $(FLOORPLAN_STAMP)
 	done
 	@echo "check_floorplan fails on the broken floorplan as expected"
 
-# CI: synthesis through placement, the constraint and floorplan checks, and the time it took
+# Scan chains of a database: count, one domain each, balance, chain ends and test enables
+SCAN_DB ?= $(BUILD)/3_place.odb
+check-scan: $(PLACE_STAMP)
+	CHECK_DB=$(SCAN_DB) $(OPENROAD) -exit -no_init scripts/check_scan.tcl 2>&1 | tee $(BUILD)/reports/check_scan.log
+
+# The check must fail on a forked chain, a chain across both domains and a clock gate off scan_en.
+test-check-scan: $(PLACE_STAMP)
+	@mkdir -p $(BUILD)/tests
+	CHECK_DB=$(BUILD)/3_place.odb BROKEN_DB=$(BUILD)/tests/broken_scan.odb $(OPENROAD) -exit -no_init tests/cases/broken_scan.tcl > $(BUILD)/tests/broken_scan.log 2>&1
+	@if CHECK_DB=$(BUILD)/tests/broken_scan.odb $(OPENROAD) -exit -no_init scripts/check_scan.tcl > $(BUILD)/tests/check_scan_broken.txt 2>&1; then \
+		echo "check_scan passed a broken scan database"; exit 1; fi
+	@for expected in "fans out" "reaches no scan flop" "holds flops of" "is not driven from scan_en" "on no chain"; do \
+		grep -q "$$expected" $(BUILD)/tests/check_scan_broken.txt || { echo "check_scan missed: $$expected"; exit 1; }; \
+	done
+	@echo "check_scan fails on the broken scan database as expected"
+
+# Clock latency, skew and port-register spread of core_clk and ctrl_clk at SS and FF, and clock-pin slew at TT,
+# each corner in a session of its own as sign-off times them
+CLOCK_DB ?= $(BUILD)/6_final.odb
+CLOCK_REPORT ?= runs/clocks.txt
+check-clocks: $(FINAL_STAMP)
+	@echo "Clock latency and skew of $(DESIGN), written by scripts/check_clocks.tcl (make check-clocks)" > $(CLOCK_REPORT)
+	@echo "" >> $(CLOCK_REPORT)
+	@status=0; for corner in SS FF TT; do \
+		CHECK_DB=$(CLOCK_DB) CORNER=$$corner CLOCK_REPORT=$(CLOCK_REPORT) $(OPENROAD) -exit -no_init scripts/check_clocks.tcl \
+			> $(BUILD)/logs/check_clocks_$$corner.log 2>&1 || status=1; \
+		grep -E "^(FAIL|check_clocks)" $(BUILD)/logs/check_clocks_$$corner.log || { echo "check_clocks at $$corner gave no verdict"; status=1; }; \
+	done; exit $$status
+
+# The check must fail where one input register's clock comes 4 buffers late.
+test-check-clocks: $(CTS_STAMP)
+	@mkdir -p $(BUILD)/tests
+	CHECK_DB=$(BUILD)/4_cts.odb BROKEN_DB=$(BUILD)/tests/skewed_clock.odb $(OPENROAD) -exit -no_init tests/cases/skewed_clock.tcl > $(BUILD)/tests/skewed_clock.log 2>&1
+	@if CHECK_DB=$(BUILD)/tests/skewed_clock.odb CORNER=SS CLOCK_REPORT=$(BUILD)/tests/clocks_skewed.txt \
+		$(OPENROAD) -exit -no_init scripts/check_clocks.tcl > $(BUILD)/tests/check_clocks_skewed.txt 2>&1; then \
+		echo "check_clocks passed a skewed port register"; exit 1; fi
+	@register=$$(sed -n 's/^skewed register: //p' $(BUILD)/tests/skewed_clock.log); \
+	grep -qF "port register $$register is" $(BUILD)/tests/check_clocks_skewed.txt || { echo "check_clocks missed the skewed port register $$register"; exit 1; }
+	@echo "check_clocks fails on the skewed port register as expected"
+
+# The final database against the floorplan, SLVT, utilization and scan targets
+check-final: $(FINAL_STAMP)
+	CHECK_DB=$(BUILD)/6_final.odb CHECK_STAGE=final $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_final.txt
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/6_final.odb
+
+# The SLVT limit must fail where two cells in five are SLVT.
+test-check-slvt: $(PLACE_STAMP)
+	@mkdir -p $(BUILD)/tests
+	CHECK_DB=$(BUILD)/3_place.odb BROKEN_DB=$(BUILD)/tests/slvt_heavy.odb $(OPENROAD) -exit -no_init tests/cases/slvt_heavy.tcl > $(BUILD)/tests/slvt_heavy.log 2>&1
+	@if CHECK_DB=$(BUILD)/tests/slvt_heavy.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/tests/check_slvt_heavy.txt 2>&1; then \
+		echo "check_floorplan passed a design with 40% SLVT"; exit 1; fi
+	@grep -q "SLVT share .* is over" $(BUILD)/tests/check_slvt_heavy.txt || { echo "check_floorplan missed the SLVT share"; exit 1; }
+	@echo "check_floorplan fails on 40% SLVT as expected"
+
+checks: check-final check-clocks scan-sim reset-sim
+test-checks: test-check-floorplan test-check-scan test-check-clocks test-check-slvt
+
+# scan-shift and four-state reset simulations
+include scripts/sim.mk
+
+# Sign-off: a clean rebuild to GDS, then the sign-off command and the own checks. Every part runs, and the
+# target fails if any part failed.
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory gds
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+# CI: synthesis through placement, the constraint, floorplan and scan checks, and the time it took
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place check-sdc check-floorplan test-check-floorplan; \
+	$(MAKE) --no-print-directory place check-sdc check-floorplan test-check-floorplan check-scan test-check-scan; \
 	echo "ci-flow $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/ci-flow.time
 
 # Layout picture of the placed design; only a real design's picture goes into doc/
@@ -167,12 +237,14 @@ clean:
 	rm -rf $(BUILD)
 
 # The test command of CI: sign-off's function checks on the RTL, then the flow through placement with its
-# own checks, then sign-off's early run on the placed database
+# own checks, sign-off's early run on the placed database, and the reset and scan-shift simulations
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci -j $(NUM_THREADS)
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory reset-sim reset-sim-selftest
+	$(MAKE) --no-print-directory scan-sim scan-sim-selftest SCAN_SIM_DB=$(BUILD)/3_place.odb
 
 # protocol models, outside CI
 include model/model.mk

@@ -40,8 +40,9 @@ set cell_area 0.0
 set counts {logic 0 slvt 0 scan 0 plain 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
     set name [$master getName]
+    if {[regexp {^(FILLER|DECAP)} $name]} continue
+    set cell_area [expr {$cell_area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
     dict incr counts logic
     if {[string match *_SL $name]} { dict incr counts slvt }
@@ -52,9 +53,19 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $cell_area / $l_area}]
-puts [format "utilization over the L: %.1f%% (%.0f of %.0f um2), target %.0f%%" $utilization $cell_area $l_area $start_utilization]
-if {abs($utilization - $start_utilization) > $utilization_tolerance} {
-    fail [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization $utilization_tolerance $start_utilization]
+# The start is held to the plan's utilization; the tree, repair and hold buffers add to it later, up to a
+# ceiling for routing.
+set final [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+if {$final} {
+    puts [format "utilization over the L: %.1f%% (%.0f of %.0f um2), at most %.0f%%" $utilization $cell_area $l_area $final_utilization_limit]
+    if {$utilization > $final_utilization_limit} {
+        fail [format "utilization %.1f%% is over %.0f%%" $utilization $final_utilization_limit]
+    }
+} else {
+    puts [format "utilization over the L: %.1f%% (%.0f of %.0f um2), target %.0f%%" $utilization $cell_area $l_area $start_utilization]
+    if {abs($utilization - $start_utilization) > $utilization_tolerance} {
+        fail [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization $utilization_tolerance $start_utilization]
+    }
 }
 
 # supply pins

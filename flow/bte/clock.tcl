@@ -1,3 +1,253 @@
-# bte clock tree: not in the flow yet
+# bte clock tree: one core_clk tree from its north pin on M5 to M7, the SRAMs on the register tree, then repair at SS and FF
 
-utl::error FLW 30 "the clock tree stage is not written yet"
+source $::env(FLOW_DIR)/lib/openroad.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+
+load_stage_corners 3_place
+read_constraints func
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set_clock_wire_rc
+set_dont_use $dont_use_placement
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocked them well apart from the registers, so
+# their clock pins leave the tree until it is built and then hang on the register tree beside their leaves.
+set sram_clocks {}
+foreach inst [macro_instances] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend sram_clocks [list $iterm $net]
+        $iterm disconnect
+    }
+}
+utl::info FLW 31 "[llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# clock gates
+# The RTL's wrapper gives ICGx1, whose output slew on a gated branch's trunk reached 143 ps against the
+# 60 ps limit, so every gate is resized before the tree is built.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
+# tree
+# The tree builder balances a gated branch only through paths of the root's clock, and finds none to
+# registers of a generated clock, which left ctrl_clk 360 ps behind core_clk. The divided clock is therefore
+# removed while the tree is built, so that the ctrl_clk registers count as core_clk sinks behind the divider
+# gate; the SDC defines it again afterwards.
+delete_generated_clock [get_clocks ctrl_clk]
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets -apply_ndr none
+
+# ctrl_clk branch
+# The divider gate hangs on the macro branch of the tree, which is shallower than the register branch, so
+# ctrl_clk reached its registers early. Delay buffers go in front of the gate until both domains' registers
+# see the same mean latency at the slow corner, because paths between the domains are timed as core_clk paths.
+set_propagated_clock [all_clocks]
+set_clock_wire_rc
+estimate_parasitics -placement
+set divider [lindex [get_cells -filter "ref_name =~ ICG*" $divider_pattern] 0]
+proc mean_latencies {} {
+    set sums {core 0.0 ctrl 0.0}
+    set counts {core 0 ctrl 0}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set domain [clock_domain $inst]
+        dict set sums $domain [expr {[dict get $sums $domain] + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+        dict incr counts $domain
+    }
+    return [list [expr {[dict get $sums core] / [dict get $counts core]}] [expr {[dict get $sums ctrl] / [dict get $counts ctrl]}]]
+}
+set index 0
+lassign [mean_latencies] core_latency ctrl_latency
+while {$ctrl_latency < $core_latency - $clock_balance_step / 2 && $index < $clock_balance_buffers} {
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins [get_full_name $divider]/CLK] \
+        -buffer_name clkbuf_divider_$index
+    incr index
+    estimate_parasitics -placement
+    lassign [mean_latencies] core_latency ctrl_latency
+}
+utl::info FLW 34 [format "%d buffers ahead of the divider, mean latency core_clk %.1f ps, ctrl_clk %.1f ps" \
+    $index $core_latency $ctrl_latency]
+if {$ctrl_latency < $core_latency - $clock_balance_step} {
+    utl::error FLW 35 [format "ctrl_clk stays %.1f ps ahead of core_clk" [expr {$core_latency - $ctrl_latency}]]
+}
+if {$ctrl_latency > $core_latency + $clock_balance_step} {
+    utl::error FLW 36 [format "ctrl_clk reaches its registers %.1f ps after core_clk" [expr {$ctrl_latency - $core_latency}]]
+}
+
+# Clock nets reached from a net through clock buffers only, with the register pins that each drives
+proc clock_leaves {root} {
+    set pending [list $root]
+    set leaves {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
+                incr sinks
+            }
+        }
+        if {$sinks} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Each SRAM gets a clock buffer of its own in front of its clock pins, fed from the tree a few levels above
+# the nearest register leaf. The SRAM then clocks a little before its registers, which eases the SRAMs'
+# 50 ps hold at their inputs and the setup of their slow outputs.
+set block [ord::get_db_block]
+set sram_buffer [[ord::get_db] findMaster $clock_sram_buffer]
+set index 0
+foreach inst [macro_instances] {
+    set pins {}
+    foreach entry $sram_clocks {
+        lassign $entry iterm root
+        if {[$iterm getInst] eq $inst} {
+            lappend pins $iterm
+        }
+    }
+    if {![llength $pins]} continue
+    lassign [[lindex $pins 0] getAvgXY] - x y
+    set best ""
+    set best_distance inf
+    foreach leaf [clock_leaves $root] {
+        set driver [net_driver $leaf]
+        if {$driver eq "NULL"} continue
+        lassign [inst_center [$driver getInst]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 32 "no register leaf on [$root getName] for [$inst getName]"
+    }
+    set feed [$best getNet]
+    for {set level 0} {$level < $clock_sram_levels} {incr level} {
+        set input [[[net_driver $feed] getInst] findITerm A]
+        if {$input eq "NULL"} break
+        set feed [$input getNet]
+    }
+
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    lassign [inst_center $inst] center_x
+    set step [um 1.0]
+    $buffer setLocation [expr {$x < $center_x ? $x - $step - [$sram_buffer getWidth] : $x + $step}] $y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+utl::info FLW 33 "$index SRAM clock buffers on the register tree"
+
+
+# timing after the tree
+# The SDC is read again with propagated clocks, so that the port budgets count from the built tree.
+set ::clock_tree_built 1
+read_constraints func
+set_clock_wire_rc
+# port registers
+# The port budgets count from the mean clock arrival, so registers at the ports must see the clock within
+# port_skew_target of it. An early leaf gets a delay buffer on its whole net, and a late leaf buffer is fed
+# from one level higher up the tree.
+estimate_parasitics -placement
+set port_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+    if {[get_full_name $port] ni {core_clk core_rst_n ctrl_rst_n scan_en}} {
+        lappend port_inputs $port
+    }
+}
+set port_registers {}
+foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000] {
+    dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] getName] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+    dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] getName] 1
+}
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster $clock_balance_buffer]
+for {set round 0} {$round < $port_skew_rounds} {incr round} {
+    lassign [mean_latencies] core_latency ctrl_latency
+    set leaves {}
+    foreach name [dict keys $port_registers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set latency [get_property [get_pins "$name/CLK"] arrival_max_rise]
+        set mean [expr {[clock_domain $inst] eq "ctrl" ? $ctrl_latency : $core_latency}]
+        dict lappend leaves [[$inst findITerm CLK] getNet] [expr {$latency - $mean}]
+    }
+    set early 0
+    set late 0
+    dict for {leaf offsets} $leaves {
+        set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        set driver [net_driver $leaf]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {$offset < -$port_skew_target} {
+            set buffer [odb::dbInst_create $block $delay_master clkbuf_port_${round}_$early]
+            set net [odb::dbNet_create $block clknet_port_${round}_$early]
+            $net setSigType CLOCK
+            foreach iterm [$leaf getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            [$buffer findITerm A] connect $leaf
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation {*}[[$driver getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+            incr early
+        } elseif {$offset > $port_skew_target} {
+            set input [[$driver getInst] findITerm A]
+            set upper [net_driver [$input getNet]]
+            if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} continue
+            set feed [[[$upper getInst] findITerm A] getNet]
+            $input disconnect
+            $input connect $feed
+            incr late
+        }
+    }
+    utl::info FLW 37 "port leaves, round $round: $early delayed, $late fed from higher up"
+    if {$early + $late == 0} break
+    estimate_parasitics -placement
+}
+save_stage 4_1_tree
+estimate_parasitics -placement
+report_corner_timing 4_1_tree
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# detailed placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+save_stage 4_cts
+
+estimate_parasitics -placement
+report_corner_timing 4_cts
+check_constraints func

@@ -60,10 +60,14 @@ foreach table [macro_instances fakeram_256x64] orient {MY R0} {
 
 # Descriptor queues: two 256x128 macros flush with the north edge at the region's west side, facing one
 # channel, with the intake logic between them and the descriptor pins on the notch.
+# They stand back from the region's west edge: flush at x = 100, the west macro and the east reorder buffer
+# column closed the splitter off from the mouth, and every crossing went over the macros on M6. The channel
+# between them is narrowed to match, so that the rows beside the notch stay wider than min_row_width.
 lassign [dict get $regions queues] queue_x0 queue_y0 queue_x1 queue_y1
 lassign [master_size fakeram_256x128] queue_width queue_height
-set queue_x $queue_x0
-set queue_channel 15.0
+set queue_gap 7.0
+set queue_x [expr {$queue_x0 + $queue_gap}]
+set queue_channel 11.0
 foreach queue [macro_instances fakeram_256x128] orient {MY R0} {
     place_macro_on_track $queue $queue_x [expr {min($queue_y1, $core_top) - $queue_height}] $orient down
     set queue_x [expr {$queue_x + $queue_width + $queue_channel}]

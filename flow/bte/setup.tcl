@@ -1,8 +1,15 @@
 # bte settings by stage
 
+# Each stage's stamp covers this file down to the next stage's heading, so a section serves its own stage
+# and the later ones only.
+
 set design bte
 set flavours {LVT SLVT}
 set main_flavour LVT
+
+# timing
+set timing_corner SS
+set repair_corners {slow SS fast FF}
 
 # synthesis
 set clock_period 941.176
@@ -10,10 +17,6 @@ set split_contexts 4
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
-
-# scan
-# The 16 chains are stitched by placement once that step exists; 0 leaves SI on each flop's own QN.
-set scan_chains 0
 
 # floorplan: an L in a rectangular die, the notch at the north-east belonging to the next block
 set die_width 280.0
@@ -48,16 +51,51 @@ set strap_pitch 5.4
 set place_density 0.60
 set dont_use_placement {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICGx*DC*}
 set routing_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M5 M7}
 set layer_adjustment 0.25
 set congestion_iterations 10
 
-# timing
-set timing_corner SS
+# scan
+# Registers behind the divider gate are on ctrl_clk and get chains of their own.
+set scan_chains 16
+set divider_pattern *u_ctrl_clock_gate*
+set scan_clock_step 20.0
+
+# clock tree
+set clock_rc_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_sram_buffer BUFx12_ASAP7_75t_L
+set clock_sram_levels 1
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 25
+set clock_balance_buffers 8
+set port_skew_target 15
+set port_skew_rounds 3
+set setup_margin 5
+set hold_margin 10
+# Scan links between tree branches need most of the hold buffers.
+set hold_buffer_percent 40
+
+# routing
+# M6 is the only horizontal layer of the tree (M5 to M7) and overflowed once it was built (353 of 408),
+# while M7 stayed nearly empty, so the two keep less in reserve.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.1}
+set route_threads 4
+set route_iterations 64
+
+# final
+# Filler and decap cells come in each flavour, so that every gap matches its neighbours' implant.
+set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # floorplan check
 set utilization_tolerance 3.0
+set final_utilization_limit 70.0
 set slvt_limit 35.0
+set clock_slew_limit 60.0
 set min_pin_channel 8.0
 # Macros may stand past a region's edge by the core margin and the snap to the M4 tracks.
 set region_tolerance 0.5

@@ -38,6 +38,30 @@ proc load_stage {name} {
     read_db $build/$name.odb
 }
 
+# Slow and fast corners in one session for repair after the tree. The SRAMs' typical view serves both.
+proc load_stage_corners {name} {
+    global build flavours platform_dir repair_corners
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners {*}[dict keys $repair_corners]
+    dict for {corner kit_corner} $repair_corners {
+        foreach flavour $flavours {
+            foreach lib [cell_libs $flavour $kit_corner] {
+                read_liberty -corner $corner $lib
+            }
+        }
+        foreach lib [macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build/$name.odb
+}
+
+# Clock wires are estimated on M5, where the tree is routed; the platform's figure is for M2.
+proc set_clock_wire_rc {} {
+    global clock_rc_layer
+    set_wire_rc -clock -layer $clock_rc_layer
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb
@@ -96,6 +120,27 @@ proc report_stage_timing {stage} {
         [slack_ps [sta::total_negative_slack_cmd max]] [slack_ps [sta::worst_slack_cmd min]]]
 }
 
+# Setup and hold slack at each corner of a session with several
+proc report_corner_timing {stage} {
+    global reports repair_corners
+    set file $reports/${stage}_timing.txt
+    set handle [open $file w]
+    close $handle
+    set summary $stage:
+    foreach corner [dict keys $repair_corners] {
+        report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+        report_checks -path_delay min -scenes $corner -group_path_count 3 -digits 1 >> $file
+        set scene [sta::find_scene $corner]
+        set setup [slack_ps [sta::worst_slack_scene $scene max]]
+        set hold [slack_ps [sta::worst_slack_scene $scene min]]
+        set tns [slack_ps [sta::total_negative_slack_scene_cmd $scene max]]
+        append summary [format { %s wns %.1f tns %.1f hold %.1f ps} $corner $setup $tns $hold]
+    }
+    report_clock_skew -digits 1 >> $file
+    report_design_area >> $file
+    puts $summary
+}
+
 proc slack_ps {seconds} {
     return [sta::time_sta_ui $seconds]
 }
@@ -117,4 +162,18 @@ proc um {value} {
 
 proc dbu_to_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -1,0 +1,141 @@
+# Clock latency and skew of core_clk and ctrl_clk at one corner (CORNER: SS, FF or TT) on a database with a
+# built tree (CHECK_DB), with the port registers' spread about the mean; at TT also the clock-pin slew
+
+source $::env(FLOW_DIR)/lib/openroad.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+set corner $::env(CORNER)
+read_timing_views $corner
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+    puts "FAIL: $message"
+    incr ::failures
+}
+
+set ::clock_tree_built 1
+read_constraints func
+
+# Routed wires are extracted, placed ones estimated.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    set_clock_wire_rc
+    estimate_parasitics -placement
+}
+
+# Latency of each register's clock pin, midway between early and late, as the port budgets count it
+set latencies {core {} ctrl {}}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set pin [get_pins "[$inst getName]/CLK"]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+        fail "[$inst getName]/CLK has no clock arrival"
+        continue
+    }
+    dict set latencies [clock_domain $inst] [string map {\\ ""} [$inst getName]] [expr {($early + $late) / 2}]
+}
+
+# Registers that ports reach or leave from, scan_en and the resets aside
+set port_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+    if {[get_full_name $port] ni {core_clk core_rst_n ctrl_rst_n scan_en}} {
+        lappend port_inputs $port
+    }
+}
+set port_registers {}
+foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_registers [string map {\\ ""} [get_full_name [get_cells -of_objects [get_property $path endpoint]]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+    dict set port_registers [string map {\\ ""} [get_full_name [get_cells -of_objects [get_property $path startpoint]]]] 1
+}
+
+set lines [list "corner $corner, [file tail $::env(CHECK_DB)]"]
+lappend lines [format "%-9s %9s %9s %9s %9s %9s %9s %6s" clock registers min_ps mean_ps max_ps skew_ps port_ps ports]
+foreach {domain clock} {core core_clk ctrl ctrl_clk} {
+    set values [dict values [dict get $latencies $domain]]
+    if {![llength $values]} {
+        fail "no registers on $clock"
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set minimum [tcl::mathfunc::min {*}$values]
+    set maximum [tcl::mathfunc::max {*}$values]
+    set period [get_property [get_clocks $clock] period]
+    set limit [expr {min(0.05 * $period, 30.0)}]
+    set spread 0.0
+    set count 0
+    set worst ""
+    dict for {name latency} [dict get $latencies $domain] {
+        if {![dict exists $port_registers $name]} continue
+        incr count
+        if {abs($latency - $mean) > $spread} {
+            set spread [expr {abs($latency - $mean)}]
+            set worst $name
+        }
+    }
+    lappend lines [format "%-9s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %6d" $clock [llength $values] $minimum $mean $maximum \
+        [expr {$maximum - $minimum}] $spread $count]
+    if {$spread > $limit} {
+        fail [format "%s port register %s is %.1f ps from the mean latency, over %.1f ps" $clock $worst $spread $limit]
+    }
+}
+
+# Clock-pin slew, judged at the typical corner: register and SRAM clock pins, gates and tree buffers
+if {$corner eq "TT"} {
+    set worst 0.0
+    set worst_pin ""
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set clock_nets [$net getName] $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        foreach name {CLK clk rclk wclk} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set clock_nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    foreach net [dict values $clock_nets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set slew [get_property [get_pins $name] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+                set worst_pin $name
+            }
+        }
+    }
+    lappend lines [format "clock-pin slew at most %.1f ps (%s), limit %.0f ps" $worst $worst_pin $clock_slew_limit]
+    if {$worst > $clock_slew_limit} {
+        fail [format "clock slew %.1f ps at %s is over %.0f ps" $worst $worst_pin $clock_slew_limit]
+    }
+}
+
+set handle [open $::env(CLOCK_REPORT) a]
+puts $handle [join $lines \n]
+puts $handle ""
+close $handle
+puts [join $lines \n]
+
+if {$failures} {
+    puts "check_clocks: $failures failures at $corner"
+    exit 1
+}
+puts "check_clocks: $corner held"
