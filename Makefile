@@ -238,7 +238,7 @@ clean:
 
 # The test command of CI: sign-off's function checks on the RTL, then the flow through placement with its
 # own checks, sign-off's early run on the placed database, and the reset and scan-shift simulations
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci -j $(NUM_THREADS)
 	$(MAKE) --no-print-directory ci-flow

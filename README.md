@@ -56,7 +56,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks, the flow through placement with the constraint, floorplan and scan checks, and sign-off's early run on the placed database. `make place` builds through placement, `make model` runs the protocol models (outside CI), and `make signoff` is the full rebuild to GDS with the whole sign-off run. `build/` should be a link to a scratch folder.
+It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the flow through placement with the constraint, floorplan and scan checks, sign-off's early run on the placed database, and the four-state reset and scan-shift simulations with their expected failures. `make place` builds through placement, `make model` runs the protocol models (outside CI), and `make signoff` is the full rebuild to GDS with the whole sign-off run. `build/` should be a link to a scratch folder.
 
 ## Tools
 
