@@ -167,6 +167,8 @@ module bte_split_context #(
     logic        lookup_room;
     logic        entry_mine;
     logic        ready_to_issue;
+    logic        read_segment_end;
+    logic        packet_segment_end;
     logic        segment_sync;
     logic        segment_switch;
     logic        truncate;
@@ -211,7 +213,12 @@ module bte_split_context #(
 
     // issue phase
     assign ready_to_issue = busy && started && !issuing && (op_invalid || (prepared && current_present));
-    assign segment_sync = packet_segment_done && (read_segment_done || read_done);
+    // A walker that takes its last item of the page in this cycle counts as
+    // there, so the switch lands on the same edge and the next page's first read
+    // follows the page-end read without a gap.
+    assign read_segment_end = read_segment_done || read_done || (read_go && read_page_end);
+    assign packet_segment_end = packet_segment_done || (packet_go && packet_needs_next);
+    assign segment_sync = packet_segment_end && read_segment_end;
     assign segment_switch = segment_sync && next_present && next_valid;
     assign truncate = issuing && !stopped && next_present && !next_valid;
     assign release_context = issuing && xfer_passed && read_passed && packet_passed && !withhold_request && withhold_step == '0 && lookup_pending == '0;
