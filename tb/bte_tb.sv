@@ -617,1466 +617,1475 @@ module bte_tb;
     ack_valid <= present;
   endtask
 
-  // sequencing helpers
-  task automatic cycles(int n);
-    repeat (n) @(posedge core_clk);
-  endtask
+  // The steps are class methods because Verilator inlines every task that a
+  // timed process calls, which made the test sequence one C++ function that
+  // took ten minutes to compile. Class methods stay separate functions.
+  class bench_tests;
 
-  task automatic ctrl_edge();
-    do
-      @(posedge core_clk);
-    while (!seen_phase);
-  endtask
+    // sequencing helpers
+    task cycles(int n);
+      repeat (n) @(posedge core_clk);
+    endtask
 
-  // One AXI4-Lite access, aligned to ctrl_phase. Signals change at the
-  // falling edge after each ctrl_clk edge, because Verilator lets a timed
-  // process's non-blocking writes reach the DUT in the edge that woke it.
-  // A control reset abandons the access.
-  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                            output logic [1:0] resp, output logic [31:0] rdata, output bit abandoned,
-                            output int start_cycle, output int end_cycle);
-    bit aw_pending;
-    bit w_pending;
-    bit ar_pending;
-    bit done;
+    task ctrl_edge();
+      do
+        @(posedge core_clk);
+      while (!seen_phase);
+    endtask
 
-    abandoned = 0;
-    resp = 2'bxx;
-    rdata = 32'h0;
-    while (!ctrl_rst_n || ctrl_up < 1)
-      @(posedge core_clk);
-    ctrl_edge();
-    while (!ctrl_rst_n) begin
-      @(posedge core_clk);
+    // One AXI4-Lite access, aligned to ctrl_phase. Signals change at the
+    // falling edge after each ctrl_clk edge, because Verilator lets a timed
+    // process's non-blocking writes reach the DUT in the edge that woke it.
+    // A control reset abandons the access.
+    task reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                    output logic [1:0] resp, output logic [31:0] rdata, output bit abandoned,
+                    output int start_cycle, output int end_cycle);
+      bit aw_pending;
+      bit w_pending;
+      bit ar_pending;
+      bit done;
+
+      abandoned = 0;
+      resp = 2'bxx;
+      rdata = 32'h0;
+      while (!ctrl_rst_n || ctrl_up < 1)
+        @(posedge core_clk);
       ctrl_edge();
-    end
+      while (!ctrl_rst_n) begin
+        @(posedge core_clk);
+        ctrl_edge();
+      end
 
-    start_cycle = cycle;
-    aw_pending = write;
-    w_pending = write;
-    ar_pending = !write;
-    axil_write_active = write;
-    axil_read_active = !write;
-    @(negedge core_clk);
-    s_axil_awvalid = write;
-    s_axil_awaddr = addr;
-    s_axil_wvalid = write;
-    s_axil_wdata = data;
-    s_axil_wstrb = strb;
-    s_axil_arvalid = !write;
-    s_axil_araddr = addr;
-    s_axil_bready = chance(bready_pct);
-    s_axil_rready = chance(bready_pct);
-
-    done = 0;
-    while (!done) begin
-      ctrl_edge();
-      if (!ctrl_rst_n) begin
-        @(negedge core_clk);
-        s_axil_awvalid = 0;
-        s_axil_wvalid = 0;
-        s_axil_arvalid = 0;
-        axil_write_active = 0;
-        axil_read_active = 0;
-        abandoned = 1;
-        end_cycle = cycle;
-        return;
-      end
-      if (write) begin
-        if (seen_bvalid && (aw_pending || w_pending))
-          fail("AXI4-Lite B before the write's address and data were taken");
-        if (!aw_pending && !w_pending && seen_bvalid && s_axil_bready) begin
-          resp = seen_bresp;
-          done = 1;
-        end
-        if (aw_pending && seen_awready)
-          aw_pending = 0;
-        if (w_pending && seen_wready)
-          w_pending = 0;
-      end
-      else begin
-        if (seen_rvalid && ar_pending)
-          fail("AXI4-Lite R before the read's address was taken");
-        if (!ar_pending && seen_rvalid && s_axil_rready) begin
-          resp = seen_rresp;
-          rdata = seen_rdata;
-          done = 1;
-        end
-        if (ar_pending && seen_arready)
-          ar_pending = 0;
-      end
+      start_cycle = cycle;
+      aw_pending = write;
+      w_pending = write;
+      ar_pending = !write;
+      axil_write_active = write;
+      axil_read_active = !write;
       @(negedge core_clk);
-      s_axil_awvalid = aw_pending;
-      s_axil_wvalid = w_pending;
-      s_axil_arvalid = ar_pending;
+      s_axil_awvalid = write;
+      s_axil_awaddr = addr;
+      s_axil_wvalid = write;
+      s_axil_wdata = data;
+      s_axil_wstrb = strb;
+      s_axil_arvalid = !write;
+      s_axil_araddr = addr;
       s_axil_bready = chance(bready_pct);
       s_axil_rready = chance(bready_pct);
-      if (cycle - start_cycle > 4000)
-        fail($sformatf("AXI4-Lite access to %h never completed", addr));
-    end
-    end_cycle = cycle;
-    axil_done_cycle = cycle;
-    if (resp == OKAY && addr[15:12] == 4'h1 && (!write || addr[2]))
-      table_accesses = table_accesses + 1;
-    axil_write_active = 0;
-    axil_read_active = 0;
-  endtask
 
-  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data, input logic [1:0] expected = OKAY,
-                           input logic [3:0] strb = 4'hF);
-    logic [1:0]  resp;
-    logic [31:0] rdata;
-    bit          abandoned;
-    int          start_cycle;
-    int          end_cycle;
-    reg_access(1, addr, data, strb, resp, rdata, abandoned, start_cycle, end_cycle);
-    if (abandoned)
-      fail($sformatf("write of %h abandoned", addr));
-    if (resp != expected)
-      fail($sformatf("write of %h to %h answered %0d, expected %0d", data, addr, resp, expected));
-  endtask
-
-  task automatic reg_read(input logic [15:0] addr, output logic [31:0] rdata, output logic [1:0] resp);
-    bit abandoned;
-    int start_cycle;
-    int end_cycle;
-    reg_access(0, addr, 32'h0, 4'hF, resp, rdata, abandoned, start_cycle, end_cycle);
-    if (abandoned)
-      fail($sformatf("read of %h abandoned", addr));
-  endtask
-
-  task automatic reg_check(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF,
-                           input logic [1:0] expected_resp = OKAY);
-    logic [31:0] rdata;
-    logic [1:0]  resp;
-    reg_read(addr, rdata, resp);
-    if (resp != expected_resp)
-      fail($sformatf("read of %h answered %0d, expected %0d", addr, resp, expected_resp));
-    else if (resp == OKAY && (rdata & mask) != (expected & mask))
-      fail($sformatf("read of %h gave %h, expected %h under mask %h", addr, rdata, expected, mask));
-  endtask
-
-  // A core-domain access right after a core reset may still see the reset
-  // through the synchronizer, so it is retried while it gives SLVERR.
-  task automatic reg_read_core(input logic [15:0] addr, output logic [31:0] rdata);
-    logic [1:0] resp;
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      reg_read(addr, rdata, resp);
-      if (resp == OKAY)
-        return;
-      if (resp != SLVERR || core_up > 40)
-        fail($sformatf("read of %h answered %0d out of core reset", addr, resp));
-    end
-    fail($sformatf("read of %h kept answering SLVERR after the core reset", addr));
-  endtask
-
-  // translation table
-  function automatic logic [63:0] make_entry(int page, bit valid);
-    logic [63:0] entry;
-    logic [39:0] frame;
-    frame = (40'(page) * 40'h9_E37B) ^ 40'h8_5A00_0000;
-    entry = {random32(), random32()};
-    entry[51:12] = frame;
-    entry[0] = valid;
-    return entry;
-  endfunction
-
-  task automatic table_write(int index, logic [63:0] entry);
-    reg_write(REG_TABLE + 16'(8 * index), entry[31:0]);
-    reg_write(REG_TABLE + 16'(8 * index + 4), entry[63:32]);
-    model.table_entry[index] = entry;
-  endtask
-
-  task automatic table_check(int index);
-    reg_check(REG_TABLE + 16'(8 * index), model.table_entry[index][31:0]);
-    reg_check(REG_TABLE + 16'(8 * index + 4), model.table_entry[index][63:32]);
-  endtask
-
-  task automatic load_table(int first, int count);
-    for (int page = first; page < first + count; page++)
-      table_write(page, make_entry(page, 1));
-  endtask
-
-  // queue control as software sees it
-  task automatic set_enable(bit enable);
-    if (enable) begin
-      enable_open = 1;
-      model.open_queues(queues_mask());
-      reg_write(REG_CONTROL, 32'h1);
-    end
-    else begin
-      reg_write(REG_CONTROL, 32'h0);
-      enable_open = 0;
-    end
-  endtask
-
-  function automatic logic [15:0] queues_mask();
-    logic [15:0] mask;
-    for (int q = 0; q < 16; q++)
-      mask[q] = enable_open && queue_open[q];
-    return mask;
-  endfunction
-
-  task automatic set_queues(logic [15:0] mask);
-    for (int q = 0; q < 16; q++)
-      if (mask[q])
-        queue_open[q] = 1;
-    model.open_queues(queues_mask());
-    reg_write(REG_QUEUE_ENABLE, {16'h0, mask});
-    for (int q = 0; q < 16; q++)
-      queue_open[q] = mask[q];
-  endtask
-
-  // descriptors
-  function automatic logic [255:0] make_descriptor(logic [1:0] opcode, int length, logic [63:0] local_addr,
-                                                   logic [15:0] node, logic [63:0] remote_addr, logic [15:0] tag);
-    logic [255:0] d;
-    d = {random32(), random32(), random32(), random32(), random32(), random32(), random32(), random32()};
-    d[1:0] = opcode;
-    d[31:16] = tag;
-    d[55:32] = 24'(length);
-    d[127:64] = local_addr;
-    d[143:128] = node;
-    d[255:192] = {3'b000, remote_addr[60:0]};
-    return d;
-  endfunction
-
-  function automatic int post(int queue, logic [1:0] opcode, int length, logic [63:0] local_addr, logic [63:0] remote_addr);
-    descriptor_t entry;
-    int          node;
-    node = next_node;
-    entry.queue = 4'(queue);
-    entry.data = make_descriptor(opcode, length, local_addr, 16'(node), remote_addr, 16'(random32()));
-    next_node = next_node % 65535 + 1;
-    desc_fifo.push_back(entry);
-    return node;
-  endfunction
-
-  // Local addresses come from a cursor over the mapped pages, so that no
-  // two transfers in flight start on one line.
-  function automatic logic [63:0] next_local(int length, int offset, int pages);
-    logic [63:0] va;
-    if (local_cursor + length + offset + 64 > 64'(pages) * 4096)
-      local_cursor = 0;
-    va = LOCAL_BASE + local_cursor + offset;
-    local_cursor = (local_cursor + length + offset + 64) & ~64'h3F;
-    return va;
-  endfunction
-
-  function automatic logic [63:0] next_remote(int length, int offset);
-    logic [63:0] ra;
-    ra = REMOTE_BASE + remote_cursor + offset;
-    remote_cursor = (remote_cursor + length + offset + 64) & ~64'h3F;
-    return ra;
-  endfunction
-
-  function automatic logic [63:0] page_addr(int page, int offset);
-    return LOCAL_BASE + 64'(page) * 4096 + 64'(offset);
-  endfunction
-
-  // waits
-  function automatic bit quiet();
-    return desc_fifo.size() == 0 && !desc_valid && model.outstanding() == 0 && ack_pending.size() == 0 &&
-           ack_inject.size() == 0 && !ack_valid && reads.size() == 0 && !read_presented;
-  endfunction
-
-  function automatic void show_live();
-    foreach (model.live[i])
-      if (i < 8)
-        $display("bench: waiting transfer %0d queue %0d slot %0d op %0d length %0d local %h remote %h reads %0d/%0d packets %0d/%0d acked %0d/%0d%s%s",
-                 model.live[i].serial, model.live[i].queue, model.live[i].slot, model.live[i].opcode, model.live[i].length,
-                 model.live[i].local_addr, model.live[i].remote_addr, model.live[i].reads_seen, model.live[i].reads.size(),
-                 model.live[i].packets_seen, model.live[i].packets.size(), model.live[i].acked, model.live[i].expected_bytes,
-                 model.live[i].retired ? " retired" : "", model.live[i].forbidden ? " held" : "");
-  endfunction
-
-  task automatic wait_idle(int timeout, string what);
-    int start;
-    start = cycle;
-    while (!quiet()) begin
-      @(posedge core_clk);
-      if (cycle - start > timeout)
-        show_live();
-      if (cycle - start > timeout)
-        fail($sformatf("%s: still busy after %0d cycles (%0d descriptors waiting, %0d transfers outstanding, %0d acks pending, %0d reads)",
-                       what, timeout, desc_fifo.size(), model.outstanding(), ack_pending.size(), reads.size()));
-    end
-    cycles(4);
-  endtask
-
-  task automatic wait_posted(int timeout);
-    int start;
-    start = cycle;
-    while (desc_fifo.size() > 0 || desc_valid) begin
-      @(posedge core_clk);
-      if (cycle - start > timeout)
-        fail("descriptors not taken");
-    end
-  endtask
-
-  // counters and activity at rest
-  task automatic check_counters();
-    logic [31:0] stale;
-    logic [31:0] stray;
-    logic [31:0] value;
-    reg_read_core(REG_ACTIVITY, value);
-    if (value[7:0] != 8'd0 || !value[16])
-      fail($sformatf("ACTIVITY %h at rest", value));
-    reg_read_core(REG_STALE_ACKS, stale);
-    reg_read_core(REG_STRAY_ACKS, stray);
-    if (int'(stale) < model.stale_exact || int'(stray) < model.stray_exact ||
-        int'(stale + stray) != model.stale_exact + model.stray_exact + model.stale_or_stray)
-      fail($sformatf("STALE_ACKS %0d STRAY_ACKS %0d, expected %0d and %0d plus %0d of either", stale, stray,
-                     model.stale_exact, model.stray_exact, model.stale_or_stray));
-    reg_read_core(REG_READ_ERRORS, value);
-    if (int'(value) != error_beats)
-      fail($sformatf("READ_ERRORS %0d, expected %0d", value, error_beats));
-    reg_read_core(REG_XLATE_FAULTS, value);
-    if (int'(value) != model.xlate_faults)
-      fail($sformatf("XLATE_FAULTS %0d, expected %0d", value, model.xlate_faults));
-    reg_read_core(REG_OVERCOUNTS, value);
-    if (int'(value) != model.overcounts)
-      fail($sformatf("OVERCOUNTS %0d, expected %0d", value, model.overcounts));
-    reg_read_core(REG_COMPLETIONS, value);
-    if (int'(value) != model.completions)
-      fail($sformatf("COMPLETIONS %0d, expected %0d", value, model.completions));
-  endtask
-
-  task automatic check_status(logic [2:0] generation);
-    logic [31:0] value;
-    reg_read_core(REG_STATUS, value);
-    if (!value[0] || value[3:1] != generation)
-      fail($sformatf("STATUS %h, expected core up and generation %0d", value, generation));
-  endtask
-
-  // resets, asserted and released between edges
-  task automatic reset_pulse(bit core, bit ctrl, int length);
-    @(negedge core_clk);
-    if (core)
-      core_rst_n = 0;
-    if (ctrl)
-      ctrl_rst_n = 0;
-    if (core) begin
-      core_reset_starts.push_back(cycle + 1);
-      if (ctrl) begin
-        model.full_reset();
-        network_flush = 1;
+      done = 0;
+      while (!done) begin
+        ctrl_edge();
+        if (!ctrl_rst_n) begin
+          @(negedge core_clk);
+          s_axil_awvalid = 0;
+          s_axil_wvalid = 0;
+          s_axil_arvalid = 0;
+          axil_write_active = 0;
+          axil_read_active = 0;
+          abandoned = 1;
+          end_cycle = cycle;
+          return;
+        end
+        if (write) begin
+          if (seen_bvalid && (aw_pending || w_pending))
+            fail("AXI4-Lite B before the write's address and data were taken");
+          if (!aw_pending && !w_pending && seen_bvalid && s_axil_bready) begin
+            resp = seen_bresp;
+            done = 1;
+          end
+          if (aw_pending && seen_awready)
+            aw_pending = 0;
+          if (w_pending && seen_wready)
+            w_pending = 0;
+        end
+        else begin
+          if (seen_rvalid && ar_pending)
+            fail("AXI4-Lite R before the read's address was taken");
+          if (!ar_pending && seen_rvalid && s_axil_rready) begin
+            resp = seen_rresp;
+            rdata = seen_rdata;
+            done = 1;
+          end
+          if (ar_pending && seen_arready)
+            ar_pending = 0;
+        end
+        @(negedge core_clk);
+        s_axil_awvalid = aw_pending;
+        s_axil_wvalid = w_pending;
+        s_axil_arvalid = ar_pending;
+        s_axil_bready = chance(bready_pct);
+        s_axil_rready = chance(bready_pct);
+        if (cycle - start_cycle > 4000)
+          fail($sformatf("AXI4-Lite access to %h never completed", addr));
       end
-      else
-        model.core_reset();
-      error_beats = 0;
-      tx_waiting = 0;
-      ar_waiting = 0;
-      cmpl_waiting = 0;
-    end
-    table_accesses = 0;
-    if (ctrl) begin
-      enable_open = 0;
+      end_cycle = cycle;
+      axil_done_cycle = cycle;
+      if (resp == OKAY && addr[15:12] == 4'h1 && (!write || addr[2]))
+        table_accesses = table_accesses + 1;
+      axil_write_active = 0;
+      axil_read_active = 0;
+    endtask
+
+    task reg_write(input logic [15:0] addr, input logic [31:0] data, input logic [1:0] expected = OKAY,
+                   input logic [3:0] strb = 4'hF);
+      logic [1:0]  resp;
+      logic [31:0] rdata;
+      bit          abandoned;
+      int          start_cycle;
+      int          end_cycle;
+      reg_access(1, addr, data, strb, resp, rdata, abandoned, start_cycle, end_cycle);
+      if (abandoned)
+        fail($sformatf("write of %h abandoned", addr));
+      if (resp != expected)
+        fail($sformatf("write of %h to %h answered %0d, expected %0d", data, addr, resp, expected));
+    endtask
+
+    task reg_read(input logic [15:0] addr, output logic [31:0] rdata, output logic [1:0] resp);
+      bit abandoned;
+      int start_cycle;
+      int end_cycle;
+      reg_access(0, addr, 32'h0, 4'hF, resp, rdata, abandoned, start_cycle, end_cycle);
+      if (abandoned)
+        fail($sformatf("read of %h abandoned", addr));
+    endtask
+
+    task reg_check(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF,
+                   input logic [1:0] expected_resp = OKAY);
+      logic [31:0] rdata;
+      logic [1:0]  resp;
+      reg_read(addr, rdata, resp);
+      if (resp != expected_resp)
+        fail($sformatf("read of %h answered %0d, expected %0d", addr, resp, expected_resp));
+      else if (resp == OKAY && (rdata & mask) != (expected & mask))
+        fail($sformatf("read of %h gave %h, expected %h under mask %h", addr, rdata, expected, mask));
+    endtask
+
+    // A core-domain access right after a core reset may still see the reset
+    // through the synchronizer, so it is retried while it gives SLVERR.
+    task reg_read_core(input logic [15:0] addr, output logic [31:0] rdata);
+      logic [1:0] resp;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        reg_read(addr, rdata, resp);
+        if (resp == OKAY)
+          return;
+        if (resp != SLVERR || core_up > 40)
+          fail($sformatf("read of %h answered %0d out of core reset", addr, resp));
+      end
+      fail($sformatf("read of %h kept answering SLVERR after the core reset", addr));
+    endtask
+
+    // translation table
+    function logic [63:0] make_entry(int page, bit valid);
+      logic [63:0] entry;
+      logic [39:0] frame;
+      frame = (40'(page) * 40'h9_E37B) ^ 40'h8_5A00_0000;
+      entry = {random32(), random32()};
+      entry[51:12] = frame;
+      entry[0] = valid;
+      return entry;
+    endfunction
+
+    task table_write(int index, logic [63:0] entry);
+      reg_write(REG_TABLE + 16'(8 * index), entry[31:0]);
+      reg_write(REG_TABLE + 16'(8 * index + 4), entry[63:32]);
+      model.table_entry[index] = entry;
+    endtask
+
+    task table_check(int index);
+      reg_check(REG_TABLE + 16'(8 * index), model.table_entry[index][31:0]);
+      reg_check(REG_TABLE + 16'(8 * index + 4), model.table_entry[index][63:32]);
+    endtask
+
+    task load_table(int first, int count);
+      for (int page = first; page < first + count; page++)
+        table_write(page, make_entry(page, 1));
+    endtask
+
+    // queue control as software sees it
+    task set_enable(bit enable);
+      if (enable) begin
+        enable_open = 1;
+        model.open_queues(queues_mask());
+        reg_write(REG_CONTROL, 32'h1);
+      end
+      else begin
+        reg_write(REG_CONTROL, 32'h0);
+        enable_open = 0;
+      end
+    endtask
+
+    function logic [15:0] queues_mask();
+      logic [15:0] mask;
       for (int q = 0; q < 16; q++)
-        queue_open[q] = 0;
-    end
-    repeat (length) @(negedge core_clk);
-    if (core) begin
-      core_rst_n = 1;
-      core_reset_ends.push_back(cycle + 1);
-    end
-    if (ctrl)
-      ctrl_rst_n = 1;
-  endtask
+        mask[q] = enable_open && queue_open[q];
+      return mask;
+    endfunction
 
-  // settings
-  task automatic default_settings();
-    tx_ready_pct = 100;
-    cmpl_ready_pct = 100;
-    arready_pct = 100;
-    bready_pct = 100;
-    latency_min = 41;
-    latency_max = 48;
-    ack_delay_min = 4;
-    ack_delay_max = 40;
-    ack_combine_pct = 25;
-    desc_gap_pct = 0;
-    ack_hold = 0;
-    released.delete();
-    withheld.delete();
-  endtask
+    task set_queues(logic [15:0] mask);
+      for (int q = 0; q < 16; q++)
+        if (mask[q])
+          queue_open[q] = 1;
+      model.open_queues(queues_mask());
+      reg_write(REG_QUEUE_ENABLE, {16'h0, mask});
+      for (int q = 0; q < 16; q++)
+        queue_open[q] = mask[q];
+    endtask
 
-  task automatic stress_settings();
-    tx_ready_pct = 70;
-    cmpl_ready_pct = 60;
-    arready_pct = 80;
-    bready_pct = 70;
-    latency_min = 1;
-    latency_max = 48;
-    ack_delay_min = 0;
-    ack_delay_max = 120;
-    ack_combine_pct = 30;
-    desc_gap_pct = 20;
-  endtask
+    // descriptors
+    function logic [255:0] make_descriptor(logic [1:0] opcode, int length, logic [63:0] local_addr,
+                                           logic [15:0] node, logic [63:0] remote_addr, logic [15:0] tag);
+      logic [255:0] d;
+      d = {random32(), random32(), random32(), random32(), random32(), random32(), random32(), random32()};
+      d[1:0] = opcode;
+      d[31:16] = tag;
+      d[55:32] = 24'(length);
+      d[127:64] = local_addr;
+      d[143:128] = node;
+      d[255:192] = {3'b000, remote_addr[60:0]};
+      return d;
+    endfunction
 
-  task automatic bring_up(int pages);
-    load_table(0, pages);
-    set_queues(16'hFFFF);
-    set_enable(1);
-  endtask
+    function int post(int queue, logic [1:0] opcode, int length, logic [63:0] local_addr, logic [63:0] remote_addr);
+      descriptor_t entry;
+      int          node;
+      node = next_node;
+      entry.queue = 4'(queue);
+      entry.data = make_descriptor(opcode, length, local_addr, 16'(node), remote_addr, 16'(random32()));
+      next_node = next_node % 65535 + 1;
+      desc_fifo.push_back(entry);
+      return node;
+    endfunction
 
-  // reference model self-test, from the worked examples
-  task automatic self_test();
-    bte_ref      probe;
-    bte_transfer t;
-    string       message;
-    logic [63:0] lines[$];
-    logic [511:0] line;
-    probe = new();
-    for (int page = 0; page < 4; page++) begin
-      probe.table_entry[page] = 64'h0;
-      probe.table_entry[page][51:12] = 40'h123 + 40'(page * 7);
-      probe.table_entry[page][0] = 1;
-    end
-    message = probe.post(0, make_descriptor(2'd0, 256, LOCAL_BASE + 8, 16'd1, REMOTE_BASE, 16'h0), 0, 0, t);
-    if (t.reads.size() != 5 || t.packets.size() != 4)
-      fail($sformatf("model: 256 bytes at local 8 remote 0 gives %0d reads and %0d packets", t.reads.size(), t.packets.size()));
-    message = probe.post(0, make_descriptor(2'd0, 256, LOCAL_BASE, 16'd2, REMOTE_BASE + 40, 16'h0), 0, 0, t);
-    if (t.reads.size() != 4 || t.packets.size() != 5)
-      fail($sformatf("model: 256 bytes at local 0 remote 40 gives %0d reads and %0d packets", t.reads.size(), t.packets.size()));
-    message = probe.post(0, make_descriptor(2'd0, 64, LOCAL_BASE, 16'd3, REMOTE_BASE + 40, 16'h0), 0, 0, t);
-    if (t.reads.size() != 1 || t.packets.size() != 2 || t.packets[0].bytes != 24 || t.packets[1].bytes != 40)
-      fail("model: 64 bytes at local 0 remote 40");
-    message = probe.post(1, make_descriptor(2'd1, 64, LOCAL_BASE + 'hFE0, 16'd4, REMOTE_BASE, 16'h0), 0, 0, t);
-    if (t.reads.size() != 0 || t.packets.size() != 2 || t.packets[0].bytes != 32 || t.packets[1].bytes != 32 ||
-        t.packets[1].local_pa != {12'h0, probe.table_entry[1][51:12], 12'h0})
-      fail("model: 64-byte get at local page offset 0xFE0");
-    message = probe.post(1, make_descriptor(2'd2, 64, LOCAL_BASE, 16'd5, REMOTE_BASE, 16'h0), 0, 0, t);
-    if (!t.invalid || !t.retired)
-      fail("model: invalid opcode");
-    message = probe.post(1, make_descriptor(2'd0, 0, LOCAL_BASE, 16'd6, REMOTE_BASE, 16'h0), 0, 0, t);
-    if (!t.invalid)
-      fail("model: zero length");
-    message = probe.post(2, make_descriptor(2'd0, 300, LOCAL_BASE + 4096 * 3 + 'hF00, 16'd7, REMOTE_BASE + 5, 16'h0), 0, 0, t);
-    if (!t.fault || t.expected_bytes != 256 || t.packets[t.packets.size() - 1].last_known)
-      fail("model: fault at a page crossing");
-    line = memory_line(64'h1234_5640);
-    for (int b = 0; b < 64; b++)
-      if (line[8 * b +: 8] != memory_byte(64'h1234_5640 + 64'(b)))
-        fail("model: memory line and byte disagree");
+    // Local addresses come from a cursor over the mapped pages, so that no
+    // two transfers in flight start on one line.
+    function logic [63:0] next_local(int length, int offset, int pages);
+      logic [63:0] va;
+      if (local_cursor + length + offset + 64 > 64'(pages) * 4096)
+        local_cursor = 0;
+      va = LOCAL_BASE + local_cursor + offset;
+      local_cursor = (local_cursor + length + offset + 64) & ~64'h3F;
+      return va;
+    endfunction
 
-    // ack accounting
-    probe.ack({32'h0, 16'd64, 6'h0, 3'd5, 7'd9});
-    if (probe.stale_or_stray != 1)
-      fail("model: old generation");
-    probe.ack({32'h0, 16'd64, 6'h0, 3'd0, 7'd9});
-    if (probe.stray_exact != 1)
-      fail("model: stray");
-  endtask
+    function logic [63:0] next_remote(int length, int offset);
+      logic [63:0] ra;
+      ra = REMOTE_BASE + remote_cursor + offset;
+      remote_cursor = (remote_cursor + length + offset + 64) & ~64'h3F;
+      return ra;
+    endfunction
 
-  // transfer lookup by node
-  function automatic bte_transfer transfer_of(int node);
-    if (model.history.exists(node))
-      return model.history[node];
-    return null;
-  endfunction
+    function logic [63:0] page_addr(int page, int offset);
+      return LOCAL_BASE + 64'(page) * 4096 + 64'(offset);
+    endfunction
 
-  function automatic bit all_sent();
-    foreach (model.live[i])
-      if (!model.live[i].forbidden && model.live[i].packets_seen < model.live[i].packets.size())
-        return 0;
-    return desc_fifo.size() == 0 && !desc_valid;
-  endfunction
+    // waits
+    function bit quiet();
+      return desc_fifo.size() == 0 && !desc_valid && model.outstanding() == 0 && ack_pending.size() == 0 &&
+             ack_inject.size() == 0 && !ack_valid && reads.size() == 0 && !read_presented;
+    endfunction
 
-  task automatic wait_sent(int timeout, string what);
-    int start;
-    start = cycle;
-    while (!all_sent()) begin
-      @(posedge core_clk);
-      if (cycle - start > timeout)
-        fail($sformatf("%s: packets not sent after %0d cycles", what, timeout));
-    end
-  endtask
+    function void show_live();
+      foreach (model.live[i])
+        if (i < 8)
+          $display("bench: waiting transfer %0d queue %0d slot %0d op %0d length %0d local %h remote %h reads %0d/%0d packets %0d/%0d acked %0d/%0d%s%s",
+                   model.live[i].serial, model.live[i].queue, model.live[i].slot, model.live[i].opcode, model.live[i].length,
+                   model.live[i].local_addr, model.live[i].remote_addr, model.live[i].reads_seen, model.live[i].reads.size(),
+                   model.live[i].packets_seen, model.live[i].packets.size(), model.live[i].acked, model.live[i].expected_bytes,
+                   model.live[i].retired ? " retired" : "", model.live[i].forbidden ? " held" : "");
+    endfunction
 
-  function automatic void drop_acks(int node);
-    for (int i = ack_pending.size() - 1; i >= 0; i--)
-      if (ack_pending[i].node == node)
-        ack_pending.delete(i);
-  endfunction
+    task wait_idle(int timeout, string what);
+      int start;
+      start = cycle;
+      while (!quiet()) begin
+        @(posedge core_clk);
+        if (cycle - start > timeout)
+          show_live();
+        if (cycle - start > timeout)
+          fail($sformatf("%s: still busy after %0d cycles (%0d descriptors waiting, %0d transfers outstanding, %0d acks pending, %0d reads)",
+                         what, timeout, desc_fifo.size(), model.outstanding(), ack_pending.size(), reads.size()));
+      end
+      cycles(4);
+    endtask
 
-  function automatic logic [63:0] ack_word(bte_transfer t, int bytes, logic [2:0] generation);
-    return {32'h0, 16'(bytes), 6'h0, generation, t.id};
-  endfunction
+    task wait_posted(int timeout);
+      int start;
+      start = cycle;
+      while (desc_fifo.size() > 0 || desc_valid) begin
+        @(posedge core_clk);
+        if (cycle - start > timeout)
+          fail("descriptors not taken");
+      end
+    endtask
 
-  // random transfer, with the cursor kept clear of transfers in flight
-  task automatic post_random(int pages, int max_length, int put_pct);
-    int          length;
-    int          local_offset;
-    int          remote_offset;
-    int          size_class;
-    logic [1:0]  opcode;
-    size_class = random_range(0, 9);
-    if (size_class < 4)
-      length = random_range(1, 64);
-    else if (size_class < 8)
-      length = random_range(65, 512);
-    else
-      length = random_range(513, max_length);
-    local_offset = random_range(0, 63);
-    if (chance(15))
-      local_offset = random_range(0, 4095);
-    remote_offset = random_range(0, 63);
-    opcode = chance(put_pct) ? 2'd0 : 2'd1;
-    if (local_cursor + length + local_offset + 64 > 64'(pages) * 4096) begin
-      wait_idle(20000, "cursor wrap");
-      local_cursor = 0;
-    end
-    void'(post(random_range(0, 15), opcode, length, next_local(length, local_offset, pages), next_remote(length, remote_offset)));
-  endtask
+    // counters and activity at rest
+    task check_counters();
+      logic [31:0] stale;
+      logic [31:0] stray;
+      logic [31:0] value;
+      reg_read_core(REG_ACTIVITY, value);
+      if (value[7:0] != 8'd0 || !value[16])
+        fail($sformatf("ACTIVITY %h at rest", value));
+      reg_read_core(REG_STALE_ACKS, stale);
+      reg_read_core(REG_STRAY_ACKS, stray);
+      if (int'(stale) < model.stale_exact || int'(stray) < model.stray_exact ||
+          int'(stale + stray) != model.stale_exact + model.stray_exact + model.stale_or_stray)
+        fail($sformatf("STALE_ACKS %0d STRAY_ACKS %0d, expected %0d and %0d plus %0d of either", stale, stray,
+                       model.stale_exact, model.stray_exact, model.stale_or_stray));
+      reg_read_core(REG_READ_ERRORS, value);
+      if (int'(value) != error_beats)
+        fail($sformatf("READ_ERRORS %0d, expected %0d", value, error_beats));
+      reg_read_core(REG_XLATE_FAULTS, value);
+      if (int'(value) != model.xlate_faults)
+        fail($sformatf("XLATE_FAULTS %0d, expected %0d", value, model.xlate_faults));
+      reg_read_core(REG_OVERCOUNTS, value);
+      if (int'(value) != model.overcounts)
+        fail($sformatf("OVERCOUNTS %0d, expected %0d", value, model.overcounts));
+      reg_read_core(REG_COMPLETIONS, value);
+      if (int'(value) != model.completions)
+        fail($sformatf("COMPLETIONS %0d, expected %0d", value, model.completions));
+    endtask
 
-  // lone put, checked against the 8-cycle bound from R to tx
-  task automatic lone_put(int length, int local_offset, int remote_offset, output int latency);
-    probe_latency = 1;
-    probe_max = 0;
-    void'(post(0, 2'd0, length, next_local(length, local_offset, 32), next_remote(length, remote_offset)));
-    wait_idle(3000, "lone put");
-    probe_latency = 0;
-    latency = probe_max;
-    if (latency > 8)
-      fail($sformatf("lone put of %0d bytes at local %0d remote %0d left %0d cycles after its R beat", length,
-                     local_offset, remote_offset, latency));
-  endtask
+    task check_status(logic [2:0] generation);
+      logic [31:0] value;
+      reg_read_core(REG_STATUS, value);
+      if (!value[0] || value[3:1] != generation)
+        fail($sformatf("STATUS %h, expected core up and generation %0d", value, generation));
+    endtask
 
-  // Descriptors go round robin over the queues but one, and the number
-  // outstanding is capped, so that neither a full queue nor the 128 IDs
-  // throttle the stream.
-  task automatic feeder(int length, int skip_queue);
-    int queue;
-    queue = 0;
-    while (feeding) begin
-      if (desc_fifo.size() < 4 && model.outstanding() + desc_fifo.size() < 100) begin
-        if (queue == skip_queue)
+    // resets, asserted and released between edges
+    task reset_pulse(bit core, bit ctrl, int length);
+      @(negedge core_clk);
+      if (core)
+        core_rst_n = 0;
+      if (ctrl)
+        ctrl_rst_n = 0;
+      if (core) begin
+        core_reset_starts.push_back(cycle + 1);
+        if (ctrl) begin
+          model.full_reset();
+          network_flush = 1;
+        end
+        else
+          model.core_reset();
+        error_beats = 0;
+        tx_waiting = 0;
+        ar_waiting = 0;
+        cmpl_waiting = 0;
+      end
+      table_accesses = 0;
+      if (ctrl) begin
+        enable_open = 0;
+        for (int q = 0; q < 16; q++)
+          queue_open[q] = 0;
+      end
+      repeat (length) @(negedge core_clk);
+      if (core) begin
+        core_rst_n = 1;
+        core_reset_ends.push_back(cycle + 1);
+      end
+      if (ctrl)
+        ctrl_rst_n = 1;
+    endtask
+
+    // settings
+    task default_settings();
+      tx_ready_pct = 100;
+      cmpl_ready_pct = 100;
+      arready_pct = 100;
+      bready_pct = 100;
+      latency_min = 41;
+      latency_max = 48;
+      ack_delay_min = 4;
+      ack_delay_max = 40;
+      ack_combine_pct = 25;
+      desc_gap_pct = 0;
+      ack_hold = 0;
+      released.delete();
+      withheld.delete();
+    endtask
+
+    task stress_settings();
+      tx_ready_pct = 70;
+      cmpl_ready_pct = 60;
+      arready_pct = 80;
+      bready_pct = 70;
+      latency_min = 1;
+      latency_max = 48;
+      ack_delay_min = 0;
+      ack_delay_max = 120;
+      ack_combine_pct = 30;
+      desc_gap_pct = 20;
+    endtask
+
+    task bring_up(int pages);
+      load_table(0, pages);
+      set_queues(16'hFFFF);
+      set_enable(1);
+    endtask
+
+    // reference model self-test, from the worked examples
+    task self_test();
+      bte_ref      probe;
+      bte_transfer t;
+      string       message;
+      logic [63:0] lines[$];
+      logic [511:0] line;
+      probe = new();
+      for (int page = 0; page < 4; page++) begin
+        probe.table_entry[page] = 64'h0;
+        probe.table_entry[page][51:12] = 40'h123 + 40'(page * 7);
+        probe.table_entry[page][0] = 1;
+      end
+      message = probe.post(0, make_descriptor(2'd0, 256, LOCAL_BASE + 8, 16'd1, REMOTE_BASE, 16'h0), 0, 0, t);
+      if (t.reads.size() != 5 || t.packets.size() != 4)
+        fail($sformatf("model: 256 bytes at local 8 remote 0 gives %0d reads and %0d packets", t.reads.size(), t.packets.size()));
+      message = probe.post(0, make_descriptor(2'd0, 256, LOCAL_BASE, 16'd2, REMOTE_BASE + 40, 16'h0), 0, 0, t);
+      if (t.reads.size() != 4 || t.packets.size() != 5)
+        fail($sformatf("model: 256 bytes at local 0 remote 40 gives %0d reads and %0d packets", t.reads.size(), t.packets.size()));
+      message = probe.post(0, make_descriptor(2'd0, 64, LOCAL_BASE, 16'd3, REMOTE_BASE + 40, 16'h0), 0, 0, t);
+      if (t.reads.size() != 1 || t.packets.size() != 2 || t.packets[0].bytes != 24 || t.packets[1].bytes != 40)
+        fail("model: 64 bytes at local 0 remote 40");
+      message = probe.post(1, make_descriptor(2'd1, 64, LOCAL_BASE + 'hFE0, 16'd4, REMOTE_BASE, 16'h0), 0, 0, t);
+      if (t.reads.size() != 0 || t.packets.size() != 2 || t.packets[0].bytes != 32 || t.packets[1].bytes != 32 ||
+          t.packets[1].local_pa != {12'h0, probe.table_entry[1][51:12], 12'h0})
+        fail("model: 64-byte get at local page offset 0xFE0");
+      message = probe.post(1, make_descriptor(2'd2, 64, LOCAL_BASE, 16'd5, REMOTE_BASE, 16'h0), 0, 0, t);
+      if (!t.invalid || !t.retired)
+        fail("model: invalid opcode");
+      message = probe.post(1, make_descriptor(2'd0, 0, LOCAL_BASE, 16'd6, REMOTE_BASE, 16'h0), 0, 0, t);
+      if (!t.invalid)
+        fail("model: zero length");
+      message = probe.post(2, make_descriptor(2'd0, 300, LOCAL_BASE + 4096 * 3 + 'hF00, 16'd7, REMOTE_BASE + 5, 16'h0), 0, 0, t);
+      if (!t.fault || t.expected_bytes != 256 || t.packets[t.packets.size() - 1].last_known)
+        fail("model: fault at a page crossing");
+      line = memory_line(64'h1234_5640);
+      for (int b = 0; b < 64; b++)
+        if (line[8 * b +: 8] != memory_byte(64'h1234_5640 + 64'(b)))
+          fail("model: memory line and byte disagree");
+
+      // ack accounting
+      probe.ack({32'h0, 16'd64, 6'h0, 3'd5, 7'd9});
+      if (probe.stale_or_stray != 1)
+        fail("model: old generation");
+      probe.ack({32'h0, 16'd64, 6'h0, 3'd0, 7'd9});
+      if (probe.stray_exact != 1)
+        fail("model: stray");
+    endtask
+
+    // transfer lookup by node
+    function bte_transfer transfer_of(int node);
+      if (model.history.exists(node))
+        return model.history[node];
+      return null;
+    endfunction
+
+    function bit all_sent();
+      foreach (model.live[i])
+        if (!model.live[i].forbidden && model.live[i].packets_seen < model.live[i].packets.size())
+          return 0;
+      return desc_fifo.size() == 0 && !desc_valid;
+    endfunction
+
+    task wait_sent(int timeout, string what);
+      int start;
+      start = cycle;
+      while (!all_sent()) begin
+        @(posedge core_clk);
+        if (cycle - start > timeout)
+          fail($sformatf("%s: packets not sent after %0d cycles", what, timeout));
+      end
+    endtask
+
+    function void drop_acks(int node);
+      for (int i = ack_pending.size() - 1; i >= 0; i--)
+        if (ack_pending[i].node == node)
+          ack_pending.delete(i);
+    endfunction
+
+    function logic [63:0] ack_word(bte_transfer t, int bytes, logic [2:0] generation);
+      return {32'h0, 16'(bytes), 6'h0, generation, t.id};
+    endfunction
+
+    // random transfer, with the cursor kept clear of transfers in flight
+    task post_random(int pages, int max_length, int put_pct);
+      int          length;
+      int          local_offset;
+      int          remote_offset;
+      int          size_class;
+      logic [1:0]  opcode;
+      size_class = random_range(0, 9);
+      if (size_class < 4)
+        length = random_range(1, 64);
+      else if (size_class < 8)
+        length = random_range(65, 512);
+      else
+        length = random_range(513, max_length);
+      local_offset = random_range(0, 63);
+      if (chance(15))
+        local_offset = random_range(0, 4095);
+      remote_offset = random_range(0, 63);
+      opcode = chance(put_pct) ? 2'd0 : 2'd1;
+      if (local_cursor + length + local_offset + 64 > 64'(pages) * 4096) begin
+        wait_idle(20000, "cursor wrap");
+        local_cursor = 0;
+      end
+      void'(post(random_range(0, 15), opcode, length, next_local(length, local_offset, pages), next_remote(length, remote_offset)));
+    endtask
+
+    // lone put, checked against the 8-cycle bound from R to tx
+    task lone_put(int length, int local_offset, int remote_offset, output int latency);
+      probe_latency = 1;
+      probe_max = 0;
+      void'(post(0, 2'd0, length, next_local(length, local_offset, 32), next_remote(length, remote_offset)));
+      wait_idle(3000, "lone put");
+      probe_latency = 0;
+      latency = probe_max;
+      if (latency > 8)
+        fail($sformatf("lone put of %0d bytes at local %0d remote %0d left %0d cycles after its R beat", length,
+                       local_offset, remote_offset, latency));
+    endtask
+
+    // Descriptors go round robin over the queues but one, and the number
+    // outstanding is capped, so that neither a full queue nor the 128 IDs
+    // throttle the stream.
+    task feeder(int length, int skip_queue);
+      int queue;
+      queue = 0;
+      while (feeding) begin
+        if (desc_fifo.size() < 4 && model.outstanding() + desc_fifo.size() < 100) begin
+          if (queue == skip_queue)
+            queue = (queue + 1) % 16;
+          void'(post(queue, 2'd0, length, next_local(length, 0, 64), next_remote(length, 0)));
           queue = (queue + 1) % 16;
-        void'(post(queue, 2'd0, length, next_local(length, 0, 64), next_remote(length, 0)));
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    task measure_window(int length, output real rate);
+      int start;
+      start = cycle;
+      while (!window_active) begin
+        @(posedge core_clk);
+        if (cycle - start > 20000)
+          fail("rate window never started");
+      end
+      while (window_active)
+        @(posedge core_clk);
+      rate = 100.0 * real'(window_packets) / real'(length);
+    endtask
+
+    // sustained full-rate puts, small-put latency, and line rate with late acks
+    task test_workload();
+      real rate;
+      int  latency;
+      int  node;
+      max_cycles = 40000;
+      bring_up(64);
+
+      feeding = 1;
+      fork
+        feeder(256, -1);
+      join_none
+      cycles(1500);
+      window_length = 4000;
+      window_packets = 0;
+      window_cycles = 0;
+      window_active = 1;
+      measure_window(4000, rate);
+      $display("FIGURE line_rate_pct %0.2f", rate);
+      feeding = 0;
+      wait_idle(5000, "workload drain");
+
+      lone_put(64, 0, 0, latency);
+      $display("FIGURE put_latency_cycles %0d", latency);
+      check_counters();
+
+      // A long put keeps the count RAM's write port busy with its late acks
+      // while the short puts behind it need their initial counts written.
+      ack_delay_min = 200;
+      ack_delay_max = 200;
+      ack_combine_pct = 0;
+      local_cursor = 0;
+      void'(post(1, 2'd0, 65536, next_local(65536, 0, 64), next_remote(65536, 0)));
+      window_start_node = next_node;
+      window_length = 1000;
+      feeding = 1;
+      fork
+        feeder(256, 1);
+      join_none
+      measure_window(1000, rate);
+      $display("FIGURE line_rate_late_ack_pct %0.2f", rate);
+      feeding = 0;
+      wait_idle(5000, "late-ack drain");
+      check_counters();
+    endtask
+
+    // offsets, packet and read counts, page crossings, gets and mixes
+    task test_misaligned();
+      int latency;
+      int worst;
+      int queue;
+      int cases[][3];
+      max_cycles = 50000;
+      latency_min = 20;
+      bring_up(32);
+
+      worst = 0;
+      lone_put(64, 0, 0, latency);
+      worst = latency > worst ? latency : worst;
+      lone_put(64, 0, 40, latency);
+      worst = latency > worst ? latency : worst;
+      lone_put(20, 30, 50, latency);
+      worst = latency > worst ? latency : worst;
+      lone_put(1, 63, 0, latency);
+      worst = latency > worst ? latency : worst;
+      lone_put(33, 7, 31, latency);
+      worst = latency > worst ? latency : worst;
+      $display("bench: lone small puts left at most %0d cycles after their R beat", worst);
+
+      // length, local offset, remote offset
+      cases = '{'{256, 8, 0}, '{256, 0, 40}, '{200, 30, 10}, '{200, 10, 30}, '{100, 40, 0}, '{1, 0, 0}, '{63, 1, 1},
+                '{65, 63, 0}, '{127, 0, 63}, '{129, 17, 33}, '{256, 0, 0}, '{512, 63, 1}, '{64, 32, 32}};
+      queue = 0;
+      foreach (cases[i]) begin
+        void'(post(queue, 2'd0, cases[i][0], next_local(cases[i][0], cases[i][1], 32), next_remote(cases[i][0], cases[i][2])));
         queue = (queue + 1) % 16;
       end
-      @(posedge core_clk);
-    end
-  endtask
+      wait_idle(5000, "offset cases");
 
-  task automatic measure_window(int length, output real rate);
-    int start;
-    start = cycle;
-    while (!window_active) begin
-      @(posedge core_clk);
-      if (cycle - start > 20000)
-        fail("rate window never started");
-    end
-    while (window_active)
-      @(posedge core_clk);
-    rate = 100.0 * real'(window_packets) / real'(length);
-  endtask
+      // page crossings and gets
+      void'(post(1, 2'd0, 300, page_addr(5, 'hFA8), next_remote(300, 17)));
+      void'(post(2, 2'd0, 9000, page_addr(8, 'h7F3), next_remote(9000, 50)));
+      void'(post(3, 2'd1, 64, page_addr(12, 'hFE0), next_remote(64, 0)));
+      void'(post(3, 2'd1, 5000, page_addr(14, 'hF10), next_remote(5000, 7)));
+      void'(post(4, 2'd1, 1, page_addr(17, 'h3FF), next_remote(1, 63)));
+      void'(post(4, 2'd0, 4096, page_addr(18, 'h0), next_remote(4096, 0)));
+      void'(post(5, 2'd0, 4096, page_addr(20, 'h40), next_remote(4096, 3)));
+      void'(post(6, 2'd1, 8192, page_addr(22, 'h20), next_remote(8192, 60)));
+      wait_idle(8000, "page crossings");
+      local_cursor = 64'h1_E000;
 
-  // sustained full-rate puts, small-put latency, and line rate with late acks
-  task automatic test_workload();
-    real rate;
-    int  latency;
-    int  node;
-    max_cycles = 40000;
-    bring_up(64);
+      // mix under stalls
+      stress_settings();
+      for (int i = 0; i < 120; i++)
+        post_random(32, 3000, 60);
+      wait_idle(30000, "mix");
+      check_counters();
+    endtask
 
-    feeding = 1;
-    fork
-      feeder(256, -1);
-    join_none
-    cycles(1500);
-    window_length = 4000;
-    window_packets = 0;
-    window_cycles = 0;
-    window_active = 1;
-    measure_window(4000, rate);
-    $display("FIGURE line_rate_pct %0.2f", rate);
-    feeding = 0;
-    wait_idle(5000, "workload drain");
-
-    lone_put(64, 0, 0, latency);
-    $display("FIGURE put_latency_cycles %0d", latency);
-    check_counters();
-
-    // A long put keeps the count RAM's write port busy with its late acks
-    // while the short puts behind it need their initial counts written.
-    ack_delay_min = 200;
-    ack_delay_max = 200;
-    ack_combine_pct = 0;
-    local_cursor = 0;
-    void'(post(1, 2'd0, 65536, next_local(65536, 0, 64), next_remote(65536, 0)));
-    window_start_node = next_node;
-    window_length = 1000;
-    feeding = 1;
-    fork
-      feeder(256, 1);
-    join_none
-    measure_window(1000, rate);
-    $display("FIGURE line_rate_late_ack_pct %0.2f", rate);
-    feeding = 0;
-    wait_idle(5000, "late-ack drain");
-    check_counters();
-  endtask
-
-  // offsets, packet and read counts, page crossings, gets and mixes
-  task automatic test_misaligned();
-    int latency;
-    int worst;
-    int queue;
-    int cases[][3];
-    max_cycles = 50000;
-    latency_min = 20;
-    bring_up(32);
-
-    worst = 0;
-    lone_put(64, 0, 0, latency);
-    worst = latency > worst ? latency : worst;
-    lone_put(64, 0, 40, latency);
-    worst = latency > worst ? latency : worst;
-    lone_put(20, 30, 50, latency);
-    worst = latency > worst ? latency : worst;
-    lone_put(1, 63, 0, latency);
-    worst = latency > worst ? latency : worst;
-    lone_put(33, 7, 31, latency);
-    worst = latency > worst ? latency : worst;
-    $display("bench: lone small puts left at most %0d cycles after their R beat", worst);
-
-    // length, local offset, remote offset
-    cases = '{'{256, 8, 0}, '{256, 0, 40}, '{200, 30, 10}, '{200, 10, 30}, '{100, 40, 0}, '{1, 0, 0}, '{63, 1, 1},
-              '{65, 63, 0}, '{127, 0, 63}, '{129, 17, 33}, '{256, 0, 0}, '{512, 63, 1}, '{64, 32, 32}};
-    queue = 0;
-    foreach (cases[i]) begin
-      void'(post(queue, 2'd0, cases[i][0], next_local(cases[i][0], cases[i][1], 32), next_remote(cases[i][0], cases[i][2])));
-      queue = (queue + 1) % 16;
-    end
-    wait_idle(5000, "offset cases");
-
-    // page crossings and gets
-    void'(post(1, 2'd0, 300, page_addr(5, 'hFA8), next_remote(300, 17)));
-    void'(post(2, 2'd0, 9000, page_addr(8, 'h7F3), next_remote(9000, 50)));
-    void'(post(3, 2'd1, 64, page_addr(12, 'hFE0), next_remote(64, 0)));
-    void'(post(3, 2'd1, 5000, page_addr(14, 'hF10), next_remote(5000, 7)));
-    void'(post(4, 2'd1, 1, page_addr(17, 'h3FF), next_remote(1, 63)));
-    void'(post(4, 2'd0, 4096, page_addr(18, 'h0), next_remote(4096, 0)));
-    void'(post(5, 2'd0, 4096, page_addr(20, 'h40), next_remote(4096, 3)));
-    void'(post(6, 2'd1, 8192, page_addr(22, 'h20), next_remote(8192, 60)));
-    wait_idle(8000, "page crossings");
-    local_cursor = 64'h1_E000;
-
-    // mix under stalls
-    stress_settings();
-    for (int i = 0; i < 120; i++)
-      post_random(32, 3000, 60);
-    wait_idle(30000, "mix");
-    check_counters();
-  endtask
-
-  // long random mix with every stall
-  task automatic test_random();
-    max_cycles = 60000;
-    bring_up(32);
-    stress_settings();
-    for (int i = 0; i < 220; i++) begin
-      post_random(32, 6000, 70);
-      if (chance(10))
-        cycles(random_range(1, 200));
-    end
-    wait_idle(30000, "random mix");
-    check_counters();
-  endtask
-
-  // completion order, a full queue, 128 transfers in flight, disabled queues
-  task automatic test_queues();
-    int          nodes[$];
-    int          first;
-    int          count;
-    int          held;
-    logic [31:0] value;
-    bte_transfer t;
-    max_cycles = 60000;
-    latency_min = 10;
-    latency_max = 30;
-    bring_up(32);
-
-    // per-queue order: the later transfers are acknowledged first
-    ack_hold = 1;
-    nodes.delete();
-    nodes.push_back(post(2, 2'd0, 4096, next_local(4096, 0, 32), next_remote(4096, 0)));
-    nodes.push_back(post(2, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    nodes.push_back(post(2, 2'd0, 64, next_local(64, 5, 32), next_remote(64, 9)));
-    nodes.push_back(post(6, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    wait_sent(3000, "order case");
-    released[nodes[1]] = 1;
-    released[nodes[2]] = 1;
-    released[nodes[3]] = 1;
-    count = completions_seen;
-    cycles(300);
-    if (completions_seen != count + 1)
-      fail($sformatf("%0d completions while queue 2 waits for its oldest, expected only queue 6's", completions_seen - count));
-    ack_hold = 0;
-    released.delete();
-    wait_idle(3000, "order case");
-
-    // full queue: the 17th descriptor of queue 3 waits and blocks queue 5
-    ack_hold = 1;
-    nodes.delete();
-    for (int i = 0; i < 16; i++)
-      nodes.push_back(post(3, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    wait_sent(3000, "full queue");
-    count = desc_accepted;
-    void'(post(3, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    void'(post(5, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    cycles(300);
-    if (desc_accepted > count + 1)
-      fail("descriptor accepted behind a full queue");
-    if (desc_fifo.size() == 0)
-      fail("descriptor for queue 5 accepted while queue 3 was full");
-    first = completions_seen;
-    released[nodes[0]] = 1;
-    wait_posted(2000);
-    if (completions_seen == first)
-      fail("full queue released before its oldest completion left");
-    ack_hold = 0;
-    released.delete();
-    wait_idle(3000, "full queue");
-
-    // 128 transfers in flight, and the next two wait for an ID
-    ack_hold = 1;
-    for (int i = 0; i < 130; i++)
-      void'(post(i / 16, (i % 2) ? 2'd1 : 2'd0, 64, next_local(64, i % 64, 32), next_remote(64, 0)));
-    held = 0;
-    for (int wait_cycles = 0; wait_cycles < 8000 && held < 300; wait_cycles++) begin
-      count = model.started();
-      @(posedge core_clk);
-      held = (model.started() == count) ? held + 1 : 0;
-    end
-    if (model.started() != 128)
-      fail($sformatf("%0d transfers in flight with acknowledgments held, expected 128", model.started()));
-    reg_read_core(REG_ACTIVITY, value);
-    if (value[7:0] != 8'd128 || value[16])
-      fail($sformatf("ACTIVITY %h with 128 transfers in flight", value));
-    ack_hold = 0;
-    wait_idle(8000, "128 in flight");
-
-    // disabled queues hold their descriptors
-    set_queues(16'hFFFF & ~16'h0280);
-    for (int i = 0; i < 3; i++) begin
-      void'(post(7, 2'd0, 200, next_local(200, 3, 32), next_remote(200, 9)));
-      void'(post(1, 2'd0, 100, next_local(100, 0, 32), next_remote(100, 0)));
-    end
-    void'(post(9, 2'd1, 300, next_local(300, 0, 32), next_remote(300, 0)));
-    void'(post(9, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    cycles(600);
-    if (model.queue_list[1].size() != 0)
-      fail("queue 1 did not complete beside disabled queues");
-    if (model.queue_list[7].size() != 3 || model.queue_list[9].size() != 2)
-      fail("disabled queues lost descriptors");
-    set_queues(16'hFFFF & ~16'h0200);
-    cycles(600);
-    if (model.queue_list[7].size() != 0)
-      fail("queue 7 did not complete once enabled");
-    set_queues(16'hFFFF);
-    wait_idle(3000, "disabled queues");
-
-    // the engine disabled holds every queue
-    set_enable(0);
-    for (int i = 0; i < 4; i++)
-      void'(post(4 + i, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0)));
-    cycles(500);
-    set_enable(1);
-    wait_idle(3000, "engine disabled");
-    check_counters();
-  endtask
-
-  // access response window for a register that needs the core
-  function automatic int core_response(int start_cycle, int end_cycle);
-    int must;
-    int may;
-    int finish;
-    must = 0;
-    may = 0;
-    foreach (core_reset_starts[i]) begin
-      finish = (i < core_reset_ends.size()) ? core_reset_ends[i] : 32'h3FFF_FFFF;
-      if (core_reset_starts[i] <= end_cycle && finish + 8 >= start_cycle)
-        may = 1;
-      if (core_reset_starts[i] <= end_cycle - 8 && finish - 1 >= start_cycle + 2)
-        must = 1;
-    end
-    return must ? 1 : (may ? 2 : 0);
-  endfunction
-
-  task automatic core_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
-                             output logic [1:0] resp, output logic [31:0] rdata, output bit abandoned);
-    int start_cycle;
-    int end_cycle;
-    int rule;
-    reg_access(write, addr, data, 4'hF, resp, rdata, abandoned, start_cycle, end_cycle);
-    if (abandoned)
-      return;
-    rule = core_response(start_cycle, end_cycle);
-    if (rule == 1 && resp != SLVERR)
-      fail($sformatf("access to %h during a core reset answered %0d, expected SLVERR", addr, resp));
-    if (rule == 0 && resp != OKAY)
-      fail($sformatf("access to %h out of core reset answered %0d", addr, resp));
-    if (rule == 2 && resp != OKAY && resp != SLVERR)
-      fail($sformatf("access to %h near a core reset answered %0d", addr, resp));
-  endtask
-
-  // every register, error responses, table load then lookup
-  task automatic test_registers();
-    logic [31:0] value;
-    logic [1:0]  resp;
-    logic [63:0] entry;
-    logic [63:0] other;
-    logic [31:0] staged;
-    bit          abandoned;
-    logic [15:0] unmapped[$];
-    logic [15:0] read_only[$];
-    int          node;
-    max_cycles = 30000;
-    bready_pct = 60;
-
-    // reset values
-    reg_check(REG_ID, 32'h4254_4501);
-    reg_check(REG_CONTROL, 32'h0, 32'h1);
-    reg_check(REG_QUEUE_ENABLE, 32'h0, 32'hFFFF);
-    check_status(3'd0);
-    check_counters();
-
-    // read and write
-    reg_write(REG_CONTROL, 32'h1);
-    reg_check(REG_CONTROL, 32'h1, 32'h1);
-    reg_write(REG_CONTROL, 32'h0);
-    reg_check(REG_CONTROL, 32'h0, 32'h1);
-    reg_write(REG_QUEUE_ENABLE, 32'h0000_A5C3);
-    reg_check(REG_QUEUE_ENABLE, 32'h0000_A5C3, 32'hFFFF);
-    reg_write(REG_QUEUE_ENABLE, 32'h0000_5A3C);
-    reg_check(REG_QUEUE_ENABLE, 32'h0000_5A3C, 32'hFFFF);
-
-    // partial strobes change nothing
-    reg_write(REG_CONTROL, 32'h1, SLVERR, 4'b0111);
-    reg_check(REG_CONTROL, 32'h0, 32'h1);
-    reg_write(REG_QUEUE_ENABLE, 32'hFFFF, SLVERR, 4'b0001);
-    reg_write(REG_QUEUE_ENABLE, 32'hFFFF, SLVERR, 4'b0000);
-    reg_write(REG_QUEUE_ENABLE, 32'hFFFF, SLVERR, 4'b1110);
-    reg_check(REG_QUEUE_ENABLE, 32'h0000_5A3C, 32'hFFFF);
-
-    // read-only registers
-    read_only = '{REG_ID, REG_STATUS, REG_ACTIVITY, REG_STALE_ACKS, REG_STRAY_ACKS, REG_READ_ERRORS, REG_XLATE_FAULTS,
-                  REG_OVERCOUNTS, REG_COMPLETIONS};
-    foreach (read_only[i])
-      reg_write(read_only[i], 32'hFFFF_FFFF, SLVERR);
-    reg_check(REG_ID, 32'h4254_4501);
-    check_status(3'd0);
-    check_counters();
-
-    // unmapped addresses
-    unmapped = '{16'h0014, 16'h0018, 16'h001C, 16'h0038, 16'h003C, 16'h0100, 16'h0FFC, 16'h2000, 16'h8000, 16'hFFFC};
-    foreach (unmapped[i]) begin
-      reg_check(unmapped[i], 32'h0, 32'h0, DECERR);
-      reg_write(unmapped[i], 32'h1234_5678, DECERR);
-    end
-
-    // table read-back of every bit
-    foreach (read_only[i]) begin
-      entry = {random32(), random32()};
-      table_write((i * 61) % 512, entry);
-    end
-    table_write(0, 64'hFFFF_FFFF_FFFF_FFFF);
-    table_write(511, 64'h0);
-    table_write(256, 64'hA5A5_5A5A_0F0F_F0F0);
-    table_write(255, 64'h5A5A_A5A5_F0F0_0F0F);
-    foreach (read_only[i])
-      table_check((i * 61) % 512);
-    table_check(0);
-    table_check(511);
-    table_check(256);
-    table_check(255);
-
-    // the staging register pairs with any entry's high word
-    staged = random32();
-    reg_write(REG_TABLE + 16'(8 * 300), staged);
-    reg_write(REG_TABLE + 16'(8 * 301 + 4), 32'hC0DE_0001);
-    model.table_entry[301] = {32'hC0DE_0001, staged};
-    table_check(301);
-    table_check(0);
-    reg_write(REG_TABLE + 16'(8 * 302), 32'h1111_2222, SLVERR, 4'b0011);
-    reg_write(REG_TABLE + 16'(8 * 302 + 4), 32'h3333_4444);
-    model.table_entry[302] = {32'h3333_4444, staged};
-    table_check(302);
-    reg_write(REG_TABLE + 16'(8 * 302 + 4), 32'h5555_6666, SLVERR, 4'b1000);
-    table_check(302);
-
-    // table load, then lookup by a transfer
-    load_table(0, 8);
-    set_queues(16'hFFFF);
-    set_enable(1);
-    table_write(5, make_entry(77, 1));
-    void'(post(0, 2'd0, 256, page_addr(5, 'h100), next_remote(256, 0)));
-    void'(post(1, 2'd1, 64, page_addr(5, 'h200), next_remote(64, 0)));
-    wait_idle(3000, "lookup after load");
-    table_write(5, make_entry(99, 1));
-    void'(post(0, 2'd0, 256, page_addr(5, 'h100), next_remote(256, 0)));
-    void'(post(1, 2'd1, 64, page_addr(5, 'h200), next_remote(64, 0)));
-    wait_idle(3000, "lookup after reload");
-    reg_check(REG_ACTIVITY, 32'h0001_0000, 32'h0001_00FF);
-    check_counters();
-
-    // during a core reset: STATUS answers, the core registers give SLVERR
-    fork
-      reset_pulse(1, 0, RESET_CYCLES);
-      begin
-        cycles(3);
-        reg_check(REG_STATUS, 32'h0, 32'h1);
-        core_access(0, REG_COMPLETIONS, 32'h0, resp, value, abandoned);
-        core_access(1, REG_TABLE + 16'(8 * 400 + 4), 32'h1, resp, value, abandoned);
-        reg_write(REG_CONTROL, 32'h1);
-        reg_check(REG_CONTROL, 32'h1, 32'h1);
+    // long random mix with every stall
+    task test_random();
+      max_cycles = 60000;
+      bring_up(32);
+      stress_settings();
+      for (int i = 0; i < 220; i++) begin
+        post_random(32, 6000, 70);
+        if (chance(10))
+          cycles(random_range(1, 200));
       end
-    join
-    table_write(400, make_entry(400, 1));
-    core_access(0, REG_ACTIVITY, 32'h0, resp, value, abandoned);
-    check_status(3'd1);
-    table_check(5);
-    check_counters();
-  endtask
+      wait_idle(30000, "random mix");
+      check_counters();
+    endtask
 
-  // acknowledgment accounting, R errors, translation faults, bad descriptors
-  task automatic test_errors();
-    bte_transfer t;
-    int          node;
-    int          count;
-    logic [63:0] pa;
-    logic [2:0]  wrong;
-    max_cycles = 50000;
-    latency_min = 10;
-    latency_max = 40;
-    bring_up(32);
+    // completion order, a full queue, 128 transfers in flight, disabled queues
+    task test_queues();
+      int          nodes[$];
+      int          first;
+      int          count;
+      int          held;
+      logic [31:0] value;
+      bte_transfer t;
+      max_cycles = 60000;
+      latency_min = 10;
+      latency_max = 30;
+      bring_up(32);
 
-    // invalid descriptors
-    void'(post(0, 2'd2, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    void'(post(0, 2'd3, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    void'(post(1, 2'd0, 0, next_local(64, 0, 32), next_remote(64, 0)));
-    void'(post(1, 2'd1, 0, next_local(64, 0, 32), next_remote(64, 0)));
-    void'(post(1, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    wait_idle(2000, "invalid descriptors");
-
-    // translation faults on the first page and at a crossing
-    table_write(40, make_entry(40, 0));
-    table_write(41, make_entry(41, 1));
-    table_write(42, make_entry(42, 0));
-    void'(post(2, 2'd0, 256, page_addr(40, 'h100), next_remote(256, 0)));
-    void'(post(2, 2'd1, 100, page_addr(40, 'h800), next_remote(100, 0)));
-    void'(post(3, 2'd0, 600, page_addr(41, 'hF00), next_remote(600, 5)));
-    void'(post(3, 2'd1, 300, page_addr(41, 'hF80), next_remote(300, 0)));
-    void'(post(3, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    wait_idle(3000, "translation faults");
-    check_counters();
-
-    // R errors poison every packet that takes bytes from the line
-    void'(model.translate(page_addr(10, 'h40), pa));
-    model.error_line[pa] = 1;
-    void'(model.translate(page_addr(11, 'h80), pa));
-    model.error_line[pa] = 1;
-    void'(post(4, 2'd0, 256, page_addr(10, 'h0), next_remote(256, 0)));
-    void'(post(4, 2'd0, 256, page_addr(11, 'h60), next_remote(256, 16)));
-    void'(post(5, 2'd0, 64, page_addr(12, 'h0), next_remote(64, 0)));
-    wait_idle(3000, "read errors");
-    check_counters();
-    model.error_line.delete();
-
-    // over-count: a 128-byte acknowledgment as the last of 256 bytes
-    ack_hold = 1;
-    node = post(5, 2'd0, 256, next_local(256, 0, 32), next_remote(256, 0));
-    wait_sent(3000, "over-count");
-    t = transfer_of(node);
-    drop_acks(node);
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    ack_inject.push_back(ack_word(t, 128, t.generation));
-    wait_idle(2000, "over-count");
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(500, "ack after over-count");
-
-    // duplicate before the last: early completion, then a stray
-    node = post(6, 2'd0, 192, next_local(192, 0, 32), next_remote(192, 0));
-    wait_sent(3000, "duplicate");
-    t = transfer_of(node);
-    drop_acks(node);
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(2000, "duplicate");
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(500, "ack after duplicate");
-
-    // duplicate that over-counts: packets of 40 and 64 bytes
-    node = post(6, 2'd0, 104, next_local(104, 0, 32), next_remote(104, 24));
-    wait_sent(3000, "duplicate over-count");
-    t = transfer_of(node);
-    drop_acks(node);
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(2000, "duplicate over-count");
-    ack_inject.push_back(ack_word(t, 40, t.generation));
-    wait_idle(500, "ack after duplicate over-count");
-
-    // duplicate of the last acknowledgment
-    node = post(7, 2'd1, 128, next_local(128, 0, 32), next_remote(128, 0));
-    wait_sent(3000, "duplicate last");
-    t = transfer_of(node);
-    drop_acks(node);
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(2000, "duplicate last");
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(500, "ack after duplicate last");
-
-    // stray acknowledgments for idle IDs
-    for (int i = 0; i < 3; i++)
-      ack_inject.push_back({32'h0, 16'd64, 6'h0, model.generation, 7'(random32())});
-    wait_idle(500, "stray");
-
-    // old generation for a live ID, and for idle IDs
-    node = post(8, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0));
-    wait_sent(3000, "old generation");
-    t = transfer_of(node);
-    wrong = model.generation + 3'd5;
-    ack_inject.push_back(ack_word(t, 64, wrong));
-    ack_inject.push_back(ack_word(t, 128, wrong));
-    count = model.stale_exact;
-    cycles(50);
-    if (model.stale_exact != count + 2 || t.retired)
-      fail("old-generation acknowledgments not taken as stale");
-    ack_hold = 0;
-    wait_idle(2000, "old generation");
-    ack_inject.push_back({32'h0, 16'd64, 6'h0, model.generation + 3'd1, 7'd3});
-    wait_idle(500, "old generation idle");
-    check_counters();
-
-    // two acknowledgments of one transfer in consecutive cycles
-    ack_hold = 1;
-    ack_combine_pct = 0;
-    node = post(9, 2'd0, 1024, next_local(1024, 0, 32), next_remote(1024, 0));
-    wait_sent(3000, "consecutive acks");
-    released[node] = 1;
-    wait_idle(2000, "consecutive acks");
-    ack_hold = 0;
-    released.delete();
-
-    // first acknowledgments that race the initial counts
-    latency_min = 1;
-    latency_max = 3;
-    ack_delay_min = 0;
-    ack_delay_max = 1;
-    for (int i = 0; i < 60; i++)
-      void'(post(i % 16, (i % 3 == 2) ? 2'd1 : 2'd0, (i % 4 == 0) ? 640 : 128, next_local(640, 0, 32), next_remote(640, 0)));
-    wait_idle(5000, "ack races");
-    check_counters();
-  endtask
-
-  // each reset alone in mid-traffic, both together, generation rules
-  task automatic start_traffic(int count);
-    for (int i = 0; i < count; i++)
-      post_random(32, 2048, 70);
-  endtask
-
-  task automatic wait_busy(int timeout);
-    int start;
-    start = cycle;
-    while (!(reads.size() >= 3 && ack_pending.size() >= 3)) begin
-      @(posedge core_clk);
-      if (cycle - start > timeout)
-        fail("traffic never had reads and acknowledgments outstanding together");
-    end
-  endtask
-
-  task automatic test_resets();
-    logic [31:0] value;
-    logic [1:0]  resp;
-    bit          abandoned;
-    int          stale_before;
-    max_cycles = 60000;
-    check_status(3'd0);
-    bring_up(32);
-    latency_min = 20;
-    latency_max = 48;
-    ack_delay_min = 60;
-    ack_delay_max = 200;
-
-    // core reset alone with reads and acknowledgments outstanding
-    start_traffic(30);
-    wait_busy(4000);
-    fork
-      reset_pulse(1, 0, RESET_CYCLES);
-      begin
-        cycles(3);
-        reg_check(REG_STATUS, 32'h0, 32'h1);
-        core_access(0, REG_STALE_ACKS, 32'h0, resp, value, abandoned);
-        core_access(1, REG_TABLE + 16'(8 * 450 + 4), 32'h0, resp, value, abandoned);
-        start_traffic(4);
-      end
-    join
-    core_access(0, REG_TABLE + 16'(8 * 3), 32'h0, resp, value, abandoned);
-    if (resp == OKAY && value != model.table_entry[3][31:0])
-      fail("table entry lost at a core reset");
-    start_traffic(10);
-    wait_idle(20000, "after core reset");
-    if (model.stale_exact + model.stale_or_stray == 0)
-      fail("no old-generation acknowledgment reached the engine after the core reset");
-    table_write(450, make_entry(450, 1));
-    check_status(3'd1);
-    check_counters();
-
-    // control reset alone: transfers in flight finish, nothing new starts
-    start_traffic(30);
-    wait_busy(4000);
-    fork
-      reset_pulse(0, 1, RESET_CYCLES);
-      begin
-        cycles(4);
-        start_traffic(4);
-      end
-    join
-    reg_check(REG_CONTROL, 32'h0, 32'h1);
-    reg_check(REG_QUEUE_ENABLE, 32'h0, 32'hFFFF);
-    check_status(3'd1);
-    cycles(800);
-    foreach (model.live[i])
-      if (model.live[i].packets_seen > 0)
-        fail($sformatf("transfer %0d in flight at the control reset did not finish", model.live[i].serial));
-    set_queues(16'hFFFF);
-    set_enable(1);
-    wait_idle(20000, "after control reset");
-    check_counters();
-
-    // both together
-    start_traffic(30);
-    wait_busy(4000);
-    fork
-      reset_pulse(1, 1, RESET_CYCLES);
-      begin
-        cycles(2);
-        start_traffic(3);
-      end
-    join
-    check_status(3'd0);
-    bring_up(32);
-    start_traffic(10);
-    wait_idle(20000, "after both resets");
-    check_counters();
-
-    // the generation counts core resets alone, modulo 8
-    ack_delay_min = 4;
-    ack_delay_max = 30;
-    for (int i = 1; i <= 9; i++) begin
-      reset_pulse(1, 0, RESET_CYCLES);
-      check_status(3'(i));
-      void'(post(i % 16, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0)));
-      wait_idle(2000, "generation step");
-    end
-    reset_pulse(0, 1, RESET_CYCLES);
-    check_status(3'd1);
-    set_queues(16'hFFFF);
-    set_enable(1);
-    void'(post(0, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    wait_idle(2000, "after last control reset");
-    check_counters();
-  endtask
-
-  // A reset of either domain in each cycle of a table access, with the
-  // handshake toggles at 1 when the access starts.
-  task automatic table_access_count_odd();
-    logic [31:0] value;
-    if (table_accesses % 2 == 0) begin
-      reg_read_core(REG_TABLE + 16'(8 * 500), value);
-      if (value != model.table_entry[500][31:0])
-        fail("table entry 500 changed");
-    end
-  endtask
-
-  task automatic table_reset_case(bit core, bit write, int delay, int index);
-    logic [63:0] old_entry;
-    logic [63:0] new_entry;
-    logic [63:0] seen;
-    logic [31:0] value;
-    logic [1:0]  resp;
-    bit          abandoned;
-    int          start_cycle;
-    int          end_cycle;
-    int          rule;
-    bit          started;
-
-    table_write(index, make_entry(index, 1));
-    old_entry = model.table_entry[index];
-    new_entry = make_entry(index, 1);
-    table_access_count_odd();
-    if (write)
-      reg_write(REG_TABLE + 16'(8 * index), new_entry[31:0]);
-
-    started = 0;
-    fork
-      begin
-        reg_access(write, REG_TABLE + 16'(8 * index + 4), new_entry[63:32], 4'hF, resp, value, abandoned, start_cycle, end_cycle);
-      end
-      begin
-        while (!axil_write_active && !axil_read_active)
-          @(negedge core_clk);
-        repeat (delay) @(negedge core_clk);
-        reset_pulse(core, !core, RESET_CYCLES);
-      end
-    join
-
-    // what the interrupted access may have done
-    if (!abandoned) begin
-      rule = core ? core_response(start_cycle, end_cycle) : 0;
-      if (rule == 1 && resp != SLVERR)
-        fail($sformatf("table access hit by a core reset %0d cycles in answered %0d", delay, resp));
-      if (rule == 0 && resp != OKAY)
-        fail($sformatf("table access %0d cycles before a reset answered %0d", delay, resp));
-      if (!write && resp == OKAY && value != old_entry[63:32])
-        fail($sformatf("table read beside a reset gave %h, expected %h", value, old_entry[63:32]));
-    end
-
-    // first access after the reset, then the neighbours
-    reg_read_core(REG_TABLE + 16'(8 * index + 4), value);
-    seen[63:32] = value;
-    reg_read_core(REG_TABLE + 16'(8 * index), value);
-    seen[31:0] = value;
-    if (seen != old_entry && !(write && seen == new_entry))
-      fail($sformatf("entry %0d is %h after a reset %0d cycles into a table %s, expected %h%s", index, seen, delay,
-                     write ? "write" : "read", old_entry, write ? $sformatf(" or %h", new_entry) : ""));
-    if (write && !abandoned && resp == OKAY && seen != new_entry)
-      fail($sformatf("entry %0d lost a write that was answered OKAY", index));
-    model.table_entry[index] = seen;
-    table_check(0);
-    table_check(500);
-    table_write(index, make_entry(index, 1));
-    table_check(index);
-  endtask
-
-  task automatic test_handshake_reset();
-    int          length;
-    logic [1:0]  resp;
-    logic [31:0] value;
-    bit          abandoned;
-    int          start_cycle;
-    int          end_cycle;
-    max_cycles = 60000;
-    table_write(0, make_entry(0, 1));
-    table_write(500, make_entry(500, 1));
-
-    // the access length sets the sweep
-    reg_access(1, REG_TABLE + 16'(8 * 500 + 4), model.table_entry[500][63:32], 4'hF, resp, value, abandoned,
-               start_cycle, end_cycle);
-    length = end_cycle - start_cycle;
-    $display("bench: a table write takes %0d core cycles", length);
-    for (int delay = 0; delay <= length + 2; delay++) begin
-      table_reset_case(1, 1, delay, 1 + delay);
-      table_reset_case(0, 1, delay, 101 + delay);
-      table_reset_case(1, 0, delay, 201 + delay);
-      table_reset_case(0, 0, delay, 301 + delay);
-    end
-    check_status(3'(2 * (length + 3)));
-  endtask
-
-  // counterexamples of the protocol models, at the ports
-  task automatic expect_id(int node, int id, string what);
-    bte_transfer t;
-    t = transfer_of(node);
-    if (t == null)
-      fail($sformatf("%s: transfer not posted", what));
-    else if (!t.id_bound)
-      fail($sformatf("%s: transfer not started", what));
-    else if (int'(t.id) != id)
-      fail($sformatf("%s: transfer took ID %0d, expected %0d since IDs are taken in sequence from 0 after a core reset", what, t.id, id));
-  endtask
-
-  task automatic test_model_cases();
-    bte_transfer t;
-    bte_transfer poisoned;
-    bte_transfer waiting;
-    int          node;
-    int          old_node;
-    int          new_node;
-    int          count;
-    logic [63:0] pa;
-    max_cycles = 90000;
-    latency_min = 10;
-    latency_max = 20;
-    ack_combine_pct = 0;
-    bring_up(32);
-    table_write(44, make_entry(44, 1));
-    table_write(45, make_entry(45, 0));
-
-    // CE-T1: ID 5 keeps a count of 64 from its last use, then restarts
-    // with 128 bytes of which 64 are withheld by a fault
-    reset_pulse(1, 0, RESET_CYCLES);
-    for (int i = 0; i < 6; i++)
-      void'(post(i, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0)));
-    wait_idle(3000, "CE-T1 setup");
-    reset_pulse(1, 0, RESET_CYCLES);
-    for (int i = 0; i < 5; i++)
-      void'(post(i, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    node = post(6, 2'd0, 128, page_addr(44, 'hFC0), next_remote(128, 0));
-    ack_delay_min = 10;
-    ack_delay_max = 10;
-    cycles(1);
-    while (desc_fifo.size() > 0)
-      @(posedge core_clk);
-    cycles(200);
-    expect_id(node, 5, "CE-T1");
-    wait_idle(3000, "CE-T1");
-    check_counters();
-
-    // CE-T2: starts, withheld bytes and a burst of write-backs together
-    ack_delay_min = 0;
-    ack_delay_max = 0;
-    for (int round = 0; round < 4; round++) begin
+      // per-queue order: the later transfers are acknowledged first
       ack_hold = 1;
-      for (int i = 0; i < 3; i++)
-        void'(post(i, 2'd0, 256, next_local(256, 0, 32), next_remote(256, 0)));
-      wait_sent(3000, "CE-T2 setup");
+      nodes.delete();
+      nodes.push_back(post(2, 2'd0, 4096, next_local(4096, 0, 32), next_remote(4096, 0)));
+      nodes.push_back(post(2, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      nodes.push_back(post(2, 2'd0, 64, next_local(64, 5, 32), next_remote(64, 9)));
+      nodes.push_back(post(6, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      wait_sent(3000, "order case");
+      released[nodes[1]] = 1;
+      released[nodes[2]] = 1;
+      released[nodes[3]] = 1;
+      count = completions_seen;
+      cycles(300);
+      if (completions_seen != count + 1)
+        fail($sformatf("%0d completions while queue 2 waits for its oldest, expected only queue 6's", completions_seen - count));
       ack_hold = 0;
-      for (int i = 0; i < 6; i++) begin
-        void'(post(3 + i, 2'd0, 64, next_local(64, round, 32), next_remote(64, 0)));
-        void'(post(3 + i, 2'd0, 100 + 30 * round, page_addr(44, 'hFC0 + 8 * round), next_remote(100, round)));
-        void'(post(10 + i % 6, 2'd1, 0, next_local(64, 0, 32), next_remote(64, 0)));
+      released.delete();
+      wait_idle(3000, "order case");
+
+      // full queue: the 17th descriptor of queue 3 waits and blocks queue 5
+      ack_hold = 1;
+      nodes.delete();
+      for (int i = 0; i < 16; i++)
+        nodes.push_back(post(3, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      wait_sent(3000, "full queue");
+      count = desc_accepted;
+      void'(post(3, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      void'(post(5, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      cycles(300);
+      if (desc_accepted > count + 1)
+        fail("descriptor accepted behind a full queue");
+      if (desc_fifo.size() == 0)
+        fail("descriptor for queue 5 accepted while queue 3 was full");
+      first = completions_seen;
+      released[nodes[0]] = 1;
+      wait_posted(2000);
+      if (completions_seen == first)
+        fail("full queue released before its oldest completion left");
+      ack_hold = 0;
+      released.delete();
+      wait_idle(3000, "full queue");
+
+      // 128 transfers in flight, and the next two wait for an ID
+      ack_hold = 1;
+      for (int i = 0; i < 130; i++)
+        void'(post(i / 16, (i % 2) ? 2'd1 : 2'd0, 64, next_local(64, i % 64, 32), next_remote(64, 0)));
+      held = 0;
+      for (int wait_cycles = 0; wait_cycles < 8000 && held < 300; wait_cycles++) begin
+        count = model.started();
+        @(posedge core_clk);
+        held = (model.started() == count) ? held + 1 : 0;
       end
-      wait_idle(5000, "CE-T2");
-    end
-    check_counters();
+      if (model.started() != 128)
+        fail($sformatf("%0d transfers in flight with acknowledgments held, expected 128", model.started()));
+      reg_read_core(REG_ACTIVITY, value);
+      if (value[7:0] != 8'd128 || value[16])
+        fail($sformatf("ACTIVITY %h with 128 transfers in flight", value));
+      ack_hold = 0;
+      wait_idle(8000, "128 in flight");
 
-    // CE-T3: an acknowledgment right behind the one that completes its ID
-    ack_delay_min = 4;
-    ack_delay_max = 30;
-    ack_hold = 1;
-    node = post(0, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
-    wait_sent(2000, "CE-T3");
-    t = transfer_of(node);
-    drop_acks(node);
-    count = model.stray_exact;
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(1000, "CE-T3");
-    if (model.stray_exact != count + 1)
-      fail("CE-T3: second acknowledgment not taken as stray");
+      // disabled queues hold their descriptors
+      set_queues(16'hFFFF & ~16'h0280);
+      for (int i = 0; i < 3; i++) begin
+        void'(post(7, 2'd0, 200, next_local(200, 3, 32), next_remote(200, 9)));
+        void'(post(1, 2'd0, 100, next_local(100, 0, 32), next_remote(100, 0)));
+      end
+      void'(post(9, 2'd1, 300, next_local(300, 0, 32), next_remote(300, 0)));
+      void'(post(9, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      cycles(600);
+      if (model.queue_list[1].size() != 0)
+        fail("queue 1 did not complete beside disabled queues");
+      if (model.queue_list[7].size() != 3 || model.queue_list[9].size() != 2)
+        fail("disabled queues lost descriptors");
+      set_queues(16'hFFFF & ~16'h0200);
+      cycles(600);
+      if (model.queue_list[7].size() != 0)
+        fail("queue 7 did not complete once enabled");
+      set_queues(16'hFFFF);
+      wait_idle(3000, "disabled queues");
 
-    // CE-M1: line 0 acknowledged twice, then line 1 is stray
-    node = post(0, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0));
-    wait_sent(2000, "CE-M1");
-    t = transfer_of(node);
-    drop_acks(node);
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(1000, "CE-M1");
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(1000, "CE-M1 stray");
+      // the engine disabled holds every queue
+      set_enable(0);
+      for (int i = 0; i < 4; i++)
+        void'(post(4 + i, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0)));
+      cycles(500);
+      set_enable(1);
+      wait_idle(3000, "engine disabled");
+      check_counters();
+    endtask
 
-    // CE-M2: a first acknowledgment of 128 completes, one of 192 over-counts
-    node = post(1, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0));
-    wait_sent(2000, "CE-M2");
-    t = transfer_of(node);
-    drop_acks(node);
-    ack_inject.push_back(ack_word(t, 128, t.generation));
-    wait_idle(1000, "CE-M2");
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(1000, "CE-M2 stray");
-    node = post(1, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0));
-    wait_sent(2000, "CE-M2 over-count");
-    t = transfer_of(node);
-    drop_acks(node);
-    ack_inject.push_back(ack_word(t, 192, t.generation));
-    wait_idle(1000, "CE-M2 over-count");
-    ack_inject.push_back(ack_word(t, 64, t.generation));
-    wait_idle(1000, "CE-M2 over-count stray");
-    ack_hold = 0;
-    check_counters();
+    // access response window for a register that needs the core
+    function int core_response(int start_cycle, int end_cycle);
+      int must;
+      int may;
+      int finish;
+      must = 0;
+      may = 0;
+      foreach (core_reset_starts[i]) begin
+        finish = (i < core_reset_ends.size()) ? core_reset_ends[i] : 32'h3FFF_FFFF;
+        if (core_reset_starts[i] <= end_cycle && finish + 8 >= start_cycle)
+          may = 1;
+        if (core_reset_starts[i] <= end_cycle - 8 && finish - 1 >= start_cycle + 2)
+          must = 1;
+      end
+      return must ? 1 : (may ? 2 : 0);
+    endfunction
 
-    // CE-M3: a poisoned transfer keeps its ID until its count reaches zero
-    node = post(0, 2'd0, 128, page_addr(20, 'h0), next_remote(128, 0));
-    void'(model.translate(page_addr(20, 'h0), pa));
-    model.error_line[pa] = 1;
-    withheld[node] = 1;
-    wait_sent(2000, "CE-M3");
-    poisoned = transfer_of(node);
-    for (int i = 0; i < 127; i++)
-      void'(post(1 + i % 15, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    count = 0;
-    while (model.live.size() > 1 || desc_fifo.size() > 0 || desc_valid) begin
-      @(posedge core_clk);
-      count = count + 1;
-      if (count > 20000)
-        fail("CE-M3: the 127 transfers did not complete");
-    end
-    new_node = post(1, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
-    cycles(400);
-    waiting = transfer_of(new_node);
-    if (waiting == null)
-      fail("CE-M3: transfer not posted");
-    else if (waiting.id_bound || waiting.packets_seen > 0)
-      fail("CE-M3: a transfer started while the poisoned transfer held the next ID");
-    withheld.delete(node);
-    wait_idle(3000, "CE-M3");
-    if (waiting.id != poisoned.id)
-      fail($sformatf("CE-M3: the waiting transfer took ID %0d, expected the poisoned transfer's %0d", waiting.id, poisoned.id));
-    model.error_line.delete();
-    check_counters();
+    task core_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                     output logic [1:0] resp, output logic [31:0] rdata, output bit abandoned);
+      int start_cycle;
+      int end_cycle;
+      int rule;
+      reg_access(write, addr, data, 4'hF, resp, rdata, abandoned, start_cycle, end_cycle);
+      if (abandoned)
+        return;
+      rule = core_response(start_cycle, end_cycle);
+      if (rule == 1 && resp != SLVERR)
+        fail($sformatf("access to %h during a core reset answered %0d, expected SLVERR", addr, resp));
+      if (rule == 0 && resp != OKAY)
+        fail($sformatf("access to %h out of core reset answered %0d", addr, resp));
+      if (rule == 2 && resp != OKAY && resp != SLVERR)
+        fail($sformatf("access to %h near a core reset answered %0d", addr, resp));
+    endtask
 
-    // CE-M4: an acknowledgment held over seven core resets stays stale
-    old_node = post(2, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
-    withheld[old_node] = 1;
-    wait_sent(2000, "CE-M4");
-    for (int i = 0; i < 7; i++) begin
+    // every register, error responses, table load then lookup
+    task test_registers();
+      logic [31:0] value;
+      logic [1:0]  resp;
+      logic [63:0] entry;
+      logic [63:0] other;
+      logic [31:0] staged;
+      bit          abandoned;
+      logic [15:0] unmapped[$];
+      logic [15:0] read_only[$];
+      int          node;
+      max_cycles = 30000;
+      bready_pct = 60;
+
+      // reset values
+      reg_check(REG_ID, 32'h4254_4501);
+      reg_check(REG_CONTROL, 32'h0, 32'h1);
+      reg_check(REG_QUEUE_ENABLE, 32'h0, 32'hFFFF);
+      check_status(3'd0);
+      check_counters();
+
+      // read and write
+      reg_write(REG_CONTROL, 32'h1);
+      reg_check(REG_CONTROL, 32'h1, 32'h1);
+      reg_write(REG_CONTROL, 32'h0);
+      reg_check(REG_CONTROL, 32'h0, 32'h1);
+      reg_write(REG_QUEUE_ENABLE, 32'h0000_A5C3);
+      reg_check(REG_QUEUE_ENABLE, 32'h0000_A5C3, 32'hFFFF);
+      reg_write(REG_QUEUE_ENABLE, 32'h0000_5A3C);
+      reg_check(REG_QUEUE_ENABLE, 32'h0000_5A3C, 32'hFFFF);
+
+      // partial strobes change nothing
+      reg_write(REG_CONTROL, 32'h1, SLVERR, 4'b0111);
+      reg_check(REG_CONTROL, 32'h0, 32'h1);
+      reg_write(REG_QUEUE_ENABLE, 32'hFFFF, SLVERR, 4'b0001);
+      reg_write(REG_QUEUE_ENABLE, 32'hFFFF, SLVERR, 4'b0000);
+      reg_write(REG_QUEUE_ENABLE, 32'hFFFF, SLVERR, 4'b1110);
+      reg_check(REG_QUEUE_ENABLE, 32'h0000_5A3C, 32'hFFFF);
+
+      // read-only registers
+      read_only = '{REG_ID, REG_STATUS, REG_ACTIVITY, REG_STALE_ACKS, REG_STRAY_ACKS, REG_READ_ERRORS, REG_XLATE_FAULTS,
+                    REG_OVERCOUNTS, REG_COMPLETIONS};
+      foreach (read_only[i])
+        reg_write(read_only[i], 32'hFFFF_FFFF, SLVERR);
+      reg_check(REG_ID, 32'h4254_4501);
+      check_status(3'd0);
+      check_counters();
+
+      // unmapped addresses
+      unmapped = '{16'h0014, 16'h0018, 16'h001C, 16'h0038, 16'h003C, 16'h0100, 16'h0FFC, 16'h2000, 16'h8000, 16'hFFFC};
+      foreach (unmapped[i]) begin
+        reg_check(unmapped[i], 32'h0, 32'h0, DECERR);
+        reg_write(unmapped[i], 32'h1234_5678, DECERR);
+      end
+
+      // table read-back of every bit
+      foreach (read_only[i]) begin
+        entry = {random32(), random32()};
+        table_write((i * 61) % 512, entry);
+      end
+      table_write(0, 64'hFFFF_FFFF_FFFF_FFFF);
+      table_write(511, 64'h0);
+      table_write(256, 64'hA5A5_5A5A_0F0F_F0F0);
+      table_write(255, 64'h5A5A_A5A5_F0F0_0F0F);
+      foreach (read_only[i])
+        table_check((i * 61) % 512);
+      table_check(0);
+      table_check(511);
+      table_check(256);
+      table_check(255);
+
+      // the staging register pairs with any entry's high word
+      staged = random32();
+      reg_write(REG_TABLE + 16'(8 * 300), staged);
+      reg_write(REG_TABLE + 16'(8 * 301 + 4), 32'hC0DE_0001);
+      model.table_entry[301] = {32'hC0DE_0001, staged};
+      table_check(301);
+      table_check(0);
+      reg_write(REG_TABLE + 16'(8 * 302), 32'h1111_2222, SLVERR, 4'b0011);
+      reg_write(REG_TABLE + 16'(8 * 302 + 4), 32'h3333_4444);
+      model.table_entry[302] = {32'h3333_4444, staged};
+      table_check(302);
+      reg_write(REG_TABLE + 16'(8 * 302 + 4), 32'h5555_6666, SLVERR, 4'b1000);
+      table_check(302);
+
+      // table load, then lookup by a transfer
+      load_table(0, 8);
+      set_queues(16'hFFFF);
+      set_enable(1);
+      table_write(5, make_entry(77, 1));
+      void'(post(0, 2'd0, 256, page_addr(5, 'h100), next_remote(256, 0)));
+      void'(post(1, 2'd1, 64, page_addr(5, 'h200), next_remote(64, 0)));
+      wait_idle(3000, "lookup after load");
+      table_write(5, make_entry(99, 1));
+      void'(post(0, 2'd0, 256, page_addr(5, 'h100), next_remote(256, 0)));
+      void'(post(1, 2'd1, 64, page_addr(5, 'h200), next_remote(64, 0)));
+      wait_idle(3000, "lookup after reload");
+      reg_check(REG_ACTIVITY, 32'h0001_0000, 32'h0001_00FF);
+      check_counters();
+
+      // during a core reset: STATUS answers, the core registers give SLVERR
+      fork
+        reset_pulse(1, 0, RESET_CYCLES);
+        begin
+          cycles(3);
+          reg_check(REG_STATUS, 32'h0, 32'h1);
+          core_access(0, REG_COMPLETIONS, 32'h0, resp, value, abandoned);
+          core_access(1, REG_TABLE + 16'(8 * 400 + 4), 32'h1, resp, value, abandoned);
+          reg_write(REG_CONTROL, 32'h1);
+          reg_check(REG_CONTROL, 32'h1, 32'h1);
+        end
+      join
+      table_write(400, make_entry(400, 1));
+      core_access(0, REG_ACTIVITY, 32'h0, resp, value, abandoned);
+      check_status(3'd1);
+      table_check(5);
+      check_counters();
+    endtask
+
+    // acknowledgment accounting, R errors, translation faults, bad descriptors
+    task test_errors();
+      bte_transfer t;
+      int          node;
+      int          count;
+      logic [63:0] pa;
+      logic [2:0]  wrong;
+      max_cycles = 50000;
+      latency_min = 10;
+      latency_max = 40;
+      bring_up(32);
+
+      // invalid descriptors
+      void'(post(0, 2'd2, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      void'(post(0, 2'd3, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      void'(post(1, 2'd0, 0, next_local(64, 0, 32), next_remote(64, 0)));
+      void'(post(1, 2'd1, 0, next_local(64, 0, 32), next_remote(64, 0)));
+      void'(post(1, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      wait_idle(2000, "invalid descriptors");
+
+      // translation faults on the first page and at a crossing
+      table_write(40, make_entry(40, 0));
+      table_write(41, make_entry(41, 1));
+      table_write(42, make_entry(42, 0));
+      void'(post(2, 2'd0, 256, page_addr(40, 'h100), next_remote(256, 0)));
+      void'(post(2, 2'd1, 100, page_addr(40, 'h800), next_remote(100, 0)));
+      void'(post(3, 2'd0, 600, page_addr(41, 'hF00), next_remote(600, 5)));
+      void'(post(3, 2'd1, 300, page_addr(41, 'hF80), next_remote(300, 0)));
+      void'(post(3, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      wait_idle(3000, "translation faults");
+      check_counters();
+
+      // R errors poison every packet that takes bytes from the line
+      void'(model.translate(page_addr(10, 'h40), pa));
+      model.error_line[pa] = 1;
+      void'(model.translate(page_addr(11, 'h80), pa));
+      model.error_line[pa] = 1;
+      void'(post(4, 2'd0, 256, page_addr(10, 'h0), next_remote(256, 0)));
+      void'(post(4, 2'd0, 256, page_addr(11, 'h60), next_remote(256, 16)));
+      void'(post(5, 2'd0, 64, page_addr(12, 'h0), next_remote(64, 0)));
+      wait_idle(3000, "read errors");
+      check_counters();
+      model.error_line.delete();
+
+      // over-count: a 128-byte acknowledgment as the last of 256 bytes
+      ack_hold = 1;
+      node = post(5, 2'd0, 256, next_local(256, 0, 32), next_remote(256, 0));
+      wait_sent(3000, "over-count");
+      t = transfer_of(node);
+      drop_acks(node);
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      ack_inject.push_back(ack_word(t, 128, t.generation));
+      wait_idle(2000, "over-count");
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(500, "ack after over-count");
+
+      // duplicate before the last: early completion, then a stray
+      node = post(6, 2'd0, 192, next_local(192, 0, 32), next_remote(192, 0));
+      wait_sent(3000, "duplicate");
+      t = transfer_of(node);
+      drop_acks(node);
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(2000, "duplicate");
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(500, "ack after duplicate");
+
+      // duplicate that over-counts: packets of 40 and 64 bytes
+      node = post(6, 2'd0, 104, next_local(104, 0, 32), next_remote(104, 24));
+      wait_sent(3000, "duplicate over-count");
+      t = transfer_of(node);
+      drop_acks(node);
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(2000, "duplicate over-count");
+      ack_inject.push_back(ack_word(t, 40, t.generation));
+      wait_idle(500, "ack after duplicate over-count");
+
+      // duplicate of the last acknowledgment
+      node = post(7, 2'd1, 128, next_local(128, 0, 32), next_remote(128, 0));
+      wait_sent(3000, "duplicate last");
+      t = transfer_of(node);
+      drop_acks(node);
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(2000, "duplicate last");
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(500, "ack after duplicate last");
+
+      // stray acknowledgments for idle IDs
+      for (int i = 0; i < 3; i++)
+        ack_inject.push_back({32'h0, 16'd64, 6'h0, model.generation, 7'(random32())});
+      wait_idle(500, "stray");
+
+      // old generation for a live ID, and for idle IDs
+      node = post(8, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0));
+      wait_sent(3000, "old generation");
+      t = transfer_of(node);
+      wrong = model.generation + 3'd5;
+      ack_inject.push_back(ack_word(t, 64, wrong));
+      ack_inject.push_back(ack_word(t, 128, wrong));
+      count = model.stale_exact;
+      cycles(50);
+      if (model.stale_exact != count + 2 || t.retired)
+        fail("old-generation acknowledgments not taken as stale");
+      ack_hold = 0;
+      wait_idle(2000, "old generation");
+      ack_inject.push_back({32'h0, 16'd64, 6'h0, model.generation + 3'd1, 7'd3});
+      wait_idle(500, "old generation idle");
+      check_counters();
+
+      // two acknowledgments of one transfer in consecutive cycles
+      ack_hold = 1;
+      ack_combine_pct = 0;
+      node = post(9, 2'd0, 1024, next_local(1024, 0, 32), next_remote(1024, 0));
+      wait_sent(3000, "consecutive acks");
+      released[node] = 1;
+      wait_idle(2000, "consecutive acks");
+      ack_hold = 0;
+      released.delete();
+
+      // first acknowledgments that race the initial counts
+      latency_min = 1;
+      latency_max = 3;
+      ack_delay_min = 0;
+      ack_delay_max = 1;
+      for (int i = 0; i < 60; i++)
+        void'(post(i % 16, (i % 3 == 2) ? 2'd1 : 2'd0, (i % 4 == 0) ? 640 : 128, next_local(640, 0, 32), next_remote(640, 0)));
+      wait_idle(5000, "ack races");
+      check_counters();
+    endtask
+
+    // each reset alone in mid-traffic, both together, generation rules
+    task start_traffic(int count);
+      for (int i = 0; i < count; i++)
+        post_random(32, 2048, 70);
+    endtask
+
+    task wait_busy(int timeout);
+      int start;
+      start = cycle;
+      while (!(reads.size() >= 3 && ack_pending.size() >= 3)) begin
+        @(posedge core_clk);
+        if (cycle - start > timeout)
+          fail("traffic never had reads and acknowledgments outstanding together");
+      end
+    endtask
+
+    task test_resets();
+      logic [31:0] value;
+      logic [1:0]  resp;
+      bit          abandoned;
+      int          stale_before;
+      max_cycles = 60000;
+      check_status(3'd0);
+      bring_up(32);
+      latency_min = 20;
+      latency_max = 48;
+      ack_delay_min = 60;
+      ack_delay_max = 200;
+
+      // core reset alone with reads and acknowledgments outstanding
+      start_traffic(30);
+      wait_busy(4000);
+      fork
+        reset_pulse(1, 0, RESET_CYCLES);
+        begin
+          cycles(3);
+          reg_check(REG_STATUS, 32'h0, 32'h1);
+          core_access(0, REG_STALE_ACKS, 32'h0, resp, value, abandoned);
+          core_access(1, REG_TABLE + 16'(8 * 450 + 4), 32'h0, resp, value, abandoned);
+          start_traffic(4);
+        end
+      join
+      core_access(0, REG_TABLE + 16'(8 * 3), 32'h0, resp, value, abandoned);
+      if (resp == OKAY && value != model.table_entry[3][31:0])
+        fail("table entry lost at a core reset");
+      start_traffic(10);
+      wait_idle(20000, "after core reset");
+      if (model.stale_exact + model.stale_or_stray == 0)
+        fail("no old-generation acknowledgment reached the engine after the core reset");
+      table_write(450, make_entry(450, 1));
+      check_status(3'd1);
+      check_counters();
+
+      // control reset alone: transfers in flight finish, nothing new starts
+      start_traffic(30);
+      wait_busy(4000);
+      fork
+        reset_pulse(0, 1, RESET_CYCLES);
+        begin
+          cycles(4);
+          start_traffic(4);
+        end
+      join
+      reg_check(REG_CONTROL, 32'h0, 32'h1);
+      reg_check(REG_QUEUE_ENABLE, 32'h0, 32'hFFFF);
+      check_status(3'd1);
+      cycles(800);
+      foreach (model.live[i])
+        if (model.live[i].packets_seen > 0)
+          fail($sformatf("transfer %0d in flight at the control reset did not finish", model.live[i].serial));
+      set_queues(16'hFFFF);
+      set_enable(1);
+      wait_idle(20000, "after control reset");
+      check_counters();
+
+      // both together
+      start_traffic(30);
+      wait_busy(4000);
+      fork
+        reset_pulse(1, 1, RESET_CYCLES);
+        begin
+          cycles(2);
+          start_traffic(3);
+        end
+      join
+      check_status(3'd0);
+      bring_up(32);
+      start_traffic(10);
+      wait_idle(20000, "after both resets");
+      check_counters();
+
+      // the generation counts core resets alone, modulo 8
+      ack_delay_min = 4;
+      ack_delay_max = 30;
+      for (int i = 1; i <= 9; i++) begin
+        reset_pulse(1, 0, RESET_CYCLES);
+        check_status(3'(i));
+        void'(post(i % 16, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0)));
+        wait_idle(2000, "generation step");
+      end
+      reset_pulse(0, 1, RESET_CYCLES);
+      check_status(3'd1);
+      set_queues(16'hFFFF);
+      set_enable(1);
+      void'(post(0, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      wait_idle(2000, "after last control reset");
+      check_counters();
+    endtask
+
+    // A reset of either domain in each cycle of a table access, with the
+    // handshake toggles at 1 when the access starts.
+    task table_access_count_odd();
+      logic [31:0] value;
+      if (table_accesses % 2 == 0) begin
+        reg_read_core(REG_TABLE + 16'(8 * 500), value);
+        if (value != model.table_entry[500][31:0])
+          fail("table entry 500 changed");
+      end
+    endtask
+
+    task table_reset_case(bit core, bit write, int delay, int index);
+      logic [63:0] old_entry;
+      logic [63:0] new_entry;
+      logic [63:0] seen;
+      logic [31:0] value;
+      logic [1:0]  resp;
+      bit          abandoned;
+      int          start_cycle;
+      int          end_cycle;
+      int          rule;
+      bit          started;
+
+      table_write(index, make_entry(index, 1));
+      old_entry = model.table_entry[index];
+      new_entry = make_entry(index, 1);
+      table_access_count_odd();
+      if (write)
+        reg_write(REG_TABLE + 16'(8 * index), new_entry[31:0]);
+
+      started = 0;
+      fork
+        begin
+          reg_access(write, REG_TABLE + 16'(8 * index + 4), new_entry[63:32], 4'hF, resp, value, abandoned, start_cycle, end_cycle);
+        end
+        begin
+          while (!axil_write_active && !axil_read_active)
+            @(negedge core_clk);
+          repeat (delay) @(negedge core_clk);
+          reset_pulse(core, !core, RESET_CYCLES);
+        end
+      join
+
+      // what the interrupted access may have done
+      if (!abandoned) begin
+        rule = core ? core_response(start_cycle, end_cycle) : 0;
+        if (rule == 1 && resp != SLVERR)
+          fail($sformatf("table access hit by a core reset %0d cycles in answered %0d", delay, resp));
+        if (rule == 0 && resp != OKAY)
+          fail($sformatf("table access %0d cycles before a reset answered %0d", delay, resp));
+        if (!write && resp == OKAY && value != old_entry[63:32])
+          fail($sformatf("table read beside a reset gave %h, expected %h", value, old_entry[63:32]));
+      end
+
+      // first access after the reset, then the neighbours
+      reg_read_core(REG_TABLE + 16'(8 * index + 4), value);
+      seen[63:32] = value;
+      reg_read_core(REG_TABLE + 16'(8 * index), value);
+      seen[31:0] = value;
+      if (seen != old_entry && !(write && seen == new_entry))
+        fail($sformatf("entry %0d is %h after a reset %0d cycles into a table %s, expected %h%s", index, seen, delay,
+                       write ? "write" : "read", old_entry, write ? $sformatf(" or %h", new_entry) : ""));
+      if (write && !abandoned && resp == OKAY && seen != new_entry)
+        fail($sformatf("entry %0d lost a write that was answered OKAY", index));
+      model.table_entry[index] = seen;
+      table_check(0);
+      table_check(500);
+      table_write(index, make_entry(index, 1));
+      table_check(index);
+    endtask
+
+    task test_handshake_reset();
+      int          length;
+      logic [1:0]  resp;
+      logic [31:0] value;
+      bit          abandoned;
+      int          start_cycle;
+      int          end_cycle;
+      max_cycles = 60000;
+      table_write(0, make_entry(0, 1));
+      table_write(500, make_entry(500, 1));
+
+      // the access length sets the sweep
+      reg_access(1, REG_TABLE + 16'(8 * 500 + 4), model.table_entry[500][63:32], 4'hF, resp, value, abandoned,
+                 start_cycle, end_cycle);
+      length = end_cycle - start_cycle;
+      $display("bench: a table write takes %0d core cycles", length);
+      for (int delay = 0; delay <= length + 2; delay++) begin
+        table_reset_case(1, 1, delay, 1 + delay);
+        table_reset_case(0, 1, delay, 101 + delay);
+        table_reset_case(1, 0, delay, 201 + delay);
+        table_reset_case(0, 0, delay, 301 + delay);
+      end
+      check_status(3'(2 * (length + 3)));
+    endtask
+
+    // counterexamples of the protocol models, at the ports
+    task expect_id(int node, int id, string what);
+      bte_transfer t;
+      t = transfer_of(node);
+      if (t == null)
+        fail($sformatf("%s: transfer not posted", what));
+      else if (!t.id_bound)
+        fail($sformatf("%s: transfer not started", what));
+      else if (int'(t.id) != id)
+        fail($sformatf("%s: transfer took ID %0d, expected %0d since IDs are taken in sequence from 0 after a core reset", what, t.id, id));
+    endtask
+
+    task test_model_cases();
+      bte_transfer t;
+      bte_transfer poisoned;
+      bte_transfer waiting;
+      int          node;
+      int          old_node;
+      int          new_node;
+      int          count;
+      logic [63:0] pa;
+      max_cycles = 90000;
+      latency_min = 10;
+      latency_max = 20;
+      ack_combine_pct = 0;
+      bring_up(32);
+      table_write(44, make_entry(44, 1));
+      table_write(45, make_entry(45, 0));
+
+      // CE-T1: ID 5 keeps a count of 64 from its last use, then restarts
+      // with 128 bytes of which 64 are withheld by a fault
+      reset_pulse(1, 0, RESET_CYCLES);
+      for (int i = 0; i < 6; i++)
+        void'(post(i, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0)));
+      wait_idle(3000, "CE-T1 setup");
+      reset_pulse(1, 0, RESET_CYCLES);
+      for (int i = 0; i < 5; i++)
+        void'(post(i, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      node = post(6, 2'd0, 128, page_addr(44, 'hFC0), next_remote(128, 0));
+      ack_delay_min = 10;
+      ack_delay_max = 10;
+      cycles(1);
+      while (desc_fifo.size() > 0)
+        @(posedge core_clk);
+      cycles(200);
+      expect_id(node, 5, "CE-T1");
+      wait_idle(3000, "CE-T1");
+      check_counters();
+
+      // CE-T2: starts, withheld bytes and a burst of write-backs together
+      ack_delay_min = 0;
+      ack_delay_max = 0;
+      for (int round = 0; round < 4; round++) begin
+        ack_hold = 1;
+        for (int i = 0; i < 3; i++)
+          void'(post(i, 2'd0, 256, next_local(256, 0, 32), next_remote(256, 0)));
+        wait_sent(3000, "CE-T2 setup");
+        ack_hold = 0;
+        for (int i = 0; i < 6; i++) begin
+          void'(post(3 + i, 2'd0, 64, next_local(64, round, 32), next_remote(64, 0)));
+          void'(post(3 + i, 2'd0, 100 + 30 * round, page_addr(44, 'hFC0 + 8 * round), next_remote(100, round)));
+          void'(post(10 + i % 6, 2'd1, 0, next_local(64, 0, 32), next_remote(64, 0)));
+        end
+        wait_idle(5000, "CE-T2");
+      end
+      check_counters();
+
+      // CE-T3: an acknowledgment right behind the one that completes its ID
+      ack_delay_min = 4;
+      ack_delay_max = 30;
+      ack_hold = 1;
+      node = post(0, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
+      wait_sent(2000, "CE-T3");
+      t = transfer_of(node);
+      drop_acks(node);
+      count = model.stray_exact;
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(1000, "CE-T3");
+      if (model.stray_exact != count + 1)
+        fail("CE-T3: second acknowledgment not taken as stray");
+
+      // CE-M1: line 0 acknowledged twice, then line 1 is stray
+      node = post(0, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0));
+      wait_sent(2000, "CE-M1");
+      t = transfer_of(node);
+      drop_acks(node);
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(1000, "CE-M1");
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(1000, "CE-M1 stray");
+
+      // CE-M2: a first acknowledgment of 128 completes, one of 192 over-counts
+      node = post(1, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0));
+      wait_sent(2000, "CE-M2");
+      t = transfer_of(node);
+      drop_acks(node);
+      ack_inject.push_back(ack_word(t, 128, t.generation));
+      wait_idle(1000, "CE-M2");
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(1000, "CE-M2 stray");
+      node = post(1, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0));
+      wait_sent(2000, "CE-M2 over-count");
+      t = transfer_of(node);
+      drop_acks(node);
+      ack_inject.push_back(ack_word(t, 192, t.generation));
+      wait_idle(1000, "CE-M2 over-count");
+      ack_inject.push_back(ack_word(t, 64, t.generation));
+      wait_idle(1000, "CE-M2 over-count stray");
+      ack_hold = 0;
+      check_counters();
+
+      // CE-M3: a poisoned transfer keeps its ID until its count reaches zero
+      node = post(0, 2'd0, 128, page_addr(20, 'h0), next_remote(128, 0));
+      void'(model.translate(page_addr(20, 'h0), pa));
+      model.error_line[pa] = 1;
+      withheld[node] = 1;
+      wait_sent(2000, "CE-M3");
+      poisoned = transfer_of(node);
+      for (int i = 0; i < 127; i++)
+        void'(post(1 + i % 15, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      count = 0;
+      while (model.live.size() > 1 || desc_fifo.size() > 0 || desc_valid) begin
+        @(posedge core_clk);
+        count = count + 1;
+        if (count > 20000)
+          fail("CE-M3: the 127 transfers did not complete");
+      end
+      new_node = post(1, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
+      cycles(400);
+      waiting = transfer_of(new_node);
+      if (waiting == null)
+        fail("CE-M3: transfer not posted");
+      else if (waiting.id_bound || waiting.packets_seen > 0)
+        fail("CE-M3: a transfer started while the poisoned transfer held the next ID");
+      withheld.delete(node);
+      wait_idle(3000, "CE-M3");
+      if (waiting.id != poisoned.id)
+        fail($sformatf("CE-M3: the waiting transfer took ID %0d, expected the poisoned transfer's %0d", waiting.id, poisoned.id));
+      model.error_line.delete();
+      check_counters();
+
+      // CE-M4: an acknowledgment held over seven core resets stays stale
+      old_node = post(2, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
+      withheld[old_node] = 1;
+      wait_sent(2000, "CE-M4");
+      for (int i = 0; i < 7; i++) begin
+        reset_pulse(1, 0, RESET_CYCLES);
+        check_status(model.generation);
+      end
+      new_node = post(2, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
+      withheld[new_node] = 1;
+      wait_sent(2000, "CE-M4 new put");
+      expect_id(new_node, 0, "CE-M4");
+      withheld.delete(old_node);
+      cycles(100);
+      t = transfer_of(new_node);
+      if (t == null)
+        fail("CE-M4: transfer not posted");
+      else if (t.retired || model.stale_exact + model.stale_or_stray != 1)
+        fail("CE-M4: the held acknowledgment was not dropped as stale");
+      withheld.delete(new_node);
+      wait_idle(2000, "CE-M4");
+      check_counters();
+
+      // CE-M5: both resets together clear the generation
       reset_pulse(1, 0, RESET_CYCLES);
       check_status(model.generation);
-    end
-    new_node = post(2, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
-    withheld[new_node] = 1;
-    wait_sent(2000, "CE-M4 new put");
-    expect_id(new_node, 0, "CE-M4");
-    withheld.delete(old_node);
-    cycles(100);
-    t = transfer_of(new_node);
-    if (t == null)
-      fail("CE-M4: transfer not posted");
-    else if (t.retired || model.stale_exact + model.stale_or_stray != 1)
-      fail("CE-M4: the held acknowledgment was not dropped as stale");
-    withheld.delete(new_node);
-    wait_idle(2000, "CE-M4");
-    check_counters();
+      reset_pulse(1, 1, RESET_CYCLES);
+      check_status(3'd0);
+      bring_up(32);
+      void'(post(3, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      wait_idle(2000, "CE-M5");
 
-    // CE-M5: both resets together clear the generation
-    reset_pulse(1, 0, RESET_CYCLES);
-    check_status(model.generation);
-    reset_pulse(1, 1, RESET_CYCLES);
-    check_status(3'd0);
-    bring_up(32);
-    void'(post(3, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0)));
-    wait_idle(2000, "CE-M5");
+      // CE-M6: a control reset alone keeps the generation
+      old_node = post(4, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
+      withheld[old_node] = 1;
+      wait_sent(2000, "CE-M6 old put");
+      reset_pulse(1, 0, RESET_CYCLES);
+      new_node = post(4, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
+      withheld[new_node] = 1;
+      wait_sent(2000, "CE-M6 new put");
+      reset_pulse(0, 1, RESET_CYCLES);
+      check_status(3'd1);
+      set_queues(16'hFFFF);
+      set_enable(1);
+      count = model.stale_exact + model.stale_or_stray;
+      withheld.delete(old_node);
+      cycles(100);
+      if (model.stale_exact + model.stale_or_stray != count + 1)
+        fail("CE-M6: the generation-0 acknowledgment was not dropped as stale");
+      withheld.delete(new_node);
+      wait_idle(2000, "CE-M6");
+      check_counters();
+    endtask
 
-    // CE-M6: a control reset alone keeps the generation
-    old_node = post(4, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
-    withheld[old_node] = 1;
-    wait_sent(2000, "CE-M6 old put");
-    reset_pulse(1, 0, RESET_CYCLES);
-    new_node = post(4, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
-    withheld[new_node] = 1;
-    wait_sent(2000, "CE-M6 new put");
-    reset_pulse(0, 1, RESET_CYCLES);
-    check_status(3'd1);
-    set_queues(16'hFFFF);
-    set_enable(1);
-    count = model.stale_exact + model.stale_or_stray;
-    withheld.delete(old_node);
-    cycles(100);
-    if (model.stale_exact + model.stale_or_stray != count + 1)
-      fail("CE-M6: the generation-0 acknowledgment was not dropped as stale");
-    withheld.delete(new_node);
-    wait_idle(2000, "CE-M6");
-    check_counters();
-  endtask
+  endclass
+
+  bench_tests tests;
 
   // top-level flow
   initial begin
@@ -2164,8 +2173,9 @@ module bte_tb;
       random_state = 1;
     max_cycles = 60000;
     model = new();
-    default_settings();
-    self_test();
+    tests = new();
+    tests.default_settings();
+    tests.self_test();
 
     // both resets from the start, at the minimum length
     repeat (4) @(posedge core_clk);
@@ -2175,18 +2185,18 @@ module bte_tb;
     core_rst_n = 1;
     ctrl_rst_n = 1;
     running = 1;
-    cycles(8);
+    tests.cycles(8);
 
     case (test_name)
-      "workload":    test_workload();
-      "misaligned":  test_misaligned();
-      "random":      test_random();
-      "queues":      test_queues();
-      "registers":   test_registers();
-      "errors":      test_errors();
-      "resets":      test_resets();
-      "handshake_reset": test_handshake_reset();
-      "model_cases": test_model_cases();
+      "workload":    tests.test_workload();
+      "misaligned":  tests.test_misaligned();
+      "random":      tests.test_random();
+      "queues":      tests.test_queues();
+      "registers":   tests.test_registers();
+      "errors":      tests.test_errors();
+      "resets":      tests.test_resets();
+      "handshake_reset": tests.test_handshake_reset();
+      "model_cases": tests.test_model_cases();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
