@@ -126,6 +126,7 @@ module bte_tracker (
     logic               accept_stale;
     logic               accept_new;
     logic               accept_in_flight;
+    logic               accept_retiring;
     logic               accept_follows;
     logic [ENTRIES-1:0] accept_match;
     logic [ENTRIES-1:0] accept_entry;
@@ -253,11 +254,13 @@ module bte_tracker (
         end
     end
 
-    // The in-flight bit is looked up here, corrected for a start in this cycle,
-    // and in the update stage for a completion in this cycle, so that the test
-    // sees the bits as they stand in the update stage.
+    // The in-flight bit is looked up here, corrected for a start in this cycle
+    // and for a completion in the record stage, whose bit clears only at the
+    // end of this cycle, and in the update stage for a completion in this
+    // cycle, so that the test sees the bits as they stand in the update stage.
     assign accept_new = start_take && next_id == accept_id;
-    assign accept_in_flight = in_flight[accept_id] || accept_new;
+    assign accept_retiring = complete_valid && complete_id == accept_id;
+    assign accept_in_flight = (in_flight[accept_id] && !accept_retiring) || accept_new;
     assign accept_follows = update_valid && update_id == accept_id;
 
     // An entry that leaves the queue in this cycle no longer counts as a hit,
@@ -457,7 +460,9 @@ module bte_tracker (
 
     // transfer state
     assign started_mask = start_take ? IDS'(1) << next_id : '0;
-    assign completed_mask = completes ? IDS'(1) << update_id : '0;
+    // The bit clears from the record stage, a cycle after the zero test, to keep
+    // the 128-way clear out of the single-cycle loop.
+    assign completed_mask = complete_valid ? IDS'(1) << complete_id : '0;
     assign poisoned_mask = poison_valid ? IDS'(1) << poison_id : '0;
     assign faulted_mask = update_live ? IDS'(1) << update_id : '0;
 
@@ -467,9 +472,9 @@ module bte_tracker (
             in_flight_count <= '0;
         end else begin
             in_flight <= (in_flight & ~completed_mask) | started_mask;
-            if (start_take && !completes) begin
+            if (start_take && !complete_valid) begin
                 in_flight_count <= in_flight_count + 8'd1;
-            end else if (completes && !start_take) begin
+            end else if (complete_valid && !start_take) begin
                 in_flight_count <= in_flight_count - 8'd1;
             end
         end
