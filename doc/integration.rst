@@ -70,7 +70,7 @@ The supply pins are the VDD and VSS straps on M7, across the whole L. The block 
 Scan
 ----
 
-The scan ports are ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``, on the north edge. There are 16 chains of about 690 flops each at the plan's flop count, balanced within 10%, and they shift at 200 MHz. ``scan_en`` at 1 opens every clock gate, the ``ctrl_clk`` divider included, so both domains shift on ``core_clk``. It must be held at 0 in functional mode, because a high ``scan_en`` would run the control domain at the core rate. Each chain stays within one clock domain, and the assignment and length of each chain come with the scan-stitched netlist.
+The scan ports are ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``, on the north edge. There are 16 chains, and they shift at 200 MHz. In run place_01, 15 chains on ``core_clk`` hold 724 or 725 flops each and one chain on ``ctrl_clk`` holds that domain's 172 flops, so the chains are balanced within 10% inside each domain but not across the two. ASAP7's scan flop has only an inverted output, so a bit comes out of a chain inverted once for every flop in it. ``scan_en`` at 1 opens every clock gate, the ``ctrl_clk`` divider included, so both domains shift on ``core_clk``. It must be held at 0 in functional mode, because a high ``scan_en`` would run the control domain at the core rate. Each chain stays within one clock domain, and the assignment and length of each chain come with the scan-stitched netlist.
 
 Not yet delivered
 -----------------
