@@ -223,6 +223,7 @@ module bte_tb;
 
   // completions
   int           completions_seen;
+  int           cmpl_queues[$];
 
   // register master
   bit           axil_write_active;
@@ -279,6 +280,19 @@ module bte_tb;
       #(period_ns / 2.0);
       core_clk = ~core_clk;
     end
+  end
+
+  // Core outputs change only at a rising edge. A second look a quarter period
+  // after the falling edge catches a register clocked on the wrong edge, which
+  // the falling-edge sample alone misses.
+  always @(negedge core_clk) begin
+    #(period_ns / 4.0);
+    if (armed && !failed && core_rst_n && core_up > 2 &&
+        (tx_valid != seen_tx_valid || tx_header != seen_tx_header || tx_payload != seen_tx_payload ||
+         m_axi_arvalid != seen_arvalid || m_axi_araddr != seen_araddr || m_axi_arid != seen_arid ||
+         cmpl_valid != seen_cmpl_valid || cmpl_data != seen_cmpl_data || desc_ready != seen_desc_ready ||
+         ack_ready != seen_ack_ready || m_axi_rready != seen_rready))
+      fail("core outputs changed between rising edges of core_clk");
   end
 
   // per-cycle agents
@@ -422,6 +436,7 @@ module bte_tb;
       if (message != "")
         fail(message);
       completions_seen = completions_seen + 1;
+      cmpl_queues.push_back(int'(seen_cmpl_data[3:0]));
     end
     cmpl_ready <= core_rst_n && chance(cmpl_ready_pct);
   endtask
@@ -1098,6 +1113,23 @@ module bte_tb;
       end
     endtask
 
+    // every transfer but the withheld ones has its count at zero
+    task wait_retired(int timeout, string what);
+      int start;
+      bit busy;
+      start = cycle;
+      do begin
+        @(posedge core_clk);
+        busy = desc_fifo.size() > 0 || desc_valid;
+        foreach (model.live[i])
+          if (!model.live[i].retired && !withheld.exists(int'(model.live[i].node)))
+            busy = 1;
+        if (cycle - start > timeout)
+          fail($sformatf("%s: transfers not acknowledged after %0d cycles", what, timeout));
+      end while (busy);
+      cycles(20);
+    endtask
+
     function void drop_acks(int node);
       for (int i = ack_pending.size() - 1; i >= 0; i--)
         if (ack_pending[i].node == node)
@@ -1290,17 +1322,49 @@ module bte_tb;
       check_counters();
     endtask
 
-    // completion order, a full queue, 128 transfers in flight, disabled queues
+    // The completions seen since the queues were released: the first one's
+    // queue may repeat while its backlog drains, then each queue with a
+    // completion left takes its turn in order after the previous one.
+    task check_round_robin(int first_queue);
+      int counts[16];
+      int pointer;
+      int expected;
+      int k;
+      for (int q = 0; q < 16; q++)
+        counts[q] = 0;
+      k = 0;
+      while (k < cmpl_queues.size() && cmpl_queues[k] == first_queue)
+        k = k + 1;
+      for (int i = k; i < cmpl_queues.size(); i++)
+        counts[cmpl_queues[i]] = counts[cmpl_queues[i]] + 1;
+      pointer = first_queue;
+      for (int i = k; i < cmpl_queues.size(); i++) begin
+        expected = -1;
+        for (int step = 1; step <= 16; step++)
+          if (expected < 0 && counts[(pointer + step) % 16] > 0)
+            expected = (pointer + step) % 16;
+        if (cmpl_queues[i] != expected)
+          fail($sformatf("completion %0d of those ready together came from queue %0d, expected queue %0d in round robin after queue %0d",
+                         i, cmpl_queues[i], expected, pointer));
+        counts[expected] = counts[expected] - 1;
+        pointer = expected;
+      end
+    endtask
+
+    // completion order, round robin, a full queue, 128 transfers in flight,
+    // disabled queues
     task test_queues();
       int          nodes[$];
       int          first;
       int          count;
       int          held;
+      int          head_slots[$];
       logic [31:0] value;
       bte_transfer t;
       max_cycles = 60000;
       latency_min = 10;
       latency_max = 30;
+      head_slots = '{1, 5, 10, 14};
       bring_up(32);
 
       // per-queue order: the later transfers are acknowledged first
@@ -1344,6 +1408,37 @@ module bte_tb;
       ack_hold = 0;
       released.delete();
       wait_idle(3000, "full queue");
+
+      // Completions of every queue ready together leave in round robin.
+      // Queue 3's backlog fills the completion path first, so the turn after
+      // queue 3 goes to queue 4, and queue 15's to queue 0.
+      cmpl_ready_pct = 0;
+      for (int i = 0; i < 10; i++)
+        void'(post(3, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      wait_retired(3000, "round robin backlog");
+      for (int i = 0; i < 32; i++)
+        void'(post(i % 16, (i % 3 == 0) ? 2'd0 : 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      wait_retired(3000, "round robin");
+      cmpl_queues.delete();
+      cmpl_ready_pct = 100;
+      wait_idle(3000, "round robin");
+      check_round_robin(3);
+
+      // a full queue whose younger transfers finish before its oldest, with
+      // the oldest at several slots, so that every head passes done slots
+      foreach (head_slots[i]) begin
+        count = (head_slots[i] - model.posted_count[0] % 16 + 16) % 16;
+        for (int j = 0; j < count; j++)
+          void'(post(0, 2'd1, 1, next_local(64, 0, 32), next_remote(1, 0)));
+        wait_idle(3000, "full queue wrap setup");
+        nodes.delete();
+        for (int j = 0; j < 16; j++)
+          nodes.push_back(post(0, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+        withheld[nodes[0]] = 1;
+        wait_retired(3000, "full queue wrap");
+        withheld.delete(nodes[0]);
+        wait_idle(3000, $sformatf("full queue with its oldest at slot %0d", head_slots[i]));
+      end
 
       // 128 transfers in flight, and the next two wait for an ID
       ack_hold = 1;
@@ -1476,7 +1571,8 @@ module bte_tb;
       check_counters();
 
       // unmapped addresses
-      unmapped = '{16'h0014, 16'h0018, 16'h001C, 16'h0038, 16'h003C, 16'h0100, 16'h0FFC, 16'h2000, 16'h8000, 16'hFFFC};
+      unmapped = '{16'h0014, 16'h0018, 16'h001C, 16'h0038, 16'h003C, 16'h0100, 16'h0FFC, 16'h2000, 16'h8000, 16'hFFFC,
+                   16'h0005, 16'h000E, 16'h1001, 16'h1002, 16'h1007, 16'h1FFF};
       foreach (unmapped[i]) begin
         reg_check(unmapped[i], 32'h0, 32'h0, DECERR);
         reg_write(unmapped[i], 32'h1234_5678, DECERR);
@@ -1578,6 +1674,19 @@ module bte_tb;
       wait_idle(3000, "translation faults");
       check_counters();
 
+      // A get that crosses into a valid page must wait for that page's entry
+      // before it marks its first request last. Four faults at a crossing
+      // come first so that every splitter context holds an invalid next entry,
+      // and each get then starts alone with the packet turn at once.
+      for (int i = 0; i < 4; i++)
+        void'(post(2, 2'd1, 64, page_addr(41, 'hFE0), next_remote(64, 0)));
+      wait_idle(3000, "faults at a crossing");
+      for (int i = 0; i < 4; i++) begin
+        void'(post(2, 2'd1, 64, page_addr(20 + i, 'hFE0), next_remote(64, 0)));
+        wait_idle(3000, "get across a page after a fault");
+      end
+      check_counters();
+
       // R errors poison every packet that takes bytes from the line
       void'(model.translate(page_addr(10, 'h40), pa));
       model.error_line[pa] = 1;
@@ -1587,6 +1696,23 @@ module bte_tb;
       void'(post(4, 2'd0, 256, page_addr(11, 'h60), next_remote(256, 16)));
       void'(post(5, 2'd0, 64, page_addr(12, 'h0), next_remote(64, 0)));
       wait_idle(3000, "read errors");
+      check_counters();
+      model.error_line.delete();
+
+      // The same on every splitter context, so one queue alone loads them in
+      // turn: the error reaches the packet that the next line completes, but
+      // not the first packet of the next page.
+      for (int i = 0; i < 5; i++) begin
+        void'(model.translate(page_addr(13 + i, 'h80), pa));
+        model.error_line[pa] = 1;
+        void'(model.translate(page_addr(24 + i, 'hFC0), pa));
+        model.error_line[pa] = 1;
+      end
+      for (int i = 0; i < 5; i++)
+        void'(post(4, 2'd0, 256, page_addr(13 + i, 'h60), next_remote(256, 16)));
+      for (int i = 0; i < 5; i++)
+        void'(post(4, 2'd0, 200, page_addr(24 + i, 'hF90), next_remote(200, 5)));
+      wait_idle(3000, "read errors on every context");
       check_counters();
       model.error_line.delete();
 
