@@ -127,6 +127,9 @@ module bte_tracker (
     logic               accept_new;
     logic               accept_in_flight;
     logic               accept_retiring;
+    logic               stale_event;
+    logic               stray_event;
+    logic               overcount_event;
     logic               accept_follows;
     logic [ENTRIES-1:0] accept_match;
     logic [ENTRIES-1:0] accept_entry;
@@ -673,7 +676,21 @@ module bte_tracker (
     assign out_head = out_entry[0];
     assign cmpl_data = {86'd0, out_head.generation, out_head.id, out_head.tag, 4'd0, out_head.status, out_head.slot, out_head.queue_index};
 
-    // counters, completions a cycle after they leave
+    // counters, a cycle after their events
+    // The events are registered so that a late enable does not become the
+    // carry input of a 32-bit increment.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stale_event <= 1'b0;
+            stray_event <= 1'b0;
+            overcount_event <= 1'b0;
+        end else begin
+            stale_event <= update_valid && update_stale;
+            stray_event <= update_valid && !update_stale && !update_listed;
+            overcount_event <= complete_valid && complete_overcount;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             count_stale <= '0;
@@ -681,13 +698,13 @@ module bte_tracker (
             count_overcount <= '0;
             count_completions <= '0;
         end else begin
-            if (update_valid && update_stale) begin
+            if (stale_event) begin
                 count_stale <= count_stale + 32'd1;
             end
-            if (update_valid && !update_stale && !update_listed) begin
+            if (stray_event) begin
                 count_stray <= count_stray + 32'd1;
             end
-            if (complete_valid && complete_overcount) begin
+            if (overcount_event) begin
                 count_overcount <= count_overcount + 32'd1;
             end
             if (free_valid) begin
