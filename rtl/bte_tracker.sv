@@ -153,7 +153,9 @@ module bte_tracker (
     logic               update_live;
     word_t              update_word;
     logic [24:0]        difference;
-    logic               settled;
+    logic [23:0]        above;
+    logic [23:0]        level;
+    logic               count_above;
     logic               write_back;
     logic               completes;
     word_t              written_word;
@@ -330,9 +332,26 @@ module bte_tracker (
 
     // single-cycle loop: subtract, zero test, write select
     assign difference = {1'b0, update_word.count} - {1'b0, update_bytes};
-    assign settled = update_word.count == update_bytes;
-    assign write_back = update_live && !settled && !difference[24];
-    assign completes = update_live && (settled || difference[24]);
+
+    // The write select waits only for count > bytes, so the compare is built
+    // as a prefix tree of five levels rather than taken from the borrow of the
+    // subtract, which synthesis leaves as a ripple.
+    always_comb begin
+        for (int bit_index = 0; bit_index < 24; bit_index++) begin
+            above[bit_index] = update_word.count[bit_index] && !update_bytes[bit_index];
+            level[bit_index] = update_word.count[bit_index] == update_bytes[bit_index];
+        end
+        for (int span = 1; span < 24; span = span * 2) begin
+            for (int low = 0; low + span < 24; low = low + 2 * span) begin
+                above[low] = above[low + span] || (level[low + span] && above[low]);
+                level[low] = level[low + span] && level[low];
+            end
+        end
+        count_above = above[0];
+    end
+
+    assign write_back = update_live && count_above;
+    assign completes = update_live && !count_above;
 
     // initial-count queue: the oldest count not taken by this update gets any
     // cycle without a write-back
