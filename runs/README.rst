@@ -9,7 +9,8 @@ estimate and later from the routing stage. The DRC count is the detailed router'
 standard-cell and macro area of the last database. A run that decided something has a short record beside
 this file, and runs on a preview of the RTL, whose tracker is a stand-in, are kept to those records.
 
-No run of the complete RTL has been made yet, so the table is empty.
+The complete RTL was first placed in ``place_01`` and first routed to a GDS in ``real_01``. Setup and hold
+at the final stage come from extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +24,69 @@ No run of the complete RTL has been made yet, so the table is empty.
      - Overflow
      - DRC count
      - Area (um2)
+   * - ``place_01``
+     - 30e6878
+     - placement
+     - -20.5
+     - -569.0
+     - 18.7
+     - 19
+     - not run
+     - 15,084
+   * - ``place_02``
+     - 7f7c64d
+     - placement
+     - -175.9
+     - -22,021.9
+     - 18.9
+     - 16
+     - not run
+     - 15,092
+   * - ``place_03``
+     - 0a43320
+     - placement
+     - -41.3
+     - -1,127.9
+     - 18.9
+     - 14
+     - not run
+     - 15,099
+   * - ``place_04``
+     - c6c84f4
+     - placement
+     - -62.8
+     - -3,844.2
+     - 18.8
+     - 19
+     - not run
+     - 15,098
+   * - ``place_05``
+     - 53d979b
+     - placement
+     - 19.8
+     - 0.0
+     - 18.8
+     - 17
+     - not run
+     - 15,137
+   * - ``real_01``
+     - 130cdca
+     - final database and GDS
+     - -73.4
+     - -2,926.8
+     - -13.9
+     - 0
+     - 2
+     - 16,334
+   * - ``real_02``
+     - 130cdca
+     - global route, crashed after hold repair
+     - -45.6 before repair
+     - -1,896.2 before repair
+     - -109.2
+     - 0
+     - not run
+     - not reached
 
 Records
 -------
@@ -32,6 +96,12 @@ Records
 
    * - Record
      - Decision
+   * - ``place_01.rst``
+     - Four splitter contexts, from the first synthesis's cell counts.
+   * - ``place_02.rst``
+     - The tracker's in-flight clear leaves the single-cycle loop, and its counters take registered events.
+   * - ``place_05.rst``
+     - The tracker's write-back is decided by a prefix compare, and placement meets setup.
    * - ``queue_gap.rst``
      - The descriptor-queue macros stand 7 um back from the region's west edge.
    * - ``clock_tree.rst``
@@ -40,5 +110,12 @@ Records
      - M5 to M7 keep less routing reserve than M2 to M4, since the tree's horizontal wires are all on M6.
    * - ``preview_route.rst``
      - Detailed routing stalls at about 150 violations on M4 to M6; its cause is open.
+   * - ``place_01.rst``
+     - Four splitter contexts, the placed design meeting the trial target.
+   * - ``pin_clearance.rst``
+     - Edge pins keep a wide-metal spacing from supply wires, rail vias and the segment ends, so the
+       route converges (2 violations, at the notch).
+   * - ``hold_parasitics.rst``
+     - Hold repair at global route stays on routed parasitics.
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` through ``make check-clocks``.

@@ -84,7 +84,6 @@ set hold_buffer_percent 40
 # M6 is the only horizontal layer of the tree (M5 to M7) and overflowed once it was built (353 of 408),
 # while M7 stayed nearly empty, so the two keep less in reserve.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.1}
-set route_threads 4
 set route_iterations 64
 
 # final

@@ -3,7 +3,6 @@
 source $::env(FLOW_DIR)/lib/openroad.tcl
 
 load_stage 5_1_grt
-set_thread_count $route_threads
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $build/logs/5_2_maze.log \

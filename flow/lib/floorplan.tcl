@@ -73,7 +73,10 @@ proc master_size {master_name} {
 # Pins of one interface along one edge in bit order, alternating between the given layers, each on a free track.
 # The segment {x0 y0 x1 y1} lies on the boundary and inward names the block's side of it (east, west, north or
 # south). Pins are spread evenly, and every pin stands beyond the one before, so the order holds across layers.
-# Tracks that a supply shape on the same layer covers within the pin's depth are skipped.
+# A track is used only if the pin stays a wide-metal spacing clear of the segment's ends, where the notch's
+# obstruction may start, and of every supply wire and via on its layer within the pin's depth. The straps
+# are wide, so a pin one track from them broke spacing that the router cannot repair, and rail vias sit on
+# some tracks.
 proc place_edge_pins {pins segment inward layers} {
     global pin_depth
     set tech [ord::get_db_tech]
@@ -90,13 +93,14 @@ proc place_edge_pins {pins segment inward layers} {
         set grid [[ord::get_db_block] findTrackGrid $layer]
         set positions [if {$vertical} { $grid getGridY } else { $grid getGridX }]
         set width [dbu_to_um [$layer getWidth]]
+        set clearance [expr {$width / 2 + [dbu_to_um [$layer getSpacing [$layer getMaxWidth] 0]]}]
         set blocked [supply_intervals $layer $vertical $edge]
         set tracks {}
         foreach position [lmap value $positions { dbu_to_um $value }] {
-            if {$position < $start + $width || $position > $end - $width} continue
+            if {$position < $start + $clearance || $position > $end - $clearance} continue
             set clear 1
             foreach interval $blocked {
-                if {$position + $width >= [lindex $interval 0] && $position - $width <= [lindex $interval 1]} {
+                if {$position + $clearance > [lindex $interval 0] && $position - $clearance < [lindex $interval 1]} {
                     set clear 0
                     break
                 }
@@ -115,9 +119,17 @@ proc place_edge_pins {pins segment inward layers} {
         set name [lindex $layers [expr {$index % [llength $layers]}]]
         set tracks [dict get $free $name]
         set target [expr {$start + ($index + 0.25) * $step}]
-        set slot [dict get $next $name]
-        while {$slot < [llength $tracks] && ([lindex $tracks $slot] <= $last || [lindex $tracks $slot] < $target)} {
+        set first [dict get $next $name]
+        while {$first < [llength $tracks] && [lindex $tracks $first] <= $last} {
+            incr first
+        }
+        set slot $first
+        while {$slot < [llength $tracks] && [lindex $tracks $slot] < $target} {
             incr slot
+        }
+        # Near the end of the edge the free tracks can all lie short of the target, so the next free one serves.
+        if {$slot >= [llength $tracks]} {
+            set slot $first
         }
         if {$slot >= [llength $tracks]} {
             utl::error FLW 20 "no free $name track left for [lindex $pins $index] on $segment"
@@ -136,7 +148,8 @@ proc place_edge_pins {pins segment inward layers} {
     }
 }
 
-# Spans along the edge of supply shapes on a layer that reach within the pin depth of the edge
+# Spans along the edge of supply shapes on a layer, vias' metal included, that reach within the pin depth of
+# the edge
 proc supply_intervals {layer vertical edge} {
     global pin_depth supply_boxes
     if {![info exists supply_boxes]} {
@@ -145,9 +158,23 @@ proc supply_intervals {layer vertical edge} {
             if {[$net getSigType] ni {POWER GROUND}} continue
             foreach swire [$net getSWires] {
                 foreach box [$swire getWires] {
-                    if {[$box isVia]} continue
-                    dict lappend supply_boxes [[$box getTechLayer] getName] \
-                        [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { dbu_to_um $value }]
+                    if {![$box isVia]} {
+                        dict lappend supply_boxes [[$box getTechLayer] getName] \
+                            [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { dbu_to_um $value }]
+                        continue
+                    }
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    lassign [$box getViaXY] via_x via_y
+                    foreach shape [$via getBoxes] {
+                        set shape_layer [$shape getTechLayer]
+                        if {$shape_layer eq "NULL" || [$shape_layer getType] ne "ROUTING"} continue
+                        dict lappend supply_boxes [$shape_layer getName] [lmap value [list \
+                            [expr {$via_x + [$shape xMin]}] [expr {$via_y + [$shape yMin]}] \
+                            [expr {$via_x + [$shape xMax]}] [expr {$via_y + [$shape yMax]}]] { dbu_to_um $value }]
+                    }
                 }
             }
         }
