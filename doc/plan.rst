@@ -340,6 +340,6 @@ The first synthesis of the whole RTL (run place_01 in runs/, commit 30e6878) gav
 4                   54,079       49,891       256 bytes
 =================== ============ ============ =====================
 
-We keep ``SPLIT_CONTEXTS`` at 4, whose 49,891 logic cells come nearest the planned 50,000. The splitter at 4 contexts and the tracker are larger than the plan's estimate (about 11,700 and 7,600 cells against 14,000 and 5,000), and the other units smaller.
+We keep ``SPLIT_CONTEXTS`` at 4, whose 49,891 logic cells come nearest the planned 50,000. Later timing and throughput fixes brought the count at commit 53d979b to 54,692 cells, 50,496 of them logic cells. The splitter at 4 contexts and the tracker are larger than the plan's estimate (about 11,700 and 7,600 cells against 14,000 and 5,000), and the other units smaller.
 
 The specification's cell limit of 100,000 is a ceiling at twice the plan's 50,000, not the estimate itself, so the count is reported against 50,000.

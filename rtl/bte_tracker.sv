@@ -153,6 +153,7 @@ module bte_tracker (
     logic               update_live;
     word_t              update_word;
     logic [24:0]        difference;
+    logic [23:0]        update_count;
     logic [23:0]        above;
     logic [23:0]        level;
     logic               count_above;
@@ -336,10 +337,12 @@ module bte_tracker (
     // The write select waits only for count > bytes, so the compare is built
     // as a prefix tree of five levels rather than taken from the borrow of the
     // subtract, which synthesis leaves as a ripple.
+    assign update_count = update_word.count;
+
     always_comb begin
         for (int bit_index = 0; bit_index < 24; bit_index++) begin
-            above[bit_index] = update_word.count[bit_index] && !update_bytes[bit_index];
-            level[bit_index] = update_word.count[bit_index] == update_bytes[bit_index];
+            above[bit_index] = update_count[bit_index] && !update_bytes[bit_index];
+            level[bit_index] = update_count[bit_index] == update_bytes[bit_index];
         end
         for (int span = 1; span < 24; span = span * 2) begin
             for (int low = 0; low + span < 24; low = low + 2 * span) begin
