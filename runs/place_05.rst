@@ -20,3 +20,5 @@ The write select waited for the subtract's borrow, which synthesis had built as 
     Total          3837045        950732           24.78%             5 /  4 / 17
 
 The loop's slack has swung between -18 and -63 ps with placement alone over runs place_01 to place_04, so it stays the path to watch after the tree, where the count RAM's write clock can be moved. Figures are at SS with ideal clocks and rest on the SRAMs' typical view with a 10% derate.
+
+The CI check of commit 2a9e9e4, which also carries the pin-clearance change of the floorplan, placed at WNS -28.9 ps and TNS -390.9 ps with an overflow estimate of 16. Its worst path is the splitter's 32-bit translation-fault counter, whose increment synthesis maps as a ripple chain, and the count loop no longer shows among the failing paths.
