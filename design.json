@@ -58,7 +58,8 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=resets +seed=3 +verilator+rand+reset+1",
       "+test=handshake_reset",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

@@ -220,6 +220,7 @@ module bte_tb;
   int           probe_max;
   int           ack_ready_low;
   int           ack_ready_low_max;
+  bit           stale_sending;
 
   // completions
   int           completions_seen;
@@ -2209,6 +2210,63 @@ module bte_tb;
       check_counters();
     endtask
 
+    // event counters past bit 17
+    task stale_acks();
+      logic [2:0] old_generation;
+      while (stale_sending) begin
+        if (ack_inject.size() < 2) begin
+          old_generation = model.generation + 3'(random_range(1, 7));
+          ack_inject.push_back({32'h0, 16'(random_range(1, 64)), 6'h0, old_generation, 7'(random32())});
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // Transfers whose first page is unmapped complete with no read or packet,
+    // one every two cycles, so 2^17 of them fit in a short run. Each stays
+    // within one local line, because one that spans lines loads more slowly.
+    // Acknowledgments of an old generation take the free cycles of the ack port.
+    task test_counters();
+      int total;
+      int posted;
+      int queue;
+      int offset;
+      int length;
+      max_cycles = 300000;
+      total = 132000;
+      set_queues(16'hFFFF);
+      set_enable(1);
+      table_write(8, make_entry(8, 0));
+
+      stale_sending = 1;
+      fork
+        stale_acks();
+      join_none
+      posted = 0;
+      queue = 0;
+      while (posted < total) begin
+        if (desc_fifo.size() < 4 && model.outstanding() + desc_fifo.size() < 64) begin
+          offset = random_range(0, 4095);
+          length = random_range(1, 64 - offset % 64);
+          void'(post(queue, chance(70) ? 2'd0 : 2'd1, length, page_addr(8, offset), next_remote(length, 0)));
+          queue = (queue + 1) % 16;
+          posted = posted + 1;
+        end
+        @(posedge core_clk);
+      end
+      wait_posted(1000);
+      while (model.stale_exact + model.stale_or_stray <= 32'h2_0000)
+        @(posedge core_clk);
+      stale_sending = 0;
+      wait_idle(2000, "counter flood");
+
+      if (model.completions <= 32'h2_0000 || model.xlate_faults <= 32'h2_0000)
+        fail("counter flood ended short of 2^17 transfers");
+      $display("bench: %0d completions, %0d translation faults and %0d stale acknowledgments by cycle %0d",
+               model.completions, model.xlate_faults, model.stale_exact + model.stale_or_stray, cycle);
+      check_counters();
+    endtask
+
   endclass
 
   bench_tests tests;
@@ -2279,6 +2337,7 @@ module bte_tb;
     probe_max = 0;
     ack_ready_low = 0;
     ack_ready_low_max = 0;
+    stale_sending = 0;
     completions_seen = 0;
     axil_write_active = 0;
     axil_read_active = 0;
@@ -2323,6 +2382,7 @@ module bte_tb;
       "resets":      tests.test_resets();
       "handshake_reset": tests.test_handshake_reset();
       "model_cases": tests.test_model_cases();
+      "counters":    tests.test_counters();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
