@@ -1,7 +1,7 @@
 Block transfer engine: integration notes
 ========================================
 
-``bte`` is a hard block with an L-shaped outline of 280 by 140 um. The northeast notch, from x = 168 um and y = 70 um, is left to the doorbell and event-queue block. The block has one clock port, ``core_clk`` at 1.0625 GHz, and makes its own half-rate ``ctrl_clk`` for the register slave. Ports, formats and registers are specified in doc/interface.rst, and the structure in doc/plan.rst.
+``bte`` is a hard block with an L-shaped outline of 273.24 by 136.62 um. The northeast notch, from x = 163.944 um and y = 68.31 um, is left to the doorbell and event-queue block. The block has one clock port, ``core_clk`` at 1.0625 GHz, and makes its own half-rate ``ctrl_clk`` for the register slave. Ports, formats and registers are specified in doc/interface.rst, and the structure in doc/plan.rst.
 
 Clocks
 ------
@@ -48,11 +48,11 @@ Pins on every edge follow bit order. The ``tx_payload`` byte lanes follow the or
 ============================== ============================================ ========= =====
 Interface                      Edge and span                                Layers    Pins
 ============================== ============================================ ========= =====
-AXI4 read master               west, y 0 to 98 um                           M4, M6    615
-Transmit and acknowledgment    east edge of the lower arm, y 0 to 70 um     M4, M6    676
-Descriptor                     notch, west-facing edge (x = 168 um)         M4, M6    262
-Completion                     notch, south-facing edge (y = 70 um),        M5        130
-                               x 168 to 224 um
+AXI4 read master               west, y 0 to 136.62 um                       M4, M6    615
+Transmit and acknowledgment    east edge of the lower arm, y 0 to 68.31 um  M4, M6    676
+Descriptor                     notch, west-facing edge (x = 163.944 um)     M4, M6    262
+Completion                     notch, south-facing edge (y = 68.31 um),     M5        130
+                               x 163.944 to 217.24 um
 AXI4-Lite, clock, resets,      north, middle of x 0 to 100 um               M5        151
 phase, scan
 ============================== ============================================ ========= =====
@@ -60,7 +60,7 @@ phase, scan
 The notch
 ---------
 
-The notch (x 168 to 280 um, y 70 to 140 um) holds nothing of ours. If our die is drawn as a rectangle, the notch is a placement and routing blockage on every layer with no rows, taps or grid, so every layer there belongs to the neighbour. The neighbour should put its descriptor and completion pins opposite ours, in the same bit order and on the same layers, so that the nets run straight across the edge. It should keep its macros, which block M1 to M4, at least 8 um back from both shared edges, as we do in front of every pin edge. Our tracker macros stand just below the notch's south-facing edge from x = 224 um, where that edge has no pins.
+The notch (x 163.944 to 273.24 um, y 68.31 to 136.62 um) holds nothing of ours. If our die is drawn as a rectangle, the notch is a placement and routing blockage on every layer with no rows, taps or grid, so every layer there belongs to the neighbour. The neighbour should put its descriptor and completion pins opposite ours, in the same bit order and on the same layers, so that the nets run straight across the edge. It should keep its macros, which block M1 to M4, at least 8 um back from both shared edges, as we do in front of every pin edge. Our tracker macros stand just below the notch's south-facing edge from x = 219.24 um, where that edge has no pins.
 
 Power
 -----

@@ -83,7 +83,22 @@ Area and outline
 
 The plan's estimate at 4 contexts is 51,000 cells, 11,050 of them flops (Block transfer engine: architecture plan, Size estimate). At 0.36 um2 per scan flop and 0.08 um2 per other cell that is 3,978 plus 3,196, about 7,200 um2 of standard cells. The 14 macros take 6,742 um2 (table below). Tap and end cells of 0.029 um2, one every 25 um of row and one at each row end, come to about 6,000 cells and 170 um2. The block therefore holds about 14,090 um2.
 
-The outline is an L whose bounding box is W by H with W = 2H, and the northeast notch (40% of the width, half the height) belongs to the doorbell and event-queue block (Saltbush-BTE: Statement of Work, Targets). The L covers 0.8WH = 1.6H². At the starting utilization of 46%, 14,090 um2 needs 30,630 um2, which gives H = 138.4 um. We round up to H = 140 um and W = 280 um, with the notch from x = 168 um and y = 70 um. The L then covers 31,360 um2, and the estimate fills it to 44.9%, so the content can grow by 336 um2 (2.4%) before the L passes 46%. The outline is fixed again at RTL freeze from the synthesized area.
+The outline is an L whose bounding box is W by H with W = 2H, and the northeast notch (40% of the width, half the height) belongs to the doorbell and event-queue block (Saltbush-BTE: Statement of Work, Targets). The L covers 0.8WH = 1.6H². At the starting utilization of 46%, the estimate of 14,090 um2 needed 30,630 um2 and gave H = 138.4 um, so the first runs used H = 140 um and W = 280 um.
+
+At the RTL freeze the outline was fixed from the synthesized area of the frozen RTL, 13,696.3 um2 (cells and macros, before scan insertion, at ``SPLIT_CONTEXTS`` = 4). At 46% the L needs 29,775 um2, which gives H = 136.42 um. We round H up to a whole, even number of 0.27 um rows:
+
+================================= ==================
+Outline at RTL freeze             Value
+================================= ==================
+H (506 rows)                      136.62 um
+W = 2H                            273.24 um
+Notch, from x = 0.6W, y = 0.5H    163.944 um, 68.31 um
+Bounding box W x H                37,330.0 um2
+L = 1.6H²                         29,864.0 um2
+Synthesized area over the L       45.9%
+================================= ==================
+
+The core keeps one row of margin inside the south and north edges, so the outer rails and their vias stay inside the die. Scan insertion, port and tie buffers, the clock tree and repair then add to the area, and the own floorplan check reports the utilization over the L at each stage.
 
 Macros
 ~~~~~~
@@ -106,7 +121,7 @@ The power figures are the ones taken for IR analysis (Saltbush-BTE: Statement of
 Pins
 ~~~~
 
-ASAP7 runs M4 (pitch 0.048 um) and M6 (0.064 um) horizontally and M5 (0.048 um) vertically, so the vertical edges take pins on M4 and M6 and the horizontal edges on M5. The table counts the ports of ``rtl/bte.sv`` on the span of edge that each interface is given.
+ASAP7 runs M4 (pitch 0.048 um) and M6 (0.064 um) horizontally and M5 (0.048 um) vertically, so the vertical edges take pins on M4 and M6 and the horizontal edges on M5. The table counts the ports of ``rtl/bte.sv`` on the span of edge that each interface is given in the first outline of 280 by 140 um. The frozen outline is 2.4% smaller in each direction, so the pitches shrink by as much and the north-edge spans keep their lengths.
 
 ============================ ======================= ===== ====== ================= ====================
 Interface                    Span                    Pins  Layers Mean pitch (um)   Tracks per pin
@@ -168,17 +183,17 @@ Payload flows from west to east along the lower half, and control along the uppe
 
 ::
 
-  y=140   +------------------------+----------------+
+  y=136.6 +------------------------+----------------+
           |       north band       |                |
-  y=98    +------+-----------------+     queues     |    notch (doorbell and
+  y=94.6  +------+-----------------+     queues     |    notch (doorbell and
           |      |                 |                |    event-queue block)
           |      |    splitter     |                |
-  y=70    | west |                 |                +---------------------+
+  y=68.3  | west |                 |                +---------------------+
   y=56    | band +-----------------+                |                     |
   y=50    |      |                 +----------------+      lower arm      |
           |      |       ROB       |      mouth     |                     |
   y=0     +------+-----------------+----------------+---------------------+
-        x=0     30                100              168                   280
+        x=0     30                100              163.9                 273.2
 
 Every area belongs to one region. Density is standard-cell area over the region's free area, with macros and their channels taken out (Block transfer engine: architecture plan, First floorplan).
 
@@ -193,7 +208,7 @@ Every area belongs to one region. Density is standard-cell area over the region'
      - Density
    * - West band
      - 0 to 30
-     - 0 to 98
+     - 0 to 94.6
      - AR issue, R capture, ROB slot allocation
      - 20%
    * - ROB
@@ -203,33 +218,33 @@ Every area belongs to one region. Density is standard-cell area over the region'
      - 33%
    * - Splitter
      - 30 to 100
-     - 56 to 98
+     - 56 to 94.6
      - Contexts and loader
      - 49%
    * - North band
      - 0 to 100
-     - 98 to 140
+     - 94.6 to 136.6
      - The two 256x64 macros flush with the north edge, translation logic, registers at the middle of the north edge
      - 42%
    * - Queues
-     - 100 to 168
-     - 50 to 140
+     - 100 to 163.9
+     - 50 to 136.6
      - The two 256x128 macros flush with the north edge facing one shared channel, intake logic between them and the notch's west-facing edge
      - 20%
    * - Mouth
-     - 100 to 168
+     - 100 to 163.9
      - 0 to 50
      - ROB read register, merge, first rotator stage
      - 18%
    * - Lower arm
-     - 168 to 280
-     - 0 to 70
+     - 163.9 to 273.2
+     - 0 to 68.3
      - Long-span rotator stage, header queues and transmit at the east edge, tracker logic with its two macros flush with the arm's north edge in its east half, completion pins west of them
      - 38%
 
-Macros stand upright (R0 or MY, with MX and R180 where rows need them), flush with an edge or abutted, with at least 8 um of channel in front of every pin edge. A pair faces a shared channel when its western macro is mirrored (MY). Over macros only M5 to M7 are free. No macro stands across the mouth (x = 168 um, y 0 to 70 um).
+Macros stand upright (R0 or MY, with MX and R180 where rows need them), flush with an edge or abutted, with at least 8 um of channel in front of every pin edge. A pair faces a shared channel when its western macro is mirrored (MY). Over macros only M5 to M7 are free. No macro stands across the mouth (x = 163.944 um, y 0 to 68.31 um).
 
-The region sizes follow from the macros. The north band is 42 um tall, the height of a 256x64 macro. In the queue region the two 256x128 macros and their shared channel take 16.72 + 8 + 16.72 = 41.4 um of the 68 um, which leaves 26.6 um for the intake logic beside the notch. The ROB's two rows of 28 um fill its 56 um, and four macros across with two shared channels take 4 x 8.36 + 2 x 8 = 49.4 um of its 70 um.
+The region sizes follow from the macros. The north band is 42 um tall, the height of a 256x64 macro. In the queue region the two 256x128 macros and their shared channel take 16.72 + 8.4 + 16.72 = 41.8 um of the 63.9 um, which leaves the intake logic a band of rows 15 um wide beside the notch. The ROB's two rows of 28 um fill its 56 um, and four macros across with two shared channels take 4 x 8.36 + 2 x 8 = 49.4 um of its 70 um.
 
 The die is drawn as a polygon if every tool takes one. Otherwise the notch is a hard placement and routing blockage on every layer, with no rows, taps or grid inside it. Pins on every edge follow bit order, with the ``tx_payload`` byte lanes in the order that the rotator's last stage gives them.
 

@@ -62,10 +62,24 @@ if {$final} {
         fail [format "utilization %.1f%% is over %.0f%%" $utilization $final_utilization_limit]
     }
 } else {
-    puts [format "utilization over the L: %.1f%% (%.0f of %.0f um2), target %.0f%%" $utilization $cell_area $l_area $start_utilization]
-    if {abs($utilization - $start_utilization) > $utilization_tolerance} {
-        fail [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization $utilization_tolerance $start_utilization]
+    # The starting utilization is the synthesized area over the L, before scan flops, taps and buffers.
+    set stat [file join [file dirname $::env(CHECK_DB)] reports synth_stat.txt]
+    set synth_area ""
+    if {[file exists $stat]} {
+        set handle [open $stat]
+        regexp {Chip area for module '\\bte': ([0-9.]+)} [read $handle] -> synth_area
+        close $handle
     }
+    if {$synth_area eq ""} {
+        fail "no synthesized area in $stat"
+    } else {
+        set start [expr {100.0 * $synth_area / $l_area}]
+        puts [format "utilization over the L at the start: %.1f%% (%.0f of %.0f um2 synthesized), target %.0f%%" $start $synth_area $l_area $start_utilization]
+        if {abs($start - $start_utilization) > $utilization_tolerance} {
+            fail [format "starting utilization %.1f%% is more than %.0f points from %.0f%%" $start $utilization_tolerance $start_utilization]
+        }
+    }
+    puts [format "utilization over the L with scan flops, taps and buffers: %.1f%% (%.0f um2)" $utilization $cell_area]
 }
 
 # supply pins

@@ -11,8 +11,9 @@ link_design $design
 read_constraints func
 
 # outline
-# One row of margin at the south keeps the lowest rail inside the die.
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $row_height $die_width $die_height] -site $site
+# A row of margin at the south and north keeps the outer rails and their vias inside the die.
+set core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_area -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set core_top [dbu_to_um [[$block getCoreArea] yMax]]
@@ -58,16 +59,17 @@ foreach table [macro_instances fakeram_256x64] orient {MY R0} {
     set table_x [expr {$table_x + $table_width + $table_channel}]
 }
 
-# Descriptor queues: two 256x128 macros flush with the north edge at the region's west side, facing one
-# channel, with the intake logic between them and the descriptor pins on the notch.
-# They stand back from the region's west edge: flush at x = 100, the west macro and the east reorder buffer
-# column closed the splitter off from the mouth, and every crossing went over the macros on M6. The channel
-# between them is narrowed to match, so that the rows beside the notch stay wider than min_row_width.
+# Descriptor queues: two 256x128 macros flush with the north edge, facing one channel, with the intake logic
+# between them and the descriptor pins on the notch.
+# The pair is placed from the notch, so that the rows between it and the notch stay wider than min_row_width:
+# narrower rows are cut, and the descriptor pins' buffers then found no row within reach. That leaves the
+# pair about 7 um back from the region's west edge. Flush at x = 100, the west macro and the east reorder
+# buffer column closed the splitter off from the mouth, and every crossing went over the macros on M6.
 lassign [dict get $regions queues] queue_x0 queue_y0 queue_x1 queue_y1
 lassign [master_size fakeram_256x128] queue_width queue_height
-set queue_gap 7.0
-set queue_x [expr {$queue_x0 + $queue_gap}]
-set queue_channel 11.0
+set queue_channel 8.4
+set intake_rows [expr {$min_row_width + 1.0}]
+set queue_x [expr {$notch_x - $macro_halo - $intake_rows - 2 * $queue_width - $queue_channel}]
 foreach queue [macro_instances fakeram_256x128] orient {MY R0} {
     place_macro_on_track $queue $queue_x [expr {min($queue_y1, $core_top) - $queue_height}] $orient down
     set queue_x [expr {$queue_x + $queue_width + $queue_channel}]
@@ -75,7 +77,9 @@ foreach queue [macro_instances fakeram_256x128] orient {MY R0} {
 
 # Tracker: the count regfile and the completion ring flush with the arm's north edge in its east half, facing
 # one channel, with the completion pins west of them and the transmit logic east.
-set tracker_x 226.0
+# They start 54 um from the east edge, which leaves the transmit logic a band of about 22 um.
+set tracker_x [expr {$die_width - 54.0}]
+set cmpl_x1 [expr {$tracker_x - 2.0}]
 set tracker_channel 15.0
 foreach master {fakeregfile_128x64 fakeram7_256x34} orient {MY R0} {
     set inst [macro_instances $master]
@@ -102,10 +106,10 @@ source $::env(FLOW_DIR)/$design/pdn.tcl
 
 # pins
 # Vertical edges take M4 and M6 and horizontal edges M5, each group in bit order along its edge.
-place_edge_pins [ports_matching {m_axi_ar* m_axi_r*}] [list 0 0 0 $die_height] east {M4 M6}
+place_edge_pins [ports_matching {m_axi_ar* m_axi_r*}] [list 0 1.0 0 [expr {$die_height - 1.0}]] east {M4 M6}
 place_edge_pins [ports_matching {tx_valid tx_ready tx_header* tx_payload* ack_*}] [list $die_width 0 $die_width $notch_y] west {M4 M6}
 place_edge_pins [ports_matching {desc_*}] [list $notch_x $notch_y $notch_x $die_height] west {M4 M6}
-place_edge_pins [ports_matching {cmpl_*}] [list $notch_x $notch_y 224.0 $notch_y] south {M5}
+place_edge_pins [ports_matching {cmpl_*}] [list $notch_x $notch_y $cmpl_x1 $notch_y] south {M5}
 set register_span 40.0
 set north_middle [expr {$notch_x / 2}]
 place_edge_pins [ports_matching {s_axil_*}] [list [expr {$north_middle - $register_span / 2}] $die_height [expr {$north_middle + $register_span / 2}] $die_height] south {M5}

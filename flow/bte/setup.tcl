@@ -19,10 +19,13 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # floorplan: an L in a rectangular die, the notch at the north-east belonging to the next block
-set die_width 280.0
-set die_height 140.0
-set notch_x 168.0
-set notch_y 70.0
+# The outline comes from the frozen RTL's synthesized area, 13,696.3 um2 (doc/plan.rst, Area and outline):
+# at 46% the L needs 29,775 um2, so H = 136.42 um, rounded up to 506 rows of 0.27 um. W = 2H, and the
+# notch takes 40% of the width and half the height.
+set die_height 136.62
+set die_width 273.24
+set notch_x 163.944
+set notch_y 68.31
 # Rows stop this far below the notch, so the rail vias under it stay outside.
 set notch_margin 0.3
 set start_utilization 46.0
@@ -30,16 +33,16 @@ set macro_halo 1.5
 set min_row_width 14.0
 set tap_distance 25
 
-# regions in um {x0 y0 x1 y1}
-set regions {
-    west     {0 0 30 98}
-    rob      {30 0 100 56}
-    splitter {30 56 100 98}
-    north    {0 98 100 140}
-    queues   {100 50 168 140}
-    mouth    {100 0 168 50}
-    arm      {168 0 280 70}
-}
+# regions in um {x0 y0 x1 y1}; the translation tables' band starts 42 um (their height) below the top
+set north_y0 [expr {$die_height - 42.0}]
+set regions [list \
+    west     [list 0 0 30 $north_y0] \
+    rob      {30 0 100 56} \
+    splitter [list 30 56 100 $north_y0] \
+    north    [list 0 $north_y0 100 $die_height] \
+    queues   [list 100 50 $notch_x $die_height] \
+    mouth    [list 100 0 $notch_x 50] \
+    arm      [list $notch_x 0 $die_width $notch_y]]
 
 # pins
 set pin_depth 0.5
@@ -74,6 +77,9 @@ set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 25
 set clock_balance_buffers 8
 set port_skew_target 15
+# A BUFx4 at the leaf driver's place gave its registers clock slews up to 93 ps at TT, so the delay buffer is
+# strong and stands among its registers.
+set port_delay_buffer BUFx12_ASAP7_75t_L
 set port_skew_rounds 3
 set setup_margin 5
 set hold_margin 10
@@ -86,6 +92,12 @@ set hold_buffer_percent 40
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.1}
 set route_iterations 64
 
+# timing ECO
+# Repair on extracted parasitics keeps a margin for the sign-off's own extraction and for the wires that the
+# router changes afterwards.
+set eco_setup_margin 10
+set eco_hold_margin 8
+
 # final
 # Filler and decap cells come in each flavour, so that every gap matches its neighbours' implant.
 set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
@@ -94,7 +106,6 @@ set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set utilization_tolerance 3.0
 set final_utilization_limit 70.0
 set slvt_limit 35.0
-set clock_slew_limit 60.0
 set min_pin_channel 8.0
 # Macros may stand past a region's edge by the core margin and the snap to the M4 tracks.
 set region_tolerance 0.5
