@@ -19,7 +19,7 @@ export RTL_FILES
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
-.PHONY: ci synth floorplan place cts grt route final gds ci-flow check-sdc check-floorplan test-check-floorplan \
+.PHONY: ci synth floorplan place cts grt route eco final gds ci-flow check-sdc check-floorplan test-check-floorplan \
         picture early check-scan test-check-scan check-clocks test-check-clocks check-final test-check-slvt \
         checks test-checks scan-sim reset-sim signoff clean
 
@@ -46,6 +46,7 @@ $(call stale,3_place.odb)
 $(call stale,4_cts.odb)
 $(call stale,5_1_grt.odb)
 $(call stale,5_2_route.odb)
+$(call stale,5_3_eco.odb)
 $(call stale,6_final.odb)
 $(call stale,6_final.gds)
 
@@ -57,11 +58,13 @@ PLACE_KEY := $(call content_key,flow/$(DESIGN)/place.tcl flow/lib/scan.tcl $(LIB
 PLACE_STAMP := $(STAMPS)/3_place.odb.$(PLACE_KEY)
 CTS_KEY := $(call content_key,flow/$(DESIGN)/clock.tcl flow/lib/scan.tcl $(LIB_FILES) $(SDC_FILE),$(PLACE_KEY) $(call setup_through,routing))
 CTS_STAMP := $(STAMPS)/4_cts.odb.$(CTS_KEY)
-GRT_KEY := $(call content_key,flow/lib/global_route.tcl $(LIB_FILES) $(SDC_FILE),$(CTS_KEY) $(call setup_through,final))
+GRT_KEY := $(call content_key,flow/lib/global_route.tcl $(LIB_FILES) $(SDC_FILE),$(CTS_KEY) $(call setup_through,timing ECO))
 GRT_STAMP := $(STAMPS)/5_1_grt.odb.$(GRT_KEY)
 ROUTE_KEY := $(call content_key,flow/lib/detail_route.tcl $(LIB_FILES),$(GRT_KEY))
 ROUTE_STAMP := $(STAMPS)/5_2_route.odb.$(ROUTE_KEY)
-FINAL_KEY := $(call content_key,flow/lib/final.tcl $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,floorplan check))
+ECO_KEY := $(call content_key,flow/lib/timing_eco.tcl $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,final))
+ECO_STAMP := $(STAMPS)/5_3_eco.odb.$(ECO_KEY)
+FINAL_KEY := $(call content_key,flow/lib/final.tcl $(LIB_FILES) $(SDC_FILE),$(ECO_KEY) $(call setup_through,floorplan check))
 FINAL_STAMP := $(STAMPS)/6_final.odb.$(FINAL_KEY)
 GDS_KEY := $(call content_key,flow/lib/stream_gds.py $(GDS_INPUTS),$(FINAL_KEY))
 GDS_STAMP := $(STAMPS)/6_final.gds.$(GDS_KEY)
@@ -107,8 +110,14 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 	$(call run_stage,5_2_route.odb,openroad,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/detail_route.tcl,$(ROUTE_KEY))
 	@grep -E "^5_2_route: " $(BUILD)/logs/5_2_route.odb.log
 
+# Timing ECO on the routed database, with extracted parasitics
+eco: $(ECO_STAMP)
+$(ECO_STAMP): $(ROUTE_STAMP)
+	$(call run_stage,5_3_eco.odb,openroad,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/timing_eco.tcl,$(ECO_KEY))
+	@grep -E "^5_3_(routed|eco): |FLW-0061" $(BUILD)/logs/5_3_eco.odb.log
+
 final: $(FINAL_STAMP)
-$(FINAL_STAMP): $(ROUTE_STAMP)
+$(FINAL_STAMP): $(ECO_STAMP)
 	$(call run_stage,6_final.odb,openroad,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/final.tcl,$(FINAL_KEY))
 	@grep -E "^6_final: " $(BUILD)/logs/6_final.odb.log
 
@@ -159,8 +168,9 @@ test-check-scan: $(PLACE_STAMP)
 	done
 	@echo "check_scan fails on the broken scan database as expected"
 
-# Clock latency, skew and port-register spread of core_clk and ctrl_clk at SS and FF, and clock-pin slew at TT,
-# each corner in a session of its own as sign-off times them
+# Clock latency, skew and port-register spread of core_clk and ctrl_clk at SS, FF and TT, each corner in a
+# session of its own as sign-off times them. The SDC sets no clock slew limit, so the clock-pin slew is left
+# to sign-off's clocks check.
 CLOCK_DB ?= $(BUILD)/6_final.odb
 CLOCK_REPORT ?= runs/clocks.txt
 check-clocks: $(FINAL_STAMP)
@@ -202,6 +212,9 @@ test-checks: test-check-floorplan test-check-scan test-check-clocks test-check-s
 
 # scan-shift and four-state reset simulations
 include scripts/sim.mk
+
+# hand-off views
+include flow/views.mk
 
 # Sign-off: a clean rebuild to GDS, then the sign-off command and the own checks. Every part runs, and the
 # target fails if any part failed.

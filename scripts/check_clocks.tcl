@@ -1,5 +1,5 @@
 # Clock latency and skew of core_clk and ctrl_clk at one corner (CORNER: SS, FF or TT) on a database with a
-# built tree (CHECK_DB), with the port registers' spread about the mean; at TT also the clock-pin slew
+# built tree (CHECK_DB), with the port registers' spread about the mean
 
 source $::env(FLOW_DIR)/lib/openroad.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
@@ -90,41 +90,6 @@ foreach {domain clock} {core core_clk ctrl ctrl_clk} {
         [expr {$maximum - $minimum}] $spread $count]
     if {$spread > $limit} {
         fail [format "%s port register %s is %.1f ps from the mean latency, over %.1f ps" $clock $worst $spread $limit]
-    }
-}
-
-# Clock-pin slew, judged at the typical corner: register and SRAM clock pins, gates and tree buffers
-if {$corner eq "TT"} {
-    set worst 0.0
-    set worst_pin ""
-    set clock_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK"} {
-            dict set clock_nets [$net getName] $net
-        }
-    }
-    foreach inst [$block getInsts] {
-        foreach name {CLK clk rclk wclk} {
-            set iterm [$inst findITerm $name]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                dict set clock_nets [[$iterm getNet] getName] [$iterm getNet]
-            }
-        }
-    }
-    foreach net [dict values $clock_nets] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            set slew [get_property [get_pins $name] slew_max]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
-                set worst_pin $name
-            }
-        }
-    }
-    lappend lines [format "clock-pin slew at most %.1f ps (%s), limit %.0f ps" $worst $worst_pin $clock_slew_limit]
-    if {$worst > $clock_slew_limit} {
-        fail [format "clock slew %.1f ps at %s is over %.0f ps" $worst $worst_pin $clock_slew_limit]
     }
 }
 

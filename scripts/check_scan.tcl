@@ -32,6 +32,13 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
                 lappend found [list flop $inst $inversions]
+            } elseif {$pin eq "A" && [string match AND2* [[$inst getMaster] getName]]
+                      && [source_port [[$inst findITerm B] getNet]] eq "scan_en"} {
+                # the gate that holds scan_out at 0 while scan_en is 0
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet] $inversions
+                }
             } elseif {$pin eq "A" && [passes_through $inst]} {
                 set output [$inst findITerm Y]
                 if {[$output getNet] ne "NULL"} {

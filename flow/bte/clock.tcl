@@ -187,7 +187,7 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
     dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] getName] 1
 }
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster $clock_balance_buffer]
+set delay_master [[ord::get_db] findMaster $port_delay_buffer]
 for {set round 0} {$round < $port_skew_rounds} {incr round} {
     lassign [mean_latencies] core_latency ctrl_latency
     set leaves {}
@@ -216,7 +216,15 @@ for {set round 0} {$round < $port_skew_rounds} {incr round} {
             }
             [$buffer findITerm A] connect $leaf
             [$buffer findITerm Y] connect $net
-            $buffer setLocation {*}[[$driver getInst] getLocation]
+            set centers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    lappend centers [inst_center [$iterm getInst]]
+                }
+            }
+            set x [expr {round([tcl::mathop::+ {*}[lmap center $centers { lindex $center 0 }]] / [llength $centers])}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap center $centers { lindex $center 1 }]] / [llength $centers])}]
+            $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             incr early
         } elseif {$offset > $port_skew_target} {
@@ -237,6 +245,7 @@ save_stage 4_1_tree
 estimate_parasitics -placement
 report_corner_timing 4_1_tree
 
+free_scan_enable
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 

@@ -18,12 +18,20 @@ if {$scan_chains > 0} {
     stitch_scan_chains $scan_chains
 }
 
+# constants
+# Synthesis leaves one tie cell of each kind for the whole block, so every load gets a tie of its own.
+foreach tie [list $tie_low $tie_high] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
 # ports and electrical repair
+# Case analysis holds scan_en in func, and both buffer_ports and the resizer skip a constant net, so the
+# hold is lifted while its port buffer and its thousands of loads are buffered.
 estimate_parasitics -placement
-buffer_ports -inputs -outputs -buffer_cell BUFx4[cell_suffix $main_flavour]
-# Case analysis holds scan_en in func, and the resizer skips a constant net, so the hold is lifted while
-# its thousands of loads are buffered.
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx4[cell_suffix $main_flavour]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 report_design_area

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/openroad.tcl
 
-load_stage_corners 5_2_route
+load_stage_corners 5_3_eco
 filler_placement [concat {*}[lmap flavour $flavours { lmap cell $fill_cells { string cat $cell [cell_suffix $flavour] } }]]
 check_placement -verbose
 global_connect

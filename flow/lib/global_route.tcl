@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/lib/openroad.tcl
 load_stage_corners 4_cts
 set ::clock_tree_built 1
 read_constraints func
+free_scan_enable
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -85,6 +85,16 @@ proc read_constraints {mode} {
     set_wire_rc_for_estimates
 }
 
+# In repair scan_en is a free port rather than held at 0, so that its paths into every scan flop and clock
+# gate get the hold repair that shift needs. Their setup belongs to the 5 ns shift clock and is left out.
+proc free_scan_enable {} {
+    set port [get_ports scan_en]
+    unset_case_analysis $port
+    set_input_delay {*}$::core_outside -max 0 $port
+    set_input_delay {*}$::core_outside -min 0 $port
+    set_false_path -setup -from $port
+}
+
 proc set_wire_rc_for_estimates {} {
     global platform_dir
     source $platform_dir/setRC.tcl

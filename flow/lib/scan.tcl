@@ -186,7 +186,7 @@ proc release_port {bterm} {
 # and each domain gets chains in proportion to its flops. SDFH has only QN, so every stage inverts: a bit
 # shifted in at scan_in comes out at scan_out inverted once for each flop of the chain.
 proc stitch_scan_chains {chains} {
-    global reports scan_clock_step
+    global reports scan_clock_step main_flavour
     set block [ord::get_db_block]
     set enable_net [[$block findBTerm scan_en] getNet]
 
@@ -251,8 +251,18 @@ proc stitch_scan_chains {chains} {
                 utl::error FLW 15 "[$inst getName]/SE is not on scan_en"
             }
         }
+        # scan_out passes the chain only while scan_en is 1. The last flop has no reset, so in functional mode,
+        # where scan_en is 0, the gate holds the port at 0 as the RTL does, from reset on.
         release_port $scan_out
-        $scan_out connect $previous
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2[cell_suffix $main_flavour]] "scan_out_gate_$index"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $enable_net
+        set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+        [$gate findITerm Y] connect $gated
+        $scan_out connect $gated
+        set last_box [[lindex $order end] getBBox]
+        $gate setLocation [$last_box xMin] [$last_box yMin]
+        $gate setPlacementStatus PLACED
         dict lappend lengths $domain [llength $order]
         puts $handle "$index $domain [llength $order] [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
     }
