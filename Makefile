@@ -62,7 +62,7 @@ GRT_KEY := $(call content_key,flow/lib/global_route.tcl $(LIB_FILES) $(SDC_FILE)
 GRT_STAMP := $(STAMPS)/5_1_grt.odb.$(GRT_KEY)
 ROUTE_KEY := $(call content_key,flow/lib/detail_route.tcl $(LIB_FILES),$(GRT_KEY))
 ROUTE_STAMP := $(STAMPS)/5_2_route.odb.$(ROUTE_KEY)
-ECO_KEY := $(call content_key,flow/lib/timing_eco.tcl $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,final))
+ECO_KEY := $(call content_key,flow/lib/extract.tcl flow/lib/timing_eco.tcl $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,final))
 ECO_STAMP := $(STAMPS)/5_3_eco.odb.$(ECO_KEY)
 FINAL_KEY := $(call content_key,flow/lib/final.tcl $(LIB_FILES) $(SDC_FILE),$(ECO_KEY) $(call setup_through,floorplan check))
 FINAL_STAMP := $(STAMPS)/6_final.odb.$(FINAL_KEY)
@@ -113,7 +113,8 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 # Timing ECO on the routed database, with extracted parasitics
 eco: $(ECO_STAMP)
 $(ECO_STAMP): $(ROUTE_STAMP)
-	$(call run_stage,5_3_eco.odb,openroad,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/timing_eco.tcl,$(ECO_KEY))
+	$(call run_stage,5_3_eco.odb,openroad,{ STAGE=5_2_route $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/extract.tcl \
+		&& $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/timing_eco.tcl; },$(ECO_KEY))
 	@grep -E "^5_3_(routed|eco): |FLW-0061" $(BUILD)/logs/5_3_eco.odb.log
 
 final: $(FINAL_STAMP)
@@ -216,11 +217,11 @@ include scripts/sim.mk
 # hand-off views
 include flow/views.mk
 
-# Sign-off: a clean rebuild to GDS, then the sign-off command and the own checks. Every part runs, and the
+# Sign-off: a clean rebuild to GDS and the hand-off views, then the sign-off command and the own checks. Every part runs, and the
 # target fails if any part failed.
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory gds views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
@@ -232,15 +233,16 @@ ci-flow:
 	$(MAKE) --no-print-directory place check-sdc check-floorplan test-check-floorplan check-scan test-check-scan; \
 	echo "ci-flow $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/ci-flow.time
 
-# Layout picture of the placed design; only a real design's picture goes into doc/
+# Layout picture of the placed (or, with PICTURE_STAGE=6_final, the final) design; only a real design's picture goes into doc/
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(macro).lef)
-picture: $(PLACE_STAMP)
-	STAGE=3_place $(OPENROAD) -exit -no_init flow/lib/write_def.tcl > $(BUILD)/logs/write_def.log 2>&1
-	klayout -zz -r flow/lib/picture.py -rd def_path=$(BUILD)/3_place.def -rd lefs="$(PICTURE_LEFS)" \
-		-rd png=$(BUILD)/reports/3_place.png > $(BUILD)/logs/picture.log 2>&1
-	@echo "picture: $(BUILD)/reports/3_place.png"
+PICTURE_STAGE ?= 3_place
+picture: $(if $(filter 3_place,$(PICTURE_STAGE)),$(PLACE_STAMP),$(FINAL_STAMP))
+	STAGE=$(PICTURE_STAGE) $(OPENROAD) -exit -no_init flow/lib/write_def.tcl > $(BUILD)/logs/write_def.log 2>&1
+	klayout -zz -r flow/lib/picture.py -rd def_path=$(BUILD)/$(PICTURE_STAGE)_picture.def -rd lefs="$(PICTURE_LEFS)" \
+		-rd png=$(BUILD)/reports/$(PICTURE_STAGE).png > $(BUILD)/logs/picture.log 2>&1
+	@echo "picture: $(BUILD)/reports/$(PICTURE_STAGE).png"
 
 # sign-off's early run on the placed database
 early: $(PLACE_STAMP)

@@ -70,9 +70,15 @@ The supply pins are the VDD and VSS straps on M7, across the whole L. The block 
 Scan
 ----
 
-The scan ports are ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``, on the north edge. There are 16 chains, and they shift at 200 MHz. In run place_01, 15 chains on ``core_clk`` hold 724 or 725 flops each and one chain on ``ctrl_clk`` holds that domain's 172 flops, so the chains are balanced within 10% inside each domain but not across the two. ASAP7's scan flop has only an inverted output, so a bit comes out of a chain inverted once for every flop in it. ``scan_en`` at 1 opens every clock gate, the ``ctrl_clk`` divider included, so both domains shift on ``core_clk``. It must be held at 0 in functional mode, because a high ``scan_en`` would run the control domain at the core rate. Each chain stays within one clock domain, and the assignment and length of each chain come with the scan-stitched netlist.
+The scan ports are ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``, on the north edge. There are 16 chains, and they shift at 200 MHz. 15 chains on ``core_clk`` hold 724 or 725 flops each and one chain on ``ctrl_clk`` holds that domain's 172 flops, so the chains are balanced within 10% inside each domain but not across the two. Each ``scan_out`` is gated with ``scan_en`` next to its pin, so it is 0 in functional mode from reset on. ASAP7's scan flop has only an inverted output, so a bit comes out of a chain inverted once for every flop in it. ``scan_en`` at 1 opens every clock gate, the ``ctrl_clk`` divider included, so both domains shift on ``core_clk``. It must be held at 0 in functional mode, because a high ``scan_en`` would run the control domain at the core rate. Each chain stays within one clock domain, and the assignment and length of each chain come with the scan-stitched netlist.
 
-Not yet delivered
------------------
+Hand-off views
+--------------
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) come with the layout, and none exists yet. Until then the outline, pin spans and figures above are the plan's. The outline is fixed again at RTL freeze from the synthesized area, and the notch moves with it. The clock insertion delay will come with the Liberty view.
+``make views`` writes the views of the final database into ``build/bte/views/``: ``bte.lef``, Liberty at each corner (``bte_SS.lib``, ``bte_TT.lib``, ``bte_FF.lib``), the netlist ``bte.v``, the extracted ``bte.spef`` and the resolved constraints ``bte_func.sdc`` and ``bte_shift.sdc``. The GDS is ``build/bte/6_final.gds``. Each Liberty view is written in a session with only its own corner loaded, from the constraints without the input driving cells, so that the clock port's driver is not counted twice at the chip level. Some limits of the views should be known before they are used:
+
+- The LEF is a rectangle of 273.24 by 136.62 um with obstructions over the notch on M1 to M7. The neighbour can only sit in the notch if the chip's tools take the L from our DEF or the obstruction is cut back.
+- The AXI4-Lite ports have no timing arcs in the Liberty views, because they are timed on ``ctrl_clk``, which is generated inside the block. The chip must time them from our SDC and the netlist, or with its own half-rate constraint against ``core_clk``.
+- The scan ports have no arcs in the functional views, and there is no view of the shift mode.
+- The Liberty arcs already contain the 5% on-chip variation derate of our constraints (10% on the SRAMs), so the chip should not derate them again.
+- The SRAM timing rests on their typical-only views, so every figure that passes through a macro is an estimate.

@@ -331,6 +331,8 @@ Static IR drop must stay within 3% of the supply on each rail, which is 21 mV at
 Late changes
 ------------
 
+The RTL is frozen at commit 2a9e9e4, the last change to rtl/. The outline was fixed from its synthesized area (Area and outline), and the base ``base_02`` was built from it (runs/base_02.rst). A later change to rtl/ needs a reason from a report, a review or a failing test, and is made as a late change below.
+
 Two functional changes come after netlist freeze. Each stays within 150 added cells and 400 moved cells, with macros, pins and the clock tree frozen, and new flops join existing clock leaves and scan chains (Saltbush-BTE: Statement of Work, Late changes). Each change is a patch in eco/ applied to a copy of the frozen RTL, an ECO script on the base's routed database, and a sign-off configuration with the base's limits, a ``[frozen]`` table and its own targets.
 
 ================ ========================= =============================================================

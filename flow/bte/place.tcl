@@ -34,6 +34,16 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4[cell_suffix $main_flavour]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# The scan_out gates take scan_en from the port buffer, not from the end of its tree: deep in the tree the
+# path from scan_en to scan_out took 2.5 ns at SS, where shift allows about 1 ns.
+set enable_buffer [[lindex [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] 0] getInst]
+set enable_root [[$enable_buffer findITerm Y] getNet]
+foreach gate [get_cells scan_out_gate_*] {
+    set input [[sta::sta_to_db_inst $gate] findITerm B]
+    $input disconnect
+    $input connect $enable_root
+}
 report_design_area
 
 # detailed placement

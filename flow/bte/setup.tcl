@@ -68,8 +68,9 @@ set scan_clock_step 20.0
 set clock_rc_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 16
-set clock_cluster_diameter 20
+# Leaves of 17 registers over 20 um gave clock-pin slews up to 89 ps at TT in base_01, against 60 ps.
+set clock_cluster_size 10
+set clock_cluster_diameter 14
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_sram_buffer BUFx12_ASAP7_75t_L
 set clock_sram_levels 1
@@ -93,10 +94,13 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.1}
 set route_iterations 64
 
 # timing ECO
-# Repair on extracted parasitics keeps a margin for the sign-off's own extraction and for the wires that the
-# router changes afterwards.
-set eco_setup_margin 10
-set eco_hold_margin 8
+# The signal nets are routed again after the repair, so the margins cover the change of their wires. In
+# base_01 the clock was routed again too and moved hold by up to 36 ps; a margin of 30 ps without that
+# took 15,645 hold buffers.
+set eco_setup_margin 20
+set eco_hold_margin 12
+# After routing again, 86 pins of base_01 were over the 320 ps slew limit at SS, up to 560 ps.
+set eco_slew_margin 20
 
 # final
 # Filler and decap cells come in each flavour, so that every gap matches its neighbours' implant.

@@ -86,13 +86,14 @@ proc read_constraints {mode} {
 }
 
 # In repair scan_en is a free port rather than held at 0, so that its paths into every scan flop and clock
-# gate get the hold repair that shift needs. Their setup belongs to the 5 ns shift clock and is left out.
+# gate get the hold repair that shift needs. Their setup belongs to the 5 ns shift clock and is left out,
+# while the path through the scan_out gates keeps the functional budgets, which are tighter than shift's.
 proc free_scan_enable {} {
     set port [get_ports scan_en]
     unset_case_analysis $port
     set_input_delay {*}$::core_outside -max 0 $port
     set_input_delay {*}$::core_outside -min 0 $port
-    set_false_path -setup -from $port
+    set_false_path -setup -from $port -to [get_pins -hierarchical */SE]
 }
 
 proc set_wire_rc_for_estimates {} {

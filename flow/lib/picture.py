@@ -1,4 +1,4 @@
-# Layout picture of a placed DEF (klayout -zz -r picture.py -rd def_path=... -rd lefs=... -rd png=...)
+# Layout picture of a placed or routed DEF (klayout -zz -r picture.py -rd def_path=... -rd lefs=... -rd png=...)
 
 import pya
 

@@ -252,7 +252,8 @@ proc stitch_scan_chains {chains} {
             }
         }
         # scan_out passes the chain only while scan_en is 1. The last flop has no reset, so in functional mode,
-        # where scan_en is 0, the gate holds the port at 0 as the RTL does, from reset on.
+        # where scan_en is 0, the gate holds the port at 0 as the RTL does, from reset on. The gate stands at
+        # its port, where the top of the scan_en tree passes (see place.tcl).
         release_port $scan_out
         set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2[cell_suffix $main_flavour]] "scan_out_gate_$index"]
         [$gate findITerm A] connect $previous
@@ -260,8 +261,8 @@ proc stitch_scan_chains {chains} {
         set gated [odb::dbNet_create $block "scan_out_gated_$index"]
         [$gate findITerm Y] connect $gated
         $scan_out connect $gated
-        set last_box [[lindex $order end] getBBox]
-        $gate setLocation [$last_box xMin] [$last_box yMin]
+        set pin_box [$scan_out getBBox]
+        $gate setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - [um $::row_height]}]
         $gate setPlacementStatus PLACED
         dict lappend lengths $domain [llength $order]
         puts $handle "$index $domain [llength $order] [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"

@@ -10,12 +10,11 @@ dict for {layer adjustment} $layer_adjustments {
 set_dont_use $dont_use_placement
 
 # extracted parasitics
-# The SDC comes after them, since the port budgets count from the clock arrivals that they give.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_routed.spef
+# They come from extract.tcl in a session before this one, since extraction drops the router's patches from
+# the clock wiring that this stage keeps. The SDC comes after them, because the port budgets count from the
+# clock arrivals that they give.
 foreach corner [dict keys $repair_corners] {
-    read_spef -corner $corner $build/5_3_routed.spef
+    read_spef -corner $corner $build/5_2_route.spef
 }
 set ::clock_tree_built 1
 read_constraints func
@@ -28,7 +27,7 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
@@ -60,11 +59,23 @@ check_placement -verbose
 
 # Routing again
 # Incremental routing of the changed nets in a fresh session left the router without guides for the others
-# (2.5 million markers after its first pass), so every signal wire is removed and the whole block is routed
-# again from new guides, the clock nets on their own layers.
-utl::info FLW 61 "timing ECO: [llength $changed] new or resized cells"
+# (2.5 million markers after its first pass), so every signal wire is removed and the block is routed again
+# from new guides. The clock nets keep their wires: routed again in base_01, they moved the port registers'
+# latency by up to 64 ps and the clock-pin slew to 89 ps.
+# A clock net that reaches a resized register is routed again as well, since its pin has moved.
+set moved_clocks {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            dict set moved_clocks [$net getName] 1
+        }
+    }
+}
+utl::info FLW 61 "timing ECO: [llength $changed] new or resized cells, [dict size $moved_clocks] clock nets routed again"
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] ne "CLOCK" || [dict exists $moved_clocks [$net getName]]} {
         odb::dbWire_destroy [$net getWire]
     }
 }

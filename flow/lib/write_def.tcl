@@ -2,4 +2,4 @@
 
 source $::env(FLOW_DIR)/lib/openroad.tcl
 read_db $build/$::env(STAGE).odb
-write_def $build/$::env(STAGE).def
+write_def $build/$::env(STAGE)_picture.def

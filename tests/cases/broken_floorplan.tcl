@@ -17,7 +17,7 @@ proc first_of {master} {
 # a reorder buffer slice moved across the mouth
 set slice [first_of fakeregfile_64x64]
 $slice setPlacementStatus PLACED
-$slice setLocation [expr {165 * $dbu}] [expr {10 * $dbu}]
+$slice setLocation [expr {160 * $dbu}] [expr {10 * $dbu}]
 $slice setPlacementStatus FIRM
 
 # a translation macro turned on its side
