@@ -183,16 +183,16 @@ check-clocks: $(FINAL_STAMP)
 		grep -E "^(FAIL|check_clocks)" $(BUILD)/logs/check_clocks_$$corner.log || { echo "check_clocks at $$corner gave no verdict"; status=1; }; \
 	done; exit $$status
 
-# The check must fail where one input register's clock comes 4 buffers late.
+# The check must fail where one input register has lost its clock.
 test-check-clocks: $(CTS_STAMP)
 	@mkdir -p $(BUILD)/tests
-	CHECK_DB=$(BUILD)/4_cts.odb BROKEN_DB=$(BUILD)/tests/skewed_clock.odb $(OPENROAD) -exit -no_init tests/cases/skewed_clock.tcl > $(BUILD)/tests/skewed_clock.log 2>&1
-	@if CHECK_DB=$(BUILD)/tests/skewed_clock.odb CORNER=SS CLOCK_REPORT=$(BUILD)/tests/clocks_skewed.txt \
-		$(OPENROAD) -exit -no_init scripts/check_clocks.tcl > $(BUILD)/tests/check_clocks_skewed.txt 2>&1; then \
-		echo "check_clocks passed a skewed port register"; exit 1; fi
-	@register=$$(sed -n 's/^skewed register: //p' $(BUILD)/tests/skewed_clock.log); \
-	grep -qF "port register $$register is" $(BUILD)/tests/check_clocks_skewed.txt || { echo "check_clocks missed the skewed port register $$register"; exit 1; }
-	@echo "check_clocks fails on the skewed port register as expected"
+	CHECK_DB=$(BUILD)/4_cts.odb BROKEN_DB=$(BUILD)/tests/unclocked_register.odb $(OPENROAD) -exit -no_init tests/cases/unclocked_register.tcl > $(BUILD)/tests/unclocked_register.log 2>&1
+	@if CHECK_DB=$(BUILD)/tests/unclocked_register.odb CORNER=SS CLOCK_REPORT=$(BUILD)/tests/clocks_unclocked.txt \
+		$(OPENROAD) -exit -no_init scripts/check_clocks.tcl > $(BUILD)/tests/check_clocks_unclocked.txt 2>&1; then \
+		echo "check_clocks passed a register without a clock"; exit 1; fi
+	@register=$$(sed -n 's/^unclocked register: //p' $(BUILD)/tests/unclocked_register.log); \
+	grep -qF "$$register/CLK has no clock arrival" $(BUILD)/tests/check_clocks_unclocked.txt || { echo "check_clocks missed the register $$register without a clock"; exit 1; }
+	@echo "check_clocks fails on the register without a clock as expected"
 
 # The final database against the floorplan, SLVT, utilization and scan targets
 check-final: $(FINAL_STAMP)

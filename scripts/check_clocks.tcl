@@ -1,5 +1,6 @@
 # Clock latency and skew of core_clk and ctrl_clk at one corner (CORNER: SS, FF or TT) on a database with a
-# built tree (CHECK_DB), with the port registers' spread about the mean
+# built tree (CHECK_DB), with the port registers' spread about the mean. It measures and writes them; the
+# port-register limit is judged by sign-off's clocks check, so this fails only where a register has no clock.
 
 source $::env(FLOW_DIR)/lib/openroad.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
@@ -28,6 +29,10 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    # The timer takes extracted parasitics only from a SPEF: without this the wires had no delay, and the
+    # mean core_clk latency at SS read 243 ps where sign-off measured 409 ps.
+    write_spef $build/check_clocks_$corner.spef
+    read_spef $build/check_clocks_$corner.spef
 } else {
     set_clock_wire_rc
     estimate_parasitics -placement
@@ -37,6 +42,11 @@ if {$routed} {
 set latencies {core {} ctrl {}}
 foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [$clock_net getSigType] ne "CLOCK"} {
+        fail "[$inst getName]/CLK has no clock arrival"
+        continue
+    }
     set pin [get_pins "[$inst getName]/CLK"]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -63,7 +73,7 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
 }
 
 set lines [list "corner $corner, [file tail $::env(CHECK_DB)]"]
-lappend lines [format "%-9s %9s %9s %9s %9s %9s %9s %6s" clock registers min_ps mean_ps max_ps skew_ps port_ps ports]
+lappend lines [format "%-9s %9s %9s %9s %9s %9s %9s %6s  %s" clock registers min_ps mean_ps max_ps skew_ps port_ps ports worst_port]
 foreach {domain clock} {core core_clk ctrl ctrl_clk} {
     set values [dict values [dict get $latencies $domain]]
     if {![llength $values]} {
@@ -73,8 +83,6 @@ foreach {domain clock} {core core_clk ctrl ctrl_clk} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set minimum [tcl::mathfunc::min {*}$values]
     set maximum [tcl::mathfunc::max {*}$values]
-    set period [get_property [get_clocks $clock] period]
-    set limit [expr {min(0.05 * $period, 30.0)}]
     set spread 0.0
     set count 0
     set worst ""
@@ -86,11 +94,8 @@ foreach {domain clock} {core core_clk ctrl ctrl_clk} {
             set worst $name
         }
     }
-    lappend lines [format "%-9s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %6d" $clock [llength $values] $minimum $mean $maximum \
-        [expr {$maximum - $minimum}] $spread $count]
-    if {$spread > $limit} {
-        fail [format "%s port register %s is %.1f ps from the mean latency, over %.1f ps" $clock $worst $spread $limit]
-    }
+    lappend lines [format "%-9s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %6d  %s" $clock [llength $values] $minimum $mean $maximum \
+        [expr {$maximum - $minimum}] $spread $count $worst]
 }
 
 set handle [open $::env(CLOCK_REPORT) a]
