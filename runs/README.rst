@@ -88,6 +88,25 @@ at the final stage come from extracted parasitics.
      - not run
      - not reached
 
+   * - ``base_01``
+     - 2a9e9e4
+     - final database, GDS and sign-off
+     - -25.4
+     - -357.7
+     - -35.5
+     - 0
+     - 0
+     - 16,258
+   * - ``base_02``
+     - 2a9e9e4
+     - final database, GDS and sign-off
+     - -16.6
+     - -137.6
+     - -9.2
+     - 0
+     - 0
+     - 16,341
+
 Records
 -------
 
@@ -117,5 +136,11 @@ Records
        route converges (2 violations, at the notch).
    * - ``hold_parasitics.rst``
      - Hold repair at global route stays on routed parasitics.
+   * - ``base_01.rst``
+     - The first base at the frozen outline and its first whole sign-off run; the scan_out gates, the tree's
+       leaves and the timing ECO change for the next base.
+   * - ``base_02.rst``
+     - The base of the frozen RTL, with its sign-off run.
 
-The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` through ``make check-clocks``.
+The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` through ``make check-clocks``, and
+``signoff.csv`` by ``signoff run signoff/bte.toml --record``.
