@@ -43,12 +43,14 @@ Closed: the specification (doc/plan.rst, doc/interface.rst, doc/units.rst), the 
 
 Open, each with its row in signoff/pending:
 - Setup at SS on the tracker count RAM's read-modify-write loop, -16.6 ps, where six hold buffers sit on the net into the RAM's write data (runs/base_02.rst).
-- Hold misses of up to 12.1 ps on 58 endpoints, left after the timing ECO's route.
+- Hold misses of up to 12.1 ps, on 1 to 6 endpoints at each corner and 55 in `shift` at FF, left after the timing ECO's route.
 - Clock-pin slew of 73.5 ps at TT on 75 pins, mostly the tracker entries' gated leaves.
 - 14 pins up to 329 ps of slew against 320 ps, after the timing ECO's route.
 - The long-then-short phase runs at 82.2 packets per 100 cycles: IDs are taken in sequence, so starts wait for the long put's ID.
 - The `ctrl_clk` domain has 172 scan flops, so its one chain cannot come within 10% of the 15 `core_clk` chains without mixing domains.
 - The spare cells of the late changes (doc/plan.rst, Late changes) are not placed yet.
+
+`make signoff` has not yet run in one piece from a clean checkout. base_02 was built with `make gds`, `make views` and `make checks` in a fresh build folder that took base_01's synthesis (the same key), and the sign-off command was run on it after. The clock-tree leaf setting was changed while the run was placing, before its tree stage read it, so the stamps of the tree, global-route and route stages were renamed by hand to the keys of the committed files.
 
 The hand-off views have known limits (doc/integration.rst, Hand-off views): the LEF is a rectangle over the notch, and the AXI4-Lite ports have no arcs in the Liberty views.
 
