@@ -33,7 +33,7 @@ The RTL is frozen at commit 2a9e9e4, and the outline comes from its synthesized 
 | Scan chains | 16, one clock domain each, within 10% | 15 of 724 or 725 flops on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes on the final netlist | base_02 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | base_02 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | base_02 |
-| CI (`make ci` on a clean clone) | under 180 minutes | passed in 18 minutes | d5af31f |
+| CI (`make ci` on a clean clone) | under 180 minutes | passed in 17 minutes | de04e3f |
 
 The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
 
