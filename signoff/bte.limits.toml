@@ -88,3 +88,18 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 99.0
+
+# put latency: a host read's line leaves within eight cycles, without contention
+[[goal]]
+figure = "bench_put_latency_cycles"
+max = 8
+
+# full rate also holds for 256-byte puts behind a long put whose acknowledgments return late
+[[goal]]
+figure = "bench_line_rate_late_ack_pct"
+min = 99.0
+
+# outline fixed at RTL freeze: 273.24 x 136.62 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 37331
