@@ -1,28 +1,123 @@
 Block transfer engine: integration notes
 ========================================
 
-``bte`` is a hard block with an L-shaped outline of 273.24 by 136.62 um. The northeast notch, from x = 163.944 um and y = 68.31 um, is left to the doorbell and event-queue block. The block has one clock port, ``core_clk`` at 1.0625 GHz, and makes its own half-rate ``ctrl_clk`` for the register slave. Ports, formats and registers are specified in doc/interface.rst, and the structure in doc/plan.rst.
+``bte`` is a hard block with an L-shaped outline. Its bounding box is 273.24 by 136.62 um, and the northeast notch, from x = 163.944 um and y = 68.31 um to the box's corner, belongs to the doorbell and event-queue block. The block has one clock port, ``core_clk`` at 1.0625 GHz, and makes its own half-rate ``ctrl_clk`` for the register slave. Ports, formats and registers are specified in doc/interface.rst and the structure in doc/plan.rst. Figures below come from the routed base ``base_02`` (runs/base_02.rst) and its views.
+
+Pins
+----
+
+Pins on every edge follow bit order and stand 0.5 um deep. Vertical edges carry pins on M4 and M6 in alternation, and horizontal edges on M5. No pin lies in the notch. The descriptor and completion pins lie on our side of the two notch edges, so the neighbour should put its own pins opposite them, in the same bit order and on the same layers, and the nets can run straight across.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Span (um)
+     - Layers
+     - Pins
+   * - AXI4 read address (``m_axi_ar*``)
+     - west
+     - y 1.2 to 21.0
+     - M4, M6
+     - 92
+   * - AXI4 read data (``m_axi_r*``)
+     - west
+     - y 21.2 to 135.4
+     - M4, M6
+     - 523
+   * - Transmit (``tx_*``)
+     - east edge of the lower arm
+     - y 0.1 to 61.6
+     - M4, M6
+     - 610
+   * - Acknowledgment (``ack_*``)
+     - east edge of the lower arm
+     - y 61.7 to 68.2
+     - M4, M6
+     - 66
+   * - Descriptor (``desc_*``)
+     - notch, west-facing edge
+     - y 68.4 to 136.4
+     - M4, M6
+     - 262
+   * - Completion (``cmpl_*``)
+     - notch, south-facing edge
+     - x 164.1 to 217.0
+     - M5
+     - 130
+   * - Scan (``scan_*``)
+     - north
+     - x 30.4 to 128.7
+     - M5
+     - 33
+   * - Clock, resets and ``ctrl_phase``
+     - north
+     - x 55.4 to 60.2
+     - M5
+     - 4
+   * - AXI4-Lite (``s_axil_*``)
+     - north
+     - x 62.1 to 101.7
+     - M5
+     - 114
+
+The spans are read from ``bte.lef`` of ``base_02``, which gives every pin's exact shape. The ``tx_payload`` byte lanes follow the order of the rotator's last stage.
+
+The notch
+---------
+
+Nothing of ours lies in the notch. The database draws the die as a rectangle, with a hard placement blockage and routing obstructions on M1 to M7 over the notch, and no row, tap, strap or pin there. The LEF describes the L (see Views), so the chip's tools can place the neighbour in the notch. The neighbour should keep its macros at least 8 um back from both shared edges, as we do in front of every pin edge. Our two tracker macros stand flush below the notch's south-facing edge from x = 219.24 um to 251.53 um, east of the completion pins.
 
 Clocks
 ------
 
-``core_clk`` (941.176 ps) enters on the north edge and drives one tree inside the block. Every port budget below counts from the mean arrival of ``core_clk`` at the block's own registers, so the chip should balance the registers that face ours against that insertion delay. The minimum delay at every port is 0 ps, which means an input must not change before the clock reaches our registers.
+``core_clk`` (941.176 ps) enters on the north edge and drives one tree inside the block. ``ctrl_clk`` (1,882.353 ps) is made by a clock gate on that tree whose enable toggles every core cycle, so it rises on every second ``core_clk`` rising edge and shares the tree's latency. The chip sees only ``core_clk``.
 
-``ctrl_phase`` is a registered output on ``core_clk``. It is high in the core cycle before each ``ctrl_clk`` edge. The NIC's register master should run its AXI4-Lite side on ``core_clk`` with flops enabled by ``ctrl_phase``, so that it launches and captures only at ``ctrl_clk`` edges. Its paths to and from ``s_axil_*`` are then two-cycle paths of ``core_clk``, and because of that enable its SDC may declare them as multicycle paths (2 for setup, 1 for hold). ``ctrl_phase`` keeps toggling during a reset of one domain and stays low while both resets are asserted, because ``ctrl_clk`` stops then.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Shortest latency (ps)
+     - Longest latency (ps)
+     - ``tx_valid`` clock to output at 2.88 fF (ps)
+   * - SS
+     - 298.0
+     - 468.1
+     - 618.7
+   * - TT
+     - 229.8
+     - 364.1
+     - 455.4
+   * - FF
+     - 190.3
+     - 306.0
+     - 363.2
+
+The latencies are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk`` in each corner's Liberty view, and the last column is the rising ``cell_rise`` of ``tx_valid``. Each view was written with only its own corner loaded, so the fast view carries fast delays (363.2 ps at FF against 618.7 ps at SS for the same output).
+
+``ctrl_phase`` is a registered output on ``core_clk``. It is high in the core cycle before each ``ctrl_clk`` edge. The NIC's register master should run its AXI4-Lite side on ``core_clk`` with flops enabled by ``ctrl_phase``, so that it launches and captures only on ``ctrl_clk`` edges. Its paths to and from ``s_axil_*`` are then two-cycle paths of ``core_clk``, and because of that enable its SDC can declare them as multicycle paths (2 for setup, 1 for hold). ``ctrl_phase`` keeps toggling during a reset of one domain and stays low while both resets are asserted, because ``ctrl_clk`` stops then.
 
 Resets
 ------
 
-``core_rst_n`` and ``ctrl_rst_n`` are active low. Assertion is asynchronous and release is synchronized inside, so they need no alignment to ``core_clk``, only a clean edge. Each must be held low for at least 32 ``core_clk`` cycles (16 ``ctrl_clk`` cycles). Asserting both together resets the whole NIC and returns the generation number to 0.
+``core_rst_n`` and ``ctrl_rst_n`` are active low. Assertion is asynchronous and release is synchronized inside, so neither needs alignment to ``core_clk``, only a clean edge.
 
-The AXI4 host interface must take ``core_rst_n`` as its own reset, since the read port is reset at both ends and the host interface must drop the reads outstanding at a core reset. The network must not be reset with the core, because acknowledgments still in flight are recognised as stale by their generation.
+================ =================================== ================================================
+Reset            Minimum length                      Ports after release
+================ =================================== ================================================
+``core_rst_n``   32 ``core_clk`` cycles              Core ports come up within 2 ``core_clk`` cycles
+``ctrl_rst_n``   32 ``core_clk`` cycles (16 of       The register slave comes up within 4 ``core_clk``
+                 ``ctrl_clk``)                       cycles
+Both together    32 ``core_clk`` cycles              As above, after the divider restarts
+================ =================================== ================================================
 
-While a domain is in reset its ready and valid outputs are low. After release the core ports come up within 2 ``core_clk`` cycles and the register slave within 4, a little later after a reset of both. A register access that needs the core domain completes with SLVERR while the core domain is in reset.
+Asserting both together resets the whole NIC and returns the generation number to 0. The AXI4 host interface must take ``core_rst_n`` as its own reset, because the read port is reset at both ends and the host interface must drop the reads outstanding at a core reset. The network must not be reset with the core, since acknowledgments still in flight are recognised as stale by their generation. While a domain is in reset its ready and valid outputs are low, and a register access that needs the core domain completes with SLVERR.
 
 Port budgets
 ------------
 
-Each budget is the outside's share of the cycle, on both inputs and outputs. What is left inside is the period less the budget and 30 ps of setup uncertainty.
+Each budget is the outside's share of the cycle on both inputs and outputs, counted from the mean arrival of ``core_clk`` at our own registers (about 383.5 ps at SS in ``base_02``). The minimum delay at every port is 0 ps, so an input must not change before the clock reaches our registers. What is left inside is the period less the budget and 30 ps of setup uncertainty.
 
 ========================== =================================== ========== ================= ===========
 Interface                  Ports                               Clock      Outside (ps)      Inside (ps)
@@ -31,54 +126,103 @@ AXI4 read master           ``m_axi_*``                         core_clk   470   
 Transmit, acknowledgment   ``tx_*``, ``ack_*``                 core_clk   375               536
 Descriptor, completion     ``desc_*``, ``cmpl_*``              core_clk   330               581
 AXI4-Lite slave            ``s_axil_*``                        ctrl_clk   1,030             822
-Scan and phase             ``scan_in``, ``scan_out``,          core_clk   40%, 376.5        535
+Scan and phase             ``scan_in``, ``scan_out``,          core_clk   376.5 (40%)       535
                            ``ctrl_phase``
-Every port in ``shift``    all but clock and resets            5 ns       40%, 2,000        2,970
+Every port in ``shift``    all but clock and resets            5 ns       2,000 (40%)       2,970
 ========================== =================================== ========== ================= ===========
 
-``scan_en`` is held at 0 in functional mode and has no budget there. The resets are asynchronous and have none either.
-
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``, and every output to see 4 fF, in both modes. A longer wire or a larger fanout on the chip side needs a buffer close to our pin.
-
-Pins
-----
-
-Pins on every edge follow bit order. The ``tx_payload`` byte lanes follow the order of the rotator's last stage, which the LEF will give.
-
-============================== ============================================ ========= =====
-Interface                      Edge and span                                Layers    Pins
-============================== ============================================ ========= =====
-AXI4 read master               west, y 0 to 136.62 um                       M4, M6    615
-Transmit and acknowledgment    east edge of the lower arm, y 0 to 68.31 um  M4, M6    676
-Descriptor                     notch, west-facing edge (x = 163.944 um)     M4, M6    262
-Completion                     notch, south-facing edge (y = 68.31 um),     M5        130
-                               x 163.944 to 217.24 um
-AXI4-Lite, clock, resets,      north, middle of x 0 to 100 um               M5        151
-phase, scan
-============================== ============================================ ========= =====
-
-The notch
----------
-
-The notch (x 163.944 to 273.24 um, y 68.31 to 136.62 um) holds nothing of ours. If our die is drawn as a rectangle, the notch is a placement and routing blockage on every layer with no rows, taps or grid, so every layer there belongs to the neighbour. The neighbour should put its descriptor and completion pins opposite ours, in the same bit order and on the same layers, so that the nets run straight across the edge. It should keep its macros, which block M1 to M4, at least 8 um back from both shared edges, as we do in front of every pin edge. Our tracker macros stand just below the notch's south-facing edge from x = 219.24 um, where that edge has no pins.
+``scan_en`` is held at 0 in functional mode and has no budget there. The resets are asynchronous and have none either. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``, and every output to see 4 fF, in both modes. A longer wire or a larger fanout on the chip side needs a buffer close to our pin.
 
 Power
 -----
 
-The supply pins are the VDD and VSS straps on M7, across the whole L. The block uses nothing above M7. It is expected near 100 mW, 39 mW of it in the SRAMs, which is about 143 mA at 0.7 V. The block's 3% static IR limit is counted from its M7 pins, so the chip's drop to those pins adds to it and must be budgeted at the chip level.
+The supply pins are the VDD and VSS straps on M7 across the whole L, 67 pin shapes for each rail. The block uses nothing above M7. The statement of work allows 3% static IR drop per rail, 21 mV at 0.7 V, and the block's share is counted from its own M7 pins. In ``base_02`` sign-off read 2.10% (14.7 mV) with ideal supplies on those pins, at 139.2 mW for the workload, with the SRAMs at their stated power. The chip's own drop from its bumps to our M7 pins comes on top and must be budgeted at the chip level. Power and IR drop rest on the SRAMs' stated figures and are estimates.
 
 Scan
 ----
 
-The scan ports are ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``, on the north edge. There are 16 chains, and they shift at 200 MHz. 15 chains on ``core_clk`` hold 724 or 725 flops each and one chain on ``ctrl_clk`` holds that domain's 172 flops, so the chains are balanced within 10% inside each domain but not across the two. Each ``scan_out`` is gated with ``scan_en`` next to its pin, so it is 0 in functional mode from reset on. ASAP7's scan flop has only an inverted output, so a bit comes out of a chain inverted once for every flop in it. ``scan_en`` at 1 opens every clock gate, the ``ctrl_clk`` divider included, so both domains shift on ``core_clk``. It must be held at 0 in functional mode, because a high ``scan_en`` would run the control domain at the core rate. Each chain stays within one clock domain, and the assignment and length of each chain come with the scan-stitched netlist.
+The scan ports are ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``. Chains shift at 200 MHz on ``core_clk`` with ``scan_en`` at 1, which opens every clock gate, the ``ctrl_clk`` divider included, so both domains shift on ``core_clk``. ``scan_en`` must be held at 0 in functional mode, because a high ``scan_en`` would run the control domain at the core rate. Each ``scan_out`` is gated with ``scan_en`` beside its pin, so it is 0 in functional mode from reset on.
 
-Hand-off views
---------------
+======================= ========== ==============================
+Chains                  Domain     Flops in each (``base_02``)
+======================= ========== ==============================
+0 to 2, 4 to 15         core_clk   724 or 725
+3                       ctrl_clk   172
+======================= ========== ==============================
 
-``make views`` writes the views of the final database into ``build/bte/views/``: ``bte.lef``, Liberty at each corner (``bte_SS.lib``, ``bte_TT.lib``, ``bte_FF.lib``), the netlist ``bte.v``, the extracted ``bte.spef`` and the resolved constraints ``bte_func.sdc`` and ``bte_shift.sdc``. The GDS is ``build/bte/6_final.gds``. Each Liberty view is written in a session with only its own corner loaded, from the constraints without the input driving cells, so that the clock port's driver is not counted twice at the chip level. Some limits of the views should be known before they are used:
+The chains are balanced within 10% inside each domain but not across the two. ASAP7's scan flop has only an inverted output, so a bit comes out of a chain inverted once for every flop in it (724 or 725 times, 172 for chain 3). The shift protocol is the usual one. Hold ``scan_en`` at 1 with ``core_clk`` at up to 200 MHz for 725 cycles to load and unload every chain, then set ``scan_en`` to 0 for the capture cycles. The shift simulation (``make scan-sim``) releases both resets before it shifts, and shifting with a reset asserted was not simulated. The order of flops in each chain comes with the netlist in the build's ``reports/scan_chains.txt``.
 
-- The LEF is a rectangle of 273.24 by 136.62 um with obstructions over the notch on M1 to M7. The neighbour can only sit in the notch if the chip's tools take the L from our DEF or the obstruction is cut back.
-- The AXI4-Lite ports have no timing arcs in the Liberty views, because they are timed on ``ctrl_clk``, which is generated inside the block. The chip must time them from our SDC and the netlist, or with its own half-rate constraint against ``core_clk``.
-- The scan ports have no arcs in the functional views, and there is no view of the shift mode.
-- The Liberty arcs already contain the 5% on-chip variation derate of our constraints (10% on the SRAMs), so the chip should not derate them again.
+Revisions
+---------
+
+Three revisions ship. Each ECO changes only logic inside the block and adds at most 150 cells. The pins, the outline, the macros and the clock tree are those of the base, so the LEF and the pin map hold for all three, and only the netlist, the GDS, the SPEF and the Liberty figures differ.
+
+============== ==========================================================================================
+Revision       Difference from the base
+============== ==========================================================================================
+``bte``        The base. Bit 62 of a translation entry is stored and returned, and nothing else uses it.
+``bte_huge``   A translation entry with bit 62 set maps a 2 MB page, and the splitter cuts at 2 MB instead
+               of 4 KB for it.
+``bte_fair``   When a get request and a put packet both wait for the transmit port, the get wins at least
+               one cycle in four.
+============== ==========================================================================================
+
+On ``bte`` and ``bte_fair`` bit 62 is only stored and returned. The ports, their budgets and the register map are the same in all three.
+
+Views
+-----
+
+``make views`` writes every view of one revision's build folder into its ``views/`` folder (``build/bte/views`` for the base, and ``BUILD=build/bte_huge`` or ``BUILD=build/bte_fair`` for the others). It took 4 minutes 52 seconds for ``base_02`` at two threads, about a minute for each of its five sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bte.gds``
+     - The layout as ``make gds`` streamed it, with the SRAMs as empty cells
+   * - ``bte.lef``
+     - Abstract of the L, with pins, supply straps and obstructions
+   * - ``bte.v``
+     - The final netlist, scan chains included
+   * - ``bte_SS.lib``, ``bte_TT.lib``, ``bte_FF.lib``
+     - Timing model at each corner, written with only that corner loaded
+   * - ``bte_SS.spef``, ``bte_TT.spef``, ``bte_FF.spef``
+     - Parasitics of the final database for each corner
+   * - ``bte_func.sdc``, ``bte_shift.sdc``
+     - Constraints of each mode with every budget resolved to numbers
+
+The LEF gives the L as LEF gives any rectilinear block: ``SIZE`` is the bounding box, and an ``OVERLAP`` obstruction of two rectangles (the lower arm at full width and the part west of the notch) covers the L only. The obstructions on the implant layers and on M1 to M7 cover the same two rectangles, so the notch is free on every layer. ``make views`` reads the LEF back in a session of its own and fails if a pin or an obstruction lies in the notch or if the ``OVERLAP`` rectangles don't cover the L exactly. ``make test-check-views-lef`` shows that check failing on the rectangle that OpenROAD's ``write_abstract_lef`` writes and on a pin drawn inside the notch.
+
+The Liberty views are written from the functional constraints without the input driving cells, so that the clock port's driver is not counted twice at the chip level. They contain our derates (5% on cells and nets, 10% on the SRAMs), so the chip should not derate them again. Every port has arcs except those that cannot have any, which ``make views`` lists in ``reports/views_CORNER_untimed.txt`` and fails on any other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Why they have no arcs
+   * - Reserved bits of ``desc_data``
+     - 112
+     - No cell reads them
+   * - Unused bits of ``ack_data``, and ``m_axi_rlast``
+     - 39
+     - No cell reads them
+   * - ``m_axi_arlen``, ``arsize``, ``arburst``, ``arcache``, ``arprot`` and 18 bits of ``m_axi_araddr``
+     - 38
+     - Constant, the address bits being the six below the line and the twelve above the physical address
+   * - Reserved bits of ``cmpl_data``
+     - 90
+     - Constant 0
+   * - ``scan_en`` and ``scan_out``
+     - 17
+     - Constant 0 in functional mode
+
+Known limits of the views:
+
+- The SPEF files of the three corners are the same parasitics. The kit has one set of extraction rules, and the final stage's extraction, which sign-off repeats, serves every corner.
+- ``write_timing_model`` gives arcs only against a clock defined on a port, and ``ctrl_clk`` is generated inside. The views are therefore written with ``ctrl_clk`` left out, so that ``core_clk`` reaches the control registers through the divider gate, and the ``s_axil_*`` arcs are against ``core_clk`` at our pin. Their values are right for the ``core_clk`` edges on which ``ctrl_clk`` rises, and the chip must apply them with the multicycle paths above. Declaring ``ctrl_clk`` on the ``core_clk`` port as well was tried, and gave every arc twice and no clock-tree arcs.
+- The scan ports have no arcs in the functional views, and there is no Liberty view of the shift mode. Shift is timed from ``bte_shift.sdc`` and the netlist.
+- The kit's technology LEF has its ``OVERLAP`` layer commented out. A tool that reads the block's LEF with that technology LEF warns about the undefined layer and drops the outline, and only the per-layer obstructions keep the notch free. ``make views`` creates the layer in the session that reads the LEF back.
+- The SDC views name registers of the netlist as the reference pins of the port budgets, so they apply to that revision's ``bte.v`` only.
 - The SRAM timing rests on their typical-only views, so every figure that passes through a macro is an estimate.
