@@ -1,9 +1,9 @@
 Block transfer engine: design review
 ====================================
 
-The plan was read against the statement of work, before any design work, in passes that worked concrete cases through it by hand. Each finding below has the case that fails, and the plan now carries every fix (Design review of the architecture plan). A second review of the plan gave four more cases, each settled by a decision that the specification now states.
+The plan was read against the statement of work, before any design work, in passes that worked concrete cases through it by hand. Each finding below has the case that fails, and the plan now carries every fix (Design review of the architecture plan). A second review of the plan gave four more cases, each settled by a decision that the specification now states. A review of the later change to transfer ID allocation, and the first layouts, gave the findings from 17 on.
 
-Covering tests are runs of the top-level testbench (``+test=NAME``) or stages of the flow. The results named here come from the bench at commit a648d89 and from the placement run place_01 in runs/. An item that has not run yet is marked planned.
+Covering tests are runs of the top-level testbench (``+test=NAME``) or stages of the flow. The results named here come from the bench at the current RTL and from the runs in runs/ that each row names. An item that has not run yet is marked pending.
 
 Findings of the plan's review
 -----------------------------
@@ -26,12 +26,12 @@ Findings of the plan's review
      - The count RAM has one write port, but a transfer needs its initial count written and every acknowledgment written back. At 256 bytes that is 5 writes in 4 cycles, so line rate stops near 80%.
      - High
      - The acknowledgment that brings a count to zero writes nothing, and the next transfer's initial count takes that cycle from a small queue. The queue also forwards a waiting count to the transfer's first acknowledgment.
-     - ``+test=workload`` (``line_rate_pct`` at the full-rate size), ``+test=model_cases`` with an acknowledgment that arrives while its initial count waits, and the tracker pipeline model. The model and the cases pass. The workload measures 98.83 against the limit of 99, so this stays open
+     - ``+test=workload`` (``line_rate_pct`` at the full-rate size), ``+test=model_cases`` with an acknowledgment that arrives while its initial count waits, and the tracker pipeline model. The model and the cases pass, and the workload measures ``line_rate_pct`` 99.97 against 99, so this is met
    * - 3
      - No read latency was stated, and the per-transfer header queue ran out first. With 16 entries, 192-byte transfers at 50 cycles of read latency reach 79% of line rate.
      - Medium
      - Full rate is specified up to 48 cycles from AR to R. The per-transfer queue holds ceil((48+n+8)/n) entries for the full-rate transfer of n lines.
-     - ``+test=workload`` at 48 cycles with reordering, printing ``line_rate_pct``. It measures 98.83 against the limit of 99, so this stays open
+     - ``+test=workload`` at 48 cycles with reordering, printing ``line_rate_pct``. It measures 99.97 against 99, so this is met
    * - 4
      - A core reset alone reused read IDs and transfer IDs while old reads and acknowledgments were out. An R beat for slot 5 from before the reset filled slot 5 of a new transfer, and a late acknowledgment of old ID 0 retired bytes of a new transfer.
      - Critical
@@ -46,7 +46,7 @@ Findings of the plan's review
      - ``ctrl_clk`` arrived on a port and was timed as if in phase with ``core_clk``. An outside divider flop adds 30 to 70 ps that no sign-off check sees, and in shift the control chains would get half the pulses.
      - High
      - ``ctrl_clk`` is made inside by a clock gate on ``core_clk`` and defined as a generated clock. ``ctrl_phase`` gives its phase at the boundary, and in shift the gate is open.
-     - Sign-off timing of the crossing paths on the routed tree at SS and FF, and the scan shift simulation through every chain (planned)
+     - Sign-off timing of the crossing paths on the routed tree at SS and FF, in base_02's sign-off run, and the scan shift simulation through every chain, which passes on all 16 chains of base_02
    * - 7
      - Over-counts, stray acknowledgments and R errors hung a queue or reported false success. An acknowledgment of 128 bytes arriving as the last of a 256-byte transfer wrapped the count, so the transfer never completed and every later completion of its queue waited for it.
      - High
@@ -110,5 +110,73 @@ Second review of the plan
    * - 16
      - While a long put's acknowledgments arrive every cycle, each count-RAM write is a write-back and no acknowledgment reaches zero. The initial counts of the short transfers behind it wait in their queue until the put completes, and the splitter stalls.
      - Medium
-     - The tracker holds ``ack_ready`` low for a cycle to write an initial count when its queue is nearly full.
-     - ``+test=workload``, long-then-short phase. It runs at 75.7% of line rate, because IDs are taken in sequence and the long put's ID stays in flight, so this stays open
+     - The tracker holds ``ack_ready`` low while its initial-count queue is nearly full, so that a waiting count gets a write cycle. A write-back that the next acknowledgment of the same transfer repeats is skipped, and its cycle goes to the queue.
+     - ``+test=workload``, long-then-short phase. With a start taking the lowest free ID it measures ``line_rate_late_ack_pct`` 100 against 99, so this is met
+
+Review of the transfer ID change
+--------------------------------
+
+After the freeze a start takes the lowest free transfer ID rather than the next one in sequence (Block transfer engine: plan, Late changes). The change was reviewed by working cases through the tracker cycle by cycle, with the specification and the changed RTL as the only input. The ID search, the skipped write-back and the forward register were found correct for a free ID that is also being started, an ID freed and taken again in consecutive cycles, a core reset in mid-traffic, all 128 IDs in flight while one frees, the in-flight count, and completion order with the ring slot. The faults found were in the specification and in one comment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 17
+     - A duplicated acknowledgment completes transfer A early, and B takes A's ID two cycles after A's completion record. The specification still said that A's later acknowledgments are stray, which now holds only for the first two cycles after the record. A late acknowledgment, withheld count or poison mark of A then counts against B, possibly on another queue, and the specification did not say so.
+     - Medium
+     - The stray-acknowledgment sentences are one rule in the interface's Acknowledgment section. A's remaining acknowledgments, withheld bytes and poison marks are stray until its ID is taken again, at the earliest two cycles after its completion record, and apply to the new transfer from then on. No RTL change.
+     - ``+test=model_cases``, late acknowledgment accepted 0, 1, 2 and 3 cycles after the record (passes). Late withheld bytes and poison marks are not tested
+   * - 18
+     - ``next_id`` now also moves when an ID below it frees, and holds 127 while no ID is free, so it can change while a start waits. A splitter that took the ID while waiting, which the sequential rule allowed, would put a wrong ID in the transfer's header and packets.
+     - Medium
+     - The unit interfaces state that ``next_id`` is valid only while ``id_valid`` is high and that the splitter takes it only in the cycle in which the start is accepted. The context's ``id`` register loads only on that cycle's ``start_take``, so the splitter already meets the rule.
+     - ``+test=model_cases``, freed ID with every ID in flight, where the waiting get must carry the freed ID and not 127 (passes)
+   * - 19
+     - Acknowledgments of four transfers arrive in every cycle while short puts start back to back. ``ack_ready`` stays low for three cycles in a row, against "single cycles" in the interface and "one cycle" in the plan, because the drain waits for the write-back of the acknowledgment accepted just before.
+     - Low
+     - The interface and the plan now give the rule as built, under which ``ack_ready`` can stay low for several cycles. The RTL stays as it is, since the workload measures 100 packets per 100 cycles in the long-then-short phase with it.
+     - ``+test=model_cases``, write-back stream, which sees three cycles (passes)
+   * - 20
+     - ``ctrl_rst_n`` alone is asserted while a context holds a descriptor whose start the tracker has not yet taken. The specification did not say whether that transfer starts or goes back to its queue, which a driver needs to count its outstanding descriptors.
+     - Low
+     - The interface's Clocks and resets section states that such a descriptor starts once an ID is offered and runs to completion, and that one still in the queue's output register is loaded when ``enable`` is set again.
+     - ``+test=model_cases``, control reset with a start waiting (passes)
+   * - 21
+     - In a cycle whose write-back is skipped, the port writes a waiting initial count but the forward register takes the skipped result. The comment on the forward register still said that it takes every write.
+     - Low
+     - The comment now says what the register takes and why the bypassed initial count is safe. No logic change.
+     - ``+test=model_cases``, old-generation acknowledgment between two live ones (passes)
+
+Findings from layout
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - In base_02 the count RAM's read-modify-write loop missed setup at SS by 16.6 ps. Six hold buffers (150 ps) sat on the net into the RAM's ``wdata_in``, which short paths share.
+     - High
+     - Hold repair keeps off nets that lie on paths with less than 60 ps of setup slack.
+     - The next base's sign-off (pending)
+   * - 23
+     - In base_02 the ``core_clk`` registers saw clock arrivals from 320.8 to 452.0 ps at SS. The tree builder hangs each clock gate where its registers are, so gated branches arrived up to 110 ps apart.
+     - High
+     - After the tree is built, gated branches and leaves are delayed to a common arrival target.
+     - The next base's sign-off (pending)
+   * - 24
+     - The timing ECO did not converge on itself. Its reroute changed the wires it had repaired on, and left 1 to 55 hold misses per corner.
+     - High
+     - The ECO extracts again after its route, times every corner and mode in a session of its own and repairs again, for at most three rounds.
+     - The next base's sign-off (pending)

@@ -54,6 +54,8 @@ Bits     Field            Meaning
 
 A put reads ``length`` bytes from local memory and writes them to the remote node. A get asks the remote node to send ``length`` bytes, which land in local memory outside this block. A descriptor with an invalid opcode or a length of 0 still takes a transfer ID and completes with the invalid-descriptor status, without any read or packet.
 
+A transfer takes its 7-bit ID when it starts and holds it until its completion is written to the completion ring, so at most 128 transfers are in flight. It takes the lowest ID that was free in the cycle before its start and not taken in that cycle (Block transfer engine: unit interfaces, Splitter and tracker). After a core reset every ID is free and the first transfer takes ID 0. A transfer may therefore take an ID that its queue, or any other queue, used a few cycles earlier, while that earlier completion still waits in the ring for its turn.
+
 Each queue holds 16 descriptors, counted from posting until their completion has left. The descriptor's slot is its posting count modulo 16, and the completion returns it. A descriptor for a full queue waits in the intake register with ``desc_ready`` low until that queue's oldest completion leaves, so it blocks every queue behind it. A descriptor for a disabled queue is stored, and waits until the queue is enabled.
 
 Translation
@@ -126,9 +128,11 @@ Bits     Field            Meaning
 
 The network acknowledges each put packet once it is delivered, and each get request once its data has landed, with the packet's byte count. It may combine packets of one transfer into one acknowledgment, and acknowledgments may arrive in any order. Each acknowledgment subtracts its bytes from the transfer's count. The transfer completes when the count reaches zero.
 
-An acknowledgment is accepted and dropped when its generation is not the current one (counted in ``STALE_ACKS``) or when its ID is not in flight (counted in ``STRAY_ACKS``). An acknowledgment that takes the count below zero completes the transfer at once with the over-count status (counted in ``OVERCOUNTS``), and later acknowledgments of that transfer are stray. A duplicated acknowledgment therefore shows as an over-count, or, when it comes before the transfer's last one, as an early completion followed by a stray acknowledgment. The engine cannot tell the second case from a correct run. Once the ID is taken again, 128 transfers later in the same generation, a late acknowledgment of the earlier transfer counts against the new one.
+An acknowledgment is accepted and dropped when its generation is not the current one (counted in ``STALE_ACKS``), even if its ID is in flight again, or when its ID is not in flight (counted in ``STRAY_ACKS``). An acknowledgment that takes the count below zero completes the transfer at once with the over-count status (counted in ``OVERCOUNTS``). A duplicated acknowledgment therefore shows as an over-count, or, when it comes before the transfer's last one, as an early completion that the engine cannot tell from a correct run.
 
-``ack_ready`` may be held low for single cycles while the tracker writes a new transfer's count or retires bytes that a transfer will never send.
+After an over-count or an early completion, the transfer's remaining acknowledgments, withheld bytes and poison marks are stray only until its ID is taken again, which can happen two cycles after its completion record is written and under load usually does. From then on they are applied to the new transfer. Its count goes down by their bytes, so it can complete early or with the over-count status, and a late poison mark or withheld fault gives it a ``read_error``, ``xlate_fault`` or ``invalid`` status that is not its own. The network fault can thus show on a transfer of any queue. For example, if transfer A's completion record is written in cycle c and transfer B takes A's ID in c+2, a duplicated acknowledgment of A accepted in c or c+1 is counted in ``STRAY_ACKS``, and one accepted in c+2 or later is subtracted from B's count.
+
+``ack_ready`` is low in every cycle in which the tracker takes a withheld byte count, and in every cycle in which its initial-count queue holds three or more counts. The queue gives up one count in each cycle in which the count RAM's write port is free of a write-back, and a start can add one in the same cycle. In the first cycle of a hold the port still writes back the acknowledgment accepted just before, so ``ack_ready`` can stay low for several cycles in a row while starts come back to back. For example, four starts in consecutive cycles behind a stream of write-backs hold it low for three cycles.
 
 Completion
 ----------
@@ -167,8 +171,13 @@ Reset                 Effect
                       ``m_axi_arvalid``, ``tx_valid`` and ``cmpl_valid`` are low during the reset.
 ``ctrl_rst_n`` alone  The registers return to their reset values, which disables every queue and
                       the engine, so no new transfer starts. Transfers in flight run to completion.
-                      A table access in progress is abandoned. The generation keeps its value.
-                      The AXI4-Lite ready and valid outputs are low during the reset.
+                      A descriptor that a context has already loaded is never returned to its queue.
+                      It starts as soon as the tracker offers an ID, during the reset or after it,
+                      and runs to completion like a transfer in flight. A descriptor that the queue
+                      has read out but no context has loaded waits in the queue's output register
+                      and is loaded once ``enable`` is set again, whatever its queue's enable bit
+                      is then. A table access in progress is abandoned. The generation keeps its
+                      value. The AXI4-Lite ready and valid outputs are low during the reset.
 Both together         The whole NIC is reset. The generation returns to 0.
 ===================== ==============================================================================
 

@@ -8,7 +8,7 @@ The tracker's rules decide whether a transfer's bytes are counted once, against 
 Message model
 -------------
 
-Two queues of two descriptor slots each receive two posts each, four transfers in all. A context loads the next descriptor of a queue and takes the next transfer ID in sequence, waiting while that ID is still in flight. There are two IDs, so every run reuses them, and two generations, which stand for the design's eight. Each queue first posts a whole transfer of two packets. The second post of queue 0 meets an invalid translation after its first packet and withholds the rest, and the second post of queue 1 is a descriptor of length 0. Every packet is one full line, and any packet can come from a read that returned an error, in which case it leaves poisoned.
+Two queues of two descriptor slots each receive two posts each, four transfers in all. A context loads the next descriptor of a queue and takes the lowest ID that is not in flight, waiting while both are. There are two IDs, so every run reuses them, and two generations, which stand for the design's eight. Each queue first posts a whole transfer of two packets. The second post of queue 0 meets an invalid translation after its first packet and withholds the rest, and the second post of queue 1 is a descriptor of length 0. Every packet is one full line, and any packet can come from a read that returned an error, in which case it leaves poisoned.
 
 The network holds each acknowledgment until the model chooses to deliver it, in any order, across core resets. Two faults are allowed: an acknowledgment of an old generation may be delivered twice, and the last outstanding acknowledgment of a transfer may report one line too many, which is the over-count of design review finding 7. Up to two resets happen at any time, each a core reset, a control reset or a whole-NIC reset. The tracker is atomic here. Each acknowledgment is checked for generation and in-flight ID, subtracted, and either written back or completed in one step.
 
@@ -34,7 +34,7 @@ It leaves out byte counts below a full line, page crossings after the first, the
 Tracker model
 -------------
 
-One rule firing is one cycle. In each cycle the environment offers one input (nothing, a network acknowledgment of any packet still unacknowledged, the splitter's withheld acknowledgment, an acknowledgment of an old generation, or one for an ID that is not in flight) and may start a transfer on the next ID when that ID is free and the initial-count queue has room. The pipeline has two stages.
+One rule firing is one cycle. In each cycle the environment offers one input (nothing, a network acknowledgment of any packet still unacknowledged, the splitter's withheld acknowledgment, an acknowledgment of an old generation, or one for an ID that is not in flight) and may start a transfer on the offered ID when one is offered and the initial-count queue has room. The offered ID is kept in a register, as in the design. At each clock edge it becomes the lowest ID whose in-flight bit was clear during the cycle, leaving out the ID offered in that cycle, if a transfer started, if no ID was offered, or if that ID is below the offered one. The pipeline has two stages.
 
 .. list-table::
    :header-rows: 1
@@ -45,13 +45,13 @@ One rule firing is one cycle. In each cycle the environment offers one input (no
    * - Accept
      - Takes the withheld acknowledgment if one is offered (``ack_ready`` low in that cycle), or else a network acknowledgment while ``ack_ready`` is high. Presents the ID to the count RAM's read port. The read data appears in the next cycle.
    * - Update
-     - Drops the acknowledgment if its generation is old or its ID is not in flight. Otherwise takes the count from the forward register if it holds this ID, else from the initial-count queue if the ID's count still waits there, else from the RAM. Subtracts and tests for zero. A positive result is written back. A zero or negative result writes nothing, completes the transfer and frees the ID at the end of the cycle.
+     - Drops the acknowledgment if its generation is old or its ID is not in flight. Otherwise takes the count from the forward register if it holds this ID, else from the initial-count queue if the ID's count still waits there, else from the RAM. Subtracts and tests for zero. A positive result is written back, unless the acknowledgment accepted in the same cycle is a current one of the same ID, and goes to the forward register in either case. A zero or negative result writes nothing, completes the transfer and frees the ID at the end of the cycle.
 
-The write port takes the update stage's write-back. In any other cycle it takes the oldest waiting initial count. ``ack_ready`` is low while the queue holds at least its nearly-full level. The model has four IDs, five transfers (so one ID is reused), a queue of two entries with the nearly-full level at one, and transfers of three bytes. The environment picks each transfer's kind at start: whole (packets of 2 and 1 bytes), stopped (a 2-byte packet and a withheld byte), over-count (its second packet acknowledged with 2 bytes) or empty (length 0, a withheld acknowledgment of 0 bytes). A network acknowledgment can arrive in the cycle after its transfer starts, and a withheld one too. The RAM word of a free ID, and the read data of a read made in the same cycle as a write to its address, are undefined, and the model fails on any use of an undefined value.
+The write port takes the update stage's write-back. In any other cycle, a skipped write-back included, it takes the oldest waiting initial count. ``ack_ready`` is low while the queue holds at least its nearly-full level. The model has three IDs, five transfers (so IDs are reused and a start can find none free), a queue of two entries with the nearly-full level at one, and transfers of three bytes. The environment picks each transfer's kind at start: whole (packets of 2 and 1 bytes), stopped (a 2-byte packet and a withheld byte), over-count (its second packet acknowledged with 2 bytes) or empty (length 0, a withheld acknowledgment of 0 bytes). A network acknowledgment can arrive in the cycle after its transfer starts, and a withheld one too. The RAM word of a free ID, and the read data of a read made in the same cycle as a write to its address, are undefined, and the model fails on any use of an undefined value.
 
-It checks that every update stage sees the transfer's latest count (data), that the RAM or the queue always holds a live transfer's count and that no initial count is dropped on a full queue (no write lost), that the write port never takes two writes, that no transfer completes with bytes outstanding and no acknowledgment is applied to a free ID, and that from every state a run exists in which every transfer completes and the queue drains (deadlock, a rumur liveness property).
+It checks that every update stage sees the transfer's latest count (data), that the RAM or the queue holds a live transfer's count except for one cycle after a skipped write-back, when the forward register holds it, and that no initial count is dropped on a full queue (no write lost), that the offered ID is never in flight and no start takes a live ID (ownership), that the write port never takes two writes, that no transfer completes with bytes outstanding and no acknowledgment is applied to a free ID, and that from every state a run exists in which every transfer completes and the queue drains (deadlock, a rumur liveness property).
 
-It leaves out the generation's value (an old acknowledgment is a flag), the status flags, the completion ring and the ID's owner record, the 128 IDs and the planned queue of 4 with its nearly-full level at 3, and counts above 3 bytes.
+It leaves out the generation's value (an old acknowledgment is a flag), the status flags, the completion ring and the ID's owner record, the 128 IDs and the planned queue of 4 with its nearly-full level at 3, and counts above 3 bytes. The model frees an ID at the end of the update stage's cycle, while the design clears the in-flight bit a cycle later from the completion record, so the model offers a freed ID one cycle sooner than the design does. With four IDs the liveness proof ran past five minutes after the allocation register was added, so the model was cut to three.
 
 Decisions
 ---------
@@ -78,7 +78,7 @@ Each rule below had to be decided to write the models, and the specification mus
      - An over-count completes the transfer at once. Its remaining acknowledgments are then unaccounted, so software should take an over-count as a network fault and apply a core reset, whose generation step fences them off.
      - message model
    * - 5
-     - A core reset abandons posted descriptors, running transfers and completions still waiting in the ring, with no completion for any of them. The ring's done bits clear and ID allocation restarts at ID 0.
+     - A core reset abandons posted descriptors, running transfers and completions still waiting in the ring, with no completion for any of them. The ring's done bits clear, every ID is free and ID 0 is offered first.
      - message model
    * - 6
      - No acknowledgment may outlive seven core resets, because the eighth brings its generation back.
@@ -90,8 +90,8 @@ Each rule below had to be decided to write the models, and the specification mus
      - A control reset alone keeps the generation.
      - CE-M6
    * - 9
-     - IDs are taken in sequence, and a start waits for the next ID even when others are free. An ID is freed when the completion record is written, and the descriptor slot when the completion leaves.
-     - message model
+     - A start takes the lowest free ID and waits only while all 128 are in flight. An ID is freed when the completion record is written, and the descriptor slot when the completion leaves, so an ID can be taken again while its last completion still waits in the ring.
+     - message model, tracker model
    * - 10
      - The forward register takes every RAM write of the previous cycle, an initial count as well as a write-back. A read in the same cycle as a write to its address returns stale data, and an acknowledgment can be accepted in the very cycle its initial count leaves the queue.
      - CE-T1
@@ -113,29 +113,35 @@ Each rule below had to be decided to write the models, and the specification mus
    * - 16
      - A withheld acknowledgment is taken in any cycle it is offered, ahead of the network, and carries the transfer's length less the bytes of the packets already sent. A descriptor of length 0 still needs its 0-byte withheld acknowledgment to complete.
      - tracker model
+   * - 17
+     - The ID search leaves out the ID offered in the same cycle, since a start may take it then and its in-flight bit is set only at the end of the cycle. Without that, two starts take one ID.
+     - CE-T4
+   * - 18
+     - A write-back is skipped only when the acknowledgment accepted in the same cycle has the current generation and the same ID. One of an old generation is dropped in the update stage, and the skipped count would be lost.
+     - CE-T5
 
 Note that rule 10 and rule 12 add to the bypasses and stalls listed in the plan. With only an acknowledgment's result in the forward register, the tracker model fails in three cycles (CE-T1). Note also that the write-port select depends on the zero test of the same cycle, so the port's address and data multiplexers sit behind the single-cycle loop.
 
 Results
 -------
 
-Measured with ``make model MODEL_BUILD=...`` on two threads.
+Measured with ``model/check.sh`` as ``make model`` calls it, with the thread count given.
 
-================ ========== ============ ======== ======
-Model            States     Rules fired  Run time Result
-================ ========== ============ ======== ======
-``bte_messages`` 3,564,430  18,981,727   87 s     pass
-``bte_tracker``  879,446    7,593,705    146 s    pass
-================ ========== ============ ======== ======
+================ ========== ============ ======= ======== ======
+Model            States     Rules fired  Threads Run time Result
+================ ========== ============ ======= ======== ======
+``bte_messages`` 4,679,990  24,977,864   1       248 s    pass
+``bte_tracker``  117,312    927,370      2       17 s     pass
+================ ========== ============ ======= ======== ======
 
-The tracker's 146 s are about 40 s of search and 100 s of liveness proof. Compiling each verifier takes about 4 s more. Every cover in both models was hit, among them an old acknowledgment dropped while its ID was live again, an ID reused while its last completion still waited in the ring, a completion written behind an earlier transfer of its queue, an acknowledgment read in the cycle its initial count was written, and a cycle in which the queue lost one entry to the forward and wrote another.
+Compiling each verifier takes about 4 s more. The message model runs close to the five-minute limit on one thread, so ``make model`` gives it two. Every cover in both models was hit, among them an old acknowledgment dropped while its ID was live again, an ID reused while its last completion still waited in the ring, ID 0 taken again with a higher ID free, a start on an ID above a free one (the search runs a cycle behind), a skipped write-back whose slot took an initial count, a completion written behind an earlier transfer of its queue, an acknowledgment read in the cycle its initial count was written, and a cycle in which the queue lost one entry to the forward and wrote another.
 
 Counterexamples and bench cases
 -------------------------------
 
 Each counterexample below becomes a case of the testbench's ``model_cases`` run, at the design's real sizes. Cycle 0 is the first cycle of the stimulus, and "port busy" means the update stage writes back in that cycle. Counts are in bytes, and every packet is a full 64-byte line unless stated.
 
-**CE-T1, initial count written in the cycle of its first read.** The model fails with ``count read before it was written`` when the forward register takes only write-backs (case ``model_tracker_stated_forward``). Bench case at the tracker's ports, with the initial-count queue empty and ID 5's RAM word left at 64 by an earlier transfer:
+**CE-T1, initial count written in the cycle of its first read.** The model fails with ``count read before it was written`` when the forward register takes only write-backs (case ``model_tracker_stated_forward``). Bench case at the tracker's ports, with the initial-count queue empty and ID 5's RAM word left stale by an earlier transfer. The bench first runs six puts with their acknowledgments held, so that they take IDs 0 to 5 together, and after a core reset holds five gets on IDs 0 to 4, so that the sixth transfer is offered ID 5:
 
 ====== ================================================================================
 Cycle  Stimulus and expected behaviour
@@ -161,7 +167,7 @@ setup  Transfers on IDs 10, 11 and 12 run with 256 bytes each, counts in the RAM
 6      The port is free and writes ID 20's count. ID 24 starts in cycle 7.
 ====== ================================================================================
 
-Every count must then finish at its right value, checked by acknowledging each transfer to zero.
+Every count must then finish at its right value, checked by acknowledging each transfer to zero. With write-backs of back-to-back acknowledgments of one transfer skipped, the bench's form of this case still holds ``ack_ready`` low but no longer fills the queue.
 
 **CE-T3, acknowledgment right behind a completion.** With the in-flight test at acceptance the model fails with ``acknowledgment applied to a free ID`` (case ``model_tracker_inflight_at_accept``). Bench case: ID 9 runs with 64 bytes left. In cycle 0 accept {9, current generation, 64}. In cycle 1 the update stage completes ID 9, and a second {9, current generation, 64} is accepted. In cycle 2 it must be dropped, ``STRAY_ACKS`` rises by one, and no second completion, write or over-count appears.
 
@@ -169,13 +175,44 @@ Every count must then finish at its right value, checked by acknowledging each t
 
 **CE-M2, over-report before the last acknowledgment.** With ``INFLATE_EARLY`` set the model fails with the same message (case ``model_messages_inflate_early``). Bench case: a 128-byte put whose first acknowledgment reports 128 bytes completes with success at once, and its second acknowledgment is stray. A first acknowledgment of 192 bytes completes it with the over-count status (``OVERCOUNTS`` rises by one), and the second is stray.
 
-**CE-M3, poisoned line completing at once.** A design that completes a transfer when a poisoned line leaves fails with ``a current acknowledgment in the network belongs to a live transfer`` (case ``model_messages_poison_completes``). Bench case: a 128-byte put whose read of line 0 returns SLVERR. Line 0 leaves with poison set and both lines are acknowledged as usual. Hold both acknowledgments back and run 127 single-line transfers to completion. The next start must wait, because the poisoned transfer's ID comes next. Release the acknowledgments. The poisoned transfer completes with the read-error status after the second one, and only then does the waiting transfer start.
+**CE-M3, poisoned line completing at once.** A design that completes a transfer when a poisoned line leaves fails with ``a current acknowledgment in the network belongs to a live transfer`` (case ``model_messages_poison_completes``). Bench case: a 128-byte put whose read of line 0 returns SLVERR. Line 0 leaves with poison set and both lines are acknowledged as usual. Hold both acknowledgments back and start 127 single-line gets whose acknowledgments are held too, so that all 128 IDs are in flight (``ACTIVITY`` shows 128). The next start must wait. Release the put's acknowledgments. The poisoned transfer completes with the read-error status after the second one, and only then does the waiting transfer start, on the poisoned transfer's ID.
 
 **CE-M4, generation wrap.** Without the guard on the core reset the model fails with ``a current acknowledgment in the network belongs to a live transfer`` after two core resets with an acknowledgment still out (case ``model_messages_generation_wrap``). Bench case: send a one-line put on ID 0 and hold its acknowledgment. Apply seven core resets, reading the generation in ``STATUS`` after each (it steps by one, modulo 8), and start a one-line put on ID 0 after the last one. Return the held acknowledgment. It is dropped, ``STALE_ACKS`` rises by one, and the new put completes only on its own acknowledgment. An eighth reset would bring the generation back, which rule 6 forbids.
 
 **CE-M5, whole-NIC reset with acknowledgments out.** A whole-NIC reset applied with an acknowledgment in the network fails the same invariant (case ``model_messages_reset_undrained``). Bench case: after a core reset (generation 1), assert both resets together and check that ``STATUS`` shows generation 0 and the first header after the reset carries generation 0. The bench never returns an acknowledgment from before this reset, following rule 7.
 
 **CE-M6, control reset clearing the generation.** A control reset alone that clears the generation fails the same invariant (case ``model_messages_control_reset_clears``). Bench case: core reset (generation 1), send a one-line put on ID 0 and hold its acknowledgment, and keep an acknowledgment of generation 0 from before the core reset. Apply ``ctrl_rst_n`` alone and enable the engine again. ``STATUS`` still shows generation 1, the old acknowledgment is dropped (``STALE_ACKS`` rises by one), and the held generation-1 acknowledgment completes the put.
+
+**CE-T4, offered ID taken twice.** If the search does not leave out the offered ID, the model fails with ``the offered ID is free`` (case ``model_tracker_search_keeps_offered``). The start in cycle c sets the ID's in-flight bit only at the end of c, so the search in c still finds it free and offers it again in c+1. Bench case, following CE-M3 with all 128 IDs in flight: post three one-line gets, which must not start within 300 cycles. Release the held acknowledgments of IDs 17, 50 and 90. The acknowledgments arrive in consecutive cycles, the IDs come free in consecutive cycles and the three gets start back to back. They must take exactly IDs 17, 50 and 90, and the reference model fails on any start that takes a live ID.
+
+**CE-T5, write-back skipped behind an old acknowledgment.** If an old-generation acknowledgment also causes the skip, the model fails with ``a live count is in the RAM or the queue`` (case ``model_tracker_skip_old_generation``). Bench case: a 192-byte get in three packets, its own acknowledgments dropped, then four injected acknowledgments back to back: {id, current generation, 64}, {id, next generation, 64}, {id, current generation, 64} and {id, current generation, 64}. The second is dropped as stale (``STALE_ACKS`` rises by one), and the get completes with success on the fourth. With the wrong skip the count 128 would never reach the RAM, and the get would not complete.
+
+**ID reuse cases.** The bench also checks these, which need no model to find. The core reset and control reset in mid-traffic are in ``+test=resets`` and the others in ``model_cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Stimulus and expected behaviour
+   * - Late acknowledgment of a reused ID
+     - A one-line get completes on ID 0. A 128-byte get, its acknowledgments held, must also take ID 0. A copy of the first get's acknowledgment with 128 bytes completes the second get with success, and its own two acknowledgments are then stray.
+   * - Old generation on a reused ID
+     - A get on ID 0 holds its acknowledgment over a core reset. The first get after the reset must take ID 0, and the old acknowledgment is then dropped as stale (``STALE_ACKS`` 1) without touching it.
+   * - Initial-count queue nearly full while IDs are reused
+     - The acknowledgments of eight 1 KB puts are released at once and interleave, while 32 one-line gets and 8 empty descriptors start. ``ack_ready`` must be held for at least one cycle, at least one ID must be taken twice, and every transfer completes with its own status.
+   * - Core reset in mid-traffic
+     - After the reset the transfers posted since take ID 0, and none takes an ID at or above the number of them that started.
+   * - Control reset in mid-traffic
+     - Three gets on one queue hold IDs 0 to 2 over a control reset alone. The first transfer after it must take ID 3, and once the get on ID 1 has retired the next one must take ID 1.
+   * - Freed ID with every ID in flight
+     - A get waits at its start while all 128 IDs are in flight. The acknowledgment that frees ID 37 is accepted in cycle a. The get must take ID 37, not the 127 that ``next_id`` holds meanwhile, and its request must leave in cycle a+8 (start in a+4, request four cycles later).
+   * - Late acknowledgment around the reuse
+     - With every ID in flight, a 128-byte get waits while the one-line get on ID 40+k completes, followed by k+1 stale acknowledgments and a 128-byte acknowledgment of the completed get, which is accepted k cycles after its completion record (k from 0 to 3). The waiting get takes the ID two cycles after the record. For k of 0 and 1 the late acknowledgment is stray, and for 2 and 3 it completes the new get, whose ID another get then takes.
+   * - Control reset with a start waiting
+     - With every ID in flight, a loaded get waits at its start when ``ctrl_rst_n`` is asserted alone. Once ID 70 frees, the get must take it and complete while the engine is still disabled, and a get posted after the reset must not start until the queues and the engine are enabled again.
+   * - Write-back stream
+     - With every ID in flight, four gets wait at their starts. IDs 5, 6, 7 and 2 are freed in consecutive cycles, followed by alternating acknowledgments of two 4 KB puts, so every update writes back. The gets must take IDs 5, 6, 7 and 2 in posting order, because ID 2's record is written in the cycle the second get takes 6. ``ack_ready`` must stay low for at least two cycles in a row (three are seen), and the fourth get's first acknowledgment, taken while its count still waits in the queue, must leave 64 of its 128 bytes.
 
 Broken cases
 ------------
@@ -202,6 +239,12 @@ Broken cases
    * - ``model_tracker_zero_slot_only``
      - Initial counts written only in zero slots
      - liveness property violated
+   * - ``model_tracker_search_keeps_offered``
+     - ID search does not leave out the offered ID
+     - ``the offered ID is free``
+   * - ``model_tracker_skip_old_generation``
+     - Write-back also skipped behind an old-generation acknowledgment
+     - ``a live count is in the RAM or the queue``
    * - ``model_messages_poison_completes``
      - Poisoned line completes its transfer
      - ``a current acknowledgment in the network belongs to a live transfer``
@@ -224,4 +267,4 @@ Broken cases
      - Completion leaves its ID in flight
      - ``a posted transfer can always make progress``
 
-All twelve fail as expected. The last one is a check of the deadlock property itself and has no bench case.
+Thirteen fail as expected. ``model_tracker_no_start_wait`` checks clean, because at three IDs a full queue of two counts and a write-back already hold every ID, so no start is left to overflow it. At four IDs the broken model found no violation within five minutes. The start wait stays in the design (``start_ready`` is low while the queue is full), but since write-backs of back-to-back acknowledgments are skipped this model no longer reaches a full queue. The bench's write-back stream case fills it for one cycle, with no start waiting then, so the rule is no longer shown to be needed and the case stays listed as a miss. The last one is a check of the deadlock property itself and has no bench case.

@@ -41,13 +41,17 @@ The register side of the table (core domain, from ``bte_regs``): ``table_req`` (
 Splitter and tracker
 --------------------
 
-The tracker hands out transfer IDs in sequence, skipping none: ``id_valid`` is low while the next ID is still in flight.
+The tracker offers the lowest free transfer ID. ``next_id`` and ``id_valid`` come straight from flops, so ``start_ready`` does not wait for the search over the 128 in-flight bits. In every cycle the tracker looks for the lowest ID whose in-flight bit is clear, leaving out the offered ID while ``id_valid`` is high, because that one may be taken in the same cycle. At the clock edge ``next_id`` takes the result if a start was taken, if no ID was offered, or if the result is below the offered ID, and otherwise it keeps its value. ``id_valid`` then shows whether the search found an ID. A core reset leaves ID 0 offered.
+
+An ID's in-flight bit is set at the end of the cycle in which its start is taken and cleared at the end of the cycle in which its completion record is written to the ring. The offered ID is therefore the lowest ID that was free in the previous cycle and was not taken there. An ID whose record is written in cycle c is offered from cycle c+2 at the earliest, and with all 128 IDs in flight ``id_valid`` stays low until then. For example, with IDs 0 to 4 in flight and ID 5 offered, a start in cycle c takes 5 while ID 2's record is written. The search in cycle c still sees ID 2 in flight and leaves out 5, so ID 6 is offered in c+1. In c+1 the search finds ID 2 below 6, and ID 2 is offered from c+2.
+
+``next_id`` means something only while ``id_valid`` is high, and it can change in any cycle in which no start is taken, even while a start waits. With all 128 IDs in flight it holds 127, and while a full initial-count queue holds a start back it moves down to any lower ID that frees. The splitter must therefore take the ID only in the cycle in which ``start_valid`` and ``start_ready`` are both high. In ``bte_split_context`` the register ``id`` loads ``next_id`` on ``start_take``, which ``bte_splitter`` forms from that handshake, ``id_valid`` and the start turn, and no other register in the splitter loads ``next_id``.
 
 ==================== ===== ====================================================
 Signal               Width Meaning
 ==================== ===== ====================================================
-``id_valid``         1     ``next_id`` is free
-``next_id``          7     The ID that the next start takes
+``id_valid``         1     ``next_id`` is free, from a flop
+``next_id``          7     The ID that the next start takes, from flops, valid only while ``id_valid`` is high
 ``start_valid``      1     Splitter starts a transfer with ``next_id``
 ``start_ready``      1     Tracker takes it (implies ``id_valid``)
 ``start_queue``      4     Queue of the descriptor

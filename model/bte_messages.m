@@ -99,7 +99,6 @@ var
   posted: array [queue_t] of post_t;
   in_flight: array [id_t] of boolean;
   entry: array [id_t] of tracker_entry_t;
-  next_id: id_t;
   jobs: context_t;
   job: array [0..CONTEXTS-1] of job_t;
   ghost: array [transfer_t] of ghost_t;
@@ -281,7 +280,6 @@ begin
   undefine entry;
   undefine job;
   jobs := 0;
-  next_id := 0;
   for t: transfer_t do
     if ghost[t].phase = Posted | ghost[t].phase = Running | ghost[t].phase = Completed then
       ghost[t].phase := Abandoned;
@@ -291,11 +289,25 @@ begin
 end;
 
 -- guards shared by the rules and the deadlock check
+function id_available(): boolean;
+begin
+  return exists id: id_t do !in_flight[id] end;
+end;
+
+-- a start takes the lowest ID not in flight
+function lowest_free(): id_t;
+begin
+  for id: id_t do
+    if !in_flight[id] then return id; endif;
+  endfor;
+  error "no free ID";
+end;
+
 function can_load(q: queue_t): boolean;
 begin
   return jobs < CONTEXTS
        & queue[q].slot[queue[q].load].state = Waiting
-       & !in_flight[next_id];
+       & id_available();
 end;
 
 function withholds(): boolean;
@@ -383,7 +395,10 @@ ruleset q: queue_t do
   begin
     s := queue[q].load;
     t := queue[q].slot[s].transfer;
-    id := next_id;
+    id := lowest_free();
+    cover id = 0 & !in_flight[1]
+          & exists u: transfer_t do ghost[u].phase = Completed & ghost[u].id = 0 end
+      "ID 0 taken again with ID 1 also free";
     cover exists u: transfer_t do ghost[u].phase = Completed & ghost[u].id = id end
       "ID reused while its last completion waits in the ring";
 
@@ -392,7 +407,6 @@ ruleset q: queue_t do
     entry[id].queue := q;
     entry[id].slot := s;
     clear_status(entry[id].status);
-    next_id := (id + 1) % IDS;
 
     queue[q].slot[s].state := Loaded;
     queue[q].load := (s + 1) % SLOTS;

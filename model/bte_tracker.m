@@ -1,7 +1,7 @@
 -- bte_tracker count update pipeline, one rule firing per core_clk cycle
 
 const
-  IDS: 4;
+  IDS: 3;
   DEPTH: 2;
   NEARLY_FULL: DEPTH - 1;
   TRANSFERS: 5;
@@ -61,6 +61,7 @@ var
   update: operation_t;
   forward: forward_t;
   next_id: id_t;
+  id_free: boolean;
   started: serial_t;
   ghost: array [id_t] of ghost_t;
 
@@ -112,7 +113,7 @@ ruleset input: input_t; id: id_t; k: packet_t; start: boolean; kind: kind_t do
     & (input = Withheld -> (ghost[id].live & ghost[id].withheld & k = 0))
     & (input = OldGeneration -> (id = 0 & k = 0))
     & (input = NotInFlight -> ((!ghost[id].live | freeing(id)) & k = 0 & !(start & next_id = id)))
-    & (start -> (started < TRANSFERS & !in_flight[next_id] & occupancy < DEPTH))
+    & (start -> (started < TRANSFERS & id_free & occupancy < DEPTH))
     & (!start -> kind = Whole)
   ==>
   var writes: 0..2;
@@ -134,12 +135,38 @@ ruleset input: input_t; id: id_t; k: packet_t; start: boolean; kind: kind_t do
       freed: boolean;
       freed_id: id_t;
       read_during_write: boolean;
+      search: array [id_t] of boolean;
+      lower_free: boolean;
+      found: boolean;
+      lowest: id_t;
+      skip: boolean;
+      written_back: boolean;
   begin
     writes := 0;
     forwarded := false;
     drained := false;
     freed := false;
+    written_back := false;
     ack_ready := occupancy < NEARLY_FULL;
+
+    -- lowest free ID for the next cycle, from the bits at the start of this
+    -- one, leaving out the offered ID
+    lower_free := false;
+    found := false;
+    lowest := 0;
+    for i: id_t do
+      search[i] := !in_flight[i] & !(id_free & i = next_id);
+      if search[i] & i < next_id then lower_free := true; endif;
+      if search[i] & !found then
+        found := true;
+        lowest := i;
+      endif;
+    endfor;
+
+    -- the write-back is skipped when the acknowledgment accepted now is a
+    -- current one for the same ID
+    skip := update.valid & id = update.id
+          & (input = Withheld | ((input = Network | input = NotInFlight) & ack_ready));
 
     -- update stage
     cover update.valid & !update.old & !in_flight[update.id] "acknowledgment for a freed ID dropped";
@@ -169,9 +196,13 @@ ruleset input: input_t; id: id_t; k: packet_t; start: boolean; kind: kind_t do
       result := operand - update.bytes;
       ghost[update.id].remaining := result;
       if result > 0 then
-        writes := writes + 1;
-        write_id := update.id;
-        write_count := result;
+        written_back := true;
+        cover skip "write-back skipped for the next acknowledgment";
+        if !skip then
+          writes := writes + 1;
+          write_id := update.id;
+          write_count := result;
+        endif;
       else
         assert forall e: packet_t do !ghost[update.id].unacked[e] end
                & !ghost[update.id].withheld
@@ -200,6 +231,7 @@ ruleset input: input_t; id: id_t; k: packet_t; start: boolean; kind: kind_t do
     endif;
     assert writes <= 1 "write port takes two writes";
     cover forwarded & drained "queue drops one entry and writes another";
+    cover written_back & skip & drained "initial count written in a skipped write-back's slot";
 
     -- input, with the withheld acknowledgment ahead of the stream
     accepted := false;
@@ -226,6 +258,8 @@ ruleset input: input_t; id: id_t; k: packet_t; start: boolean; kind: kind_t do
     if start then
       new_id := next_id;
       assert !ghost[new_id].live "ID reused while live";
+      cover exists i: id_t do i < new_id & !in_flight[i] end "start on an ID above a free one";
+      cover started > 0 & new_id = 0 "ID 0 taken again";
     endif;
 
     -- clock edge
@@ -233,7 +267,11 @@ ruleset input: input_t; id: id_t; k: packet_t; start: boolean; kind: kind_t do
     -- because a read in the same cycle as a write to its ID sees stale data.
     undefine forward;
     forward.valid := false;
-    if writes = 1 then
+    if written_back then
+      forward.valid := true;
+      forward.id := update.id;
+      forward.count := result;
+    elsif writes = 1 then
       forward.valid := true;
       forward.id := write_id;
       forward.count := write_count;
@@ -304,8 +342,12 @@ ruleset input: input_t; id: id_t; k: packet_t; start: boolean; kind: kind_t do
         ghost[new_id].unacked[e] := e < packets_of(kind);
       endfor;
       ghost[new_id].withheld := kind = Stopped | kind = Empty;
-      next_id := (new_id + 1) % IDS;
       started := started + 1;
+    endif;
+
+    if start | !id_free | lower_free then
+      next_id := lowest;
+      id_free := found;
     endif;
   end;
 end;
@@ -325,15 +367,27 @@ begin
   update.valid := false;
   forward.valid := false;
   next_id := 0;
+  id_free := true;
   started := 0;
 end;
 
 -- no write lost
+-- A skipped write-back leaves the newest count in the forward register alone,
+-- with the update stage holding a current acknowledgment of the same ID.
 invariant "a live count is in the RAM or the queue"
   forall id: id_t do
-    (in_flight[id] & !(exists e: entry_t do e < occupancy & initial[e].id = id end))
+    (in_flight[id] & !(exists e: entry_t do e < occupancy & initial[e].id = id end)
+     & !(forward.valid & forward.id = id & update.valid & update.id = id & !update.old))
     -> (!isundefined(count_ram[id]) & count_ram[id] = ghost[id].remaining)
   end;
+
+invariant "the forward register holds the newest count of its ID"
+  forall id: id_t do
+    (in_flight[id] & forward.valid & forward.id = id) -> forward.count = ghost[id].remaining
+  end;
+
+invariant "the offered ID is free"
+  id_free -> !in_flight[next_id];
 
 invariant "at most one queued initial count per ID"
   forall e: entry_t do forall f: entry_t do

@@ -1,11 +1,12 @@
-// Tracker: hands out transfer IDs, keeps each live transfer's remaining byte count
-// in a 128x64 register file and orders completions per queue. An acknowledgment
-// reads its count in the cycle it is accepted and is registered into the update
-// stage, which subtracts and writes the count back, with a forward register that
-// carries the previous cycle's RAM write. New counts wait in a four-entry queue
-// for a cycle without a write-back, and completion records wait in a 256-entry
-// ring, indexed by queue and slot, until every earlier transfer of their queue
-// has left.
+// Tracker: hands out the lowest free transfer ID, keeps each live transfer's
+// remaining byte count in a 128x64 register file and orders completions per
+// queue. An acknowledgment reads its count in the cycle it is accepted and is
+// registered into the update stage, which subtracts and writes the count back
+// unless the next acknowledgment is for the same transfer, with a forward
+// register that carries the newest count. New counts wait in a four-entry queue
+// for a cycle without a RAM write-back, and completion records wait in a
+// 256-entry ring, indexed by queue and slot, until every earlier transfer of
+// their queue has left.
 module bte_tracker (
     input  logic         clk,
     input  logic         rst_n,
@@ -92,6 +93,14 @@ module bte_tracker (
     logic [IDS-1:0]     poisoned_mask;
     logic [IDS-1:0]     faulted_mask;
     logic               start_take;
+    logic               id_free;
+    logic [IDS-1:0]     id_search;
+    logic [6:0]         search_id;
+    logic               search_found;
+    logic [IDS-1:0]     id_below;
+    logic               lower_free;
+    logic [IDS-1:0]     search_level_found;
+    logic [6:0]         search_level_id [IDS];
 
     // initial-count queue
     logic [ENTRIES-1:0] queue_valid;
@@ -158,6 +167,9 @@ module bte_tracker (
     logic [23:0]        level;
     logic               count_above;
     logic               write_back;
+    logic               skip_write;
+    logic               ram_write_back;
+    word_t              update_result;
     logic               completes;
     word_t              written_word;
 
@@ -222,16 +234,40 @@ module bte_tracker (
     logic               out_clk;
 
     // ID allocation
-    assign id_valid = rst_n && !in_flight[next_id];
+    // The lowest free ID is found a cycle ahead, so start_ready sees only
+    // registers. The search leaves out the offered ID, which may start in this
+    // cycle, and keeps it when nothing lower is free and it is not taken.
+    assign id_valid = rst_n && id_free;
     assign start_ready = id_valid && !queue_full;
     assign start_take = start_valid && start_ready;
     assign start_word = {start_tag, start_slot, start_queue, start_length};
+    assign id_search = ~(in_flight | (id_free ? IDS'(1) << next_id : '0));
+    assign id_below = (IDS'(1) << next_id) - IDS'(1);
+    assign lower_free = |(id_search & id_below);
+
+    // lowest free ID, a tree of seven levels
+    always_comb begin
+        search_level_found = id_search;
+        search_level_id = '{default: '0};
+        for (int span = 1; span < IDS; span = span * 2) begin
+            for (int low = 0; low < IDS; low = low + 2 * span) begin
+                if (!search_level_found[low]) begin
+                    search_level_id[low] = search_level_id[low + span] | 7'(span);
+                end
+                search_level_found[low] = search_level_found[low] || search_level_found[low + span];
+            end
+        end
+        search_id = search_level_id[0];
+        search_found = search_level_found[0];
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             next_id <= '0;
-        end else if (start_take) begin
-            next_id <= next_id + 7'd1;
+            id_free <= 1'b1;
+        end else if (start_take || !id_free || lower_free) begin
+            next_id <= search_id;
+            id_free <= search_found;
         end
     end
 
@@ -388,7 +424,7 @@ module bte_tracker (
         end
     end
 
-    assign drain = !write_back && |drain_pick;
+    assign drain = !ram_write_back && |drain_pick;
 
     always_comb begin
         free_entry = '0;
@@ -453,9 +489,15 @@ module bte_tracker (
     end
 
     // count RAM write port: the write-back, or else a waiting initial count
-    assign written_word = write_back ? {update_word.tag, update_word.slot, update_word.queue_index, difference[23:0]} : drain_word;
-    assign count_write = write_back || drain;
-    assign count_waddr = write_back ? update_id : drain_id;
+    // A write-back is skipped when the acknowledgment accepted in this cycle
+    // is for the same transfer, because that one takes the count from the
+    // forward register and writes it itself. The slot goes to the queue.
+    assign skip_write = accept_valid && !accept_stale && accept_follows;
+    assign ram_write_back = write_back && !skip_write;
+    assign update_result = {update_word.tag, update_word.slot, update_word.queue_index, difference[23:0]};
+    assign written_word = ram_write_back ? update_result : drain_word;
+    assign count_write = ram_write_back || drain;
+    assign count_waddr = ram_write_back ? update_id : drain_id;
 
     bte_sram_1r1w #(
         .DEPTH (IDS),
@@ -470,8 +512,11 @@ module bte_tracker (
         .wdata ({16'd0, written_word})
     );
 
-    // The forward register takes every write, initial counts included, because
-    // a read in the cycle of a write to its address returns the old word.
+    // The forward register takes the update stage's result whenever it writes
+    // back, skipped or not, and otherwise the drained initial count, because a
+    // read in the cycle of a write to its address returns the old word. A count
+    // drained in a skip cycle goes to the RAM alone, which is safe because the
+    // only read in that cycle is of the update stage's own ID.
     bte_clock_gate u_forward_gate (
         .clk       (clk),
         .enable    (update_valid || |queue_valid),
@@ -480,7 +525,7 @@ module bte_tracker (
     );
 
     always_ff @(posedge forward_clk) begin
-        forward_word <= written_word;
+        forward_word <= write_back ? update_result : drain_word;
     end
 
     // transfer state

@@ -501,12 +501,17 @@ package bte_ref_pkg;
           return $sformatf("completion of transfer %0d ID %0d, expected %0d", t.serial, d[38:32], t.id);
       end
       else begin
-        if (id_owner.exists(int'(d[38:32])) && !id_owner[int'(d[38:32])].retired)
-          return $sformatf("completion of transfer %0d with ID %0d still in flight for transfer %0d", t.serial, d[38:32],
-                           id_owner[int'(d[38:32])].serial);
+        // A transfer without packets shows its ID only here. The ID is free
+        // once the record is in the ring, so a later transfer may hold it by
+        // now, but not one that held it since before this one was posted.
+        if (id_owner.exists(int'(d[38:32])) && !id_owner[int'(d[38:32])].retired &&
+            id_owner[int'(d[38:32])].first_packet_cycle < t.posted_cycle)
+          return $sformatf("completion of transfer %0d with ID %0d, in flight for transfer %0d since before it was posted",
+                           t.serial, d[38:32], id_owner[int'(d[38:32])].serial);
         t.id_bound = 1;
         t.id = d[38:32];
-        id_owner[int'(d[38:32])] = t;
+        if (!id_owner.exists(int'(d[38:32])) || id_owner[int'(d[38:32])].retired)
+          id_owner[int'(d[38:32])] = t;
       end
       if (t.packets_seen != t.packets.size() && !t.overcount)
         return $sformatf("completion of transfer %0d after %0d of %0d packets", t.serial, t.packets_seen, t.packets.size());

@@ -207,6 +207,7 @@ module bte_tb;
   ack_t         ack_pending[$];
   logic [63:0]  ack_inject[$];
   int           acks_accepted;
+  int           ack_accept_cycle;
   int           put_packets;
   int           get_packets;
   bit           window_active;
@@ -595,6 +596,7 @@ module bte_tb;
     else if (core_rst_n && ack_valid && seen_ack_ready) begin
       model.ack(ack_data);
       acks_accepted = acks_accepted + 1;
+      ack_accept_cycle = cycle;
       present = 0;
     end
 
@@ -968,6 +970,13 @@ module bte_tb;
       reg_read_core(REG_STATUS, value);
       if (!value[0] || value[3:1] != generation)
         fail($sformatf("STATUS %h, expected core up and generation %0d", value, generation));
+    endtask
+
+    task check_in_flight(int expected, string what);
+      logic [31:0] value;
+      reg_read_core(REG_ACTIVITY, value);
+      if (int'(value[7:0]) != expected)
+        fail($sformatf("%s: ACTIVITY shows %0d transfers in flight, expected %0d", what, value[7:0], expected));
     endtask
 
     // resets, asserted and released between edges
@@ -1829,6 +1838,9 @@ module bte_tb;
       logic [1:0]  resp;
       bit          abandoned;
       int          stale_before;
+      int          first_node;
+      int          node;
+      int          held[$];
       max_cycles = 60000;
       check_status(3'd0);
       bring_up(32);
@@ -1840,6 +1852,7 @@ module bte_tb;
       // core reset alone with reads and acknowledgments outstanding
       start_traffic(30);
       wait_busy(4000);
+      first_node = cycle;
       fork
         reset_pulse(1, 0, RESET_CYCLES);
         begin
@@ -1857,6 +1870,7 @@ module bte_tb;
       wait_idle(20000, "after core reset");
       if (model.stale_exact + model.stale_or_stray == 0)
         fail("no old-generation acknowledgment reached the engine after the core reset");
+      check_ids_from_zero(first_node, "after core reset");
       table_write(450, make_entry(450, 1));
       check_status(3'd1);
       check_counters();
@@ -1881,6 +1895,36 @@ module bte_tb;
       set_queues(16'hFFFF);
       set_enable(1);
       wait_idle(20000, "after control reset");
+      check_counters();
+
+      // control reset alone with IDs held: allocation goes on from the bits
+      ack_delay_min = 4;
+      ack_delay_max = 30;
+      held.delete();
+      for (int i = 0; i < 3; i++) begin
+        held.push_back(post(5, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+        withheld[held[i]] = 1;
+      end
+      wait_sent(2000, "IDs held over a control reset");
+      expect_ids(held, '{0, 1, 2}, "IDs held over a control reset");
+      reset_pulse(0, 1, RESET_CYCLES);
+      set_queues(16'hFFFF);
+      set_enable(1);
+      node = post(6, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
+      wait_idle_except(held, 2000, "first transfer after the control reset");
+      expect_id(node, 3, "first transfer after the control reset");
+      for (int i = 0; i < 3; i++)
+        if (transfer_of(held[i]).id == 7'd1) begin
+          withheld.delete(held[i]);
+          while (!transfer_of(held[i]).retired)
+            @(posedge core_clk);
+          cycles(10);
+        end
+      node = post(6, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
+      wait_sent(2000, "ID 1 reused");
+      expect_id(node, 1, "ID 1 reused after the control reset");
+      release_all(held);
+      wait_idle(2000, "IDs held over a control reset");
       check_counters();
 
       // both together
@@ -1915,6 +1959,42 @@ module bte_tb;
       void'(post(0, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
       wait_idle(2000, "after last control reset");
       check_counters();
+    endtask
+
+    // After a core reset every ID is free, so the transfers started since
+    // take ID 0 first and never an ID above their own count.
+    task check_ids_from_zero(int since, string what);
+      int count;
+      bit zero;
+      count = 0;
+      zero = 0;
+      foreach (model.history[n])
+        if (model.history[n].posted_cycle >= since && model.history[n].id_bound)
+          count = count + 1;
+      foreach (model.history[n])
+        if (model.history[n].posted_cycle >= since && model.history[n].id_bound) begin
+          if (int'(model.history[n].id) >= count)
+            fail($sformatf("%s: transfer took ID %0d, above the %0d transfers started", what, model.history[n].id, count));
+          if (model.history[n].id == 7'd0)
+            zero = 1;
+        end
+      if (!zero)
+        fail($sformatf("%s: no transfer took ID 0", what));
+    endtask
+
+    task wait_idle_except(int nodes[$], int timeout, string what);
+      int start;
+      bit busy;
+      start = cycle;
+      do begin
+        @(posedge core_clk);
+        busy = desc_fifo.size() > 0 || desc_valid;
+        foreach (model.live[i])
+          if (!withheld.exists(int'(model.live[i].node)))
+            busy = 1;
+        if (cycle - start > timeout)
+          fail($sformatf("%s: not done after %0d cycles", what, timeout));
+      end while (busy);
     endtask
 
     // A reset of either domain in each cycle of a table access, with the
@@ -2022,13 +2102,48 @@ module bte_tb;
       else if (!t.id_bound)
         fail($sformatf("%s: transfer not started", what));
       else if (int'(t.id) != id)
-        fail($sformatf("%s: transfer took ID %0d, expected %0d since IDs are taken in sequence from 0 after a core reset", what, t.id, id));
+        fail($sformatf("%s: transfer took ID %0d, expected %0d, the lowest free ID", what, t.id, id));
     endtask
+
+    // IDs of the given transfers, checked against a set
+    task expect_ids(int nodes[$], int ids[$], string what);
+      bte_transfer t;
+      bit          wanted[int];
+      foreach (ids[i])
+        wanted[ids[i]] = 1;
+      foreach (nodes[i]) begin
+        t = transfer_of(nodes[i]);
+        if (t == null || !t.id_bound)
+          fail($sformatf("%s: transfer %0d not started", what, nodes[i]));
+        else if (!wanted.exists(int'(t.id)))
+          fail($sformatf("%s: transfer took ID %0d, outside the IDs that were free", what, t.id));
+        else
+          wanted.delete(int'(t.id));
+      end
+    endtask
+
+    task wait_completed(bte_transfer t, int timeout, string what);
+      int start;
+      start = cycle;
+      while (!t.completed) begin
+        @(posedge core_clk);
+        if (cycle - start > timeout)
+          fail($sformatf("%s: transfer %0d did not complete", what, t.serial));
+      end
+    endtask
+
+    function void release_all(int nodes[$]);
+      foreach (nodes[i])
+        withheld.delete(nodes[i]);
+    endfunction
 
     task test_model_cases();
       bte_transfer t;
       bte_transfer poisoned;
       bte_transfer waiting;
+      int          held[$];
+      int          waiters[$];
+      int          freed[$];
       int          node;
       int          old_node;
       int          new_node;
@@ -2042,15 +2157,26 @@ module bte_tb;
       table_write(44, make_entry(44, 1));
       table_write(45, make_entry(45, 0));
 
-      // CE-T1: ID 5 keeps a count of 64 from its last use, then restarts
-      // with 128 bytes of which 64 are withheld by a fault
+      // CE-T1: ID 5 keeps a stale count from its last use, then restarts
+      // with 128 bytes of which 64 are withheld by a fault. The transfers
+      // ahead of it are held, so IDs 0 to 5 are taken together.
       reset_pulse(1, 0, RESET_CYCLES);
-      for (int i = 0; i < 6; i++)
-        void'(post(i, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0)));
+      held.delete();
+      for (int i = 0; i < 6; i++) begin
+        held.push_back(post(i, 2'd0, 128, next_local(128, 0, 32), next_remote(128, 0)));
+        withheld[held[i]] = 1;
+      end
+      wait_sent(3000, "CE-T1 setup");
+      expect_ids(held, '{0, 1, 2, 3, 4, 5}, "CE-T1 setup");
+      release_all(held);
       wait_idle(3000, "CE-T1 setup");
       reset_pulse(1, 0, RESET_CYCLES);
-      for (int i = 0; i < 5; i++)
-        void'(post(i, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      held.delete();
+      for (int i = 0; i < 5; i++) begin
+        held.push_back(post(i, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+        withheld[held[i]] = 1;
+      end
+      wait_sent(3000, "CE-T1 held gets");
       node = post(6, 2'd0, 128, page_addr(44, 'hFC0), next_remote(128, 0));
       ack_delay_min = 10;
       ack_delay_max = 10;
@@ -2059,6 +2185,7 @@ module bte_tb;
         @(posedge core_clk);
       cycles(200);
       expect_id(node, 5, "CE-T1");
+      release_all(held);
       wait_idle(3000, "CE-T1");
       check_counters();
 
@@ -2133,28 +2260,62 @@ module bte_tb;
       withheld[node] = 1;
       wait_sent(2000, "CE-M3");
       poisoned = transfer_of(node);
-      for (int i = 0; i < 127; i++)
-        void'(post(1 + i % 15, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
-      count = 0;
-      while (model.live.size() > 1 || desc_fifo.size() > 0 || desc_valid) begin
-        @(posedge core_clk);
-        count = count + 1;
-        if (count > 20000)
-          fail("CE-M3: the 127 transfers did not complete");
+
+      // every other ID is held by a one-line get, so the next start waits
+      held.delete();
+      for (int i = 0; i < 127; i++) begin
+        held.push_back(post(1 + i % 15, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+        withheld[held[i]] = 1;
       end
+      wait_sent(5000, "CE-M3 held gets");
+      check_in_flight(128, "CE-M3");
       new_node = post(1, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
+      withheld[new_node] = 1;
       cycles(400);
       waiting = transfer_of(new_node);
       if (waiting == null)
         fail("CE-M3: transfer not posted");
       else if (waiting.id_bound || waiting.packets_seen > 0)
-        fail("CE-M3: a transfer started while the poisoned transfer held the next ID");
+        fail("CE-M3: a transfer started while all 128 IDs were in flight");
       withheld.delete(node);
-      wait_idle(3000, "CE-M3");
+      wait_sent(3000, "CE-M3 waiting get");
+      wait_completed(poisoned, 1000, "CE-M3");
+      if (!poisoned.completed || !poisoned.read_error)
+        fail("CE-M3: the poisoned transfer did not complete with the read-error status");
       if (waiting.id != poisoned.id)
         fail($sformatf("CE-M3: the waiting transfer took ID %0d, expected the poisoned transfer's %0d", waiting.id, poisoned.id));
+      held.push_back(new_node);
       model.error_line.delete();
+
+      // Three IDs are freed in consecutive cycles while three starts wait,
+      // so the starts come back to back and each must skip the ID that the
+      // one before it is taking.
+      waiters.delete();
+      for (int i = 0; i < 3; i++)
+        waiters.push_back(post(1 + i, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      cycles(300);
+      foreach (waiters[i])
+        if (transfer_of(waiters[i]).id_bound)
+          fail("ID reuse: a transfer started while all 128 IDs were in flight");
+      freed.delete();
+      foreach (held[i]) begin
+        t = transfer_of(held[i]);
+        if (t.id == 7'd17 || t.id == 7'd50 || t.id == 7'd90) begin
+          freed.push_back(int'(t.id));
+          withheld.delete(held[i]);
+        end
+      end
+      if (freed.size() != 3)
+        fail("ID reuse: IDs 17, 50 and 90 were not all held");
+      wait_sent(3000, "ID reuse");
+      expect_ids(waiters, freed, "ID reuse");
+      full_table_cases(waiters);
+      release_all(held);
+      release_all(waiters);
+      wait_idle(5000, "ID reuse");
       check_counters();
+
+      id_reuse_cases();
 
       // CE-M4: an acknowledgment held over seven core resets stays stale
       old_node = post(2, 2'd0, 64, next_local(64, 0, 32), next_remote(64, 0));
@@ -2207,6 +2368,329 @@ module bte_tb;
         fail("CE-M6: the generation-0 acknowledgment was not dropped as stale");
       withheld.delete(new_node);
       wait_idle(2000, "CE-M6");
+      check_counters();
+    endtask
+
+    // live transfer that holds an ID
+    function int holder(int id);
+      foreach (model.live[i])
+        if (model.live[i].id_bound && int'(model.live[i].id) == id && !model.live[i].retired)
+          return int'(model.live[i].node);
+      return -1;
+    endfunction
+
+    // The holder's remaining bytes go in as one injected acknowledgment.
+    function void free_id(int id);
+      bte_transfer t;
+      t = transfer_of(holder(id));
+      if (t == null)
+        fail($sformatf("no transfer holds ID %0d", id));
+      else begin
+        drop_acks(int'(t.node));
+        ack_inject.push_back(ack_word(t, t.expected_bytes - t.acked, t.generation));
+      end
+    endfunction
+
+    function void drop_one_ack(int node);
+      foreach (ack_pending[i])
+        if (ack_pending[i].node == node) begin
+          ack_pending.delete(i);
+          return;
+        end
+    endfunction
+
+    task expect_waiting(int nodes[$], int settle, string what);
+      cycles(settle);
+      foreach (nodes[i])
+        if (transfer_of(nodes[i]) == null || transfer_of(nodes[i]).id_bound)
+          fail($sformatf("%s: a transfer started while all 128 IDs were in flight", what));
+    endtask
+
+    task wait_accepted(int count, int timeout, string what);
+      int start;
+      start = cycle;
+      while (acks_accepted < count) begin
+        @(posedge core_clk);
+        if (cycle - start > timeout)
+          fail($sformatf("%s: injected acknowledgments not taken", what));
+      end
+    endtask
+
+    // Cases that need every ID in flight and starts waiting in the contexts.
+    // Starts and the offered ID are not seen at the ports, so the cases
+    // check the ID each waiting transfer carries and when its request leaves.
+    task full_table_cases(int waiters[$]);
+      bte_transfer t;
+      bte_transfer late;
+      bte_transfer owner;
+      int          mine[$];
+      int          group[$];
+      int          node;
+      int          count;
+      int          stray;
+      int          delay;
+      int          run;
+      int          longest;
+      int          puts[$];
+      logic [2:0]  generation;
+
+      // every ID in flight again
+      foreach (waiters[i])
+        while (!transfer_of(waiters[i]).retired)
+          @(posedge core_clk);
+      cycles(10);
+      for (int i = 0; i < 3; i++) begin
+        mine.push_back(post(13 + i, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+        withheld[mine[i]] = 1;
+      end
+      wait_sent(2000, "full table");
+      check_in_flight(128, "full table");
+      generation = model.generation;
+
+      // A start waiting with no ID free takes a freed ID four cycles after
+      // the acknowledgment that frees it: accept, update, record and search.
+      // A get's request then leaves four cycles after its start. The offered
+      // ID reads 127 while none is free, so the header also shows that the
+      // ID is taken in the start cycle and not while the start waits.
+      node = post(12, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
+      withheld[node] = 1;
+      mine.push_back(node);
+      expect_waiting('{node}, 200, "freed ID");
+      count = acks_accepted;
+      free_id(37);
+      wait_accepted(count + 1, 200, "freed ID");
+      wait_sent(500, "freed ID");
+      expect_id(node, 37, "freed ID");
+      delay = transfer_of(node).first_packet_cycle - ack_accept_cycle;
+      if (delay != 8)
+        fail($sformatf("freed ID: request left %0d cycles after the freeing acknowledgment, expected 8", delay));
+
+      // Late acknowledgment of the same generation, accepted 0 to 3 cycles
+      // after the record of its transfer, whose ID a waiting start takes two
+      // cycles after the record. Stale acknowledgments fill the cycles
+      // between. The first two are stray. The last two complete the new
+      // transfer, so its own acknowledgments are dropped from the network
+      // and another get takes the ID. The reference
+      // model cannot tell these apart, because it sees the new transfer's ID
+      // only on its first request.
+      for (int k = 0; k < 4; k++) begin
+        node = post(8 + k, 2'd1, 128, next_local(128, 0, 32), next_remote(128, 0));
+        withheld[node] = 1;
+        mine.push_back(node);
+        expect_waiting('{node}, 150, "late acknowledgment");
+        owner = transfer_of(holder(40 + k));
+        count = acks_accepted;
+        free_id(40 + k);
+        for (int f = 0; f <= k; f++)
+          ack_inject.push_back({32'h0, 16'd64, 6'h0, generation + 3'd1, 7'd100});
+        ack_inject.push_back(ack_word(owner, 128, generation));
+        stray = model.stray_exact;
+        wait_accepted(count + k + 3, 200, "late acknowledgment");
+        late = transfer_of(node);
+        if (model.stray_exact != stray + 1)
+          fail($sformatf("late acknowledgment %0d cycles after the record: the reference model applied it", k));
+        if (k >= 2) begin
+          model.stray_exact = stray;
+          late.acked = late.acked + 128;
+          late.retired = 1;
+        end
+        wait_sent(500, "late acknowledgment");
+        expect_id(node, 40 + k, "late acknowledgment");
+        if (k >= 2) begin
+          drop_acks(node);
+          node = post(8 + k, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
+          withheld[node] = 1;
+          mine.push_back(node);
+          wait_sent(500, "late acknowledgment, ID taken again");
+          expect_id(node, 40 + k, "late acknowledgment, ID taken again");
+        end
+      end
+
+      // Control reset alone while a context waits at its start. The loaded
+      // descriptor still starts and completes, and one posted during the
+      // reset waits until the queues are enabled again.
+      node = post(0, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
+      expect_waiting('{node}, 150, "control reset, waiting start");
+      reset_pulse(0, 1, RESET_CYCLES);
+      group.delete();
+      group.push_back(post(0, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+      withheld[group[0]] = 1;
+      mine.push_back(group[0]);
+      free_id(70);
+      wait_completed(transfer_of(node), 1000, "control reset, waiting start");
+      expect_id(node, 70, "control reset, waiting start");
+      expect_waiting(group, 300, "control reset, later descriptor");
+      set_queues(16'hFFFF);
+      set_enable(1);
+      wait_sent(1000, "control reset, later descriptor");
+      expect_id(group[0], 70, "control reset, later descriptor");
+
+      // Two long puts whose acknowledgments alternate in every cycle, so that
+      // every update writes back and no write-back is skipped. Four waiting
+      // gets start back to back on IDs 5, 6, 7 and 2. ID 2's record is
+      // written in the cycle the second start takes 6, so it is offered only
+      // to the fourth. The queue then holds three and four counts with the
+      // update stage busy, and ack_ready stays low for several cycles. The
+      // fourth get's count still waits in the queue when its first
+      // acknowledgment arrives, and its ID's RAM word still holds the 64
+      // bytes of the ID's last transfer.
+      free_id(60);
+      free_id(61);
+      puts.delete();
+      for (int i = 0; i < 2; i++) begin
+        puts.push_back(post(6, 2'd0, 4096, next_local(4096, 0, 32), next_remote(4096, 0)));
+        withheld[puts[i]] = 1;
+        mine.push_back(puts[i]);
+      end
+      wait_sent(3000, "write-back stream, puts");
+      expect_ids(puts, '{60, 61}, "write-back stream, puts");
+      group.delete();
+      for (int i = 0; i < 4; i++) begin
+        group.push_back(post(2, 2'd1, (i == 3) ? 128 : 64, next_local(128, 0, 32), next_remote(128, 0)));
+        withheld[group[i]] = 1;
+        mine.push_back(group[i]);
+      end
+      expect_waiting(group, 200, "write-back stream");
+      foreach (puts[i])
+        drop_acks(puts[i]);
+      free_id(5);
+      free_id(6);
+      free_id(7);
+      free_id(2);
+      for (int i = 0; i < 64; i++) begin
+        ack_inject.push_back(ack_word(transfer_of(puts[0]), 64, generation));
+        ack_inject.push_back(ack_word(transfer_of(puts[1]), 64, generation));
+        if (i == 15)
+          ack_inject.push_back({32'h0, 16'd64, 6'h0, generation, 7'd2});
+      end
+      run = 0;
+      longest = 0;
+      while (ack_inject.size() > 0 || ack_valid) begin
+        @(posedge core_clk);
+        run = seen_ack_ready ? 0 : run + 1;
+        if (run > longest)
+          longest = run;
+      end
+      wait_sent(500, "write-back stream");
+      for (int i = 0; i < 4; i++)
+        expect_id(group[i], (i == 3) ? 2 : 5 + i, "write-back stream");
+      $display("bench: write-back stream held ack_ready low for %0d cycles in a row", longest);
+      if (longest < 2)
+        fail("write-back stream: ack_ready never stayed low for two cycles");
+      t = transfer_of(group[3]);
+      if (t.acked != 64 || t.retired)
+        fail("write-back stream: the fourth get's first acknowledgment was not counted");
+      drop_one_ack(group[3]);
+      release_all(mine);
+    endtask
+
+    // acknowledgments that reach a reused ID, and the initial-count queue
+    // kept nearly full while IDs are reused
+    task id_reuse_cases();
+      bte_transfer first;
+      bte_transfer second;
+      int          node;
+      int          old_node;
+      int          count;
+      int          hold_cycles;
+      int          uses[int];
+      int          reused;
+      int          puts[$];
+
+      // a late acknowledgment of the same generation counts against the
+      // ID's next transfer
+      ack_delay_min = 4;
+      ack_delay_max = 30;
+      node = post(5, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
+      wait_idle(2000, "late acknowledgment, first get");
+      expect_id(node, 0, "late acknowledgment, first get");
+      first = transfer_of(node);
+      node = post(5, 2'd1, 128, next_local(128, 0, 32), next_remote(128, 0));
+      withheld[node] = 1;
+      wait_sent(2000, "late acknowledgment, second get");
+      expect_id(node, 0, "late acknowledgment, reused ID");
+      second = transfer_of(node);
+      ack_inject.push_back(ack_word(first, 128, first.generation));
+      wait_completed(second, 1000, "late acknowledgment");
+      count = model.stray_exact;
+      withheld.delete(node);
+      wait_idle(2000, "late acknowledgment");
+      if (model.stray_exact != count + 2)
+        fail("late acknowledgment: the reused ID's own acknowledgments were not stray");
+      check_counters();
+
+      // an acknowledgment of the old generation for an ID that is live again
+      node = post(6, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
+      withheld[node] = 1;
+      wait_sent(2000, "old generation, first get");
+      expect_id(node, 0, "old generation, first get");
+      old_node = node;
+      reset_pulse(1, 0, RESET_CYCLES);
+      check_status(model.generation);
+      node = post(6, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
+      withheld[node] = 1;
+      wait_sent(2000, "old generation, second get");
+      expect_id(node, 0, "old generation, reused ID");
+      withheld.delete(old_node);
+      cycles(100);
+      if (model.stale_exact != 1 || transfer_of(node).retired)
+        fail("old generation: the acknowledgment was not dropped as stale while its ID was live");
+      withheld.delete(node);
+      wait_idle(2000, "old generation");
+      check_counters();
+
+      // An old-generation acknowledgment right behind a current one of the
+      // same ID must not take over its write-back.
+      node = post(6, 2'd1, 192, next_local(192, 0, 32), next_remote(192, 0));
+      withheld[node] = 1;
+      wait_sent(2000, "write-back behind an old generation");
+      second = transfer_of(node);
+      drop_acks(node);
+      withheld.delete(node);
+      ack_inject.push_back(ack_word(second, 64, second.generation));
+      ack_inject.push_back(ack_word(second, 64, second.generation + 3'd1));
+      ack_inject.push_back(ack_word(second, 64, second.generation));
+      ack_inject.push_back(ack_word(second, 64, second.generation));
+      wait_idle(2000, "write-back behind an old generation");
+      if (second.overcount || model.stale_exact != 2)
+        fail("write-back behind an old generation: the count was lost or the acknowledgment was not stale");
+      check_counters();
+
+      // Acknowledgments of eight puts interleave, so nearly every cycle
+      // writes a count back, while one-line gets and empty descriptors
+      // start, complete and hand their low IDs on.
+      ack_delay_min = 0;
+      ack_delay_max = 0;
+      ack_hold = 1;
+      released.delete();
+      puts.delete();
+      for (int i = 0; i < 8; i++)
+        puts.push_back(post(i, 2'd0, 1024, next_local(1024, 0, 32), next_remote(1024, 0)));
+      wait_sent(4000, "nearly full queue, puts");
+      node = next_node;
+      ack_hold = 0;
+      for (int i = 0; i < 40; i++)
+        void'(post(8 + i % 8, 2'd1, (i % 5 == 4) ? 0 : 64, next_local(64, 0, 32), next_remote(64, 0)));
+      hold_cycles = 0;
+      count = 0;
+      while (!quiet()) begin
+        @(posedge core_clk);
+        if (ack_valid && !seen_ack_ready)
+          hold_cycles = hold_cycles + 1;
+        count = count + 1;
+        if (count > 5000)
+          fail("nearly full queue: traffic did not drain");
+      end
+      for (int n = node; n < next_node; n++)
+        if (transfer_of(n) != null && transfer_of(n).id_bound)
+          uses[int'(transfer_of(n).id)] = uses.exists(int'(transfer_of(n).id)) ? uses[int'(transfer_of(n).id)] + 1 : 1;
+      reused = 0;
+      foreach (uses[id])
+        if (uses[id] > 1)
+          reused = reused + 1;
+      $display("bench: nearly full queue held ack_ready for %0d cycles, %0d IDs reused", hold_cycles, reused);
+      if (hold_cycles == 0 || reused == 0)
+        fail("nearly full queue: the queue never held ack_ready, or no ID was reused");
       check_counters();
     endtask
 
@@ -2322,6 +2806,7 @@ module bte_tb;
     error_beats = 0;
     ar_count = 0;
     acks_accepted = 0;
+    ack_accept_cycle = 0;
     put_packets = 0;
     get_packets = 0;
     window_active = 0;
