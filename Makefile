@@ -62,7 +62,7 @@ GRT_KEY := $(call content_key,flow/lib/global_route.tcl $(LIB_FILES) $(SDC_FILE)
 GRT_STAMP := $(STAMPS)/5_1_grt.odb.$(GRT_KEY)
 ROUTE_KEY := $(call content_key,flow/lib/detail_route.tcl $(LIB_FILES),$(GRT_KEY))
 ROUTE_STAMP := $(STAMPS)/5_2_route.odb.$(ROUTE_KEY)
-ECO_KEY := $(call content_key,flow/lib/extract.tcl flow/lib/timing_eco.tcl $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,final))
+ECO_KEY := $(call content_key,flow/lib/extract.tcl flow/lib/timing_eco.tcl flow/lib/timing_check.tcl flow/lib/eco_rounds.sh $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,final))
 ECO_STAMP := $(STAMPS)/5_3_eco.odb.$(ECO_KEY)
 FINAL_KEY := $(call content_key,flow/lib/final.tcl $(LIB_FILES) $(SDC_FILE),$(ECO_KEY) $(call setup_through,floorplan check))
 FINAL_STAMP := $(STAMPS)/6_final.odb.$(FINAL_KEY)
@@ -113,9 +113,8 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 # Timing ECO on the routed database, with extracted parasitics
 eco: $(ECO_STAMP)
 $(ECO_STAMP): $(ROUTE_STAMP)
-	$(call run_stage,5_3_eco.odb,openroad,{ STAGE=5_2_route $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/extract.tcl \
-		&& $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/timing_eco.tcl; },$(ECO_KEY))
-	@grep -E "^5_3_(routed|eco): |FLW-0061" $(BUILD)/logs/5_3_eco.odb.log
+	$(call run_stage,5_3_eco.odb,openroad,flow/lib/eco_rounds.sh,$(ECO_KEY))
+	@grep -E "^(5_3_(round_[0-9]|eco)|timing_check)|FLW-0061" $(BUILD)/logs/5_3_eco.odb.log
 
 final: $(FINAL_STAMP)
 $(FINAL_STAMP): $(ECO_STAMP)
@@ -209,7 +208,7 @@ test-check-slvt: $(PLACE_STAMP)
 	@echo "check_floorplan fails on 40% SLVT as expected"
 
 checks: check-final check-clocks scan-sim reset-sim
-test-checks: test-check-floorplan test-check-scan test-check-clocks test-check-slvt
+test-checks: test-check-floorplan test-check-scan test-check-clocks test-check-slvt test-check-views-lef
 
 # scan-shift and four-state reset simulations
 include scripts/sim.mk

@@ -67,7 +67,9 @@ A get needs no read. Its context sends one header-only request per packet straig
 
 **Headers.** ``bte_tx`` rebuilds each put header from two queues in flops. The per-transfer queue holds the ID, generation, node and first remote address, and the per-packet queue holds each packet's byte count and last flag, for up to 64 packets. A running remote address carries across a transfer's packets. The splitter stalls when either queue is full.
 
-**Tracker.** The tracker hands out IDs in sequence and marks each live one in a vector of 128 in-flight bits. Every acknowledgment reads its transfer's count, subtracts and writes the count back. A second acknowledgment of the same transfer in the next cycle takes the new count through a one-cycle forward, so the subtract, the zero test and the forward multiplexer form one single-cycle loop. The count RAM has one write port, and it takes exactly one write per packet. The acknowledgment that brings a count to zero writes nothing, and the next transfer's initial count uses that slot from a small queue, which also forwards a count still waiting to its first acknowledgment. While a long put's acknowledgments arrive every cycle there is no such slot, so when the initial-count queue is nearly full the tracker holds ``ack_ready`` low for one cycle and writes a count.
+**Tracker.** The tracker marks each live ID in a vector of 128 in-flight bits and offers the lowest free ID to the next start. The search over the bits runs a cycle ahead into flops, so a long put whose ID stays in flight holds up no other transfer. Every acknowledgment reads its transfer's count, subtracts and writes the count back. A second acknowledgment of the same transfer in the next cycle takes the new count through a one-cycle forward, so the subtract, the zero test and the forward multiplexer form one single-cycle loop. That second acknowledgment writes the count itself, so the first one's RAM write is skipped. The count RAM has one write port, and it takes at most one write per packet. The acknowledgment that brings a count to zero writes nothing, and the next transfer's initial count uses that slot, or a skipped one, from a small queue, which also forwards a count still waiting to its first acknowledgment. When acknowledgments of different transfers arrive every cycle there is no such slot, so while the initial-count queue holds three or more counts the tracker holds ``ack_ready`` low and the queue drains. The acknowledgment accepted just before the hold still writes back in its first cycle, and starts can keep adding counts, so the hold can last several cycles (doc/interface.rst, Acknowledgment). Holding ``ack_ready`` only while the update stage is busy would end such runs after one cycle, but we keep the simpler rule because the workload measures 100 packets per 100 cycles in its long-then-short phase and 99.97 at the full-rate size with it.
+
+For example, a 64 KB put is acknowledged one line per cycle while 256-byte puts start every four cycles. Each acknowledgment of the long put is followed by another one of the same transfer, so its write-backs are skipped and the short puts' initial counts take those slots. Held ``ack_ready`` cycles would instead be lost for good, because the acknowledgments arrive as fast as packets leave, and the backlog would keep every short put in flight longer until all 128 IDs were taken.
 
 A transfer completes when its count reaches zero, or at once when an acknowledgment takes the count below zero (over-count status). A line whose read returned an error is still sent, with the header's ``poison`` bit set, and the network acknowledges it like any other. Poison only sets the ``read_error`` status, so the transfer completes and frees its ID when its count reaches zero, never while its acknowledgments are in the network. A completion waits in the ring, indexed by queue and slot, until every earlier transfer of its queue has completed.
 
@@ -319,7 +321,7 @@ Mode      ``scan_en``  Clocks                          Port budgets
 
 Uncertainty is 30 ps for setup and 8 ps for hold in both modes. OCV is 5% early and late on cells and nets, and 10% on the SRAMs, whose only view is typical.
 
-The design has full scan. Every flop is a scan flop except the two in each reset synchronizer. Every clock gate, the divider's included, has its SE pin on ``scan_en``, so in ``shift`` each gate is open and ``ctrl_clk`` follows ``core_clk``. There are 16 chains, each within one clock domain, stitched by placement and balanced so that the longest is within 10% of the shortest. At the plan's 11,050 flops a chain holds about 690 flops, which takes 3.5 us to shift at 200 MHz. The flop counts set the split between domains, about 14 chains on ``core_clk`` and 2 on ``ctrl_clk``. Scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains are stitched.
+The design has full scan. Every flop is a scan flop except the two in each reset synchronizer. Every clock gate, the divider's included, has its SE pin on ``scan_en``, so in ``shift`` each gate is open and ``ctrl_clk`` follows ``core_clk``. There are 16 chains, each within one clock domain, stitched by placement. The chains of one domain are balanced so that the longest is within 10% of the shortest, and the own scan check holds them to that. Balance between the domains is not needed, because the shift time is set by the longest chain and a shorter chain costs nothing. The flop counts set the split: 15 chains of 724 or 725 flops on ``core_clk`` and one of 172 on ``ctrl_clk`` (run place_01), which take 3.6 us to shift at 200 MHz. Scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains are stitched.
 
 Power
 -----
@@ -331,7 +333,7 @@ Static IR drop must stay within 3% of the supply on each rail, which is 21 mV at
 Late changes
 ------------
 
-The RTL is frozen at commit 2a9e9e4, the last change to rtl/. The outline was fixed from its synthesized area (Area and outline), and the base ``base_02`` was built from it (runs/base_02.rst). A later change to rtl/ needs a reason from a report, a review or a failing test, and is made as a late change below.
+The RTL was frozen at commit 2a9e9e4. The outline was fixed from its synthesized area (Area and outline), and the base ``base_02`` was built from it (runs/base_02.rst). The transfer-ID change below moved the freeze to commit e4115d6, which is the RTL of every later base. A later change to rtl/ needs a reason from a report, a review or a failing test, and is made as a late change below.
 
 Two functional changes come after netlist freeze. Each stays within 150 added cells and 400 moved cells, with macros, pins and the clock tree frozen, and new flops join existing clock leaves and scan chains (Saltbush-BTE: Statement of Work, Late changes). Each change is a patch in eco/ applied to a copy of the frozen RTL, an ECO script on the base's routed database, and a sign-off configuration with the base's limits, a ``[frozen]`` table and its own targets.
 
@@ -342,7 +344,11 @@ Revision         Configuration             Change
 ``bte_fair``     ``signoff/bte_fair.toml`` When a get request and a put packet both wait for ``tx_*``, the get wins at least one cycle in four
 ================ ========================= =============================================================
 
-Both are prepared in the base design. Bit 62 of every translation entry is stored and returned on read-back, and the huge-page change only registers it with the translation and widens the page mask from bit 12 to bit 21. The get-fairness change adds a two-bit counter to the transmit select. Spare cells (NAND2, NOR2, INV, AO22 and buffers, inputs tied, dont_touch) are placed after global placement near the contexts' boundary logic and the transmit select, where utilization is kept below the block's average.
+After the freeze the workload's long-then-short phase measured 82.2 packets per 100 cycles against the specification's 99 for ``line_rate_late_ack_pct``. IDs were taken in sequence, so the starts stalled at the long put's ID, and the short puts' initial counts took acknowledgment cycles that never came back. The tracker now offers the lowest free ID and skips a write-back that the next acknowledgment repeats, and the phase runs at 100. This change was made to the frozen RTL itself, at commit e4115d6, and is not one of the two revisions. It adds 72 um2 to the synthesized area (13,768.1 against 13,696.3 um2, 46.1% of the L), and the outline stays as frozen.
+
+Both revisions are prepared in the base design. Bit 62 of every translation entry is stored and returned on read-back, and the huge-page change only registers it with the translation and widens the page mask from bit 12 to bit 21. The get-fairness change adds a two-bit counter to the transmit select.
+
+The base carries no spare-cell array. Each late change adds its own cells, at most 150, in free sites next to its logic. So that they find sites without moving many neighbours, the standard-cell density in a 20 um window about the contexts' page-end registers and about the transmit select (``tx_valid`` and ``skid_valid``) is kept no higher than the block's mean. The flow pads the cells in those windows by three sites on each side in every legalization, and the own floorplan check measures both windows on the final database against the mean. In base_02, before the padding, the page-end windows stood at 44.4% and the transmit select at 57.2%, against a mean of 40.9%.
 
 Sizing
 ------

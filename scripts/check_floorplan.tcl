@@ -314,6 +314,60 @@ foreach obstruction [$block getObstructions] {
         dict set high_layers [$layer getName] obstruction
     }
 }
+# room for the late changes
+# Each late change places its own cells in free sites next to its logic, so the standard-cell density in a
+# window about that logic must not be above the block's mean.
+proc window_density {x y half} {
+    set window [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    set area [expr {4.0 * $half * $half}]
+    set used 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [box_um [$inst getBBox]]
+        if {![overlaps $box $window]} continue
+        lassign $box x0 y0 x1 y1
+        set overlap [expr {(min($x1, [lindex $window 2]) - max($x0, [lindex $window 0])) * (min($y1, [lindex $window 3]) - max($y0, [lindex $window 1]))}]
+        if {[[$inst getMaster] isBlock]} {
+            set area [expr {$area - $overlap}]
+        } elseif {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+            set used [expr {$used + $overlap}]
+        }
+    }
+    return [expr {$area > 0 ? 100.0 * $used / $area : 0.0}]
+}
+set macro_area 0.0
+set standard_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    set area [expr {[dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set standard_area [expr {$standard_area + $area}]
+    }
+}
+set mean_density [expr {100.0 * $standard_area / ($l_area - $macro_area)}]
+dict for {site patterns} $eco_sites {
+    set densities {}
+    foreach pattern $patterns {
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            lassign [inst_center $inst] x y
+            lappend densities [window_density [dbu_to_um $x] [dbu_to_um $y] [expr {$eco_window / 2.0}]]
+        }
+    }
+    if {![llength $densities]} {
+        fail "no cell of the late-change site $site matches $patterns"
+        continue
+    }
+    set density [expr {[tcl::mathop::+ {*}$densities] / [llength $densities]}]
+    puts [format "late-change site %s: %.1f%% standard-cell density in %.0f um windows about %d cells, block mean %.1f%%" \
+        $site $density $eco_window [llength $densities] $mean_density]
+    if {$density > $mean_density} {
+        fail [format "late-change site %s is at %.1f%% density, above the block mean of %.1f%%" $site $density $mean_density]
+    }
+}
+
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {

@@ -45,6 +45,224 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets -apply_ndr none
 
+# Register clock pins on a net, and the leaf nets among clock nets
+proc leaf_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [$master getName]]} {
+            return {}
+        }
+        lappend pins $iterm
+    }
+    return $pins
+}
+
+proc buffered_leaves {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {[llength [leaf_registers $net]]} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# leaf split
+# Gated branches came with leaves of up to 19 registers whatever the cluster size, and their clock pins saw
+# 70 ps of slew at TT against 60 ps. A leaf over the cluster size is split in two across its longer side,
+# the second half driven by a copy of its buffer.
+set block [ord::get_db_block]
+set index 0
+set pending [buffered_leaves]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set pins [leaf_registers $net]
+    if {[llength $pins] <= $clock_cluster_size} continue
+    set xs [lmap iterm $pins { lindex [inst_center [$iterm getInst]] 0 }]
+    set ys [lmap iterm $pins { lindex [inst_center [$iterm getInst]] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set pins [lsort -command [list apply {{axis a b} {
+        expr {[lindex [inst_center [$a getInst]] $axis] - [lindex [inst_center [$b getInst]] $axis]}
+    }} $axis] $pins]
+    set half [lrange $pins [expr {[llength $pins] / 2}] end]
+
+    set driver [[net_driver $net] getInst]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+    set split [odb::dbNet_create $block clknet_split_$index]
+    $split setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split
+    foreach iterm $half {
+        $iterm disconnect
+        $iterm connect $split
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $half { lindex [inst_center [$iterm getInst]] 0 }]] / [llength $half])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $half { lindex [inst_center [$iterm getInst]] 1 }]] / [llength $half])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend pending $net $split
+    incr index
+}
+utl::info FLW 38 "$index clock leaves split"
+
+# A leaf behind a delay buffer of its own, placed among its registers
+proc delay_leaf {leaf name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_buffer] $name]
+    set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    set centers {}
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend centers [inst_center [$iterm getInst]]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    set x [expr {round([tcl::mathop::+ {*}[lmap center $centers { lindex $center 0 }]] / [llength $centers])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap center $centers { lindex $center 1 }]] / [llength $centers])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# A clock pin behind a delay buffer of its own, placed beside its cell
+proc delay_pin {iterm name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_balance_buffer]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    set location [[$iterm getInst] getLocation]
+    $buffer setLocation [expr {[lindex $location 0] - [$master getWidth]}] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+}
+
+# Mean late arrival over register clock pins
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach iterm $pins {
+        set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc branch_registers {net} {
+    set pending [list $net]
+    set pins {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+# A clock input fed from the net above its buffer, one buffer earlier
+proc feed_from_above {iterm} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $feed
+    return 1
+}
+
+# gated branches
+# The tree builder hangs each clock gate on the root's tree wherever its registers lie, so that whole gated
+# branches reached their registers from 348 to 459 ps at SS in base_02, and hold repair paid for the spread.
+# Early gates get delay buffers in front of their clock pins, and early leaves a delay buffer of their own,
+# until each lies within tolerance of a target near the latest branches. Feeding late branches from higher up
+# the tree in every round moved the load on the upper nets and did not settle, so that is done only once.
+set_propagated_clock [all_clocks]
+set_clock_wire_rc
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match $divider_pattern [$inst getName]]} {
+        lappend gates $inst
+    }
+}
+set core_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [clock_domain $inst] eq "core"} {
+        lappend core_registers [$inst findITerm CLK]
+    }
+}
+estimate_parasitics -placement
+set branch_means {}
+foreach gate $gates {
+    set pins [branch_registers [[$gate findITerm GCLK] getNet]]
+    if {[llength $pins]} {
+        dict set branch_means $gate [mean_arrival $pins]
+    }
+}
+set target [lindex [lsort -real [dict values $branch_means]] [expr {int([dict size $branch_means] * $clock_branch_quantile)}]]
+
+# Gates later than the target are fed from one level higher up the tree, once, which mostly takes out a
+# delay buffer that the tree builder put in front of them.
+set raised 0
+dict for {gate mean} $branch_means {
+    if {$mean - $target > $clock_branch_tolerance} {
+        incr raised [feed_from_above [$gate findITerm CLK]]
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 40 [format "%d late gates fed from higher up, target %.1f ps" $raised $target]
+for {set round 0} {$round < $clock_branch_rounds} {incr round} {
+    set early 0
+    foreach gate $gates {
+        set pins [branch_registers [[$gate findITerm GCLK] getNet]]
+        if {![llength $pins]} continue
+        set offset [expr {$target - [mean_arrival $pins]}]
+        if {$offset > $clock_branch_tolerance} {
+            set count [expr {max(1, int($offset / $clock_balance_step))}]
+            for {set step 0} {$step < $count} {incr step} {
+                delay_pin [$gate findITerm CLK] clkbuf_gate_${round}_${early}_$step
+            }
+            incr early
+        }
+    }
+
+    # leaves of the ungated tree and inside large gated branches
+    estimate_parasitics -placement
+    set delayed 0
+    foreach leaf [buffered_leaves] {
+        set pins [leaf_registers $leaf]
+        if {[clock_domain [[lindex $pins 0] getInst]] ne "core"} continue
+        if {$target - [mean_arrival $pins] > $clock_leaf_tolerance} {
+            delay_leaf $leaf clkbuf_leaf_delay_${round}_$delayed
+            incr delayed
+        }
+    }
+    estimate_parasitics -placement
+    utl::info FLW 39 [format "branch balance, round %d, target %.1f ps, core_clk mean %.1f ps: %d gates and %d leaves delayed" \
+        $round $target [mean_arrival $core_registers] $early $delayed]
+    if {$early + $delayed == 0} break
+}
+
 # ctrl_clk branch
 # The divider gate hangs on the macro branch of the tree, which is shallower than the register branch, so
 # ctrl_clk reached its registers early. Delay buffers go in front of the gate until both domains' registers
@@ -187,7 +405,6 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
     dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] getName] 1
 }
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster $port_delay_buffer]
 for {set round 0} {$round < $port_skew_rounds} {incr round} {
     lassign [mean_latencies] core_latency ctrl_latency
     set leaves {}
@@ -205,36 +422,10 @@ for {set round 0} {$round < $port_skew_rounds} {incr round} {
         set driver [net_driver $leaf]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         if {$offset < -$port_skew_target} {
-            set buffer [odb::dbInst_create $block $delay_master clkbuf_port_${round}_$early]
-            set net [odb::dbNet_create $block clknet_port_${round}_$early]
-            $net setSigType CLOCK
-            foreach iterm [$leaf getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-            }
-            [$buffer findITerm A] connect $leaf
-            [$buffer findITerm Y] connect $net
-            set centers {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm getInst] ne $buffer} {
-                    lappend centers [inst_center [$iterm getInst]]
-                }
-            }
-            set x [expr {round([tcl::mathop::+ {*}[lmap center $centers { lindex $center 0 }]] / [llength $centers])}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap center $centers { lindex $center 1 }]] / [llength $centers])}]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
+            delay_leaf $leaf clkbuf_port_${round}_$early
             incr early
         } elseif {$offset > $port_skew_target} {
-            set input [[$driver getInst] findITerm A]
-            set upper [net_driver [$input getNet]]
-            if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} continue
-            set feed [[[$upper getInst] findITerm A] getNet]
-            $input disconnect
-            $input connect $feed
-            incr late
+            incr late [feed_from_above [[$driver getInst] findITerm A]]
         }
     }
     utl::info FLW 37 "port leaves, round $round: $early delayed, $late fed from higher up"
@@ -247,10 +438,13 @@ report_corner_timing 4_1_tree
 
 free_scan_enable
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+protect_setup_paths $hold_protect_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+release_setup_paths
 
 # detailed placement
 set_placement_padding -global -left 1 -right 1
+pad_late_change_sites
 detailed_placement
 optimize_mirroring
 check_placement -verbose

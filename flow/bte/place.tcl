@@ -48,6 +48,7 @@ report_design_area
 
 # detailed placement
 set_placement_padding -global -left 1 -right 1
+pad_late_change_sites
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -57,6 +57,13 @@ set routing_layers {M2 M7}
 set clock_layers {M5 M7}
 set layer_adjustment 0.25
 set congestion_iterations 10
+# Registers at the logic that each late change edits, and the window about them that keeps room for its cells
+set eco_sites {
+    page_compare {*u_context.read_page_end$* *u_context.packet_page_end$*}
+    transmit_select {tx_valid$* u_tx.skid_valid$*}
+}
+set eco_window 20.0
+set eco_site_padding 3
 
 # scan
 # Registers behind the divider gate are on ctrl_clk and get chains of their own.
@@ -80,12 +87,17 @@ set clock_balance_buffers 8
 set port_skew_target 15
 # A BUFx4 at the leaf driver's place gave its registers clock slews up to 93 ps at TT, so the delay buffer is
 # strong and stands among its registers.
-set port_delay_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx12_ASAP7_75t_L
 set port_skew_rounds 3
+set clock_branch_rounds 4
+set clock_branch_quantile 0.9
+set clock_branch_tolerance 12
+set clock_leaf_tolerance 20
 set setup_margin 5
 set hold_margin 10
 # Scan links between tree branches need most of the hold buffers.
 set hold_buffer_percent 40
+set hold_protect_margin 60
 
 # routing
 # M6 is the only horizontal layer of the tree (M5 to M7) and overflowed once it was built (353 of 408),
@@ -101,6 +113,11 @@ set eco_setup_margin 20
 set eco_hold_margin 12
 # After routing again, 86 pins of base_01 were over the 320 ps slew limit at SS, up to 560 ps.
 set eco_slew_margin 20
+# Rounds of repair, extraction and a check of every corner and mode before the stage gives up
+set eco_rounds 3
+set access_retries 3
+set clock_slew_corner TT
+set clock_slew_limit 60
 
 # final
 # Filler and decap cells come in each flavour, so that every gap matches its neighbours' implant.

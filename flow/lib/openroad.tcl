@@ -96,6 +96,64 @@ proc free_scan_enable {} {
     set_false_path -setup -from $port -to [get_pins -hierarchical */SE]
 }
 
+# Nets on paths with less than margin of setup slack are kept from hold repair, which then delays the short
+# branch that needs it rather than a net that a critical path shares. In base_02 six hold buffers on the
+# count RAM's write data cost its read-modify-write loop 150 ps.
+proc protect_setup_paths {margin} {
+    set ::protected_nets {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && $net ne "NULL"} {
+                dict set ::protected_nets [get_full_name $net] $net
+            }
+        }
+    }
+    if {[dict size $::protected_nets]} {
+        set_dont_touch [dict values $::protected_nets]
+    }
+    utl::info FLW 8 "[dict size $::protected_nets] nets on paths with under $margin ps of setup slack kept from hold repair"
+}
+
+proc release_setup_paths {} {
+    if {[dict size $::protected_nets]} {
+        unset_dont_touch [dict values $::protected_nets]
+    }
+}
+
+# Cells about the logic that the late changes edit get wider padding in legalization, which keeps the density
+# there under the block's mean so that the changes find free sites next to their logic.
+proc pad_late_change_sites {} {
+    global eco_sites eco_window eco_site_padding
+    set block [ord::get_db_block]
+    set centers {}
+    foreach inst [$block getInsts] {
+        foreach pattern [concat {*}[dict values $eco_sites]] {
+            if {[string match $pattern [$inst getName]]} {
+                lappend centers [inst_center $inst]
+            }
+        }
+    }
+    set half [um [expr {$eco_window / 2.0}]]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        lassign [inst_center $inst] x y
+        foreach center $centers {
+            if {abs($x - [lindex $center 0]) <= $half && abs($y - [lindex $center 1]) <= $half} {
+                lappend names [$inst getName]
+                break
+            }
+        }
+    }
+    if {[llength $names]} {
+        set_placement_padding -instances [get_cells $names] -left $eco_site_padding -right $eco_site_padding
+    }
+    utl::info FLW 9 "[llength $names] cells about [llength $centers] late-change registers padded by $eco_site_padding sites"
+}
+
 proc set_wire_rc_for_estimates {} {
     global platform_dir
     source $platform_dir/setRC.tcl

@@ -1,0 +1,38 @@
+#!/bin/bash
+# Timing ECO rounds on the routed database until every corner and mode is clean, or the last round fails
+set -euo pipefail
+
+run() {
+    openroad -exit -no_init -threads "$NUM_THREADS" "$@"
+}
+
+rounds=$(sed -n 's/^set eco_rounds //p' "$FLOW_DIR/$DESIGN/setup.tcl")
+test -n "$rounds"
+
+STAGE=5_2_route run "$FLOW_DIR/lib/extract.tcl"
+for round in $(seq 1 "$rounds"); do
+    ECO_ROUND=$round ECO_MODE=func run "$FLOW_DIR/lib/timing_eco.tcl"
+    ECO_ROUND=$round ECO_MODE=shift run "$FLOW_DIR/lib/timing_eco.tcl"
+    STAGE=5_3_eco run "$FLOW_DIR/lib/extract.tcl"
+
+    # Each corner and mode in a session of its own, as sign-off times them, side by side
+    pids=()
+    for corner in SS TT FF; do
+        for mode in func shift; do
+            CORNER=$corner MODE=$mode STAGE=5_3_eco openroad -exit -no_init -threads 1 "$FLOW_DIR/lib/timing_check.tcl" \
+                > "$BUILD/logs/5_3_check_${corner}_$mode.log" 2>&1 &
+            pids+=($!)
+        done
+    done
+    clean=1
+    for pid in "${pids[@]}"; do
+        wait "$pid" || clean=0
+    done
+    cat "$BUILD"/logs/5_3_check_*.log | grep -E "^timing_check|ERROR" || clean=0
+    if [ $clean = 1 ]; then
+        echo "5_3_eco: clean after $round round(s)"
+        exit 0
+    fi
+done
+echo "5_3_eco: timing still missed after $rounds rounds" >&2
+exit 1

@@ -1,0 +1,59 @@
+Clock balance: gated branches and leaves after the tree
+=======================================================
+
+In base_02 the ``core_clk`` registers saw the clock from 320.8 to 452.0 ps at SS, 131.2 ps of skew
+(runs/clocks.txt of that base). Hold repair pays for that spread on every short path and scan link, and the
+tree and timing ECO stages of base_01 inserted 9,794 and 1,238 hold buffers.
+
+Cause
+-----
+
+The spread is between branches, not inside them. Grouped by the clock gate that feeds them, the registers of
+one branch lie within 5 ps of each other, but the branch means range from 348 ps (``u_rotator``'s first merge
+slice) to 459 ps (``u_rob``'s last line slice), read from base_02's extracted parasitics. The tree builder
+hangs each of the 150 gates on the root's tree wherever its registers lie, at depths from 8 to 12 buffers,
+and balances gated branches only coarsely. 84% of the ``core_clk`` registers are behind a gate. Gated
+branches also came with leaves of up to 19 registers, whatever the cluster size, and those leaves gave the
+75 clock pins over 60 ps at TT.
+
+The runs below rebuilt only the tree stage on base_02's placement, at 6 threads, and read the clock arrival
+of every ``core_clk`` register at SS from placement estimates at the saved tree (``4_1_tree``).
+
+Runs
+----
+
+=========== ============================================================= ======== ============ ============ ======
+Run         Balance after the tree                                        Mean ps  p5 to p95 ps p1 to p99 ps Max ps
+=========== ============================================================= ======== ============ ============ ======
+base_02     none                                                          421.9    390.8-457.5  378.4-468.5  476.4
+tree_01     gates and leaves to the mean of each round, delayed or fed    438.6    421.7-476.2  416.3-486.9  492.9
+            from higher up
+tree_02     the same, to the first round's mean                           429.9    407.0-467.8  396.5-478.8  495.9
+tree_03     delay only, to the 90th percentile of the branch means        454.9    436.6-478.9  431.9-494.5  499.4
+tree_05     tree_03, with late gates fed from higher up once              454.7    436.6-478.9  431.9-494.5  499.4
+=========== ============================================================= ======== ============ ============ ======
+
+- tree_01 first stopped with EST-0104 (inconsistent parasitics) where ``insert_buffer`` and database edits
+  were mixed, so every delay buffer is now made by database edits. Its target rose with each round, from
+  424 to 437 ps, because the delays of one round raised the mean for the next.
+- tree_02 kept the target fixed and did not settle. Feeding a late gate from higher up moves the load on the
+  upper nets, and the counts of delayed and raised gates went 31/25, 5/18, 26/10 and 15/32 over four rounds.
+- tree_03 converged in three rounds (99 gates and 136 leaves delayed, then 3 and 47, then none). It stopped
+  at hold repair on a path point without a net in the new protection of setup paths (STA-2204), as did
+  tree_04, which added the one pass of raising late gates. tree_05 is tree_04 with that fixed.
+- Raising late gates found only 3 with a buffer above them to skip, so tree_05's figures equal tree_03's.
+- Three BUFx4 in front of one gate at a step of 20 ps took ``u_rob``'s slice 6 from 419 to 495 ps, past the
+  target, so the step is back at 25 ps, which is what a BUFx4 in front of a gate gives at SS.
+
+Result
+------
+
+The middle 90% of the registers now lie within 42 ps instead of 67 ps, and the middle 98% within 63 ps
+instead of 90 ps, for 33 ps more mean latency. In tree_05 the tree stage inserted 8,106 hold buffers for
+2,527 endpoints, against 9,794 for 2,972 in base_01, and kept 929 nets on setup-critical paths out of hold
+repair. The latest branches (``u_rob``'s line slices 4 to 6 and the tracker's output gate, 484 to 494 ps)
+are still above the target, and the ``ctrl_clk`` paths keep hold misses that only the flow's session with
+both corners loaded sees (fast hold -67.5 ps after the tree stage), so hold buffers there are partly spent
+on false misses. The settings are ``clock_branch_quantile``, ``clock_branch_tolerance``,
+``clock_leaf_tolerance`` and ``clock_balance_step`` in flow/bte/setup.tcl, and the figures at the final stage
+are in the record of the base built with them.

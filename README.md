@@ -56,8 +56,6 @@ The hand-off views have known limits (doc/integration.rst, Hand-off views): the 
 
 ## Layout of the repository
 
-## Layout of the repository
-
 | Path | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `bte` |
