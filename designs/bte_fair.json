@@ -1,0 +1,89 @@
+{
+  "top": "bte",
+  "files": [
+    "build/bte_fair/src/rtl/bte_clock_gate.sv",
+    "build/bte_fair/src/rtl/bte_reset_sync.sv",
+    "build/bte_fair/src/rtl/bte_sram_1rw.sv",
+    "build/bte_fair/src/rtl/bte_sram_1r1w.sv",
+    "build/bte_fair/src/rtl/bte_desc_queue.sv",
+    "build/bte_fair/src/rtl/bte_xlate.sv",
+    "build/bte_fair/src/rtl/bte_split_context.sv",
+    "build/bte_fair/src/rtl/bte_splitter.sv",
+    "build/bte_fair/src/rtl/bte_axi_read.sv",
+    "build/bte_fair/src/rtl/bte_rob.sv",
+    "build/bte_fair/src/rtl/bte_rotator.sv",
+    "build/bte_fair/src/rtl/bte_tx.sv",
+    "build/bte_fair/src/rtl/bte_tracker.sv",
+    "build/bte_fair/src/rtl/bte_regs.sv",
+    "build/bte_fair/src/rtl/bte.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941177,
+      "target_ns": 0.941177
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bte_tb",
+    "files": [
+      "build/bte_fair/src/tb/bte_ref.sv",
+      "build/bte_fair/src/tb/bte_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=misaligned",
+      "+test=random +seed=2",
+      "+test=random +seed=7",
+      "+test=queues",
+      "+test=registers +then=fairness",
+      "+test=errors",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=resets +seed=3 +verilator+rand+reset+1",
+      "+test=handshake_reset",
+      "+test=model_cases",
+      "+test=counters"
+    ]
+  },
+  "spec": "build/bte_fair/src/doc/interface.rst",
+  "model": "build/bte_fair/src/tb/bte_ref.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bte/setup.tcl",
+    "sdc": [
+      "constraints/bte.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "line_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
