@@ -23,7 +23,7 @@ index 6675930..b642186 100644
  Packets
  -------
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 52eed7f..3847876 100644
+index 52eed7f..ce81d85 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -1,7 +1,7 @@
@@ -42,7 +42,7 @@ index 52eed7f..3847876 100644
 -**Page boundary.** A transfer is cut into segments at every local 4 KB boundary, and each segment is translated and cut on its own, so no packet crosses a local page. A 64-byte get at local page offset 0xFE0 therefore makes two 32-byte requests. The test for the last line of a page compares the line address with the page under a mask, so that the huge-page change only widens the mask from bit 12 to bit 21. It is on the critical path and is built as a masked equality, never as a subtraction.
 +**Page boundary.** A transfer is cut into segments at every local page boundary, and each segment is translated and cut on its own, so no packet crosses a local page. A 64-byte get at local page offset 0xFE0 therefore makes two 32-byte requests. The test for the last line of a page compares the line address with the page under a mask. It is on the critical path and is built as a masked equality, never as a subtraction.
 +
-+A put can also lie in a 2 MB page, whose 512 entries have bit 62 set. The context still looks up every 4 KB piece of it, one piece ahead, and reads each piece through its own entry, so the lookups, the read master and the read addresses are those of 4 KB pages and only the cut moves. Each context registers bit 62 with its current and next entries. Both walkers still stop at the last line of every piece and change entries there together, and that line waits for the next entry. The piece runs on into the next without a cut when its own bit 62 is set, the next entry is valid and the next index is not 0 (while the next entry is held, the context's lookup page is that index). At such a piece end the read carries no flush, the packet walker makes no short packet, and the change of entries neither restarts the packet byte counts nor marks the next read as a segment's first, so the rotator's merge register and the poison of the last line carry across. A put whose first line ends a piece, with its local line offset above the remote one, normally starts with a flush packet of that line alone. When the piece runs on, the packet walker instead steps over the line without a packet, and the first packet takes that line together with the first line of the next piece. Gets keep 4 KB pages.
++A put can also lie in a 2 MB page, whose 512 entries have bit 62 set. The context still looks up every 4 KB piece of it, one piece ahead, and reads each piece through its own entry, so the lookups, the read master and the read addresses are those of 4 KB pages and only the cut moves. Each context registers bit 62 with its current and next entries. Both walkers still stop at the last line of every piece and change entries there together. The piece runs on into the next without a cut when its own bit 62 is set, the next entry is valid and the next index is not 0 (while the next entry is held, the context's lookup page is that index). The read of a piece's last line must know whether the piece runs on, so in a piece with bit 62 set it waits for the next entry. The packet walker needs no extra wait, because the packet that would flush the line's tail already waits for the next entry. At a piece end that runs on, the read carries no flush, the packet walker steps over the flush packet without sending it, and the change of entries neither restarts the packet byte counts nor marks the next read as a segment's first. The tail of the last line then goes out with the first line of the next piece, and the rotator's merge register and the poison of the last line carry across. A put whose first line ends a piece, with its local line offset above the remote one, normally starts with a flush packet of that line alone. When the piece runs on, that packet is stepped over in the same way, and the first packet takes the line together with the first line of the next piece. Gets keep 4 KB pages. With bit 62 clear in every entry, the block runs cycle for cycle as it does without the change.
  
  **Headers.** ``bte_tx`` rebuilds each put header from two queues in flops. The per-transfer queue holds the ID, generation, node and first remote address, and the per-packet queue holds each packet's byte count and last flag, for up to 64 packets. A running remote address carries across a transfer's packets. The splitter stalls when either queue is full.
  
@@ -63,7 +63,7 @@ index 52eed7f..3847876 100644
  The base carries no spare-cell array. Each late change adds its own cells, at most 150, in free sites next to its logic. So that they find sites without moving many neighbours, the standard-cell density in a 20 um window about the contexts' page-end registers and about the transmit select (``tx_valid`` and ``skid_valid``) is kept no higher than the block's mean. The flow pads the cells in those windows by three sites on each side in every legalization, and the own floorplan check measures both windows on the final database against the mean. In base_02, before the padding, the page-end windows stood at 44.4% and the transmit select at 57.2%, against a mean of 40.9%.
  
 diff --git a/rtl/bte_split_context.sv b/rtl/bte_split_context.sv
-index 894068b..f53f6ff 100644
+index 894068b..83cef7e 100644
 --- a/rtl/bte_split_context.sv
 +++ b/rtl/bte_split_context.sv
 @@ -5,6 +5,8 @@
@@ -99,20 +99,17 @@ index 894068b..f53f6ff 100644
  
      // read walker
      logic [18:0] read_line;
-@@ -171,6 +171,8 @@ module bte_split_context #(
+@@ -171,6 +171,9 @@ module bte_split_context #(
      logic        packet_segment_end;
      logic        segment_sync;
      logic        segment_switch;
 +    logic        segment_cut;
-+    logic        page_continues;
++    logic        piece_runs_on;
++    logic        read_hold;
      logic        truncate;
      logic        release_context;
      logic        xfer_go;
-@@ -179,9 +181,12 @@ module bte_split_context #(
-     logic        read_packet;
-     logic        read_go;
-     logic [18:0] packet_line_next;
-+    logic        packet_page_cut;
+@@ -182,6 +185,8 @@ module bte_split_context #(
      logic        packet_flush_here;
      logic        packet_segment_last;
      logic        packet_needs_next;
@@ -121,85 +118,68 @@ index 894068b..f53f6ff 100644
      logic        packet_ready;
      logic        packet_go;
      logic        packet_step_line;
-@@ -211,6 +216,12 @@ module bte_split_context #(
+@@ -211,6 +216,11 @@ module bte_split_context #(
      assign lookup_index = lookup_started ? lookup_page[8:0] + 9'd1 : lookup_page[8:0];
      assign entry_mine = entry_valid && entry_context == 3'(INDEX);
  
 +    // A put runs on from one piece into the next when the piece's entry has bit
-+    // 62 set and the next entry is valid and does not open a 2 MB page. While the
-+    // next entry is held, lookup_page is its page. Both walkers wait for it at
-+    // the last line of a piece, since it decides whether the piece ends in a cut.
-+    assign page_continues = current_huge && !op_get && next_valid && lookup_page[8:0] != '0;
++    // 62 set and the next entry is valid and does not open a 2 MB page. While
++    // the next entry is held, lookup_page is its page.
++    assign piece_runs_on = current_huge && !op_get && next_valid && lookup_page[8:0] != '0;
 +
      // issue phase
      assign ready_to_issue = busy && started && !issuing && (op_invalid || (prepared && current_present));
      // A walker that takes its last item of the page in this cycle counts as
-@@ -220,6 +231,7 @@ module bte_split_context #(
+@@ -220,6 +230,7 @@ module bte_split_context #(
      assign packet_segment_end = packet_segment_done || (packet_go && packet_needs_next);
      assign segment_sync = packet_segment_end && read_segment_end;
      assign segment_switch = segment_sync && next_present && next_valid;
-+    assign segment_cut = segment_switch && !page_continues;
++    assign segment_cut = segment_switch && !piece_runs_on;
      assign truncate = issuing && !stopped && next_present && !next_valid;
      assign release_context = issuing && xfer_passed && read_passed && packet_passed && !withhold_request && withhold_step == '0 && lookup_pending == '0;
  
-@@ -230,9 +242,9 @@ module bte_split_context #(
+@@ -230,9 +241,9 @@ module bte_split_context #(
  
      // read walker
      assign read_line_next = read_line + 19'd1;
 -    assign read_flush = read_at_end ? final_flush : (read_page_end && shift_nonzero);
-+    assign read_flush = read_at_end ? final_flush : (read_page_end && shift_nonzero && !page_continues);
++    assign read_flush = (read_at_end ? final_flush : (read_page_end && shift_nonzero)) && !(piece_runs_on && !read_at_end);
      assign read_packet = !read_transfer_first || first_line_packet;
 -    assign read_valid = issuing && !read_done && !read_segment_done;
-+    assign read_valid = issuing && !read_done && !read_segment_done && (!read_page_end || read_at_end || next_present);
++    assign read_valid = issuing && !read_done && !read_segment_done && !read_hold;
      assign read_go = read_turn && read_valid && rd_ready;
      assign read_pass = read_turn && !read_passed && ((read_go && read_at_end) || read_done);
      assign read_addr = {12'b0, current_frame, read_line[5:0]};
-@@ -249,15 +261,17 @@ module bte_split_context #(
- 
-     // packet walker
-     assign packet_line_next = packet_line + 19'd1;
--    assign packet_flush_here = packet_at_end ? final_flush : (packet_page_end && shift_nonzero);
--    assign packet_segment_last = (packet_at_end || packet_page_end) && (packet_flush_phase || !packet_flush_here);
--    assign packet_needs_next = packet_segment_last && !packet_at_end;
-+    assign packet_page_cut = packet_page_end && !page_continues;
-+    assign packet_flush_here = packet_at_end ? final_flush : (packet_page_cut && shift_nonzero);
-+    assign packet_step_line = packet_flush_phase || !packet_flush_here;
-+    assign packet_segment_last = (packet_at_end || packet_page_cut) && packet_step_line;
-+    assign packet_needs_next = packet_page_end && !packet_at_end && packet_step_line;
+@@ -253,9 +264,10 @@ module bte_split_context #(
+     assign packet_segment_last = (packet_at_end || packet_page_end) && (packet_flush_phase || !packet_flush_here);
+     assign packet_needs_next = packet_segment_last && !packet_at_end;
      assign packet_last = packet_segment_last && (packet_at_end || !next_valid);
 -    assign packet_valid = issuing && !packet_done && !packet_segment_done && (op_get || xfer_done) && (!packet_needs_next || next_present);
-+    assign packet_available = issuing && !packet_done && !packet_segment_done && (op_get || xfer_done) && (!packet_page_end || packet_at_end || next_present);
++    assign packet_available = issuing && !packet_done && !packet_segment_done && (op_get || xfer_done) && (!packet_needs_next || next_present);
 +    assign packet_valid = packet_available && !packet_step_only;
      assign packet_ready = op_get ? get_ready : pkt_ready;
 -    assign packet_go = packet_turn && packet_valid && packet_ready;
 +    assign packet_go = packet_turn && packet_available && packet_ready;
      assign packet_pass = packet_turn && !packet_passed && ((packet_go && packet_last) || packet_done);
--    assign packet_step_line = packet_flush_phase || !packet_flush_here;
+     assign packet_step_line = packet_flush_phase || !packet_flush_here;
      assign packet_get = op_get;
-     assign packet_segment_offset = packet_segment0 ? start_offset : 12'h000;
- 
-@@ -292,6 +306,11 @@ module bte_split_context #(
+@@ -292,6 +304,15 @@ module bte_split_context #(
      // also ends the segment (then it gives a flush packet alone).
      assign packet_skip = !first_line_packet && !read_at_end && ((read_line[14:0] & PAGE_LINES) != PAGE_LINES);
  
-+    // Whether such a first line ends the segment is only known once the next
-+    // entry is in. When the page runs on, the walker steps over the line
-+    // without a packet, and its first packet takes the line with the next one.
-+    assign packet_step_only = packet_flush_phase && packet_page_end && !packet_at_end && page_continues;
++    // The read of a piece's last line must know whether the piece runs on, so
++    // with bit 62 set it waits for the next entry. A 4 KB piece keeps its timing.
++    assign read_hold = current_huge && read_page_end && !read_at_end && !next_present;
++
++    // The packet walker cuts as for a 4 KB page, but when the piece runs on it
++    // steps over the flush packet without sending it. That packet waits for the
++    // next entry already. The line's tail then goes out with the next line.
++    assign packet_step_only = piece_runs_on && packet_flush_phase && packet_page_end && !packet_at_end;
 +
      // control registers
      always_ff @(posedge context_clk) begin
          if (!rst_n) begin
-@@ -395,7 +414,7 @@ module bte_split_context #(
-             // packet walker
-             if (packet_go && packet_last) begin
-                 packet_done <= 1'b1;
--            end else if (packet_go && packet_segment_last) begin
-+            end else if (packet_go && packet_needs_next) begin
-                 packet_segment_done <= 1'b1;
-             end
- 
-@@ -508,7 +527,7 @@ module bte_split_context #(
+@@ -508,7 +529,7 @@ module bte_split_context #(
              read_segment_first <= 1'b0;
              read_transfer_first <= 1'b0;
          end
@@ -208,12 +188,13 @@ index 894068b..f53f6ff 100644
              read_segment_first <= 1'b1;
          end
  
-@@ -523,9 +542,9 @@ module bte_split_context #(
+@@ -523,9 +544,11 @@ module bte_split_context #(
          end
          if (packet_go) begin
              packet_flush_phase <= !packet_flush_phase && packet_flush_here;
--            packet_segment_first <= 1'b0;
-+            packet_segment_first <= packet_step_only;
++        end
++        if (packet_go && !packet_step_only) begin
+             packet_segment_first <= 1'b0;
          end
 -        if (segment_switch) begin
 +        if (segment_cut) begin
