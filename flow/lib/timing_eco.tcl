@@ -37,6 +37,28 @@ if {$mode eq "func"} {
     close $handle
 
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+    # hold buffers on failing setup paths
+    # An earlier stage's hold buffers on a net that a setup path shares cost that path their delay (in
+    # base_03, two at the ack_data port and one at the count RAM's write data, 145 ps). They come out here,
+    # and hold repair below puts what the short paths need on their own branches.
+    set hold_buffers {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || ![string match hold* [get_full_name $cell]]} continue
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                dict set hold_buffers [get_full_name $cell] 1
+            }
+        }
+    }
+    utl::info FLW 66 "[dict size $hold_buffers] hold buffers on failing setup paths removed"
+    if {[dict size $hold_buffers]} {
+        remove_buffers {*}[dict keys $hold_buffers]
+    }
+
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     protect_setup_paths $hold_protect_margin
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
