@@ -216,14 +216,24 @@ include scripts/sim.mk
 # hand-off views
 include flow/views.mk
 
-# Sign-off: a clean rebuild to GDS and the hand-off views, then the sign-off command and the own checks. Every part runs, and the
-# target fails if any part failed.
+# ECO revisions
+include flow/eco.mk
+
+# Sign-off: a clean rebuild of the base and of each ECO revision to GDS and the hand-off views, then the
+# sign-off command and the own checks on each. Every part runs, and the target fails if any part failed. A
+# revision whose build failed skips its own checks, which would only start the build again.
 signoff:
-	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory clean clean-revisions
 	$(MAKE) --no-print-directory gds views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	for revision in $(REVISIONS); do \
+		built=1; \
+		$(MAKE) --no-print-directory rev-$$revision || { built=0; status=1; }; \
+		$(SIGNOFF) run signoff/$$revision.toml -j $(NUM_THREADS) || status=1; \
+		if [ $$built = 1 ]; then $(MAKE) --no-print-directory rev-$$revision-checks || status=1; fi; \
+	done; \
 	exit $$status
 
 # CI: synthesis through placement, the constraint, floorplan and scan checks, and the time it took

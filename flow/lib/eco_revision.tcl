@@ -1,0 +1,527 @@
+# Functional ECO of a revision on the base's final database (ECO_BASE) from its netlist edits (ECO_EDITS)
+
+package require json
+source $::env(FLOW_DIR)/lib/openroad.tcl
+
+proc find_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [odb_name $name]]
+    }
+    if {$net eq "NULL"} {
+        utl::error FLW 71 "net $name is neither in the base nor among the new nets"
+    }
+    return $net
+}
+
+proc find_instance {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [odb_name $name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 72 "instance $name is not in the base"
+    }
+    return $inst
+}
+
+# The base's names keep the bus brackets escaped, as its netlist was read, so new names follow suit.
+proc odb_name {name} {
+    if {[string first "\\\[" $name] >= 0} {
+        return $name
+    }
+    return [string map {\[ \\\[ \] \\\]} $name]
+}
+
+proc find_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        utl::error FLW 73 "no cell $name in the libraries read"
+    }
+    return $master
+}
+
+proc connect_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 74 "[[$inst getMaster] getName] has no pin $pin"
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch_net $old
+        $iterm disconnect
+    }
+    if {[$iterm isOutputSignal] && [net_driver $net] ne "NULL"} {
+        utl::error FLW 75 "[$net getName] would get a second driver at [$inst getName]/$pin"
+    }
+    $iterm connect $net
+    touch_net $net
+    if {$pin ni {CLK SE}} {
+        lappend ::changed_pins [list [$inst getName] $pin]
+    }
+}
+
+proc touch_net {net} {
+    dict set ::eco_nets [$net getName] 1
+}
+
+# The scan pin that follows a net in its chain (a flop's SI or a scan_out gate's A), found through hold
+# buffers, and the pin where the chain can be cut: that scan pin, or the input of a buffer chain that feeds
+# nothing else.
+proc scan_successor {net {depth 0}} {
+    if {$depth > 100} {
+        return {}
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SI" || ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
+            return [list $iterm $iterm]
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend buffers $iterm
+        }
+    }
+    foreach iterm $buffers {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next eq "NULL"} continue
+        set found [scan_successor $next [expr {$depth + 1}]]
+        if {![llength $found]} continue
+        if {[llength [$next getITerms]] == 2 && [llength [$next getBTerms]] == 0} {
+            return [list $iterm [lindex $found 1]]
+        }
+        return $found
+    }
+    return {}
+}
+
+# chain flops in shift order
+proc trace_chain {index} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while {1} {
+        set found [scan_successor $net]
+        if {![llength $found]} {
+            utl::error FLW 76 "scan chain $index ends after [llength $flops] flops without its scan_out gate"
+        }
+        set inst [[lindex $found 1] getInst]
+        if {[string match scan_out_gate_* [$inst getName]]} {
+            return $flops
+        }
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+}
+
+proc pin_center {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        return [inst_center [$iterm getInst]]
+    }
+    return [list $x $y]
+}
+
+# Extraction runs in a session of its own, because it drops the router's patches from the database.
+proc extract_stage {stage} {
+    global build repair_corners
+    set ::env(STAGE) $stage
+    exec openroad -exit -no_init -threads $::env(NUM_THREADS) $::env(FLOW_DIR)/lib/extract.tcl \
+        >& $build/logs/${stage}_extract.log
+    foreach corner [dict keys $repair_corners] {
+        read_spef -corner $corner $build/$stage.spef
+    }
+}
+
+proc route_changes {stage} {
+    global reports route_iterations
+    detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set handle [open $reports/${stage}_drc.rpt]
+    set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+    close $handle
+    puts "$stage: $violations violations"
+    if {$violations} {
+        utl::error FLW 77 "detailed route of the ECO left $violations violations, see $reports/${stage}_drc.rpt"
+    }
+}
+
+# legalize with the kept cells locked
+proc legalize_new_cells {keep} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[dict exists $keep [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+}
+
+# get_property gives slack in the user's units (ps), not seconds
+proc worst_eco_slack {pins property} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set start_time [clock seconds]
+set handle [open $::env(ECO_EDITS)]
+set edits [json::json2dict [read $handle]]
+close $handle
+set revision [dict get $edits revision]
+
+# base database
+# It is read in place: the shared loader takes its folder from build, which then turns to the revision's.
+set revision_build $build
+set build $::env(ECO_BASE)
+load_stage_corners 6_final
+foreach corner [dict keys $repair_corners] {
+    read_spef -corner $corner $build/6_final.spef
+}
+set build $revision_build
+file mkdir $build/logs
+set ::clock_tree_built 1
+read_constraints func
+report_corner_timing ${revision}_base
+
+set block [ord::get_db_block]
+set base_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_placement
+global_route -start_incremental
+
+# netlist edits
+set eco_nets {}
+set changed_pins {}
+foreach name [dict get $edits new_nets] {
+    odb::dbNet_create $block [odb_name $name]
+}
+
+set new_cells {}
+foreach cell [dict get $edits new_cells] {
+    set inst [odb::dbInst_create $block [find_master [dict get $cell master]] [odb_name [dict get $cell name]]]
+    dict for {pin net} [dict get $cell connections] {
+        connect_pin $inst $pin [find_net $net]
+    }
+    lappend new_cells $inst
+}
+
+# New flops become the scan flop of the base's kind, join their clock_like flop's leaf and scan enable,
+# and follow it in its chain.
+set new_flops {}
+foreach flop [dict get $edits new_flops] {
+    set name [dict get $flop name]
+    set master [dict get $flop master]
+    if {![regexp {^DFF([HL])QNx(\d)(_ASAP7_75t_\w+)$} $master -> edge drive suffix]} {
+        utl::error FLW 78 "new flop $name: $master has no scan twin"
+    }
+    set neighbour [find_instance [dict get $flop clock_like]]
+    if {![string match SDF* [[$neighbour getMaster] getName]]} {
+        utl::error FLW 79 "clock_like [$neighbour getName] of $name is no scan flop"
+    }
+    set inst [odb::dbInst_create $block [find_master SDF${edge}x${drive}${suffix}] [odb_name $name]]
+    dict for {pin net} [dict get $flop connections] {
+        connect_pin $inst $pin [find_net $net]
+    }
+    if {[[$inst findITerm QN] getNet] eq "NULL"} {
+        connect_pin $inst QN [odb::dbNet_create $block "scan_q_[$inst getName]"]
+    }
+    connect_pin $inst CLK [[$neighbour findITerm CLK] getNet]
+    connect_pin $inst SE [[$neighbour findITerm SE] getNet]
+
+    set link [[$neighbour findITerm QN] getNet]
+    set successor [scan_successor $link]
+    if {![llength $successor]} {
+        utl::error FLW 80 "no scan successor after [$neighbour getName]"
+    }
+    set cut [lindex $successor 0]
+    connect_pin [$cut getInst] [[$cut getMTerm] getName] [[$inst findITerm QN] getNet]
+    connect_pin $inst SI $link
+    lappend new_flops [list $inst $neighbour]
+}
+
+foreach change [dict get $edits reconnect] {
+    connect_pin [find_instance [dict get $change instance]] [dict get $change pin] [find_net [dict get $change net]]
+}
+
+# Removed cells must have lost every load, except other removed cells.
+set removed [lmap name [dict get $edits remove_cells] { find_instance $name }]
+set removed_names [lmap inst $removed { $inst getName }]
+foreach inst $removed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        touch_net $net
+        if {![$iterm isOutputSignal]} continue
+        if {[llength [$net getBTerms]]} {
+            utl::error FLW 81 "removed cell [$inst getName] drives a port"
+        }
+        foreach load [$net getITerms] {
+            if {[[$load getInst] getName] ni $removed_names} {
+                utl::error FLW 82 "removed cell [$inst getName] still drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+        }
+    }
+}
+foreach inst $removed {
+    odb::dbInst_destroy $inst
+}
+foreach name [dict keys $eco_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset eco_nets $name
+    }
+}
+
+# placement
+# A new cell starts at the centre of the placed pins that it connects to, a new flop on its clock_like
+# flop. Cells that connect only to other new cells wait for a later pass.
+foreach pair $new_flops {
+    lassign $pair inst neighbour
+    $inst setLocation {*}[$neighbour getLocation]
+    $inst setPlacementStatus PLACED
+}
+set unplaced $new_cells
+while {[llength $unplaced]} {
+    set waiting {}
+    foreach inst $unplaced {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst || ![$other_inst isPlaced]} continue
+                lassign [pin_center $other] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {![llength $xs]} {
+            lappend waiting $inst
+            continue
+        }
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength $waiting] == [llength $unplaced]} {
+        utl::error FLW 83 "new cells [join [lmap inst $waiting { $inst getName }] {, }] connect to nothing placed"
+    }
+    set unplaced $waiting
+}
+set_placement_padding -global -left 1 -right 1
+legalize_new_cells $base_cells
+
+# routing
+foreach name [dict keys $eco_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/${revision}_congestion.rpt
+route_changes ${revision}_route
+save_stage 6_1_eco_route
+extract_stage 6_1_eco_route
+report_corner_timing ${revision}_routed
+
+# repair of the new paths
+# Setup and hold are judged, in the base's timing ECO margins, only through the pins that the edits
+# connected (a new flop's clock and scan enable aside) and the drivers of their nets. Every other cell and
+# net is dont_touch, so the repair stays on the ECO's paths.
+set eco_pins {}
+set eco_insts {}
+set eco_signal_nets {}
+foreach changed $changed_pins {
+    lassign $changed name pin_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set pin [sta::find_pin $name/$pin_name]
+    if {$pin ne "NULL"} {
+        lappend eco_pins $pin
+    }
+    dict set eco_insts $name 1
+    set net [[$inst findITerm $pin_name] getNet]
+    dict set eco_signal_nets [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+        set driver_name [[$driver getInst] getName]
+        dict set eco_insts $driver_name 1
+        set pin [sta::find_pin $driver_name/[[$driver getMTerm] getName]]
+        if {$pin ne "NULL"} {
+            lappend eco_pins $pin
+        }
+    }
+}
+free_scan_enable
+set setup_before [worst_eco_slack $eco_pins slack_max]
+set hold_before [worst_eco_slack $eco_pins slack_min]
+puts [format "%s paths: setup %.1f ps, hold %.1f ps" $revision $setup_before $hold_before]
+set repaired {}
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+    set masters {}
+    set held {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {![dict exists $eco_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        if {![dict exists $eco_signal_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    # The resizer's buffering and unbuffering moves read global routes, which a routed database gives it
+    # only in part (RSZ-0074, or a crash in getPinGridPositions), so setup is repaired by sizing alone.
+    if {$setup_before < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap"
+    }
+    if {$hold_before < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    }
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            dict set unchanged $name 1
+        } else {
+            lappend repaired $inst
+        }
+    }
+    puts "$revision repair: [llength $repaired] cells new or resized"
+}
+if {[llength $repaired]} {
+    # The global router learns of a changed net only through its pins' callbacks, so once the incremental
+    # session is open every pin of such a net is taken off and put back.
+    global_route -start_incremental
+    legalize_new_cells $unchanged
+    set rerouted {}
+    foreach inst $repaired {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set rerouted [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $rerouted {
+        touch_net $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/${revision}_repair_congestion.rpt
+    route_changes ${revision}_repair
+    save_stage 6_2_eco_repair
+    extract_stage 6_2_eco_repair
+    report_corner_timing ${revision}_repaired
+    puts [format "%s paths repaired: setup %.1f ps, hold %.1f ps" $revision [worst_eco_slack $eco_pins slack_max] \
+        [worst_eco_slack $eco_pins slack_min]]
+}
+set_case_analysis 0 [get_ports scan_en]
+
+# fill and outputs
+filler_placement [concat {*}[lmap flavour $flavours { lmap cell $fill_cells { string cat $cell [cell_suffix $flavour] } }]]
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# scan chain report
+# The chains are traced again through the edited netlist, and every scan flop must be on one.
+set handle [open $::env(ECO_BASE)/reports/scan_chains.txt]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+set handle [open $reports/scan_chains.txt w]
+puts $handle [lindex $lines 0]
+set on_chains 0
+foreach line [lrange $lines 1 end] {
+    lassign $line chain domain
+    set flops [trace_chain $chain]
+    incr on_chains [llength $flops]
+    puts $handle [join [list $chain $domain [llength $flops] [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]]
+}
+close $handle
+set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] { string match SDF* [[$inst getMaster] getName] }] 1]]
+if {$on_chains != $scan_flops} {
+    utl::error FLW 84 "$on_chains flops on the scan chains, $scan_flops scan flops in the design"
+}
+
+# extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner [dict keys $repair_corners] {
+    read_spef -corner $corner $build/6_final.spef
+}
+report_corner_timing 6_final
+
+# figures
+set added 0
+set resized 0
+set moved 0
+set kept 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+        incr added
+        continue
+    }
+    incr kept
+    lassign [dict get $base_cells $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+    if {$location ne [$inst getLocation]} {
+        incr moved
+    }
+}
+puts "$revision: $added cells added, $resized resized, $moved moved, [expr {[dict size $base_cells] - $kept}] removed, [dict size $eco_nets] nets rerouted, [expr {[clock seconds] - $start_time}] s"
