@@ -57,3 +57,30 @@ both corners loaded sees (fast hold -67.5 ps after the tree stage), so hold buff
 on false misses. The settings are ``clock_branch_quantile``, ``clock_branch_tolerance``,
 ``clock_leaf_tolerance`` and ``clock_balance_step`` in flow/bte/setup.tcl, and the figures at the final stage
 are in the record of the base built with them.
+
+Leaves by span, and leaf buffers moved: base_04, stopped
+--------------------------------------------------------
+
+base_03, built with the balance above, still had 57 clock pins over 60 ps at TT (76.7 ps at worst, signed
+off), mostly on tracker entry leaves: one of them holds 15 registers over 40 um, with a balance load that the
+tree builder added, and that load made the leaf split pass it over as not a leaf. The next base, base_04
+(commit 943aa26), split every leaf over 20 um as well as over 10 registers (341 splits), moved all 993 leaf
+buffers to the centre of their registers, kept nets with under 100 ps of setup slack out of hold repair at
+the tree stage, and repaired slew at placement with a 25% margin. After its first timing-ECO round:
+
+=========================== ============== ==============
+Check of the first round    base_03        base_04
+=========================== ============== ==============
+Setup at SS, func           -16.7 ps       -48.6 ps
+Setup TNS at SS, func       -107.8 ps      -1,890.3 ps
+Clock-pin slew at TT        78.9 ps        103.7 ps
+Slew misses at SS, TT, FF   37, 8, 9       35, 23, 25
+Hold buffers, tree stage    4,689          4,328
+=========================== ============== ==============
+
+Clock-pin slew got worse, not better. The likely cause is the upper levels of the tree: each split hangs
+another leaf buffer on a net that the tree builder sized for fewer loads, and a leaf buffer moved away from
+its parent lengthens its input wire, so the leaves start from a slower edge. That was not measured before
+the run was stopped in its second round, and the four changes went back out of the flow together. The
+worst setup path is the same in both bases (``ack_data`` into the count RAM, which is clocked 26 to 43 ps
+before the registers that it is timed against).

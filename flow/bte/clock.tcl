@@ -45,21 +45,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets -apply_ndr none
 
-# Register clock pins on a net, and the leaf nets among clock nets. A buffer whose output drives nothing is
-# a load that the tree builder added for balance, and does not stop a net from being a leaf.
-proc dummy_load {iterm} {
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        return 0
-    }
-    set output [[$inst findITerm Y] getNet]
-    return [expr {$output eq "NULL" || [llength [$output getITerms]] == 1}]
-}
-
+# Register clock pins on a net, and the leaf nets among clock nets
 proc leaf_registers {net} {
     set pins {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [dummy_load $iterm]} continue
+        if {[$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
         if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [$master getName]]} {
             return {}
@@ -67,19 +57,6 @@ proc leaf_registers {net} {
         lappend pins $iterm
     }
     return $pins
-}
-
-proc pins_span {pins} {
-    set xs [lmap iterm $pins { lindex [inst_center [$iterm getInst]] 0 }]
-    set ys [lmap iterm $pins { lindex [inst_center [$iterm getInst]] 1 }]
-    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-proc pins_centroid {pins} {
-    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $pins { lindex [inst_center [$iterm getInst]] 0 }]] / [llength $pins])}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $pins { lindex [inst_center [$iterm getInst]] 1 }]] / [llength $pins])}]
-    return [list $x $y]
 }
 
 proc buffered_leaves {} {
@@ -96,21 +73,20 @@ proc buffered_leaves {} {
 }
 
 # leaf split
-# Gated branches came with leaves of up to 19 registers whatever the cluster size, some of them 40 um long
-# with a balance load on them, and their clock pins saw up to 79 ps of slew at TT against 60 ps. A leaf over
-# the cluster size or the span is split in two across its longer side, the second half driven by a copy of
-# its buffer, and each leaf buffer then stands at the centre of its registers.
+# Gated branches came with leaves of up to 19 registers whatever the cluster size, and their clock pins saw
+# 70 ps of slew at TT against 60 ps. A leaf over the cluster size is split in two across its longer side,
+# the second half driven by a copy of its buffer.
 set block [ord::get_db_block]
 set index 0
 set pending [buffered_leaves]
-set span_limit [um $clock_leaf_span]
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set pins [leaf_registers $net]
-    lassign [pins_span $pins] width height
-    if {[llength $pins] < 2 || ([llength $pins] <= $clock_cluster_size && $width + $height <= $span_limit)} continue
-    set axis [expr {$width >= $height ? 0 : 1}]
+    if {[llength $pins] <= $clock_cluster_size} continue
+    set xs [lmap iterm $pins { lindex [inst_center [$iterm getInst]] 0 }]
+    set ys [lmap iterm $pins { lindex [inst_center [$iterm getInst]] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set pins [lsort -command [list apply {{axis a b} {
         expr {[lindex [inst_center [$a getInst]] $axis] - [lindex [inst_center [$b getInst]] $axis]}
     }} $axis] $pins]
@@ -126,19 +102,14 @@ while {[llength $pending]} {
         $iterm disconnect
         $iterm connect $split
     }
-    $buffer setLocation {*}[pins_centroid $half]
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $half { lindex [inst_center [$iterm getInst]] 0 }]] / [llength $half])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $half { lindex [inst_center [$iterm getInst]] 1 }]] / [llength $half])}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend pending $net $split
     incr index
 }
-set moved 0
-foreach net [buffered_leaves] {
-    set driver [[net_driver $net] getInst]
-    if {[$driver getPlacementStatus] in {FIRM LOCKED}} continue
-    $driver setLocation {*}[pins_centroid [leaf_registers $net]]
-    incr moved
-}
-utl::info FLW 38 "$index clock leaves split, $moved leaf buffers at the centre of their registers"
+utl::info FLW 38 "$index clock leaves split"
 
 # A leaf behind a delay buffer of its own, placed among its registers
 proc delay_leaf {leaf name} {
@@ -467,7 +438,7 @@ report_corner_timing 4_1_tree
 
 free_scan_enable
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-protect_setup_paths $tree_hold_protect_margin
+protect_setup_paths $hold_protect_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 release_setup_paths
 

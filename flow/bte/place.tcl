@@ -32,7 +32,7 @@ foreach tie [list $tie_low $tie_high] {
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4[cell_suffix $main_flavour]
-repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # The scan_out gates take scan_en from the port buffer, not from the end of its tree: deep in the tree the

@@ -64,9 +64,6 @@ set eco_sites {
 }
 set eco_window 20.0
 set eco_site_padding 3
-# The scan_en tree's leaves reached 340 ps of slew at TT after routing in base_03, against 320 ps, when
-# repaired at placement without a margin.
-set place_slew_margin 25
 
 # scan
 # Registers behind the divider gate are on ctrl_clk and get chains of their own.
@@ -81,7 +78,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Leaves of 17 registers over 20 um gave clock-pin slews up to 89 ps at TT in base_01, against 60 ps.
 set clock_cluster_size 10
 set clock_cluster_diameter 14
-set clock_leaf_span 20
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_sram_buffer BUFx12_ASAP7_75t_L
 set clock_sram_levels 1
@@ -101,9 +97,6 @@ set setup_margin 5
 set hold_margin 10
 # Scan links between tree branches need most of the hold buffers.
 set hold_buffer_percent 40
-# Placement estimates read setup up to 40 ps better than routed parasitics, so the tree stage keeps more
-# nets out of hold repair than the timing ECO does.
-set tree_hold_protect_margin 100
 set hold_protect_margin 60
 
 # routing
