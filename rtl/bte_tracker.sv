@@ -248,7 +248,9 @@ module bte_tracker (
     // lowest free ID, a tree of seven levels
     always_comb begin
         search_level_found = id_search;
-        search_level_id = '{default: '0};
+        for (int id = 0; id < IDS; id = id + 1) begin
+            search_level_id[id] = '0;
+        end
         for (int span = 1; span < IDS; span = span * 2) begin
             for (int low = 0; low < IDS; low = low + 2 * span) begin
                 if (!search_level_found[low]) begin
