@@ -333,7 +333,7 @@ Static IR drop must stay within 3% of the supply on each rail, which is 21 mV at
 Late changes
 ------------
 
-The RTL was frozen at commit 2a9e9e4. The outline was fixed from its synthesized area (Area and outline), and the base ``base_02`` was built from it (runs/base_02.rst). The transfer-ID change below moved the freeze to commit e4115d6, which is the RTL of every later base. A later change to rtl/ needs a reason from a report, a review or a failing test, and is made as a late change below.
+The RTL was frozen at commit 2a9e9e4. The outline was fixed from its synthesized area (Area and outline), and the base ``base_02`` was built from it (runs/base_02.rst). The transfer-ID change below moved the freeze to commit e4115d6, and commit e3a98ff then rewrote one array clear that Icarus Verilog could not read, with the same synthesized netlist. The RTL of e3a98ff is the frozen RTL of every later base. A later change to rtl/ needs a reason from a report, a review or a failing test, and is made as a late change below.
 
 Two functional changes come after netlist freeze. Each stays within 150 added cells and 400 moved cells, with macros, pins and the clock tree frozen, and new flops join existing clock leaves and scan chains (Saltbush-BTE: Statement of Work, Late changes). Each change is a patch in eco/ applied to a copy of the frozen RTL, an ECO script on the base's routed database, and a sign-off configuration with the base's limits, a ``[frozen]`` table and its own targets.
 

@@ -55,8 +55,26 @@ repair. The latest branches (``u_rob``'s line slices 4 to 6 and the tracker's ou
 are still above the target, and the ``ctrl_clk`` paths keep hold misses that only the flow's session with
 both corners loaded sees (fast hold -67.5 ps after the tree stage), so hold buffers there are partly spent
 on false misses. The settings are ``clock_branch_quantile``, ``clock_branch_tolerance``,
-``clock_leaf_tolerance`` and ``clock_balance_step`` in flow/bte/setup.tcl, and the figures at the final stage
-are in the record of the base built with them.
+``clock_leaf_tolerance`` and ``clock_balance_step`` in flow/bte/setup.tcl.
+
+At the final stage
+------------------
+
+base_03 was built with this balance (runs/base_03.rst). Its clock arrivals at SS from extracted parasitics,
+read the same way as base_02's, show less gain than the placement estimates did:
+
+======== ======= ============ ============ ============ ==================
+Base     Mean ps p5 to p95 ps p1 to p99 ps Min-max ps   Skew in clocks.txt
+======== ======= ============ ============ ============ ==================
+base_02  409.1   377.5-449.6  363.6-462.5  342.3-482.0  131.2 ps
+base_03  494.8   469.5-533.0  465.3-543.2  407.0-562.2  146.0 ps
+======== ======= ============ ============ ============ ==================
+
+The middle 90% of the registers lie within 64 ps instead of 72, and the middle 98% within 78 ps instead of
+99, for 86 ps more latency. The extremes spread further: the rotator's window and merge slices arrive at 541
+to 549 ps after routing, later than their estimate, and two split-context branches at 428 and 455 ps. The
+hold buffers in the final netlist fell from 11,626 to 10,465. Cutting the extremes needs the balance to see
+routed clock wires, which the tree stage does not have, and is open.
 
 Leaves by span, and leaf buffers moved: base_04, stopped
 --------------------------------------------------------

@@ -1,5 +1,5 @@
 name,figure,value
-bte,bench_line_rate_late_ack_pct,82.2
+bte,bench_line_rate_late_ack_pct,100
 bte,bench_line_rate_pct,99.97
 bte,bench_put_latency_cycles,7
 bte,cell_area_um2,9467.61
@@ -7,11 +7,11 @@ bte,core_area_um2,37182.5
 bte,die_area_um2,37330
 bte,excepted_endpoints,32
 bte,exceptions,3
-bte,hold_slack_ns,-0.012102
+bte,hold_slack_ns,-0.000143
 bte,max_delays_ns,5.94118
 bte,period_ns,0.941176
-bte,power_mw,139.206
-bte,setup_slack_ns,-0.016619
+bte,power_mw,142.134
+bte,setup_slack_ns,0.00784
 bte,synth_cells,54015
 bte,timed_endpoints,59195
 bte,wire_length_um,593662

@@ -136,15 +136,40 @@ proc extract_stage {stage} {
     }
 }
 
+# The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the ECO did not
+# touch. That net's wires are removed as well and the route starts again, and a route that ends with
+# markers runs once more from where it stopped.
 proc route_changes {stage} {
-    global reports route_iterations
-    detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
-    set handle [open $reports/${stage}_drc.rpt]
-    set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
-    close $handle
-    puts "$stage: $violations violations"
-    if {$violations} {
-        utl::error FLW 77 "detailed route of the ECO left $violations violations, see $reports/${stage}_drc.rpt"
+    global reports route_iterations access_retries
+    set block [ord::get_db_block]
+    for {set attempt 0} {1} {incr attempt} {
+        file delete $reports/${stage}_drc.rpt
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+        } message]
+        set log [utl::teeStringEnd]
+        set violations -1
+        if {!$failed} {
+            set handle [open $reports/${stage}_drc.rpt]
+            set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+            close $handle
+            puts "$stage: $violations violations"
+            if {!$violations} break
+        }
+        if {$attempt >= $access_retries} {
+            utl::error FLW 77 "detailed route of the ECO failed after [expr {$attempt + 1}] attempts: [expr {$failed ? $message : "$violations violations, see $reports/${stage}_drc.rpt"}]"
+        }
+        if {$failed} {
+            if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
+                utl::error FLW 78 "detailed route of the ECO failed: $message"
+            }
+            set net [[[$block findInst $name] findITerm $pin] getNet]
+            utl::info FLW 79 "no access point on $name/$pin, routing [$net getName] again"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
     }
 }
 
