@@ -1,7 +1,7 @@
 Block transfer engine: integration notes
 ========================================
 
-``bte`` is a hard block with an L-shaped outline. Its bounding box is 273.24 by 136.62 um, and the northeast notch, from x = 163.944 um and y = 68.31 um to the box's corner, belongs to the doorbell and event-queue block. The block has one clock port, ``core_clk`` at 1.0625 GHz, and makes its own half-rate ``ctrl_clk`` for the register slave. Ports, formats and registers are specified in doc/interface.rst and the structure in doc/plan.rst. Figures below come from the routed base ``base_02`` (runs/base_02.rst) and its views.
+``bte`` is a hard block with an L-shaped outline. Its bounding box is 273.24 by 136.62 um, and the northeast notch, from x = 163.944 um and y = 68.31 um to the box's corner, belongs to the doorbell and event-queue block. The block has one clock port, ``core_clk`` at 1.0625 GHz, and makes its own half-rate ``ctrl_clk`` for the register slave. Ports, formats and registers are specified in doc/interface.rst and the structure in doc/plan.rst. Figures below come from the routed base ``base_03`` (runs/base_03.rst) and its views, unless a figure names another run.
 
 Pins
 ----
@@ -117,7 +117,7 @@ Asserting both together resets the whole NIC and returns the generation number t
 Port budgets
 ------------
 
-Each budget is the outside's share of the cycle on both inputs and outputs, counted from the mean arrival of ``core_clk`` at our own registers (about 383.5 ps at SS in ``base_02``). The minimum delay at every port is 0 ps, so an input must not change before the clock reaches our registers. What is left inside is the period less the budget and 30 ps of setup uncertainty.
+Each budget is the outside's share of the cycle on both inputs and outputs, counted from the mean arrival of ``core_clk`` at our own registers (about 464.9 ps at SS in ``base_03``). The minimum delay at every port is 0 ps, so an input must not change before the clock reaches our registers. What is left inside is the period less the budget and 30 ps of setup uncertainty.
 
 ========================== =================================== ========== ================= ===========
 Interface                  Ports                               Clock      Outside (ps)      Inside (ps)
@@ -136,7 +136,7 @@ Every port in ``shift``    all but clock and resets            5 ns       2,000 
 Power
 -----
 
-The supply pins are the VDD and VSS straps on M7 across the whole L, 67 pin shapes for each rail. The block uses nothing above M7. The statement of work allows 3% static IR drop per rail, 21 mV at 0.7 V, and the block's share is counted from its own M7 pins. In ``base_02`` sign-off read 2.10% (14.7 mV) with ideal supplies on those pins, at 139.2 mW for the workload, with the SRAMs at their stated power. The chip's own drop from its bumps to our M7 pins comes on top and must be budgeted at the chip level. Power and IR drop rest on the SRAMs' stated figures and are estimates.
+The supply pins are the VDD and VSS straps on M7 across the whole L, 67 pin shapes for each rail. The block uses nothing above M7. The statement of work allows 3% static IR drop per rail, 21 mV at 0.7 V, and the block's share is counted from its own M7 pins. In ``base_03`` sign-off read 2.10% (14.7 mV) with ideal supplies on those pins, at 142.1 mW for the workload, with the SRAMs at their stated power. The chip's own drop from its bumps to our M7 pins comes on top and must be budgeted at the chip level. Power and IR drop rest on the SRAMs' stated figures and are estimates.
 
 Scan
 ----
@@ -144,7 +144,7 @@ Scan
 The scan ports are ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``. Chains shift at 200 MHz on ``core_clk`` with ``scan_en`` at 1, which opens every clock gate, the ``ctrl_clk`` divider included, so both domains shift on ``core_clk``. ``scan_en`` must be held at 0 in functional mode, because a high ``scan_en`` would run the control domain at the core rate. Each ``scan_out`` is gated with ``scan_en`` beside its pin, so it is 0 in functional mode from reset on.
 
 ======================= ========== ==============================
-Chains                  Domain     Flops in each (``base_02``)
+Chains                  Domain     Flops in each (``base_03``)
 ======================= ========== ==============================
 0 to 2, 4 to 15         core_clk   724 or 725
 3                       ctrl_clk   172
@@ -161,8 +161,8 @@ Three revisions ship. Each ECO changes only logic inside the block and adds at m
 Revision       Difference from the base
 ============== ==========================================================================================
 ``bte``        The base. Bit 62 of a translation entry is stored and returned, and nothing else uses it.
-``bte_huge``   A translation entry with bit 62 set maps a 2 MB page, and the splitter cuts at 2 MB instead
-               of 4 KB for it.
+``bte_huge``   A translation entry with bit 62 set maps a 2 MB page, and a put runs on across the 4 KB piece
+               ends inside it. Gets still stop at every 4 KB piece end.
 ``bte_fair``   When a get request and a put packet both wait for the transmit port, the get wins at least
                one cycle in four.
 ============== ==========================================================================================
@@ -172,7 +172,7 @@ On ``bte`` and ``bte_fair`` bit 62 is only stored and returned. The ports, their
 Views
 -----
 
-``make views`` writes every view of one revision's build folder into its ``views/`` folder (``build/bte/views`` for the base, and ``BUILD=build/bte_huge`` or ``BUILD=build/bte_fair`` for the others). It took 4 minutes 52 seconds for ``base_02`` at two threads, about a minute for each of its five sessions.
+``make views`` writes the base's views into ``build/bte/views``, and ``make rev-bte_huge`` and ``make rev-bte_fair`` write each revision's into ``build/bte_huge/views`` and ``build/bte_fair/views`` after its GDS. The five sessions took 4 minutes 52 seconds for ``base_02`` at two threads, about a minute each.
 
 .. list-table::
    :header-rows: 1
