@@ -315,8 +315,9 @@ foreach obstruction [$block getObstructions] {
     }
 }
 # room for the late changes
-# Each late change places its own cells in free sites next to its logic, so the standard-cell density in a
-# window about that logic must not be above the block's mean.
+# Each late change places its own cells in free sites next to the final database's logic, so the
+# standard-cell density in a window about that logic must not be above the block's mean there. It is judged
+# on the final database only, since placement, the tree and repair all change it.
 proc window_density {x y half} {
     set window [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
     set area [expr {4.0 * $half * $half}]
@@ -347,7 +348,7 @@ foreach inst [$block getInsts] {
     }
 }
 set mean_density [expr {100.0 * $standard_area / ($l_area - $macro_area)}]
-dict for {site patterns} $eco_sites {
+dict for {site patterns} [expr {$final ? $eco_sites : {}}] {
     set densities {}
     foreach pattern $patterns {
         foreach inst [$block getInsts] {
