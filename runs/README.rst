@@ -106,6 +106,87 @@ at the final stage come from extracted parasitics.
      - 0
      - 0
      - 16,341
+   * - ``tree_01`` to ``tree_04``
+     - 2a9e9e4
+     - clock tree on base_02's placement, stopped or superseded (clock_balance.rst)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not read
+   * - ``tree_05``
+     - 2a9e9e4
+     - clock tree on base_02's placement
+     - -5.6
+     - -9.3
+     - -67.5
+     - not run
+     - not run
+     - not read
+   * - ``eco_round_01``
+     - 2a9e9e4
+     - second timing-ECO round on base_02, stopped at DRT-1231 (timing_eco_rounds.rst)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not read
+   * - ``eco_round_02``
+     - 2a9e9e4
+     - second timing-ECO round on base_02, 18 markers left
+     - -25.9
+     - -53.3
+     - -11.5
+     - 0
+     - 18
+     - not read
+   * - ``eco_round_03``
+     - 2a9e9e4
+     - both sessions of a round on base_02, stopped in its route
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not read
+   * - ``base_03``
+     - e3a98ff (netlist of e4115d6, equal)
+     - final database, GDS, views and sign-off (base_03.rst)
+     - 7.8
+     - 0.0
+     - -0.1
+     - 0
+     - 0
+     - 16,453
+   * - ``base_04``
+     - e3a98ff (netlist of e4115d6, equal)
+     - first timing-ECO round, stopped in the second (clock_balance.rst)
+     - -48.6
+     - -1,890.3
+     - -0.5
+     - 0
+     - 0
+     - not read
+   * - ``bte_huge_01``
+     - e3a98ff with eco/bte_huge.patch
+     - ECO on base_03, route left 1,026 markers (revisions.rst)
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - 1,026
+     - not read
+   * - ``bte_fair_01``
+     - e3a98ff with eco/bte_fair.patch
+     - ECO on base_03, route left 227 markers (revisions.rst)
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - 227
+     - not read
 
 Records
 -------
@@ -129,8 +210,6 @@ Records
      - M5 to M7 keep less routing reserve than M2 to M4, since the tree's horizontal wires are all on M6.
    * - ``preview_route.rst``
      - Detailed routing stalls at about 150 violations on M4 to M6; its cause is open.
-   * - ``place_01.rst``
-     - Four splitter contexts, the placed design meeting the trial target.
    * - ``pin_clearance.rst``
      - Edge pins keep a wide-metal spacing from supply wires, rail vias and the segment ends, so the
        route converges (2 violations, at the notch).
@@ -141,6 +220,16 @@ Records
        leaves and the timing ECO change for the next base.
    * - ``base_02.rst``
      - The base of the frozen RTL, with its sign-off run.
+   * - ``clock_balance.rst``
+     - Gated branches and leaves are delayed to a common target after the tree; splitting leaves by span and
+       moving leaf buffers made clock slew worse and went back out.
+   * - ``timing_eco_rounds.rst``
+     - The timing ECO repairs in func and then hold in shift, routes every signal net again and checks each
+       corner and mode, for up to three rounds.
+   * - ``base_03.rst``
+     - The base of the transfer-ID change and the closure flow, with its sign-off run.
+   * - ``revisions.rst``
+     - Both late changes as proved netlist patches on base_03; their incremental route did not converge.
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` through ``make check-clocks``, and
-``signoff.csv`` by ``signoff run signoff/bte.toml --record``.
+``signoff.csv`` by ``signoff run signoff/bte.toml --record``, both from base_03.

@@ -1,0 +1,63 @@
+Revisions bte_huge and bte_fair on base_03
+==========================================
+
+Each revision is one change from the base's final database (doc/plan.rst, Late changes). ``make
+rev-bte_huge`` and ``make rev-bte_fair`` ran on base_03 at 7 threads each, side by side, in a clone of commit
+84e8640 that took flow/lib/eco_revision.tcl of commit 8514958. The base's stage stamps in that build folder were written by hand so that make took
+base_03 as built, since base_03 itself was not one make run (runs/base_03.rst).
+
+Patched RTL and benches
+-----------------------
+
+========================== ============================== ==============================
+Check                      bte_huge                       bte_fair
+========================== ============================== ==============================
+Design, bench              14/14, 15/15                   14/14, 15/15
+line_rate_pct              99.97                          99.97
+line_rate_late_ack_pct     100                            100
+put_latency_cycles         7                              7
+Own figures                huge-page cuts checked in      get_share_pct 29.35, at most
+                           ``+then=huge_pages``           three puts in a row, asserted;
+                                                          get_line_rate_pct 99.9
+Coverage, lines/branches   100% / 99.6%                   100% / 99.6%
+Mutants                    30/30, 20/20                   30/30, 20/20
+Bench of the base's RTL    fails ``huge_pages`` (cut at   fails ``fairness`` (a get
+                           4 KB inside a 2 MB page)       behind 4 puts in a row)
+========================== ============================== ==============================
+
+Netlist patches
+---------------
+
+flow/lib/eco_patch.py compared base_03's final netlist with each patched synthesis, replaced one base net at
+a time by a copy of the new cone where that fixed changed register inputs, and had Yosys prove every input
+that an edit reaches:
+
+================================ ============= =============
+Figure                           bte_huge      bte_fair
+================================ ============= =============
+Changed register inputs          170           1,446
+New flops                        8             2
+Cells added                      138           14
+Inputs proved by Yosys           1,209         1,529
+================================ ============= =============
+
+bte_fair's 1,446 changed inputs (every output and skid bit of the transmit select) all come from one base
+net, the select, which the patch drives from the new counter's logic. bte_huge's first two versions changed
+595 inputs and never proved within 150 cells; the third keeps every register's next state as in the base
+while no entry has bit 62 set.
+
+Physical ECO
+------------
+
+Both runs placed their new cells with every base cell locked and routed the touched nets incrementally.
+Both first stopped on a pin that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_tx.g_xfer_entry\[2\].data\[78\]$_DFF_P_/SE does not have access point
+
+With that net's wires removed the route ended at 224 markers for bte_fair, and stayed there for 64
+iterations, since the net had no guides. With the net also given new guides (its pins taken off and put
+back in an incremental global route), the route ended at 227 markers for bte_fair and 1,026 for bte_huge,
+and the attempts that followed did not clear them. Neither revision has a final database, so their GDS,
+views, own checks and sign-off runs have not run. The base's own timing ECO, which removes every signal wire
+and routes the block again from new guides, routed clean in each of its rounds, so that is the next thing to
+try for the revisions, at the cost of rerouting every signal net.

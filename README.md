@@ -2,57 +2,71 @@
 
 `bte` moves data between host memory and the network for one NIC of a supercomputer. Software posts 32-byte descriptors into sixteen queues. The engine cuts every transfer into 64-byte line packets at remote lines and local 4 KB pages, reads put payload over a 512-bit AXI4 read master into a 64-line reorder buffer, aligns it with a byte rotator and sends each packet with a 96-bit header. Gets send header-only requests. Acknowledgments from the network retire bytes, and a completion leaves for each transfer in posting order within its queue. The block is about 50,000 ASAP7 cells and 14 SRAM macros, placed flat in an L-shaped outline, at 1.0625 GHz.
 
-![Routed bte, run base_02](doc/bte_routed.png)
+![Routed bte, run base_03](doc/bte_routed.png)
 
-The picture shows the routed base `base_02` (RTL frozen at 2a9e9e4, flow of commit d5af31f): the reorder buffer's eight register files on the south edge, the translation and descriptor RAMs on the north edge, the tracker's two macros under the notch, which belongs to the neighbouring block, and the M7 supply straps and signal wires.
+The picture shows the routed base `base_03`: the reorder buffer's eight register files on the south edge, the translation and descriptor RAMs on the north edge, the tracker's two macros under the notch, which belongs to the neighbouring block, and the M7 supply straps and signal wires.
 
-## Status
+## Release 1.0
 
-The RTL is frozen at commit 2a9e9e4, and the outline comes from its synthesized area (doc/plan.rst, Area and outline). The base `base_02` is routed and streamed to GDS, and the whole sign-off command ran on it (runs/base_02.rst). It is not signed off: the command's verdict is SIGNOFF FAIL, with 25 checks passed and slack, clocks and electrical failed. Each failed item now has a row in signoff/pending, so that a run of the failed groups reports them as OPEN, and every function, logic, layout and deck check passed, DRC and LVS included. Figures are from that run unless the table says otherwise.
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it, each rebuilt to GDS with its hand-off views (doc/integration.rst). **The design is not signed off.** The sign-off command gives SIGNOFF FAIL on the base, with the misses listed below, and `make signoff` has not run in one piece from a clean checkout. The figures come from these runs:
 
-| Target | Specification | Measured | Run |
+| Revision | Run | Build | Verdict |
 |---|---|---|---|
-| Sign-off (`signoff run signoff/bte.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, slack, clocks and electrical open | base_02 |
-| Setup at SS, 5% OCV, `func` | 941.176 ps period met | WNS -16.6 ps, 18 endpoints (tracker count RAM loop) | base_02 |
-| Setup at TT and FF, and in `shift` | met | +140.3 ps TT, +206.6 ps FF; `shift` +242.3 ps at SS | base_02 |
-| Hold at SS, TT and FF | met | `func` -6.8, -3.4, -9.2 ps; `shift` -6.3, -2.8, -12.1 ps | base_02 |
-| Port registers about the mean clock arrival | within 47.1 ps | 30.1 ps at SS | base_02 |
-| Clock-pin slew at TT | at most 60 ps | 73.5 ps, 75 of 11,052 pins over | base_02 |
-| Slew, capacitance | Liberty's limits | 2 pins at SS and 12 at FF up to 329 ps against 320 ps; capacitance met | base_02 |
-| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | base_02 |
-| Power | reported | 139.2 mW, 106.7 mW of it the SRAMs' stated power | base_02 |
-| DRC, LVS | clean | clean (33,524 markers in 15 rules that stock blocks break too) | base_02 |
-| Global-route overflow, router markers | none | 0, 0 | base_02 |
-| Clock insertion delay and skew (own script) | reported | core_clk mean 383.5 ps, skew 131.2 ps at SS (runs/clocks.txt) | base_02 |
-| Line rate, 256-byte puts at 48 cycles of read latency | at least 99 packets per 100 cycles | 99.97 | bench `+test=workload` |
-| Line rate, long put then 256-byte puts, acknowledgments 200 cycles late | line rate | 82.2 | bench `+test=workload` |
-| Put latency, R beat to `tx_*` | at most 8 cycles | 7 | bench `+test=workload` |
-| Cells | about 50,000 planned | 49,831 logic cells (54,015 synthesized) | base_02 |
-| Utilization over the L | 46% at the start | 45.9% synthesized; 54.7% in the final database | base_02 |
-| SLVT share | at most 35% | 1.0% | base_02 |
-| Scan chains | 16, one clock domain each, within 10% | 15 of 724 or 725 flops on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes on the final netlist | base_02 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | base_02 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | base_02 |
-| CI (`make ci` on a clean clone) | under 180 minutes | passed in 17 minutes | de04e3f |
+| `bte` | `base_03` (runs/base_03.rst) | RTL e3a98ff, flow 995db2f, the last ECO session and the final stages by hand | SIGNOFF FAIL: 25 checks passed, slack failed on one hold endpoint (0.14 ps), clocks and electrical open |
+| `bte_huge` | `bte_huge_01` (runs/revisions.rst) | `make rev-bte_huge` on base_03 with the ECO script of 8514958 | not built: the netlist patch (138 cells) is proved, but the ECO's route left 1,026 markers |
+| `bte_fair` | `bte_fair_01` (runs/revisions.rst) | `make rev-bte_fair` on base_03 with the ECO script of 8514958 | not built: the netlist patch (14 cells) is proved, but the ECO's route left 227 markers |
+
+The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes). The outline is the one fixed at the first freeze, and the transfer-ID change after it kept it.
+
+## Targets and results
+
+| Target | Specification | `bte` (base_03) | `bte_huge` | `bte_fair` |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | not run (no layout) | not run (no layout) |
+| Setup at SS, `func` | 941.176 ps period met | +7.8 ps | not routed | not routed |
+| Setup at TT and FF, `func`; SS in `shift` | met | +141.3 ps, +197.5 ps; +485.6 ps | not routed | not routed |
+| Hold at SS, TT, FF, `func` | met | +15.4, +13.3, -0.14 ps (1 endpoint) | not routed | not routed |
+| Hold at SS, TT, FF, `shift` | met | +15.4, +12.6, -0.14 ps | not routed | not routed |
+| Clock-pin slew at TT | at most 60 ps | 76.7 ps, 57 of 11,053 pins over | | |
+| Slew | Liberty's 320 ps | 19 pins at FF up to 336 ps (scan_en leaves) | | |
+| Port registers about the mean clock arrival | within 47.1 ps | met (sign-off clocks check) | | |
+| core_clk latency and skew, SS and FF (own check) | reported | mean 464.9 ps, skew 146.0 ps; mean 285.8 ps, skew 85.0 ps | | |
+| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | | |
+| Power | reported | 142.1 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.9 mW | | |
+| DRC, LVS | clean | clean (33,591 markers in rules that stock blocks break too) | | |
+| Global-route overflow, router markers | none | 0, 0 | 1,026 markers | 227 markers |
+| Line rate, 256-byte puts at 48 cycles of read latency | at least 99 | 99.97 | 99.97 (bench) | 99.97 (bench) |
+| Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 (bench) | 100 (bench) |
+| Put latency | at most 8 cycles | 7 | 7 (bench) | 7 (bench) |
+| Gets behind a saturating put stream | at least one cycle in four | | | 29.35% of tx cycles, at most 3 puts in a row (bench) |
+| Cells added, moved by the ECO | at most 150, 400 | | 138 in the proved netlist patch; not routed | 14 in the proved netlist patch; not routed |
+| Die area | at most 37,331 um2 | 37,330.0 | same outline | same outline |
+| Utilization over the L | 46% at the start | 46.1% synthesized; 55.1% final | | |
+| SLVT share | at most 35% | 0.9% | | |
+| Scan chains | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | | |
+| Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | 100%, 99.6% |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| CI (`make ci` on a clean clone) | under 180 minutes | CI_RESULT | | |
+
+The base's figures are from its sign-off run and the own checks (runs/base_03.rst, runs/clocks.txt). The revisions' bench, coverage and mutant figures are from runs of the sign-off command's function checks on each patched RTL (runs/revisions.rst).
 
 The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
 
 ## Closed and open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst, doc/units.rst), the review table (doc/design_review.rst), the two protocol models (doc/models.rst), the RTL (frozen), the testbench with its reference model, synthesis, floorplan, scan stitching, clock tree, routing, the timing ECO stage, GDS, the hand-off views (`make views`), and CI with coverage and mutants.
+Closed: the specification and plan, the review tables (doc/design_review.rst, with the review of the transfer-ID change), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, the hand-off views of the base (an L-shaped LEF with the notch free, Liberty with arcs for every port that a cell uses, one corner per session, stand-alone SDC), the patches and benches of both late changes, the netlist patch tool and its proofs, and CI.
 
-Open, each with its row in signoff/pending:
-- Setup at SS on the tracker count RAM's read-modify-write loop, -16.6 ps, where six hold buffers sit on the net into the RAM's write data (runs/base_02.rst).
-- Hold misses of up to 12.1 ps, on 1 to 6 endpoints at each corner and 55 in `shift` at FF, left after the timing ECO's route.
-- Clock-pin slew of 73.5 ps at TT on 75 pins, mostly the tracker entries' gated leaves.
-- 14 pins up to 329 ps of slew against 320 ps, after the timing ECO's route.
-- The long-then-short phase runs at 82.2 packets per 100 cycles: IDs are taken in sequence, so starts wait for the long put's ID.
-- The `ctrl_clk` domain has 172 scan flops, so its one chain cannot come within 10% of the 15 `core_clk` chains without mixing domains.
-- The spare cells of the late changes (doc/plan.rst, Late changes) are not placed yet.
+Met since base_02: setup at SS (count RAM loop), hold at SS and TT, the late-acknowledgment line rate (100, from 82.2), and the scan balance, now held within each clock domain (doc/plan.rst, Modes and scan).
 
-`make signoff` has not yet run in one piece from a clean checkout. base_02 was built with `make gds`, `make views` and `make checks` in a fresh build folder that took base_01's synthesis (the same key), and the sign-off command was run on it after. The clock-tree leaf setting was changed while the run was placing, before its tree stage read it, so the stamps of the tree, global-route and route stages were renamed by hand to the keys of the committed files.
-
-The hand-off views have known limits (doc/integration.rst, Hand-off views): the LEF is a rectangle over the notch, and the AXI4-Lite ports have no arcs in the Liberty views.
+Open, each with its row in signoff/pending or its record:
+- Hold at FF misses by 0.14 ps on one count RAM input; a third timing-ECO round did not run.
+- Clock-pin slew at TT is 76.7 ps on 57 pins, mostly tracker entry leaves. Splitting leaves by span made it worse (103.7 ps) and was reverted (runs/clock_balance.rst).
+- 19 scan_en leaves are over the 320 ps slew limit at FF.
+- The core_clk spread was narrowed in the middle (90% of registers within 64 ps instead of 72) but not at the ends (146.0 ps end to end at SS, from 131.2).
+- The density about the late changes' logic is above the block's mean (46.1% and 55.4% against 41.4%); the padding does not spread it.
+- Neither revision is built: the physical ECO's incremental detailed route does not converge on base_03 (227 and 1,026 markers), after it first stopped on a pin without access point that the ECO had not touched. Their sign-off, views and own checks have not run.
+- `make signoff` has not run in one piece from a clean checkout; base_03's last ECO session and its final stages ran by hand.
+- The model self-test `model_tracker_no_start_wait` no longer finds its planted fault, since with the skipped write-back the count queue never fills (doc/models.rst).
 
 ## Layout of the repository
 
@@ -63,9 +77,11 @@ The hand-off views have known limits (doc/integration.rst, Hand-off views): the 
 | doc/ | plan, interface, unit interfaces, review, models, integration notes |
 | model/ | Murphi models of the message flow and the tracker pipeline |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | Tcl flow library (lib/) and the block's stage scripts (bte/) |
+| flow/ | Tcl flow library (lib/), the block's stage scripts (bte/), the ECO revisions (eco.mk) and the netlist patch tool (lib/eco_patch.py) |
+| eco/ | RTL, bench and specification patches of the two late changes |
+| designs/ | the sign-off command's design descriptions of the revisions |
 | scripts/ | own checks: floorplan and scan targets, clocks, scan-shift and reset simulations |
-| signoff/ | sign-off configuration, locked limits and pending items |
+| signoff/ | sign-off configurations of the base and both revisions, locked limits and pending items |
 | runs/ | run table and records |
 | tests/cases/ | bad inputs that each own check must reject |
 
@@ -75,7 +91,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the flow through placement with the constraint, floorplan and scan checks, sign-off's early run on the placed database, and the four-state reset and scan-shift simulations with their expected failures. `make place` builds through placement, `make gds` through the timing ECO (`make eco`) and the final database to the GDS, and `make views` writes the hand-off views. `make checks` runs the own checks on the final database: floorplan, utilization, SLVT and scan targets, clock latency and skew at SS, FF and TT into runs/clocks.txt, the scan-shift simulation through every chain and the four-state reset simulation. `make signoff` is the clean rebuild to GDS and views with the whole sign-off run and the own checks, and takes about 100 minutes at 8 threads. `make model` runs the protocol models (outside CI). `build/` should be a link to a scratch folder.
+It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the flow through placement with the constraint, floorplan and scan checks, sign-off's early run on the placed database, and the four-state reset and scan-shift simulations with their expected failures. `make place` builds through placement, `make gds` through the timing ECO (`make eco`) and the final database to the GDS, and `make views` writes the hand-off views. `make checks` runs the own checks on the final database: floorplan, utilization, SLVT and scan targets, clock latency and skew at SS, FF and TT into runs/clocks.txt, the scan-shift simulation through every chain and the four-state reset simulation. `make rev-bte_huge` and `make rev-bte_fair` build a revision from the base's final database: the patched RTL's synthesis, the proved netlist patch, the ECO, its GDS and views, and `make rev-bte_huge-checks` runs the own checks on it. `make signoff` is the clean rebuild of the base and both revisions to GDS and views with the whole sign-off run and the own checks on each; it has not run in one piece. `make model` runs the protocol models (outside CI). `build/` should be a link to a scratch folder.
 
 ## Tools
 
