@@ -46,7 +46,7 @@ The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes). The outline is
 | Scan chains | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | | |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | 100%, 99.6% |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| CI (`make ci` on a clean clone) | under 180 minutes | CI_RESULT | | |
+| CI (`make ci` on a clean clone) | under 180 minutes | passed in 18 minutes at 353cf8b | | |
 
 The base's figures are from its sign-off run and the own checks (runs/base_03.rst, runs/clocks.txt). The revisions' bench, coverage and mutant figures are from runs of the sign-off command's function checks on each patched RTL (runs/revisions.rst).
 
