@@ -383,6 +383,26 @@ foreach name [dict keys $eco_nets] {
     }
 }
 global_route -end_incremental -congestion_report_file $reports/${revision}_congestion.rpt
+
+# Routed incrementally, the touched nets left 227 markers in bte_fair and 1,026 in bte_huge that the router
+# did not clear, so every signal wire but the clock's is removed and the block is routed again from new
+# guides, as the base's timing ECO does.
+set clock_nets {}
+foreach name [dict keys $eco_nets] {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets $name 1
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] ne "CLOCK" || [dict exists $clock_nets [$net getName]]} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_connect
+pin_access
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/${revision}_congestion.rpt -verbose
 route_changes ${revision}_route
 save_stage 6_1_eco_route
 extract_stage 6_1_eco_route
