@@ -187,6 +187,15 @@ at the final stage come from extracted parasitics.
      - not read
      - 227
      - not read
+   * - ``bte_fair_02``
+     - e3a98ff with eco/bte_fair.patch
+     - ECO on base_03 routed from new guides, GDS, views and sign-off (revisions.rst)
+     - -37.8
+     - -193.6
+     - -3.3
+     - not read
+     - 0
+     - not read
 
 Records
 -------

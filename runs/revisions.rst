@@ -61,3 +61,27 @@ and the attempts that followed did not clear them. Neither revision has a final 
 views, own checks and sign-off runs have not run. The base's own timing ECO, which removes every signal wire
 and routes the block again from new guides, routed clean in each of its rounds, so that is the next thing to
 try for the revisions, at the cost of rerouting every signal net.
+
+bte_fair_02: routed from new guides, and signed off
+---------------------------------------------------
+
+The ECO stage then removed every signal wire but the clock's and routed the block again from new guides, as
+the base's timing ECO does (commit eafec7d). bte_fair routed with 0 markers: 16 cells added, 8 resized,
+0 moved, 1 removed, and every one of 51,681 signal nets routed again. The repair of the ECO's own paths took
+its setup from -62.3 to -37.8 ps and could go no further, since only the ECO's cells may change. The GDS
+and views were written, and ``signoff run signoff/bte_fair.toml -j 10`` gave SIGNOFF FAIL with 26 checks
+passed::
+
+    FAIL  slack        fail setup/func/SS: -0.03781 ns, u_tx.pkt_count[4]$_SDFFE_PN0P_/QN to
+                       u_rotator.g_put_slice[7].u_gate.u_icg/ENA; 28 of 23259 endpoints miss
+                       fail hold/func/FF: -0.003324 ns, u_tracker.pick_queue[1] to the completion ring's addr_in[5]
+    FAIL  clocks       fail slew/func/TT: 78.31 ps (at most 60); 58 of 11055 pins over
+    FAIL  electrical   fail slew/func/FF: 31 pins over; worst rob_wr_data[10]$_DFF_P_/SE 0.3476 ns
+    ERROR record       runs/signoff.csv has no row for bte_fair
+
+Equivalence of the layout with the patched RTL's synthesis, frozen (ports, pins, pin order, outline and the
+clock tree with its two new flops), LVS, DRC, RTL and gate simulation, coverage, mutants, IR drop and the
+goals (cells_added 16, cells_moved 0, get_share_pct 29.35, get_line_rate_pct 99.9) passed. The setup miss
+is the new fairness term on the transmit select's path into the rotator's clock-gate enables, which the
+ECO's repair may not rebuild, and the full reroute moved the base's own hold and slew misses. A run of
+``make rev-bte_huge`` with the same routing was started and had not finished when this record was written.

@@ -14,7 +14,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 |---|---|---|---|
 | `bte` | `base_03` (runs/base_03.rst) | RTL e3a98ff, flow 995db2f, the last ECO session and the final stages by hand | SIGNOFF FAIL: 25 checks passed, slack failed on one hold endpoint (0.14 ps), clocks and electrical open |
 | `bte_huge` | `bte_huge_01` (runs/revisions.rst) | `make rev-bte_huge` on base_03 with the ECO script of 8514958 | not built: the netlist patch (138 cells) is proved, but the ECO's route left 1,026 markers |
-| `bte_fair` | `bte_fair_01` (runs/revisions.rst) | `make rev-bte_fair` on base_03 with the ECO script of 8514958 | not built: the netlist patch (14 cells) is proved, but the ECO's route left 227 markers |
+| `bte_fair` | `bte_fair_02` (runs/revisions.rst) | `make rev-bte_fair` on base_03 with the ECO script of eafec7d | SIGNOFF FAIL: 26 checks passed; setup -37.8 ps at SS, hold -3.3 ps at FF, clock-pin and scan_en slew as the base |
 
 The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes). The outline is the one fixed at the first freeze, and the transfer-ID change after it kept it.
 
@@ -22,24 +22,24 @@ The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes). The outline is
 
 | Target | Specification | `bte` (base_03) | `bte_huge` | `bte_fair` |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | not run (no layout) | not run (no layout) |
-| Setup at SS, `func` | 941.176 ps period met | +7.8 ps | not routed | not routed |
-| Setup at TT and FF, `func`; SS in `shift` | met | +141.3 ps, +197.5 ps; +485.6 ps | not routed | not routed |
-| Hold at SS, TT, FF, `func` | met | +15.4, +13.3, -0.14 ps (1 endpoint) | not routed | not routed |
-| Hold at SS, TT, FF, `shift` | met | +15.4, +12.6, -0.14 ps | not routed | not routed |
-| Clock-pin slew at TT | at most 60 ps | 76.7 ps, 57 of 11,053 pins over | | |
-| Slew | Liberty's 320 ps | 19 pins at FF up to 336 ps (scan_en leaves) | | |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | not run (no layout) | SIGNOFF FAIL |
+| Setup at SS, `func` | 941.176 ps period met | +7.8 ps | not routed | -37.8 ps, 28 endpoints |
+| Setup at FF, `func`; SS in `shift` | met | +197.5 ps; +485.6 ps | not routed | +202.7 ps; +516.5 ps |
+| Hold at SS, TT, FF, `func` | met | +15.4, +13.3, -0.14 ps (1 endpoint) | not routed | +12.6 at SS, -3.3 ps at FF (1 endpoint) |
+| Hold at SS, TT, FF, `shift` | met | +15.4, +12.6, -0.14 ps | not routed | +12.6 at SS, -3.3 ps at FF |
+| Clock-pin slew at TT | at most 60 ps | 76.7 ps, 57 of 11,053 pins over | | 78.3 ps, 58 pins over |
+| Slew | Liberty's 320 ps | 19 pins at FF up to 336 ps (scan_en leaves) | | 14 pins at SS, 31 at FF, up to 348 ps |
 | Port registers about the mean clock arrival | within 47.1 ps | met (sign-off clocks check) | | |
 | core_clk latency and skew, SS and FF (own check) | reported | mean 464.9 ps, skew 146.0 ps; mean 285.8 ps, skew 85.0 ps | | |
-| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | | |
-| Power | reported | 142.1 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.9 mW | | |
+| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | | 2.10% |
+| Power | reported | 142.1 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.9 mW | | 142.4 mW |
 | DRC, LVS | clean | clean (33,591 markers in rules that stock blocks break too) | | |
-| Global-route overflow, router markers | none | 0, 0 | 1,026 markers | 227 markers |
+| Global-route overflow, router markers | none | 0, 0 | 1,026 markers (incremental route) | 0 markers |
 | Line rate, 256-byte puts at 48 cycles of read latency | at least 99 | 99.97 | 99.97 (bench) | 99.97 (bench) |
 | Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 (bench) | 100 (bench) |
 | Put latency | at most 8 cycles | 7 | 7 (bench) | 7 (bench) |
 | Gets behind a saturating put stream | at least one cycle in four | | | 29.35% of tx cycles, at most 3 puts in a row (bench) |
-| Cells added, moved by the ECO | at most 150, 400 | | 138 in the proved netlist patch; not routed | 14 in the proved netlist patch; not routed |
+| Cells added, moved by the ECO | at most 150, 400 | | 138 in the proved netlist patch; not routed | 16 added, 8 resized, 0 moved, 1 removed; equivalence and frozen pass |
 | Die area | at most 37,331 um2 | 37,330.0 | same outline | same outline |
 | Utilization over the L | 46% at the start | 46.1% synthesized; 55.1% final | | |
 | SLVT share | at most 35% | 0.9% | | |
@@ -64,7 +64,7 @@ Open, each with its row in signoff/pending or its record:
 - 19 scan_en leaves are over the 320 ps slew limit at FF.
 - The core_clk spread was narrowed in the middle (90% of registers within 64 ps instead of 72) but not at the ends (146.0 ps end to end at SS, from 131.2).
 - The density about the late changes' logic is above the block's mean (46.1% and 55.4% against 41.4%); the padding does not spread it.
-- Neither revision is built: the physical ECO's incremental detailed route does not converge on base_03 (227 and 1,026 markers), after it first stopped on a pin without access point that the ECO had not touched. Their sign-off, views and own checks have not run.
+- bte_huge has no routed layout: its incremental route left 1,026 markers, and its run with the full reroute that built bte_fair had not finished at this commit. bte_fair is built and signed off with SIGNOFF FAIL: setup -37.8 ps at SS on the new fairness term's path into the rotator's clock-gate enables, hold -3.3 ps at FF, and the base's clock-pin and scan_en slew misses. Its own checks (scan shift with the new flops, reset simulation) have not run.
 - `make signoff` has not run in one piece from a clean checkout; base_03's last ECO session and its final stages ran by hand.
 - The model self-test `model_tracker_no_start_wait` no longer finds its planted fault, since with the skipped write-back the count queue never fills (doc/models.rst).
 
