@@ -79,6 +79,8 @@ passed::
     FAIL  electrical   fail slew/func/FF: 31 pins over; worst rob_wr_data[10]$_DFF_P_/SE 0.3476 ns
     ERROR record       runs/signoff.csv has no row for bte_fair
 
+A run of its bench, power and slack checks with ``--record`` then wrote bte_fair's rows into runs/signoff.csv.
+
 Equivalence of the layout with the patched RTL's synthesis, frozen (ports, pins, pin order, outline and the
 clock tree with its two new flops), LVS, DRC, RTL and gate simulation, coverage, mutants, IR drop and the
 goals (cells_added 16, cells_moved 0, get_share_pct 29.35, get_line_rate_pct 99.9) passed. The setup miss
