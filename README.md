@@ -8,7 +8,7 @@ The picture shows the routed base `base_03`: the reorder buffer's eight register
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it, each rebuilt to GDS with its hand-off views (doc/integration.rst). **The design is not signed off.** The sign-off command gives SIGNOFF FAIL on the base, with the misses listed below, and `make signoff` has not run in one piece from a clean checkout. The figures come from these runs:
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. The base and `bte_fair` are rebuilt to GDS with their hand-off views (doc/integration.rst); `bte_huge` has a proved netlist patch but no routed layout yet. **The design is not signed off.** The sign-off command gives SIGNOFF FAIL on the base, with the misses listed below, and `make signoff` has not run in one piece from a clean checkout. The figures come from these runs:
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
