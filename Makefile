@@ -110,10 +110,12 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 	$(call run_stage,5_2_route.odb,openroad,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/detail_route.tcl,$(ROUTE_KEY))
 	@grep -E "^5_2_route: " $(BUILD)/logs/5_2_route.odb.log
 
-# Timing ECO on the routed database, with extracted parasitics
+# Timing ECO on the routed database, with extracted parasitics. It fails when misses remain after its last
+# round, unless ECO_KEEP_MISSES=1, which keeps the database and lists them in reports/5_3_eco_missed.txt.
+ECO_KEEP_MISSES ?= 0
 eco: $(ECO_STAMP)
 $(ECO_STAMP): $(ROUTE_STAMP)
-	$(call run_stage,5_3_eco.odb,openroad,flow/lib/eco_rounds.sh,$(ECO_KEY))
+	$(call run_stage,5_3_eco.odb,openroad,ECO_KEEP_MISSES=$(ECO_KEEP_MISSES) flow/lib/eco_rounds.sh,$(ECO_KEY))
 	@grep -E "^(5_3_(round_[0-9]|eco)|timing_check)|FLW-0061" $(BUILD)/logs/5_3_eco.odb.log
 
 final: $(FINAL_STAMP)
@@ -220,20 +222,30 @@ include flow/views.mk
 include flow/eco.mk
 
 # Sign-off: a clean rebuild of the base and of each ECO revision to GDS and the hand-off views, then the
-# sign-off command and the own checks on each. Every part runs, and the target fails if any part failed. A
+# sign-off command and the own checks on each. The base's timing ECO keeps its database when misses remain
+# after its last round, so that sign-off judges them, and the target then fails. Once the base is built, the
+# revisions are built and signed off side by side with the base's sign-off, each at REVISION_THREADS threads
+# with its log in the base's logs folder. Every part runs, and the target fails if any part failed. A
 # revision whose build failed skips its own checks, which would only start the build again.
+REVISION_THREADS ?= 4
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) --no-print-directory clean clean-revisions
-	$(MAKE) --no-print-directory gds views
-	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory gds views ECO_KEEP_MISSES=1
+	@status=0; pids=""; \
+	if [ -f $(BUILD)/reports/5_3_eco_missed.txt ]; then cat $(BUILD)/reports/5_3_eco_missed.txt; status=1; fi; \
 	for revision in $(REVISIONS); do \
-		built=1; \
-		$(MAKE) --no-print-directory rev-$$revision || { built=0; status=1; }; \
-		$(SIGNOFF) run signoff/$$revision.toml -j $(NUM_THREADS) || status=1; \
-		if [ $$built = 1 ]; then $(MAKE) --no-print-directory rev-$$revision-checks || status=1; fi; \
+		{ built=1; result=0; \
+		  $(MAKE) --no-print-directory rev-$$revision NUM_THREADS=$(REVISION_THREADS) || { built=0; result=1; }; \
+		  $(SIGNOFF) run signoff/$$revision.toml -j $(REVISION_THREADS) $(SIGNOFF_FLAGS) || result=1; \
+		  if [ $$built = 1 ]; then $(MAKE) --no-print-directory rev-$$revision-checks NUM_THREADS=$(REVISION_THREADS) || result=1; fi; \
+		  exit $$result; } > $(BUILD)/logs/signoff_$$revision.log 2>&1 & \
+		pids="$$pids $$!"; \
 	done; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for revision in $(REVISIONS); do echo "== $$revision"; cat $(BUILD)/logs/signoff_$$revision.log; done; \
 	exit $$status
 
 # CI: synthesis through placement, the constraint, floorplan and scan checks, and the time it took

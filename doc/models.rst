@@ -1,7 +1,7 @@
 Block transfer engine: protocol models
 ======================================
 
-The tracker's rules decide whether a transfer's bytes are counted once, against the right transfer, and whether its completion leaves in posting order. We check them in two Murphi models before the tracker's RTL is written. ``model/bte_messages.m`` follows the messages of whole transfers from post to completion, with the network free to reorder acknowledgments and a core reset free to strike at any point. ``model/bte_tracker.m`` follows the tracker's count pipeline one ``core_clk`` cycle at a time, with the count RAM, the initial-count queue, the forward register and the write-port arbitration. Both are checked with rumur (Debian package ``rumur``, 2025.02.02), whose generated C is built with ``cc -std=c11 -O2 -mcx16`` and run on two threads.
+The tracker's rules decide whether a transfer's bytes are counted once, against the right transfer, and whether its completion leaves in posting order. We check them in two Murphi models before the tracker's RTL is written. ``model/bte_messages.m`` follows the messages of whole transfers from post to completion, with the network free to reorder acknowledgments and a core reset free to strike at any point. ``model/bte_tracker.m`` follows the tracker's count pipeline one ``core_clk`` cycle at a time, with the count RAM, the initial-count queue, the forward register and the write-port arbitration. Both are checked with rumur (Debian package ``rumur``, 2025.02.02), whose generated C is built with ``cc -std=c11 -O2 -mcx16`` and run on four threads.
 
 ``make model`` runs both models and fails on any error, on a cover that is never hit and on a run longer than five minutes. ``make model-selftest`` applies each broken case in tests/cases/ (``model_*.patch``) to a copy of its model and requires the check to fail with the message that the case names. The self-test runs on one thread, so that the first violation found is the same in every run. Neither target is part of CI.
 
@@ -47,11 +47,11 @@ One rule firing is one cycle. In each cycle the environment offers one input (no
    * - Update
      - Drops the acknowledgment if its generation is old or its ID is not in flight. Otherwise takes the count from the forward register if it holds this ID, else from the initial-count queue if the ID's count still waits there, else from the RAM. Subtracts and tests for zero. A positive result is written back, unless the acknowledgment accepted in the same cycle is a current one of the same ID, and goes to the forward register in either case. A zero or negative result writes nothing, completes the transfer and frees the ID at the end of the cycle.
 
-The write port takes the update stage's write-back. In any other cycle, a skipped write-back included, it takes the oldest waiting initial count. ``ack_ready`` is low while the queue holds at least its nearly-full level. The model has three IDs, five transfers (so IDs are reused and a start can find none free), a queue of two entries with the nearly-full level at one, and transfers of three bytes. The environment picks each transfer's kind at start: whole (packets of 2 and 1 bytes), stopped (a 2-byte packet and a withheld byte), over-count (its second packet acknowledged with 2 bytes) or empty (length 0, a withheld acknowledgment of 0 bytes). A network acknowledgment can arrive in the cycle after its transfer starts, and a withheld one too. The RAM word of a free ID, and the read data of a read made in the same cycle as a write to its address, are undefined, and the model fails on any use of an undefined value.
+The write port takes the update stage's write-back. In any other cycle, a skipped write-back included, it takes the oldest waiting initial count. ``ack_ready`` is low while the queue holds at least its nearly-full level. The model has four IDs, five transfers (so IDs are reused and a start can find none free), a queue of two entries with the nearly-full level at one, and transfers of three bytes. A start needs a queue entry that is free at the start of the cycle, as in the design, whose push picks a free entry from the valid bits before that cycle's write or forward removes one. The environment picks each transfer's kind at start: whole (packets of 2 and 1 bytes), stopped (a 2-byte packet and a withheld byte), over-count (its second packet acknowledged with 2 bytes) or empty (length 0, a withheld acknowledgment of 0 bytes). A network acknowledgment can arrive in the cycle after its transfer starts, and a withheld one too. The RAM word of a free ID, and the read data of a read made in the same cycle as a write to its address, are undefined, and the model fails on any use of an undefined value.
 
 It checks that every update stage sees the transfer's latest count (data), that the RAM or the queue holds a live transfer's count except for one cycle after a skipped write-back, when the forward register holds it, and that no initial count is dropped on a full queue (no write lost), that the offered ID is never in flight and no start takes a live ID (ownership), that the write port never takes two writes, that no transfer completes with bytes outstanding and no acknowledgment is applied to a free ID, and that from every state a run exists in which every transfer completes and the queue drains (deadlock, a rumur liveness property).
 
-It leaves out the generation's value (an old acknowledgment is a flag), the status flags, the completion ring and the ID's owner record, the 128 IDs and the planned queue of 4 with its nearly-full level at 3, and counts above 3 bytes. The model frees an ID at the end of the update stage's cycle, while the design clears the in-flight bit a cycle later from the completion record, so the model offers a freed ID one cycle sooner than the design does. With four IDs the liveness proof ran past five minutes after the allocation register was added, so the model was cut to three.
+It leaves out the generation's value (an old acknowledgment is a flag), the status flags, the completion ring and the ID's owner record, the 128 IDs and the planned queue of 4 with its nearly-full level at 3, and counts above 3 bytes. The model frees an ID at the end of the update stage's cycle, while the design clears the in-flight bit a cycle later from the completion record, so the model offers a freed ID one cycle sooner than the design does. Four IDs is the smallest number at which a full queue meets a start. Two IDs have their counts in the queue, a third keeps the port busy with its write-back in the cycle the queue fills, and the start needs a fourth that is free. At three IDs the model never reaches a full queue with a free ID, and without rule 12 it checked clean. At four IDs the run takes about four minutes on four threads, so ``make model`` runs on four.
 
 Decisions
 ---------
@@ -99,7 +99,7 @@ Each rule below had to be decided to write the models, and the specification mus
      - The in-flight and generation tests are made in the update stage, one cycle after acceptance, so an acknowledgment right behind the one that completes its ID is dropped.
      - CE-T3
    * - 12
-     - ``start_ready`` is low while the initial-count queue is full, and a start then waits. The ``ack_ready`` hold alone cannot keep the queue from overflowing, because a withheld acknowledgment enters during the hold and takes the write slot.
+     - ``start_ready`` is low while the initial-count queue is full, and a start then waits. The ``ack_ready`` hold alone cannot keep the queue from overflowing, because the acknowledgment accepted just before the hold still writes back in its first cycle, and a withheld acknowledgment enters during the hold and takes the write slot. A start needs an entry that is free at the start of its cycle, so a count written to the RAM in that cycle does not make room for it.
      - CE-T2
    * - 13
      - A free write slot is any cycle without a write-back, not only the cycle of an acknowledgment that reaches zero. With zero-only slots the queue can wait forever.
@@ -130,11 +130,11 @@ Measured with ``model/check.sh`` as ``make model`` calls it, with the thread cou
 ================ ========== ============ ======= ======== ======
 Model            States     Rules fired  Threads Run time Result
 ================ ========== ============ ======= ======== ======
-``bte_messages`` 4,679,990  24,977,864   1       248 s    pass
-``bte_tracker``  117,312    927,370      2       17 s     pass
+``bte_messages`` 4,679,990  24,977,864   4       58 s     pass
+``bte_tracker``  1,355,385  13,302,023   4       233 s    pass
 ================ ========== ============ ======= ======== ======
 
-Compiling each verifier takes about 4 s more. The message model runs close to the five-minute limit on one thread, so ``make model`` gives it two. Every cover in both models was hit, among them an old acknowledgment dropped while its ID was live again, an ID reused while its last completion still waited in the ring, ID 0 taken again with a higher ID free, a start on an ID above a free one (the search runs a cycle behind), a skipped write-back whose slot took an initial count, a completion written behind an earlier transfer of its queue, an acknowledgment read in the cycle its initial count was written, and a cycle in which the queue lost one entry to the forward and wrote another.
+Compiling each verifier takes about 4 s more. The tracker model uses most of the five-minute limit even on four threads. Every cover in both models was hit, among them an old acknowledgment dropped while its ID was live again, an ID reused while its last completion still waited in the ring, ID 0 taken again with a higher ID free, a start on an ID above a free one (the search runs a cycle behind), a skipped write-back whose slot took an initial count, a start held back by a full queue while an ID was offered, a completion written behind an earlier transfer of its queue, an acknowledgment read in the cycle its initial count was written, and a cycle in which the queue lost one entry to the forward and wrote another.
 
 Counterexamples and bench cases
 -------------------------------
@@ -154,20 +154,21 @@ Cycle  Stimulus and expected behaviour
 
 A second form needs no withheld acknowledgment. Hold ID 7's count in the queue behind a port kept busy, accept in cycle c-1 an acknowledgment that brings another ID to zero, so that the port is free in cycle c, and accept ID 7's first acknowledgment (64 of 128) in cycle c. The queue writes ID 7 in cycle c, and in cycle c+1 the update stage must take 128 from the forward.
 
-**CE-T2, initial-count queue overflow.** Without rule 12 the model fails with ``initial count lost on a full queue`` (case ``model_tracker_no_start_wait``). The model's run starts transfers of 3 bytes on IDs 0 to 3 in cycles 0, 2, 3 and 4, accepts ID 0's first acknowledgment in cycle 2 and withheld acknowledgments of IDs 0 and 1 in cycles 3 and 4, and loses the start on ID 0 again in cycle 5. At the design's sizes (4 entries, ``ack_ready`` low from 3) the bench case is:
+**CE-T2, initial-count queue overflow.** Without rule 12 the model fails with ``initial count lost on a full queue`` (case ``model_tracker_no_start_wait``). The model's run starts a stopped transfer on ID 0 in cycle 0 and accepts its withheld byte in cycle 1, while ID 1 starts and the free port writes ID 0's count. In cycle 2 the update stage writes back ID 0's new count and ID 2 starts, so the queue holds IDs 1 and 2. In cycle 3 the start on ID 3 finds the queue full and its count is lost, although the port is free and writes ID 1's count in that cycle. At the design's sizes (4 entries, ``ack_ready`` low from 3) the acknowledgments must alternate between two IDs, because a write-back is skipped when the next acknowledgment is of the same ID. The bench case is:
 
 ====== ================================================================================
 Cycle  Stimulus and expected behaviour
 ====== ================================================================================
-setup  Transfers on IDs 10, 11 and 12 run with 256 bytes each, counts in the RAM. The queue is empty.
-0 to 2 Starts on IDs 20, 21 and 22. Network acknowledgments {10, 64} in cycles 0, 1 and 2, so the port is busy in cycles 1, 2 and 3 and the queue holds 3 entries after cycle 2.
-3      ``ack_ready`` is low. Withheld acknowledgment {11, 64}. Start on ID 23, so the queue is full.
-4      Withheld acknowledgment {12, 64}. The port is busy with ID 11. ``start_ready`` must be low, so the start on ID 24 waits. Without rule 12 its count would be lost here.
-5      Port busy with ID 12. ``start_ready`` stays low.
-6      The port is free and writes ID 20's count. ID 24 starts in cycle 7.
+setup  Transfers on IDs 10 and 11 run with 256 bytes each, counts in the RAM. The queue is empty and the update stage idle.
+0      Start on ID 20. Network acknowledgment {10, 64}.
+1      Start on ID 21. Network acknowledgment {11, 64}. Port busy with ID 10 (192).
+2      Start on ID 22. Network acknowledgment {10, 64}. Port busy with ID 11 (192), and the queue holds 3 entries after this cycle.
+3      ``ack_ready`` is low. Start on ID 23. Port busy with ID 10 (128), so the queue is full after this cycle.
+4      ``start_ready`` must be low, so the start on ID 24 waits. The port is free and writes ID 20's count. Without rule 12 the start would find no free entry and its count would be lost here.
+5      ID 24 starts.
 ====== ================================================================================
 
-Every count must then finish at its right value, checked by acknowledging each transfer to zero. With write-backs of back-to-back acknowledgments of one transfer skipped, the bench's form of this case still holds ``ack_ready`` low but no longer fills the queue.
+Every count must then finish at its right value, checked by acknowledging each transfer to zero. The bench's ``model_cases`` run still drives the earlier form of this case, which holds ``ack_ready`` low but no longer fills the queue now that write-backs of back-to-back acknowledgments of one transfer are skipped. The form above is not yet in the bench.
 
 **CE-T3, acknowledgment right behind a completion.** With the in-flight test at acceptance the model fails with ``acknowledgment applied to a free ID`` (case ``model_tracker_inflight_at_accept``). Bench case: ID 9 runs with 64 bytes left. In cycle 0 accept {9, current generation, 64}. In cycle 1 the update stage completes ID 9, and a second {9, current generation, 64} is accepted. In cycle 2 it must be dropped, ``STRAY_ACKS`` rises by one, and no second completion, write or over-count appears.
 
@@ -267,4 +268,4 @@ Broken cases
      - Completion leaves its ID in flight
      - ``a posted transfer can always make progress``
 
-Thirteen fail as expected. ``model_tracker_no_start_wait`` checks clean, because at three IDs a full queue of two counts and a write-back already hold every ID, so no start is left to overflow it. At four IDs the broken model found no violation within five minutes. The start wait stays in the design (``start_ready`` is low while the queue is full), but since write-backs of back-to-back acknowledgments are skipped this model no longer reaches a full queue. The bench's write-back stream case fills it for one cycle, with no start waiting then, so the rule is no longer shown to be needed and the case stays listed as a miss. The last one is a check of the deadlock property itself and has no bench case.
+All fourteen fail as expected on one thread. ``model_tracker_no_start_wait`` fails after 1,885 states. ``model_tracker_zero_slot_only`` takes longest (142,092 states, 43 s), because a liveness failure is found only once the whole state space is stored, and the others fail within 35,000 states and 1 s. ``model_messages_id_never_freed`` is a check of the deadlock property itself and has no bench case.

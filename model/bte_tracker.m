@@ -1,7 +1,7 @@
 -- bte_tracker count update pipeline, one rule firing per core_clk cycle
 
 const
-  IDS: 3;
+  IDS: 4;
   DEPTH: 2;
   NEARLY_FULL: DEPTH - 1;
   TRANSFERS: 5;
@@ -255,9 +255,13 @@ ruleset input: input_t; id: id_t; k: packet_t; start: boolean; kind: kind_t do
     cover input = Network & !ack_ready "acknowledgment held for a waiting initial count";
 
     -- transfer start
+    cover !start & id_free & started < TRANSFERS & occupancy = DEPTH "start held by a full queue";
     if start then
       new_id := next_id;
       assert !ghost[new_id].live "ID reused while live";
+      -- The start takes a queue entry that is free at the start of the cycle,
+      -- as the design's push does, so an entry leaving now cannot make room.
+      assert occupancy < DEPTH "initial count lost on a full queue";
       cover exists i: id_t do i < new_id & !in_flight[i] end "start on an ID above a free one";
       cover started > 0 & new_id = 0 "ID 0 taken again";
     endif;
@@ -330,7 +334,6 @@ ruleset input: input_t; id: id_t; k: packet_t; start: boolean; kind: kind_t do
     endif;
 
     if start then
-      assert occupancy < DEPTH "initial count lost on a full queue";
       initial[occupancy].id := new_id;
       initial[occupancy].count := length_of(kind);
       occupancy := occupancy + 1;

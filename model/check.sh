@@ -5,7 +5,7 @@ set -u
 mode=$1
 input=$2
 build=$3
-threads=${MODEL_THREADS:-2}
+threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIMEOUT:-300}
 cc=${CC:-cc}
 

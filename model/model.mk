@@ -1,7 +1,7 @@
 # Murphi protocol models, run outside CI
 
 MODEL_BUILD ?= build/model
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 MODEL_CASES := $(sort $(wildcard tests/cases/model_*.patch))
 

@@ -39,11 +39,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # registers of a generated clock, which left ctrl_clk 360 ps behind core_clk. The divided clock is therefore
 # removed while the tree is built, so that the ctrl_clk registers count as core_clk sinks behind the divider
 # gate; the SDC defines it again afterwards.
+# Dummy loads are left out: the tree builder hung them on leaves for balance, and the leaf split below,
+# which takes registers only, then passed over a tracker entry leaf of 15 registers at 76.7 ps (base_03).
 delete_generated_clock [get_clocks ctrl_clk]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -repair_clock_nets -apply_ndr none
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Register clock pins on a net, and the leaf nets among clock nets
 proc leaf_registers {net} {
@@ -71,6 +73,44 @@ proc buffered_leaves {} {
     }
     return $leaves
 }
+
+# registers on branch nets
+# A branch net that drives leaf buffers also reached registers of its own across up to 45 um, whose clock
+# pins saw up to 77 ps of slew at TT (the splitter's context branches). Those registers get a leaf buffer of
+# their own at their centre, which the split below then divides like any other leaf.
+set isolated 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
+            lappend registers $iterm
+        } else {
+            incr others
+        }
+    }
+    if {![llength $registers] || !$others} continue
+    set buffer [odb::dbInst_create [ord::get_db_block] [[$driver getInst] getMaster] clkbuf_regs_$isolated]
+    set leaf [odb::dbNet_create [ord::get_db_block] clknet_regs_$isolated]
+    $leaf setSigType CLOCK
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $registers { lindex [inst_center [$iterm getInst]] 0 }]] / [llength $registers])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $registers { lindex [inst_center [$iterm getInst]] 1 }]] / [llength $registers])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr isolated
+}
+utl::info FLW 86 "$isolated branch nets' registers put behind leaf buffers of their own"
 
 # leaf split
 # Gated branches came with leaves of up to 19 registers whatever the cluster size, and their clock pins saw
@@ -110,6 +150,32 @@ while {[llength $pending]} {
     incr index
 }
 utl::info FLW 38 "$index clock leaves split"
+
+# leaf buffers among their registers
+# The tree builder left some leaf buffers up to 70 um from their registers (the tracker's accept_clk
+# leaves, 66 ps of clock-pin slew at TT before routing). Such a buffer moves to the centre of its
+# registers, so that the long wire is on its input, where the slew is not limited.
+set moved 0
+foreach net [buffered_leaves] {
+    set driver [[net_driver $net] getInst]
+    lassign [inst_center $driver] driver_x driver_y
+    set xs {}
+    set ys {}
+    set reach 0
+    foreach iterm [leaf_registers $net] {
+        lassign [inst_center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$reach <= [um $clock_leaf_reach]} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    incr moved
+}
+utl::info FLW 87 "$moved leaf buffers moved among their registers"
 
 # A leaf behind a delay buffer of its own, placed among its registers
 proc delay_leaf {leaf name} {
@@ -379,7 +445,6 @@ foreach inst [macro_instances] {
     incr index
 }
 utl::info FLW 33 "$index SRAM clock buffers on the register tree"
-
 
 # timing after the tree
 # The SDC is read again with propagated clocks, so that the port budgets count from the built tree.

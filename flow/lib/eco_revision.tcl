@@ -411,7 +411,8 @@ report_corner_timing ${revision}_routed
 # repair of the new paths
 # Setup and hold are judged, in the base's timing ECO margins, only through the pins that the edits
 # connected (a new flop's clock and scan enable aside) and the drivers of their nets. Every other cell and
-# net is dont_touch, so the repair stays on the ECO's paths.
+# net is dont_touch, so the repair stays on the ECO's paths, except for the design-rule repair of the base's
+# nets and the resizing of base cells on the change's failing paths below.
 set eco_pins {}
 set eco_insts {}
 set eco_signal_nets {}
@@ -441,47 +442,87 @@ set setup_before [worst_eco_slack $eco_pins slack_max]
 set hold_before [worst_eco_slack $eco_pins slack_min]
 puts [format "%s paths: setup %.1f ps, hold %.1f ps" $revision $setup_before $hold_before]
 set repaired {}
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
-    set masters {}
-    set held {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-        if {![dict exists $eco_insts [$inst getName]] && ![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend held $inst
-        }
+set masters {}
+set held {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {![dict exists $eco_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
     }
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net isDoNotTouch]} continue
-        if {![dict exists $eco_signal_nets [$net getName]]} {
-            $net setDoNotTouch 1
-            lappend held $net
-        }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    if {![dict exists $eco_signal_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
     }
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    # The resizer's buffering and unbuffering moves read global routes, which a routed database gives it
-    # only in part (RSZ-0074, or a crash in getPinGridPositions), so setup is repaired by sizing alone.
-    if {$setup_before < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap"
-    }
-    if {$hold_before < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-    }
-    foreach object $held {
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+# Every signal net was routed again, and in bte_fair 14 pins of base nets came out over the slew limit
+# at SS and 31 at FF (up to 348 ps). The base's nets are therefore repaired too, by buffers alone and
+# without margin, so that the added cells stay few.
+foreach object $held {
+    if {[string match *dbNet* $object]} {
         $object setDoNotTouch 0
     }
-
-    set unchanged {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            dict set unchanged $name 1
-        } else {
-            lappend repaired $inst
+}
+repair_design
+foreach object $held {
+    if {[string match *dbNet* $object]} {
+        $object setDoNotTouch 1
+    }
+}
+# The resizer's buffering and unbuffering moves read global routes, which a routed database gives it
+# only in part (RSZ-0074, or a crash in getPinGridPositions), so setup is repaired by sizing alone.
+if {$setup_before < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap"
+}
+# The change's paths run on through base cells, and in bte_fair its new gate sat on a path of the base
+# whose placement buffers (BUFx2 into 23 fF) left 37.8 ps of setup missing at SS. The cells of the paths
+# that still fail through the change's pins may then change threshold or size in place, but not buffer.
+if {$setup_before < $eco_setup_margin && [worst_eco_slack $eco_pins slack_max] < $eco_setup_margin} {
+    set path_insts {}
+    foreach path [find_timing_paths -through $eco_pins -path_delay max -slack_max $eco_setup_margin \
+            -group_path_count 200 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} continue
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+            if {[string match ICG* [[$inst getMaster] getName]] || [dict exists $eco_insts [$inst getName]]} continue
+            dict set path_insts [$inst getName] $inst
         }
     }
-    puts "$revision repair: [llength $repaired] cells new or resized"
+    dict for {name inst} $path_insts {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                $net setDoNotTouch 0
+            }
+        }
+    }
+    utl::info FLW 85 "[dict size $path_insts] base cells on the change's failing paths may be resized"
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap,sizeup"
 }
+if {$hold_before < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        dict set unchanged $name 1
+    } else {
+        lappend repaired $inst
+    }
+}
+puts "$revision repair: [llength $repaired] cells new or resized"
 if {[llength $repaired]} {
     # The global router learns of a changed net only through its pins' callbacks, so once the incremental
     # session is open every pin of such a net is taken off and put back.

@@ -9,6 +9,7 @@ run() {
 rounds=$(sed -n 's/^set eco_rounds //p' "$FLOW_DIR/$DESIGN/setup.tcl")
 test -n "$rounds"
 
+rm -f "$BUILD/reports/5_3_eco_missed.txt"
 STAGE=5_2_route run "$FLOW_DIR/lib/extract.tcl"
 for round in $(seq 1 "$rounds"); do
     ECO_ROUND=$round ECO_MODE=func run "$FLOW_DIR/lib/timing_eco.tcl"
@@ -35,4 +36,10 @@ for round in $(seq 1 "$rounds"); do
     fi
 done
 echo "5_3_eco: timing still missed after $rounds rounds" >&2
+if [ "${ECO_KEEP_MISSES:-0}" = 1 ]; then
+    { echo "5_3_eco: timing still missed after $rounds rounds; the database is kept for sign-off to judge"
+      grep -h -E "^timing_check" "$BUILD"/logs/5_3_check_*.log; } > "$BUILD/reports/5_3_eco_missed.txt"
+    cat "$BUILD/reports/5_3_eco_missed.txt"
+    exit 0
+fi
 exit 1

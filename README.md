@@ -66,7 +66,7 @@ Open, each with its row in signoff/pending or its record:
 - The density about the late changes' logic is above the block's mean (46.1% and 55.4% against 41.4%); the padding does not spread it.
 - bte_huge has no routed layout: its incremental route left 1,026 markers, and its run with the full reroute that built bte_fair had not finished at this commit. bte_fair is built and signed off with SIGNOFF FAIL: setup -37.8 ps at SS on the new fairness term's path into the rotator's clock-gate enables, hold -3.3 ps at FF, and the base's clock-pin and scan_en slew misses. Its own checks (scan shift with the new flops, reset simulation) have not run.
 - `make signoff` has not run in one piece from a clean checkout; base_03's last ECO session and its final stages ran by hand.
-- The model self-test `model_tracker_no_start_wait` no longer finds its planted fault, since with the skipped write-back the count queue never fills (doc/models.rst).
+- The count-queue overflow case CE-T2 (doc/models.rst) is found again by the four-ID tracker model, but the testbench still drives its earlier form, which no longer fills the queue.
 
 ## Layout of the repository
 
