@@ -168,7 +168,11 @@ setup  Transfers on IDs 10 and 11 run with 256 bytes each, counts in the RAM. Th
 5      ID 24 starts.
 ====== ================================================================================
 
-Every count must then finish at its right value, checked by acknowledging each transfer to zero. The bench's ``model_cases`` run still drives the earlier form of this case, which holds ``ack_ready`` low but no longer fills the queue now that write-backs of back-to-back acknowledgments of one transfer are skipped. The form above is not yet in the bench.
+Every count must then finish at its right value, checked by acknowledging each transfer to zero.
+
+This form cannot be driven through the block's ports, and the bench has no case that brings a start to a full queue. The five starts of cycles 0 to 4 need five loaded splitter contexts. There are four, and they start in rotation, so the start of cycle 4 would come from the context that started ID 20 in cycle 0, which sends that get's request only in cycle 4. Cycles 0 to 3 alone do occur, in the write-back stream case below, whose gets start back to back on IDs 5, 6, 7 and 2 behind alternating acknowledgments of IDs 60 and 61 and fill the queue for one cycle with no start waiting. We found no other route. The descriptor queues load a context at most every second cycle, so two starts fall in consecutive cycles only when a hold releases two waiting contexts. With network acknowledgments alone, the fourth count enters only through two such starts behind an unbroken run of write-backs. Apart from a full queue, which is the state sought, the only hold is an exhausted ID pool. Each ID it gets back costs an acknowledgment that writes nothing, and the queue gives up a count in that cycle. Withheld acknowledgments are taken while ``ack_ready`` is low and were not ruled out as a way in.
+
+A simulation with a monitor on the tracker's ``queue_full``, ``start_valid`` and ``id_valid``, which the bench itself may not reach, saw the queue full in one cycle over all twelve bench runs, with no start waiting. 240 random rounds of alternating 4 KB write-back streams mixed with one-line gets, empty descriptors and puts stopped by an invalid page never filled it. With the ``!queue_full`` term removed from ``start_ready``, all twelve bench runs still pass. Rule 12 therefore rests on the tracker model alone at present. The earlier form of the case stays in ``model_cases`` as a stress case of starts, withheld bytes and write-backs together.
 
 **CE-T3, acknowledgment right behind a completion.** With the in-flight test at acceptance the model fails with ``acknowledgment applied to a free ID`` (case ``model_tracker_inflight_at_accept``). Bench case: ID 9 runs with 64 bytes left. In cycle 0 accept {9, current generation, 64}. In cycle 1 the update stage completes ID 9, and a second {9, current generation, 64} is accepted. In cycle 2 it must be dropped, ``STRAY_ACKS`` rises by one, and no second completion, write or over-count appears.
 

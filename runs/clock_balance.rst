@@ -102,3 +102,37 @@ its parent lengthens its input wire, so the leaves start from a slower edge. Tha
 the run was stopped in its second round, and the four changes went back out of the flow together. The
 worst setup path is the same in both bases (``ack_data`` into the count RAM, which is clocked 26 to 43 ps
 before the registers that it is timed against).
+
+Dummy loads, branch registers and far leaf buffers: base_05
+------------------------------------------------------------
+
+The clock pins over 60 ps in base_03 sit on three kinds of net, read from its final database at TT with
+its extracted parasitics:
+
+================================================ ========== ======= ============ ==========================
+Net                                              Worst (ps) Sinks   Span (um)    Cause
+================================================ ========== ======= ============ ==========================
+``u_tracker.g_entry[2].entry_clk`` leaf          76.7       16      19.2 x 40.2  a balance load (BUFx8)
+``u_splitter.g_context[0]`` context branch       76.0       10      34.7 x 44.5  registers on a branch net
+``u_tracker.accept_clk`` leaf                    61.0       13      8.7 x 44.8   leaf buffer 30 to 70 um away
+================================================ ========== ======= ============ ==========================
+
+The tree now leaves out balance loads (``-dont_use_dummy_load``), so the split reaches every leaf, gives
+the registers of a net that also drives leaf buffers a leaf buffer of their own before the split, and moves a
+leaf buffer that stands over ``clock_leaf_reach`` (30 um) from one of its registers to their centre. Unlike
+base_04, the leaves are still split by count alone and only the far leaf buffers move (109 of them). The
+three steps were tried one after another on base_03's placement with four threads, and the clock-pin slew
+at TT was estimated after the tree stage from placement parasitics:
+
+=================================== ============= ============ ============ ===================
+Tree stage on base_03's placement   Worst at TT   Pins over 60 Pins over 55 Setup at SS, hold FF
+=================================== ============= ============ ============ ===================
+base_03's tree                      86.1 ps       59           77           -14.3 ps, -95.3 ps
+tree_a, no balance loads            86.5 ps       12           26           -10.9 ps, -91.5 ps
+tree_b, and branch registers        66.6 ps       7            21           -10.9 ps, -129.8 ps
+tree_c, and far leaf buffers        49.8 ps       0            0            -12.0 ps, -84.8 ps
+=================================== ============= ============ ============ ===================
+
+The estimate is not the routed figure (base_03's tree gave 86.1 ps here and 76.7 ps at sign-off), so the
+routed result of base_05 decides. The fast hold figures come from the tree stage's session with both corners
+loaded, which shows false ``ctrl_clk`` misses.

@@ -66,7 +66,8 @@ Open, each with its row in signoff/pending or its record:
 - The density about the late changes' logic is above the block's mean (46.1% and 55.4% against 41.4%); the padding does not spread it.
 - bte_huge has no routed layout: its incremental route left 1,026 markers, and its run with the full reroute that built bte_fair had not finished at this commit. bte_fair is built and signed off with SIGNOFF FAIL: setup -37.8 ps at SS on the new fairness term's path into the rotator's clock-gate enables, hold -3.3 ps at FF, and the base's clock-pin and scan_en slew misses. Its own checks (scan shift with the new flops, reset simulation) have not run.
 - `make signoff` has not run in one piece from a clean checkout; base_03's last ECO session and its final stages ran by hand.
-- The count-queue overflow case CE-T2 (doc/models.rst) is found again by the four-ID tracker model, but the testbench still drives its earlier form, which no longer fills the queue.
+- Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
+- A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
 
 ## Layout of the repository
 
