@@ -169,6 +169,33 @@ at the final stage come from extracted parasitics.
      - 0
      - 0
      - not read
+   * - ``tree_a``
+     - e3a98ff (netlist of e4115d6, equal)
+     - tree stage on base_03's placement, one of three steps of 6ee6026's tree (clock_balance.rst)
+     - -10.9
+     - -88.5
+     - -91.5
+     - not run
+     - not run
+     - not read
+   * - ``tree_b``
+     - e3a98ff (netlist of e4115d6, equal)
+     - tree stage on base_03's placement, one of three steps of 6ee6026's tree (clock_balance.rst)
+     - -10.9
+     - -87.4
+     - -129.8
+     - not run
+     - not run
+     - not read
+   * - ``tree_c``
+     - e3a98ff (netlist of e4115d6, equal)
+     - tree stage on base_03's placement, one of three steps of 6ee6026's tree (clock_balance.rst)
+     - -12.0
+     - -91.3
+     - -84.8
+     - not run
+     - not run
+     - not read
    * - ``bte_huge_01``
      - e3a98ff with eco/bte_huge.patch
      - ECO on base_03, route left 1,026 markers (revisions.rst)
@@ -193,6 +220,24 @@ at the final stage come from extracted parasitics.
      - -37.8
      - -193.6
      - -3.3
+     - not read
+     - 0
+     - not read
+   * - ``bte_fair_03``
+     - e3a98ff with eco/bte_fair.patch
+     - ECO on base_03 with the change's failing paths resized, trial (revisions.rst)
+     - -18.8
+     - -148.3
+     - 12.6 at SS
+     - not read
+     - 0
+     - not read
+   * - ``bte_huge_02``
+     - e3a98ff with eco/bte_huge.patch
+     - ECO on base_03 routed from new guides, stopped before its repair (revisions.rst)
+     - -111.7
+     - -6,637.2
+     - 14.9 at SS
      - not read
      - 0
      - not read

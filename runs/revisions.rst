@@ -87,3 +87,27 @@ goals (cells_added 16, cells_moved 0, get_share_pct 29.35, get_line_rate_pct 99.
 is the new fairness term on the transmit select's path into the rotator's clock-gate enables, which the
 ECO's repair may not rebuild, and the full reroute moved the base's own hold and slew misses. A run of
 ``make rev-bte_huge`` with the same routing was started and had not finished when this record was written.
+
+Trials on base_03 after bte_fair_02
+-----------------------------------
+
+Two trials of the ECO script followed on base_03 with four threads, neither signed off.
+
+``bte_fair_03`` let the cells of the change's failing paths, base cells included, change threshold or size
+in place (a step of the script that went into commit 6ee6026 in a wider form). The change's own paths went
+from -62.3 ps after the reroute to +19.7 ps, with 16 cells added, 16 resized, 3 moved and 74 nets routed
+again, but the block's worst setup at SS stayed at -18.8 ps on a base path that the full reroute had slowed
+and that does not pass through the change::
+
+    bte_fair_repaired: slow wns -18.8 tns -148.3 hold 12.6 ps fast wns 201.4 tns 0.0 hold -77.5 ps
+    bte_fair paths repaired: setup 19.7 ps, hold 18.2 ps
+
+    u_rotator.flush_pending$_SDFFE_PN0P_/QN ... u_rotator.g_window_slice[7].data[20]$_DFF_P_/D  -18.8 ps
+
+The script therefore now frees the cells of every failing setup path, not only those through the change.
+
+``bte_huge_02`` routed clean from new guides (0 markers), and its change's paths then missed setup at SS by
+111.7 ps (TNS -6,637.2 ps). The worst path runs from a split context's ``shift_nonzero`` through the packet
+walker's terms and three of the change's gates (``packet_step_only`` into ``packet_valid``) to the transmit
+side's ``pkt_write_ptr``, whose clock arrives 128 ps before the context's. The base's path had 6 ps of slack
+there, so sizing alone cannot recover the three gates and their wires. The run was stopped before its repair.

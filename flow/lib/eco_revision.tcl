@@ -478,17 +478,17 @@ foreach object $held {
 if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap"
 }
-# The change's paths run on through base cells, and in bte_fair its new gate sat on a path of the base
-# whose placement buffers (BUFx2 into 23 fF) left 37.8 ps of setup missing at SS. The cells of the paths
-# that still fail through the change's pins may then change threshold or size in place, but not buffer.
-if {$setup_before < $eco_setup_margin && [worst_eco_slack $eco_pins slack_max] < $eco_setup_margin} {
+# Setup paths of the base move too: the change's new gate in bte_fair sat on a path whose placement
+# buffers (BUFx2 into 23 fF) left 37.8 ps missing at SS, and the reroute took the rotator's flush into its
+# window slices to -18.8 ps. The cells of every path that still fails may then change threshold or size in
+# place, but not buffer.
+if {[slack_ps [sta::worst_slack_cmd max]] < 0} {
     set path_insts {}
-    foreach path [find_timing_paths -through $eco_pins -path_delay max -slack_max $eco_setup_margin \
-            -group_path_count 200 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} continue
-            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
             if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
             if {[string match ICG* [[$inst getMaster] getName]] || [dict exists $eco_insts [$inst getName]]} continue
             dict set path_insts [$inst getName] $inst
@@ -503,7 +503,7 @@ if {$setup_before < $eco_setup_margin && [worst_eco_slack $eco_pins slack_max] <
             }
         }
     }
-    utl::info FLW 85 "[dict size $path_insts] base cells on the change's failing paths may be resized"
+    utl::info FLW 85 "[dict size $path_insts] cells on failing setup paths may be resized"
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap,sizeup"
 }
 if {$hold_before < $eco_hold_margin} {
