@@ -136,3 +136,9 @@ tree_c, and far leaf buffers        49.8 ps       0            0            -12.
 The estimate is not the routed figure (base_03's tree gave 86.1 ps here and 76.7 ps at sign-off), so the
 routed result of base_05 decides. The fast hold figures come from the tree stage's session with both corners
 loaded, which shows false ``ctrl_clk`` misses.
+
+Routed, base_05 gave 69.7 ps at TT after its first timing-ECO round, from one leaf: the clock of
+``u_rotator.g_window_slice[6]``, 5 registers over 44 by 8 um. Every other clock pin was under 55 ps. From
+commit a50124c a leaf longer than ``clock_leaf_span`` (30 um) is split as well as one of over 10
+registers, which takes 258 splits instead of 228 on the same placement. Unlike base_04, the rule reaches
+only long leaves, not every leaf over 20 um.

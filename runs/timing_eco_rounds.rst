@@ -48,3 +48,30 @@ Three findings came out of it:
 
 ``eco_round_03`` ran the two sessions. The shift session found 71 hold endpoints and inserted 165 buffers.
 Its route was stopped once the next base reached the same stage, so it has no figures of its own.
+
+Slew margin on every net: base_05
+---------------------------------
+
+base_03 kept 19 ``scan_en`` pins over 320 ps at FF after its last reroute, so base_05 (commit 6ee6026)
+repaired every net at a slew margin of 50 ps instead of 20. Its first round then took 2,405 cells new or
+resized (base_03: 1,020) and left no slew miss in any corner, but setup at SS fell from -3.7 ps after the
+route to -49.7 ps:
+
+======= ===== ============ =========== ================= ====================
+Corner  Mode  Setup (ps)   Hold (ps)   Slew misses       Clock-pin slew (ps)
+======= ===== ============ =========== ================= ====================
+SS      func  -49.7        12.0        0                 75.4
+SS      shift 469.0        11.9        0                 75.4
+TT      func  98.0         -0.3        0                 69.7
+TT      shift 692.3        -0.3        0                 69.7
+FF      func  167.3        -10.3       0                 67.3
+FF      shift 752.4        -10.3       0                 67.3
+======= ===== ============ =========== ================= ====================
+
+The SS miss is the transmit select's path from ``u_tx.pkt_count`` into ``u_rotator.g_put_slice[7]``'s gate
+enable, where the repair put two slew buffers (``load_slew17926`` and ``wire17925``, 88 ps together) on
+the long wire behind the placement buffers. The gate's clock arrives 181 ps before the counter's, so the
+path has little room. From commit a50124c the margin is 20 ps again, and only the ``scan_en`` tree (the
+port's buffers and every net they drive) is repaired a second time at 50 ps, with all other nets held. The
+FF hold miss is a reorder-buffer register file's write data (``u_rob.g_memory[6]``, 50 ps of hold in its
+typical-only view, its clock 43 ps after the launching register's).
