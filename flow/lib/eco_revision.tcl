@@ -460,18 +460,15 @@ foreach net [$block getNets] {
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # Every signal net was routed again, and in bte_fair 14 pins of base nets came out over the slew limit
-# at SS and 31 at FF (up to 348 ps). The base's nets are therefore repaired too, by buffers alone and
-# without margin, so that the added cells stay few.
+# at SS and 31 at FF (up to 348 ps). The base's nets are therefore repaired too, without margin, so that
+# the changed cells stay few. Their cells are free as well, since the resizer stops (RSZ-3006) when it
+# cannot put a buffer before a load that is dont_touch.
 foreach object $held {
-    if {[string match *dbNet* $object]} {
-        $object setDoNotTouch 0
-    }
+    $object setDoNotTouch 0
 }
 repair_design
 foreach object $held {
-    if {[string match *dbNet* $object]} {
-        $object setDoNotTouch 1
-    }
+    $object setDoNotTouch 1
 }
 # The resizer's buffering and unbuffering moves read global routes, which a routed database gives it
 # only in part (RSZ-0074, or a crash in getPinGridPositions), so setup is repaired by sizing alone.
