@@ -241,6 +241,15 @@ at the final stage come from extracted parasitics.
      - not read
      - 0
      - not read
+   * - ``base_05``
+     - e3a98ff, flow 6ee6026
+     - make signoff in one piece: final database, GDS, views, sign-off, own checks (base_05.rst)
+     - -9.9
+     - -98.7
+     - 2.5
+     - 0
+     - 0
+     - 16,664
 
 Records
 -------
@@ -282,6 +291,8 @@ Records
        corner and mode, for up to three rounds.
    * - ``base_03.rst``
      - The base of the transfer-ID change and the closure flow, with its sign-off run.
+   * - ``base_05.rst``
+     - The first make signoff in one piece; hold and slew met, setup at SS and one clock leaf missed.
    * - ``revisions.rst``
      - Both late changes as proved netlist patches on base_03; their incremental route did not converge.
 
