@@ -78,10 +78,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Leaves of 17 registers over 20 um gave clock-pin slews up to 89 ps at TT in base_01, against 60 ps.
 set clock_cluster_size 10
 set clock_cluster_diameter 14
-# A leaf buffer farther than this from one of its registers (um) moves to their centre, and a leaf longer
-# than the span is split.
+# A leaf buffer farther than this from one of its registers (um) moves to their centre.
 set clock_leaf_reach 30
-set clock_leaf_span 30
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_sram_buffer BUFx12_ASAP7_75t_L
 set clock_sram_levels 1
@@ -117,11 +115,8 @@ set eco_setup_margin 20
 set eco_hold_margin 12
 # After routing again, 86 pins of base_01 were over the 320 ps slew limit at SS, up to 560 ps. With a margin
 # of 20 ps, the reroute after base_03's second round still took 19 scan_en pins to 336 ps at FF, 36 ps past
-# the 300 ps that the repair aimed at. A margin of 50 ps on every net (base_05) put slew buffers on the
-# transmit select's path into the rotator's gate enables and cost it 50 ps of setup, so only the scan_en
-# tree gets the wider margin.
-set eco_slew_margin 20
-set scan_enable_slew_margin 50
+# the 300 ps that the repair aimed at.
+set eco_slew_margin 50
 # Rounds of repair, extraction and a check of every corner and mode before the stage gives up
 set eco_rounds 3
 set access_retries 3

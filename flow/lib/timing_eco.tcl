@@ -38,39 +38,6 @@ if {$mode eq "func"} {
 
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
-    # scan_en tree
-    # Its leaves change most in the reroute, so it is repaired again with a wider margin while every other
-    # net is held.
-    set enable_nets {}
-    set pending [list [[$block findBTerm scan_en] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        dict set enable_nets [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $enable_nets [$net getName]]} continue
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-    repair_design -slew_margin $scan_enable_slew_margin
-    foreach net $held {
-        $net setDoNotTouch 0
-    }
-    utl::info FLW 88 "[dict size $enable_nets] scan_en nets repaired at a slew margin of $scan_enable_slew_margin ps"
-
     # hold buffers on failing setup paths
     # An earlier stage's hold buffers on a net that a setup path shares cost that path their delay (in
     # base_03, two at the ack_data port and one at the count RAM's write data, 145 ps). They come out here,
