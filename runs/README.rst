@@ -250,6 +250,15 @@ at the final stage come from extracted parasitics.
      - 0
      - 0
      - 16,664
+   * - ``base_06``
+     - e3a98ff, flow a50124c
+     - make signoff, timing ECO restarted after running out of memory; final database, GDS, views (base_06.rst)
+     - -5.2
+     - -8.2
+     - 3.4
+     - 0
+     - 0
+     - not read
 
 Records
 -------
@@ -293,6 +302,8 @@ Records
      - The base of the transfer-ID change and the closure flow, with its sign-off run.
    * - ``base_05.rst``
      - The first make signoff in one piece; hold and slew met, setup at SS and one clock leaf missed.
+   * - ``base_06.rst``
+     - Splitting leaves over 30 um meets clock-pin slew; the release keeps base_05's flow.
    * - ``revisions.rst``
      - Both late changes as proved netlist patches on base_03; their incremental route did not converge.
 

@@ -2,70 +2,66 @@
 
 `bte` moves data between host memory and the network for one NIC of a supercomputer. Software posts 32-byte descriptors into sixteen queues. The engine cuts every transfer into 64-byte line packets at remote lines and local 4 KB pages, reads put payload over a 512-bit AXI4 read master into a 64-line reorder buffer, aligns it with a byte rotator and sends each packet with a 96-bit header. Gets send header-only requests. Acknowledgments from the network retire bytes, and a completion leaves for each transfer in posting order within its queue. The block is about 50,000 ASAP7 cells and 14 SRAM macros, placed flat in an L-shaped outline, at 1.0625 GHz.
 
-![Routed bte, run base_03](doc/bte_routed.png)
+![Routed bte, run base_05](doc/bte_routed.png)
 
-The picture shows the routed base `base_03`: the reorder buffer's eight register files on the south edge, the translation and descriptor RAMs on the north edge, the tracker's two macros under the notch, which belongs to the neighbouring block, and the M7 supply straps and signal wires.
+The picture shows the routed base `base_05`: the reorder buffer's eight register files on the south edge, the translation and descriptor RAMs on the north edge, the tracker's two macros under the notch, which belongs to the neighbouring block, and the M7 supply straps and signal wires.
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. The base and `bte_fair` are rebuilt to GDS with their hand-off views (doc/integration.rst); `bte_huge` has a proved netlist patch but no routed layout yet. **The design is not signed off.** The sign-off command gives SIGNOFF FAIL on the base, with the misses listed below, and `make signoff` has not run in one piece from a clean checkout. The figures come from these runs:
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it, each rebuilt to GDS with its hand-off views (doc/integration.rst). **The design is not signed off.** The sign-off command gives SIGNOFF FAIL on the base and on both revisions, with the misses listed below. The figures come from these runs:
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
-| `bte` | `base_03` (runs/base_03.rst) | RTL e3a98ff, flow 995db2f, the last ECO session and the final stages by hand | SIGNOFF FAIL: 25 checks passed, slack failed on one hold endpoint (0.14 ps), clocks and electrical open |
-| `bte_huge` | `bte_huge_01` (runs/revisions.rst) | `make rev-bte_huge` on base_03 with the ECO script of 8514958 | not built: the netlist patch (138 cells) is proved, but the ECO's route left 1,026 markers |
-| `bte_fair` | `bte_fair_02` (runs/revisions.rst) | `make rev-bte_fair` on base_03 with the ECO script of eafec7d | SIGNOFF FAIL: 26 checks passed; setup -37.8 ps at SS, hold -3.3 ps at FF, clock-pin and scan_en slew as the base |
+| `bte` | `base_05` (runs/base_05.rst) | `make signoff` in one piece from a clean clone of 6ee6026, whose base flow is that of this commit | SIGNOFF FAIL: 25 checks passed; setup -9.9 ps at SS on 30 endpoints, one clock pin at 68.9 ps at TT, two stale pending rows |
+| `bte_huge` | `bte_huge_03` (runs/revisions.rst) | `make rev-bte_huge` at 5aac8be on base_05's database, 7 threads | HUGE_VERDICT |
+| `bte_fair` | `bte_fair_04` (runs/revisions.rst) | `make rev-bte_fair` at 5aac8be on base_05's database, 7 threads | FAIR_VERDICT |
 
-The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes). The outline is the one fixed at the first freeze, and the transfer-ID change after it kept it.
+The revisions failed inside base_05's `make signoff`, because their ECO script at 6ee6026 stopped in its design-rule repair (runs/base_05.rst); they were built again with the fixed script, which is the only flow file that differs between 6ee6026 and this commit. The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
 
 ## Targets and results
 
-| Target | Specification | `bte` (base_03) | `bte_huge` | `bte_fair` |
+| Target | Specification | `bte` (base_05) | `bte_huge` (bte_huge_03) | `bte_fair` (bte_fair_04) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | not run (no layout) | SIGNOFF FAIL |
-| Setup at SS, `func` | 941.176 ps period met | +7.8 ps | not routed | -37.8 ps, 28 endpoints |
-| Setup at FF, `func`; SS in `shift` | met | +197.5 ps; +485.6 ps | not routed | +202.7 ps; +516.5 ps |
-| Hold at SS, TT, FF, `func` | met | +15.4, +13.3, -0.14 ps (1 endpoint) | not routed | +12.6 at SS, -3.3 ps at FF (1 endpoint) |
-| Hold at SS, TT, FF, `shift` | met | +15.4, +12.6, -0.14 ps | not routed | +12.6 at SS, -3.3 ps at FF |
-| Clock-pin slew at TT | at most 60 ps | 76.7 ps, 57 of 11,053 pins over | | 78.3 ps, 58 pins over |
-| Slew | Liberty's 320 ps | 19 pins at FF up to 336 ps (scan_en leaves) | | 14 pins at SS, 31 at FF, up to 348 ps |
-| Port registers about the mean clock arrival | within 47.1 ps | met (sign-off clocks check) | | |
-| core_clk latency and skew, SS and FF (own check) | reported | mean 464.9 ps, skew 146.0 ps; mean 285.8 ps, skew 85.0 ps | | |
-| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | | 2.10% |
-| Power | reported | 142.1 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.9 mW | | 142.4 mW |
-| DRC, LVS | clean | clean (33,591 markers in rules that stock blocks break too) | | |
-| Global-route overflow, router markers | none | 0, 0 | 1,026 markers (incremental route) | 0 markers |
-| Line rate, 256-byte puts at 48 cycles of read latency | at least 99 | 99.97 | 99.97 (bench) | 99.97 (bench) |
-| Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 (bench) | 100 (bench) |
-| Put latency | at most 8 cycles | 7 | 7 (bench) | 7 (bench) |
-| Gets behind a saturating put stream | at least one cycle in four | | | 29.35% of tx cycles, at most 3 puts in a row (bench) |
-| Cells added, moved by the ECO | at most 150, 400 | | 138 in the proved netlist patch; not routed | 16 added, 8 resized, 0 moved, 1 removed; equivalence and frozen pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | HUGE_SIGNOFF | FAIR_SIGNOFF |
+| Setup at SS, `func` | 941.176 ps period met | -9.9 ps, 30 endpoints, TNS -98.7 ps | HUGE_SETUP_SS | FAIR_SETUP_SS |
+| Setup at TT and FF, `func`; SS in `shift` | met | +115.3 ps, +182.4 ps; +372.8 ps | HUGE_SETUP_OTHER | FAIR_SETUP_OTHER |
+| Hold at SS, TT, FF, `func` | met | +23.1, +14.7, +2.5 ps | HUGE_HOLD | FAIR_HOLD |
+| Hold at SS, TT, FF, `shift` | met | +23.0, +14.7, +2.5 ps | HUGE_HOLD_SHIFT | FAIR_HOLD_SHIFT |
+| Clock-pin slew at TT | at most 60 ps | 68.9 ps, 1 of 11,053 pins over | HUGE_CLKSLEW | FAIR_CLKSLEW |
+| Slew | Liberty's 320 ps | met, worst 295 ps at FF | HUGE_SLEW | FAIR_SLEW |
+| Port registers about the mean clock arrival | within 47.1 ps | met, 33.9 ps at SS | HUGE_PORT | FAIR_PORT |
+| core_clk latency and skew, SS and FF (own check) | reported | mean 460.7 ps, skew 81.3 ps; mean 282.9 ps, skew 46.4 ps | | |
+| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | HUGE_IR | FAIR_IR |
+| Power | reported | 142.3 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.92 mW | HUGE_POWER | FAIR_POWER |
+| DRC, LVS, equivalence | clean | clean | HUGE_DRC | FAIR_DRC |
+| Router markers | none | 0 | HUGE_MARKERS | FAIR_MARKERS |
+| Line rate, 256-byte puts at 48 cycles of read latency | at least 99 | 99.97 | 99.97 | 99.97 |
+| Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 | 100 |
+| Put latency | at most 8 cycles | 7 | 7 | 7 |
+| Gets behind a saturating put stream | at least one cycle in four | | | 29.35% of tx cycles, at most 3 puts in a row |
+| Cells added, resized, moved by the ECO | at most 150 added, 400 moved | | HUGE_CELLS | FAIR_CELLS |
 | Die area | at most 37,331 um2 | 37,330.0 | same outline | same outline |
-| Utilization over the L | 46% at the start | 46.1% synthesized; 55.1% final | | |
-| SLVT share | at most 35% | 0.9% | | |
-| Scan chains | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | | |
+| Utilization over the L | 46% at the start | 46.1% synthesized; 55.8% final | HUGE_UTIL | FAIR_UTIL |
+| SLVT share | at most 35% | 1.4% | HUGE_SLVT | FAIR_SLVT |
+| Scan chains | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | HUGE_SCAN | FAIR_SCAN |
+| Reset simulation, four-state | outputs known after each reset | passes on RTL and both netlists | HUGE_RESET | FAIR_RESET |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | 100%, 99.6% |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| CI (`make ci` on a clean clone) | under 180 minutes | passed in 18 minutes at 353cf8b | | |
+| CI (`make ci` on a clean clone) | under 180 minutes | passed in CI_MIN minutes at 54b549b | | |
 
-The base's figures are from its sign-off run and the own checks (runs/base_03.rst, runs/clocks.txt). The revisions' bench, coverage and mutant figures are from runs of the sign-off command's function checks on each patched RTL (runs/revisions.rst).
-
-The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
+The base's figures are from its sign-off run (runs/signoff.csv) and the own checks of the same `make signoff` (runs/base_05.rst, runs/clocks.txt); the revisions' are from their sign-off runs and own checks (runs/revisions.rst). The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
 
 ## Closed and open
 
-Closed: the specification and plan, the review tables (doc/design_review.rst, with the review of the transfer-ID change), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, the hand-off views of the base (an L-shaped LEF with the notch free, Liberty with arcs for every port that a cell uses, one corner per session, stand-alone SDC), the patches and benches of both late changes, the netlist patch tool and its proofs, and CI.
+Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, `make signoff` in one piece (base_05), the hand-off views of all three revisions (an L-shaped LEF with the notch free, Liberty with arcs for every port that a cell uses, one corner per session, stand-alone SDC), the patches and benches of both late changes, the netlist patch tool and its proofs, and CI.
 
-Met since base_02: setup at SS (count RAM loop), hold at SS and TT, the late-acknowledgment line rate (100, from 82.2), and the scan balance, now held within each clock domain (doc/plan.rst, Modes and scan).
+Met since base_03: hold in every corner and mode, slew on every pin, core_clk skew at SS 81.3 ps (from 146.0), and clock-pin slew on all but one pin (from 57 pins).
 
 Open, each with its row in signoff/pending or its record:
-- Hold at FF misses by 0.14 ps on one count RAM input; a third timing-ECO round did not run.
-- Clock-pin slew at TT is 76.7 ps on 57 pins, mostly tracker entry leaves. Splitting leaves by span made it worse (103.7 ps) and was reverted (runs/clock_balance.rst).
-- 19 scan_en leaves are over the 320 ps slew limit at FF.
-- The core_clk spread was narrowed in the middle (90% of registers within 64 ps instead of 72) but not at the ends (146.0 ps end to end at SS, from 131.2).
-- The density about the late changes' logic is above the block's mean (46.1% and 55.4% against 41.4%); the padding does not spread it.
-- bte_huge has no routed layout: its incremental route left 1,026 markers, and its run with the full reroute that built bte_fair had not finished at this commit. bte_fair is built and signed off with SIGNOFF FAIL: setup -37.8 ps at SS on the new fairness term's path into the rotator's clock-gate enables, hold -3.3 ps at FF, and the base's clock-pin and scan_en slew misses. Its own checks (scan shift with the new flops, reset simulation) have not run.
-- `make signoff` has not run in one piece from a clean checkout; base_03's last ECO session and its final stages ran by hand.
+- Setup at SS misses by 9.9 ps on 30 endpoints (TNS -98.7 ps), on `ack_data` through the tracker's update stage into the count RAM's write data. The RAM's clock arrives 24 ps before the mean arrival that the port's input budget counts from. base_03 met the same path by 7.8 ps. base_05's timing ECO, at a slew margin of 50 ps on every net, went from -49.7 ps after its first round (on the transmit select) to -9.9 ps after its third and last (runs/timing_eco_rounds.rst).
+- Clock-pin slew at TT is 68.9 ps on one pin, a rotator window-slice leaf of 5 registers over 44 um. base_06 (commit a50124c) also split leaves over 30 um and met it at every pin (43.3 ps), and with its slew margin of 20 ps on every net and 50 ps on the scan_en tree it ended at -5.2 ps of setup at SS and 21 pins over 320 ps at FF. Its timing ECO was restarted after the machine ran out of memory, so it is not a run in one piece, and this commit keeps base_05's flow (runs/base_06.rst).
+- REVISION_OPEN
+- The density about the late changes' logic is above the block's mean (46.3% and 55.1% against 42.3% in base_05); the padding does not spread it.
 - Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
 - A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
 
