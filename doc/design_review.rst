@@ -169,14 +169,14 @@ Findings from layout
      - In base_02 the count RAM's read-modify-write loop missed setup at SS by 16.6 ps. Six hold buffers (150 ps) sat on the net into the RAM's ``wdata_in``, which short paths share.
      - High
      - Hold repair keeps off nets that lie on paths with less than 60 ps of setup slack, and the timing ECO removes hold buffers from failing setup paths before it repairs.
-     - base_03's sign-off: setup at SS +7.8 ps (runs/base_03.rst)
+     - base_03's sign-off: setup at SS +7.8 ps (runs/base_03.rst). In base_05 the same loop misses by 9.9 ps on ``ack_data`` into ``wdata_in``, with no hold buffer on the path, so this is open again (runs/base_05.rst)
    * - 23
      - In base_02 the ``core_clk`` registers saw clock arrivals from 320.8 to 452.0 ps at SS. The tree builder hangs each clock gate where its registers are, so gated branches arrived up to 110 ps apart.
      - High
      - After the tree is built, gated branches and leaves are delayed to a common arrival target.
-     - base_03: the middle 90% of registers within 64 ps instead of 72 at SS, but 407 to 562 ps from end to end (146 ps), so this stays open (runs/clock_balance.rst)
+     - base_05, with no balance loads, branch registers on leaves of their own and far leaf buffers moved: 426.8 to 508.1 ps at SS (81.3 ps) and 46.4 ps at FF (runs/base_05.rst, runs/clocks.txt)
    * - 24
      - The timing ECO did not converge on itself. Its reroute changed the wires it had repaired on, and left 1 to 55 hold misses per corner.
      - High
      - The ECO extracts again after its route, times every corner and mode in a session of its own and repairs again, for at most three rounds, with hold in shift repaired in a session of its own.
-     - base_03: two rounds took hold from -9.2 ps to -0.14 ps at FF and met setup; the second round's last session stopped on a script edited during the run, so a third round did not run (runs/base_03.rst)
+     - base_05, in one make signoff: three rounds met hold and slew in every corner and mode and left setup at SS at -9.9 ps, and the stage failed loudly and kept its database for sign-off (runs/base_05.rst)
