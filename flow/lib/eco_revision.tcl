@@ -458,11 +458,17 @@ foreach net [$block getNets] {
         lappend held $net
     }
 }
+# The resizer stops (RSZ-3006) when it cannot put a buffer before a load that is dont_touch, which a net of
+# the change can reach in the base (bte_huge), so the base's cells are free in both design-rule repairs.
+foreach object $held {
+    if {[string match *dbInst* $object]} {
+        $object setDoNotTouch 0
+    }
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # Every signal net was routed again, and in bte_fair 14 pins of base nets came out over the slew limit
 # at SS and 31 at FF (up to 348 ps). The base's nets are therefore repaired too, without margin, so that
-# the changed cells stay few. Their cells are free as well, since the resizer stops (RSZ-3006) when it
-# cannot put a buffer before a load that is dont_touch.
+# the changed cells stay few.
 foreach object $held {
     $object setDoNotTouch 0
 }

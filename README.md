@@ -14,7 +14,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 |---|---|---|---|
 | `bte` | `base_05` (runs/base_05.rst) | `make signoff` in one piece from a clean clone of 6ee6026, whose base flow is that of this commit | SIGNOFF FAIL: 25 checks passed; setup -9.9 ps at SS on 30 endpoints, one clock pin at 68.9 ps at TT, two stale pending rows |
 | `bte_huge` | `bte_huge_03` (runs/revisions.rst) | `make rev-bte_huge` at 5aac8be on base_05's database, 7 threads | HUGE_VERDICT |
-| `bte_fair` | `bte_fair_04` (runs/revisions.rst) | `make rev-bte_fair` at 5aac8be on base_05's database, 7 threads | FAIR_VERDICT |
+| `bte_fair` | `bte_fair_04` (runs/revisions.rst) | `make rev-bte_fair` at 5aac8be on base_05's database, 7 threads | SIGNOFF FAIL: 25 checks passed; setup, hold and slew met in every corner and mode, two nets left open by the repair's reroute (routing, LVS, parasitics), one clock pin at 72.0 ps |
 
 The revisions failed inside base_05's `make signoff`, because their ECO script at 6ee6026 stopped in its design-rule repair (runs/base_05.rst); they were built again with the fixed script, which is the only flow file that differs between 6ee6026 and this commit. The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
 
@@ -22,32 +22,32 @@ The revisions failed inside base_05's `make signoff`, because their ECO script a
 
 | Target | Specification | `bte` (base_05) | `bte_huge` (bte_huge_03) | `bte_fair` (bte_fair_04) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | HUGE_SIGNOFF | FAIR_SIGNOFF |
-| Setup at SS, `func` | 941.176 ps period met | -9.9 ps, 30 endpoints, TNS -98.7 ps | HUGE_SETUP_SS | FAIR_SETUP_SS |
-| Setup at TT and FF, `func`; SS in `shift` | met | +115.3 ps, +182.4 ps; +372.8 ps | HUGE_SETUP_OTHER | FAIR_SETUP_OTHER |
-| Hold at SS, TT, FF, `func` | met | +23.1, +14.7, +2.5 ps | HUGE_HOLD | FAIR_HOLD |
-| Hold at SS, TT, FF, `shift` | met | +23.0, +14.7, +2.5 ps | HUGE_HOLD_SHIFT | FAIR_HOLD_SHIFT |
-| Clock-pin slew at TT | at most 60 ps | 68.9 ps, 1 of 11,053 pins over | HUGE_CLKSLEW | FAIR_CLKSLEW |
-| Slew | Liberty's 320 ps | met, worst 295 ps at FF | HUGE_SLEW | FAIR_SLEW |
-| Port registers about the mean clock arrival | within 47.1 ps | met, 33.9 ps at SS | HUGE_PORT | FAIR_PORT |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | HUGE_SIGNOFF | SIGNOFF FAIL |
+| Setup at SS, `func` | 941.176 ps period met | -9.9 ps, 30 endpoints, TNS -98.7 ps | HUGE_SETUP_SS | +8.8 ps |
+| Setup at TT and FF, `func`; SS in `shift` | met | +115.3 ps, +182.4 ps; +372.8 ps | HUGE_SETUP_OTHER | +138.5 ps, +198.6 ps; +411.7 ps |
+| Hold at SS, TT, FF, `func` | met | +23.1, +14.7, +2.5 ps | HUGE_HOLD | +11.8, +11.4, +3.7 ps |
+| Hold at SS, TT, FF, `shift` | met | +23.0, +14.7, +2.5 ps | HUGE_HOLD_SHIFT | +11.8, +11.5, +3.7 ps |
+| Clock-pin slew at TT | at most 60 ps | 68.9 ps, 1 of 11,053 pins over | HUGE_CLKSLEW | 72.0 ps, 1 pin over (the same leaf) |
+| Slew | Liberty's 320 ps | met, worst 295 ps at FF | HUGE_SLEW | met, worst 291 ps at SS |
+| Port registers about the mean clock arrival | within 47.1 ps | met, 33.9 ps at SS | HUGE_PORT | met |
 | core_clk latency and skew, SS and FF (own check) | reported | mean 460.7 ps, skew 81.3 ps; mean 282.9 ps, skew 46.4 ps | | |
-| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | HUGE_IR | FAIR_IR |
-| Power | reported | 142.3 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.92 mW | HUGE_POWER | FAIR_POWER |
-| DRC, LVS, equivalence | clean | clean | HUGE_DRC | FAIR_DRC |
-| Router markers | none | 0 | HUGE_MARKERS | FAIR_MARKERS |
+| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | HUGE_IR | 2.10% |
+| Power | reported | 142.3 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.92 mW | HUGE_POWER | 142.3 mW, leakage 1.92 mW |
+| DRC, LVS, equivalence | clean | clean | HUGE_DRC | DRC clean, LVS 2 opens, equivalence with the patched RTL passes |
+| Router markers | none | 0 | HUGE_MARKERS | 0 markers, 2 nets open |
 | Line rate, 256-byte puts at 48 cycles of read latency | at least 99 | 99.97 | 99.97 | 99.97 |
 | Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 | 100 |
 | Put latency | at most 8 cycles | 7 | 7 | 7 |
 | Gets behind a saturating put stream | at least one cycle in four | | | 29.35% of tx cycles, at most 3 puts in a row |
-| Cells added, resized, moved by the ECO | at most 150 added, 400 moved | | HUGE_CELLS | FAIR_CELLS |
+| Cells added, resized, moved by the ECO | at most 150 added, 400 moved | | HUGE_CELLS | 27 added, 31 resized, 6 moved, 1 removed; frozen passes |
 | Die area | at most 37,331 um2 | 37,330.0 | same outline | same outline |
-| Utilization over the L | 46% at the start | 46.1% synthesized; 55.8% final | HUGE_UTIL | FAIR_UTIL |
-| SLVT share | at most 35% | 1.4% | HUGE_SLVT | FAIR_SLVT |
-| Scan chains | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | HUGE_SCAN | FAIR_SCAN |
-| Reset simulation, four-state | outputs known after each reset | passes on RTL and both netlists | HUGE_RESET | FAIR_RESET |
+| Utilization over the L | 46% at the start | 46.1% synthesized; 55.8% final | HUGE_UTIL | 55.8% final |
+| SLVT share | at most 35% | 1.4% | HUGE_SLVT | 1.4% |
+| Scan chains | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | HUGE_SCAN | the 2 new flops on chain 8 (727 flops); shift simulation passes |
+| Reset simulation, four-state | outputs known after each reset | passes on RTL and both netlists | HUGE_RESET | passes on the patched RTL and both netlists |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | 100%, 99.6% |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| CI (`make ci` on a clean clone) | under 180 minutes | passed in CI_MIN minutes at 54b549b | | |
+| CI (`make ci` on a clean clone) | under 180 minutes | passed in 17 minutes at 54b549b | | |
 
 The base's figures are from its sign-off run (runs/signoff.csv) and the own checks of the same `make signoff` (runs/base_05.rst, runs/clocks.txt); the revisions' are from their sign-off runs and own checks (runs/revisions.rst). The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
 
