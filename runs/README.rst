@@ -259,6 +259,24 @@ at the final stage come from extracted parasitics.
      - 0
      - 0
      - not read
+   * - ``bte_fair_04``
+     - e3a98ff with eco/bte_fair.patch
+     - ECO at 5aac8be on base_05, GDS, views, sign-off, own checks (revisions.rst)
+     - 8.8
+     - 0.0
+     - 3.7
+     - not read
+     - 0
+     - 16,667
+   * - ``bte_huge_03``
+     - e3a98ff with eco/bte_huge.patch
+     - ECO at 5aac8be on base_05, stopped in its design-rule repair (revisions.rst)
+     - -122.0
+     - -7,942.2
+     - 16.0 at SS
+     - not read
+     - 0
+     - not read
 
 Records
 -------
@@ -307,5 +325,6 @@ Records
    * - ``revisions.rst``
      - Both late changes as proved netlist patches on base_03; their incremental route did not converge.
 
-The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` through ``make check-clocks``, and
-``signoff.csv`` by ``signoff run signoff/bte.toml --record``, both from base_03.
+The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` through ``make check-clocks`` in
+base_05's ``make signoff``. ``signoff.csv`` holds the rows that ``signoff run ... --record`` wrote for each
+design: ``bte`` from base_05's run, ``bte_fair`` from bte_fair_04's and ``bte_huge`` from bte_huge_04's.

@@ -111,3 +111,46 @@ The script therefore now frees the cells of every failing setup path, not only t
 walker's terms and three of the change's gates (``packet_step_only`` into ``packet_valid``) to the transmit
 side's ``pkt_write_ptr``, whose clock arrives 128 ps before the context's. The base's path had 6 ps of slack
 there, so sizing alone cannot recover the three gates and their wires. The run was stopped before its repair.
+
+bte_fair_04 and bte_huge_03: on base_05
+---------------------------------------
+
+Both revisions of base_05's ``make signoff`` failed, since their ECO script at 6ee6026 held every base cell
+in the design-rule repair of the base's nets, which stops on RSZ-3006 (runs/base_05.rst). Commit 54b549b
+freed the cells there, and ``make rev-bte_fair`` and ``make rev-bte_huge`` then ran at 5aac8be, at 7
+threads each, on a copy of base_05's build folder. Only the revision ECO's script differs from 6ee6026 in
+the flow, so make took every base stage as built.
+
+``bte_fair_04`` took 33 minutes for its ECO. After the full reroute the worst setup at SS was -73.3 ps
+(TNS -1,232.3 ps), on the change's paths and on base paths that the reroute slowed. The design-rule repair
+inserted 13 buffers, and the resizing of the 174 cells on failing setup paths (35 resized, 20 of them to
+SLVT) took the block to +7.0 ps::
+
+    bte_fair_repaired: slow wns 7.0 tns 0.0 hold 12.7 ps fast wns 198.0 tns 0.0 hold -56.1 ps
+    bte_fair: 27 cells added, 31 resized, 6 moved, 1 removed, 125 nets rerouted, 1993 s
+
+``signoff run signoff/bte_fair.toml -j 7 --record`` gave SIGNOFF FAIL with 25 checks passed. Setup, hold,
+slew and capacitance are met in every corner and mode (setup +8.8 ps at SS, hold +3.7 ps at FF),
+equivalence with the patched RTL's synthesis, frozen and the goals pass (27 cells added, 6 moved, get
+share 29.35%), and so do DRC, gate simulation, coverage, mutants, power and IR drop. It failed on::
+
+    FAIL  routing      fail opens: 2 of 73228 signal nets open: net20661 (eco_fair_u4/A2 on M1 at
+                       120.069 35.253 um does not reach wire20687/Y), net20653 (wire20679/Y on M1 at
+                       136.008 34.326 um does not reach eco_fair_u8/A)
+    FAIL  lvs          the same two opens
+    FAIL  parasitics   the same two nets with no or partial parasitics
+    FAIL  clocks       fail slew/func/TT: 71.961 ps (at most 60), u_rotator.g_window_slice[6].data[15]$_DFF_P_/CLK
+
+The two open nets join the change's new gates to two buffers that the design-rule repair put on a long
+wire. The route after the repair reported no marker, so the ECO stage did not see them; it has no check
+for opens of its own yet. The clock pin is base_05's last one. The own checks passed on the scan shift
+(the two new flops on chain 8, now 727 flops) and on the reset simulation of the patched RTL and both
+netlists, and failed on the late-change density, as on the base.
+
+``bte_huge_03`` routed clean from new guides, with its change's paths at -122.0 ps of setup at SS (TNS
+-7,942.2 ps), and then stopped in its first design-rule repair, which covers only the change's nets::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_50318_/B' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _16364_
+
+Commit 41f55c9 frees the base's cells in that repair too, and ``bte_huge_04`` ran with it.

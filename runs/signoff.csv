@@ -2,25 +2,38 @@ name,figure,value
 bte,bench_line_rate_late_ack_pct,100
 bte,bench_line_rate_pct,99.97
 bte,bench_put_latency_cycles,7
-bte,cell_area_um2,9467.61
+bte,cell_area_um2,9790.3
 bte,core_area_um2,37182.5
 bte,die_area_um2,37330
 bte,excepted_endpoints,32
 bte,exceptions,3
-bte,hold_slack_ns,-0.000143
+bte,hold_slack_ns,0.002507
 bte,max_delays_ns,5.94118
 bte,period_ns,0.941176
-bte,power_mw,142.134
-bte,setup_slack_ns,0.00784
-bte,synth_cells,54015
-bte,timed_endpoints,59195
-bte,wire_length_um,593662
+bte,power_mw,142.263
+bte,setup_slack_ns,-0.009891
+bte,synth_cells,54856
+bte,timed_endpoints,59200
+bte,wire_length_um,611933
 bte_fair,bench_get_line_rate_pct,99.9
 bte_fair,bench_get_share_pct,29.35
 bte_fair,bench_line_rate_late_ack_pct,100
 bte_fair,bench_line_rate_pct,99.97
 bte_fair,bench_put_latency_cycles,7
-bte_fair,hold_slack_ns,-0.003324
+bte_fair,cell_area_um2,9793.34
+bte_fair,core_area_um2,37182.5
+bte_fair,die_area_um2,37330
+bte_fair,excepted_endpoints,32
+bte_fair,exceptions,3
+bte_fair,hold_slack_ns,0.003692
+bte_fair,max_delays_ns,5.94118
 bte_fair,period_ns,0.941176
-bte_fair,power_mw,142.437
-bte_fair,setup_slack_ns,-0.03781
+bte_fair,power_mw,142.295
+bte_fair,setup_slack_ns,0.008815
+bte_fair,synth_cells,54727
+bte_fair,timed_endpoints,59210
+bte_fair,wire_length_um,613613
+bte_huge,bench_line_rate_late_ack_pct,100
+bte_huge,bench_line_rate_pct,99.97
+bte_huge,bench_put_latency_cycles,7
+bte_huge,synth_cells,54607
