@@ -154,3 +154,18 @@ netlists, and failed on the late-change density, as on the base.
     [ERROR RSZ-3006] Failed to insert buffer before loads for net _16364_
 
 Commit 41f55c9 frees the base's cells in that repair too, and ``bte_huge_04`` ran with it.
+
+A restructured bte_huge patch
+-----------------------------
+
+Because the ECO can only size cells, the patch itself was rewritten once so that no new gate sits between
+the packet walker's terms and ``packet_valid``. ``packet_valid`` and ``packet_go`` kept the base's
+expressions, and the step over the flush packet inside a 2 MB page became an update of the walker's own
+registers (``packet_segment_done``, ``packet_line`` and ``packet_flush_phase``), made on the page-end
+packet or on the clock edge where the next entry arrives. The patched bench passed all 15 items with the
+huge-page cases, coverage was 100% of lines and 99.6% of branches, and both mutant items passed; with the
+entry-arrival trigger removed the huge-page case failed as it should. The netlist patch, however, grew
+from 138 cells to 176 in the first version and to 218 and 219 in the second, whose proof found
+counterexamples and was stopped, against the 150 allowed. About 46 of the cells copy the read-yield logic
+behind 64 tag registers of ``u_axi_read`` in every version, and advancing ``packet_line`` without a packet
+takes most of the rest. The patch in eco/ is therefore unchanged.

@@ -61,7 +61,7 @@ Open, each with its row in signoff/pending or its record:
 - Setup at SS misses by 9.9 ps on 30 endpoints (TNS -98.7 ps), on `ack_data` through the tracker's update stage into the count RAM's write data. The RAM's clock arrives 24 ps before the mean arrival that the port's input budget counts from. base_03 met the same path by 7.8 ps. base_05's timing ECO, at a slew margin of 50 ps on every net, went from -49.7 ps after its first round (on the transmit select) to -9.9 ps after its third and last (runs/timing_eco_rounds.rst).
 - Clock-pin slew at TT is 68.9 ps on one pin, a rotator window-slice leaf of 5 registers over 44 um. base_06 (commit a50124c) also split leaves over 30 um and met it at every pin (43.3 ps), and with its slew margin of 20 ps on every net and 50 ps on the scan_en tree it ended at -5.2 ps of setup at SS and 21 pins over 320 ps at FF. Its timing ECO was restarted after the machine ran out of memory, so it is not a run in one piece, and this commit keeps base_05's flow (runs/base_06.rst).
 - bte_fair_04 meets setup, hold and slew in every corner and mode, but its repair's reroute left two nets open between the change's new gates and two buffers of the design-rule repair (routing, LVS and parasitics fail), and the ECO stage has no check for opens of its own yet. It carries base_05's last clock pin (72.0 ps).
-- bte_huge_04 had not finished at this commit. bte_huge_03 routed clean but its change's paths missed setup at SS by 122.0 ps, through three new gates on a path of the splitter into the transmit side whose capture clock is 128 ps early; sizing cannot recover that, and a restructured patch that registers the run-on decision took 176 to 219 cells against the 150 allowed (runs/revisions.rst).
+- bte_huge_04 had not finished at this commit. bte_huge_03 routed clean but its change's paths missed setup at SS by 122.0 ps, through three new gates on a path of the splitter into the transmit side whose capture clock is 128 ps early; sizing cannot recover that, and a restructured patch that moves the step over the flush packet into the packet walker's registers took 176 to 219 cells against the 150 allowed (runs/revisions.rst).
 - The density about the late changes' logic is above the block's mean (46.3% and 55.1% against 42.3% in base_05); the padding does not spread it.
 - Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
 - A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
