@@ -277,6 +277,15 @@ at the final stage come from extracted parasitics.
      - not read
      - 0
      - not read
+   * - ``bte_huge_04``
+     - e3a98ff with eco/bte_huge.patch
+     - ECO at 41f55c9 on base_05, stopped in its setup repair (ODB-0372) (revisions.rst)
+     - -122.0
+     - -7,942.2
+     - 16.0 at SS
+     - not read
+     - 0
+     - not read
 
 Records
 -------
@@ -327,4 +336,5 @@ Records
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` through ``make check-clocks`` in
 base_05's ``make signoff``. ``signoff.csv`` holds the rows that ``signoff run ... --record`` wrote for each
-design: ``bte`` from base_05's run, ``bte_fair`` from bte_fair_04's and ``bte_huge`` from bte_huge_04's.
+design: ``bte`` from base_05's run and ``bte_fair`` from bte_fair_04's. The ``bte_huge`` rows hold only its bench
+figures, from bte_huge_03's run, which found no database.

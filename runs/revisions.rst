@@ -169,3 +169,15 @@ from 138 cells to 176 in the first version and to 218 and 219 in the second, who
 counterexamples and was stopped, against the 150 allowed. About 46 of the cells copy the read-yield logic
 behind 64 tag registers of ``u_axi_read`` in every version, and advancing ``packet_line`` without a packet
 takes most of the rest. The patch in eco/ is therefore unchanged.
+
+``bte_huge_04`` ran ``make rev-bte_huge`` at 41f55c9, at 14 threads, on the same copy of base_05. It
+routed clean again (-122.0 ps at SS on the change's paths), its two design-rule repairs inserted 6 buffers
+in 3 nets, and the setup repair of the change's paths then stopped on a pin swap::
+
+    [ERROR ODB-0372] Attempt to disconnect iterm _51237_/A1 of dont_touch net net3740
+
+The swap move disconnects the inputs of the cell it swaps, and that input's net is the base's, held
+dont_touch. The next commit leaves pin swaps out of that repair, as the resizing of the failing paths
+already does; it has not run. bte_huge therefore has no routed layout, views or sign-off in this release,
+and even with the repair running through, a miss of 122 ps is beyond what sizing and threshold swaps
+recovered on bte_fair (80 ps).

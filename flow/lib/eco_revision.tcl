@@ -477,9 +477,11 @@ foreach object $held {
     $object setDoNotTouch 1
 }
 # The resizer's buffering and unbuffering moves read global routes, which a routed database gives it
-# only in part (RSZ-0074, or a crash in getPinGridPositions), so setup is repaired by sizing alone.
+# only in part (RSZ-0074, or a crash in getPinGridPositions), so setup is repaired by sizing alone. Pin
+# swaps are left out too: on a cell whose input net is the base's, the resizer stopped with ODB-0372
+# (bte_huge_04), since that net is dont_touch.
 if {$setup_before < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap"
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap,sizeup"
 }
 # Setup paths of the base move too: the change's new gate in bte_fair sat on a path whose placement
 # buffers (BUFx2 into 23 fF) left 37.8 ps missing at SS, and the reroute took the rotator's flush into its
