@@ -62,7 +62,7 @@ GRT_KEY := $(call content_key,flow/lib/global_route.tcl $(LIB_FILES) $(SDC_FILE)
 GRT_STAMP := $(STAMPS)/5_1_grt.odb.$(GRT_KEY)
 ROUTE_KEY := $(call content_key,flow/lib/detail_route.tcl $(LIB_FILES),$(GRT_KEY))
 ROUTE_STAMP := $(STAMPS)/5_2_route.odb.$(ROUTE_KEY)
-ECO_KEY := $(call content_key,flow/lib/extract.tcl flow/lib/timing_eco.tcl flow/lib/timing_check.tcl flow/lib/eco_rounds.sh $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,final))
+ECO_KEY := $(call content_key,flow/lib/extract.tcl flow/lib/timing_eco.tcl flow/lib/timing_check.tcl flow/lib/timing_swap.tcl flow/lib/eco_rounds.sh $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,final))
 ECO_STAMP := $(STAMPS)/5_3_eco.odb.$(ECO_KEY)
 FINAL_KEY := $(call content_key,flow/lib/final.tcl $(LIB_FILES) $(SDC_FILE),$(ECO_KEY) $(call setup_through,floorplan check))
 FINAL_STAMP := $(STAMPS)/6_final.odb.$(FINAL_KEY)
@@ -116,7 +116,7 @@ ECO_KEEP_MISSES ?= 0
 eco: $(ECO_STAMP)
 $(ECO_STAMP): $(ROUTE_STAMP)
 	$(call run_stage,5_3_eco.odb,openroad,ECO_KEEP_MISSES=$(ECO_KEEP_MISSES) flow/lib/eco_rounds.sh,$(ECO_KEY))
-	@grep -E "^(5_3_(round_[0-9]|eco)|timing_check)|FLW-0061" $(BUILD)/logs/5_3_eco.odb.log
+	@grep -E "^(5_3_(round_[0-9]|eco|swap)|timing_check)|FLW-0061" $(BUILD)/logs/5_3_eco.odb.log
 
 final: $(FINAL_STAMP)
 $(FINAL_STAMP): $(ECO_STAMP)

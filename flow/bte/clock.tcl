@@ -115,7 +115,8 @@ utl::info FLW 86 "$isolated branch nets' registers put behind leaf buffers of th
 # leaf split
 # Gated branches came with leaves of up to 19 registers whatever the cluster size, and their clock pins saw
 # 70 ps of slew at TT against 60 ps. A leaf over the cluster size is split in two across its longer side,
-# the second half driven by a copy of its buffer.
+# the second half driven by a copy of its buffer. A leaf longer than clock_leaf_span is split as well: in
+# base_05 a rotator window slice leaf of 5 registers over 44 um was the last one over 60 ps (69.7 ps).
 set block [ord::get_db_block]
 set index 0
 set pending [buffered_leaves]
@@ -123,9 +124,11 @@ while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set pins [leaf_registers $net]
-    if {[llength $pins] <= $clock_cluster_size} continue
+    if {[llength $pins] < 2} continue
     set xs [lmap iterm $pins { lindex [inst_center [$iterm getInst]] 0 }]
     set ys [lmap iterm $pins { lindex [inst_center [$iterm getInst]] 1 }]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $pins] <= $clock_cluster_size && $span <= [um $clock_leaf_span]} continue
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set pins [lsort -command [list apply {{axis a b} {
         expr {[lindex [inst_center [$a getInst]] $axis] - [lindex [inst_center [$b getInst]] $axis]}

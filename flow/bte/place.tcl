@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment [join $routing_layers -] $layer_adjustment
 # global placement
 set_dont_use $dont_use_placement
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+spread_late_change_sites
 save_stage 3_1_global
 
 # scan chains

@@ -64,6 +64,11 @@ set eco_sites {
 }
 set eco_window 20.0
 set eco_site_padding 3
+# Placed again under blockages of this density (%) over the window and a margin (um) about it; on base_05's
+# placement, 20% took the windows to 30.7% and 29.3% against the mean of 35.6%, and 35% left 50.1% at the
+# transmit select.
+set eco_site_density 20
+set eco_site_margin 2.0
 
 # scan
 # Registers behind the divider gate are on ctrl_clk and get chains of their own.
@@ -78,8 +83,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Leaves of 17 registers over 20 um gave clock-pin slews up to 89 ps at TT in base_01, against 60 ps.
 set clock_cluster_size 10
 set clock_cluster_diameter 14
-# A leaf buffer farther than this from one of its registers (um) moves to their centre.
+# A leaf buffer farther than this from one of its registers (um) moves to their centre, and a leaf longer
+# than the span is split.
 set clock_leaf_reach 30
+set clock_leaf_span 30
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_sram_buffer BUFx12_ASAP7_75t_L
 set clock_sram_levels 1
@@ -119,6 +126,13 @@ set eco_hold_margin 12
 set eco_slew_margin 50
 # Rounds of repair, extraction and a check of every corner and mode before the stage gives up
 set eco_rounds 3
+# After a round whose route leaves setup misses, the cells of each path at SS under swap_setup_margin (ps)
+# are swapped to SLVT on the routed database (timing_swap.tcl), in up to swap_passes passes, and a swapped
+# cell through whose output hold at FF is then under swap_hold_margin (ps) goes back to its former cell.
+# On base_05's database, 127 swaps took setup at SS from -9.9 to +5.4 ps and left hold at FF at +2.5 ps.
+set swap_setup_margin 5
+set swap_hold_margin 2
+set swap_passes 3
 set access_retries 3
 set clock_slew_corner TT
 set clock_slew_limit 60

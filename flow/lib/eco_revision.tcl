@@ -2,6 +2,7 @@
 
 package require json
 source $::env(FLOW_DIR)/lib/openroad.tcl
+source $::env(FLOW_DIR)/lib/open_nets.tcl
 
 proc find_net {name} {
     set block [ord::get_db_block]
@@ -178,6 +179,34 @@ proc route_changes {stage} {
             }
             global_route -end_incremental
         }
+    }
+}
+
+# Open nets are routed again from new guides, then extracted and checked again, a fixed number of times.
+proc close_open_nets {stage} {
+    global access_retries
+    for {set attempt 0} {1} {incr attempt} {
+        set nets [open_nets]
+        if {![llength $nets]} return
+        set names [lmap net $nets { $net getName }]
+        if {$attempt >= $access_retries} {
+            utl::error FLW 93 "$stage: [llength $nets] nets still open after $attempt reroutes: [join $names {, }]"
+        }
+        utl::info FLW 94 "$stage: [llength $nets] nets open, routed again: [join $names {, }]"
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        global_route -end_incremental
+        route_changes $stage
+        save_stage $stage
+        extract_stage $stage
     }
 }
 
@@ -406,6 +435,7 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 route_changes ${revision}_route
 save_stage 6_1_eco_route
 extract_stage 6_1_eco_route
+close_open_nets 6_1_eco_route
 report_corner_timing ${revision}_routed
 
 # repair of the new paths
@@ -556,6 +586,7 @@ if {[llength $repaired]} {
     route_changes ${revision}_repair
     save_stage 6_2_eco_repair
     extract_stage 6_2_eco_repair
+    close_open_nets 6_2_eco_repair
     report_corner_timing ${revision}_repaired
     puts [format "%s paths repaired: setup %.1f ps, hold %.1f ps" $revision [worst_eco_slack $eco_pins slack_max] \
         [worst_eco_slack $eco_pins slack_min]]
@@ -601,6 +632,10 @@ foreach corner [dict keys $repair_corners] {
     read_spef -corner $corner $build/6_final.spef
 }
 report_corner_timing 6_final
+set nets [open_nets]
+if {[llength $nets]} {
+    utl::error FLW 95 "6_final: [llength $nets] nets open: [join [lmap net $nets { $net getName }] {, }]"
+}
 
 # figures
 set added 0

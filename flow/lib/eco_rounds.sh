@@ -9,15 +9,9 @@ run() {
 rounds=$(sed -n 's/^set eco_rounds //p' "$FLOW_DIR/$DESIGN/setup.tcl")
 test -n "$rounds"
 
-rm -f "$BUILD/reports/5_3_eco_missed.txt"
-STAGE=5_2_route run "$FLOW_DIR/lib/extract.tcl"
-for round in $(seq 1 "$rounds"); do
-    ECO_ROUND=$round ECO_MODE=func run "$FLOW_DIR/lib/timing_eco.tcl"
-    ECO_ROUND=$round ECO_MODE=shift run "$FLOW_DIR/lib/timing_eco.tcl"
-    STAGE=5_3_eco run "$FLOW_DIR/lib/extract.tcl"
-
-    # Each corner and mode in a session of its own, as sign-off times them, side by side
-    pids=()
+# Each corner and mode in a session of its own, as sign-off times them, side by side
+check_all() {
+    local pids=() clean=1 corner mode pid
     for corner in SS TT FF; do
         for mode in func shift; do
             CORNER=$corner MODE=$mode STAGE=5_3_eco openroad -exit -no_init -threads 1 "$FLOW_DIR/lib/timing_check.tcl" \
@@ -25,14 +19,32 @@ for round in $(seq 1 "$rounds"); do
             pids+=($!)
         done
     done
-    clean=1
     for pid in "${pids[@]}"; do
         wait "$pid" || clean=0
     done
     cat "$BUILD"/logs/5_3_check_*.log | grep -E "^timing_check|ERROR" || clean=0
-    if [ $clean = 1 ]; then
+    [ $clean = 1 ]
+}
+
+rm -f "$BUILD/reports/5_3_eco_missed.txt"
+STAGE=5_2_route run "$FLOW_DIR/lib/extract.tcl"
+for round in $(seq 1 "$rounds"); do
+    ECO_ROUND=$round ECO_MODE=func run "$FLOW_DIR/lib/timing_eco.tcl"
+    ECO_ROUND=$round ECO_MODE=shift run "$FLOW_DIR/lib/timing_eco.tcl"
+    STAGE=5_3_eco run "$FLOW_DIR/lib/extract.tcl"
+
+    if check_all; then
         echo "5_3_eco: clean after $round round(s)"
         exit 0
+    fi
+    # Setup misses that the route left are closed by swaps on the routed wires, and checked again.
+    if grep -h -E "^timing_check" "$BUILD"/logs/5_3_check_*.log | grep -q -E "setup -"; then
+        SWAP_STEP=setup run "$FLOW_DIR/lib/timing_swap.tcl"
+        SWAP_STEP=hold run "$FLOW_DIR/lib/timing_swap.tcl"
+        if check_all; then
+            echo "5_3_eco: clean after $round round(s) and threshold-voltage swaps"
+            exit 0
+        fi
     fi
 done
 echo "5_3_eco: timing still missed after $rounds rounds" >&2

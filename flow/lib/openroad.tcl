@@ -123,35 +123,76 @@ proc release_setup_paths {} {
     }
 }
 
-# Cells about the logic that the late changes edit get wider padding in legalization, which keeps the density
-# there under the block's mean so that the changes find free sites next to their logic.
-proc pad_late_change_sites {} {
-    global eco_sites eco_window eco_site_padding
-    set block [ord::get_db_block]
+# Centres of the registers at the logic that the late changes edit
+proc late_change_centers {} {
+    global eco_sites
     set centers {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         foreach pattern [concat {*}[dict values $eco_sites]] {
             if {[string match $pattern [$inst getName]]} {
                 lappend centers [inst_center $inst]
             }
         }
     }
-    set half [um [expr {$eco_window / 2.0}]]
-    set names {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    return $centers
+}
+
+# Movable cells whose centre lies within half (dbu) of one of the centres
+proc cells_about {centers half} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE FIRM LOCKED COVER}} continue
         lassign [inst_center $inst] x y
         foreach center $centers {
             if {abs($x - [lindex $center 0]) <= $half && abs($y - [lindex $center 1]) <= $half} {
-                lappend names [$inst getName]
+                lappend found $inst
                 break
             }
         }
     }
-    if {[llength $names]} {
-        set_placement_padding -instances [get_cells $names] -left $eco_site_padding -right $eco_site_padding
+    return $found
+}
+
+# Room for the late changes
+# Global placement packs the logic about the late-change registers at the target density of the crowded
+# east region: in base_05 the 20 um windows about them held 43.4% and 46.9% of standard cells after
+# placement, against the block's mean of 35.6%, and wider padding in legalization moved them little. The
+# cells in the windows (and a margin about them) are therefore placed again by an incremental global
+# placement under partial placement blockages that allow eco_site_density percent, which the global placer
+# counts as fixed area, and the blockages are then removed.
+proc spread_late_change_sites {} {
+    global eco_window eco_site_margin eco_site_density place_density
+    set block [ord::get_db_block]
+    set centers [late_change_centers]
+    set half [um [expr {$eco_window / 2.0 + $eco_site_margin}]]
+    set blockages {}
+    foreach center $centers {
+        lassign $center x y
+        set blockage [odb::dbBlockage_create $block [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+        $blockage setMaxDensity $eco_site_density
+        lappend blockages $blockage
     }
-    utl::info FLW 9 "[llength $names] cells about [llength $centers] late-change registers padded by $eco_site_padding sites"
+    set cells [cells_about $centers $half]
+    foreach inst $cells {
+        $inst setPlacementStatus NONE
+    }
+    global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    utl::info FLW 96 "[llength $cells] cells about [llength $centers] late-change registers placed again under blockages of $eco_site_density% density"
+}
+
+# Cells about the late-change registers get wider padding in every legalization, so that the room that
+# spread_late_change_sites made stays.
+proc pad_late_change_sites {} {
+    global eco_window eco_site_padding
+    set cells [cells_about [late_change_centers] [um [expr {$eco_window / 2.0}]]]
+    foreach inst $cells {
+        # set on the database instance: get_cells finds no name with escaped brackets
+        dpl::set_padding_inst $inst $eco_site_padding $eco_site_padding
+    }
+    utl::info FLW 9 "[llength $cells] cells about the late-change registers padded by $eco_site_padding sites"
 }
 
 proc set_wire_rc_for_estimates {} {
