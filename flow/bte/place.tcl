@@ -11,7 +11,6 @@ set_global_routing_layer_adjustment [join $routing_layers -] $layer_adjustment
 # global placement
 set_dont_use $dont_use_placement
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
-spread_late_change_sites
 save_stage 3_1_global
 
 # scan chains
@@ -48,6 +47,10 @@ foreach gate [get_cells scan_out_gate_*] {
 report_design_area
 
 # detailed placement
+# The late-change windows are placed again after the port buffers and the electrical repair, which put
+# cells into them: done right after global placement in base_07, the transmit select's window stood at
+# 39.4% after legalization against the 29.3% of the same step on base_05's legalized placement.
+spread_late_change_sites
 set_placement_padding -global -left 1 -right 1
 pad_late_change_sites
 detailed_placement

@@ -137,6 +137,22 @@ proc extract_stage {stage} {
     }
 }
 
+# Nets lose their wires and get new guides: the global router learns of a net only through its pins'
+# callbacks, so their pins are taken off and put back while its incremental session is open.
+proc renew_guides {nets} {
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental
+}
+
 # The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the ECO did not
 # touch. That net is routed again from new guides and the route starts again, and a route that ends with
 # markers runs once more from where it stopped. Without new guides the net kept 224 markers in bte_fair.
@@ -169,15 +185,7 @@ proc route_changes {stage} {
             # incremental session is open, as for the repaired nets.
             set net [[[$block findInst $name] findITerm $pin] getNet]
             utl::info FLW 79 "no access point on $name/$pin, routing [$net getName] again"
-            global_route -start_incremental
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            foreach iterm [$net getITerms] {
-                $iterm disconnect
-                $iterm connect $net
-            }
-            global_route -end_incremental
+            renew_guides [list $net]
         }
     }
 }
@@ -193,17 +201,7 @@ proc close_open_nets {stage} {
             utl::error FLW 93 "$stage: [llength $nets] nets still open after $attempt reroutes: [join $names {, }]"
         }
         utl::info FLW 94 "$stage: [llength $nets] nets open, routed again: [join $names {, }]"
-        global_route -start_incremental
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            foreach iterm [$net getITerms] {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        global_route -end_incremental
+        renew_guides $nets
         route_changes $stage
         save_stage $stage
         extract_stage $stage
@@ -503,13 +501,16 @@ foreach object $held {
     $object setDoNotTouch 0
 }
 repair_design
-foreach object $held {
-    $object setDoNotTouch 1
-}
 # The resizer's buffering and unbuffering moves read global routes, which a routed database gives it
-# only in part (RSZ-0074, or a crash in getPinGridPositions), so setup is repaired by sizing alone. Pin
-# swaps are left out too: on a cell whose input net is the base's, the resizer stopped with ODB-0372
-# (bte_huge_04), since that net is dont_touch.
+# only in part (RSZ-0074, or a crash in getPinGridPositions), so setup is repaired by sizing alone. A
+# resized cell is taken off its nets and put back, which a dont_touch net refuses (ODB-0372: a pin swap in
+# bte_huge_04, a threshold swap in a later trial), so only the cells are held here; sizing adds nothing to
+# a net, and the nets are held again for the hold repair.
+foreach object $held {
+    if {[string match *dbInst* $object]} {
+        $object setDoNotTouch 1
+    }
+}
 if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap,sizeup"
 }
@@ -541,8 +542,16 @@ if {[slack_ps [sta::worst_slack_cmd max]] < 0} {
     utl::info FLW 85 "[dict size $path_insts] cells on failing setup paths may be resized"
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap,sizeup"
 }
+foreach object $held {
+    $object setDoNotTouch 1
+}
+# The hold repair stops (RSZ-3009) where a net of the change has no load that it may buffer, every load
+# being a held base cell (bte_huge, at shift_nonzero's output). What it repaired up to there stays, and the
+# checks after the route judge hold.
 if {$hold_before < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+        utl::warn FLW 97 "hold repair of the change's paths stopped: $message"
+    }
 }
 foreach object $held {
     $object setDoNotTouch 0
@@ -590,6 +599,19 @@ if {[llength $repaired]} {
     report_corner_timing ${revision}_repaired
     puts [format "%s paths repaired: setup %.1f ps, hold %.1f ps" $revision [worst_eco_slack $eco_pins slack_max] \
         [worst_eco_slack $eco_pins slack_min]]
+}
+
+# threshold swaps on the routed wires
+# The route after the repair moves the slack of the paths that it repaired, as in the base's timing ECO.
+# The cells of the paths still under swap_setup_margin at the slow corner may then swap to their SLVT
+# twins, which keep footprint, pins and wires, so nothing is routed again.
+set slow_scene [sta::find_scene [lindex [dict keys $repair_corners] 0]]
+set setup_routed [slack_ps [sta::worst_slack_scene $slow_scene max]]
+if {$setup_routed < $swap_setup_margin} {
+    repair_timing -setup -setup_margin $swap_setup_margin -repair_tns 100 -sequence "vt_swap"
+    report_corner_timing ${revision}_swapped
+    puts [format "%s swapped: setup %.1f ps before the swaps, %.1f ps after" $revision $setup_routed \
+        [slack_ps [sta::worst_slack_scene $slow_scene max]]]
 }
 set_case_analysis 0 [get_ports scan_en]
 

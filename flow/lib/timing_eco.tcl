@@ -36,6 +36,21 @@ if {$mode eq "func"} {
     }
     close $handle
 
+    # A hold round (ECO_HOLD_ONLY=1) follows the last full round when hold is all that it missed. It
+    # repairs hold alone, so that no register is resized and no clock net is routed again: in base_07 the
+    # full rounds left hold at FF at -2.9 and then -4.4 ps on one register each, after their route.
+    set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+    if {$hold_only} {
+        protect_setup_paths $hold_protect_margin
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+        set handle [open $build/5_3_protected.txt w]
+        puts $handle [join [dict keys $::protected_nets] \n]
+        close $handle
+        release_setup_paths
+        save_stage 5_3_func
+        exit
+    }
+
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
     # hold buffers on failing setup paths
