@@ -26,57 +26,50 @@ check_all() {
     [ $clean = 1 ]
 }
 
+# One round (ECO_ROUND $1, ECO_HOLD_ONLY $2), then extraction and the checks. Setup misses that the route
+# left are closed by swaps on the routed wires and checked again. It returns 0 when every check is clean and
+# 1 when one misses, and the script stops when a session fails (set -e does not hold inside a condition).
+eco_round() {
+    ECO_ROUND=$1 ECO_MODE=func ECO_HOLD_ONLY=$2 run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
+    ECO_ROUND=$1 ECO_MODE=shift ECO_HOLD_ONLY=$2 run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
+    STAGE=5_3_eco run "$FLOW_DIR/lib/extract.tcl" || exit 1
+    check_all && return 0
+    if grep -h -E "^timing_check" "$BUILD"/logs/5_3_check_*.log | grep -q -E "setup -"; then
+        SWAP_STEP=setup run "$FLOW_DIR/lib/timing_swap.tcl" || exit 1
+        SWAP_STEP=hold run "$FLOW_DIR/lib/timing_swap.tcl" || exit 1
+        check_all && return 0
+    fi
+    return 1
+}
+
+# True when the last checks missed hold alone: setup met, no slew, capacitance or clock-pin miss, and no
+# error but the checks' own verdicts
+hold_alone() {
+    local lines
+    lines=$(grep -h -E "^timing_check" "$BUILD"/logs/5_3_check_*.log)
+    [ "$(echo "$lines" | wc -l)" = 6 ] || return 1
+    echo "$lines" | grep -q -E "setup -|[1-9][0-9]* slew|[1-9][0-9]* capacitance" && return 1
+    grep -h "ERROR" "$BUILD"/logs/5_3_check_*.log | grep -v -q "misses timing" && return 1
+    echo "$lines" | grep -E "^timing_check 5_3_eco TT " | grep -q -E "clock-pin slew ([6-9][0-9]|[1-9][0-9][0-9])\." && return 1
+    return 0
+}
+
 rm -f "$BUILD/reports/5_3_eco_missed.txt"
 STAGE=5_2_route run "$FLOW_DIR/lib/extract.tcl"
 for round in $(seq 1 "$rounds"); do
-    ECO_ROUND=$round ECO_MODE=func run "$FLOW_DIR/lib/timing_eco.tcl"
-    ECO_ROUND=$round ECO_MODE=shift run "$FLOW_DIR/lib/timing_eco.tcl"
-    STAGE=5_3_eco run "$FLOW_DIR/lib/extract.tcl"
-
-    if check_all; then
+    if eco_round "$round" 0; then
         echo "5_3_eco: clean after $round round(s)"
         exit 0
     fi
-    # Setup misses that the route left are closed by swaps on the routed wires, and checked again.
-    if grep -h -E "^timing_check" "$BUILD"/logs/5_3_check_*.log | grep -q -E "setup -"; then
-        SWAP_STEP=setup run "$FLOW_DIR/lib/timing_swap.tcl"
-        SWAP_STEP=hold run "$FLOW_DIR/lib/timing_swap.tcl"
-        if check_all; then
-            echo "5_3_eco: clean after $round round(s) and threshold-voltage swaps"
-            exit 0
-        fi
-    fi
 done
-# Hold rounds: when the checks miss hold alone (setup met, no slew, capacitance or clock-pin miss), hold is
-# repaired without any resizing, and the signal nets are routed again.
+# Hold rounds repair hold without any resizing, and route the signal nets again.
 hold_rounds=$(sed -n 's/^set eco_hold_rounds //p' "$FLOW_DIR/$DESIGN/setup.tcl")
 test -n "$hold_rounds"
 for extra in $(seq 1 "$hold_rounds"); do
-    lines=$(grep -h -E "^timing_check" "$BUILD"/logs/5_3_check_*.log)
-    if [ "$(echo "$lines" | wc -l)" != 6 ] || echo "$lines" | grep -q -E "setup -|[1-9][0-9]* slew|[1-9][0-9]* capacitance"; then
-        break
-    fi
-    if grep -h "ERROR" "$BUILD"/logs/5_3_check_*.log | grep -v -q "misses timing"; then
-        break
-    fi
-    if echo "$lines" | grep -E "^timing_check 5_3_eco TT " | grep -q -E "clock-pin slew ([6-9][0-9]|[1-9][0-9][0-9])\."; then
-        break
-    fi
-    round=$((rounds + extra))
-    ECO_ROUND=$round ECO_MODE=func ECO_HOLD_ONLY=1 run "$FLOW_DIR/lib/timing_eco.tcl"
-    ECO_ROUND=$round ECO_MODE=shift run "$FLOW_DIR/lib/timing_eco.tcl"
-    STAGE=5_3_eco run "$FLOW_DIR/lib/extract.tcl"
-    if check_all; then
+    hold_alone || break
+    if eco_round $((rounds + extra)) 1; then
         echo "5_3_eco: clean after $rounds round(s) and $extra hold round(s)"
         exit 0
-    fi
-    if grep -h -E "^timing_check" "$BUILD"/logs/5_3_check_*.log | grep -q -E "setup -"; then
-        SWAP_STEP=setup run "$FLOW_DIR/lib/timing_swap.tcl"
-        SWAP_STEP=hold run "$FLOW_DIR/lib/timing_swap.tcl"
-        if check_all; then
-            echo "5_3_eco: clean after $rounds round(s), $extra hold round(s) and threshold-voltage swaps"
-            exit 0
-        fi
     fi
 done
 echo "5_3_eco: timing still missed after $rounds rounds" >&2

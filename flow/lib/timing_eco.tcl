@@ -25,6 +25,20 @@ set ::clock_tree_built 1
 read_constraints $mode
 set block [ord::get_db_block]
 
+# Hold repair with the nets of paths near a setup miss kept out, which the shift session keeps out too, and
+# the end of the func session
+proc repair_hold_and_save {} {
+    global build hold_protect_margin eco_hold_margin hold_buffer_percent
+    protect_setup_paths $hold_protect_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    set handle [open $build/5_3_protected.txt w]
+    puts $handle [join [dict keys $::protected_nets] \n]
+    close $handle
+    release_setup_paths
+    save_stage 5_3_func
+    exit
+}
+
 if {$mode eq "func"} {
     report_corner_timing 5_3_round_$round
     free_scan_enable
@@ -41,14 +55,7 @@ if {$mode eq "func"} {
     # full rounds left hold at FF at -2.9 and then -4.4 ps on one register each, after their route.
     set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
     if {$hold_only} {
-        protect_setup_paths $hold_protect_margin
-        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-        set handle [open $build/5_3_protected.txt w]
-        puts $handle [join [dict keys $::protected_nets] \n]
-        close $handle
-        release_setup_paths
-        save_stage 5_3_func
-        exit
+        repair_hold_and_save
     }
 
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
@@ -75,14 +82,7 @@ if {$mode eq "func"} {
     }
 
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-    protect_setup_paths $hold_protect_margin
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-    set handle [open $build/5_3_protected.txt w]
-    puts $handle [join [dict keys $::protected_nets] \n]
-    close $handle
-    release_setup_paths
-    save_stage 5_3_func
-    exit
+    repair_hold_and_save
 }
 
 # shift-mode hold
