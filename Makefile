@@ -19,7 +19,7 @@ export RTL_FILES
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
-.PHONY: ci synth floorplan place cts grt route eco final gds ci-flow check-sdc check-floorplan test-check-floorplan \
+.PHONY: check-patches ci synth floorplan place cts grt route eco final gds ci-flow check-sdc check-floorplan test-check-floorplan \
         picture early check-scan test-check-scan check-clocks test-check-clocks check-final test-check-slvt \
         checks test-checks scan-sim reset-sim signoff clean
 
@@ -272,10 +272,21 @@ early: $(PLACE_STAMP)
 clean:
 	rm -rf $(BUILD)
 
+# The late changes' patches apply to the tree as it is, without fuzz, as the revision builds apply them
+# (PATCHES may name others). A change to doc/plan.rst once broke bte_huge's patch in a release run.
+PATCHES ?= $(wildcard eco/*.patch)
+check-patches:
+	@status=0; for patch in $(PATCHES); do \
+		dir=$$(mktemp -d); cp -r rtl tb doc $$dir/; \
+		if patch -p1 --fuzz=0 --batch --dry-run -d $$dir < $$patch > $$dir/patch.log 2>&1; then echo "$$patch applies"; \
+		else cat $$dir/patch.log; echo "$$patch does not apply"; status=1; fi; \
+		rm -rf $$dir; done; exit $$status
+
 # The test command of CI: sign-off's function checks on the RTL, then the flow through placement with its
 # own checks, sign-off's early run on the placed database, and the reset and scan-shift simulations
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
+	$(MAKE) --no-print-directory check-patches
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci -j $(NUM_THREADS)
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
