@@ -429,7 +429,8 @@ foreach net [$block getNets] {
 }
 global_connect
 pin_access
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/${revision}_congestion.rpt -verbose
+# An overflow or two is left to the detailed router, whose violations stop the ECO (timing_eco.tcl).
+global_route -allow_congestion -congestion_iterations $congestion_iterations -congestion_report_file $reports/${revision}_congestion.rpt -verbose
 route_changes ${revision}_route
 save_stage 6_1_eco_route
 extract_stage 6_1_eco_route

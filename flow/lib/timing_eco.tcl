@@ -163,7 +163,9 @@ foreach net [$block getNets] {
 }
 global_connect
 pin_access
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/5_3_congestion.rpt -verbose
+# The global router may end with an overflow or two, which the detailed router clears or reports as
+# violations below: base_07's hold round stopped on one overflow on M6 (GRT-0116) out of 3.8 million tracks.
+global_route -allow_congestion -congestion_iterations $congestion_iterations -congestion_report_file $reports/5_3_congestion.rpt -verbose
 
 # The router can stop on a pin that it finds no access point for, on a net that was not touched (DRT-1231).
 # That net's wires are removed as well and the route is started again.
