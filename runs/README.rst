@@ -286,6 +286,15 @@ at the final stage come from extracted parasitics.
      - not read
      - 0
      - not read
+   * - ``base_07``
+     - e3a98ff, flow 5a28df6
+     - make signoff from a clean clone; final database, GDS, views, sign-off; make itself ended by mistake during sign-off (base_07.rst)
+     - 5.3
+     - 0.0
+     - -4.4
+     - 0
+     - 0
+     - 16,774
 
 Records
 -------
@@ -333,6 +342,9 @@ Records
      - Splitting leaves over 30 um meets clock-pin slew; the release keeps base_05's flow.
    * - ``revisions.rst``
      - Both late changes as proved netlist patches on base_03; their incremental route did not converge.
+   * - ``base_07.rst``
+     - Threshold swaps on the routed database close setup after each round; hold at FF misses by 4.4 ps
+       on one register after the third round, and a hold-only round follows the full rounds.
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` through ``make check-clocks`` in
 base_05's ``make signoff``. ``signoff.csv`` holds the rows that ``signoff run ... --record`` wrote for each

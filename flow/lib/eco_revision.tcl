@@ -190,18 +190,25 @@ proc route_changes {stage} {
     }
 }
 
-# Open nets are routed again from new guides, then extracted and checked again, a fixed number of times.
+# Open nets are routed again from new guides, then extracted and checked again. A net that the repair
+# created stayed open through three such reroutes in base_07's bte_fair (net21831, no wire at all, from a
+# design-rule buffer to the change's eco_fair_u8), so the second attempt routes every signal net again, as
+# the ECO's first route does, which has left no net open so far. A net still open then stops the ECO.
 proc close_open_nets {stage} {
-    global access_retries
     for {set attempt 0} {1} {incr attempt} {
         set nets [open_nets]
         if {![llength $nets]} return
         set names [lmap net $nets { $net getName }]
-        if {$attempt >= $access_retries} {
+        if {$attempt >= 2} {
             utl::error FLW 93 "$stage: [llength $nets] nets still open after $attempt reroutes: [join $names {, }]"
         }
-        utl::info FLW 94 "$stage: [llength $nets] nets open, routed again: [join $names {, }]"
-        renew_guides $nets
+        if {$attempt == 0} {
+            utl::info FLW 94 "$stage: [llength $nets] nets open, routed again: [join $names {, }]"
+            renew_guides $nets
+        } else {
+            utl::info FLW 98 "$stage: [llength $nets] nets still open, every signal net routed again: [join $names {, }]"
+            route_all_signals {} $stage
+        }
         route_changes $stage
         save_stage $stage
         extract_stage $stage
@@ -421,16 +428,7 @@ foreach name [dict keys $eco_nets] {
         dict set clock_nets $name 1
     }
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] ne "CLOCK" || [dict exists $clock_nets [$net getName]]} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_connect
-pin_access
-# An overflow or two is left to the detailed router, whose violations stop the ECO (timing_eco.tcl).
-global_route -allow_congestion -congestion_iterations $congestion_iterations -congestion_report_file $reports/${revision}_congestion.rpt -verbose
+route_all_signals $clock_nets ${revision}
 route_changes ${revision}_route
 save_stage 6_1_eco_route
 extract_stage 6_1_eco_route

@@ -287,3 +287,22 @@ proc inst_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Every signal wire is removed, with those of the clock nets named in routed_clocks, and the block is
+# routed globally again from new guides; the reports take name as their prefix.
+proc route_all_signals {routed_clocks name} {
+    global congestion_iterations reports
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] ne "CLOCK" || [dict exists $routed_clocks [$net getName]]} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_connect
+    pin_access
+    # The global router may end with an overflow or two, which the detailed router clears or reports as
+    # violations: base_07's hold round stopped on one overflow on M6 (GRT-0116) out of 3.8 million tracks.
+    global_route -allow_congestion -congestion_iterations $congestion_iterations \
+        -congestion_report_file $reports/${name}_congestion.rpt -verbose
+}

@@ -155,17 +155,7 @@ foreach inst $changed {
     }
 }
 utl::info FLW 61 "timing ECO round $round: [llength $changed] new or resized cells, [dict size $moved_clocks] clock nets routed again"
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] ne "CLOCK" || [dict exists $moved_clocks [$net getName]]} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_connect
-pin_access
-# The global router may end with an overflow or two, which the detailed router clears or reports as
-# violations below: base_07's hold round stopped on one overflow on M6 (GRT-0116) out of 3.8 million tracks.
-global_route -allow_congestion -congestion_iterations $congestion_iterations -congestion_report_file $reports/5_3_congestion.rpt -verbose
+route_all_signals $moved_clocks 5_3
 
 # The router can stop on a pin that it finds no access point for, on a net that was not touched (DRT-1231).
 # That net's wires are removed as well and the route is started again.
