@@ -98,10 +98,23 @@ run's commit had rewritten the Late changes paragraph that the hunk carries as c
 check-patches`` (commit 1b64f5f, in ``make ci``) now dry-runs both patches. bte_fair ran with the revision
 ECO script of commit 5a28df6; its result is in revisions.rst.
 
+A hold round by hand
+--------------------
+
+The hold-only round of commit 86db543 was then run by hand on a copy of base_07's build (not a make run):
+its func session repaired hold with 49 new cells and routed no clock net again. Its first route stopped on
+one global-routing overflow on M6 (GRT-0116), so the shift session and the rest ran again at commit
+b845124, which lets the global router leave an overflow to the detailed router. After that route (0
+violations) the six checks gave hold at FF +9.4 ps, but setup at SS -53.3 ps (TNS -211.9 ps) and 21 to 24
+slew misses in every corner; the swaps took setup to -49.6 ps only, since the failing paths' cells were
+SLVT already. The route from new global routes moves slack by tens of picoseconds whatever the round
+repairs, so a hold-only round with that route is not the fix, and its final stage and sign-off were not
+run.
+
 Changes for the next base
 -------------------------
 
 - One hold-only round after the last full round when hold is all that misses: no resizing, so no clock
-  net is routed again (commit 86db543).
+  net is routed again (commit 86db543); tried by hand above, where its route moved setup instead.
 - The late-change windows are placed again after the port buffers and the electrical repair, just before
   legalization.

@@ -133,8 +133,6 @@ set eco_rounds 3
 set swap_setup_margin 5
 set swap_hold_margin 2
 set swap_passes 3
-# Rounds that repair hold alone after the last full round, when hold is the only miss
-set eco_hold_rounds 1
 set access_retries 3
 set clock_slew_corner TT
 set clock_slew_limit 60

@@ -3,6 +3,7 @@
 package require json
 source $::env(FLOW_DIR)/lib/openroad.tcl
 source $::env(FLOW_DIR)/lib/open_nets.tcl
+source $::env(FLOW_DIR)/lib/eco_route.tcl
 
 proc find_net {name} {
     set block [ord::get_db_block]
@@ -124,112 +125,6 @@ proc pin_center {iterm} {
         return [inst_center [$iterm getInst]]
     }
     return [list $x $y]
-}
-
-# Extraction runs in a session of its own, because it drops the router's patches from the database.
-proc extract_stage {stage} {
-    global build repair_corners
-    set ::env(STAGE) $stage
-    exec openroad -exit -no_init -threads $::env(NUM_THREADS) $::env(FLOW_DIR)/lib/extract.tcl \
-        >& $build/logs/${stage}_extract.log
-    foreach corner [dict keys $repair_corners] {
-        read_spef -corner $corner $build/$stage.spef
-    }
-}
-
-# Nets lose their wires and get new guides: the global router learns of a net only through its pins'
-# callbacks, so their pins are taken off and put back while its incremental session is open.
-proc renew_guides {nets} {
-    global_route -start_incremental
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    global_route -end_incremental
-}
-
-# The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the ECO did not
-# touch. That net is routed again from new guides and the route starts again, and a route that ends with
-# markers runs once more from where it stopped. Without new guides the net kept 224 markers in bte_fair.
-proc route_changes {stage} {
-    global reports route_iterations access_retries
-    set block [ord::get_db_block]
-    for {set attempt 0} {1} {incr attempt} {
-        file delete $reports/${stage}_drc.rpt
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
-        } message]
-        set log [utl::teeStringEnd]
-        set violations -1
-        if {!$failed} {
-            set handle [open $reports/${stage}_drc.rpt]
-            set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
-            close $handle
-            puts "$stage: $violations violations"
-            if {!$violations} break
-        }
-        if {$attempt >= $access_retries} {
-            utl::error FLW 77 "detailed route of the ECO failed after [expr {$attempt + 1}] attempts: [expr {$failed ? $message : "$violations violations, see $reports/${stage}_drc.rpt"}]"
-        }
-        if {$failed} {
-            if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
-                utl::error FLW 78 "detailed route of the ECO failed: $message"
-            }
-            # The net gets new guides too: its pins are taken off and put back while the global router's
-            # incremental session is open, as for the repaired nets.
-            set net [[[$block findInst $name] findITerm $pin] getNet]
-            utl::info FLW 79 "no access point on $name/$pin, routing [$net getName] again"
-            renew_guides [list $net]
-        }
-    }
-}
-
-# Open nets are routed again from new guides, then extracted and checked again. A net that the repair
-# created stayed open through three such reroutes in base_07's bte_fair (net21831, no wire at all, from a
-# design-rule buffer to the change's eco_fair_u8), so the second attempt routes every signal net again, as
-# the ECO's first route does, which has left no net open so far. A net still open then stops the ECO.
-proc close_open_nets {stage} {
-    for {set attempt 0} {1} {incr attempt} {
-        set nets [open_nets]
-        if {![llength $nets]} return
-        set names [lmap net $nets { $net getName }]
-        if {$attempt >= 2} {
-            utl::error FLW 93 "$stage: [llength $nets] nets still open after $attempt reroutes: [join $names {, }]"
-        }
-        if {$attempt == 0} {
-            utl::info FLW 94 "$stage: [llength $nets] nets open, routed again: [join $names {, }]"
-            renew_guides $nets
-        } else {
-            utl::info FLW 98 "$stage: [llength $nets] nets still open, every signal net routed again: [join $names {, }]"
-            route_all_signals {} $stage
-        }
-        route_changes $stage
-        save_stage $stage
-        extract_stage $stage
-    }
-}
-
-# legalize with the kept cells locked
-proc legalize_new_cells {keep} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        if {[dict exists $keep [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose
 }
 
 # get_property gives slack in the user's units (ps), not seconds

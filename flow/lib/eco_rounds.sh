@@ -26,13 +26,18 @@ check_all() {
     [ $clean = 1 ]
 }
 
-# One round (ECO_ROUND $1, ECO_HOLD_ONLY $2), then extraction and the checks. Setup misses that the route
+# One round (ECO_ROUND $1), then extraction and the checks. Setup misses that the route
 # left are closed by swaps on the routed wires and checked again. It returns 0 when every check is clean and
 # 1 when one misses, and the script stops when a session fails (set -e does not hold inside a condition).
 eco_round() {
-    ECO_ROUND=$1 ECO_MODE=func ECO_HOLD_ONLY=$2 run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
-    ECO_ROUND=$1 ECO_MODE=shift ECO_HOLD_ONLY=$2 run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
+    ECO_ROUND=$1 ECO_MODE=func run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
+    ECO_ROUND=$1 ECO_MODE=shift run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
     STAGE=5_3_eco run "$FLOW_DIR/lib/extract.tcl" || exit 1
+    checked_with_swaps
+}
+
+# The checks, and on a setup miss the swaps and the checks again; 0 when every check is clean
+checked_with_swaps() {
     check_all && return 0
     if grep -h -E "^timing_check" "$BUILD"/logs/5_3_check_*.log | grep -q -E "setup -"; then
         SWAP_STEP=setup run "$FLOW_DIR/lib/timing_swap.tcl" || exit 1
@@ -57,21 +62,20 @@ hold_alone() {
 rm -f "$BUILD/reports/5_3_eco_missed.txt"
 STAGE=5_2_route run "$FLOW_DIR/lib/extract.tcl"
 for round in $(seq 1 "$rounds"); do
-    if eco_round "$round" 0; then
+    if eco_round "$round"; then
         echo "5_3_eco: clean after $round round(s)"
         exit 0
     fi
 done
-# Hold rounds repair hold without any resizing, and route the signal nets again.
-hold_rounds=$(sed -n 's/^set eco_hold_rounds //p' "$FLOW_DIR/$DESIGN/setup.tcl")
-test -n "$hold_rounds"
-for extra in $(seq 1 "$hold_rounds"); do
-    hold_alone || break
-    if eco_round $((rounds + extra)) 1; then
-        echo "5_3_eco: clean after $rounds round(s) and $extra hold round(s)"
+# When hold alone misses, the hold ECO buffers the failing endpoints' nets and routes them incrementally.
+if hold_alone; then
+    HOLD_STEP=list run "$FLOW_DIR/lib/hold_eco.tcl" || exit 1
+    HOLD_STEP=fix run "$FLOW_DIR/lib/hold_eco.tcl" || exit 1
+    if checked_with_swaps; then
+        echo "5_3_eco: clean after $rounds round(s) and the hold ECO"
         exit 0
     fi
-done
+fi
 echo "5_3_eco: timing still missed after $rounds rounds" >&2
 if [ "${ECO_KEEP_MISSES:-0}" = 1 ]; then
     { echo "5_3_eco: timing still missed after $rounds rounds; the database is kept for sign-off to judge"

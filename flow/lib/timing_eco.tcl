@@ -50,14 +50,6 @@ if {$mode eq "func"} {
     }
     close $handle
 
-    # A hold round (ECO_HOLD_ONLY=1) follows the last full round when hold is all that it missed. It
-    # repairs hold alone, so that no register is resized and no clock net is routed again: in base_07 the
-    # full rounds left hold at FF at -2.9 and then -4.4 ps on one register each, after their route.
-    set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
-    if {$hold_only} {
-        repair_hold_and_save
-    }
-
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
     # hold buffers on failing setup paths
