@@ -439,13 +439,8 @@ if {[slack_ps [sta::worst_slack_cmd max]] < 0} {
 foreach object $held {
     $object setDoNotTouch 1
 }
-# The hold repair stops (RSZ-3009) where a net of the change has no load that it may buffer, every load
-# being a held base cell (bte_huge, at shift_nonzero's output). What it repaired up to there stays, and the
-# checks after the route judge hold.
 if {$hold_before < $eco_hold_margin} {
-    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-        utl::warn FLW 97 "hold repair of the change's paths stopped: $message"
-    }
+    repair_hold_caught
 }
 foreach object $held {
     $object setDoNotTouch 0
@@ -466,15 +461,7 @@ if {[llength $repaired]} {
     # session is open every pin of such a net is taken off and put back.
     global_route -start_incremental
     legalize_new_cells $unchanged
-    set rerouted {}
-    foreach inst $repaired {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set rerouted [$net getName] $net
-            }
-        }
-    }
+    set rerouted [signal_nets_of $repaired]
     dict for {name net} $rerouted {
         touch_net $net
         if {[$net getWire] ne "NULL"} {

@@ -106,3 +106,27 @@ proc legalize_new_cells {keep} {
     }
     check_placement -verbose
 }
+
+# Hold repair that may stop (RSZ-3009) where a net has no load that it may buffer, every load being held
+# (bte_huge, at shift_nonzero's output): what it repaired up to there stays, and the checks after the route
+# judge hold.
+proc repair_hold_caught {} {
+    global eco_hold_margin hold_buffer_percent
+    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+        utl::warn FLW 97 "hold repair stopped: $message"
+    }
+}
+
+# Signal nets on the pins of the instances, by name
+proc signal_nets_of {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}

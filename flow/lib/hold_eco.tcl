@@ -68,9 +68,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend held $net
 }
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-    utl::warn FLW 100 "hold repair stopped: $message"
-}
+repair_hold_caught
 foreach net $held {
     $net setDoNotTouch 0
 }
@@ -83,15 +81,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 101 "hold ECO: [dict size $free] endpoint nets, [llength $added] cells added"
 legalize_new_cells $kept
-set touched {}
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
+set touched [signal_nets_of $added]
 renew_guides [dict values $touched]
 route_changes 5_3_hold
 save_stage 5_3_eco
