@@ -111,10 +111,33 @@ SLVT already. The route from new global routes moves slack by tens of picosecond
 repairs, so a hold-only round with that route is not the fix, and its final stage and sign-off were not
 run.
 
+base_07c: the hold ECO
+----------------------
+
+The hold ECO of commit 891510e (``flow/lib/hold_eco.tcl``) was then run by hand on another copy of
+base_07's build, from base_07's own timing ECO database: a session at FF listed the endpoints that miss
+hold in func (one, ``u_rotator.g_merge_slice[7].data[9]$_DFF_P_/D``); a session with both corners held
+every other net, repaired hold on that endpoint's net (2 hold buffers), legalized the 2 new cells with every
+other cell locked, gave the 3 nets that they touch new global routes in an incremental session, and
+routed again (0 violations, no open net). The six single-corner checks then passed with every figure but
+hold as base_07's:
+
+====== =============== =============== ================ ===================
+Corner Setup func      Hold func       Hold shift       Slew, capacitance
+====== =============== =============== ================ ===================
+SS     +5.3 ps         +19.4 ps        +19.4 ps         none over
+TT     +128.1 ps       +9.8 ps         +9.8 ps          none over
+FF     +191.1 ps       +3.4 ps         +3.4 ps          none over
+====== =============== =============== ================ ===================
+
+``final.tcl`` and the GDS stream then ran by hand with the commands of the make targets, and sign-off ran
+on the result (below). Commit 891510e puts the hold ECO into the timing ECO stage in place of the
+hold-only round, so that ``make`` runs it when the rounds end with hold misses alone.
+
 Changes for the next base
 -------------------------
 
-- One hold-only round after the last full round when hold is all that misses: no resizing, so no clock
-  net is routed again (commit 86db543); tried by hand above, where its route moved setup instead.
+- The hold ECO after the rounds when hold is all that misses (commit 891510e; the hold-only round of
+  86db543, tried by hand above, moved setup instead).
 - The late-change windows are placed again after the port buffers and the electrical repair, just before
   legalization.

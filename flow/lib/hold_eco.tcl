@@ -80,6 +80,9 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 101 "hold ECO: [dict size $free] endpoint nets, [llength $added] cells added"
+# the padding of every other legalization, which the revisions' placement check holds the base's cells to
+set_placement_padding -global -left 1 -right 1
+pad_late_change_sites
 legalize_new_cells $kept
 set touched [signal_nets_of $added]
 renew_guides [dict values $touched]
