@@ -80,9 +80,10 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 101 "hold ECO: [dict size $free] endpoint nets, [llength $added] cells added"
-# the padding of every other legalization, which the revisions' placement check holds the base's cells to
+# The global padding of every other legalization, which the revisions' placement check holds the base's
+# cells to. The late-change windows' wider padding is left out: set before the other cells are locked, it
+# fell on 7,522 placed cells, which the placement check then failed (DPL-0033).
 set_placement_padding -global -left 1 -right 1
-pad_late_change_sites
 legalize_new_cells $kept
 set touched [signal_nets_of $added]
 renew_guides [dict values $touched]
