@@ -11,6 +11,11 @@ set_global_routing_layer_adjustment [join $routing_layers -] $layer_adjustment
 # global placement
 set_dont_use $dont_use_placement
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# Placed again after the port buffers and the electrical repair instead (commit 86db543), the windows came
+# out at 25.0% and 31.0% after placement and the tree, but setup at placement went from -76.8 to -231.2 ps
+# and the first global route ended with 358 overflows on M6 (GRT-0116, base_09), so they are spread here,
+# as in base_07.
+spread_late_change_sites
 save_stage 3_1_global
 
 # scan chains
@@ -47,10 +52,6 @@ foreach gate [get_cells scan_out_gate_*] {
 report_design_area
 
 # detailed placement
-# The late-change windows are placed again after the port buffers and the electrical repair, which put
-# cells into them: done right after global placement in base_07, the transmit select's window stood at
-# 39.4% after legalization against the 29.3% of the same step on base_05's legalized placement.
-spread_late_change_sites
 set_placement_padding -global -left 1 -right 1
 pad_late_change_sites
 detailed_placement
