@@ -295,6 +295,52 @@ at the final stage come from extracted parasitics.
      - 0
      - 0
      - 16,774
+   * - ``base_07b``
+     - e3a98ff, base_07's database, flow b845124
+     - a hold-only round by hand on base_07's timing ECO database; stopped after its checks (base_07.rst)
+     - -53.3
+     - -211.9
+     - 9.4
+     - 0
+     - 0
+     - not read
+   * - ``base_08``
+     - e3a98ff, flow 1b64f5f
+     - make signoff from a clean clone; stopped by hand in the timing ECO's first round, superseded
+     - -111.0 (placed, estimated)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+   * - ``base_07c``
+     - e3a98ff, base_07's database, flow 891510e
+     - the hold ECO by hand on base_07's timing ECO database, final database, GDS, sign-off (base_07.rst)
+     - 5.3
+     - 0.0
+     - 3.4
+     - 0
+     - 0
+     - 16,775
+   * - ``base_09``
+     - e3a98ff, flow dc58f6e
+     - make signoff from a clean clone; stopped in its first global route on 358 overflows (GRT-0116)
+     - -35.4 (tree)
+     - -44.2 (tree)
+     - -31.1 (tree)
+     - 358
+     - not run
+     - not read
+   * - ``base_07d``
+     - e3a98ff, base_07's database, flow 9f365ec
+     - the hold ECO by hand on base_07's timing ECO database, final database, GDS, sign-off, own checks
+       (base_07.rst)
+     - 5.3
+     - 0.0
+     - 3.4
+     - 0
+     - 0
+     - 16,775
 
 Records
 -------

@@ -130,9 +130,26 @@ TT     +128.1 ps       +9.8 ps         +9.8 ps          none over
 FF     +191.1 ps       +3.4 ps         +3.4 ps          none over
 ====== =============== =============== ================ ===================
 
-``final.tcl`` and the GDS stream then ran by hand with the commands of the make targets, and sign-off ran
-on the result (below). Commit 891510e puts the hold ECO into the timing ECO stage in place of the
-hold-only round, so that ``make`` runs it when the rounds end with hold misses alone.
+``final.tcl`` and the GDS stream then ran by hand with the commands of the make targets. Sign-off (``signoff
+run signoff/bte.toml -j 6``, without ``--record``) gave SIGNOFF FAIL with 28 checks passed: slack and every
+other design check passed (hold at FF +3.4 ps), and the check ``record`` failed on the wire length, 669,840
+um against the 611,930 um that the repository's runs/signoff.csv still held from base_05, since base_07's
+``--record`` had renewed the file only in its own clone. Both revisions built on base_07c then stopped in
+their first legalization (DPL-0033): the hold ECO had legalized its 2 buffers without the flow's global
+padding of one site, which the revision ECO's placement check holds every cell to. Commit 891510e puts the
+hold ECO into the timing ECO stage in place of the hold-only round, so that ``make`` runs it when the
+rounds end with hold misses alone.
+
+base_07d: the hold ECO with the flow's padding
+----------------------------------------------
+
+The same hold ECO at commit 9f365ec, which legalizes with the global padding of one site (a first try at
+0237288 also set the late-change windows' padding before locking the other cells, which then failed the
+placement check on 7,522 of them), ran by hand on a fresh copy of base_07's build: the same endpoint, 2 hold
+buffers, 3 nets routed again with 0 violations, and the same six checks as base_07c (setup SS +5.3 ps,
+hold FF +3.4 ps, no slew or capacitance miss). ``final.tcl``, the GDS stream and ``signoff run
+signoff/bte.toml --record -j 6`` followed, and the own checks of ``make checks`` ran with their targets'
+commands.
 
 Changes for the next base
 -------------------------

@@ -181,3 +181,25 @@ dont_touch. The next commit leaves pin swaps out of that repair, as the resizing
 already does; it has not run. bte_huge therefore has no routed layout, views or sign-off in this release,
 and even with the repair running through, a miss of 122 ps is beyond what sizing and threshold swaps
 recovered on bte_fair (80 ps).
+
+Revisions on base_07
+--------------------
+
+Inside base_07's ``make signoff`` (commit 5a28df6), bte_huge stopped at once: its patch's plan hunk no
+longer applied (runs/base_07.rst). bte_fair (``bte_fair_07``) routed clean at -97.7 ps of setup at SS,
+resized 165 cells of its failing paths, and after the repair's incremental route one net stayed open,
+``net21831`` from a design-rule buffer (``wire21857``) to the change's ``eco_fair_u8``, without any wire,
+through three reroutes from new guides; the ECO then stopped as it should::
+
+    [ERROR FLW-0093] 6_2_eco_repair: 1 nets still open after 3 reroutes: net21831
+
+In bte_fair_04 the open nets also ended at ``eco_fair_u8``. Commit 0bb4b19 routes every signal net again
+when a net stays open after one reroute from new guides.
+
+Two trials of the revision ECO on base_05's database, run by hand, led to the rest of the changes of
+this release: with the nets held, a threshold swap met ODB-0372 as the pin swap had in bte_huge_04, so the
+sizing repairs now hold the cells alone; bte_huge's worst path then went from -122.0 to +7.7 ps at SS in
+its repair of the failing paths' cells (59 cells resized, 38 of them threshold swaps, and pins swapped on
+5, as the resizer reported), and its hold repair stopped
+(RSZ-3009) on a net of the change whose every load was a held base cell, which the ECO now reports and
+goes past. bte_fair's trial was ended by an edit of its running script and is not a result.

@@ -4,60 +4,64 @@
 
 ![Routed bte, run base_07](doc/bte_routed.png)
 
-The picture shows the routed base `base_07`: the L with the notch at the top right, which belongs to the neighbouring block, the reorder buffer's register files in the south-west, the translation and descriptor RAMs on the north edge, the tracker's two macros under the notch, and the M7 supply straps over the standard cells.
+The picture shows the routed base `base_07` (base_07d differs from it by two hold buffers): the L with the notch at the top right, which belongs to the neighbouring block, the reorder buffer's register files in the south-west, the translation and descriptor RAMs on the north edge, the tracker's two macros under the notch, and the M7 supply straps over the standard cells.
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **The design is not signed off.** The base's last complete run, `base_07`, gives SIGNOFF FAIL with one miss: hold at FF by 4.4 ps on one register, in both modes; every other sign-off check passes. The revisions are listed below with what each run reached.
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it.
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
-| `bte` | `base_07` (runs/base_07.rst) | `make signoff` from a clean clone of 5a28df6 | SIGNOFF FAIL: 27 checks passed; hold -4.4 ps at FF on 1 endpoint (func and shift) |
-| `bte_huge` | none complete | `base_07`'s build stopped at its patch, whose plan hunk no longer applied | not built (see Open) |
-| `bte_fair` | see Open | | |
+| `bte` | `base_07d` (runs/base_07.rst) | `base_07`'s `make signoff` from a clean clone of 5a28df6 through its three timing ECO rounds, then the hold ECO of 9f365ec, the final stage and the GDS run by hand on a copy of its build | **SIGNOFF PASS**, 28 checks passed (`--record`); the own floorplan check fails on the late-change density |
+| `bte_huge` | `bte_huge_07d` (runs/revisions.rst) | the steps of `make rev-bte_huge` at 9f365ec, run by hand on base_07d | running when this commit was made |
+| `bte_fair` | `bte_fair_07d` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 9f365ec, run by hand on base_07d | running when this commit was made |
 
-The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze. The flow of this commit differs from base_07's in the stages after routing (a hold-only round, the routers' leave to end with an overflow, the revision ECO's handling of open nets and of its sizing) and in where placement spreads the late-change windows; `base_08`, a `make signoff` of commit 1b64f5f, was running when this README was written.
+**Not a sign-off in one piece.** No single `make signoff` from a clean checkout has given SIGNOFF PASS: base_07's ended with hold at FF missing by 4.4 ps on one register, and base_07d is base_07's database continued by hand with the hold ECO that the flow of this commit runs in that case. The flow of this commit differs from base_07d's steps only in code that did not act in base_07 (the global router's leave to end with an overflow, which base_07's rounds did not need) and in the thread count of the hold ECO (4 by hand, 8 under make), so a `make signoff` of this commit is expected to repeat base_07d, but none has run: base_08 and base_09, clean runs of two intermediate commits, were stopped by hand and by a global-routing overflow of a placement change that this commit takes back (runs/README.rst). The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
 
 ## Targets and results
 
-| Target | Specification | `bte` (base_07) |
-|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (hold at FF) |
-| Setup at SS, TT, FF, `func` | 941.176 ps period met | +5.3, +128.1, +191.1 ps |
-| Setup at SS, TT, FF, `shift` | met | +203.0, +707.8, +760.5 ps |
-| Hold at SS, TT, FF, `func` | met | +14.3, +2.8, **-4.4 ps** (1 endpoint, TNS -4.4 ps) |
-| Hold at SS, TT, FF, `shift` | met | +14.3, +2.8, **-4.4 ps** (the same endpoint) |
-| Clock-pin slew at TT | at most 60 ps | 35.6 ps, every one of 11,053 pins met |
-| Slew | Liberty's 320 ps | met, worst 269 ps at FF |
-| Port registers about the mean clock arrival | within 47.1 ps | met, 37.0 ps at SS |
-| core_clk mean arrival and skew (sign-off) | reported | 468.3 ps at SS, 287.8 ps at FF; skew 98.1 ps |
-| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) |
-| Power | reported | 142.7 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.93 mW |
-| DRC, LVS, equivalence | clean | clean |
-| Router markers | none | 0 |
-| Line rate, 256-byte puts at 48 cycles of read latency | at least 99 | 99.97 |
-| Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 |
-| Put latency | at most 8 cycles | 7 |
-| Die area | at most 37,331 um2 | 37,330.0 |
-| Utilization over the L | 46% at the start | 46.1% synthesized; 56.2% final |
-| SLVT share | at most 35% | 2.9% |
-| Late-change windows' density | at most the block's mean | page-end registers 38.2%, transmit select 48.1%, mean 42.8% (fails) |
-| Coverage | 90% of lines and branches | 100%, 99.6% |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 |
+| Target | Specification | `bte` (base_07d) | `bte_huge` (bte_huge_07d) | `bte_fair` (bte_fair_07d) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed) | running | running |
+| Setup at SS, TT, FF, `func` | 941.176 ps period met | +5.3, +128.1, +191.1 ps | | |
+| Setup at SS, TT, FF, `shift` | met | +203.0, +771.9, +1,070.4 ps | | |
+| Hold at SS, TT, FF, `func` | met | +19.4, +9.8, +3.4 ps | | |
+| Hold at SS, TT, FF, `shift` | met | +19.4, +9.8, +3.4 ps | | |
+| Clock-pin slew at TT | at most 60 ps | 35.6 ps, every one of 11,053 pins | | |
+| Slew | Liberty's 320 ps | met, worst 269 ps at FF | | |
+| Port registers about the mean clock arrival | within 47.1 ps | 37.0 ps at SS | | |
+| core_clk latency and skew (own check, runs/clocks.txt) | reported | SS mean 468.3 ps, skew 98.1 ps; FF mean 287.8 ps, skew 69.9 ps | | |
+| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | | |
+| Power | reported | 142.7 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.93 mW | | |
+| DRC, LVS, equivalence | clean | clean | | |
+| Router markers | none | 0 | | |
+| Hold buffers | reported | 11,368 in the final netlist, 2 of them from the hold ECO | | |
+| Line rate, 256-byte puts at 48 cycles of read latency | at least 99 | 99.97 | | |
+| Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | | |
+| Put latency | at most 8 cycles | 7 | | |
+| Die area | at most 37,331 um2 | 37,330.0 | same outline | same outline |
+| Utilization over the L | 46% at the start | 46.1% synthesized; 56.2% final | | |
+| SLVT share | at most 35% | 2.9% | | |
+| Late-change windows' density (own check) | at most the block's mean | page-end registers 38.2%, transmit select **48.1%**, mean 42.8% | | |
+| Scan chains (own checks) | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | | |
+| Reset simulation, four-state | outputs known after each reset | passes on the RTL and both netlists | | |
+| Coverage | 90% of lines and branches | 100%, 99.6% | | |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | | |
+| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed at 0237288 | | |
 
-The figures are from base_07's sign-off run (runs/signoff.csv) and the own floorplan check on its final database (runs/base_07.rst). The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
+The base's figures are from base_07d's sign-off run (runs/signoff.csv, recorded with `--record`) and its own checks (runs/base_07.rst, runs/clocks.txt); the revisions' from their sign-off runs (runs/revisions.rst). The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
 
 ## Closed and open
 
-Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, the hand-off views (an L-shaped LEF with the notch free, Liberty with arcs for every port that a cell uses, one corner per session, stand-alone SDC), the patches and benches of both late changes, the netlist patch tool and its proofs, and CI.
+Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, threshold-voltage swaps on the routed database and the hold ECO, the hand-off views (an L-shaped LEF with the notch free, Liberty with arcs for every port that a cell uses, one corner per session, stand-alone SDC), the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, and CI.
 
-Met in base_07 that base_05 missed: setup at SS (by threshold-voltage swaps on the routed database after each round, +5.3 ps) and clock-pin slew at TT on every pin (35.6 ps), with hold, slew, IR drop, DRC and LVS still met except the one hold path below.
+Met in base_07d that base_05 missed: setup at SS (threshold-voltage swaps on the routed database after each round), clock-pin slew at TT on every pin (long leaves split), and hold everywhere (the hold ECO's 2 buffers on the one failing register's net, routed incrementally).
 
 Open, each with its row in signoff/pending or its record:
-- Hold at FF misses by 4.4 ps on one register (a rotator merge slice's data input, whose clock arrives 52 ps after its launch clock). Each round of the timing ECO repairs hold at 12 ps of margin and then routes every signal net again from new global routes, which moves slack by tens of picoseconds: the swaps close setup after the route, but nothing closes hold after it. A hold-only round (commit 86db543), tried by hand on base_07's database, took hold to +9.4 ps at FF but left setup at -53.3 ps at SS and 21 to 24 slew misses after its route, so it is not the fix. What is missing is a route of the changed nets alone, on the global routes that the rest were routed on (runs/base_07.rst).
-- The density about the transmit select is above the block's mean in base_07 (48.1% against 42.8%); commit 86db543 spreads the window after the port buffers and the electrical repair, which gave 25.0% and 31.0% after placement and the tree in base_08's build.
-- bte_huge and bte_fair have no signed-off layout (see their rows).
-- `signoff run --release` was not run for any revision, since the plain runs fail.
+- No `make signoff` in one piece has passed (above). The full timing ECO rounds route every signal net again from new global routes, which moves slack by tens of picoseconds (base_07: -141.9, -35.3 and -17.0 ps of setup at SS after each round's route, closed by the swaps; hold at FF -2.9 and -4.4 ps after rounds 2 and 3). A hold-only round with the same route, tried by hand, moved setup at SS to -53.3 ps; the hold ECO with an incremental route does not.
+- The standard-cell density about the transmit select is above the block's mean (48.1% against 42.8%; the page-end registers' windows 38.2%). Spreading the window after the port buffers instead of after global placement met it (25.0% and 31.0% through the tree) but cost 231.2 ps of setup at placement and stopped the first global route on 358 overflows, so this commit spreads after global placement, as base_07 did.
+- bte_huge and bte_fair have no result on base_07d yet: their ECOs were running when this commit was made. On base_07's own `make signoff`, bte_huge stopped at its patch, whose plan hunk no longer applied (now checked in `make ci`), and bte_fair at a net that stayed open through three reroutes from new guides (now routed again with every signal net); on base_05's database, bte_huge's change paths reached +7.7 ps of setup at SS once its sizing repairs held cells rather than nets (runs/revisions.rst).
+- `signoff run signoff/bte.toml --release` on base_07d was running when this commit was made; it was not run for the revisions.
 - Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
 - A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
 
