@@ -158,3 +158,23 @@ Changes for the next base
   86db543, tried by hand above, moved setup instead).
 - The late-change windows are placed again after the port buffers and the electrical repair, just before
   legalization.
+
+base_07d's sign-off
+-------------------
+
+``signoff run signoff/bte.toml --record -j 6`` (clone at 9f365ec): SIGNOFF PASS, 28 checks passed, with
+``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. Setup WNS: func
+SS +5.3, TT +128.1, FF +191.1 ps; shift SS +203.0, TT +771.9, FF +1,070.4 ps. Hold WNS: func and shift SS
++19.4, TT +9.8, FF +3.4 ps. Clock-pin slew at TT 35.6 ps, slew worst 269 ps at FF, port registers within
+37.0 ps, power 142.7 mW (leakage 1.93 mW), IR drop 2.10%, wire length 669,839 um, 0 router violations, DRC,
+LVS and equivalence pass. Its figures were committed in runs/signoff.csv (commit c5eb52b), and
+``signoff run signoff/bte.toml --release -j 8`` on the same database at that commit gave SIGNOFF PASS with
+29 checks passed, ``record`` among them.
+
+The own checks, with the commands of ``make checks``: utilization over the L 56.2%, SLVT 2.9%, the
+transmit select's window at 48.1% against the mean of 42.8% (the floorplan check fails on it), the scan
+targets held on 16 chains, clock latency and skew held at SS, FF and TT (runs/clocks.txt: core_clk mean
+468.3 ps and skew 98.1 ps at SS, 287.8 ps and 69.9 ps at FF), the scan-shift simulation passes through
+all 16 chains, and the four-state reset simulation passes on the RTL and both netlists. The views (GDS,
+LEF with the notch free, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) were written with the
+commands of ``make views``.

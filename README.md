@@ -12,7 +12,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
-| `bte` | `base_07d` (runs/base_07.rst) | `base_07`'s `make signoff` from a clean clone of 5a28df6 through its three timing ECO rounds, then the hold ECO of 9f365ec, the final stage and the GDS run by hand on a copy of its build | **SIGNOFF PASS**, 28 checks passed (`--record`); the own floorplan check fails on the late-change density |
+| `bte` | `base_07d` (runs/base_07.rst) | `base_07`'s `make signoff` from a clean clone of 5a28df6 through its three timing ECO rounds, then the hold ECO of 9f365ec, the final stage and the GDS run by hand on a copy of its build | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release`; the own floorplan check fails on the late-change density |
 | `bte_huge` | `bte_huge_07d` (runs/revisions.rst) | the steps of `make rev-bte_huge` at 9f365ec, run by hand on base_07d | running when this commit was made |
 | `bte_fair` | `bte_fair_07d` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 9f365ec, run by hand on base_07d | running when this commit was made |
 
@@ -61,7 +61,7 @@ Open, each with its row in signoff/pending or its record:
 - No `make signoff` in one piece has passed (above). The full timing ECO rounds route every signal net again from new global routes, which moves slack by tens of picoseconds (base_07: -141.9, -35.3 and -17.0 ps of setup at SS after each round's route, closed by the swaps; hold at FF -2.9 and -4.4 ps after rounds 2 and 3). A hold-only round with the same route, tried by hand, moved setup at SS to -53.3 ps; the hold ECO with an incremental route does not.
 - The standard-cell density about the transmit select is above the block's mean (48.1% against 42.8%; the page-end registers' windows 38.2%). Spreading the window after the port buffers instead of after global placement met it (25.0% and 31.0% through the tree) but cost 231.2 ps of setup at placement and stopped the first global route on 358 overflows, so this commit spreads after global placement, as base_07 did.
 - bte_huge and bte_fair have no result on base_07d yet: their ECOs were running when this commit was made. On base_07's own `make signoff`, bte_huge stopped at its patch, whose plan hunk no longer applied (now checked in `make ci`), and bte_fair at a net that stayed open through three reroutes from new guides (now routed again with every signal net); on base_05's database, bte_huge's change paths reached +7.7 ps of setup at SS once its sizing repairs held cells rather than nets (runs/revisions.rst).
-- `signoff run signoff/bte.toml --release` on base_07d was running when this commit was made; it was not run for the revisions.
+- `signoff run signoff/bte.toml --release` passes on base_07d (SIGNOFF PASS, 29 checks, the record within its bounds, at commit c5eb52b); it was not run for the revisions.
 - Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
 - A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
 
