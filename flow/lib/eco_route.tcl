@@ -80,11 +80,17 @@ proc close_open_nets {stage} {
         if {$attempt == 0} {
             utl::info FLW 94 "$stage: [llength $nets] nets open, routed again: [join $names {, }]"
             renew_guides $nets
+            # The detailed router stopped once here on writing its markers (ODB-0269, bte_huge on base_07d);
+            # the next attempt then routes every signal net.
+            if {[catch {route_changes $stage} message]} {
+                utl::warn FLW 102 "$stage: the route of the open nets stopped: $message"
+                continue
+            }
         } else {
             utl::info FLW 98 "$stage: [llength $nets] nets still open, every signal net routed again: [join $names {, }]"
             route_all_signals {} $stage
+            route_changes $stage
         }
-        route_changes $stage
         save_stage $stage
         extract_stage $stage
     }
