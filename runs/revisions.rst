@@ -203,3 +203,20 @@ its repair of the failing paths' cells (59 cells resized, 38 of them threshold s
 5, as the resizer reported), and its hold repair stopped
 (RSZ-3009) on a net of the change whose every load was a held base cell, which the ECO now reports and
 goes past. bte_fair's trial was ended by an edit of its running script and is not a result.
+
+Revisions on base_07d
+---------------------
+
+Both revisions were built by hand on base_07d with the steps of ``make rev-NAME`` (patch, synthesis, the
+proved netlist patch against base_07d's netlist, the ECO, the GDS stream and sign-off), 4 threads each.
+
+- ``bte_huge_07d`` (ECO at 9f365ec): routed clean with the change's worst path at -208.9 ps at SS; the
+  repair of the change's paths resized 127 cells (94 threshold swaps) and left -23.4 ps, and the resizing
+  of every failing path's cells (29 more) reached +8.1 ps before the route. After the repair's route three
+  nets were open (net21838, net21839, net21842), and the detailed router, routing them again, stopped on
+  writing its markers (``ODB-0269 Unable to open clkbuf_0_u_desc_queue.g_intake_slice\[1\].u_gate.gated_clk/Y
+  to write markers``). Commit cbf4671 then routes every signal net when that route stops; bte_huge was
+  started again with it (``bte_huge_07h``).
+- ``bte_fair_07d``: its first build was killed by the kernel when memory ran out (two revision ECOs, a
+  sign-off run and CI at once). The second routed clean at -68.2 ps at SS, resized 94 cells of its failing
+  paths, and after the repair's route routed three open nets again (net21833, ``_01381_``, ``_02935_``).
