@@ -220,3 +220,8 @@ proved netlist patch against base_07d's netlist, the ECO, the GDS stream and sig
 - ``bte_fair_07d``: its first build was killed by the kernel when memory ran out (two revision ECOs, a
   sign-off run and CI at once). The second routed clean at -68.2 ps at SS, resized 94 cells of its failing
   paths, and after the repair's route routed three open nets again (net21833, ``_01381_``, ``_02935_``).
+- ``bte_huge_07h`` (ECO at cbf4671) repeated bte_huge_07d up to the same three open nets and stopped on
+  the same ODB-0269 at the same call, so the error does not come from the detailed route that cbf4671
+  catches; the likely source is the global router's incremental step before it (``renew_guides``), which
+  was not checked. bte_huge has no final database on base_07d.
+- bte_fair_07d was still routing every signal net again when this record was written.

@@ -13,7 +13,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
 | `bte` | `base_07d` (runs/base_07.rst) | `base_07`'s `make signoff` from a clean clone of 5a28df6 through its three timing ECO rounds, then the hold ECO of 9f365ec, the final stage and the GDS run by hand on a copy of its build | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release`; the own floorplan check fails on the late-change density |
-| `bte_huge` | `bte_huge_07d`, `bte_huge_07h` (runs/revisions.rst) | the steps of `make rev-bte_huge`, run by hand on base_07d, at 9f365ec and then at cbf4671 | not built: bte_huge_07d stopped in the route of three open nets (ODB-0269); bte_huge_07h was in its repair when this commit was made |
+| `bte_huge` | `bte_huge_07d`, `bte_huge_07h` (runs/revisions.rst) | the steps of `make rev-bte_huge`, run by hand on base_07d, at 9f365ec and then at cbf4671 | not built: both stopped on ODB-0269 while routing three open nets again after their repair, which had reached +8.1 ps of setup at SS on the change's paths |
 | `bte_fair` | `bte_fair_07d` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 9f365ec, run by hand on base_07d | not built yet: routing every signal net again for one open net when this commit was made |
 
 **Not a sign-off in one piece.** No single `make signoff` from a clean checkout has given SIGNOFF PASS: base_07's ended with hold at FF missing by 4.4 ps on one register, and base_07d is base_07's database continued by hand with the hold ECO that the flow of this commit runs in that case. The flow of this commit differs from base_07d's steps only in code that did not act in base_07 (the global router's leave to end with an overflow, which base_07's rounds did not need) and in the thread count of the hold ECO (4 by hand, 8 under make), so a `make signoff` of this commit is expected to repeat base_07d, but none has run: base_08 and base_09, clean runs of two intermediate commits, were stopped by hand and by a global-routing overflow of a placement change that this commit takes back (runs/README.rst). The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
