@@ -224,4 +224,5 @@ proved netlist patch against base_07d's netlist, the ECO, the GDS stream and sig
   the same ODB-0269 at the same call, so the error does not come from the detailed route that cbf4671
   catches; the likely source is the global router's incremental step before it (``renew_guides``), which
   was not checked. bte_huge has no final database on base_07d.
-- bte_fair_07d was still routing every signal net again when this record was written.
+- bte_fair_07d was still routing every signal net again when this record was written, and was then stopped
+  by hand at the end of the working session, so it has no final database either.

@@ -14,7 +14,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 |---|---|---|---|
 | `bte` | `base_07d` (runs/base_07.rst) | `base_07`'s `make signoff` from a clean clone of 5a28df6 through its three timing ECO rounds, then the hold ECO of 9f365ec, the final stage and the GDS run by hand on a copy of its build | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release`; the own floorplan check fails on the late-change density |
 | `bte_huge` | `bte_huge_07d`, `bte_huge_07h` (runs/revisions.rst) | the steps of `make rev-bte_huge`, run by hand on base_07d, at 9f365ec and then at cbf4671 | not built: both stopped on ODB-0269 while routing three open nets again after their repair, which had reached +8.1 ps of setup at SS on the change's paths |
-| `bte_fair` | `bte_fair_07d` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 9f365ec, run by hand on base_07d | not built yet: routing every signal net again for one open net when this commit was made |
+| `bte_fair` | `bte_fair_07d` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 9f365ec, run by hand on base_07d | not built: stopped at the end of the session while routing every signal net again for one open net |
 
 **Not a sign-off in one piece.** No single `make signoff` from a clean checkout has given SIGNOFF PASS: base_07's ended with hold at FF missing by 4.4 ps on one register, and base_07d is base_07's database continued by hand with the hold ECO that the flow of this commit runs in that case. The flow of this commit differs from base_07d's steps only in code that did not act in base_07 (the global router's leave to end with an overflow, which base_07's rounds did not need) and in the thread count of the hold ECO (4 by hand, 8 under make), so a `make signoff` of this commit is expected to repeat base_07d, but none has run: base_08 and base_09, clean runs of two intermediate commits, were stopped by hand and by a global-routing overflow of a placement change that this commit takes back (runs/README.rst). The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
 
@@ -60,7 +60,7 @@ Met in base_07d that base_05 missed: setup at SS (threshold-voltage swaps on the
 Open, each with its row in signoff/pending or its record:
 - No `make signoff` in one piece has passed (above). The full timing ECO rounds route every signal net again from new global routes, which moves slack by tens of picoseconds (base_07: -141.9, -35.3 and -17.0 ps of setup at SS after each round's route, closed by the swaps; hold at FF -2.9 and -4.4 ps after rounds 2 and 3). A hold-only round with the same route, tried by hand, moved setup at SS to -53.3 ps; the hold ECO with an incremental route does not.
 - The standard-cell density about the transmit select is above the block's mean (48.1% against 42.8%; the page-end registers' windows 38.2%). Spreading the window after the port buffers instead of after global placement met it (25.0% and 31.0% through the tree) but cost 231.2 ps of setup at placement and stopped the first global route on 358 overflows, so this commit spreads after global placement, as base_07 did.
-- bte_huge and bte_fair have no final layout on base_07d. bte_huge's repair reached +8.1 ps of setup at SS on its change's paths (from -208.9 ps after its route), but both of its builds stopped on ODB-0269 while routing three open nets again, in a step that the catch of commit cbf4671 does not cover; bte_fair was routing every signal net again for one open net when this commit was made. On base_07's own `make signoff`, bte_huge stopped at its patch, whose plan hunk no longer applied (now checked in `make ci`), and bte_fair at a net that stayed open through three reroutes from new guides (now routed again with every signal net); on base_05's database, bte_huge's change paths reached +7.7 ps of setup at SS once its sizing repairs held cells rather than nets (runs/revisions.rst).
+- bte_huge and bte_fair have no final layout on base_07d. bte_huge's repair reached +8.1 ps of setup at SS on its change's paths (from -208.9 ps after its route), but both of its builds stopped on ODB-0269 while routing three open nets again, in a step that the catch of commit cbf4671 does not cover; bte_fair was routing every signal net again for one open net when it was stopped at the end of the session. On base_07's own `make signoff`, bte_huge stopped at its patch, whose plan hunk no longer applied (now checked in `make ci`), and bte_fair at a net that stayed open through three reroutes from new guides (now routed again with every signal net); on base_05's database, bte_huge's change paths reached +7.7 ps of setup at SS once its sizing repairs held cells rather than nets (runs/revisions.rst).
 - `signoff run signoff/bte.toml --release` passes on base_07d (SIGNOFF PASS, 29 checks, the record within its bounds, at commit c5eb52b); it was not run for the revisions.
 - Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
 - A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
