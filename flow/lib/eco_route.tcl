@@ -13,8 +13,12 @@ proc extract_stage {stage} {
 }
 
 # Nets lose their wires and get new guides: the global router learns of a net only through its pins'
-# callbacks, so their pins are taken off and put back while its incremental session is open.
-proc renew_guides {nets} {
+# callbacks, so their pins are taken off and put back while its incremental session is open. The global
+# router keeps the congestion report's file name from its last call as a pointer into that call's argument,
+# so a call without -congestion_report_file wrote its markers to freed memory's text: bte_huge on base_07d
+# stopped on "Unable to open clkbuf_0_.../Y to write markers" (ODB-0269) here. Every call names its file.
+proc renew_guides {nets stage} {
+    global reports
     global_route -start_incremental
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
@@ -25,7 +29,7 @@ proc renew_guides {nets} {
             $iterm connect $net
         }
     }
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $reports/${stage}_guides_congestion.rpt
 }
 
 # The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the ECO did not
@@ -60,7 +64,7 @@ proc route_changes {stage} {
             # incremental session is open, as for the repaired nets.
             set net [[[$block findInst $name] findITerm $pin] getNet]
             utl::info FLW 79 "no access point on $name/$pin, routing [$net getName] again"
-            renew_guides [list $net]
+            renew_guides [list $net] $stage
         }
     }
 }
@@ -79,10 +83,9 @@ proc close_open_nets {stage} {
         }
         if {$attempt == 0} {
             utl::info FLW 94 "$stage: [llength $nets] nets open, routed again: [join $names {, }]"
-            renew_guides $nets
-            # The detailed router stopped once here on writing its markers (ODB-0269, bte_huge on base_07d);
-            # the next attempt then routes every signal net.
-            if {[catch {route_changes $stage} message]} {
+            # A stop of the new guides or of their route leaves the next attempt, which routes every
+            # signal net.
+            if {[catch {renew_guides $nets $stage; route_changes $stage} message]} {
                 utl::warn FLW 102 "$stage: the route of the open nets stopped: $message"
                 continue
             }

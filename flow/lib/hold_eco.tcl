@@ -86,7 +86,7 @@ utl::info FLW 101 "hold ECO: [dict size $free] endpoint nets, [llength $added] c
 set_placement_padding -global -left 1 -right 1
 legalize_new_cells $kept
 set touched [signal_nets_of $added]
-renew_guides [dict values $touched]
+renew_guides [dict values $touched] 5_3_hold
 route_changes 5_3_hold
 save_stage 5_3_eco
 extract_stage 5_3_eco
