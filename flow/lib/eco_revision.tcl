@@ -1,4 +1,12 @@
-# Functional ECO of a revision on the base's final database (ECO_BASE) from its netlist edits (ECO_EDITS)
+# Functional ECO of a revision on the base's final database (ECO_BASE) from its netlist edits (ECO_EDITS), in
+# two steps (ECO_STEP) with the base's threshold swaps (timing_swap.tcl) between them:
+#   edit (the default): the netlist edits, placement, route, repair of the change's paths and its route,
+#       saved as 5_3_eco with its parasitics, as the base's timing ECO leaves its database;
+#   final: fill, the final database and netlist, the scan chains traced, extracted timing, open nets and
+#       the figures against the base.
+# The swaps run in sessions of their own: swapped by repair_timing in the routed session of bte_huge on
+# base_07d, 64 nets that touch swapped cells lost their whole wire (signoff's lvs: 64 opens), since that
+# session's global router still followed the netlist.
 
 package require json
 source $::env(FLOW_DIR)/lib/openroad.tcl
@@ -127,6 +135,19 @@ proc pin_center {iterm} {
     return [list $x $y]
 }
 
+# The global router keeps the congestion report's file name as a pointer into the Tcl value that named it,
+# and a later call without -congestion_report_file used the freed text: bte_huge on base_07d stopped twice
+# on "Unable to open clkbuf_0_.../Y to write markers" (ODB-0269) at the first global-router call of the
+# open nets' new guides, though that call's own end named its file. The name is therefore held in a
+# variable that lives as long as the session and handed to the router before each incremental session
+# that follows another call.
+set held_congestion_report ""
+proc hold_congestion_report {name} {
+    global reports held_congestion_report
+    set held_congestion_report $reports/${name}_congestion.rpt
+    grt::set_congestion_report_file $held_congestion_report
+}
+
 # get_property gives slack in the user's units (ps), not seconds
 proc worst_eco_slack {pins property} {
     set worst 1e9
@@ -144,6 +165,12 @@ set handle [open $::env(ECO_EDITS)]
 set edits [json::json2dict [read $handle]]
 close $handle
 set revision [dict get $edits revision]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "edit"}]
+if {$step ni {edit final}} {
+    utl::error FLW 106 "ECO_STEP must be edit or final, not $step"
+}
+
+if {$step eq "edit"} {
 
 # base database
 # It is read in place: the shared loader takes its folder from build, which then turns to the revision's.
@@ -324,9 +351,11 @@ foreach name [dict keys $eco_nets] {
     }
 }
 route_all_signals $clock_nets ${revision}
+hold_congestion_report ${revision}_route_guides
 route_changes ${revision}_route
 save_stage 6_1_eco_route
 extract_stage 6_1_eco_route
+hold_congestion_report 6_1_eco_route_guides
 close_open_nets 6_1_eco_route
 report_corner_timing ${revision}_routed
 
@@ -459,6 +488,7 @@ puts "$revision repair: [llength $repaired] cells new or resized"
 if {[llength $repaired]} {
     # The global router learns of a changed net only through its pins' callbacks, so once the incremental
     # session is open every pin of such a net is taken off and put back.
+    hold_congestion_report ${revision}_repair_start
     global_route -start_incremental
     legalize_new_cells $unchanged
     set rerouted [signal_nets_of $repaired]
@@ -473,29 +503,37 @@ if {[llength $repaired]} {
         }
     }
     global_route -end_incremental -congestion_report_file $reports/${revision}_repair_congestion.rpt
+    hold_congestion_report ${revision}_repair_guides
     route_changes ${revision}_repair
     save_stage 6_2_eco_repair
     extract_stage 6_2_eco_repair
+    hold_congestion_report 6_2_eco_repair_guides
     close_open_nets 6_2_eco_repair
     report_corner_timing ${revision}_repaired
     puts [format "%s paths repaired: setup %.1f ps, hold %.1f ps" $revision [worst_eco_slack $eco_pins slack_max] \
         [worst_eco_slack $eco_pins slack_min]]
 }
 
-# threshold swaps on the routed wires
-# The route after the repair moves the slack of the paths that it repaired, as in the base's timing ECO.
-# The cells of the paths still under swap_setup_margin at the slow corner may then swap to their SLVT
-# twins, which keep footprint, pins and wires, so nothing is routed again.
-set slow_scene [sta::find_scene [lindex [dict keys $repair_corners] 0]]
-set setup_routed [slack_ps [sta::worst_slack_scene $slow_scene max]]
-if {$setup_routed < $swap_setup_margin} {
-    repair_timing -setup -setup_margin $swap_setup_margin -repair_tns 100 -sequence "vt_swap"
-    report_corner_timing ${revision}_swapped
-    puts [format "%s swapped: setup %.1f ps before the swaps, %.1f ps after" $revision $setup_routed \
-        [slack_ps [sta::worst_slack_scene $slow_scene max]]]
+# The last routed stage, with its parasitics, is the database that the swaps take.
+set routed [expr {[llength $repaired] ? "6_2_eco_repair" : "6_1_eco_route"}]
+file copy -force $build/$routed.odb $build/5_3_eco.odb
+file copy -force $build/$routed.spef $build/5_3_eco.spef
+set handle [open $build/eco_nets.txt w]
+puts $handle [join [dict keys $eco_nets] \n]
+close $handle
+puts "$revision edits: [llength $repaired] cells new or resized, [dict size $eco_nets] nets rerouted, [expr {[clock seconds] - $start_time}] s"
+exit
 }
-set_case_analysis 0 [get_ports scan_en]
 
+# final step
+load_stage_corners 5_3_eco
+foreach corner [dict keys $repair_corners] {
+    read_spef -corner $corner $build/5_3_eco.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+report_corner_timing ${revision}_swapped
+set block [ord::get_db_block]
 # fill and outputs
 filler_placement [concat {*}[lmap flavour $flavours { lmap cell $fill_cells { string cat $cell [cell_suffix $flavour] } }]]
 check_placement -verbose
@@ -541,6 +579,17 @@ if {[llength $nets]} {
 }
 
 # figures
+# The base's cells from its own database, read beside the revision's
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)/6_final.odb
+set base_cells {}
+foreach inst [[[$base_db getChip] getBlock] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set handle [open $build/eco_nets.txt]
+set rerouted [llength [split [string trim [read $handle]] \n]]
+close $handle
 set added 0
 set resized 0
 set moved 0
@@ -561,4 +610,4 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-puts "$revision: $added cells added, $resized resized, $moved moved, [expr {[dict size $base_cells] - $kept}] removed, [dict size $eco_nets] nets rerouted, [expr {[clock seconds] - $start_time}] s"
+puts "$revision: $added cells added, $resized resized, $moved moved, [expr {[dict size $base_cells] - $kept}] removed, $rerouted nets rerouted"
