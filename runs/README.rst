@@ -341,6 +341,26 @@ at the final stage come from extracted parasitics.
      - 0
      - 0
      - 16,775
+   * - ``base_10``
+     - e3a98ff, flow a3ff272
+     - make signoff from a clean clone; final database, GDS, views, sign-off (FAIL: setup at SS, hold at FF,
+       clock-pin slew at TT, scan-enable slew at FF), own checks; revision builds stopped by hand (base_10.rst)
+     - -22.0
+     - -191.8
+     - -3.3
+     - 0
+     - 0
+     - 16,781
+   * - ``place_10r``
+     - e3a98ff, flow a3ff272 with late-change reserves
+     - placement and tree with 8 um squares kept free at the transmit select; stopped by hand after the
+       tree, not taken into the flow (base_10.rst)
+     - -6.4 (tree)
+     - -48.8 (tree)
+     - -41.7 (tree)
+     - not read
+     - not run
+     - not read
 
 Records
 -------
@@ -391,8 +411,11 @@ Records
    * - ``base_07.rst``
      - Threshold swaps on the routed database close setup after each round; hold at FF misses by 4.4 ps
        on one register after the third round, and a hold-only round follows the full rounds.
+   * - ``base_10.rst``
+     - The first make signoff with the hold ECO: the rounds' routes leave setup at SS at -22.0 ps, and a
+       reserve of free sites at the transmit select does not bring its density to the mean.
 
-The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` through ``make check-clocks`` in
-base_05's ``make signoff``. ``signoff.csv`` holds the rows that ``signoff run ... --record`` wrote for each
-design: ``bte`` from base_05's run and ``bte_fair`` from bte_fair_04's. The ``bte_huge`` rows hold only its bench
-figures, from bte_huge_03's run, which found no database.
+The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
+base_07d's final database. ``signoff.csv`` holds the rows that ``signoff run ... --record`` wrote for each
+design: ``bte`` from base_07d's run; ``bte_huge`` and ``bte_fair`` from their runs on base_07d
+(revisions.rst).

@@ -226,3 +226,43 @@ proved netlist patch against base_07d's netlist, the ECO, the GDS stream and sig
   was not checked. bte_huge has no final database on base_07d.
 - bte_fair_07d was still routing every signal net again when this record was written, and was then stopped
   by hand at the end of the working session, so it has no final database either.
+
+Revisions on base_07d at a3ff272
+--------------------------------
+
+Both revisions were built again by hand on base_07d with the steps of ``make rev-NAME`` at commit a3ff272,
+which names the global router's congestion report at the end of every incremental global route and goes
+on to the route of every signal net when the open nets' new guides stop (``bte_huge_07i`` at 4 threads,
+``bte_fair_07i`` at 3).
+
+- bte_huge_07i repeated bte_huge_07d up to its three open nets after the repair's route. ODB-0269 came
+  again at their new guides, although that call's end named its file, so the report's name is not the
+  whole story; the stop was caught this time (``FLW-0102``), every signal net was routed again, and the
+  extraction in a session of its own found no net open. The repaired paths stood at -36.8 ps at SS, and
+  the threshold swaps by ``repair_timing -sequence vt_swap`` in the same session took them to +3.0 ps.
+  The final database then had 64 open nets, and sign-off failed on them::
+
+      FAIL  lvs          6 of 7 items passed
+              fail opens: 64 of 74460 nets open: _01393_ (_50604_/A on M1 at 45.288 52.884 um does not reach place5447/A), ...
+      FAIL  parasitics   0 of 3 items passed
+      FAIL  slack        40 of 42 items passed
+              fail hold/func/FF: -0.004774 ns (at least 0), ack_data[4] to u_tracker.update_id[4]$_DFF_P_/D; 1 of 23271 endpoints miss
+      FAIL  routing      4 of 7 items passed
+      SIGNOFF FAIL bte_huge (not signed off): 25 passed; failed: routing, lvs, parasitics, slack
+
+  Equivalence, the frozen items, the bench and DRC passed. Read from the two databases, all 64 nets had
+  their whole wire in the repair's database and none in the final one, and 63 of them reach a cell whose
+  master the swaps had changed: swapped in a session whose global router still followed the netlist, the
+  swapped cells' nets lost their wires. The base's swaps run in sessions of their own and never lost one.
+- bte_fair_07i routed clean at -68.2 ps at SS, resized 46 cells, and after the repair's route routed its
+  three open nets again from new guides; one (``net21833``) stayed open, so every signal net was being
+  routed again when the build was stopped by hand to make room for the corrected ECO.
+
+Commit a1c6ced splits the revision ECO: an edit step up to the repair's route and its open nets, saved as
+``5_3_eco`` with its parasitics; the base's ``timing_swap.tcl`` at SS and at FF, each in a session of its
+own; and a final step with fill, the outputs, the scan trace, extraction, the open-net check and the
+figures. It also holds the congestion report's name in a session-long variable before each incremental
+global route. Tried on bte_huge_07i's repaired database (the swap and final steps only): 45 cells
+swapped, -36.8 to -6.2 ps at SS, no cell taken back at FF (hold +0.6 ps there in the swap session), no
+open net, and 150 cells added, 124 resized, 17 moved and 46 removed against base_07d. The swaps stopped
+at -6.2 ps because every cell of the worst path was SLVT by then.
