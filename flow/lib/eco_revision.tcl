@@ -416,6 +416,12 @@ foreach object $held {
         $object setDoNotTouch 0
     }
 }
+# The repairs run inside the global router's incremental session, which must be open when a net is
+# created for the router to learn of it: opened after them, it gave no guide to three nets of the repair's
+# new buffers in bte_huge_07j (net21838, net21839, net21842) and one in bte_fair_07i (net21833), which
+# stayed without a wire through a reroute from new guides until every signal net was routed again.
+hold_congestion_report ${revision}_repair_start
+global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # Every signal net was routed again, and in bte_fair 14 pins of base nets came out over the slew limit
 # at SS and 31 at FF (up to 348 ps). The base's nets are therefore repaired too, without margin, so that
@@ -486,10 +492,8 @@ foreach inst [$block getInsts] {
 }
 puts "$revision repair: [llength $repaired] cells new or resized"
 if {[llength $repaired]} {
-    # The global router learns of a changed net only through its pins' callbacks, so once the incremental
-    # session is open every pin of such a net is taken off and put back.
-    hold_congestion_report ${revision}_repair_start
-    global_route -start_incremental
+    # The global router learns of a changed net only through its pins' callbacks, so every pin of such a
+    # net is taken off and put back in the incremental session.
     legalize_new_cells $unchanged
     set rerouted [signal_nets_of $repaired]
     dict for {name net} $rerouted {
@@ -512,6 +516,8 @@ if {[llength $repaired]} {
     report_corner_timing ${revision}_repaired
     puts [format "%s paths repaired: setup %.1f ps, hold %.1f ps" $revision [worst_eco_slack $eco_pins slack_max] \
         [worst_eco_slack $eco_pins slack_min]]
+} else {
+    global_route -end_incremental -congestion_report_file $reports/${revision}_repair_congestion.rpt
 }
 
 # The last routed stage, with its parasitics, is the database that the swaps take.
