@@ -540,6 +540,54 @@ set ::clock_tree_built 1
 read_constraints func
 report_corner_timing ${revision}_swapped
 set block [ord::get_db_block]
+
+# slew on the routed wires
+# The change's route can lengthen a base net's wire: in bte_huge_07k the 28 loads of net3924, a placement
+# buffer's net that sign-off had passed in the base, saw up to 339.5 ps at FF against Liberty's 320 ps. The
+# driver of each pin over its limit at the loaded corners swaps to its SLVT twin, which keeps footprint,
+# pins and wires; a register, clock gate, clock net or port driver keeps its cell.
+proc slew_violators {} {
+    set block [ord::get_db_block]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set log [utl::teeStringEnd]
+    set nets {}
+    foreach line [split $log \n] {
+        if {[string first VIOLATED $line] < 0} continue
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            utl::error FLW 108 "unparsed line of report_check_types: $line"
+        }
+        if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
+            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        } elseif {[$block findBTerm $name] ne "NULL"} {
+            set net [[$block findBTerm $name] getNet]
+        } else {
+            utl::error FLW 107 "report_check_types names $name, which is neither a pin nor a port"
+        }
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+set slew_nets [slew_violators]
+set slew_swaps 0
+dict for {name net} $slew_nets {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(S?DF|DHL|DLL|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+    set twin [[ord::get_db] findMaster ${stem}SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr slew_swaps
+}
+puts "$revision slew: [dict size $slew_nets] nets over the slew limit, $slew_swaps drivers swapped to SLVT, [dict size [slew_violators]] nets over after"
+if {$slew_swaps} {
+    report_corner_timing ${revision}_slew
+}
+
 # fill and outputs
 filler_placement [concat {*}[lmap flavour $flavours { lmap cell $fill_cells { string cat $cell [cell_suffix $flavour] } }]]
 check_placement -verbose
