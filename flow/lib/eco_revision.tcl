@@ -519,9 +519,58 @@ if {[llength $repaired]} {
 } else {
     global_route -end_incremental -congestion_report_file $reports/${revision}_repair_congestion.rpt
 }
+set routed [expr {[llength $repaired] ? "6_2_eco_repair" : "6_1_eco_route"}]
+
+# design rules on the routed wires
+# The routes can take a net over its slew limit: in bte_huge_07k the 28 loads of net3924 saw up to
+# 339.5 ps at FF against Liberty's 320 ps, and its driver's SLVT twin still gave 337.3 ps, so the wire sets
+# it. The design-rule repair therefore runs again on the extracted parasitics of the last route, inside an
+# incremental session of the global router, and its new and resized cells are legalized and their nets
+# routed as the repair's were.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+hold_congestion_report ${revision}_rules_start
+global_route -start_incremental
+repair_design
+set kept {}
+set ruled {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        dict set kept $name 1
+    } else {
+        lappend ruled $inst
+    }
+}
+puts "$revision design rules: [llength $ruled] cells new or resized on the routed wires"
+if {[llength $ruled]} {
+    legalize_new_cells $kept
+    dict for {name net} [signal_nets_of $ruled] {
+        touch_net $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/${revision}_rules_congestion.rpt
+    hold_congestion_report ${revision}_rules_guides
+    route_changes ${revision}_rules
+    save_stage 6_3_eco_rules
+    extract_stage 6_3_eco_rules
+    hold_congestion_report 6_3_eco_rules_guides
+    close_open_nets 6_3_eco_rules
+    report_corner_timing ${revision}_rules
+    set routed 6_3_eco_rules
+} else {
+    global_route -end_incremental -congestion_report_file $reports/${revision}_rules_congestion.rpt
+}
 
 # The last routed stage, with its parasitics, is the database that the swaps take.
-set routed [expr {[llength $repaired] ? "6_2_eco_repair" : "6_1_eco_route"}]
 file copy -force $build/$routed.odb $build/5_3_eco.odb
 file copy -force $build/$routed.spef $build/5_3_eco.spef
 set handle [open $build/eco_nets.txt w]
