@@ -148,6 +148,32 @@ proc hold_congestion_report {name} {
     grt::set_congestion_report_file $held_congestion_report
 }
 
+# Nets with a pin over its slew limit at the loaded corners, by name
+proc slew_violators {} {
+    set block [ord::get_db_block]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set log [utl::teeStringEnd]
+    set nets {}
+    foreach line [split $log \n] {
+        if {[string first VIOLATED $line] < 0} continue
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            utl::error FLW 108 "unparsed line of report_check_types: $line"
+        }
+        if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
+            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        } elseif {[$block findBTerm $name] ne "NULL"} {
+            set net [[$block findBTerm $name] getNet]
+        } else {
+            utl::error FLW 107 "report_check_types names $name, which is neither a pin nor a port"
+        }
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+
 # get_property gives slack in the user's units (ps), not seconds
 proc worst_eco_slack {pins property} {
     set worst 1e9
@@ -534,6 +560,45 @@ foreach inst [$block getInsts] {
 hold_congestion_report ${revision}_rules_start
 global_route -start_incremental
 repair_design
+# On the extracted wires the resizer found net3924's miss and left it (RSZ-0034, nothing inserted), so a
+# net still over its limit gets a buffer of its driver's kind for the half of its loads farthest from the
+# driver, placed at their centre.
+set split 0
+dict for {name net} [slew_violators] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] < 5} continue
+    set master [$driver getInst]
+    set master [[$master getMaster] getName]
+    if {![regexp {^BUF} $master]} {
+        set master BUFx4f[string range $master [string first _ASAP7 $master] end]
+    }
+    lassign [pin_center $driver] dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || [$iterm isOutputSignal]} continue
+        lassign [pin_center $iterm] x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    set buffer [odb::dbInst_create $block [find_master $master] slew_buffer_$split]
+    set branch [odb::dbNet_create $block slew_net_$split]
+    set xs 0
+    set ys 0
+    foreach load $far {
+        lassign $load distance iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr xs $x
+        incr ys $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    touch_net $branch
+    utl::info FLW 109 "$name over its slew limit: [llength $far] of [llength $loads] loads behind [$buffer getName] ($master)"
+    incr split
+}
 set kept {}
 set ruled {}
 foreach inst [$block getInsts] {
@@ -595,30 +660,6 @@ set block [ord::get_db_block]
 # buffer's net that sign-off had passed in the base, saw up to 339.5 ps at FF against Liberty's 320 ps. The
 # driver of each pin over its limit at the loaded corners swaps to its SLVT twin, which keeps footprint,
 # pins and wires; a register, clock gate, clock net or port driver keeps its cell.
-proc slew_violators {} {
-    set block [ord::get_db_block]
-    utl::teeStringBegin
-    report_check_types -max_slew -violators
-    set log [utl::teeStringEnd]
-    set nets {}
-    foreach line [split $log \n] {
-        if {[string first VIOLATED $line] < 0} continue
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-            utl::error FLW 108 "unparsed line of report_check_types: $line"
-        }
-        if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
-            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        } elseif {[$block findBTerm $name] ne "NULL"} {
-            set net [[$block findBTerm $name] getNet]
-        } else {
-            utl::error FLW 107 "report_check_types names $name, which is neither a pin nor a port"
-        }
-        if {$net ne "NULL"} {
-            dict set nets [$net getName] $net
-        }
-    }
-    return $nets
-}
 set slew_nets [slew_violators]
 set slew_swaps 0
 dict for {name net} $slew_nets {
