@@ -47,7 +47,7 @@ REVISION_SYNTH_KEY := $(call content_key,$(wildcard $(PATCH)) $(RTL_FILES) flow/
 REVISION_SYNTH_STAMP := $(REVISION_STAMPS)/1_synth.v.$(REVISION_SYNTH_KEY)
 REVISION_EDITS_KEY := $(call content_key,flow/lib/eco_patch.py,$(REVISION_SYNTH_KEY) $(FINAL_KEY))
 REVISION_EDITS_STAMP := $(REVISION_STAMPS)/eco_edits.json.$(REVISION_EDITS_KEY)
-REVISION_FINAL_KEY := $(call content_key,flow/lib/eco_revision.tcl flow/lib/timing_swap.tcl flow/lib/open_nets.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl $(LIB_FILES) $(SDC_FILE),$(REVISION_EDITS_KEY) $(call setup_through,floorplan check))
+REVISION_FINAL_KEY := $(call content_key,flow/lib/eco_revision.tcl flow/lib/timing_swap.tcl flow/lib/hold_eco.tcl flow/lib/open_nets.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl $(LIB_FILES) $(SDC_FILE),$(REVISION_EDITS_KEY) $(call setup_through,floorplan check))
 REVISION_FINAL_STAMP := $(REVISION_STAMPS)/6_final.odb.$(REVISION_FINAL_KEY)
 REVISION_GDS_KEY := $(call content_key,flow/lib/stream_gds.py $(GDS_INPUTS),$(REVISION_FINAL_KEY))
 REVISION_GDS_STAMP := $(REVISION_STAMPS)/6_final.gds.$(REVISION_GDS_KEY)
@@ -84,15 +84,19 @@ $(REVISION_EDITS_STAMP): $(REVISION_SYNTH_STAMP) $(FINAL_STAMP)
 		--new $(BUILD)/1_synth.v --revision $(REVISION) --out $(BUILD)/eco_edits.json \
 		--paired-synth $(BUILD)/1_synth_paired.v --prove $(BUILD)/prove,$(REVISION_EDITS_KEY))
 
-# The edits and their route, the base's threshold swaps on the routed database, then fill and the outputs,
-# each in a session of its own (eco_revision.tcl says why)
+# The edits and their route, the base's threshold swaps on the routed database, the base's hold ECO where an
+# endpoint misses hold at FF (bte_fair_07j: -1.2 ps after its swaps), then fill and the outputs, each in a
+# session of its own (eco_revision.tcl says why)
 $(REVISION_FINAL_STAMP): $(REVISION_EDITS_STAMP)
 	$(call run_stage,6_final.odb,openroad,{ export ECO_BASE=$(BASE_BUILD) ECO_EDITS=$(BUILD)/eco_edits.json; \
 		$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/eco_revision.tcl \
 		&& SWAP_STEP=setup $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/timing_swap.tcl \
 		&& SWAP_STEP=hold $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/timing_swap.tcl \
+		&& HOLD_STEP=list $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/hold_eco.tcl \
+		&& { ! grep -q . $(BUILD)/5_3_hold_endpoints.txt \
+			|| HOLD_STEP=fix $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/hold_eco.tcl; } \
 		&& ECO_STEP=final $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/eco_revision.tcl; },$(REVISION_FINAL_KEY))
-	@grep -E "^($(REVISION)|6_final|5_3_swap)[a-z_]*[: ]" $(BUILD)/logs/6_final.odb.log
+	@grep -E "^($(REVISION)|6_final|5_3_swap|5_3_hold)[a-z_]*[: ]" $(BUILD)/logs/6_final.odb.log
 
 $(REVISION_GDS_STAMP): $(REVISION_FINAL_STAMP)
 	$(call run_stage,6_final.gds,klayout,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -r flow/lib/stream_gds.py \

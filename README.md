@@ -16,7 +16,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 | `bte_huge` | `bte_huge_07d`, `bte_huge_07h` (runs/revisions.rst) | the steps of `make rev-bte_huge`, run by hand on base_07d, at 9f365ec and then at cbf4671 | not built: both stopped on ODB-0269 while routing three open nets again after their repair, which had reached +8.1 ps of setup at SS on the change's paths |
 | `bte_fair` | `bte_fair_07d` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 9f365ec, run by hand on base_07d | not built: stopped at the end of the session while routing every signal net again for one open net |
 
-**Not a sign-off in one piece.** No single `make signoff` from a clean checkout has given SIGNOFF PASS: base_07's ended with hold at FF missing by 4.4 ps on one register, and base_07d is base_07's database continued by hand with the hold ECO that the flow of this commit runs in that case. The flow of this commit differs from base_07d's steps only in code that did not act in base_07 (the global router's leave to end with an overflow, which base_07's rounds did not need) and in the thread count of the hold ECO (4 by hand, 8 under make), so a `make signoff` of this commit is expected to repeat base_07d, but none has run: base_08 and base_09, clean runs of two intermediate commits, were stopped by hand and by a global-routing overflow of a placement change that this commit takes back (runs/README.rst). The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
+**Not a sign-off in one piece.** No single `make signoff` from a clean checkout has given SIGNOFF PASS. base_10, the `make signoff` of a3ff272, whose base flow is this commit's, ended with SIGNOFF FAIL on the base: after the timing ECO's three rounds setup at SS missed by 22.0 ps, hold at FF by 3.3 ps, clock-pin slew at TT was 78.0 ps on 3 pins of one leaf, and 13 scan-enable pins at FF were at 328 ps against 320 ps (runs/base_10.rst). Each round routes every signal net again, and each route took setup at SS back to between -42 and -59 ps, which the threshold swaps closed only after the first round; base_07, the same flow up to the hold ECO, had ended with hold at FF alone missing by 4.4 ps, and base_07d is its database continued by hand with the hold ECO that the flow now runs in that case. The two runs share their placement to the tenth of a picosecond and part at the tree, so whether the rounds close depends on the route's variation: the timing ECO does not converge on itself. The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
 
 ## Targets and results
 
