@@ -266,3 +266,44 @@ global route. Tried on bte_huge_07i's repaired database (the swap and final step
 swapped, -36.8 to -6.2 ps at SS, no cell taken back at FF (hold +0.6 ps there in the swap session), no
 open net, and 150 cells added, 124 resized, 17 moved and 46 removed against base_07d. The swaps stopped
 at -6.2 ps because every cell of the worst path was SLVT by then.
+
+Revisions on base_07d at a1c6ced and after
+------------------------------------------
+
+``bte_fair_07j`` (a1c6ced, 3 threads; its final step ran at d9a66e2) routed clean at -68.2 ps at SS,
+resized 46 cells, and its repair's route left three nets open; from new guides two closed and
+``net21833`` did not, so every signal net was routed again. The swaps then took 16 cells to SLVT (-19.3
+to +8.2 ps at SS), no net was over its slew limit, and the final database had 22 cells added, 49 resized,
+10 moved and 1 removed, 123 nets rerouted. Sign-off failed on hold alone::
+
+    FAIL  slack        40 of 42 items passed
+            fail hold/func/FF: -0.001231 ns (at least 0), u_tracker.complete_id[3]$_DFF_P_/QN to u_tracker.u_ring.g_256x34.u_macro/wd_in[6]; 1 of 23259 endpoints miss
+
+Commit bfdc9db therefore runs the base's hold ECO (``hold_eco.tcl``) after the swaps wherever an endpoint
+misses hold at FF.
+
+``bte_huge_07j`` (a1c6ced, 4 threads) held the congestion report's name and met no ODB-0269: its three
+open nets after the repair's route were routed from new guides without a stop, but stayed open, with no
+guide at all (read from the database: ``net21838``, ``net21839`` and ``net21842``, each driven by a buffer
+that the repair's ``repair_design`` had added). The global router's incremental session had opened after
+those nets were made, so it never learned of them; the help's ECO round opens it before the repair. The
+build was stopped by hand during the route of every signal net, and commit 31e6d0c opens the session
+before the repairs.
+
+``bte_huge_07k`` (31e6d0c, 8 threads; its final step at d9a66e2) routed clean at -208.9 ps, resized the
+change's and the failing paths' cells (118 new or resized) and routed their 529 nets with no net open:
+the repair's route took the change's paths from the repair's +8.1 ps to -29.8 ps at SS, and 52 swaps to
++5.6 ps (hold at FF +3.6 ps). 150 cells added, 132 resized, 17 moved and 46 removed against base_07d.
+Sign-off::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/FF: 19 pins over; worst _65885_/C 0.3373 ns (at most 0.32), _68808_/A1 0.3365 ns (at most 0.32)
+    SIGNOFF FAIL bte_huge (not signed off): 28 passed; failed: electrical
+
+with setup at SS +5.6 ps and hold at FF +3.6 ps, equivalence with the patched RTL, the frozen items
+(cells added 150 of 150, moved 17 of 400), LVS, DRC and the bench passing. Every pin over the limit is a
+load of ``net3924``, a base placement buffer (BUFx6f) with 28 loads, rerouted in the revision's first
+route of every signal net; in its first final step (31e6d0c) the pins saw up to 339.5 ps, and the final
+step's SLVT swap of that driver (d9a66e2) brought them only to 337.3 ps, so the wire sets the slew. Commits
+6ec53df and dfb2f78 repair the design rules again on the last route's extracted parasitics, where the
+resizer found the miss and inserted nothing, and give such a net a buffer for its far loads.

@@ -560,24 +560,51 @@ foreach inst [$block getInsts] {
 hold_congestion_report ${revision}_rules_start
 global_route -start_incremental
 repair_design
-# On the extracted wires the resizer found net3924's miss and left it (RSZ-0034, nothing inserted), so a
-# net still over its limit gets a buffer of its driver's kind for the half of its loads farthest from the
-# driver, placed at their centre.
+# On the extracted wires the resizer found net3924's miss and left it (RSZ-0034, nothing inserted). A net
+# still over its limit that drives a buffer among its loads hands that buffer the loads nearer to it than
+# to the net's driver, which adds no cell (bte_huge's change alone adds 150, the limit); without such a
+# buffer, a buffer of the driver's kind takes the half of its loads farthest from the driver, placed at
+# their centre.
 set split 0
+set rebalanced {}
 dict for {name net} [slew_violators] {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] < 5} continue
-    set master [$driver getInst]
-    set master [[$master getMaster] getName]
-    if {![regexp {^BUF} $master]} {
-        set master BUFx4f[string range $master [string first _ASAP7 $master] end]
-    }
     lassign [pin_center $driver] dx dy
     set loads {}
+    set helper ""
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver || [$iterm isOutputSignal]} continue
         lassign [pin_center $iterm] x y
         lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$helper eq "" && [regexp {^BUF} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            set helper $inst
+        }
+    }
+    if {$helper ne ""} {
+        lassign [inst_center $helper] hx hy
+        set branch [[$helper findITerm Y] getNet]
+        set moved 0
+        foreach load $loads {
+            lassign $load distance iterm x y
+            if {[$iterm getInst] eq $helper || abs($x - $hx) + abs($y - $hy) >= $distance} continue
+            $iterm disconnect
+            $iterm connect $branch
+            incr moved
+        }
+        if {$moved} {
+            dict set rebalanced $name $net
+            dict set rebalanced [$branch getName] $branch
+            utl::info FLW 110 "$name over its slew limit: $moved of [llength $loads] loads moved to [$helper getName]'s net [$branch getName]"
+            continue
+        }
+    }
+    set master [[$driver getInst] getMaster]
+    set master [$master getName]
+    if {![regexp {^BUF} $master]} {
+        set master BUFx4f[string range $master [string first _ASAP7 $master] end]
     }
     set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
     set buffer [odb::dbInst_create $block [find_master $master] slew_buffer_$split]
@@ -609,10 +636,10 @@ foreach inst [$block getInsts] {
         lappend ruled $inst
     }
 }
-puts "$revision design rules: [llength $ruled] cells new or resized on the routed wires"
-if {[llength $ruled]} {
+puts "$revision design rules: [llength $ruled] cells new or resized and [dict size $rebalanced] nets rebalanced on the routed wires"
+if {[llength $ruled] || [dict size $rebalanced]} {
     legalize_new_cells $kept
-    dict for {name net} [signal_nets_of $ruled] {
+    dict for {name net} [dict merge [signal_nets_of $ruled] $rebalanced] {
         touch_net $net
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
