@@ -361,6 +361,78 @@ at the final stage come from extracted parasitics.
      - not read
      - not run
      - not read
+   * - ``bte_huge_07i``
+     - e3a98ff with eco/bte_huge.patch
+     - ECO at a3ff272 on base_07d, by hand; final database with 64 open nets, sign-off FAIL (revisions.rst)
+     - 3.6
+     - 0.0
+     - -4.8 at FF
+     - not read
+     - 0
+     - not read
+   * - ``bte_fair_07i``
+     - e3a98ff with eco/bte_fair.patch
+     - ECO at a3ff272 on base_07d, by hand; stopped by hand while routing every signal net (revisions.rst)
+     - -68.2 (routed)
+     - -558.7 (routed)
+     - 16.6 at SS
+     - not read
+     - 0
+     - not read
+   * - ``bte_huge_07j``
+     - e3a98ff with eco/bte_huge.patch
+     - ECO at a1c6ced on base_07d, by hand; stopped by hand while routing every signal net (revisions.rst)
+     - -208.9 (routed)
+     - -13,587.4 (routed)
+     - 6.8 at SS
+     - not read
+     - 0
+     - not read
+   * - ``bte_fair_07j``
+     - e3a98ff with eco/bte_fair.patch
+     - ECO at a1c6ced (final step d9a66e2) on base_07d, by hand; sign-off FAIL on hold at FF, stopped by hand after it (revisions.rst)
+     - 8.2
+     - 0.0
+     - -1.2 at FF
+     - not read
+     - 0
+     - not read
+   * - ``bte_huge_07k``
+     - e3a98ff with eco/bte_huge.patch
+     - ECO at 31e6d0c (final step d9a66e2) on base_07d, by hand; sign-off FAIL on slew alone (revisions.rst)
+     - 5.6
+     - 0.0
+     - 3.6 at FF
+     - not read
+     - 0
+     - 9,913.5 cells
+   * - ``bte_fair_07k``
+     - e3a98ff with eco/bte_fair.patch
+     - ECO at 31e6d0c (final step d9a66e2) on base_07d, by hand; SIGNOFF PASS, own checks, views (revisions.rst)
+     - 5.9
+     - 0.0
+     - 3.7 at FF
+     - not read
+     - 0
+     - 9,903.9 cells
+   * - ``bte_huge_07l``
+     - e3a98ff with eco/bte_huge.patch
+     - bte_huge_07k continued with dfb2f78's design-rule step, by hand; 151 cells added; sign-off killed for memory (revisions.rst)
+     - 5.6
+     - 0.0
+     - 3.6 at FF
+     - not read
+     - 0
+     - not read
+   * - ``bte_huge_07m``
+     - e3a98ff with eco/bte_huge.patch
+     - bte_huge_07k continued with 5fa4ee9's design-rule step, by hand (revisions.rst)
+     - 5.6 (swaps)
+     - 0.0
+     - 3.6 at FF
+     - not read
+     - 0
+     - not read
 
 Records
 -------

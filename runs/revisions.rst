@@ -307,3 +307,31 @@ route of every signal net; in its first final step (31e6d0c) the pins saw up to 
 step's SLVT swap of that driver (d9a66e2) brought them only to 337.3 ps, so the wire sets the slew. Commits
 6ec53df and dfb2f78 repair the design rules again on the last route's extracted parasitics, where the
 resizer found the miss and inserted nothing, and give such a net a buffer for its far loads.
+
+``bte_fair_07k`` (31e6d0c, 6 threads; its final step at d9a66e2, pulled into the clone before that step
+began) routed clean at -68.2 ps at SS, resized the change's and the failing paths' cells (46 new or
+resized) and routed their 123 nets with no net open, since the repairs now ran inside the global router's
+incremental session; the repaired paths stood at -5.9 ps at SS, and 21 swaps took them to +5.9 ps (hold
+at FF +3.7 ps, no swap taken back). 22 cells added, 53 resized, 10 moved and 1 removed against base_07d.
+Sign-off (``--record``)::
+
+    SIGNOFF PASS bte_fair: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +5.9, +126.3 and +188.5 ps (func, SS, TT, FF), +227.7, +706.4 and +759.2 ps (shift), hold
++18.0, +10.1 and +3.7 ps (func) and +17.8, +10.1 and +3.7 ps (shift), clock-pin slew 34.8 ps at TT, IR
+drop 2.10%, power 142.7 mW, and the bench's fairness figures: gets alone at 99.9 lines per 100 cycles and
+a get share of 29.35% under saturating puts. The own checks on it (``make rev-bte_fair-checks``' commands,
+run by hand): scan targets held with the new flops, the scan shift through all 16 chains and the
+four-state reset simulation of the patched RTL and both netlists pass, clocks held at SS, FF and TT
+(core_clk SS mean 471.5 ps, skew 103.8 ps; FF 290.0 and 72.3 ps), utilization 56.2%, SLVT 2.9%; the
+floorplan check fails on the transmit select's density (48.1% against the mean of 42.8%), as on the base.
+Its views were written with the views target's commands, and the LEF read back with the notch free.
+
+``bte_huge_07l``: bte_huge_07k continued by hand from its repair's routed database with the design-rule
+step of dfb2f78. The resizer again found net3924's miss and inserted nothing, and the new step put 13 of
+its 27 far loads behind a new BUFx6f; the route closed (0 markers), setup at SS came to +5.6 ps after 52
+swaps, and no net was over its slew limit in the final step. That buffer made 151 cells added against the
+limit of 150, and the sign-off run was killed by the kernel when memory ran out (three builds and two
+sign-off runs at once), so it has no verdict. Commit 5fa4ee9 hands a slew-missing net's nearer loads to a
+buffer among its own loads instead, which adds no cell: ``bte_huge_07m``, continued in the same way, moved
+20 of net3924's 27 loads to ``place3921``'s net, routed clean, and came to +5.6 ps at SS after 52 swaps.
