@@ -335,3 +335,19 @@ limit of 150, and the sign-off run was killed by the kernel when memory ran out 
 sign-off runs at once), so it has no verdict. Commit 5fa4ee9 hands a slew-missing net's nearer loads to a
 buffer among its own loads instead, which adds no cell: ``bte_huge_07m``, continued in the same way, moved
 20 of net3924's 27 loads to ``place3921``'s net, routed clean, and came to +5.6 ps at SS after 52 swaps.
+Its final step found no net over its slew limit, and 150 cells added, 131 resized, 17 moved and 46 removed
+against base_07d (532 nets rerouted). Sign-off (``--record``)::
+
+    SIGNOFF PASS bte_huge: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +5.6, +108.8 and +165.3 ps (func, SS, TT, FF), +180.8, +711.6 and +764.8 ps (shift), hold
++17.5, +10.0 and +3.6 ps (func) and +17.4, +10.0 and +3.6 ps (shift), clock-pin slew 44.0 ps at TT, IR drop
+2.10%, power 142.8 mW, equivalence with the patched RTL, and the frozen items with 150 cells added of 150
+and 17 moved of 400. The own checks (by hand, with the target's commands): scan targets held, the scan
+shift through all 16 chains and the reset simulation pass, clocks held (core_clk SS mean 472.1 ps, skew
+101.6 ps; FF 290.5 and 71.3 ps), utilization 56.2%, SLVT 3.1%; the floorplan check fails on the transmit
+select's density (48.1% against 42.9%). Its views were written and the LEF read back with the notch free.
+
+bte_huge_07m is not the output of one revision build: its edit step is 31e6d0c's up to the repair's route,
+its design-rule step 5fa4ee9's run by hand on that database, and its swaps and final step those of the
+release. A build of ``make rev-bte_huge`` at the release commit from base_07d has not run.

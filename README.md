@@ -8,30 +8,30 @@ The picture shows the routed base `base_07` (base_07d differs from it by two hol
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **The design is not signed off:** the base and `bte_fair` pass sign-off on databases that were built by hand with the flow's steps on base_07d, not by one `make signoff`; `bte_huge` fails on one net's slew; and the own floorplan check fails on the late-change density on all three.
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **The design is not signed off:** all three pass the sign-off command (SIGNOFF PASS), but on databases built by hand with the flow's steps on base_07d, not by one `make signoff`, and the own floorplan check fails on the late-change density on all three.
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
 | `bte` | `base_07d` (runs/base_07.rst) | `base_07`'s `make signoff` from a clean clone of 5a28df6 through its three timing ECO rounds, then the hold ECO of 9f365ec, the final stage and the GDS run by hand on a copy of its build | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release`; the own floorplan check fails on the late-change density |
 | `bte` | `base_10` (runs/base_10.rst) | `make signoff` from a clean clone of a3ff272 | SIGNOFF FAIL: setup at SS -22.0 ps, hold at FF -3.3 ps, clock-pin slew 78.0 ps at TT, 13 scan-enable pins at 328 ps at FF |
 | `bte_fair` | `bte_fair_07k` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 31e6d0c (its final step at d9a66e2), run by hand on base_07d | **SIGNOFF PASS**, 29 checks passed (`--record`); 22 cells added, 53 resized, 10 moved; equivalence with the patched RTL passed |
-| `bte_huge` | `bte_huge_07k` (runs/revisions.rst) | the steps of `make rev-bte_huge` at 31e6d0c (its final step at d9a66e2), run by hand on base_07d | SIGNOFF FAIL on electrical alone: the 28 loads of one base net (`net3924`) at up to 337.3 ps at FF against 320 ps; setup and hold met, 150 cells added, 132 resized, 17 moved; equivalence passed |
+| `bte_huge` | `bte_huge_07m` (runs/revisions.rst) | the steps of `make rev-bte_huge` at 31e6d0c up to its repair's route, run by hand on base_07d (`bte_huge_07k`), continued by hand with the design-rule step of 5fa4ee9, the swaps and d9a66e2's final step | **SIGNOFF PASS**, 29 checks passed (`--record`); 150 cells added, 131 resized, 17 moved; equivalence with the patched RTL passed |
 
 **Not a sign-off in one piece.** No single `make signoff` from a clean checkout has given SIGNOFF PASS. base_10, the `make signoff` of a3ff272, whose base flow is this commit's, ended with SIGNOFF FAIL on the base: after the timing ECO's three rounds setup at SS missed by 22.0 ps, hold at FF by 3.3 ps, clock-pin slew at TT was 78.0 ps on 3 pins of one leaf, and 13 scan-enable pins at FF were at 328 ps against 320 ps (runs/base_10.rst). Each round routes every signal net again, and each route took setup at SS back to between -42 and -59 ps, which the threshold swaps closed only after the first round; base_07, the same flow up to the hold ECO, had ended with hold at FF alone missing by 4.4 ps, and base_07d is its database continued by hand with the hold ECO that the flow now runs in that case. The two runs share their placement to the tenth of a picosecond and part at the tree, so whether the rounds close depends on the route's variation: the timing ECO does not converge on itself. The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
 
 ## Targets and results
 
-| Target | Specification | `bte` (base_07d) | `bte_huge` (bte_huge_07k) | `bte_fair` (bte_fair_07k) |
+| Target | Specification | `bte` (base_07d) | `bte_huge` (bte_huge_07m) | `bte_fair` (bte_fair_07k) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed) | FAIL (28 passed; electrical failed) | **SIGNOFF PASS** (29 checks passed) |
-| Setup at SS, TT, FF, `func` | 941.176 ps period met | +5.3, +128.1, +191.1 ps | +5.6, +109.8, +164.5 ps | +5.9, +126.3, +188.5 ps |
-| Setup at SS, TT, FF, `shift` | met | +203.0, +771.9, +1,070.4 ps | +180.5, +711.6, +764.8 ps | +227.7, +706.4, +759.2 ps |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed) | **SIGNOFF PASS** (29 checks passed) | **SIGNOFF PASS** (29 checks passed) |
+| Setup at SS, TT, FF, `func` | 941.176 ps period met | +5.3, +128.1, +191.1 ps | +5.6, +108.8, +165.3 ps | +5.9, +126.3, +188.5 ps |
+| Setup at SS, TT, FF, `shift` | met | +203.0, +771.9, +1,070.4 ps | +180.8, +711.6, +764.8 ps | +227.7, +706.4, +759.2 ps |
 | Hold at SS, TT, FF, `func` | met | +19.4, +9.8, +3.4 ps | +17.5, +10.0, +3.6 ps | +18.0, +10.1, +3.7 ps |
-| Hold at SS, TT, FF, `shift` | met | +19.4, +9.8, +3.4 ps | +17.0, +10.0, +3.6 ps | +17.8, +10.1, +3.7 ps |
+| Hold at SS, TT, FF, `shift` | met | +19.4, +9.8, +3.4 ps | +17.4, +10.0, +3.6 ps | +17.8, +10.1, +3.7 ps |
 | Clock-pin slew at TT | at most 60 ps | 35.6 ps, every one of 11,053 pins | 44.0 ps | 34.8 ps |
-| Slew | Liberty's 320 ps | met, worst 269 ps at FF | **missed**: 19 pins of `net3924` at FF, worst 337.3 ps (d9a66e2's final step; 339.5 ps before its SLVT swap) | met |
+| Slew | Liberty's 320 ps | met, worst 269 ps at FF | met (bte_huge_07k missed it on one net, below) | met |
 | Port registers about the mean clock arrival | within 47.1 ps | 37.0 ps at SS | met (sign-off) | met (sign-off) |
-| core_clk latency and skew (own check, runs/clocks.txt) | reported | SS mean 468.3 ps, skew 98.1 ps; FF mean 287.8 ps, skew 69.9 ps | not run | SS mean 471.5 ps, skew 103.8 ps; FF mean 290.0 ps, skew 72.3 ps |
+| core_clk latency and skew (own check, runs/clocks.txt) | reported | SS mean 468.3 ps, skew 98.1 ps; FF mean 287.8 ps, skew 69.9 ps | SS mean 472.1 ps, skew 101.6 ps; FF mean 290.5 ps, skew 71.3 ps | SS mean 471.5 ps, skew 103.8 ps; FF mean 290.0 ps, skew 72.3 ps |
 | Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | 2.10% | 2.10% |
 | Power | reported | 142.7 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.93 mW | 142.8 mW, leakage 1.93 mW | 142.7 mW, leakage 1.93 mW |
 | DRC, LVS, equivalence | clean | clean | clean; equivalent to the patched RTL | clean; equivalent to the patched RTL |
@@ -41,26 +41,26 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 | Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 | 100; gets alone 99.9, get share under saturating puts 29.35% |
 | Put latency | at most 8 cycles | 7 | 7 | 7 |
 | Die area | at most 37,331 um2 | 37,330.0 | same outline | same outline |
-| Utilization over the L | 46% at the start | 46.1% synthesized; 56.2% final | not run | 56.2% |
-| SLVT share | at most 35% | 2.9% | not run | 2.9% |
-| Late-change windows' density (own check) | at most the block's mean | page-end registers 38.2%, transmit select **48.1%**, mean 42.8% | not run | page-end 38.2%, transmit select **48.1%**, mean 42.8% |
-| Scan chains (own checks) | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | not run | targets held with the new flops; shift simulation passes on all 16 chains |
-| Reset simulation, four-state | outputs known after each reset | passes on the RTL and both netlists | not run | passes on the patched RTL and both netlists |
+| Utilization over the L | 46% at the start | 46.1% synthesized; 56.2% final | 56.2% | 56.2% |
+| SLVT share | at most 35% | 2.9% | 3.1% | 2.9% |
+| Late-change windows' density (own check) | at most the block's mean | page-end registers 38.2%, transmit select **48.1%**, mean 42.8% | page-end 38.5%, transmit select **48.1%**, mean 42.9% | page-end 38.2%, transmit select **48.1%**, mean 42.8% |
+| Scan chains (own checks) | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | targets held with the new flops; shift simulation passes on all 16 chains | targets held with the new flops; shift simulation passes on all 16 chains |
+| Reset simulation, four-state | outputs known after each reset | passes on the RTL and both netlists | passes on the patched RTL and both netlists | passes on the patched RTL and both netlists |
 | Coverage | 90% of lines and branches | 100%, 99.6% | passed (sign-off) | passed (sign-off) |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | passed (sign-off) | passed (sign-off) |
 | CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed at a1c6ced in 1,052 s | | |
 
-The base's figures are from base_07d's sign-off run (runs/signoff.csv, recorded with `--record`) and its own checks (runs/base_07.rst, runs/clocks.txt); `bte_fair`'s from bte_fair_07k's sign-off run (runs/signoff.csv) and own checks, and `bte_huge`'s from bte_huge_07k's sign-off run, whose own checks were not run (runs/revisions.rst). The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
+The base's figures are from base_07d's sign-off run (runs/signoff.csv, recorded with `--record`) and its own checks (runs/base_07.rst, runs/clocks.txt); `bte_fair`'s and `bte_huge`'s from the sign-off runs of bte_fair_07k and bte_huge_07m (runs/signoff.csv, `--record`) and their own checks (runs/revisions.rst). The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
 
 ## Closed and open
 
 Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, threshold-voltage swaps on the routed database and the hold ECO, the revision ECO (edits, route, repair inside the global router's incremental session, a design-rule pass on the routed wires, the base's swaps and hold ECO, final step), the hand-off views (an L-shaped LEF with the notch free, Liberty with arcs for every port that a cell uses, one corner per session, stand-alone SDC), the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, and CI.
 
-Met since the last release notes: `bte_fair` signs off on base_07d (bte_fair_07k), and `bte_huge` meets setup, hold, equivalence and the frozen limits there (bte_huge_07k); the revision ECO no longer loses wires to threshold swaps in its routed session (64 open nets in bte_huge_07i), no longer leaves the repair's new nets without guides (three open nets in bte_huge_07j, one in bte_fair_07i), and holds the global router's report name through the session (ODB-0269 in bte_huge_07d, 07h and 07i).
+Met since the last release notes: both revisions sign off on base_07d (bte_fair_07k, bte_huge_07m); the revision ECO no longer loses wires to threshold swaps in its routed session (64 open nets in bte_huge_07i), no longer leaves the repair's new nets without guides (three open nets in bte_huge_07j, one in bte_fair_07i), and holds the global router's report name through the session (ODB-0269 in bte_huge_07d, 07h and 07i).
 
 Open, each with its row in signoff/pending or its record:
 - No `make signoff` in one piece has passed (above, and runs/base_10.rst), and the revisions were built by hand with the steps of `make rev-NAME` on base_07d, not inside a `make signoff`; the revision ECO's last commits (6ec53df to 5fa4ee9: a design-rule pass on the routed wires, the hold ECO after the swaps) ran only on bte_huge_07k's repaired database, by hand.
-- `bte_huge` misses the slew limit on one base net (`net3924`, 28 loads, rerouted by the revision's first route of every signal net): up to 337.3 ps at FF against 320 ps after its driver's SLVT swap. A buffer for its far loads fixed the route but made 151 cells added against the limit of 150 (bte_huge_07l, whose sign-off was killed when memory ran out); handing its nearer loads to a buffer among them (5fa4ee9) was still building when this README was written. Its own checks and views were not run on bte_huge_07k.
+- `bte_huge` reached its pass only by hand: bte_huge_07k, built with the revision steps of 31e6d0c, missed the slew limit on one base net (`net3924`, 28 loads, rerouted by the revision's first route of every signal net; 337.3 ps at FF against 320 ps after its driver's SLVT swap), and bte_huge_07m continued its repaired database with the design-rule step of 5fa4ee9, which handed 20 of those loads to a buffer among them. A new buffer instead (bte_huge_07l) made 151 cells added against the limit of 150. `bte_huge` uses the whole of that limit (150 cells added).
 - The standard-cell density about the transmit select is above the block's mean in all three (48.1% against 42.8%; the page-end registers' windows 38.2%). Three tries missed it: spreading the windows after global placement (base_07d, base_10), after the port buffers (met the mean but cost 231.2 ps of setup at placement and 358 global-routing overflows, base_09), and a reserve of free sites kept from placement to fill (45.1% after the tree against 45.9% without, place_10r). The transmit pipeline's registers, a quarter of the windows' area, sit at the transmit port (runs/base_10.rst).
 - `signoff run signoff/bte.toml --release` passes on base_07d (SIGNOFF PASS, 29 checks, at commit c5eb52b); for `bte_fair` it was started on bte_fair_07k with this release's records (runs/revisions.rst gives its result); it was not run for `bte_huge`, which fails.
 - Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
