@@ -352,7 +352,7 @@ bte_huge_07m is not the output of one revision build: its edit step is 31e6d0c's
 its design-rule step 5fa4ee9's run by hand on that database, and its swaps and final step those of the
 release. A build of ``make rev-bte_huge`` at the release commit from base_07d has not run.
 
-``signoff run signoff/bte_fair.toml --release`` on bte_fair_07k, from a clone of 83094ee's records
-(bef6cfb for bte_fair's rows)::
+``signoff run signoff/bte_fair.toml --release`` on bte_fair_07k, from a clone of bef6cfb, whose
+``bte_fair`` rows in runs/signoff.csv are this release's::
 
     SIGNOFF PASS bte_fair: 30 passed; not applicable: antenna, rebuilt, levels, faults

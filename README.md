@@ -62,7 +62,7 @@ Open, each with its row in signoff/pending or its record:
 - No `make signoff` in one piece has passed (above, and runs/base_10.rst), and the revisions were built by hand with the steps of `make rev-NAME` on base_07d, not inside a `make signoff`; the revision ECO's last commits (6ec53df to 5fa4ee9: a design-rule pass on the routed wires, the hold ECO after the swaps) ran only on bte_huge_07k's repaired database, by hand.
 - `bte_huge` reached its pass only by hand: bte_huge_07k, built with the revision steps of 31e6d0c, missed the slew limit on one base net (`net3924`, 28 loads, rerouted by the revision's first route of every signal net; 337.3 ps at FF against 320 ps after its driver's SLVT swap), and bte_huge_07m continued its repaired database with the design-rule step of 5fa4ee9, which handed 20 of those loads to a buffer among them. A new buffer instead (bte_huge_07l) made 151 cells added against the limit of 150. `bte_huge` uses the whole of that limit (150 cells added).
 - The standard-cell density about the transmit select is above the block's mean in all three (48.1% against 42.8%; the page-end registers' windows 38.2%). Three tries missed it: spreading the windows after global placement (base_07d, base_10), after the port buffers (met the mean but cost 231.2 ps of setup at placement and 358 global-routing overflows, base_09), and a reserve of free sites kept from placement to fill (45.1% after the tree against 45.9% without, place_10r). The transmit pipeline's registers, a quarter of the windows' area, sit at the transmit port (runs/base_10.rst).
-- `signoff run signoff/NAME.toml --release` passes on base_07d for `bte` (SIGNOFF PASS, 29 checks, at commit c5eb52b) and on bte_fair_07k for `bte_fair` (SIGNOFF PASS, 30 checks, the record within its bounds, at commit 83094ee's records); for `bte_huge` on bte_huge_07m it was still running when this README was written.
+- `signoff run signoff/NAME.toml --release` passes on base_07d for `bte` (SIGNOFF PASS, 29 checks, at commit c5eb52b) and on bte_fair_07k for `bte_fair` (SIGNOFF PASS, 30 checks, the record within its bounds, from a clone of bef6cfb, whose `bte_fair` rows are this release's); for `bte_huge` on bte_huge_07m it was still running when this README was written.
 - Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
 - A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
 
