@@ -356,3 +356,7 @@ release. A build of ``make rev-bte_huge`` at the release commit from base_07d ha
 ``bte_fair`` rows in runs/signoff.csv are this release's::
 
     SIGNOFF PASS bte_fair: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff run signoff/bte_huge.toml --release`` on bte_huge_07m, from a clone of 83094ee::
+
+    SIGNOFF PASS bte_huge: 30 passed; not applicable: antenna, rebuilt, levels, faults

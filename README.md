@@ -15,7 +15,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 | `bte` | `base_07d` (runs/base_07.rst) | `base_07`'s `make signoff` from a clean clone of 5a28df6 through its three timing ECO rounds, then the hold ECO of 9f365ec, the final stage and the GDS run by hand on a copy of its build | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release`; the own floorplan check fails on the late-change density |
 | `bte` | `base_10` (runs/base_10.rst) | `make signoff` from a clean clone of a3ff272 | SIGNOFF FAIL: setup at SS -22.0 ps, hold at FF -3.3 ps, clock-pin slew 78.0 ps at TT, 13 scan-enable pins at 328 ps at FF |
 | `bte_fair` | `bte_fair_07k` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 31e6d0c (its final step at d9a66e2), run by hand on base_07d | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release`; 22 cells added, 53 resized, 10 moved; equivalence with the patched RTL passed |
-| `bte_huge` | `bte_huge_07m` (runs/revisions.rst) | the steps of `make rev-bte_huge` at 31e6d0c up to its repair's route, run by hand on base_07d (`bte_huge_07k`), continued by hand with the design-rule step of 5fa4ee9, the swaps and d9a66e2's final step | **SIGNOFF PASS**, 29 checks passed (`--record`); 150 cells added, 131 resized, 17 moved; equivalence with the patched RTL passed |
+| `bte_huge` | `bte_huge_07m` (runs/revisions.rst) | the steps of `make rev-bte_huge` at 31e6d0c up to its repair's route, run by hand on base_07d (`bte_huge_07k`), continued by hand with the design-rule step of 5fa4ee9, the swaps and d9a66e2's final step | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release`; 150 cells added, 131 resized, 17 moved; equivalence with the patched RTL passed |
 
 **Not a sign-off in one piece.** No single `make signoff` from a clean checkout has given SIGNOFF PASS. base_10, the `make signoff` of a3ff272, whose base flow is this commit's, ended with SIGNOFF FAIL on the base: after the timing ECO's three rounds setup at SS missed by 22.0 ps, hold at FF by 3.3 ps, clock-pin slew at TT was 78.0 ps on 3 pins of one leaf, and 13 scan-enable pins at FF were at 328 ps against 320 ps (runs/base_10.rst). Each round routes every signal net again, and each route took setup at SS back to between -42 and -59 ps, which the threshold swaps closed only after the first round; base_07, the same flow up to the hold ECO, had ended with hold at FF alone missing by 4.4 ps, and base_07d is its database continued by hand with the hold ECO that the flow now runs in that case. The two runs share their placement to the tenth of a picosecond and part at the tree, so whether the rounds close depends on the route's variation: the timing ECO does not converge on itself. The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
 
@@ -62,7 +62,7 @@ Open, each with its row in signoff/pending or its record:
 - No `make signoff` in one piece has passed (above, and runs/base_10.rst), and the revisions were built by hand with the steps of `make rev-NAME` on base_07d, not inside a `make signoff`; the revision ECO's last commits (6ec53df to 5fa4ee9: a design-rule pass on the routed wires, the hold ECO after the swaps) ran only on bte_huge_07k's repaired database, by hand.
 - `bte_huge` reached its pass only by hand: bte_huge_07k, built with the revision steps of 31e6d0c, missed the slew limit on one base net (`net3924`, 28 loads, rerouted by the revision's first route of every signal net; 337.3 ps at FF against 320 ps after its driver's SLVT swap), and bte_huge_07m continued its repaired database with the design-rule step of 5fa4ee9, which handed 20 of those loads to a buffer among them. A new buffer instead (bte_huge_07l) made 151 cells added against the limit of 150. `bte_huge` uses the whole of that limit (150 cells added).
 - The standard-cell density about the transmit select is above the block's mean in all three (48.1% against 42.8%; the page-end registers' windows 38.2%). Three tries missed it: spreading the windows after global placement (base_07d, base_10), after the port buffers (met the mean but cost 231.2 ps of setup at placement and 358 global-routing overflows, base_09), and a reserve of free sites kept from placement to fill (45.1% after the tree against 45.9% without, place_10r). The transmit pipeline's registers, a quarter of the windows' area, sit at the transmit port (runs/base_10.rst).
-- `signoff run signoff/NAME.toml --release` passes on base_07d for `bte` (SIGNOFF PASS, 29 checks, at commit c5eb52b) and on bte_fair_07k for `bte_fair` (SIGNOFF PASS, 30 checks, the record within its bounds, from a clone of bef6cfb, whose `bte_fair` rows are this release's); for `bte_huge` on bte_huge_07m it was still running when this README was written.
+- `signoff run signoff/NAME.toml --release` passes on base_07d for `bte` (SIGNOFF PASS, 29 checks, at commit c5eb52b) and on bte_fair_07k for `bte_fair` (SIGNOFF PASS, 30 checks, the record within its bounds, from a clone of bef6cfb, whose `bte_fair` rows are this release's) and on bte_huge_07m for `bte_huge` (SIGNOFF PASS, 30 checks, from a clone of 83094ee).
 - Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
 - A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
 
