@@ -136,6 +136,15 @@ set swap_passes 3
 set access_retries 3
 set clock_slew_corner TT
 set clock_slew_limit 60
+# In base_10 the global route took a rotator leaf of 8 registers over 105 um of wire instead of 45 um, up to
+# y = 54 um and back, around a stretch with no horizontal room left (19.0 fF against 8.6 fF in base_07 on the
+# same placement and tree), and its far register's clock pin stayed at 78 ps at TT through three rounds.
+# New guides for that net came out the same, whatever the layers and adjustments. A register whose clock
+# pin is within clock_split_margin (ps) of the limit, farther than clock_split_reach (um) from its leaf
+# buffer, gets a clock_split_buffer of its own beside it in the next round.
+set clock_split_margin 5
+set clock_split_reach 8
+set clock_split_buffer BUFx4_ASAP7_75t_L
 
 # final
 # Filler and decap cells come in each flavour, so that every gap matches its neighbours' implant.

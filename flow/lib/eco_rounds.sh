@@ -9,12 +9,13 @@ run() {
 rounds=$(sed -n 's/^set eco_rounds //p' "$FLOW_DIR/$DESIGN/setup.tcl")
 test -n "$rounds"
 
-# Each corner and mode in a session of its own, as sign-off times them, side by side
+# Each corner and mode of a stage ($1, the ECO's by default) in a session of its own, as sign-off times
+# them, side by side
 check_all() {
-    local pids=() clean=1 corner mode pid
+    local pids=() clean=1 corner mode pid stage=${1:-5_3_eco}
     for corner in SS TT FF; do
         for mode in func shift; do
-            CORNER=$corner MODE=$mode STAGE=5_3_eco openroad -exit -no_init -threads 1 "$FLOW_DIR/lib/timing_check.tcl" \
+            CORNER=$corner MODE=$mode STAGE=$stage openroad -exit -no_init -threads 1 "$FLOW_DIR/lib/timing_check.tcl" \
                 > "$BUILD/logs/5_3_check_${corner}_$mode.log" 2>&1 &
             pids+=($!)
         done
@@ -26,13 +27,12 @@ check_all() {
     [ $clean = 1 ]
 }
 
-# One round (ECO_ROUND $1), then extraction and the checks. Setup misses that the route
+# One round (ECO_ROUND $1), whose route ends with extraction, then the checks. Setup misses that the route
 # left are closed by swaps on the routed wires and checked again. It returns 0 when every check is clean and
 # 1 when one misses, and the script stops when a session fails (set -e does not hold inside a condition).
 eco_round() {
     ECO_ROUND=$1 ECO_MODE=func run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
     ECO_ROUND=$1 ECO_MODE=shift run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
-    STAGE=5_3_eco run "$FLOW_DIR/lib/extract.tcl" || exit 1
     checked_with_swaps
 }
 
@@ -61,6 +61,11 @@ hold_alone() {
 
 rm -f "$BUILD/reports/5_3_eco_missed.txt"
 STAGE=5_2_route run "$FLOW_DIR/lib/extract.tcl"
+# The checks of the route give the first round its clock nets over the clock-pin slew limit; their misses
+# are what the rounds repair.
+if check_all 5_2_route; then
+    echo "5_3_eco: the route is clean at every corner and mode"
+fi
 for round in $(seq 1 "$rounds"); do
     if eco_round "$round"; then
         echo "5_3_eco: clean after $round round(s)"

@@ -139,3 +139,85 @@ proc signal_nets_of {insts} {
     }
     return $nets
 }
+
+# Registers whose clock pin came within clock_split_margin of the clock-pin slew limit at the last check
+# (the lists that timing_check.tcl writes for a stage), farther than clock_split_reach from their leaf's
+# driver, get a clock_split_buffer of their own at their centre, one for each leaf. The leaf's route to the
+# new buffer may keep its detour; the registers' own wire is short. It returns the new buffers.
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_slow_clock_leaves {stage tag} {
+    global build clock_split_reach clock_split_buffer
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $clock_split_buffer]
+    if {$master eq "NULL"} {
+        utl::error FLW 113 "no cell $clock_split_buffer in the libraries read"
+    }
+    set far {}
+    foreach mode {func shift} {
+        set file $build/${stage}_clock_slew_$mode.txt
+        if {![file exists $file]} {
+            utl::error FLW 111 "$file is missing; the checks of $stage write it"
+        }
+        set handle [open $file]
+        set lines [split [read -nonewline $handle] \n]
+        close $handle
+        foreach line $lines {
+            lassign $line net_name inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+                utl::error FLW 112 "clock pin $inst_name/$pin_name of $file not found"
+            }
+            set iterm [$inst findITerm $pin_name]
+            set net [$iterm getNet]
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq ""} continue
+            lassign [inst_centre $inst] x y
+            lassign [inst_centre [$driver getInst]] driver_x driver_y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+            if {$distance > $clock_split_reach} {
+                dict set far [$net getName] [$iterm getId] $iterm
+            }
+        }
+    }
+    set buffers {}
+    dict for {net_name iterms} $far {
+        set net [$block findNet $net_name]
+        set xs {}
+        set ys {}
+        foreach iterm [dict values $iterms] {
+            lassign [inst_centre [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set index [llength $buffers]
+        set buffer [odb::dbInst_create $block $master ${tag}_clock_split_$index]
+        set new_net [odb::dbNet_create $block ${tag}_clock_split_net_$index]
+        $new_net setSigType CLOCK
+        foreach iterm [dict values $iterms] {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $net
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $new_net
+            }
+        }
+        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 114 "[dict size $iterms] clock pins of $net_name near the clock-pin slew limit moved to [$buffer getName]"
+        lappend buffers $buffer
+    }
+    return $buffers
+}

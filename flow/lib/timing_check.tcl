@@ -25,14 +25,29 @@ set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 
 # clock pins of registers and macros
+# At the clock-pin slew corner, the register clock pins over the limit less clock_split_margin go to a list
+# (net and pin), for the timing ECO's next round to give the far ones a clock buffer of their own.
 set clock_slew 0.0
+set slow_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     foreach edge {rise fall} {
         set slew [get_property $pin slew_max_$edge]
         if {$slew ne "" && $slew > $clock_slew} {
             set clock_slew $slew
         }
+        if {$slew ne "" && $slew > $clock_slew_limit - $clock_split_margin} {
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {![[$db_pin getInst] isBlock]} {
+                dict set slow_clock_pins [list [[$db_pin getNet] getName] [[$db_pin getInst] getName] \
+                    [[$db_pin getMTerm] getName]] 1
+            }
+        }
     }
+}
+if {$corner eq $clock_slew_corner} {
+    set handle [open $build/${stage}_clock_slew_$mode.txt w]
+    puts -nonewline $handle [join [lmap entry [dict keys $slow_clock_pins] {string cat $entry \n}] ""]
+    close $handle
 }
 
 set line [format "timing_check %s %s %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f), %d slew and %d capacitance misses, clock-pin slew %.1f ps" \

@@ -1,8 +1,11 @@
 # One round (ECO_ROUND) of the timing ECO on the routed database, in two sessions (ECO_MODE). The func session
 # repairs design rules, setup and hold on extracted parasitics; the shift session repairs hold in shift, where
-# ctrl_clk follows core_clk, then legalizes the new cells and routes the signal nets again.
+# ctrl_clk follows core_clk, then legalizes the new cells, routes the nets that the round changed and
+# extracts.
 
 source $::env(FLOW_DIR)/lib/openroad.tcl
+source $::env(FLOW_DIR)/lib/open_nets.tcl
+source $::env(FLOW_DIR)/lib/eco_route.tcl
 
 set round $::env(ECO_ROUND)
 set mode $::env(ECO_MODE)
@@ -13,6 +16,13 @@ dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use_placement
+
+# A net's pins by name, sorted, to find the nets whose pins the repairs changed
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    return [lsort $pins]
+}
 
 # extracted parasitics
 # They come from extract.tcl in a session before this one, since extraction drops the router's patches from
@@ -43,12 +53,21 @@ if {$mode eq "func"} {
     report_corner_timing 5_3_round_$round
     free_scan_enable
 
-    # cells as they were, for legalization in the shift session
+    # cells as they were, for legalization in the shift session, and each net's pins, for its route
     set handle [open $build/5_3_before.txt w]
     foreach inst [$block getInsts] {
         puts $handle [list [$inst getName] [[$inst getMaster] getName]]
     }
     close $handle
+    set handle [open $build/5_3_nets_before.txt w]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            puts $handle [list [$net getName] [net_pins $net]]
+        }
+    }
+    close $handle
+
+    split_slow_clock_leaves $input eco_$round
 
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
@@ -131,45 +150,37 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Routing again
-# Incremental routing of the changed nets in a fresh session left the router without guides for the others
-# (2.5 million markers after its first pass), and in a later round stopped on pins without access points
-# (DRT-1231) and left markers, so in every round each signal wire is removed and the block is routed again
-# from new guides. The clock nets keep their wires: routed again in base_01, they moved the port registers'
-# latency by up to 64 ps and the clock-pin slew to 89 ps. A clock net that reaches a resized register is
-# routed again as well, since its pin has moved.
-set moved_clocks {}
+# Only the nets that the round changed lose their wires and are routed again from new guides, inside the
+# global router's incremental session, and every other wire stays as extracted. In base_10 each round
+# removed every signal wire and routed the block again; the three routes took setup at SS to -58.5, -42.1
+# and -48.0 ps after repairs that had aimed at +20 ps, so the rounds did not converge. Changed are the nets
+# whose pins differ from those before the round (new buffers, removed hold buffers, the registers that got a
+# clock buffer of their own), and the nets of new, resized and moved cells (a clock net that reaches a
+# resized register among them).
+set touched {}
+set before_pins {}
+foreach line [split [read -nonewline [open $build/5_3_nets_before.txt]] \n] {
+    dict set before_pins [lindex $line 0] [lindex $line 1]
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set pin_changes [dict size $touched]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            dict set moved_clocks [$net getName] 1
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
         }
     }
 }
-utl::info FLW 61 "timing ECO round $round: [llength $changed] new or resized cells, [dict size $moved_clocks] clock nets routed again"
-route_all_signals $moved_clocks 5_3
-
-# The router can stop on a pin that it finds no access point for, on a net that was not touched (DRT-1231).
-# That net's wires are removed as well and the route is started again.
-for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $reports/5_3_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= $access_retries || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
-        utl::error FLW 63 "detailed route in round $round of the timing ECO failed: $message"
-    }
-    set net [[[$block findInst $name] findITerm $pin] getNet]
-    utl::info FLW 64 "no access point on $name/$pin, routing [$net getName] again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+utl::info FLW 61 "timing ECO round $round: [llength $changed] new or resized cells; [dict size $touched] nets routed again, $pin_changes of them with changed pins"
+renew_guides [dict values $touched] 5_3
+route_changes 5_3_eco_route
 save_stage 5_3_eco
-set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/5_3_route_drc.rpt]]]]
-puts "5_3_eco round $round: $violations violations"
-if {$violations} {
-    utl::error FLW 62 "detailed route in round $round of the timing ECO left $violations violations, see $reports/5_3_route_drc.rpt"
-}
+extract_stage 5_3_eco
+close_open_nets 5_3_eco
