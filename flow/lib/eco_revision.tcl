@@ -135,19 +135,6 @@ proc pin_center {iterm} {
     return [list $x $y]
 }
 
-# The global router keeps the congestion report's file name as a pointer into the Tcl value that named it,
-# and a later call without -congestion_report_file used the freed text: bte_huge on base_07d stopped twice
-# on "Unable to open clkbuf_0_.../Y to write markers" (ODB-0269) at the first global-router call of the
-# open nets' new guides, though that call's own end named its file. The name is therefore held in a
-# variable that lives as long as the session and handed to the router before each incremental session
-# that follows another call.
-set held_congestion_report ""
-proc hold_congestion_report {name} {
-    global reports held_congestion_report
-    set held_congestion_report $reports/${name}_congestion.rpt
-    grt::set_congestion_report_file $held_congestion_report
-}
-
 # Nets with a pin over its slew limit at the loaded corners, by name
 proc slew_violators {} {
     set block [ord::get_db_block]

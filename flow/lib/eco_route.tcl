@@ -20,6 +20,15 @@ proc extract_stage {stage} {
 proc renew_guides {nets stage} {
     global reports
     global_route -start_incremental
+    refresh_nets $nets
+    global_route -end_incremental -congestion_report_file $reports/${stage}_guides_congestion.rpt
+}
+
+# Inside an open incremental session: the nets lose their wires, and their pins are taken off and put back.
+# The session must be open when a net is made: in base_10's first round with the incremental route, the
+# 2,994 nets that the func session's repair and the shift session's hold repair had made before it opened
+# got no guide and stayed without a wire (the 58 of a hold repair on base_10's final database were routed).
+proc refresh_nets {nets} {
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -29,7 +38,19 @@ proc renew_guides {nets stage} {
             $iterm connect $net
         }
     }
-    global_route -end_incremental -congestion_report_file $reports/${stage}_guides_congestion.rpt
+}
+
+# The global router keeps the congestion report's file name as a pointer into the Tcl value that named it,
+# and a later call without -congestion_report_file used the freed text: bte_huge on base_07d stopped twice
+# on "Unable to open clkbuf_0_.../Y to write markers" (ODB-0269) at the first global-router call of the
+# open nets' new guides, though that call's own end named its file. The name is therefore held in a
+# variable that lives as long as the session and handed to the router before each incremental session
+# that follows another call.
+set held_congestion_report ""
+proc hold_congestion_report {name} {
+    global reports held_congestion_report
+    set held_congestion_report $reports/${name}_congestion.rpt
+    grt::set_congestion_report_file $held_congestion_report
 }
 
 # The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the ECO did not

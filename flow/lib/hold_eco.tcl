@@ -68,6 +68,8 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend held $net
 }
+hold_congestion_report 5_3_hold_start
+global_route -start_incremental
 repair_hold_caught
 foreach net $held {
     $net setDoNotTouch 0
@@ -86,10 +88,13 @@ utl::info FLW 101 "hold ECO: [dict size $free] endpoint nets, [llength $added] c
 set_placement_padding -global -left 1 -right 1
 legalize_new_cells $kept
 set touched [signal_nets_of $added]
-renew_guides [dict values $touched] 5_3_hold
+refresh_nets [dict values $touched]
+hold_congestion_report 5_3_hold_guides
+global_route -end_incremental -congestion_report_file $::held_congestion_report
 route_changes 5_3_hold
 save_stage 5_3_eco
 extract_stage 5_3_eco
+hold_congestion_report 5_3_hold_open
 close_open_nets 5_3_eco
 report_corner_timing 5_3_hold
 puts "5_3_hold: [llength $added] hold buffers on [dict size $free] endpoint nets, [dict size $touched] nets routed again"

@@ -45,6 +45,8 @@ proc repair_hold_and_save {} {
     puts $handle [join [dict keys $::protected_nets] \n]
     close $handle
     release_setup_paths
+    hold_congestion_report 5_3_func
+    global_route -end_incremental -congestion_report_file $::held_congestion_report
     save_stage 5_3_func
     exit
 }
@@ -67,6 +69,10 @@ if {$mode eq "func"} {
     }
     close $handle
 
+    # Every net that this session makes is made inside the global router's incremental session, whose end
+    # gives it guides, so that the shift session can route it again.
+    hold_congestion_report 5_3_func_start
+    global_route -start_incremental
     split_slow_clock_leaves $input eco_$round
 
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
@@ -113,6 +119,8 @@ utl::info FLW 65 "[llength $protected] of [llength $names] nets kept from hold r
 if {[llength $protected]} {
     set_dont_touch $protected
 }
+hold_congestion_report 5_3_shift_start
+global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 if {[llength $protected]} {
     unset_dont_touch $protected
@@ -179,8 +187,11 @@ foreach inst $changed {
     }
 }
 utl::info FLW 61 "timing ECO round $round: [llength $changed] new or resized cells; [dict size $touched] nets routed again, $pin_changes of them with changed pins"
-renew_guides [dict values $touched] 5_3
+refresh_nets [dict values $touched]
+hold_congestion_report 5_3_guides
+global_route -end_incremental -congestion_report_file $::held_congestion_report
 route_changes 5_3_eco_route
 save_stage 5_3_eco
 extract_stage 5_3_eco
+hold_congestion_report 5_3_eco_open
 close_open_nets 5_3_eco
