@@ -35,6 +35,47 @@ set ::clock_tree_built 1
 read_constraints $mode
 set block [ord::get_db_block]
 
+# Only new and resized cells move in legalization, with every other cell locked; they stay locked until
+# the router's incremental session has ended, which legalizes the block once more (in base_10's first
+# incremental round, that legalization without the padding moved cells of the func session's database, and
+# the shift session's placement check then failed on 1,864 paddings). A cell swapped to another threshold
+# voltage keeps its footprint, so it stays where it is. It returns the new and resized cells.
+proc same_footprint {master other} {
+    return [expr {[regsub {_ASAP7_75t_S?L$} $master ""] eq [regsub {_ASAP7_75t_S?L$} $other ""]}]
+}
+proc legalize_changed {} {
+    global build
+    set block [ord::get_db_block]
+    set before {}
+    foreach line [split [read -nonewline [open $build/5_3_before.txt]] \n] {
+        dict set before [lindex $line 0] [lindex $line 1]
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst isBlock]} continue
+        if {[dict exists $before $name] && [same_footprint [dict get $before $name] [[$inst getMaster] getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    set_placement_padding -global -left 1 -right 1
+    pad_late_change_sites
+    detailed_placement
+    check_placement -verbose
+    return $changed
+}
+proc unlock_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 # Hold repair with the nets of paths near a setup miss kept out, which the shift session keeps out too, and
 # the end of the func session
 proc repair_hold_and_save {} {
@@ -45,8 +86,11 @@ proc repair_hold_and_save {} {
     puts $handle [join [dict keys $::protected_nets] \n]
     close $handle
     release_setup_paths
+    legalize_changed
     hold_congestion_report 5_3_func
     global_route -end_incremental -congestion_report_file $::held_congestion_report
+    unlock_cells
+    check_placement -verbose
     save_stage 5_3_func
     exit
 }
@@ -125,37 +169,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 if {[llength $protected]} {
     unset_dont_touch $protected
 }
-set before {}
-foreach line [split [read -nonewline [open $build/5_3_before.txt]] \n] {
-    dict set before [lindex $line 0] [lindex $line 1]
-}
-
-# Only new and resized cells move in legalization. A cell swapped to another threshold voltage keeps its
-# footprint, so it stays where it is.
-proc same_footprint {master other} {
-    return [expr {[regsub {_ASAP7_75t_S?L$} $master ""] eq [regsub {_ASAP7_75t_S?L$} $other ""]}]
-}
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst isBlock]} continue
-    if {[dict exists $before $name] && [same_footprint [dict get $before $name] [[$inst getMaster] getName]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-set_placement_padding -global -left 1 -right 1
-pad_late_change_sites
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
+set changed [legalize_changed]
 
 # Routing again
 # Only the nets that the round changed lose their wires and are routed again from new guides, inside the
@@ -190,6 +204,8 @@ utl::info FLW 61 "timing ECO round $round: [llength $changed] new or resized cel
 refresh_nets [dict values $touched]
 hold_congestion_report 5_3_guides
 global_route -end_incremental -congestion_report_file $::held_congestion_report
+unlock_cells
+check_placement -verbose
 route_changes 5_3_eco_route
 save_stage 5_3_eco
 extract_stage 5_3_eco
