@@ -9,6 +9,8 @@ source $::env(FLOW_DIR)/lib/eco_route.tcl
 
 set round $::env(ECO_ROUND)
 set mode $::env(ECO_MODE)
+# The first round routes every signal net again, the later ones only the nets that they changed (below).
+set incremental [expr {$round > 1}]
 set input [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
 load_stage_corners [expr {$mode eq "func" ? $input : "5_3_func"}]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -87,8 +89,10 @@ proc repair_hold_and_save {} {
     close $handle
     release_setup_paths
     legalize_changed
-    hold_congestion_report 5_3_func
-    global_route -end_incremental -congestion_report_file $::held_congestion_report
+    if {$::incremental} {
+        hold_congestion_report 5_3_func
+        global_route -end_incremental -congestion_report_file $::held_congestion_report
+    }
     unlock_cells
     check_placement -verbose
     save_stage 5_3_func
@@ -115,8 +119,10 @@ if {$mode eq "func"} {
 
     # Every net that this session makes is made inside the global router's incremental session, whose end
     # gives it guides, so that the shift session can route it again.
-    hold_congestion_report 5_3_func_start
-    global_route -start_incremental
+    if {$incremental} {
+        hold_congestion_report 5_3_func_start
+        global_route -start_incremental
+    }
     split_slow_clock_leaves $input eco_$round
 
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
@@ -163,8 +169,10 @@ utl::info FLW 65 "[llength $protected] of [llength $names] nets kept from hold r
 if {[llength $protected]} {
     set_dont_touch $protected
 }
-hold_congestion_report 5_3_shift_start
-global_route -start_incremental
+if {$incremental} {
+    hold_congestion_report 5_3_shift_start
+    global_route -start_incremental
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 if {[llength $protected]} {
     unset_dont_touch $protected
@@ -172,10 +180,13 @@ if {[llength $protected]} {
 set changed [legalize_changed]
 
 # Routing again
-# Only the nets that the round changed lose their wires and are routed again from new guides, inside the
-# global router's incremental session, and every other wire stays as extracted. In base_10 each round
-# removed every signal wire and routed the block again; the three routes took setup at SS to -58.5, -42.1
-# and -48.0 ps after repairs that had aimed at +20 ps, so the rounds did not converge. Changed are the nets
+# From the second round on, only the nets that the round changed lose their wires and are routed again from
+# new guides, inside the global router's incremental session, and every other wire stays as extracted. In
+# base_10 each round removed every signal wire and routed the block again; the three routes took setup at
+# SS to -58.5, -42.1 and -48.0 ps after repairs that had aimed at +20 ps, so the rounds did not converge.
+# The first round changes thousands of cells, and routed incrementally on base_10's route (3,458 cells,
+# 6,482 nets) it stopped at 1,482 markers that 40 iterations did not reduce, so it still removes every
+# signal wire and routes the block again, with the clock nets that it touched. Changed are the nets
 # whose pins differ from those before the round (new buffers, removed hold buffers, the registers that got a
 # clock buffer of their own), and the nets of new, resized and moved cells (a clock net that reaches a
 # resized register among them).
@@ -200,10 +211,22 @@ foreach inst $changed {
         }
     }
 }
-utl::info FLW 61 "timing ECO round $round: [llength $changed] new or resized cells; [dict size $touched] nets routed again, $pin_changes of them with changed pins"
-refresh_nets [dict values $touched]
-hold_congestion_report 5_3_guides
-global_route -end_incremental -congestion_report_file $::held_congestion_report
+if {$incremental} {
+    utl::info FLW 61 "timing ECO round $round: [llength $changed] new or resized cells; [dict size $touched] nets routed again, $pin_changes of them with changed pins"
+    refresh_nets [dict values $touched]
+    hold_congestion_report 5_3_guides
+    global_route -end_incremental -congestion_report_file $::held_congestion_report
+} else {
+    unlock_cells
+    set clock_nets {}
+    dict for {name net} $touched {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set clock_nets $name 1
+        }
+    }
+    utl::info FLW 61 "timing ECO round $round: [llength $changed] new or resized cells; every signal net and [dict size $clock_nets] clock nets routed again"
+    route_all_signals $clock_nets 5_3
+}
 unlock_cells
 check_placement -verbose
 route_changes 5_3_eco_route
