@@ -30,9 +30,16 @@ check_all() {
 # One round (ECO_ROUND $1), whose route ends with extraction, then the checks. Setup misses that the route
 # left are closed by swaps on the routed wires and checked again. It returns 0 when every check is clean and
 # 1 when one misses, and the script stops when a session fails (set -e does not hold inside a condition).
+# A later round routes only its changes; when one of its sessions fails, the round runs again from the
+# same input with every signal net routed again (ECO_FULL=1), as the first round is, and its log says so.
 eco_round() {
-    ECO_ROUND=$1 ECO_MODE=func run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
-    ECO_ROUND=$1 ECO_MODE=shift run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
+    if ! { ECO_ROUND=$1 ECO_MODE=func run "$FLOW_DIR/lib/timing_eco.tcl" &&
+           ECO_ROUND=$1 ECO_MODE=shift run "$FLOW_DIR/lib/timing_eco.tcl"; }; then
+        [ "$1" -gt 1 ] || exit 1
+        echo "5_3_eco: a session of round $1, routed incrementally, failed; the round runs again with every signal net routed again"
+        ECO_FULL=1 ECO_ROUND=$1 ECO_MODE=func run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
+        ECO_FULL=1 ECO_ROUND=$1 ECO_MODE=shift run "$FLOW_DIR/lib/timing_eco.tcl" || exit 1
+    fi
     checked_with_swaps
 }
 

@@ -10,7 +10,8 @@ source $::env(FLOW_DIR)/lib/eco_route.tcl
 set round $::env(ECO_ROUND)
 set mode $::env(ECO_MODE)
 # The first round routes every signal net again, the later ones only the nets that they changed (below).
-set incremental [expr {$round > 1}]
+# ECO_FULL=1 routes every signal net in any round (eco_rounds.sh, when a round routed incrementally fails).
+set incremental [expr {$round > 1 && !([info exists ::env(ECO_FULL)] && $::env(ECO_FULL) eq "1")}]
 set input [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
 load_stage_corners [expr {$mode eq "func" ? $input : "5_3_func"}]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -117,20 +118,12 @@ if {$mode eq "func"} {
     }
     close $handle
 
-    # Every net that this session makes is made inside the global router's incremental session, whose end
-    # gives it guides, so that the shift session can route it again.
-    if {$incremental} {
-        hold_congestion_report 5_3_func_start
-        global_route -start_incremental
-    }
-    split_slow_clock_leaves $input eco_$round
-
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-
     # hold buffers on failing setup paths
     # An earlier stage's hold buffers on a net that a setup path shares cost that path their delay (in
     # base_03, two at the ack_data port and one at the count RAM's write data, 145 ps). They come out here,
-    # and hold repair below puts what the short paths need on their own branches.
+    # and hold repair below puts what the short paths need on their own branches. They come out before the
+    # router's incremental session opens: inside it, the removal stopped with GRT-0703 (no segment at the
+    # pin position) in a second round on base_10's final database.
     set hold_buffers {}
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
@@ -148,7 +141,19 @@ if {$mode eq "func"} {
         remove_buffers {*}[dict keys $hold_buffers]
     }
 
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    # Every net that this session makes is made inside the global router's incremental session, whose end
+    # gives it guides, so that the shift session can route it again; in it, setup repair removes no buffer.
+    set setup_options {}
+    if {$incremental} {
+        hold_congestion_report 5_3_func_start
+        global_route -start_incremental
+        set setup_options -skip_buffer_removal
+    }
+    split_slow_clock_leaves $input eco_$round
+
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
     repair_hold_and_save
 }
 
