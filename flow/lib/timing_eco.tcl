@@ -151,7 +151,12 @@ if {$mode eq "func"} {
     }
     split_slow_clock_leaves $input eco_$round
 
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    # The margin covers the change of every wire in the first round's full route. A round routed
+    # incrementally keeps the wires that it does not touch, and with the margin its repair rebuilt scan_en
+    # nets that met the limit: in a third round on base_10's final database, a BUFx24 that it put on 62
+    # scan-enable pins reached 359 ps at FF once routed, and 40 pins missed the limit. It repairs only misses.
+    set slew_margin [expr {$incremental ? 0 : $eco_slew_margin}]
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
     repair_hold_and_save
