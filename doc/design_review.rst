@@ -179,4 +179,4 @@ Findings from layout
      - The timing ECO did not converge on itself. Its reroute changed the wires it had repaired on, and left 1 to 55 hold misses per corner.
      - High
      - The ECO extracts again after its route, times every corner and mode in a session of its own and repairs again, for at most three rounds, with hold in shift repaired in a session of its own.
-     - base_05, in one make signoff: three rounds met hold and slew in every corner and mode and left setup at SS at -9.9 ps, and the stage failed loudly and kept its database for sign-off (runs/base_05.rst)
+     - base_05, in one make signoff: three rounds met hold and slew in every corner and mode and left setup at SS at -9.9 ps, and the stage failed loudly and kept its database for sign-off (runs/base_05.rst); base_10: each round's full route took setup at SS back to -42 to -59 ps (runs/base_10.rst). The rounds after the first now route only the nets that they changed, and base_16, in one make signoff, was clean after three rounds and gave SIGNOFF PASS (runs/base_15.rst)

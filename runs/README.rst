@@ -433,6 +433,123 @@ at the final stage come from extracted parasitics.
      - not read
      - 0
      - not read
+   * - ``eco_10a``
+     - e3a98ff, base_10's final database, flow 0a50ba0 (before its commit)
+     - a second round's shift session routed incrementally (116 nets), checks (base_15.rst)
+     - -21.9
+     - -190.1
+     - 12.0 at FF
+     - not read
+     - 0
+     - not read
+   * - ``eco_10b``
+     - e3a98ff, base_10's route, flow 0a50ba0
+     - first round routed incrementally; 2,994 nets left without a wire, stopped by hand (base_15.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``eco_10c``
+     - e3a98ff, base_10's route, flow 2d714c3
+     - first round; placement check failed on 1,864 paddings (base_15.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - ``eco_10d``
+     - e3a98ff, base_10's route, flow d587084
+     - first round routed incrementally; DRT-1231, then 1,482 markers for 40 iterations, stopped by hand (base_15.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,482
+     - not read
+   * - ``eco_10e``
+     - e3a98ff, base_10's final database, flow 4a6fd32
+     - a second round; GRT-0703 on removing hold buffers inside the incremental session (base_15.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - ``eco_10f``
+     - e3a98ff, base_10's final database, flow 9853425
+     - a second round, swaps and a third round, checks (base_15.rst)
+     - -24.3
+     - -311.9
+     - -0.3 at FF
+     - not read
+     - 0
+     - not read
+   * - ``base_11``
+     - e3a98ff, flow 0a50ba0
+     - make signoff from a clean clone; stopped by hand in the detailed route (base_15.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``base_12``
+     - e3a98ff, flow 2d714c3
+     - make signoff from a clean clone; stopped by hand in the tree (base_15.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - ``base_13``
+     - e3a98ff, flow d587084
+     - make signoff from a clean clone; stopped by hand at the start of the timing ECO (base_15.rst)
+     - -2.3 (global route)
+     - -4.3 (global route)
+     - 10.8 (global route)
+     - not read
+     - 0
+     - not read
+   * - ``base_14``
+     - e3a98ff, flow 4a6fd32
+     - make signoff from a clean clone; stopped by hand in placement (base_15.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - ``base_15``
+     - e3a98ff, flow 9853425
+     - make signoff from a clean clone; first round clean but for hold and 5 slew misses, second round stuck at 253 markers after DRT-1231, stopped by hand (base_15.rst)
+     - 5.1 (round 1, swaps)
+     - 0.0
+     - -20.8 at FF
+     - not read
+     - 253
+     - not read
+   * - ``eco_10g``
+     - e3a98ff, base_15's first round, flow 471068a with every signal wire removed and the guides kept
+     - a second round, swaps, checks (base_15.rst)
+     - 12.3
+     - 0.0
+     - 9.6 at FF
+     - not read
+     - 0
+     - not read
+   * - ``base_16``
+     - e3a98ff, flow 471068a
+     - make signoff from a clean clone; timing ECO clean after three rounds; final database, GDS, views, sign-off, own checks (base_15.rst)
+     - 15.0
+     - 0.0
+     - 8.9 at FF
+     - 0
+     - 0
+     - 16,678
 
 Records
 -------
@@ -486,8 +603,11 @@ Records
    * - ``base_10.rst``
      - The first make signoff with the hold ECO: the rounds' routes leave setup at SS at -22.0 ps, and a
        reserve of free sites at the transmit select does not bring its density to the mean.
+   * - ``base_15.rst``
+     - The timing ECO's later rounds route only their changes, and registers near the clock-pin slew limit
+       get a buffer of their own; base_16's make signoff met timing in three rounds.
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
-base_07d's final database. ``signoff.csv`` holds the rows that ``signoff run ... --record`` wrote for each
-design: ``bte`` from base_07d's run; ``bte_huge`` and ``bte_fair`` from their runs on base_07d
-(revisions.rst).
+base_16's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...
+--record`` wrote for each design: ``bte`` from base_16's run (base_15.rst); ``bte_huge`` and ``bte_fair``
+from their runs on base_07d (revisions.rst).
