@@ -48,7 +48,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 | Reset simulation, four-state | outputs known after each reset | passes on the RTL and both netlists | passes on the RTL and both netlists | passes on the patched RTL and both netlists | passes on the patched RTL and both netlists |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | passed (sign-off) | passed (sign-off) |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | passed (sign-off) | passed (sign-off) |
-| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | running on a clean clone of 471068a when this README was written | passed at a1c6ced in 1,052 s and at 83094ee in 1,221 s | | |
+| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of 471068a in 1,791 s (beside two revision builds) | passed at a1c6ced in 1,052 s and at 83094ee in 1,221 s | | |
 
 base_16's figures are from its sign-off run inside the make signoff of 471068a (runs/signoff.csv, recorded with `--record`) and its own checks there (runs/base_15.rst, runs/clocks.txt); base_07d's from its sign-off run (recorded at c5eb52b) and its own checks (runs/base_07.rst); `bte_fair`'s and `bte_huge`'s from the sign-off runs of bte_fair_07k and bte_huge_07m on base_07d (runs/signoff.csv, `--record`) and their own checks (runs/revisions.rst). The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
 
