@@ -210,6 +210,10 @@ Setup TNS and hold TNS are 0 at every corner and mode. Worst clock-pin slew at T
 2.104% (14.7 mV); power 142.5 mW, leakage 1.92 mW; cell area 9,804.7 um2 (base_07d: 9,900.7); bench line
 rates 99.97 and 100, put latency 7 cycles.
 
+``signoff run signoff/bte.toml -j 4 --release`` on base_16's final database, from a clone of 8318430
+(whose ``runs/signoff.csv`` holds base_16's ``bte`` rows): SIGNOFF PASS, 29 checks passed; not applicable:
+frozen, antenna, rebuilt, levels, faults.
+
 The own checks inside the make signoff (``make checks``): utilization over the L 55.8% (16,678 of
 29,864 um2), SLVT 2.3% of 71,463 cells; 10,893 hold buffers in the final netlist (base_07d: 11,368);
 core_clk at SS mean 468.9 ps, skew 84.7 ps, at FF 289.1 and 60.7 ps, at TT 354.6 and 66.5 ps

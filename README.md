@@ -12,7 +12,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
-| `bte` | `base_16` (runs/base_15.rst) | `make signoff` from a clean clone of 471068a, started with an empty build folder, no stage run or stamp touched by hand | **SIGNOFF PASS**, 28 checks passed (`--record`); the own floorplan check fails on the late-change density |
+| `bte` | `base_16` (runs/base_15.rst) | `make signoff` from a clean clone of 471068a, started with an empty build folder, no stage run or stamp touched by hand | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release` (from a clone of 8318430, whose `bte` rows are base_16's); the own floorplan check fails on the late-change density |
 | `bte` | `base_07d` (runs/base_07.rst) | the earlier base: `base_07`'s `make signoff` at 5a28df6, continued by hand with the hold ECO | SIGNOFF PASS, 28 checks passed (`--record`), 29 with `--release` (c5eb52b); the base of both revisions below |
 | `bte_fair` | `bte_fair_07k` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 31e6d0c (its final step at d9a66e2), run by hand on base_07d | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release`; 22 cells added, 53 resized, 10 moved; equivalence with the patched RTL passed |
 | `bte_huge` | `bte_huge_07m` (runs/revisions.rst) | the steps of `make rev-bte_huge` at 31e6d0c up to its repair's route, run by hand on base_07d (`bte_huge_07k`), continued by hand with the design-rule step of 5fa4ee9, the swaps and d9a66e2's final step | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release`; 150 cells added, 131 resized, 17 moved; equivalence with the patched RTL passed |
@@ -64,7 +64,7 @@ Open, each with its row in signoff/pending or its record:
 - The worst slew in base_16 is 319.1 ps at SS against the 320 ps limit (electrical passes with 0.9 ps to spare).
 - `bte_huge` reached its pass only by hand: bte_huge_07k, built with the revision steps of 31e6d0c, missed the slew limit on one base net (`net3924`, 28 loads, rerouted by the revision's first route of every signal net; 337.3 ps at FF against 320 ps after its driver's SLVT swap), and bte_huge_07m continued its repaired database with the design-rule step of 5fa4ee9, which handed 20 of those loads to a buffer among them. A new buffer instead (bte_huge_07l) made 151 cells added against the limit of 150. `bte_huge` uses the whole of that limit (150 cells added).
 - The standard-cell density about the transmit select is above the block's mean in every base and revision (base_16: 47.7% against 42.4%, the page-end registers' windows 37.9%; base_07d and both revisions 48.1% against 42.8%). Three tries missed it: spreading the windows after global placement (base_07d, base_10), after the port buffers (met the mean but cost 231.2 ps of setup at placement and 358 global-routing overflows, base_09), and a reserve of free sites kept from placement to fill (45.1% after the tree against 45.9% without, place_10r). The transmit pipeline's registers, a quarter of the windows' area, sit at the transmit port (runs/base_10.rst).
-- `signoff run signoff/NAME.toml --release` passes on base_07d for `bte` (SIGNOFF PASS, 29 checks, at commit c5eb52b) and on bte_fair_07k for `bte_fair` (SIGNOFF PASS, 30 checks, the record within its bounds, from a clone of bef6cfb, whose `bte_fair` rows are this release's) and on bte_huge_07m for `bte_huge` (SIGNOFF PASS, 30 checks, from a clone of 83094ee).
+- `signoff run signoff/NAME.toml --release` passes on base_16 for `bte` (SIGNOFF PASS, 29 checks, from a clone of 8318430) and on base_07d (29 checks, at commit c5eb52b) and on bte_fair_07k for `bte_fair` (SIGNOFF PASS, 30 checks, the record within its bounds, from a clone of bef6cfb, whose `bte_fair` rows are this release's) and on bte_huge_07m for `bte_huge` (SIGNOFF PASS, 30 checks, from a clone of 83094ee).
 - Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
 - A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
 
