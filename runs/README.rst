@@ -550,6 +550,24 @@ at the final stage come from extracted parasitics.
      - 0
      - 0
      - 16,678
+   * - ``bte_huge_16``
+     - e3a98ff with eco/bte_huge.patch
+     - make rev-bte_huge at 471068a on base_16, inside base_16's make signoff; SIGNOFF FAIL on slew (1 pin, 325.2 ps at SS) and cells added (152) (base_15.rst)
+     - 8.9
+     - 0.0
+     - 4.6 at FF
+     - not read
+     - 0
+     - not read
+   * - ``bte_fair_16``
+     - e3a98ff with eco/bte_fair.patch
+     - make rev-bte_fair at 471068a on base_16, inside base_16's make signoff; SIGNOFF FAIL on slew (4 pins, up to 360.9 ps at SS) (base_15.rst)
+     - 5.3
+     - 0.0
+     - 1.1 at FF
+     - not read
+     - 0
+     - not read
 
 Records
 -------

@@ -225,7 +225,34 @@ the item of the ``spare_cells`` row in signoff/pending.
 Revisions in base_16
 --------------------
 
-``make signoff`` started both revisions' builds (``make rev-bte_huge`` and ``make rev-bte_fair`` at 4
+``make signoff`` built both revisions (``make rev-bte_huge`` and ``make rev-bte_fair`` at 471068a, 4
 threads each) from base_16's final database after the base's views, side by side with the base's sign-off
-run. Their results follow below once they end; until then the revisions that pass sign-off remain
-bte_fair_07k and bte_huge_07m on base_07d (runs/revisions.rst).
+run, and signed each off with ``--record``. Both failed:
+
+========== ========================================================= =============== ===============
+Revision   ECO                                                       Setup SS/FF     Hold SS/FF
+========== ========================================================= =============== ===============
+bte_huge   152 cells added, 110 resized, 15 moved, 45 removed;        +8.9/+197.3 ps  +23.1/+4.6 ps
+           576 nets rerouted
+bte_fair   23 cells added, 93 resized, 2 moved, 1 removed;            +5.3/+179.9 ps  +20.6/+1.1 ps
+           79 nets rerouted
+========== ========================================================= =============== ===============
+
+::
+
+    bte_huge: FAIL  electrical: slew/func/SS: 1 pins over; worst _66052_/A1 0.3252 ns (at most 0.32)
+              FAIL  goals: cells_added: 152 (at most 150)
+              SIGNOFF FAIL bte_huge (not signed off): 27 passed; failed: electrical, goals
+    bte_fair: FAIL  electrical: slew/func/SS: 4 pins over; worst _66052_/A1 0.3609 ns (at most 0.32),
+                    _66083_/A1 0.3576 ns (at most 0.32)
+              SIGNOFF FAIL bte_fair (not signed off): 28 passed; failed: electrical
+
+Every other check passed in both, equivalence with the patched RTL and the frozen table among them. The
+slew misses are on two base nets, ``_10380_`` and ``_10382_``, each driven by a transmit line register's
+``QN`` (``line_data[354]`` and ``[352]``, SDFHx2) into three loads: 214.1 and 159.9 ps at SS in base_16,
+361.0 and 357.6 ps after bte_fair's first route, which routes every signal net again, and unchanged
+through its repair and design-rule steps, which reported no net over the limit (bte_fair's databases after
+each step). Why the design-rule step did not see them is open. bte_huge's 152 added cells are two over
+the limit (bte_huge_07m on base_07d used 150). The own checks of each revision fail on the late-change
+density (47.8% against 42.4% in bte_fair). The revisions that pass sign-off remain bte_fair_07k and
+bte_huge_07m on base_07d (runs/revisions.rst).

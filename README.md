@@ -8,12 +8,14 @@ The picture shows the routed base `base_16` (make signoff at 471068a): the L wit
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **The base is signed off by one `make signoff` from a clean checkout:** base_16, the `make signoff` of commit 471068a, gave SIGNOFF PASS on `bte` (28 checks passed), and every own check passed but the late-change density, a miss of three tries (below). **The release as a whole is not signed off:** the revisions' builds inside that `make signoff` had not ended when this README was written, and the revisions that pass sign-off (bte_fair_07k, bte_huge_07m) were built by hand with the flow's steps on the earlier base base_07d, not on base_16.
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **The base is signed off by one `make signoff` from a clean checkout:** base_16, the `make signoff` of commit 471068a, gave SIGNOFF PASS on `bte` (28 checks passed), and every own check passed but the late-change density, a miss of three tries (below). **The release as a whole is not signed off:** inside that `make signoff` both revisions, built by `make rev-NAME` on base_16, gave SIGNOFF FAIL (`bte_fair`: 4 pins of two base nets at up to 360.9 ps of slew at SS against 320 ps; `bte_huge`: one of those pins at 325.2 ps, and 152 cells added against 150), and the revisions that pass sign-off (bte_fair_07k, bte_huge_07m) were built by hand with the flow's steps on the earlier base base_07d, not on base_16.
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
 | `bte` | `base_16` (runs/base_15.rst) | `make signoff` from a clean clone of 471068a, started with an empty build folder, no stage run or stamp touched by hand | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release` (from a clone of 8318430, whose `bte` rows are base_16's); the own floorplan check fails on the late-change density |
 | `bte` | `base_07d` (runs/base_07.rst) | the earlier base: `base_07`'s `make signoff` at 5a28df6, continued by hand with the hold ECO | SIGNOFF PASS, 28 checks passed (`--record`), 29 with `--release` (c5eb52b); the base of both revisions below |
+| `bte_fair` | `bte_fair_16` (runs/base_15.rst) | `make rev-bte_fair` at 471068a on base_16, inside base_16's `make signoff` | SIGNOFF FAIL, 28 passed; electrical: 4 pins over the slew limit at SS (`_66052_/A1` 360.9 ps, `_66083_/A1` 357.6 ps); 23 cells added, 93 resized, 2 moved |
+| `bte_huge` | `bte_huge_16` (runs/base_15.rst) | `make rev-bte_huge` at 471068a on base_16, inside base_16's `make signoff` | SIGNOFF FAIL, 27 passed; electrical: 1 pin at 325.2 ps at SS; goals: 152 cells added (at most 150); 110 resized, 15 moved |
 | `bte_fair` | `bte_fair_07k` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 31e6d0c (its final step at d9a66e2), run by hand on base_07d | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release`; 22 cells added, 53 resized, 10 moved; equivalence with the patched RTL passed |
 | `bte_huge` | `bte_huge_07m` (runs/revisions.rst) | the steps of `make rev-bte_huge` at 31e6d0c up to its repair's route, run by hand on base_07d (`bte_huge_07k`), continued by hand with the design-rule step of 5fa4ee9, the swaps and d9a66e2's final step | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release`; 150 cells added, 131 resized, 17 moved; equivalence with the patched RTL passed |
 
@@ -59,7 +61,7 @@ Closed: the specification and plan, the review tables (doc/design_review.rst), t
 Met since the last release notes: the base signs off in one `make signoff` from a clean checkout (base_16: SIGNOFF PASS, timing ECO clean after three rounds); the timing ECO's later rounds keep every wire that they do not change, which base_10's full reroutes had moved by 40 to 60 ps of setup; registers near the clock-pin slew limit get a clock buffer of their own (base_10's 78.0 ps rotator leaf fell to 54.9 ps in a probe, base_15's 87.7 ps leaf to 50.4 ps); clock-pin slew at TT 46.1 ps and core_clk skew 84.7 ps at SS in base_16 (base_07d: 35.6 and 98.1 ps).
 
 Open, each with its row in signoff/pending or its record:
-- The revisions are not signed off on the base that `make signoff` signs off: inside base_16's `make signoff` their builds (`make rev-bte_huge`, `make rev-bte_fair` at 471068a) were still running when this README was written, and the revisions that pass sign-off were built by hand with the steps of `make rev-NAME` on base_07d (revision ECO commits 31e6d0c to 5fa4ee9, some steps only on bte_huge_07k's repaired database).
+- The revisions are not signed off on the base that `make signoff` signs off. In base_16's `make signoff` both failed on the slew of two base nets that the revision's first route, which routes every signal net again, took from 214.1 and 159.9 ps to 361.0 and 357.6 ps at SS (transmit line registers `line_data[354]` and `[352]` into three loads each), which neither the repair nor the design-rule step on the routed wires repaired (the cause is open); `bte_huge` also added 152 cells against 150. The revisions that pass sign-off were built by hand with the steps of `make rev-NAME` on base_07d (revision ECO commits 31e6d0c to 5fa4ee9, some steps only on bte_huge_07k's repaired database); runs/base_15.rst.
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231) and then stay at a few hundred markers (base_15's second round, 253; eco_10d, 1,482); a failed round then runs again with every signal net routed again, which costs the convergence that the incremental rounds bring. Removing every signal wire and keeping the guides met every corner in one round in a probe (eco_10g) and is not in the flow (runs/base_15.rst).
 - The worst slew in base_16 is 319.1 ps at SS against the 320 ps limit (electrical passes with 0.9 ps to spare).
 - `bte_huge` reached its pass only by hand: bte_huge_07k, built with the revision steps of 31e6d0c, missed the slew limit on one base net (`net3924`, 28 loads, rerouted by the revision's first route of every signal net; 337.3 ps at FF against 320 ps after its driver's SLVT swap), and bte_huge_07m continued its repaired database with the design-rule step of 5fa4ee9, which handed 20 of those loads to a buffer among them. A new buffer instead (bte_huge_07l) made 151 cells added against the limit of 150. `bte_huge` uses the whole of that limit (150 cells added).
