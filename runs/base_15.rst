@@ -251,8 +251,11 @@ Every other check passed in both, equivalence with the patched RTL and the froze
 slew misses are on two base nets, ``_10380_`` and ``_10382_``, each driven by a transmit line register's
 ``QN`` (``line_data[354]`` and ``[352]``, SDFHx2) into three loads: 214.1 and 159.9 ps at SS in base_16,
 361.0 and 357.6 ps after bte_fair's first route, which routes every signal net again, and unchanged
-through its repair and design-rule steps, which reported no net over the limit (bte_fair's databases after
-each step). Why the design-rule step did not see them is open. bte_huge's 152 added cells are two over
+through its repair and design-rule steps (bte_fair's databases after each step). The design-rule step's
+``repair_design`` found them on the routed wires (its last ``RSZ-0034 Found 2 slew violations``) and left
+them, as it had left net3924 in bte_huge_07k, and its own pass over the nets still over the limit skips
+nets of fewer than five pins (flow/lib/eco_revision.tcl), so these two nets of four pins were neither
+rebalanced nor split; the step then reported 0 cells and 0 nets. bte_huge's 152 added cells are two over
 the limit (bte_huge_07m on base_07d used 150). The own checks of each revision fail on the late-change
 density (47.8% against 42.4% in bte_fair). The revisions that pass sign-off remain bte_fair_07k and
 bte_huge_07m on base_07d (runs/revisions.rst).

@@ -61,7 +61,7 @@ Closed: the specification and plan, the review tables (doc/design_review.rst), t
 Met since the last release notes: the base signs off in one `make signoff` from a clean checkout (base_16: SIGNOFF PASS, timing ECO clean after three rounds); the timing ECO's later rounds keep every wire that they do not change, which base_10's full reroutes had moved by 40 to 60 ps of setup; registers near the clock-pin slew limit get a clock buffer of their own (base_10's 78.0 ps rotator leaf fell to 54.9 ps in a probe, base_15's 87.7 ps leaf to 50.4 ps); clock-pin slew at TT 46.1 ps and core_clk skew 84.7 ps at SS in base_16 (base_07d: 35.6 and 98.1 ps).
 
 Open, each with its row in signoff/pending or its record:
-- The revisions are not signed off on the base that `make signoff` signs off. In base_16's `make signoff` both failed on the slew of two base nets that the revision's first route, which routes every signal net again, took from 214.1 and 159.9 ps to 361.0 and 357.6 ps at SS (transmit line registers `line_data[354]` and `[352]` into three loads each), which neither the repair nor the design-rule step on the routed wires repaired (the cause is open); `bte_huge` also added 152 cells against 150. The revisions that pass sign-off were built by hand with the steps of `make rev-NAME` on base_07d (revision ECO commits 31e6d0c to 5fa4ee9, some steps only on bte_huge_07k's repaired database); runs/base_15.rst.
+- The revisions are not signed off on the base that `make signoff` signs off. In base_16's `make signoff` both failed on the slew of two base nets that the revision's first route, which routes every signal net again, took from 214.1 and 159.9 ps to 361.0 and 357.6 ps at SS (transmit line registers `line_data[354]` and `[352]` into three loads each), which neither the repair nor the design-rule step on the routed wires repaired: the resizer found and left them, and the step's own pass skips nets of fewer than five pins; `bte_huge` also added 152 cells against 150. The revisions that pass sign-off were built by hand with the steps of `make rev-NAME` on base_07d (revision ECO commits 31e6d0c to 5fa4ee9, some steps only on bte_huge_07k's repaired database); runs/base_15.rst.
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231) and then stay at a few hundred markers (base_15's second round, 253; eco_10d, 1,482); a failed round then runs again with every signal net routed again, which costs the convergence that the incremental rounds bring. Removing every signal wire and keeping the guides met every corner in one round in a probe (eco_10g) and is not in the flow (runs/base_15.rst).
 - The worst slew in base_16 is 319.1 ps at SS against the 320 ps limit (electrical passes with 0.9 ps to spare).
 - `bte_huge` reached its pass only by hand: bte_huge_07k, built with the revision steps of 31e6d0c, missed the slew limit on one base net (`net3924`, 28 loads, rerouted by the revision's first route of every signal net; 337.3 ps at FF against 320 ps after its driver's SLVT swap), and bte_huge_07m continued its repaired database with the design-rule step of 5fa4ee9, which handed 20 of those loads to a buffer among them. A new buffer instead (bte_huge_07l) made 151 cells added against the limit of 150. `bte_huge` uses the whole of that limit (150 cells added).
