@@ -161,6 +161,39 @@ proc slew_violators {} {
     return $nets
 }
 
+# The strongest cell of a master's kind: the same name but for the drive, the same threshold and the same
+# pins, outside the placement's dont_use list. Empty if the master is the strongest already.
+proc stronger_twin {master} {
+    global dont_use_placement
+    set name [$master getName]
+    if {![regexp {^(.*)x(\d+)(_ASAP7_75t_\w+)$} $name -> stem drive suffix]} {
+        return ""
+    }
+    set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+    set best ""
+    set best_drive $drive
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set other_name [$other getName]
+            if {[string first ${stem}x $other_name] != 0 || ![string match *$suffix $other_name]} continue
+            set other_drive [string range $other_name [string length ${stem}x] end-[string length $suffix]]
+            if {![string is digit -strict $other_drive] || $other_drive <= $best_drive} continue
+            if {[lsort [lmap mterm [$other getMTerms] { $mterm getName }]] ne $pins} continue
+            set barred 0
+            foreach pattern $dont_use_placement {
+                if {[string match $pattern $other_name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                set best $other
+                set best_drive $other_drive
+            }
+        }
+    }
+    return $best
+}
+
 # get_property gives slack in the user's units (ps), not seconds
 proc worst_eco_slack {pins property} {
     set worst 1e9
@@ -354,17 +387,33 @@ foreach name [dict keys $eco_nets] {
 global_route -end_incremental -congestion_report_file $reports/${revision}_congestion.rpt
 
 # Routed incrementally, the touched nets left 227 markers in bte_fair and 1,026 in bte_huge that the router
-# did not clear, so every signal wire but the clock's is removed and the block is routed again from new
-# guides, as the base's timing ECO does.
-set clock_nets {}
-foreach name [dict keys $eco_nets] {
-    set net [$block findNet $name]
-    if {[$net getSigType] eq "CLOCK"} {
-        dict set clock_nets $name 1
+# did not clear, so every signal wire but the untouched clock nets' is removed and the block is routed again
+# in detail. New guides for every net (a full global route) moved the base's own nets: in bte_fair_16 two of
+# them, the transmit line registers' line_data[354] and [352] into three loads each, went from 214.1 and
+# 159.9 ps at SS to 361.0 and 357.6 ps, over the 320 ps limit. The detailed route therefore follows the
+# guides that the database holds, the base's own for the nets that the edits left and the incremental
+# global route's for the touched ones; a probe of the base's timing ECO routed so on base_15 and met every
+# corner (runs/base_15.rst). A net with pins on two or more cells but no guide gets new guides first.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] ne "CLOCK" || [dict exists $eco_nets [$net getName]]} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
     }
 }
-route_all_signals $clock_nets ${revision}
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided $net
+    }
+}
+utl::info FLW 115 "$removed signal wires removed, [llength $unguided] nets without a guide given new ones"
 hold_congestion_report ${revision}_route_guides
+if {[llength $unguided]} {
+    renew_guides $unguided ${revision}_route
+}
 route_changes ${revision}_route
 save_stage 6_1_eco_route
 extract_stage 6_1_eco_route
@@ -435,7 +484,13 @@ foreach object $held {
 # stayed without a wire through a reroute from new guides until every signal net was routed again.
 hold_congestion_report ${revision}_repair_start
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+# The base's timing ECO repairs with a margin of eco_slew_margin (50%) since it routes every signal net
+# again afterwards. Here only the repaired nets are routed again, from guides near their present wires, and
+# the design-rule step below repairs every net on the routed wires, so the margin is smaller: at 50% the
+# repair in bte_huge_16 put eight of its 14 buffers on four of the change's nets at 158 to 178 ps, half the
+# limit, which took the revision to 152 cells added against the 150 allowed.
+set revision_slew_margin 20
+repair_design -slew_margin $revision_slew_margin -cap_margin $revision_slew_margin
 # Every signal net was routed again, and in bte_fair 14 pins of base nets came out over the slew limit
 # at SS and 31 at FF (up to 348 ps). The base's nets are therefore repaired too, without margin, so that
 # the changed cells stay few.
@@ -549,14 +604,33 @@ global_route -start_incremental
 repair_design
 # On the extracted wires the resizer found net3924's miss and left it (RSZ-0034, nothing inserted). A net
 # still over its limit that drives a buffer among its loads hands that buffer the loads nearer to it than
-# to the net's driver, which adds no cell (bte_huge's change alone adds 150, the limit); without such a
-# buffer, a buffer of the driver's kind takes the half of its loads farthest from the driver, placed at
-# their centre.
+# to the net's driver, which adds no cell (bte_huge's change alone adds 138 of the 150 allowed); without such
+# a buffer, a buffer of the driver's kind takes the half of its loads farthest from the driver, placed at
+# their centre. A net of fewer than four loads has no half worth a cell: its driver takes the strongest cell
+# of its kind instead, registers included (the resizer left line_data[354]'s SDFHx2 in bte_fair_16, 361.0 ps
+# at SS into three loads), and a net whose driver is the strongest already is split only from two loads on.
 set split 0
 set rebalanced {}
+set upsized 0
 dict for {name net} [slew_violators] {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] < 5} continue
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set load_count [expr {[llength [$net getITerms]] - 1}]
+    if {$load_count < 4} {
+        set inst [$driver getInst]
+        set former [[$inst getMaster] getName]
+        set twin [stronger_twin [$inst getMaster]]
+        if {$twin ne "" && ![string match ICG* $former]} {
+            $inst swapMaster $twin
+            incr upsized
+            utl::info FLW 116 "$name over its slew limit into $load_count loads: [$inst getName] from $former to [$twin getName]"
+            continue
+        }
+        if {$load_count < 2} {
+            utl::warn FLW 117 "$name over its slew limit into $load_count load, driven by the strongest $former: left to the final step"
+            continue
+        }
+    }
     lassign [pin_center $driver] dx dy
     set loads {}
     set helper ""
@@ -623,7 +697,7 @@ foreach inst [$block getInsts] {
         lappend ruled $inst
     }
 }
-puts "$revision design rules: [llength $ruled] cells new or resized and [dict size $rebalanced] nets rebalanced on the routed wires"
+puts "$revision design rules: [llength $ruled] cells new or resized ($upsized drivers of small nets among them) and [dict size $rebalanced] nets rebalanced on the routed wires"
 if {[llength $ruled] || [dict size $rebalanced]} {
     legalize_new_cells $kept
     dict for {name net} [dict merge [signal_nets_of $ruled] $rebalanced] {
