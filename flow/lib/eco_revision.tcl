@@ -484,6 +484,13 @@ foreach object $held {
 # stayed without a wire through a reroute from new guides until every signal net was routed again.
 hold_congestion_report ${revision}_repair_start
 global_route -start_incremental
+# The global router's calls in this session leave the resizer estimating changed nets on its routes, which
+# hold only the nets that it routed here: in bte_huge_16b the repair warned of missing routes on the
+# change's nets (EST-0026) and saw +13.0 ps where the route gave -26.4 ps, and the design-rule repair below
+# stopped on a base net whose route reached 2 of its 16 pins (RSZ-0074). Changed nets are therefore
+# estimated on Steiner trees, as in the base's timing ECO, while every other net keeps its extracted
+# parasitics.
+est::set_parasitics_src placement
 # The base's timing ECO repairs with a margin of eco_slew_margin (50%) since it routes every signal net
 # again afterwards. Here only the repaired nets are routed again, from guides near their present wires, and
 # the design-rule step below repairs every net on the routed wires, so the margin is smaller: at 50% the
@@ -601,6 +608,7 @@ foreach inst [$block getInsts] {
 }
 hold_congestion_report ${revision}_rules_start
 global_route -start_incremental
+est::set_parasitics_src placement
 repair_design
 # On the extracted wires the resizer found net3924's miss and left it (RSZ-0034, nothing inserted). A net
 # still over its limit that drives a buffer among its loads hands that buffer the loads nearer to it than
