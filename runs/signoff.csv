@@ -2,19 +2,19 @@ name,figure,value
 bte,bench_line_rate_late_ack_pct,100
 bte,bench_line_rate_pct,99.97
 bte,bench_put_latency_cycles,7
-bte,cell_area_um2,9804.69
+bte,cell_area_um2,9820.91
 bte,core_area_um2,37182.5
 bte,die_area_um2,37330
 bte,excepted_endpoints,32
 bte,exceptions,3
-bte,hold_slack_ns,0.008857
+bte,hold_slack_ns,0.012001
 bte,max_delays_ns,5.94118
 bte,period_ns,0.941176
-bte,power_mw,142.53
-bte,setup_slack_ns,0.014993
+bte,power_mw,142.603
+bte,setup_slack_ns,0.01083
 bte,synth_cells,54856
 bte,timed_endpoints,59200
-bte,wire_length_um,668469
+bte,wire_length_um,671575
 bte_fair,bench_get_line_rate_pct,99.9
 bte_fair,bench_get_share_pct,29.35
 bte_fair,bench_line_rate_late_ack_pct,100
