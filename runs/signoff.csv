@@ -20,19 +20,19 @@ bte_fair,bench_get_share_pct,29.35
 bte_fair,bench_line_rate_late_ack_pct,100
 bte_fair,bench_line_rate_pct,99.97
 bte_fair,bench_put_latency_cycles,7
-bte_fair,cell_area_um2,9903.95
+bte_fair,cell_area_um2,9822.82
 bte_fair,core_area_um2,37182.5
 bte_fair,die_area_um2,37330
 bte_fair,excepted_endpoints,32
 bte_fair,exceptions,3
-bte_fair,hold_slack_ns,0.003735
+bte_fair,hold_slack_ns,0.01084
 bte_fair,max_delays_ns,5.94118
 bte_fair,period_ns,0.941176
-bte_fair,power_mw,142.742
-bte_fair,setup_slack_ns,0.005896
+bte_fair,power_mw,142.61
+bte_fair,setup_slack_ns,0.010881
 bte_fair,synth_cells,54727
 bte_fair,timed_endpoints,59210
-bte_fair,wire_length_um,675521
+bte_fair,wire_length_um,672500
 bte_huge,bench_line_rate_late_ack_pct,100
 bte_huge,bench_line_rate_pct,99.97
 bte_huge,bench_put_latency_cycles,7
