@@ -36,16 +36,16 @@ bte_fair,wire_length_um,672500
 bte_huge,bench_line_rate_late_ack_pct,100
 bte_huge,bench_line_rate_pct,99.97
 bte_huge,bench_put_latency_cycles,7
-bte_huge,cell_area_um2,9913.51
+bte_huge,cell_area_um2,9832.15
 bte_huge,core_area_um2,37182.5
 bte_huge,die_area_um2,37330
 bte_huge,excepted_endpoints,32
 bte_huge,exceptions,3
-bte_huge,hold_slack_ns,0.003581
+bte_huge,hold_slack_ns,0.010915
 bte_huge,max_delays_ns,5.94118
 bte_huge,period_ns,0.941176
-bte_huge,power_mw,142.828
-bte_huge,setup_slack_ns,0.00558
+bte_huge,power_mw,142.587
+bte_huge,setup_slack_ns,0.001624
 bte_huge,synth_cells,54607
 bte_huge,timed_endpoints,59240
-bte_huge,wire_length_um,684221
+bte_huge,wire_length_um,674910
