@@ -179,4 +179,9 @@ Findings from layout
      - The timing ECO did not converge on itself. Its reroute changed the wires it had repaired on, and left 1 to 55 hold misses per corner.
      - High
      - The ECO extracts again after its route, times every corner and mode in a session of its own and repairs again, for at most three rounds, with hold in shift repaired in a session of its own.
-     - base_05, in one make signoff: three rounds met hold and slew in every corner and mode and left setup at SS at -9.9 ps, and the stage failed loudly and kept its database for sign-off (runs/base_05.rst); base_10: each round's full route took setup at SS back to -42 to -59 ps (runs/base_10.rst). The rounds after the first now route only the nets that they changed, and base_16, in one make signoff, was clean after three rounds and gave SIGNOFF PASS (runs/base_15.rst)
+     - base_05, in one make signoff: three rounds met hold and slew in every corner and mode and left setup at SS at -9.9 ps, and the stage failed loudly and kept its database for sign-off (runs/base_05.rst); base_10: each round's full route took setup at SS back to -42 to -59 ps (runs/base_10.rst). The rounds after the first now route only the nets that they changed, and base_16 and base_17, each in one make signoff, were clean after three and two rounds and gave SIGNOFF PASS (runs/base_15.rst, runs/base_17.rst)
+   * - 25
+     - The revision ECO routed the block again from a new global route, which moved the base's own nets: in base_16's make signoff two transmit line registers' nets went from 214.1 and 159.9 ps of slew at SS to 361.0 and 357.6 ps, over the 320 ps limit, and both revisions failed sign-off; its design-rule pass skipped nets of fewer than five pins.
+     - High
+     - The revision's detailed route follows the guides in the database, the base's own for every net that the edits leave; the design-rule pass gives the driver of a net of fewer than four loads the strongest cell of its kind.
+     - bte_fair_16b and bte_huge_16b on base_16's copy: the two nets at 212.0 to 213.9 and 159.4 to 160.2 ps after the route; bte_fair_17 and bte_huge_17 on base_17: no slew miss, SIGNOFF PASS for both, and bte_huge_17 adds 138 cells, none of them a repair buffer (runs/base_17.rst)

@@ -569,6 +569,79 @@ at the final stage come from extracted parasitics.
      - 0
      - not read
 
+   * - ``bte_fair_16b``
+     - e3a98ff with eco/bte_fair.patch
+     - make rev-bte_fair at 3d73b54 on a copy of base_16's build folder; route from the kept guides clean, stopped by hand in its repair (base_17.rst)
+     - -8.8
+     - -8.8
+     - not read
+     - not read
+     - 0
+     - not read
+   * - ``bte_huge_16b``
+     - e3a98ff with eco/bte_huge.patch
+     - make rev-bte_huge at 3d73b54 on a copy of base_16's build folder; repair saw +13.0 ps, extracted -26.4 ps; design-rule step stopped on RSZ-0074 (base_17.rst)
+     - -26.4
+     - -227.3
+     - 7.9
+     - not read
+     - 0
+     - not read
+   * - ``bte_huge_16c``
+     - e3a98ff with eco/bte_huge.patch
+     - make rev-bte_huge at 990577f on the same copy; stopped by hand in its first route (base_17.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``base_17``
+     - e3a98ff, flow 3d73b54
+     - make signoff from a clean clone; timing ECO clean after two rounds; final database, GDS, views, sign-off, own checks; its revisions stopped by hand (base_17.rst)
+     - 10.8
+     - 0.0
+     - 12.0 at FF
+     - 0
+     - 0
+     - 16,695
+   * - ``bte_fair_17``
+     - e3a98ff with eco/bte_fair.patch
+     - make rev-bte_fair at 990577f on a copy of base_17's build folder, sign-off and own checks; SIGNOFF PASS (base_17.rst)
+     - 10.9
+     - 0.0
+     - 10.8 at FF
+     - not read
+     - 0
+     - 16,697
+   * - ``bte_huge_17``
+     - e3a98ff with eco/bte_huge.patch
+     - make rev-bte_huge at 990577f on the same copy, sign-off and own checks; SIGNOFF PASS, 138 cells added (base_17.rst)
+     - 1.6
+     - 0.0
+     - 10.9 at FF
+     - not read
+     - 0
+     - 16,706
+   * - ``base_18``
+     - e3a98ff, flow 990577f
+     - make signoff from a clean clone, beside the revisions at low priority; killed by the kernel for memory in the timing ECO's first route (base_17.rst)
+     - -2.3 at global route
+     - -4.3
+     - not read
+     - not read
+     - 0 at route
+     - not read
+   * - ``base_19``
+     - e3a98ff, flow 990577f
+     - make signoff from a clean clone, started at 05:15; stopped by hand in its detailed route (base_17.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+
 Records
 -------
 
@@ -624,8 +697,11 @@ Records
    * - ``base_15.rst``
      - The timing ECO's later rounds route only their changes, and registers near the clock-pin slew limit
        get a buffer of their own; base_16's make signoff met timing in three rounds.
+   * - ``base_17.rst``
+     - The revision's detailed route follows the base's guides, and both revisions pass sign-off on base_17,
+       whose make signoff met timing in two rounds.
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
-base_16's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...
---record`` wrote for each design: ``bte`` from base_16's run (base_15.rst); ``bte_huge`` and ``bte_fair``
-from their runs on base_07d (revisions.rst).
+base_17's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...
+--record`` wrote for each design: ``bte`` from base_17's run, ``bte_huge`` and ``bte_fair`` from their runs
+on bte_huge_17 and bte_fair_17 (base_17.rst).

@@ -144,3 +144,115 @@ The own checks inside the make signoff (``make checks``): utilization over the L
 72.5 ps, at TT 355.3 and 80.7 ps (runs/clocks.txt). The floorplan check fails on the late-change density:
 the transmit select's windows hold 47.8% against the block's mean of 42.5% (the page-end registers'
 38.0%), the item of the ``spare_cells`` row in signoff/pending.
+
+The make signoff went on to the revisions at 3d73b54 beside the base's sign-off run. Their ECO stage and
+sign-off runs were stopped by hand within three minutes, since that commit's revision ECO had stopped on
+RSZ-0074 in bte_huge_16b; the make signoff then ended with its status 2, the base's sign-off and own checks
+complete. The scan-shift simulation passes through all 16 chains (724 or 725 flops on ``core_clk``, 172 on
+``ctrl_clk``), the four-state reset simulation passes on the RTL and both netlists, and the final netlist
+holds 11,201 hold buffers.
+
+``signoff run signoff/bte.toml -j 4 --release`` on base_17's final database, from a clone of c71c850
+(whose ``runs/signoff.csv`` holds base_17's ``bte`` rows): SIGNOFF PASS, 29 checks passed; not applicable:
+frozen, antenna, rebuilt, levels, faults.
+
+Revisions on base_17
+--------------------
+
+A copy of base_17's build folder took ``make rev-bte_huge`` and ``make rev-bte_fair`` at 990577f, 4
+threads each, side by side, then ``signoff run signoff/NAME.toml -j 4 --record`` and ``make
+rev-NAME-checks`` for each, the steps of ``make signoff``'s loop; make rebuilt the revisions' stages from
+the patched RTL on and took the base's as built.
+
+============================== ============================ ==================================
+Figure                         bte_huge_17                  bte_fair_17
+============================== ============================ ==================================
+Route from the kept guides     70,647 wires, 0 markers      70,875 wires, 0 markers
+Change's paths after the route -258.2 ps at SS              +3.4 ps at SS
+Repair                         111 cells resized, no buffer 8 cells new or resized (2 buffers)
+Repair, extracted              -26.0 ps at SS               +3.4 ps at SS
+Design-rule step               0 cells                      0 cells
+Swaps                          43 cells, +1.6 ps at SS      15 cells, +10.9 ps at SS
+Hold ECO                       none needed                  none needed
+ECO stage to the swaps         4,736 s                      3,915 s
+Added, resized, moved, removed 138, 123, 6, 46              16, 18, 1, 1
+Nets rerouted (sign-off)       48,160                       47,544
+Verdict                        SIGNOFF PASS, 29 checks      SIGNOFF PASS, 29 checks
+============================== ============================ ==================================
+
+bte_fair_17's sign-off (``--record``)::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS bte_fair: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS, TT and FF +10.9, +137.6 and +197.8 ps in func and +216.9, +717.8 and +770.4 ps in shift;
+hold +14.1, +14.2 and +10.8 ps in func and +14.2, +14.2 and +10.8 ps in shift. Worst slew 309.2 ps at SS,
+clock-pin slew at TT 53.3 ps, IR drop 2.10%, power 142.6 mW, get share under saturating puts 29.35%, gets
+alone at 99.9% of line rate. Sign-off counts 47,544 nets rerouted, since every signal net was routed again
+in detail from the guides. Its own checks: scan shift through all 16 chains, the reset simulation of the
+patched RTL and both netlists and the clock report pass (core_clk at SS mean 471.3 ps, skew 98.0 ps);
+the floorplan check fails on the late-change density (47.8% against 42.5%).
+
+``signoff run signoff/bte_fair.toml -j 4 --release`` on bte_fair_17, from a clone of dbebd3e (whose
+``runs/signoff.csv`` holds bte_fair_17's rows): SIGNOFF PASS, 30 checks passed; not applicable: antenna,
+rebuilt, levels, faults.
+
+bte_huge_17's sign-off (``--record``)::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS bte_huge: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS, TT and FF +1.6, +136.1 and +197.5 ps in func and +239.5, +716.4 and +769.2 ps in shift;
+hold +14.2, +13.5 and +10.9 ps in func and +13.6, +13.9 and +10.9 ps in shift. The 1.6 ps at SS is the path
+from a split context's ``lookup_page[8]`` into the transmit side's ``head_bytes_m1[4]`` (sign-off's setup
+report); the repair's worst after its route, -26.0 ps from the splitter's ``packet_turn[1]`` into a transmit
+packet group's clock-gate enable, was mended by the swaps. Worst slew
+305.3 ps at SS, clock-pin slew at TT 54.1 ps, IR drop 2.10%, power 142.6 mW. 138 cells added, the change's
+130 gates and 8 flops and no repair buffer (bte_huge_16: 152), against the limit of 150. Sign-off counts
+48,160 nets rerouted. Its own checks: scan shift through all 16 chains, the reset simulation of the patched RTL and both netlists and the clock report pass (core_clk at SS mean 471.2 ps, skew 98.2 ps); the floorplan check fails on the late-change density
+(transmit select 47.8% against 42.5%, page compare 38.3%).
+
+``signoff run signoff/bte_huge.toml -j 4 --release`` on bte_huge_17, from a clone of 4d7cfe2 (whose
+``runs/signoff.csv`` holds bte_huge_17's rows): SIGNOFF PASS, 30 checks passed; not applicable: antenna,
+rebuilt, levels, faults.
+
+bte_huge_17's repair again warned of missing routes on the change's nets (276 EST-0026; bte_fair_17's
+none), so 990577f's parasitics source did not reach the estimates that the resizer's timing repair
+makes in the session that routed the edits; the design-rule steps did not stop in either revision. bte_huge_17's repair
+saw its paths met where the extracted route left -26.0 ps, and the base's threshold swaps made up the
+difference with 1.6 ps to spare. Splitting the repair and design-rule steps into sessions of their own, as
+the base's timing ECO runs its repairs (0 such warnings in base_17's rounds), is the next step and is not
+in the flow.
+
+Runs of 990577f from a clean clone
+----------------------------------
+
+``base_18``, a make signoff of 990577f from a clean clone, started at 03:53 at low priority beside the
+revisions on base_17. Its global route gave -2.3 ps at SS (base_16 -6.7, base_17 -11.4 ps, from the same
+inputs at 8 threads), and the kernel killed its timing ECO's first route for memory at 05:13 (13.2 GB,
+while both revisions' sign-off runs held theirs). ``base_19``, the same again, started at 05:15 beside
+the revisions' sign-off and ``--release`` runs; its tree stage gave TNS -122.3 ps at SS against -122.4 ps in
+base_16, base_17 and base_18, and it was stopped by hand at 06:03 in its detailed route, since it could not end in the time left, to free
+memory for a trial of the repair and design-rule steps in sessions of their own
+(``bte_huge_17d``, on a copy of base_17's build folder, not in the flow and not ended when this record was
+written).
+
+Hand-off views
+--------------
+
+``make views`` inside base_17's make signoff and ``make rev-NAME`` for each revision wrote the GDS, the
+LEF, Liberty at SS, TT and FF (one corner a session, without the driving cells), the Verilog netlist, SPEF
+for each corner and SDC for both modes. The LEF read-back check passed for all three (``bte.lef has the L
+outline, with 1836 pins and the notch free``), and each model gave arcs to 1,538 ports and none to 296:
+145 constant in func and 151 inputs that no cell reads (``views_SS_untimed.txt``); the two supply ports
+have none by design. The known limits are those of doc/integration.rst: ctrl_clk's ports are timed
+against core_clk, there is no Liberty model of shift mode, one RC rule set serves every corner, the SRAMs are timed from typical views
+only, and the kit's technology LEF has no OVERLAP layer of its own.

@@ -2,71 +2,73 @@
 
 `bte` moves data between host memory and the network for one NIC of a supercomputer. Software posts 32-byte descriptors into sixteen queues. The engine cuts every transfer into 64-byte line packets at remote lines and local 4 KB pages, reads put payload over a 512-bit AXI4 read master into a 64-line reorder buffer, aligns it with a byte rotator and sends each packet with a 96-bit header. Gets send header-only requests. Acknowledgments from the network retire bytes, and a completion leaves for each transfer in posting order within its queue. The block is about 50,000 ASAP7 cells and 14 SRAM macros, placed flat in an L-shaped outline, at 1.0625 GHz.
 
-![Routed bte, run base_16](doc/bte_routed.png)
+![Routed bte, run base_17](doc/bte_routed.png)
 
-The picture shows the routed base `base_16` (make signoff at 471068a): the L with the notch at the top right, which belongs to the neighbouring block, the reorder buffer's register files in the south-west, the translation and descriptor RAMs on the north edge, the tracker's two macros under the notch, and the M7 supply straps over the standard cells.
+The picture shows the routed base `base_17` (make signoff at 3d73b54): the L with the notch at the top right, which belongs to the neighbouring block, the reorder buffer's register files in the south-west, the translation and descriptor RAMs on the north edge, the tracker's two macros under the notch, and the M7 supply straps over the standard cells.
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **The base is signed off by one `make signoff` from a clean checkout:** base_16, the `make signoff` of commit 471068a, gave SIGNOFF PASS on `bte` (28 checks passed), and every own check passed but the late-change density, a miss of three tries (below). **The release as a whole is not signed off:** inside that `make signoff` both revisions, built by `make rev-NAME` on base_16, gave SIGNOFF FAIL (`bte_fair`: 4 pins of two base nets at up to 360.9 ps of slew at SS against 320 ps; `bte_huge`: one of those pins at 325.2 ps, and 152 cells added against 150), and the revisions that pass sign-off (bte_fair_07k, bte_huge_07m) were built by hand with the flow's steps on the earlier base base_07d, not on base_16.
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three:** base_17's own make signoff built its revisions with 3d73b54's revision ECO, which a trial on base_16 had just shown to stop on RSZ-0074 in its design-rule step; they were stopped by hand, and 990577f, the fix, came after base_17 had started. A make signoff of 990577f (base_18) was killed by the kernel for memory in its timing ECO, beside the revisions' sign-off runs, and a second one (base_19) was stopped by hand in its detailed route, since it could not end in the time left (runs/base_17.rst). Every own check passes on all three but the late-change density, a miss of three tries (below).
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
-| `bte` | `base_16` (runs/base_15.rst) | `make signoff` from a clean clone of 471068a, started with an empty build folder, no stage run or stamp touched by hand | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release` (from a clone of 8318430, whose `bte` rows are base_16's); the own floorplan check fails on the late-change density |
-| `bte` | `base_07d` (runs/base_07.rst) | the earlier base: `base_07`'s `make signoff` at 5a28df6, continued by hand with the hold ECO | SIGNOFF PASS, 28 checks passed (`--record`), 29 with `--release` (c5eb52b); the base of both revisions below |
-| `bte_fair` | `bte_fair_16` (runs/base_15.rst) | `make rev-bte_fair` at 471068a on base_16, inside base_16's `make signoff` | SIGNOFF FAIL, 28 passed; electrical: 4 pins over the slew limit at SS (`_66052_/A1` 360.9 ps, `_66083_/A1` 357.6 ps); 23 cells added, 93 resized, 2 moved |
-| `bte_huge` | `bte_huge_16` (runs/base_15.rst) | `make rev-bte_huge` at 471068a on base_16, inside base_16's `make signoff` | SIGNOFF FAIL, 27 passed; electrical: 1 pin at 325.2 ps at SS; goals: 152 cells added (at most 150); 110 resized, 15 moved |
-| `bte_fair` | `bte_fair_07k` (runs/revisions.rst) | the steps of `make rev-bte_fair` at 31e6d0c (its final step at d9a66e2), run by hand on base_07d | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release`; 22 cells added, 53 resized, 10 moved; equivalence with the patched RTL passed |
-| `bte_huge` | `bte_huge_07m` (runs/revisions.rst) | the steps of `make rev-bte_huge` at 31e6d0c up to its repair's route, run by hand on base_07d (`bte_huge_07k`), continued by hand with the design-rule step of 5fa4ee9, the swaps and d9a66e2's final step | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release`; 150 cells added, 131 resized, 17 moved; equivalence with the patched RTL passed |
+| `bte` | `base_17` (runs/base_17.rst) | `make signoff` from a clean clone of 3d73b54, started with an empty build folder, no stage run or stamp touched by hand | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release` (from a clone of c71c850, whose `bte` rows are base_17's); timing ECO clean after two rounds; the own floorplan check fails on the late-change density |
+| `bte_fair` | `bte_fair_17` (runs/base_17.rst) | `make rev-bte_fair` at 990577f on a copy of base_17's build folder, then its sign-off run (`--record`) and own checks, as `make signoff` runs them | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release` (from a clone of dbebd3e); 16 cells added, 18 resized, 1 moved, 1 removed; equivalence with the patched RTL passed |
+| `bte_huge` | `bte_huge_17` (runs/base_17.rst) | `make rev-bte_huge` at 990577f on the same copy, then its sign-off run and own checks | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release` (from a clone of 4d7cfe2); 138 cells added (all of the change), 123 resized, 6 moved, 46 removed; equivalence with the patched RTL passed |
+| `bte` | `base_16` (runs/base_15.rst) | `make signoff` from a clean clone of 471068a | SIGNOFF PASS, 28 checks passed, 29 with `--release`; its revisions (bte_fair_16, bte_huge_16) gave SIGNOFF FAIL on the slew of base nets that their first route had moved, and bte_huge_16 on 152 cells added |
+| `bte_fair`, `bte_huge` | `bte_fair_07k`, `bte_huge_07m` (runs/revisions.rst) | the steps of `make rev-NAME` at 31e6d0c to 5fa4ee9, run by hand on the earlier base base_07d | SIGNOFF PASS, 30 checks each with `--release`; superseded by bte_fair_17 and bte_huge_17 |
 
-**How the base closed in one piece.** base_10 (a3ff272) had ended with SIGNOFF FAIL: its timing ECO routed every signal net again in each of its three rounds, and each route took setup at SS back to between -42 and -59 ps (runs/base_10.rst). From 0a50ba0 to 471068a the rounds after the first route only the nets that they changed, inside the global router's incremental session, so the wires that they repaired on stay as extracted; registers within 5 ps of the clock-pin slew limit and far from their leaf buffer get a clock buffer of their own; and such rounds repair design rules without margin. Probes on base_10's databases found four faults of the incremental rounds one after the other (nets made outside the router's session without guides, a legalization without padding, a stuck first-round route, GRT-0703 on removing hold buffers), and the `make signoff` runs base_11 to base_15 were stopped by hand as each was fixed (runs/base_15.rst). In base_16 the three rounds took setup at SS from -48.8 ps after the route to +15.0 ps, hold at FF from -6.3 to +8.9 ps, and the stage ended clean. The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
+**How the revisions closed on the signed-off base.** In base_16's make signoff the revision ECO removed every signal wire and routed the block again from a new global route, which took two base nets of the transmit line registers from 214.1 and 159.9 ps of slew at SS to 361.0 and 357.6 ps, over the 320 ps limit, and `net3587` from 282.1 to 397.3 ps. From 3d73b54 the revision's detailed route follows the guides in the database, the base's own for every net that the edits leave, so in trials on a copy of base_16 those three nets stayed within 6 ps of the base (runs/base_17.rst); the repair of the change's nets uses a 20% slew margin in place of 50%, which had spent 8 of bte_huge_16's 14 buffers on nets at half the limit (bte_huge_17 added none: 138 cells, all the change's); and the design-rule step upsizes the drivers of nets of fewer than four loads. 990577f sets the resizer's parasitics source to placement in both repairs, after the router's partial routes had stopped a trial's design-rule step on RSZ-0074; on base_17 neither revision's design-rule step found a net over a limit, and the repair still estimated on those partial routes (listed under Open).
+
+**How the base closed in one piece.** From 0a50ba0 to 471068a the timing ECO's rounds after the first route only the nets that they changed, inside the global router's incremental session; registers near the clock-pin slew limit and far from their leaf buffer get a clock buffer of their own; and such rounds repair design rules without margin (runs/base_15.rst). base_16 was clean after three rounds, base_17 after two (setup at SS from -31.0 ps after the route to +10.8 ps). The RTL is frozen at commit e3a98ff (doc/plan.rst, Late changes), and the outline is the one fixed at the first freeze.
 
 ## Targets and results
 
-| Target | Specification | `bte` (base_16) | `bte` (base_07d, base of both revisions) | `bte_huge` (bte_huge_07m) | `bte_fair` (bte_fair_07k) |
-|---|---| --- |---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed), make signoff in one piece | **SIGNOFF PASS** (28 checks passed) | **SIGNOFF PASS** (29 checks passed) | **SIGNOFF PASS** (29 checks passed) |
-| Setup at SS, TT, FF, `func` | 941.176 ps period met | +15.0, +118.7, +171.1 ps | +5.3, +128.1, +191.1 ps | +5.6, +108.8, +165.3 ps | +5.9, +126.3, +188.5 ps |
-| Setup at SS, TT, FF, `shift` | met | +360.4, +717.6, +769.9 ps | +203.0, +771.9, +1,070.4 ps | +180.8, +711.6, +764.8 ps | +227.7, +706.4, +759.2 ps |
-| Hold at SS, TT, FF, `func` | met | +22.9, +15.1, +8.9 ps | +19.4, +9.8, +3.4 ps | +17.5, +10.0, +3.6 ps | +18.0, +10.1, +3.7 ps |
-| Hold at SS, TT, FF, `shift` | met | +22.9, +15.1, +8.9 ps | +19.4, +9.8, +3.4 ps | +17.4, +10.0, +3.6 ps | +17.8, +10.1, +3.7 ps |
-| Clock-pin slew at TT | at most 60 ps | 46.1 ps, every one of 11,053 pins | 35.6 ps, every one of 11,053 pins | 44.0 ps | 34.8 ps |
-| Slew | Liberty's 320 ps | met, worst 319.1 ps at SS | met, worst 269 ps at FF | met (bte_huge_07k missed it on one net, below) | met |
-| Port registers about the mean clock arrival | within 47.1 ps | 28.8 ps at SS | 37.0 ps at SS | met (sign-off) | met (sign-off) |
-| core_clk latency and skew (own check, runs/clocks.txt) | reported | SS mean 468.9 ps, skew 84.7 ps; FF mean 289.1 ps, skew 60.7 ps | SS mean 468.3 ps, skew 98.1 ps; FF mean 287.8 ps, skew 69.9 ps | SS mean 472.1 ps, skew 101.6 ps; FF mean 290.5 ps, skew 71.3 ps | SS mean 471.5 ps, skew 103.8 ps; FF mean 290.0 ps, skew 72.3 ps |
-| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | 2.10% (14.7 mV) | 2.10% | 2.10% |
-| Power | reported | 142.5 mW, leakage 1.92 mW | 142.7 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.93 mW | 142.8 mW, leakage 1.93 mW | 142.7 mW, leakage 1.93 mW |
-| DRC, LVS, equivalence | clean | clean | clean | clean; equivalent to the patched RTL | clean; equivalent to the patched RTL |
-| Router markers | none | 0 | 0 | 0 | 0 |
-| Hold buffers | reported | 10,893 in the final netlist | 11,368 in the final netlist, 2 of them from the hold ECO | not counted | not counted |
-| Line rate, 256-byte puts at 48 cycles of read latency | at least 99 | 99.97 | 99.97 | 99.97 | 99.97 |
-| Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 | 100 | 100; gets alone 99.9, get share under saturating puts 29.35% |
-| Put latency | at most 8 cycles | 7 | 7 | 7 | 7 |
-| Die area | at most 37,331 um2 | 37,330.0 | 37,330.0 | same outline | same outline |
-| Utilization over the L | 46% at the start | 55.8% final | 46.1% synthesized; 56.2% final | 56.2% | 56.2% |
-| SLVT share | at most 35% | 2.3% | 2.9% | 3.1% | 2.9% |
-| Late-change windows' density (own check) | at most the block's mean | page-end registers 37.9%, transmit select **47.7%**, mean 42.4% | page-end registers 38.2%, transmit select **48.1%**, mean 42.8% | page-end 38.5%, transmit select **48.1%**, mean 42.9% | page-end 38.2%, transmit select **48.1%**, mean 42.8% |
-| Scan chains (own checks) | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | targets held with the new flops; shift simulation passes on all 16 chains | targets held with the new flops; shift simulation passes on all 16 chains |
-| Reset simulation, four-state | outputs known after each reset | passes on the RTL and both netlists | passes on the RTL and both netlists | passes on the patched RTL and both netlists | passes on the patched RTL and both netlists |
-| Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | passed (sign-off) | passed (sign-off) |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | passed (sign-off) | passed (sign-off) |
-| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of 471068a in 1,791 s (beside two revision builds) | passed at a1c6ced in 1,052 s and at 83094ee in 1,221 s | | |
+| Target | Specification | `bte` (base_17) | `bte_huge` (bte_huge_17) | `bte_fair` (bte_fair_17) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed; 29 with `--release`) | **SIGNOFF PASS** (29 checks passed; 30 with `--release`, from a clone of 4d7cfe2) | **SIGNOFF PASS** (29 checks passed; 30 with `--release`, from a clone of dbebd3e) |
+| Cells added, resized, moved, removed against base_17 | at most 150 added, 400 moved | (the base) | 138, 123, 6, 46 | 16, 18, 1, 1 |
+| Setup at SS, TT, FF, `func` | 941.176 ps period met | +10.8, +133.9, +197.3 ps | +1.6, +136.1, +197.5 ps | +10.9, +137.6, +197.8 ps |
+| Setup at SS, TT, FF, `shift` | met | +255.9, +717.4, +770.1 ps | +239.5, +716.4, +769.2 ps | +216.9, +717.8, +770.4 ps |
+| Hold at SS, TT, FF, `func` | met | +13.8, +13.3, +12.0 ps | +14.2, +13.5, +10.9 ps | +14.1, +14.2, +10.8 ps |
+| Hold at SS, TT, FF, `shift` | met | +13.8, +13.3, +12.0 ps | +13.6, +13.9, +10.9 ps | +14.2, +14.2, +10.8 ps |
+| Clock-pin slew at TT | at most 60 ps | 52.9 ps | 54.1 ps | 53.3 ps |
+| Slew | Liberty's 320 ps | met, worst 300.2 ps at SS | met, worst 305.3 ps at SS | met, worst 309.2 ps at SS |
+| Port registers about the mean clock arrival | within 47.1 ps | 40.0 ps at SS | 40.4 ps at SS | 39.9 ps at SS |
+| core_clk latency and skew (own check, runs/clocks.txt) | reported | SS mean 471.0 ps, skew 98.3 ps; FF mean 289.2 ps, skew 72.5 ps | SS mean 471.2 ps, skew 98.2 ps; FF mean 289.3 ps, skew 72.3 ps | SS mean 471.3 ps, skew 98.0 ps; FF mean 289.4 ps, skew 72.3 ps |
+| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) | 2.10% (14.7 mV) | 2.10% (14.7 mV) |
+| Power | reported | 142.6 mW, 106.7 mW of it the SRAMs' stated power, leakage 1.92 mW | 142.6 mW, leakage 1.92 mW | 142.6 mW, leakage 1.92 mW |
+| DRC, LVS, equivalence | clean | clean | clean; equivalent to the patched RTL | clean; equivalent to the patched RTL |
+| Router markers | none | 0 | 0 | 0 |
+| Hold buffers | reported | 11,201 in the final netlist | not counted | not counted |
+| Line rate, 256-byte puts at 48 cycles of read latency | at least 99 | 99.97 | 99.97 | 99.97 |
+| Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 | 100; gets alone 99.9, get share under saturating puts 29.35% |
+| Put latency | at most 8 cycles | 7 | 7 | 7 |
+| Die area | at most 37,331 um2 | 37,330.0 | same outline | same outline |
+| Utilization over the L | 46% at the start | 55.9% final | 55.9% | 55.9% |
+| SLVT share | at most 35% | 2.0% | 2.2% | 2.0% |
+| Late-change windows' density (own check) | at most the block's mean | page-end registers 38.0%, transmit select **47.8%**, mean 42.5% | page-end 38.3%, transmit select **47.8%**, mean 42.5% | page-end 38.0%, transmit select **47.8%**, mean 42.5% |
+| Scan chains (own checks) | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes | targets held with the new flops; shift simulation passes on all 16 chains | targets held with the new flops; shift simulation passes on all 16 chains |
+| Reset simulation, four-state | outputs known after each reset | passes on the RTL and both netlists | passes on the patched RTL and both netlists | passes on the patched RTL and both netlists |
+| Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | 100%, 99.6% |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed at a337f60 in 1,287 s and on a clean clone of 471068a in 1,791 s | | |
 
-base_16's figures are from its sign-off run inside the make signoff of 471068a (runs/signoff.csv, recorded with `--record`) and its own checks there (runs/base_15.rst, runs/clocks.txt); base_07d's from its sign-off run (recorded at c5eb52b) and its own checks (runs/base_07.rst); `bte_fair`'s and `bte_huge`'s from the sign-off runs of bte_fair_07k and bte_huge_07m on base_07d (runs/signoff.csv, `--record`) and their own checks (runs/revisions.rst). The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
+base_17's figures are from its sign-off run inside the make signoff of 3d73b54 (runs/signoff.csv, recorded with `--record`) and its own checks there (runs/base_17.rst, runs/clocks.txt); `bte_fair`'s and `bte_huge`'s from their sign-off runs with `--record` on bte_fair_17 and bte_huge_17 and their own checks (runs/base_17.rst). The CI figures are from the last two CI runs; the flow files that CI runs have not changed since 471068a. The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
 
 ## Closed and open
 
-Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds (the first routes every signal net again, the later ones only what they changed), threshold-voltage swaps on the routed database and the hold ECO, the base's sign-off in one `make signoff` (base_16), the revision ECO (edits, route, repair inside the global router's incremental session, a design-rule pass on the routed wires, the base's swaps and hold ECO, final step), the hand-off views (an L-shaped LEF with the notch free, Liberty with arcs for every port that a cell uses, one corner per session, stand-alone SDC), the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, and CI.
+Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds (the first routes every signal net again, the later ones only what they changed), threshold-voltage swaps on the routed database and the hold ECO, the base's sign-off in one `make signoff` (base_16, base_17), the revision ECO (edits, a detailed route from the kept guides, repair inside the global router's incremental session, a design-rule pass on the routed wires, the base's swaps and hold ECO, final step) and both revisions' sign-off on base_17, the hand-off views (an L-shaped LEF with the notch free, Liberty with arcs for every port that a cell uses, one corner per session and no driving cell, stand-alone SDC), the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, and CI.
 
-Met since the last release notes: the base signs off in one `make signoff` from a clean checkout (base_16: SIGNOFF PASS, timing ECO clean after three rounds); the timing ECO's later rounds keep every wire that they do not change, which base_10's full reroutes had moved by 40 to 60 ps of setup; registers near the clock-pin slew limit get a clock buffer of their own (base_10's 78.0 ps rotator leaf fell to 54.9 ps in a probe, base_15's 87.7 ps leaf to 50.4 ps); clock-pin slew at TT 46.1 ps and core_clk skew 84.7 ps at SS in base_16 (base_07d: 35.6 and 98.1 ps).
+Met since the last release notes: both revisions pass sign-off on the base that `make signoff` signs off (bte_fair_17 and bte_huge_17 on base_17); the revision's route keeps the base's nets near their slews (in a trial on base_16's copy, `line_data[354]`'s net at 213.9 ps against 214.1 ps in the base, where the full reroute gave 361.0 ps); bte_huge adds 138 cells, all of the change, where bte_huge_16 added 152.
 
 Open, each with its row in signoff/pending or its record:
-- The revisions are not signed off on the base that `make signoff` signs off. In base_16's `make signoff` both failed on the slew of two base nets that the revision's first route, which routes every signal net again, took from 214.1 and 159.9 ps to 361.0 and 357.6 ps at SS (transmit line registers `line_data[354]` and `[352]` into three loads each), which neither the repair nor the design-rule step on the routed wires repaired: the resizer found and left them, and the step's own pass skips nets of fewer than five pins; `bte_huge` also added 152 cells against 150. The revisions that pass sign-off were built by hand with the steps of `make rev-NAME` on base_07d (revision ECO commits 31e6d0c to 5fa4ee9, some steps only on bte_huge_07k's repaired database); runs/base_15.rst.
-- The timing ECO's incremental route can stop on a pin without access point (DRT-1231) and then stay at a few hundred markers (base_15's second round, 253; eco_10d, 1,482); a failed round then runs again with every signal net routed again, which costs the convergence that the incremental rounds bring. Removing every signal wire and keeping the guides met every corner in one round in a probe (eco_10g) and is not in the flow (runs/base_15.rst).
-- The worst slew in base_16 is 319.1 ps at SS against the 320 ps limit (electrical passes with 0.9 ps to spare).
-- `bte_huge` reached its pass only by hand: bte_huge_07k, built with the revision steps of 31e6d0c, missed the slew limit on one base net (`net3924`, 28 loads, rerouted by the revision's first route of every signal net; 337.3 ps at FF against 320 ps after its driver's SLVT swap), and bte_huge_07m continued its repaired database with the design-rule step of 5fa4ee9, which handed 20 of those loads to a buffer among them. A new buffer instead (bte_huge_07l) made 151 cells added against the limit of 150. `bte_huge` uses the whole of that limit (150 cells added).
-- The standard-cell density about the transmit select is above the block's mean in every base and revision (base_16: 47.7% against 42.4%, the page-end registers' windows 37.9%; base_07d and both revisions 48.1% against 42.8%). Three tries missed it: spreading the windows after global placement (base_07d, base_10), after the port buffers (met the mean but cost 231.2 ps of setup at placement and 358 global-routing overflows, base_09), and a reserve of free sites kept from placement to fill (45.1% after the tree against 45.9% without, place_10r). The transmit pipeline's registers, a quarter of the windows' area, sit at the transmit port (runs/base_10.rst).
-- `signoff run signoff/NAME.toml --release` passes on base_16 for `bte` (SIGNOFF PASS, 29 checks, from a clone of 8318430) and on base_07d (29 checks, at commit c5eb52b) and on bte_fair_07k for `bte_fair` (SIGNOFF PASS, 30 checks, the record within its bounds, from a clone of bef6cfb, whose `bte_fair` rows are this release's) and on bte_huge_07m for `bte_huge` (SIGNOFF PASS, 30 checks, from a clone of 83094ee).
+- One `make signoff` from a clean checkout has not yet built all three: base_17's make signoff (3d73b54) signed off the base, and its own revisions were stopped by hand because that commit's revision ECO had stopped on RSZ-0074 in a trial; the revisions that pass were built by `make rev-NAME` at 990577f on a copy of base_17's build folder, the steps that `make signoff` runs. base_18, a make signoff of 990577f, was killed by the kernel for memory (it ran beside the revisions' sign-off at low priority), and base_19, another, was stopped by hand in its detailed route, since it could not end in the time left (runs/base_17.rst).
+- Known weakness of the revision ECO: its repair runs in the session that routed the edits, and the resizer there still estimated the change's nets on the global router's partial routes (276 EST-0026 warnings in bte_huge_17) despite 990577f's parasitics source: it saw +13 ps where the extracted route gave -26.0 ps, and the base's threshold swaps then took bte_huge_17 to +1.6 ps at SS. Repair and design-rule steps in sessions of their own, as the base's timing ECO runs them (0 such warnings in base_17), are not in the flow.
+- Every signal net of a revision is routed again in detail, from the kept guides, so sign-off counts 47,544 nets rerouted in bte_fair_17 and 48,160 in bte_huge_17; the nets' slews and delays stayed near the base's, but their wires are not the base's.
+- The timing ECO's incremental route can stop on a pin without access point (DRT-1231) and then stay at a few hundred markers (base_15's second round, 253; eco_10d, 1,482); a failed round then runs again with every signal net routed again (runs/base_15.rst).
+- The flow does not repeat exactly at a fixed thread count: base_16, base_17 and base_18, with the same inputs and 8 threads, gave -6.7, -11.4 and -2.3 ps of setup at SS after the global route, and base_19's tree stage a TNS of -122.3 ps against the others' -122.4 ps, while placement repeated in all four. Each make signoff therefore makes a layout of its own, and a revision's figures hold for the base it was built on.
+- The standard-cell density about the transmit select is above the block's mean in every base and revision (base_17 and both revisions: 47.8% against 42.5%, the page-end registers' windows 38.0%). Three tries missed it: spreading the windows after global placement (base_07d, base_10), after the port buffers (met the mean but cost 231.2 ps of setup at placement and 358 global-routing overflows, base_09), and a reserve of free sites kept from placement to fill (45.1% after the tree against 45.9% without, place_10r). The transmit pipeline's registers, a quarter of the windows' area, sit at the transmit port (runs/base_10.rst).
 - Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
 - A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
 
