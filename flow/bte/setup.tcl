@@ -124,8 +124,10 @@ set eco_hold_margin 12
 # of 20 ps, the reroute after base_03's second round still took 19 scan_en pins to 336 ps at FF, 36 ps past
 # the 300 ps that the repair aimed at.
 set eco_slew_margin 50
-# Rounds of repair, extraction and a check of every corner and mode before the stage gives up
-set eco_rounds 3
+# Rounds of repair, extraction and a check of every corner and mode before the stage gives up. In base_20
+# the second round's incremental route stopped on a pin without access point and at 216 markers, ran again
+# with every signal net routed (setup -42.5 ps at SS), and the third ended at -1.3 ps after its swaps.
+set eco_rounds 4
 # After a round whose route leaves setup misses, the cells of each path at SS under swap_setup_margin (ps)
 # are swapped to SLVT on the routed database (timing_swap.tcl), in up to swap_passes passes, and a swapped
 # cell through whose output hold at FF is then under swap_hold_margin (ps) goes back to its former cell.

@@ -135,65 +135,6 @@ proc pin_center {iterm} {
     return [list $x $y]
 }
 
-# Nets with a pin over its slew limit at the loaded corners, by name
-proc slew_violators {} {
-    set block [ord::get_db_block]
-    utl::teeStringBegin
-    report_check_types -max_slew -violators
-    set log [utl::teeStringEnd]
-    set nets {}
-    foreach line [split $log \n] {
-        if {[string first VIOLATED $line] < 0} continue
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-            utl::error FLW 108 "unparsed line of report_check_types: $line"
-        }
-        if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
-            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        } elseif {[$block findBTerm $name] ne "NULL"} {
-            set net [[$block findBTerm $name] getNet]
-        } else {
-            utl::error FLW 107 "report_check_types names $name, which is neither a pin nor a port"
-        }
-        if {$net ne "NULL"} {
-            dict set nets [$net getName] $net
-        }
-    }
-    return $nets
-}
-
-# The strongest cell of a master's kind: the same name but for the drive, the same threshold and the same
-# pins, outside the placement's dont_use list. Empty if the master is the strongest already.
-proc stronger_twin {master} {
-    global dont_use_placement
-    set name [$master getName]
-    if {![regexp {^(.*)x(\d+)(_ASAP7_75t_\w+)$} $name -> stem drive suffix]} {
-        return ""
-    }
-    set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
-    set best ""
-    set best_drive $drive
-    foreach lib [[ord::get_db] getLibs] {
-        foreach other [$lib getMasters] {
-            set other_name [$other getName]
-            if {[string first ${stem}x $other_name] != 0 || ![string match *$suffix $other_name]} continue
-            set other_drive [string range $other_name [string length ${stem}x] end-[string length $suffix]]
-            if {![string is digit -strict $other_drive] || $other_drive <= $best_drive} continue
-            if {[lsort [lmap mterm [$other getMTerms] { $mterm getName }]] ne $pins} continue
-            set barred 0
-            foreach pattern $dont_use_placement {
-                if {[string match $pattern $other_name]} {
-                    set barred 1
-                }
-            }
-            if {!$barred} {
-                set best $other
-                set best_drive $other_drive
-            }
-        }
-    }
-    return $best
-}
-
 # get_property gives slack in the user's units (ps), not seconds
 proc worst_eco_slack {pins property} {
     set worst 1e9

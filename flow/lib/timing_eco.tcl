@@ -157,6 +157,13 @@ if {$mode eq "func"} {
     # scan-enable pins reached 359 ps at FF once routed, and 40 pins missed the limit. It repairs only misses.
     set slew_margin [expr {$incremental ? 0 : $eco_slew_margin}]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    # The session has no estimate of the wires (EST-0027), so the resizer sees a miss on the extracted wires
+    # but cannot buffer it: in base_20's third round it found two (RSZ-0034) and left both, the transmit
+    # line registers' QN nets _10382_ and _10650_ (SDFHx2, three and four loads, 367.2 and 354.7 ps at SS),
+    # and the round ended with them. A net still over its limit gets the strongest driver of its kind,
+    # registers included, which the next route and checks judge; a fourth round with this step on base_20's
+    # database took both SDFHx2 to SDFHx4 and ended clean (runs/base_20.rst).
+    upsize_slew_drivers 5_3_round_$round
 
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
     repair_hold_and_save
