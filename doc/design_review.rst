@@ -185,3 +185,8 @@ Findings from layout
      - High
      - The revision's detailed route follows the guides in the database, the base's own for every net that the edits leave; the design-rule pass gives the driver of a net of fewer than four loads the strongest cell of its kind.
      - bte_fair_16b and bte_huge_16b on base_16's copy: the two nets at 212.0 to 213.9 and 159.4 to 160.2 ps after the route; bte_fair_17 and bte_huge_17 on base_17: no slew miss, SIGNOFF PASS for both, and bte_huge_17 adds 138 cells, none of them a repair buffer (runs/base_17.rst)
+   * - 26
+     - In base_20's make signoff the second timing-ECO round's route was lost to a pin without access point and ran again with every signal net routed, which took two transmit line registers' QN nets to 367.2 and 354.7 ps of slew at SS. The third round's design-rule repair found both and changed nothing, since its session reads extracted wires and has no wire estimate to buffer on, and the base failed sign-off on slew and on -1.3 ps of setup at SS.
+     - High
+     - Each round gives the driver of a net still over its slew limit after the repair the strongest cell of its kind, registers included (24422ce), and the stage allows four rounds.
+     - base_20r, a trial on base_20's database: a fourth round took both registers from SDFHx2 to SDFHx4 and ended clean, and sign-off passed with setup at SS +16.9 ps (runs/base_20.rst). No make signoff of 24422ce has run, so the fix is open until one does

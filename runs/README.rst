@@ -641,6 +641,33 @@ at the final stage come from extracted parasitics.
      - not read
      - not read
      - not read
+   * - ``bte_huge_17d``
+     - e3a98ff with eco/bte_huge.patch
+     - trial on a copy of base_17's build folder: the revision's repair and design-rule steps in sessions of their own (not committed); repair saw +13.0 ps with no EST-0026, its route stopped on DRT-1231 and held 580 markers; stopped by hand (base_20.rst)
+     - -258.2 at the first route
+     - -7,957.2
+     - 14.2 at SS
+     - not read
+     - 580
+     - not read
+   * - ``base_20``
+     - e3a98ff, flow 990577f (commit 8bf78a0)
+     - make signoff from a clean clone; timing ECO missed after three rounds (second round's incremental route lost to DRT-1231, full reroute); SIGNOFF FAIL on setup at SS and 4 slew pins; its revisions stopped by hand when they started (base_20.rst)
+     - -1.3
+     - -1.7
+     - 10.8 at FF
+     - 0
+     - 0
+     - 16,746
+   * - ``base_20r``
+     - e3a98ff, flow 24422ce
+     - trial: base_20's timing-ECO database, a fourth round with the slew-driver step, final stage, GDS and sign-off run by hand; SIGNOFF PASS, 28 checks (base_20.rst)
+     - 16.9
+     - 0.0
+     - 12.0 at FF
+     - not read
+     - 0
+     - not read
 
 Records
 -------
@@ -700,6 +727,9 @@ Records
    * - ``base_17.rst``
      - The revision's detailed route follows the base's guides, and both revisions pass sign-off on base_17,
        whose make signoff met timing in two rounds.
+   * - ``base_20.rst``
+     - A make signoff of the release flow misses setup and slew at SS on two line registers' nets that the
+       design-rule repair sees but cannot mend; the timing ECO upsizes such drivers and allows four rounds.
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
 base_17's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...
