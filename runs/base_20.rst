@@ -144,6 +144,19 @@ SS); clock-pin slew at TT 43.1 ps; port registers 40.1 ps about the mean clock a
 2.11%; power 142.6 mW; cell area 9,872.9 um2. base_20r is a trial, steps run by hand on a make signoff's
 database, and signs off nothing; it shows that the step and the fourth round close what base_20 missed.
 
+``bte_fair_20r``: ``make rev-bte_fair`` at 487efaf on base_20r's build folder (the base's stamps made with
+``make -t final gds`` on base_20r's database, 8 threads), a trial of the revision ECO with the procedures
+that 24422ce moved. The route from the kept guides removed 71,251 signal wires and ended at 0 markers, with
+the change's paths at +3.5 ps at SS; the repair took 5 cells; the design-rule step gave one net of the
+base (``_10455_``, ``line_data[278]`` into three loads) a stronger driver, SDFHx1 to SDFHx4 (FLW 116); the
+threshold swaps took setup at SS from +3.5 to +12.6 ps; no net was over its slew limit at the end. The
+final database: setup +12.6 ps at SS, 16 cells added, 18 resized, 1 moved, 1 removed. Its sign-off run
+(``signoff run signoff/bte_fair.toml -j 8 --out`` a folder of its own) timed setup at SS, TT and FF +12.6,
++129.5 and +186.7 ps in func and +351.1, +707.8 and +760.7 ps in shift, hold +25.5, +18.3 and +11.5 ps in
+func and +25.8, +18.3 and +11.5 ps in shift; its frozen, equiv, electrical, slack, lvs, power, ir, gatesim
+and macros checks had passed when this record was written, and the run had not ended, so it has no verdict
+here. It is a trial and signs off nothing.
+
 What stays open
 ---------------
 
