@@ -161,10 +161,40 @@ proc signal_nets_of {insts} {
     return $nets
 }
 
+# Registers that ports reach or leave from, scan_en and the resets aside, by database name; the same set
+# as scripts/check_clocks.tcl reports, which is sign-off's
+proc port_registers {} {
+    set inputs {}
+    foreach port [get_ports -filter "direction == input" *] {
+        if {[get_full_name $port] ni {core_clk core_rst_n ctrl_rst_n scan_en}} {
+            lappend inputs $port
+        }
+    }
+    # A search frees the paths of the one before, so each list is read before the next search.
+    set registers {}
+    foreach side {endpoint startpoint} {
+        if {$side eq "endpoint"} {
+            set paths [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        } else {
+            set paths [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 4 -unique_paths_to_endpoint]
+        }
+        foreach path $paths {
+            set cell [get_cells -quiet -of_objects [get_property $path $side]]
+            if {$cell ne ""} {
+                dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+            }
+        }
+    }
+    return $registers
+}
+
 # Registers whose clock pin came within clock_split_margin of the clock-pin slew limit at the last check
 # (the lists that timing_check.tcl writes for a stage), farther than clock_split_reach from their leaf's
 # driver, get a clock_split_buffer of their own at their centre, one for each leaf. The leaf's route to the
 # new buffer may keep its detour; the registers' own wire is short. It returns the new buffers.
+# Port registers keep their leaf: sign-off holds their clock within 5% of the period of the mean arrival,
+# and in base_21 the buffer's 39.5 ps took six m_axi_rdata registers 53.9 ps late at SS.
 proc inst_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -208,6 +238,22 @@ proc split_slow_clock_leaves {stage tag} {
                 dict set far [$net getName] [$iterm getId] $iterm
             }
         }
+    }
+    if {[dict size $far]} {
+        set ports [port_registers]
+        set kept 0
+        dict for {net_name iterms} $far {
+            dict for {id iterm} $iterms {
+                if {[dict exists $ports [[$iterm getInst] getName]]} {
+                    dict unset far $net_name $id
+                    incr kept
+                }
+            }
+            if {![dict size [dict get $far $net_name]]} {
+                dict unset far $net_name
+            }
+        }
+        utl::info FLW 120 "$kept clock pins of port registers near the clock-pin slew limit kept on their leaves"
     }
     set buffers {}
     dict for {net_name iterms} $far {
