@@ -295,3 +295,9 @@ ci:
 
 # protocol models, outside CI
 include model/model.mk
+
+# Abstract model of the initial-count queue and the ack_ready hold, outside CI. QUEUE_CASES may name
+# another case file.
+.PHONY: model-queue
+model-queue:
+	sh model/queue_bound.sh $(MODEL_BUILD)/queue_bound $(QUEUE_CASES)

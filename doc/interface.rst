@@ -132,7 +132,9 @@ An acknowledgment is accepted and dropped when its generation is not the current
 
 After an over-count or an early completion, the transfer's remaining acknowledgments, withheld bytes and poison marks are stray only until its ID is taken again, which can happen two cycles after its completion record is written and under load usually does. From then on they are applied to the new transfer. Its count goes down by their bytes, so it can complete early or with the over-count status, and a late poison mark or withheld fault gives it a ``read_error``, ``xlate_fault`` or ``invalid`` status that is not its own. The network fault can thus show on a transfer of any queue. For example, if transfer A's completion record is written in cycle c and transfer B takes A's ID in c+2, a duplicated acknowledgment of A accepted in c or c+1 is counted in ``STRAY_ACKS``, and one accepted in c+2 or later is subtracted from B's count.
 
-``ack_ready`` is low in every cycle in which the tracker takes a withheld byte count, and in every cycle in which its initial-count queue holds three or more counts. The queue gives up one count in each cycle in which the count RAM's write port is free of a write-back, and a start can add one in the same cycle. In the first cycle of a hold the port still writes back the acknowledgment accepted just before, so ``ack_ready`` can stay low for several cycles in a row while starts come back to back. For example, four starts in consecutive cycles behind a stream of write-backs hold it low for three cycles.
+``ack_ready`` is low in every cycle in which the tracker takes a withheld byte count, and in every cycle in which its initial-count queue holds three or more counts. The queue gives up one count in each cycle in which the count RAM's write port is free of a write-back, and a start can add one in the same cycle. In the first cycle of a hold the port still writes back the acknowledgment accepted just before. During the hold only withheld counts reach the update stage, and only one withheld at a later page with bytes still outstanding writes back, so the hold lasts while starts refill the queue and withheld counts keep coming. For example, four starts in consecutive cycles behind a stream of write-backs hold ``ack_ready`` low for three cycles, and four gets stopped at a page crossing, loaded behind such a stream and followed by four gets on an invalid page, hold it low for nine, with withheld counts and starts taking turns.
+
+The testbench fails when ``ack_ready`` stays low for more than 15 cycles in a row. This limit is not a proved property of the RTL. It is the longest hold found by an enumeration of every reachable state of an abstract model of the queue, the update stage and the four splitter contexts (Block transfer engine: protocol models, Queue model), and it holds only as far as the model's limits do. The model lets a start wait any number of cycles and an acknowledgment arrive in any cycle with ``ack_ready`` high, but it keeps the splitter to a pace: a context is loaded at most every second cycle, one withheld count is presented in a cycle, and a count withheld at a later page comes no sooner than ten cycles after its context was loaded. Some of these limits were taken from simulation rather than proved from the RTL. The ten cycles, for one, are one less than the earliest seen in simulation.
 
 Completion
 ----------

@@ -3,7 +3,7 @@ Block transfer engine: protocol models
 
 The tracker's rules decide whether a transfer's bytes are counted once, against the right transfer, and whether its completion leaves in posting order. We check them in two Murphi models before the tracker's RTL is written. ``model/bte_messages.m`` follows the messages of whole transfers from post to completion, with the network free to reorder acknowledgments and a core reset free to strike at any point. ``model/bte_tracker.m`` follows the tracker's count pipeline one ``core_clk`` cycle at a time, with the count RAM, the initial-count queue, the forward register and the write-port arbitration. Both are checked with rumur (Debian package ``rumur``, 2025.02.02), whose generated C is built with ``cc -std=c11 -O2 -mcx16`` and run on four threads.
 
-``make model`` runs both models and fails on any error, on a cover that is never hit and on a run longer than five minutes. ``make model-selftest`` applies each broken case in tests/cases/ (``model_*.patch``) to a copy of its model and requires the check to fail with the message that the case names. The self-test runs on one thread, so that the first violation found is the same in every run. Neither target is part of CI.
+``make model`` runs both models and fails on any error, on a cover that is never hit and on a run longer than five minutes. ``make model-selftest`` applies each broken case in tests/cases/ (``model_*.patch``) to a copy of its model and requires the check to fail with the message that the case names. The self-test runs on one thread, so that the first violation found is the same in every run. ``make model-queue`` runs the queue model below. None of these targets is part of CI.
 
 Message model
 -------------
@@ -136,6 +136,50 @@ Model            States     Rules fired  Threads Run time Result
 
 Compiling each verifier takes about 4 s more. The tracker model uses most of the five-minute limit even on four threads. Every cover in both models was hit, among them an old acknowledgment dropped while its ID was live again, an ID reused while its last completion still waited in the ring, ID 0 taken again with a higher ID free, a start on an ID above a free one (the search runs a cycle behind), a skipped write-back whose slot took an initial count, a start held back by a full queue while an ID was offered, a completion written behind an earlier transfer of its queue, an acknowledgment read in the cycle its initial count was written, and a cycle in which the queue lost one entry to the forward and wrote another.
 
+Queue model
+-----------
+
+The tracker model is too small to show how long ``ack_ready`` can stay low at the design's sizes, or whether a start can meet a full initial-count queue there. ``model/queue_bound.cpp`` looks at both in an abstract model of the queue (four entries, ``ack_ready`` low from three), the accept and update stages, the write port and the four splitter contexts. It enumerates every state reachable from reset, breadth first and one ``core_clk`` cycle per step, and prints the path to the longest hold and to the first start that meets a full queue. Byte counts, generations and the RAM's contents are left out, and the update stage's outcome is chosen freely instead.
+
+The contexts are loaded in rotation, at most every second cycle and only when idle, each with one of four kinds of transfer: a one-line get, a descriptor of length 0 or with an invalid opcode, a get on an invalid first page, and a get stopped at a later page with bytes outstanding. They start in rotation from the cycle after their load. The withheld count of a length-0 or invalid-opcode descriptor is due three cycles after its start. That of an invalid first page comes no sooner than seven cycles after the load and three after the start, and that of a page crossing no sooner than ten cycles after the load and six after the start. One withheld count is presented in a cycle, the lowest context's first, and the others wait. A context can be loaded again from the cycle after its withheld count, a one-line get's context from eight cycles after its load and four after its start, or in any later cycle. These timings are assumptions of the model, taken from simulation and from the RTL, and none of them is proved. The ten cycles of a page crossing are one less than the earliest seen in the bench runs.
+
+A network acknowledgment is accepted in any cycle with ``ack_ready`` high. In the update stage it writes back, writes nothing or completes its transfer, and it may take any count still in the queue, as one carrying that transfer's ID would. A withheld count takes its own transfer's count if that is still queued. One withheld at a page crossing writes back or writes nothing, and the others complete their transfer. Every cycle without a write-back writes the oldest count left in the queue to the RAM. A start that finds four counts in the queue at the start of its cycle waits, as rule 12 requires, and the model counts the states in which that happens. The options below loosen or tighten the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Option
+     - Effect
+   * - ``--hold``
+     - Counts the cycles in a row with ``ack_ready`` low (up to 40) and prints the longest run.
+   * - ``--starts-may-wait``
+     - A start that could go may also wait, for any number of cycles. Without it, a start goes as soon as its context is loaded, an ID is free and the queue has room.
+   * - ``--ids``
+     - Models the ID pool. A start needs a free ID, and a completed transfer's ID can be taken three cycles after the update stage completes it. Free IDs are counted up to five, which stands for five or more, so a start from five may leave any number from 0 to 5. Without it, IDs never run out.
+   * - ``--own-ack-age N``
+     - A network acknowledgment takes a count from the queue only N or more cycles after that transfer's start.
+   * - ``--crossing-delay N``
+     - A count withheld at a page crossing comes no sooner than N cycles after its load (10 without the option).
+   * - ``--crossing-exact``
+     - That count comes in the first cycle that its limits allow, unless a lower context presents one then.
+   * - ``--stop-at-full``
+     - Stops at the first start that meets a full queue and prints the path to it.
+
+``make model-queue`` builds the program with ``g++ -std=c++17 -O2`` and runs ``model/queue_bound.sh``, which runs the cases below one after another on one thread. A case passes only when the program prints exactly one ``result:`` line and that line is exactly the one expected. A missing or unreadable result line, a different figure, a crash and a run longer than 30 minutes all fail. ``QUEUE_CASES`` names another case file, and ``make model-queue QUEUE_CASES=tests/cases/queue_bound_wrong_hold.txt``, which expects a hold of 14 cycles, must fail. The run times below were measured in one ``make model-queue`` run, on a machine shared with other jobs. The five cases take about 30 minutes together and up to about 3 GB of memory.
+
+================= ============================================== ============ ======================================== ========
+Case              Options                                        States       Result                                   Run time
+================= ============================================== ============ ======================================== ========
+hold              ``--hold --starts-may-wait``                   35,686,237   longest hold 15 cycles                   189 s
+route             ``--ids --stop-at-full``                       91,932,350   start meets a full queue in cycle 25     464 s
+own_ack           ``--ids --own-ack-age 6``                      94,913,726   no start meets a full queue              433 s
+crossing_earliest ``--ids --crossing-exact``                     78,444,442   no start meets a full queue              317 s
+crossing          ``--ids --crossing-delay 11 --crossing-exact`` 86,714,558   no start meets a full queue              362 s
+================= ============================================== ============ ======================================== ========
+
+The route case stops early, and its count is of the states found by then. The hold case is the testbench's limit on ``ack_ready`` (Block transfer engine: interface, Acknowledgment). Its starts may wait, which covers a start held back by an exhausted ID pool, so it needs no ID pool of its own. In its longest hold, four gets stopped at a page crossing are loaded two cycles apart and each starts four cycles after its load, so the queue holds three counts behind a stream of write-backs in cycle 9. Their withheld counts come in cycles 10, 12, 14 and 16 and write back in turn, while a one-line get, two gets on an invalid first page and two descriptors of length 0 refill the queue. The withheld counts of the last four keep ``ack_ready`` low until cycle 23. Because its starts may wait and then go back to back, the hold case also reaches starts that meet a full queue (in 228,592 states, the first in cycle 9 behind write-backs alone). With the ID pool instead, a start meets a full queue only through acknowledgments that take counts early (CE-T2).
+
 Counterexamples and bench cases
 -------------------------------
 
@@ -170,9 +214,9 @@ setup  Transfers on IDs 10 and 11 run with 256 bytes each, counts in the RAM. Th
 
 Every count must then finish at its right value, checked by acknowledging each transfer to zero.
 
-This form cannot be driven through the block's ports, and the bench has no case that brings a start to a full queue. The five starts of cycles 0 to 4 need five loaded splitter contexts. There are four, and they start in rotation, so the start of cycle 4 would come from the context that started ID 20 in cycle 0, which sends that get's request only in cycle 4. Cycles 0 to 3 alone do occur, in the write-back stream case below, whose gets start back to back on IDs 5, 6, 7 and 2 behind alternating acknowledgments of IDs 60 and 61 and fill the queue for one cycle with no start waiting. We found no other route. The descriptor queues load a context at most every second cycle, so two starts fall in consecutive cycles only when a hold releases two waiting contexts. With network acknowledgments alone, the fourth count enters only through two such starts behind an unbroken run of write-backs. Apart from a full queue, which is the state sought, the only hold is an exhausted ID pool. Each ID it gets back costs an acknowledgment that writes nothing, and the queue gives up a count in that cycle. Withheld acknowledgments are taken while ``ack_ready`` is low and were not ruled out as a way in.
+This form cannot be driven through the block's ports, and the bench has no case that brings a start to a full queue. The five starts of cycles 0 to 4 need five loaded splitter contexts. There are four, and they start in rotation, so the start of cycle 4 would come from the context that started ID 20 in cycle 0, which sends that get's request only in cycle 4. Cycles 0 to 3 alone do occur, in the write-back stream case below, whose gets start back to back on IDs 5, 6, 7 and 2 behind alternating acknowledgments of IDs 60 and 61 and fill the queue for one cycle with no start waiting. We found no other route. The descriptor queues load a context at most every second cycle, so two starts fall in consecutive cycles only when a hold releases two waiting contexts. With network acknowledgments alone, the fourth count enters only through two such starts behind an unbroken run of write-backs. Apart from a full queue, which is the state sought, the only hold is an exhausted ID pool. Each ID it gets back costs an acknowledgment that writes nothing, and the queue gives up a count in that cycle. Withheld acknowledgments open no route on their own either. While the queue holds three counts only withheld counts reach the update stage, and only a count withheld at a later page with bytes still outstanding writes back and so keeps the port from draining the queue. A count withheld for a length of 0, an invalid opcode or an invalid first page completes its transfer and leaves the port free, and a read error or poison withholds nothing. A withheld count whose initial count still waits in the queue takes that entry, which removes a count just as a free port does. The counts that keep the port busy must therefore have left the queue before the hold, and a free port drains the older counts first, so only an acknowledgment carrying the transfer's ID can take its count out early. The transfer's own first acknowledgment is accepted eight or more cycles after its start in every bench run, and the count withheld at the page crossing is presented eleven or more cycles after the transfer was loaded.
 
-A simulation with a monitor on the tracker's ``queue_full``, ``start_valid`` and ``id_valid``, which the bench itself may not reach, saw the queue full in one cycle over all twelve bench runs, with no start waiting. 240 random rounds of alternating 4 KB write-back streams mixed with one-line gets, empty descriptors and puts stopped by an invalid page never filled it. With the ``!queue_full`` term removed from ``start_ready``, all twelve bench runs still pass. Rule 12 therefore rests on the tracker model alone at present. The earlier form of the case stays in ``model_cases`` as a stress case of starts, withheld bytes and write-backs together.
+A simulation with a monitor on the tracker's ``queue_full``, ``start_valid`` and ``id_valid``, which the bench itself may not reach, saw the queue full in one cycle over all twelve bench runs, with no start waiting. The queue model with its ID pool (Queue model above) finds no start that meets a full queue as long as a network acknowledgment takes a transfer's count from the queue no sooner than six cycles after its start, as one for its own packet must, because the request leaves four cycles after the start at the earliest (case ``own_ack``). Without that limit it finds a route (case ``route``). Late acknowledgments carrying the IDs of gets stopped at a page crossing, as a duplicate from each ID's previous transfer would, take their counts out within three cycles of their starts while a write-back stream fills the queue with counts of one-line gets, and the stopped gets' withheld counts then keep the port busy in the last two cycles. One of those withheld counts comes two cycles after its earliest cycle, as a wait for the translation port can make it. With every count withheld at a page crossing presented in its earliest cycle, no start meets a full queue even with such acknowledgments, whether that cycle is ten cycles after the load (case ``crossing_earliest``) or eleven, the earliest seen in simulation (case ``crossing``). No bench case reaches the route yet. With the ``!queue_full`` term removed from ``start_ready``, all twelve bench runs still pass. Rule 12 therefore rests on the tracker model alone at present. The earlier form of the case stays in ``model_cases`` as a stress case of starts, withheld bytes and write-backs together.
 
 **CE-T3, acknowledgment right behind a completion.** With the in-flight test at acceptance the model fails with ``acknowledgment applied to a free ID`` (case ``model_tracker_inflight_at_accept``). Bench case: ID 9 runs with 64 bytes left. In cycle 0 accept {9, current generation, 64}. In cycle 1 the update stage completes ID 9, and a second {9, current generation, 64} is accepted. In cycle 2 it must be dropped, ``STRAY_ACKS`` rises by one, and no second completion, write or over-count appears.
 

@@ -364,8 +364,9 @@ module bte_tb;
         ack_ready_low = 0;
       if (ack_ready_low > ack_ready_low_max)
         ack_ready_low_max = ack_ready_low;
-      if (ack_ready_low > 4)
-        fail("ack_ready low for more than four cycles in a row");
+      // longest hold of the queue model (make model-queue), not a proved bound
+      if (ack_ready_low > 15)
+        fail("ack_ready low for more than 15 cycles in a row");
     end
     else
       ack_ready_low = 0;
@@ -2368,6 +2369,64 @@ module bte_tb;
         fail("CE-M6: the generation-0 acknowledgment was not dropped as stale");
       withheld.delete(new_node);
       wait_idle(2000, "CE-M6");
+      check_counters();
+
+      withheld_hold_case();
+    endtask
+
+    // Four gets stopped at a page crossing are loaded two cycles apart behind
+    // a stream of write-backs, followed by four gets on an invalid page. Each
+    // count withheld at the crossing writes back while the next start refills
+    // the queue, so the withheld counts and the queue take turns holding
+    // ack_ready low. The stream's start is swept over the cycles around the
+    // loads, because its phase against the loads sets the length.
+    task withheld_hold_case();
+      int          puts[$];
+      bte_transfer streams[$];
+      int          run;
+      int          longest;
+      ack_delay_min = 0;
+      ack_delay_max = 0;
+      longest = 0;
+      for (int delay = 6; delay <= 14; delay++) begin
+        ack_hold = 1;
+        puts.delete();
+        streams.delete();
+        for (int i = 0; i < 2; i++)
+          puts.push_back(post(i, 2'd0, 4096, next_local(4096, 0, 32), next_remote(4096, 0)));
+        wait_sent(3000, "withheld hold, puts");
+        foreach (puts[i]) begin
+          streams.push_back(transfer_of(puts[i]));
+          drop_acks(puts[i]);
+        end
+        ack_hold = 0;
+        set_enable(0);
+        for (int i = 0; i < 4; i++)
+          void'(post(3 + i, 2'd1, 128, page_addr(44, 'hFC0), next_remote(128, 0)));
+        for (int i = 0; i < 4; i++)
+          void'(post(7 + i, 2'd1, 64, page_addr(45, 'h100), next_remote(64, 0)));
+        wait_posted(2000);
+        fork
+          begin
+            cycles(delay);
+            for (int k = 0; k < 64; k++)
+              foreach (streams[i])
+                ack_inject.push_back(ack_word(streams[i], 64, streams[i].generation));
+          end
+          set_enable(1);
+        join
+        run = 0;
+        while (!quiet()) begin
+          @(posedge core_clk);
+          run = seen_ack_ready ? 0 : run + 1;
+          if (run > longest)
+            longest = run;
+        end
+        cycles(4);
+      end
+      $display("bench: withheld counts and starts held ack_ready low for %0d cycles in a row", longest);
+      if (longest < 9)
+        fail($sformatf("withheld hold: ack_ready stayed low for %0d cycles in a row, expected 9", longest));
       check_counters();
     endtask
 
