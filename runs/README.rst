@@ -668,6 +668,33 @@ at the final stage come from extracted parasitics.
      - not read
      - 0
      - not read
+   * - ``base_21``
+     - e3a98ff, flow 24422ce (commit 451aa27)
+     - make signoff from a clean clone, all three built; timing ECO clean after four rounds; SIGNOFF FAIL on the clocks check alone (six m_axi_rdata port registers 53.9 ps from the mean arrival at SS, behind a clock split of the second round) (base_21.rst)
+     - 14.9
+     - 0.0
+     - 10.9 at FF
+     - 0
+     - 0
+     - 16,701
+   * - ``bte_fair_21``
+     - e3a98ff with eco/bte_fair.patch
+     - make rev-bte_fair inside base_21's make signoff; 17 cells added, 21 resized, 0 moved; SIGNOFF FAIL on the base's port registers alone (base_21.rst)
+     - 17.0
+     - 0.0
+     - 10.3 at FF
+     - not read
+     - 0
+     - not read
+   * - ``bte_huge_21``
+     - e3a98ff with eco/bte_huge.patch
+     - make rev-bte_huge inside base_21's make signoff; 138 cells added, 75 resized, 16 moved; SIGNOFF FAIL on the base's port registers alone (base_21.rst)
+     - 5.9
+     - 0.0
+     - 7.8 at FF
+     - not read
+     - 0
+     - not read
 
 Records
 -------
@@ -730,6 +757,9 @@ Records
    * - ``base_20.rst``
      - A make signoff of the release flow misses setup and slew at SS on two line registers' nets that the
        design-rule repair sees but cannot mend; the timing ECO upsizes such drivers and allows four rounds.
+   * - ``base_21.rst``
+     - The first make signoff to build all three misses only the port registers' clock spread, after a
+       clock split of the timing ECO; the split leaves port registers on their leaves.
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
 base_17's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...

@@ -8,13 +8,16 @@ The picture shows the routed base `base_17` (make signoff at 3d73b54): the L wit
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three:** base_17's own make signoff built its revisions with 3d73b54's revision ECO, which a trial on base_16 had just shown to stop on RSZ-0074 in its design-rule step; they were stopped by hand, and 990577f, the fix, came after base_17 had started. A make signoff of 990577f (base_18) was killed by the kernel for memory in its timing ECO, beside the revisions' sign-off runs, and a second one (base_19) was stopped by hand in its detailed route, since it could not end in the time left (runs/base_17.rst). Every own check passes on all three but the late-change density, a miss of three tries (below). base_20, a make signoff of 8bf78a0 (the flow of 990577f) from a clean checkout that was to build all three, gave **SIGNOFF FAIL** on its base: after three timing-ECO rounds setup at SS was -1.3 ps and four pins of two transmit line registers' nets were over the slew limit (367.2 ps at worst), which the design-rule repair had found and left; its revisions were stopped by hand when they started. Commit 24422ce, the flow after this release's runs, gives such drivers the strongest cell of their kind and allows four rounds; a fourth round with it on base_20's database ended clean and that database then passed sign-off (base_20r, a trial run by hand, runs/base_20.rst), but no make signoff of 24422ce has run yet.
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three, so the release is not signed off as the statement of work asks.** The latest, base_21 (the make signoff of 451aa27 from a clean checkout, runs/base_21.rst), was the first to build all three to the end, in 3 h 52 min. Its timing ECO was clean after four rounds, and every check passed on all three but one: **SIGNOFF FAIL** on `bte`, `bte_fair` and `bte_huge` on the clocks check, since six `m_axi_rdata` port registers were clocked 53.9 ps after the mean clock arrival at SS (53.5 and 51.1 ps in the revisions), against the 47.1 ps allowed. The timing ECO's second round had given them a clock buffer of their own for their clock-pin slew. Commit fabc41c keeps port registers out of that split. Earlier make signoff runs missed for other causes: base_20 (8bf78a0) on setup and slew at SS, which 24422ce mends, base_18 on memory and base_19 on time (runs/base_17.rst, runs/base_20.rst). Every own check passes on all three but the late-change density, a miss of three tries (below).
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
 | `bte` | `base_17` (runs/base_17.rst) | `make signoff` from a clean clone of 3d73b54, started with an empty build folder, no stage run or stamp touched by hand | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release` (from a clone of c71c850, whose `bte` rows are base_17's); timing ECO clean after two rounds; the own floorplan check fails on the late-change density |
 | `bte_fair` | `bte_fair_17` (runs/base_17.rst) | `make rev-bte_fair` at 990577f on a copy of base_17's build folder, then its sign-off run (`--record`) and own checks, as `make signoff` runs them | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release` (from a clone of dbebd3e); 16 cells added, 18 resized, 1 moved, 1 removed; equivalence with the patched RTL passed |
 | `bte_huge` | `bte_huge_17` (runs/base_17.rst) | `make rev-bte_huge` at 990577f on the same copy, then its sign-off run and own checks | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release` (from a clone of 4d7cfe2); 138 cells added (all of the change), 123 resized, 6 moved, 46 removed; equivalence with the patched RTL passed |
+| `bte` | `base_21` (runs/base_21.rst) | `make signoff` from a clean clone of 451aa27 (flow of 24422ce), empty build folder | **SIGNOFF FAIL**, 27 passed; failed: clocks (six port registers 53.9 ps from the mean clock arrival at SS, 47.1 ps allowed); timing ECO clean after four rounds, setup at SS +14.9 ps |
+| `bte_fair` | `bte_fair_21` (runs/base_21.rst) | inside base_21's make signoff | **SIGNOFF FAIL**, 28 passed; failed: clocks (the base's port registers, 53.5 ps); 17 cells added, 21 resized, 0 moved, 1 removed; equivalence passed |
+| `bte_huge` | `bte_huge_21` (runs/base_21.rst) | inside base_21's make signoff | **SIGNOFF FAIL**, 28 passed; failed: clocks (51.1 ps); 138 cells added, 75 resized, 16 moved, 46 removed; equivalence passed |
 | `bte` | `base_20` (runs/base_20.rst) | `make signoff` from a clean clone of 8bf78a0 (flow of 990577f), empty build folder | **SIGNOFF FAIL**, 26 checks passed; setup at SS -1.3 ps and 4 pins over the slew limit after three timing-ECO rounds; its revisions stopped by hand when they started |
 | `bte` | `base_20r` (runs/base_20.rst) | trial: base_20's timing-ECO database, a fourth round with 24422ce's flow, the final stage, GDS and sign-off, run by hand | SIGNOFF PASS, 28 checks (no `--record`, no `--release`); setup at SS +16.9 ps, no slew miss; a trial, not a signed-off revision |
 | `bte` | `base_16` (runs/base_15.rst) | `make signoff` from a clean clone of 471068a | SIGNOFF PASS, 28 checks passed, 29 with `--release`; its revisions (bte_fair_16, bte_huge_16) gave SIGNOFF FAIL on the slew of base nets that their first route had moved, and bte_huge_16 on 152 cells added |
@@ -65,15 +68,16 @@ Closed: the specification and plan, the review tables (doc/design_review.rst), t
 Met since the last release notes: both revisions pass sign-off on the base that `make signoff` signs off (bte_fair_17 and bte_huge_17 on base_17); the revision's route keeps the base's nets near their slews (in a trial on base_16's copy, `line_data[354]`'s net at 213.9 ps against 214.1 ps in the base, where the full reroute gave 361.0 ps); bte_huge adds 138 cells, all of the change, where bte_huge_16 added 152.
 
 Open, each with its row in signoff/pending or its record:
-- One `make signoff` from a clean checkout has not yet built all three: base_17's make signoff (3d73b54) signed off the base, and its own revisions were stopped by hand because that commit's revision ECO had stopped on RSZ-0074 in a trial; the revisions that pass were built by `make rev-NAME` at 990577f on a copy of base_17's build folder, the steps that `make signoff` runs. base_18, a make signoff of 990577f, was killed by the kernel for memory (it ran beside the revisions' sign-off at low priority), and base_19, another, was stopped by hand in its detailed route, since it could not end in the time left (runs/base_17.rst). base_20, a make signoff of the same flow run alone, failed its base's sign-off (setup -1.3 ps at SS, 4 pins over the slew limit) and its revisions were stopped (runs/base_20.rst). The flow at 24422ce, whose timing ECO mends those misses in a trial, has had no make signoff; the whole run takes about 2.8 hours for the base here and 2.1 to 2.4 hours more for the revisions.
+- One `make signoff` from a clean checkout has not yet given SIGNOFF PASS on all three. base_21, the make signoff of 451aa27, built all three to the end and failed all three on the clocks check alone, on six port registers behind a clock split of the timing ECO (runs/base_21.rst). Earlier runs: base_17's make signoff signed off the base but its own revisions were stopped by hand (their revision ECO had stopped on RSZ-0074 in a trial), base_18 was killed by the kernel for memory, base_19 was stopped for time (runs/base_17.rst), and base_20 missed setup and slew at SS (runs/base_20.rst). The flow at fabc41c, whose clock split leaves port registers alone, has had no make signoff of all three. base_21 took 3 h 52 min for all three (2 h 17 min to the base's views, then the base's sign-off and own checks beside both revisions, about 1 h 35 min).
+- The timing ECO's checks do not measure the port registers' clock spread about the mean, which sign-off limits to 5% of the period. From fabc41c the clock split leaves port registers on their leaves (FLW 120), which keeps its buffers off them, but a port register whose clock pin goes over the 60 ps limit then stays over it and the ECO reports a clock-pin slew miss. No run has met that yet.
 - The timing ECO's design-rule repair reads extracted wires and has no wire estimate, so it finds a net over its slew limit but cannot buffer it; from 24422ce such a net's driver takes its strongest twin, shown in one trial round (base_20r), and a net whose driver is the strongest already is left with a warning (FLW 119), which no run has met yet.
-- Known weakness of the revision ECO: its repair runs in the session that routed the edits, and the resizer there still estimated the change's nets on the global router's partial routes (276 EST-0026 warnings in bte_huge_17) despite 990577f's parasitics source: it saw +13 ps where the extracted route gave -26.0 ps, and the base's threshold swaps then took bte_huge_17 to +1.6 ps at SS. Repair and design-rule steps in sessions of their own, as the base's timing ECO runs them, are not in the flow: a trial of them on base_17's copy (bte_huge_17d) gave no such warning and saw +13.0 ps, but the route of the repaired nets then stopped on a pin without access point and held 580 markers, and it was stopped by hand with no extracted figure (runs/base_20.rst).
+- Known weakness of the revision ECO: its repair runs in the session that routed the edits, and the resizer there still estimated the change's nets on the global router's partial routes (276 EST-0026 warnings in bte_huge_17) despite 990577f's parasitics source: it saw +13 ps where the extracted route gave -26.0 ps, and the base's threshold swaps then took bte_huge_17 to +1.6 ps at SS. Repair and design-rule steps in sessions of their own, as the base's timing ECO runs them, are not in the flow: a trial of them on base_17's copy (bte_huge_17d) gave no such warning and saw +13.0 ps, but the route of the repaired nets then stopped on a pin without access point and held 580 markers, and it was stopped by hand with no extracted figure (runs/base_20.rst). In bte_huge_21 the same in-session repair estimated +13.0 ps, and the route gave +5.9 ps with 288 such warnings (runs/base_21.rst).
 - Every signal net of a revision is routed again in detail, from the kept guides, so sign-off counts 47,544 nets rerouted in bte_fair_17 and 48,160 in bte_huge_17; the nets' slews and delays stayed near the base's, but their wires are not the base's.
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231) and then stay at a few hundred markers (base_15's second round, 253; eco_10d, 1,482; base_20's second round, 216, on a scan-enable pin); a failed round then runs again with every signal net routed again (runs/base_15.rst), which in base_20 took setup at SS from +5.5 to -42.5 ps before that round's swaps (runs/base_20.rst).
 - The flow does not repeat exactly at a fixed thread count: base_16, base_17 and base_18, with the same inputs and 8 threads, gave -6.7, -11.4 and -2.3 ps of setup at SS after the global route, and base_19's tree stage a TNS of -122.3 ps against the others' -122.4 ps, while placement repeated in all four. Each make signoff therefore makes a layout of its own, and a revision's figures hold for the base it was built on.
 - The standard-cell density about the transmit select is above the block's mean in every base and revision (base_17 and both revisions: 47.8% against 42.5%, the page-end registers' windows 38.0%). Three tries missed it: spreading the windows after global placement (base_07d, base_10), after the port buffers (met the mean but cost 231.2 ps of setup at placement and 358 global-routing overflows, base_09), and a reserve of free sites kept from placement to fill (45.1% after the tree against 45.9% without, place_10r). The transmit pipeline's registers, a quarter of the windows' area, sit at the transmit port (runs/base_10.rst).
-- Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run (doc/models.rst, CE-T2).
-- A random stimulus with withheld acknowledgments, run outside the bench, held `ack_ready` low for five cycles in a row, where the bench fails at more than four; doc/interface.rst bounds the hold only as several cycles, and which of the two is right is open.
+- Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run. The queue model (model/queue_bound.cpp, `make model-queue`) finds a route to a full queue only through acknowledgments that take a transfer's count within three cycles of its start, as late duplicates could, and with a page-crossing withheld count later than its earliest cycle, and no bench case drives it yet (doc/models.rst, CE-T2 and Queue model).
+- The bench fails a hold of `ack_ready` longer than 15 cycles, the longest that the queue model finds, and its withheld-count case reaches 9. The bound holds only as far as the model's limits on the splitter's pace do, some of which were taken from simulation and not proved from the RTL (doc/interface.rst, Acknowledgment). Before aae9288 the bench failed at more than four cycles, which random stimulus outside the bench had exceeded.
 
 ## Layout of the repository
 
