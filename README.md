@@ -57,9 +57,9 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 | Reset simulation, four-state | outputs known after each reset | passes on the RTL and both netlists | passes on the patched RTL and both netlists | passes on the patched RTL and both netlists |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | 100%, 99.6% |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of 24422ce in 1,622 s (beside a sign-off run and a revision trial), and of 040cc60 in 1,608 s | | |
+| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of aae9288 in 890 s (beside base_22's timing ECO), and of 24422ce in 1,622 s | | |
 
-base_17's figures are from its sign-off run inside the make signoff of 3d73b54 (runs/signoff.csv, recorded with `--record`) and its own checks there (runs/base_17.rst, runs/clocks.txt); `bte_fair`'s and `bte_huge`'s from their sign-off runs with `--record` on bte_fair_17 and bte_huge_17 and their own checks (runs/base_17.rst). The CI figures are from the last two CI runs; the files that CI runs are the same at 24422ce and at the commit of this README. The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
+base_17's figures are from its sign-off run inside the make signoff of 3d73b54 (runs/signoff.csv, recorded with `--record`) and its own checks there (runs/base_17.rst, runs/clocks.txt); `bte_fair`'s and `bte_huge`'s from their sign-off runs with `--record` on bte_fair_17 and bte_huge_17 and their own checks (runs/base_17.rst). The CI figures are from the last two CI runs; the files that CI runs are the same at aae9288 and at the commit of this README. The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
 
 ## Closed and open
 
