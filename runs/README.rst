@@ -695,6 +695,15 @@ at the final stage come from extracted parasitics.
      - not read
      - 0
      - not read
+   * - ``base_22``
+     - e3a98ff, flow fabc41c
+     - make signoff REVISIONS= from a clean clone, the base alone; timing ECO clean after two rounds; SIGNOFF PASS, 28 checks (base_21.rst)
+     - 12.8
+     - 0.0
+     - 10.6 at FF
+     - 0
+     - 0
+     - 16,704
 
 Records
 -------

@@ -160,5 +160,53 @@ base_22: a make signoff of fabc41c for the base alone
 
 base_22 is ``make signoff REVISIONS=`` from a clean clone of fabc41c, started at 16:45, 8 threads, at lower
 priority than base_21's revisions and sign-off runs, which had the machine until 17:41. It builds and signs
-off the base only, since the revisions could not end within the session. Its first round found no port
-register among the clock pins near the limit (``FLW-0120 0 clock pins of port registers ... kept``).
+off the base only, since the revisions could not have ended within the session.
+
+============= ======== ==============================================================================
+Stage         Time     Result
+============= ======== ==============================================================================
+synthesis     74 s
+floorplan     52 s
+place         625 s    setup -76.8 ps, TNS -9,550.6 ps, as base_16 to base_21
+tree          385 s    setup -14.0 ps at SS, TNS -122.3 ps, hold -28.6 ps
+global route  647 s    setup -7.5 ps at SS, TNS -12.9 ps (base_21 -2.3 ps)
+route         1,266 s  0 violations; setup at SS -27.8 ps, 237 slew misses, clock-pin slew at TT 69.3 ps
+timing ECO    2,098 s  clean after two rounds, setup +12.8 ps at SS
+final         138 s    setup +12.8 ps at SS
+GDS           8 s
+============= ======== ==============================================================================
+
+The global route again differed from base_21's with the same inputs, so base_22 is a layout of its own. The
+first round found no port register among the far clock pins near the limit (``FLW-0120 0 clock pins of port
+registers ... kept``) and split one leaf; after its full route and 190 threshold swaps setup at SS was +7.4
+ps with two slew misses. In the second round the design-rule repair found one of them and left it, and the
+step of 24422ce gave its driver the strongest twin::
+
+    [INFO FLW-0118] 5_3_round_2: _10453_ over its slew limit: line_data\[280\]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx4_ASAP7_75t_L
+
+That round took 142 new or resized cells and 289 nets, routed at 0 markers, and ended clean: setup at SS
++12.8 ps, hold at FF +10.6 ps, no slew or capacitance miss. The base was at its views 1 h 30 min after the
+start.
+
+Sign-off, ``signoff run signoff/bte.toml -j 8 --record`` inside the make signoff: ``SIGNOFF PASS bte: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The clocks check::
+
+    port_skew/func/SS/core_clk 0.029425 ns (at most 0.047059), put_data[507]$_DFF_P_/CLK at 0.5067, mean 0.4773; 0 of 1563 port registers over
+
+======== ============ ============ ============ ============ ============ ============
+Mode     Setup SS     Setup TT     Setup FF     Hold SS      Hold TT      Hold FF
+======== ============ ============ ============ ============ ============ ============
+func     +12.8 ps     +137.2 ps    +198.5 ps    +18.6 ps     +16.8 ps     +10.6 ps
+shift    +328.5 ps    +698.0 ps    +755.1 ps    +18.5 ps     +16.7 ps     +10.6 ps
+======== ============ ============ ============ ============ ============ ============
+
+Worst slew 304.1 ps at SS, clock-pin slew at TT 41.9 ps, IR drop 2.10% (14.7 mV), power 142.5 mW, cell area
+9,829.9 um2. The own checks: utilization over the L 55.9% (16,704 of 29,864 um2), SLVT 2.1% of 71,820
+cells, the clock report held at SS, FF and TT (core_clk at SS: mean 477.3 ps, skew 118.3 ps, port
+registers within 29.4 ps of the mean), scan shift through all 16 chains and the four-state reset
+simulation on the RTL and both netlists pass; the floorplan check fails on the late-change density (transmit
+select 47.7% against 42.5%, page-end registers 37.9%).
+
+base_22 signs off the base of fabc41c from a clean checkout, but it is not a release run: its make signoff
+built no revision, and its rows of runs/signoff.csv are not committed, so the release's rows stay base_17's
+and its revisions' on base_17.

@@ -8,7 +8,7 @@ The picture shows the routed base `base_17` (make signoff at 3d73b54): the L wit
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three, so the release is not signed off as the statement of work asks.** The latest, base_21 (the make signoff of 451aa27 from a clean checkout, runs/base_21.rst), was the first to build all three to the end, in 3 h 52 min. Its timing ECO was clean after four rounds, and every check passed on all three but one: **SIGNOFF FAIL** on `bte`, `bte_fair` and `bte_huge` on the clocks check, since six `m_axi_rdata` port registers were clocked 53.9 ps after the mean clock arrival at SS (53.5 and 51.1 ps in the revisions), against the 47.1 ps allowed. The timing ECO's second round had given them a clock buffer of their own for their clock-pin slew. Commit fabc41c keeps port registers out of that split. Earlier make signoff runs missed for other causes: base_20 (8bf78a0) on setup and slew at SS, which 24422ce mends, base_18 on memory and base_19 on time (runs/base_17.rst, runs/base_20.rst). Every own check passes on all three but the late-change density, a miss of three tries (below).
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three, so the release is not signed off as the statement of work asks.** The latest, base_21 (the make signoff of 451aa27 from a clean checkout, runs/base_21.rst), was the first to build all three to the end, in 3 h 52 min. Its timing ECO was clean after four rounds, and every check passed on all three but one: **SIGNOFF FAIL** on `bte`, `bte_fair` and `bte_huge` on the clocks check, since six `m_axi_rdata` port registers were clocked 53.9 ps after the mean clock arrival at SS (53.5 and 51.1 ps in the revisions), against the 47.1 ps allowed. The timing ECO's second round had given them a clock buffer of their own for their clock-pin slew. Commit fabc41c keeps port registers out of that split, and base_22, a make signoff of fabc41c for the base alone (`make signoff REVISIONS=`) from a clean checkout, gave **SIGNOFF PASS** on `bte` (28 checks; port registers within 29.4 ps of the mean; setup at SS +12.8 ps), 1 h 52 min after its start. It built no revision, so it is not a release run. Earlier make signoff runs missed for other causes: base_20 (8bf78a0) on setup and slew at SS, which 24422ce mends, base_18 on memory and base_19 on time (runs/base_17.rst, runs/base_20.rst). Every own check passes on all three but the late-change density, a miss of three tries (below).
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
@@ -18,6 +18,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 | `bte` | `base_21` (runs/base_21.rst) | `make signoff` from a clean clone of 451aa27 (flow of 24422ce), empty build folder | **SIGNOFF FAIL**, 27 passed; failed: clocks (six port registers 53.9 ps from the mean clock arrival at SS, 47.1 ps allowed); timing ECO clean after four rounds, setup at SS +14.9 ps |
 | `bte_fair` | `bte_fair_21` (runs/base_21.rst) | inside base_21's make signoff | **SIGNOFF FAIL**, 28 passed; failed: clocks (the base's port registers, 53.5 ps); 17 cells added, 21 resized, 0 moved, 1 removed; equivalence passed |
 | `bte_huge` | `bte_huge_21` (runs/base_21.rst) | inside base_21's make signoff | **SIGNOFF FAIL**, 28 passed; failed: clocks (51.1 ps); 138 cells added, 75 resized, 16 moved, 46 removed; equivalence passed |
+| `bte` | `base_22` (runs/base_21.rst) | `make signoff REVISIONS=` from a clean clone of fabc41c, empty build folder: the base alone | SIGNOFF PASS, 28 checks (`--record`, rows not committed; no `--release`); timing ECO clean after two rounds, setup at SS +12.8 ps, port registers within 29.4 ps of the mean at SS |
 | `bte` | `base_20` (runs/base_20.rst) | `make signoff` from a clean clone of 8bf78a0 (flow of 990577f), empty build folder | **SIGNOFF FAIL**, 26 checks passed; setup at SS -1.3 ps and 4 pins over the slew limit after three timing-ECO rounds; its revisions stopped by hand when they started |
 | `bte` | `base_20r` (runs/base_20.rst) | trial: base_20's timing-ECO database, a fourth round with 24422ce's flow, the final stage, GDS and sign-off, run by hand | SIGNOFF PASS, 28 checks (no `--record`, no `--release`); setup at SS +16.9 ps, no slew miss; a trial, not a signed-off revision |
 | `bte` | `base_16` (runs/base_15.rst) | `make signoff` from a clean clone of 471068a | SIGNOFF PASS, 28 checks passed, 29 with `--release`; its revisions (bte_fair_16, bte_huge_16) gave SIGNOFF FAIL on the slew of base nets that their first route had moved, and bte_huge_16 on 152 cells added |
@@ -68,7 +69,7 @@ Closed: the specification and plan, the review tables (doc/design_review.rst), t
 Met since the last release notes: both revisions pass sign-off on the base that `make signoff` signs off (bte_fair_17 and bte_huge_17 on base_17); the revision's route keeps the base's nets near their slews (in a trial on base_16's copy, `line_data[354]`'s net at 213.9 ps against 214.1 ps in the base, where the full reroute gave 361.0 ps); bte_huge adds 138 cells, all of the change, where bte_huge_16 added 152.
 
 Open, each with its row in signoff/pending or its record:
-- One `make signoff` from a clean checkout has not yet given SIGNOFF PASS on all three. base_21, the make signoff of 451aa27, built all three to the end and failed all three on the clocks check alone, on six port registers behind a clock split of the timing ECO (runs/base_21.rst). Earlier runs: base_17's make signoff signed off the base but its own revisions were stopped by hand (their revision ECO had stopped on RSZ-0074 in a trial), base_18 was killed by the kernel for memory, base_19 was stopped for time (runs/base_17.rst), and base_20 missed setup and slew at SS (runs/base_20.rst). The flow at fabc41c, whose clock split leaves port registers alone, has had no make signoff of all three. base_21 took 3 h 52 min for all three (2 h 17 min to the base's views, then the base's sign-off and own checks beside both revisions, about 1 h 35 min).
+- One `make signoff` from a clean checkout has not yet given SIGNOFF PASS on all three. base_21, the make signoff of 451aa27, built all three to the end and failed all three on the clocks check alone, on six port registers behind a clock split of the timing ECO (runs/base_21.rst). Earlier runs: base_17's make signoff signed off the base but its own revisions were stopped by hand (their revision ECO had stopped on RSZ-0074 in a trial), base_18 was killed by the kernel for memory, base_19 was stopped for time (runs/base_17.rst), and base_20 missed setup and slew at SS (runs/base_20.rst). The flow at fabc41c, whose clock split leaves port registers alone, has had no make signoff of all three; its base alone passed sign-off in base_22 (runs/base_21.rst). base_21 took 3 h 52 min for all three (2 h 17 min to the base's views, then the base's sign-off and own checks beside both revisions, about 1 h 35 min).
 - The timing ECO's checks do not measure the port registers' clock spread about the mean, which sign-off limits to 5% of the period. From fabc41c the clock split leaves port registers on their leaves (FLW 120), which keeps its buffers off them, but a port register whose clock pin goes over the 60 ps limit then stays over it and the ECO reports a clock-pin slew miss. No run has met that yet.
 - The timing ECO's design-rule repair reads extracted wires and has no wire estimate, so it finds a net over its slew limit but cannot buffer it; from 24422ce such a net's driver takes its strongest twin, shown in one trial round (base_20r), and a net whose driver is the strongest already is left with a warning (FLW 119), which no run has met yet.
 - Known weakness of the revision ECO: its repair runs in the session that routed the edits, and the resizer there still estimated the change's nets on the global router's partial routes (276 EST-0026 warnings in bte_huge_17) despite 990577f's parasitics source: it saw +13 ps where the extracted route gave -26.0 ps, and the base's threshold swaps then took bte_huge_17 to +1.6 ps at SS. Repair and design-rule steps in sessions of their own, as the base's timing ECO runs them, are not in the flow: a trial of them on base_17's copy (bte_huge_17d) gave no such warning and saw +13.0 ps, but the route of the repaired nets then stopped on a pin without access point and held 580 markers, and it was stopped by hand with no extracted figure (runs/base_20.rst). In bte_huge_21 the same in-session repair estimated +13.0 ps, and the route gave +5.9 ps with 288 such warnings (runs/base_21.rst).
