@@ -210,3 +210,22 @@ select 47.7% against 42.5%, page-end registers 37.9%).
 base_22 signs off the base of fabc41c from a clean checkout, but it is not a release run: its make signoff
 built no revision, and its rows of runs/signoff.csv are not committed, so the release's rows stay base_17's
 and its revisions' on base_17.
+
+The revisions on base_22
+------------------------
+
+At 18:18, once base_22's views were written, both revisions were started by hand in base_22's build folder
+with the commands that ``make signoff`` runs for each (``make rev-NAME``, ``signoff run ... -j 4 --record``
+and ``make rev-NAME-checks``, 4 threads each), beside the base's sign-off. This is not one make signoff,
+since the base's make signoff ran with ``REVISIONS=``.
+
+``bte_fair_22``: the route from the kept guides ended at 0 markers with setup at SS -9.7 ps, the repair
+took it to +14.9 ps, and no swap was needed. ``SIGNOFF PASS bte_fair: 29 passed`` (``--record``, rows not
+committed): 18 cells added, 5 resized, 1 moved, 1 removed, 47,348 nets rerouted; setup at SS, TT and FF
++14.9, +138.1 and +200.3 ps in func and +292.9, +696.6 and +753.9 ps in shift; hold +21.3, +17.1 and +10.5
+ps in func and +21.8, +17.1 and +10.5 ps in shift. Its own checks had not ended when this record was
+written.
+
+``bte_huge_22``: the route gave -232.5 ps at SS, the repair and 42 threshold swaps +6.0 ps. Its sign-off
+run had passed every check that had ended, the clocks check among them, and had not ended when this record
+was written, so it has no verdict here.
