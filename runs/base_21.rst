@@ -226,6 +226,9 @@ committed): 18 cells added, 5 resized, 1 moved, 1 removed, 47,348 nets rerouted;
 ps in func and +21.8, +17.1 and +10.5 ps in shift. Its own checks had not ended when this record was
 written.
 
-``bte_huge_22``: the route gave -232.5 ps at SS, the repair and 42 threshold swaps +6.0 ps. Its sign-off
-run had passed every check that had ended, the clocks check among them, and had not ended when this record
-was written, so it has no verdict here.
+``bte_huge_22``: the route gave -232.5 ps at SS, the repair and 42 threshold swaps +6.0 ps. ``SIGNOFF PASS
+bte_huge: 29 passed`` (``--record``, rows not committed): 138 cells added, 85 resized, 16 moved, 44
+removed, 47,837 nets rerouted; setup at SS, TT and FF +6.0, +138.5 and +201.3 ps in func and +287.8,
++697.9 and +755.1 ps in shift; hold +16.4, +11.3 and +6.6 ps in func and +16.3, +11.3 and +6.6 ps in
+shift. Its own checks had not ended when this record was written. Neither revision had a ``--release``
+run.

@@ -8,7 +8,7 @@ The picture shows the routed base `base_17` (make signoff at 3d73b54): the L wit
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three, so the release is not signed off as the statement of work asks.** The latest, base_21 (the make signoff of 451aa27 from a clean checkout, runs/base_21.rst), was the first to build all three to the end, in 3 h 52 min. Its timing ECO was clean after four rounds, and every check passed on all three but one: **SIGNOFF FAIL** on `bte`, `bte_fair` and `bte_huge` on the clocks check, since six `m_axi_rdata` port registers were clocked 53.9 ps after the mean clock arrival at SS (53.5 and 51.1 ps in the revisions), against the 47.1 ps allowed. The timing ECO's second round had given them a clock buffer of their own for their clock-pin slew. Commit fabc41c keeps port registers out of that split, and base_22, a make signoff of fabc41c for the base alone (`make signoff REVISIONS=`) from a clean checkout, gave **SIGNOFF PASS** on `bte` (28 checks; port registers within 29.4 ps of the mean; setup at SS +12.8 ps), 1 h 52 min after its start. It built no revision, so it is not a release run. Both revisions, started by hand in base_22's build folder with the commands that make signoff runs, gave SIGNOFF PASS on `bte_fair` (29 checks; 18 cells added; setup at SS +14.9 ps), and `bte_huge`'s sign-off had passed every check that had ended, the clocks check among them, but had not ended when this README was written (runs/base_21.rst). Earlier make signoff runs missed for other causes: base_20 (8bf78a0) on setup and slew at SS, which 24422ce mends, base_18 on memory and base_19 on time (runs/base_17.rst, runs/base_20.rst). Every own check passes on all three but the late-change density, a miss of three tries (below).
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three, so the release is not signed off as the statement of work asks.** The latest, base_21 (the make signoff of 451aa27 from a clean checkout, runs/base_21.rst), was the first to build all three to the end, in 3 h 52 min. Its timing ECO was clean after four rounds, and every check passed on all three but one: **SIGNOFF FAIL** on `bte`, `bte_fair` and `bte_huge` on the clocks check, since six `m_axi_rdata` port registers were clocked 53.9 ps after the mean clock arrival at SS (53.5 and 51.1 ps in the revisions), against the 47.1 ps allowed. The timing ECO's second round had given them a clock buffer of their own for their clock-pin slew. Commit fabc41c keeps port registers out of that split, and base_22, a make signoff of fabc41c for the base alone (`make signoff REVISIONS=`) from a clean checkout, gave **SIGNOFF PASS** on `bte` (28 checks; port registers within 29.4 ps of the mean; setup at SS +12.8 ps), 1 h 52 min after its start. It built no revision, so it is not a release run. Both revisions, started by hand in base_22's build folder with the commands that make signoff runs, gave SIGNOFF PASS on `bte_fair` (29 checks; 18 cells added; setup at SS +14.9 ps) and on `bte_huge` (29 checks; 138 cells added; setup at SS +6.0 ps), without `--release` and before their own checks had ended (runs/base_21.rst). Earlier make signoff runs missed for other causes: base_20 (8bf78a0) on setup and slew at SS, which 24422ce mends, base_18 on memory and base_19 on time (runs/base_17.rst, runs/base_20.rst). Every own check passes on all three but the late-change density, a miss of three tries (below).
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
@@ -19,7 +19,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 | `bte_fair` | `bte_fair_21` (runs/base_21.rst) | inside base_21's make signoff | **SIGNOFF FAIL**, 28 passed; failed: clocks (the base's port registers, 53.5 ps); 17 cells added, 21 resized, 0 moved, 1 removed; equivalence passed |
 | `bte_huge` | `bte_huge_21` (runs/base_21.rst) | inside base_21's make signoff | **SIGNOFF FAIL**, 28 passed; failed: clocks (51.1 ps); 138 cells added, 75 resized, 16 moved, 46 removed; equivalence passed |
 | `bte` | `base_22` (runs/base_21.rst) | `make signoff REVISIONS=` from a clean clone of fabc41c, empty build folder: the base alone | SIGNOFF PASS, 28 checks (`--record`, rows not committed; no `--release`); timing ECO clean after two rounds, setup at SS +12.8 ps, port registers within 29.4 ps of the mean at SS |
-| `bte_fair`, `bte_huge` | `bte_fair_22`, `bte_huge_22` (runs/base_21.rst) | the revision commands of make signoff, by hand in base_22's build folder | bte_fair: SIGNOFF PASS, 29 checks (rows not committed); bte_huge: every ended check passed, no verdict at the time of writing |
+| `bte_fair`, `bte_huge` | `bte_fair_22`, `bte_huge_22` (runs/base_21.rst) | the revision commands of make signoff, by hand in base_22's build folder | SIGNOFF PASS on both, 29 checks each (rows not committed, no `--release`); own checks not ended at the time of writing |
 | `bte` | `base_20` (runs/base_20.rst) | `make signoff` from a clean clone of 8bf78a0 (flow of 990577f), empty build folder | **SIGNOFF FAIL**, 26 checks passed; setup at SS -1.3 ps and 4 pins over the slew limit after three timing-ECO rounds; its revisions stopped by hand when they started |
 | `bte` | `base_20r` (runs/base_20.rst) | trial: base_20's timing-ECO database, a fourth round with 24422ce's flow, the final stage, GDS and sign-off, run by hand | SIGNOFF PASS, 28 checks (no `--record`, no `--release`); setup at SS +16.9 ps, no slew miss; a trial, not a signed-off revision |
 | `bte` | `base_16` (runs/base_15.rst) | `make signoff` from a clean clone of 471068a | SIGNOFF PASS, 28 checks passed, 29 with `--release`; its revisions (bte_fair_16, bte_huge_16) gave SIGNOFF FAIL on the slew of base nets that their first route had moved, and bte_huge_16 on 152 cells added |
