@@ -348,7 +348,7 @@ After the freeze the workload's long-then-short phase measured 82.2 packets per 
 
 Both revisions are prepared in the base design. Bit 62 of every translation entry is stored and returned on read-back, and the huge-page change only registers it with the translation and widens the page mask from bit 12 to bit 21. The get-fairness change adds a two-bit counter to the transmit select.
 
-The base carries no spare-cell array. Each late change adds its own cells, at most 150, in free sites next to its logic. So that they find sites without moving many neighbours, the standard-cell density in a 20 um window about the contexts' page-end registers and about the transmit select (``tx_valid`` and ``skid_valid``) is kept no higher than the block's mean. After global placement the flow places the cells in those windows (and 2 um about them) again by an incremental global placement under partial placement blockages of 20% density, removes the blockages, and pads the cells in the windows by three sites on each side in every later legalization. The own floorplan check measures both windows on the final database against the mean. In base_02, before the padding, the page-end windows stood at 44.4% and the transmit select at 57.2% against a mean of 40.9%; in base_05, with the padding alone, at 46.3% and 55.1% against 42.3%. On base_05's placement the blockages took them to 30.7% and 29.3% against 35.6% (the mean after placement), but in base_07's final database the transmit select's window stood at 48.1% against a mean of 42.8% (the page-end windows at 38.2%), since the port buffers, the electrical repair and the tree put cells back into it; spread after the port buffers instead, it met the mean, at a cost of 231.2 ps of setup at placement and 358 global-routing overflows (runs/base_07.rst). The target is not met.
+The base carries no spare-cell array. Each late change adds its own cells, at most 150, in free sites next to its logic. So that they find sites without moving many neighbours, the standard-cell density in a 20 um window about the contexts' page-end registers and about the transmit select (``tx_valid`` and ``skid_valid``) is kept no higher than the block's mean. After global placement the flow places the cells in those windows (and 2 um about them) again by an incremental global placement under partial placement blockages of 65% density, with the ten registers themselves held where global placement put them, removes the blockages, and pads the cells in the windows by three sites on each side in every later legalization. The own floorplan check measures both windows on the final database against the mean. In base_02, before the padding, the page-end windows stood at 44.4% and the transmit select at 57.2% against a mean of 40.9%; in base_05, with the padding alone, at 46.3% and 55.1% against 42.3%. On base_05's placement the blockages took them to 30.7% and 29.3% against 35.6% (the mean after placement), but in base_07's final database the transmit select's window stood at 48.1% against a mean of 42.8% (the page-end windows at 38.2%), since the port buffers, the electrical repair and the tree put cells back into it; spread after the port buffers instead, it met the mean, at a cost of 231.2 ps of setup at placement and 358 global-routing overflows (runs/base_07.rst). The target is not met in any final database so far. The registers had been placed again with their neighbours and followed their loads out of the square cleared for them: in base_22 the transmit select's two ended 14 and 39 um from it, and ``skid_valid``'s window lay among the transmit side's header queues at 49.0% after placement. Held in place, under blockages of 65%, the windows stood at 26.5% after placement and 33.7% after the tree against means of 35.6% and 40.6% on base_22's global placement, and setup at placement went from -76.8 to -37.0 ps (runs/base_23.rst).
 
 Sizing
 ------

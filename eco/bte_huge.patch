@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6675930..b642186 100644
+index 013652e..cfd3eaa 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -70,11 +70,17 @@ Bits     Field            Meaning
@@ -23,7 +23,7 @@ index 6675930..b642186 100644
  Packets
  -------
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 52eed7f..ce81d85 100644
+index dcb6f52..ea3cb9d 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -1,7 +1,7 @@
@@ -60,7 +60,7 @@ index 52eed7f..ce81d85 100644
 -Both revisions are prepared in the base design. Bit 62 of every translation entry is stored and returned on read-back, and the huge-page change only registers it with the translation and widens the page mask from bit 12 to bit 21. The get-fairness change adds a two-bit counter to the transmit select.
 +Both revisions are prepared in the base design. Bit 62 of every translation entry is stored and returned on read-back, and the huge-page change registers it with the translation and lets a put run on across the end of a 4 KB piece (Units and pipeline, Page boundary). The get-fairness change adds a two-bit counter to the transmit select.
  
- The base carries no spare-cell array. Each late change adds its own cells, at most 150, in free sites next to its logic. So that they find sites without moving many neighbours, the standard-cell density in a 20 um window about the contexts' page-end registers and about the transmit select (``tx_valid`` and ``skid_valid``) is kept no higher than the block's mean. After global placement the flow places the cells in those windows (and 2 um about them) again by an incremental global placement under partial placement blockages of 20% density, removes the blockages, and pads the cells in the windows by three sites on each side in every later legalization. The own floorplan check measures both windows on the final database against the mean. In base_02, before the padding, the page-end windows stood at 44.4% and the transmit select at 57.2% against a mean of 40.9%; in base_05, with the padding alone, at 46.3% and 55.1% against 42.3%. On base_05's placement the blockages took them to 30.7% and 29.3% against 35.6% (the mean after placement), but in base_07's final database the transmit select's window stood at 48.1% against a mean of 42.8% (the page-end windows at 38.2%), since the port buffers, the electrical repair and the tree put cells back into it; spread after the port buffers instead, it met the mean, at a cost of 231.2 ps of setup at placement and 358 global-routing overflows (runs/base_07.rst). The target is not met.
+ The base carries no spare-cell array. Each late change adds its own cells, at most 150, in free sites next to its logic. So that they find sites without moving many neighbours, the standard-cell density in a 20 um window about the contexts' page-end registers and about the transmit select (``tx_valid`` and ``skid_valid``) is kept no higher than the block's mean. After global placement the flow places the cells in those windows (and 2 um about them) again by an incremental global placement under partial placement blockages of 65% density, with the ten registers themselves held where global placement put them, removes the blockages, and pads the cells in the windows by three sites on each side in every later legalization. The own floorplan check measures both windows on the final database against the mean. In base_02, before the padding, the page-end windows stood at 44.4% and the transmit select at 57.2% against a mean of 40.9%; in base_05, with the padding alone, at 46.3% and 55.1% against 42.3%. On base_05's placement the blockages took them to 30.7% and 29.3% against 35.6% (the mean after placement), but in base_07's final database the transmit select's window stood at 48.1% against a mean of 42.8% (the page-end windows at 38.2%), since the port buffers, the electrical repair and the tree put cells back into it; spread after the port buffers instead, it met the mean, at a cost of 231.2 ps of setup at placement and 358 global-routing overflows (runs/base_07.rst). The target is not met in any final database so far. The registers had been placed again with their neighbours and followed their loads out of the square cleared for them: in base_22 the transmit select's two ended 14 and 39 um from it, and ``skid_valid``'s window lay among the transmit side's header queues at 49.0% after placement. Held in place, under blockages of 65%, the windows stood at 26.5% after placement and 33.7% after the tree against means of 35.6% and 40.6% on base_22's global placement, and setup at placement went from -76.8 to -37.0 ps (runs/base_23.rst).
  
 diff --git a/rtl/bte_split_context.sv b/rtl/bte_split_context.sv
 index 894068b..83cef7e 100644
@@ -234,7 +234,7 @@ index 9c975fd..993749e 100644
            segment = left;
          if (!translate(va, pa)) begin
 diff --git a/tb/bte_tb.sv b/tb/bte_tb.sv
-index ba337b3..11a2265 100644
+index 2252b34..a7d3456 100644
 --- a/tb/bte_tb.sv
 +++ b/tb/bte_tb.sv
 @@ -140,9 +140,11 @@ module bte_tb;
@@ -260,7 +260,7 @@ index ba337b3..11a2265 100644
    end
  
    // Outputs are judged low from the fourth edge of a reset, since the
-@@ -800,10 +802,27 @@ module bte_tb;
+@@ -801,10 +803,27 @@ module bte_tb;
        frame = (40'(page) * 40'h9_E37B) ^ 40'h8_5A00_0000;
        entry = {random32(), random32()};
        entry[51:12] = frame;
@@ -288,7 +288,7 @@ index ba337b3..11a2265 100644
      task table_write(int index, logic [63:0] entry);
        reg_write(REG_TABLE + 16'(8 * index), entry[31:0]);
        reg_write(REG_TABLE + 16'(8 * index + 4), entry[63:32]);
-@@ -1085,6 +1104,26 @@ module bte_tb;
+@@ -1086,6 +1105,26 @@ module bte_tb;
        message = probe.post(2, make_descriptor(2'd0, 300, LOCAL_BASE + 4096 * 3 + 'hF00, 16'd7, REMOTE_BASE + 5, 16'h0), 0, 0, t);
        if (!t.fault || t.expected_bytes != 256 || t.packets[t.packets.size() - 1].last_known)
          fail("model: fault at a page crossing");
@@ -315,7 +315,7 @@ index ba337b3..11a2265 100644
        line = memory_line(64'h1234_5640);
        for (int b = 0; b < 64; b++)
          if (line[8 * b +: 8] != memory_byte(64'h1234_5640 + 64'(b)))
-@@ -2093,6 +2132,131 @@ module bte_tb;
+@@ -2094,6 +2133,131 @@ module bte_tb;
        check_status(3'(2 * (length + 3)));
      endtask
  
@@ -447,7 +447,7 @@ index ba337b3..11a2265 100644
      // counterexamples of the protocol models, at the ports
      task expect_id(int node, int id, string what);
        bte_transfer t;
-@@ -2755,6 +2919,23 @@ module bte_tb;
+@@ -2814,6 +2978,23 @@ module bte_tb;
  
    bench_tests tests;
  
@@ -471,7 +471,7 @@ index ba337b3..11a2265 100644
    // top-level flow
    initial begin
      core_rst_n = 0;
-@@ -2784,6 +2965,7 @@ module bte_tb;
+@@ -2843,6 +3024,7 @@ module bte_tb;
      s_axil_araddr = 0;
      s_axil_rready = 0;
      cycle = 0;
@@ -479,7 +479,7 @@ index ba337b3..11a2265 100644
      failed = 0;
      armed = 0;
      running = 0;
-@@ -2836,6 +3018,8 @@ module bte_tb;
+@@ -2895,6 +3077,8 @@ module bte_tb;
        period_ns = 0.941177;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -488,7 +488,7 @@ index ba337b3..11a2265 100644
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
-@@ -2857,19 +3041,12 @@ module bte_tb;
+@@ -2916,19 +3100,12 @@ module bte_tb;
      running = 1;
      tests.cycles(8);
  

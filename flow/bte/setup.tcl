@@ -64,10 +64,11 @@ set eco_sites {
 }
 set eco_window 20.0
 set eco_site_padding 3
-# Placed again under blockages of this density (%) over the window and a margin (um) about it; on base_05's
-# placement, 20% took the windows to 30.7% and 29.3% against the mean of 35.6%, and 35% left 50.1% at the
-# transmit select.
-set eco_site_density 20
+# Placed again under blockages of this density (%) over the window and a margin (um) about it, with the
+# registers themselves held. The square then keeps about place_density + density - 100 percent: on base_22's
+# global placement 20% left the transmit select's windows at 0.7%, 60% at 18.2% and 65% at 26.5%, against
+# the mean of 35.6%, and the tree and its hold buffers took 65% to 33.7% against 40.6%.
+set eco_site_density 65
 set eco_site_margin 2.0
 
 # scan

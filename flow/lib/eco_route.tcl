@@ -301,9 +301,12 @@ proc slew_violators {} {
         if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
             utl::error FLW 108 "unparsed line of report_check_types: $line"
         }
-        if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
-            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        } elseif {[$block findBTerm $name] ne "NULL"} {
+        # The report gives STA's names, in which odb's escaped brackets are bare (line_data[453]$_DFF_P_/SI),
+        # so the pin is found through STA. base_23's second round stopped on such a name.
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] == 1} {
+            set net [[sta::sta_to_db_pin $pins] getNet]
+        } elseif {[llength $pins] == 0 && [$block findBTerm $name] ne "NULL"} {
             set net [[$block findBTerm $name] getNet]
         } else {
             utl::error FLW 107 "report_check_types names $name, which is neither a pin nor a port"

@@ -123,18 +123,23 @@ proc release_setup_paths {} {
     }
 }
 
-# Centres of the registers at the logic that the late changes edit
-proc late_change_centers {} {
+# Registers at the logic that the late changes edit
+proc late_change_registers {} {
     global eco_sites
-    set centers {}
+    set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
         foreach pattern [concat {*}[dict values $eco_sites]] {
             if {[string match $pattern [$inst getName]]} {
-                lappend centers [inst_center $inst]
+                lappend registers $inst
+                break
             }
         }
     }
-    return $centers
+    return $registers
+}
+
+proc late_change_centers {} {
+    return [lmap inst [late_change_registers] { inst_center $inst }]
 }
 
 # Movable cells whose centre lies within half (dbu) of one of the centres
@@ -158,8 +163,8 @@ proc cells_about {centers half} {
 # east region: in base_05 the 20 um windows about them held 43.4% and 46.9% of standard cells after
 # placement, against the block's mean of 35.6%, and wider padding in legalization moved them little. The
 # cells in the windows (and a margin about them) are therefore placed again by an incremental global
-# placement under partial placement blockages that allow eco_site_density percent, which the global placer
-# counts as fixed area, and the blockages are then removed.
+# placement under partial placement blockages of eco_site_density percent, whose blocked part the global
+# placer counts as fixed area, and the blockages are then removed.
 proc spread_late_change_sites {} {
     global eco_window eco_site_margin eco_site_density place_density
     set block [ord::get_db_block]
@@ -172,11 +177,22 @@ proc spread_late_change_sites {} {
         $blockage setMaxDensity $eco_site_density
         lappend blockages $blockage
     }
+    # The registers stay where global placement put them. Placed again with their neighbours, they followed
+    # their loads out of the square cleared for them, and the floorplan check measures the windows about
+    # their new places: in base_22 the transmit select's two went 14 and 39 um out, to windows at 29.8% and
+    # 49.0% after placement.
+    set registers [late_change_registers]
+    foreach inst $registers {
+        $inst setPlacementStatus FIRM
+    }
     set cells [cells_about $centers $half]
     foreach inst $cells {
         $inst setPlacementStatus NONE
     }
     global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
+    foreach inst $registers {
+        $inst setPlacementStatus PLACED
+    }
     foreach blockage $blockages {
         odb::dbBlockage_destroy $blockage
     }
