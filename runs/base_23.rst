@@ -1,0 +1,147 @@
+base_23: make signoff of ef28ba5, a timing ECO that did not close, and the density about the late changes
+=========================================================================================================
+
+base_23 is ``make signoff`` from a clean clone of ef28ba5 (the flow of fabc41c), started at 19:58 with an
+empty build folder and 8 threads, with nothing else on the machine but two jobs of up to 4 threads. Its
+timing ECO ended after four rounds with setup at SS still at -43.5 ps, on the enables of the reorder
+buffer's line-slice clock gates. It was stopped by hand at 21:51, as its final stage began, so it has no
+sign-off verdict and built no revision. Two faults of the ECO caused the miss, and commit 3c56b52 mends
+both. The same commit holds the late-change registers in place while their windows are spread, which meets
+the density target at placement and after the tree for the first time.
+
+The stages
+----------
+
+============= ======== ==============================================================================
+Stage         Time     Result
+============= ======== ==============================================================================
+synthesis     71 s
+floorplan     44 s
+place         448 s    setup -76.8 ps, TNS -9,550.6 ps (ideal clocks), as base_16 to base_22
+tree          331 s    setup -14.0 ps at SS, TNS -122.4 ps, hold -28.6 ps
+global route  468 s    setup -9.9 ps at SS, TNS -22.6 ps
+route         1,006 s  0 violations
+timing ECO    4,336 s  setup -43.5 ps at SS after four rounds, every other check clean
+============= ======== ==============================================================================
+
+The checks of the route: setup at SS -34.0 ps, hold at FF -14.2 ps, 186 slew misses at SS, clock-pin slew
+at TT 43.6 ps.
+
+====== ============================================================ ============= ============ ======
+Round  Changes and route                                            Setup SS (ps) Hold FF (ps) Slew
+====== ============================================================ ============= ============ ======
+1      3,138 new or resized cells, every signal net and 80 clock    -117.7        -16.6        4
+       nets routed again
+1      swaps (215 cells)                                            -50.0         -16.6        4
+2      stopped on FLW-0107 in its design-rule step (below)
+2      again with every signal net routed again: 744 new or         -46.2         -9.1         0
+       resized cells, 30 clock nets
+2      swaps (65 cells)                                             -46.4         -9.1         0
+3      1 clock leaf split (6 registers of line slice 7), 1 driver   -51.9         +8.2         0
+       upsized (FLW 118), 55 hold buffers, 8 resized, 2 pin swaps;
+       136 nets
+4      2 pin swaps, 1 hold buffer; 6 nets                           -43.5         +8.2         0
+====== ============================================================ ============= ============ ======
+
+The worst path runs from the transmit pipeline's packet counter to the clock gate of the reorder buffer's
+line slice 7, whose clock pin sees the clock 141 ps before the counter does::
+
+    u_tx.pkt_count[2]$_SDFFE_PN0P_/QN (SDFHx1)     94.7   569.0
+    place3743/Y (BUFx3_ASAP7_75t_SL)               32.1   728.7
+    _50297_/Y (OR3x1_ASAP7_75t_SL)                164.0   892.7
+    ...
+    u_rob.g_line_slice[7].u_gate.u_icg/ENA         15.5  1267.8
+    u_rob.g_line_slice[7].u_gate.u_icg/CLK        353.4  (clock network delay)
+    slack (VIOLATED)                              -51.9
+
+``place3743`` stands at x = 146.0 um and its three loads at x = 49 to 51 um, so most of the OR3's 164 ps is
+the wire delay of a 97 um net behind a BUFx3.
+
+Cause 1: STA's names in the design-rule step
+--------------------------------------------
+
+The design-rule step of a round routed incrementally reads ``report_check_types`` for nets still over their
+slew limit (24422ce). The report gives STA's names, in which the brackets that odb escapes are bare, and the
+step looked the instance up in odb by that name::
+
+    line_data[453]$_DFF_P_/SI             320.00  340.38  -20.38 (VIOLATED)
+    [ERROR FLW-0107] report_check_types names line_data[453]$_DFF_P_/SI, which is neither a pin nor a port
+
+base_22 met only a net whose violating pin had no bracket. The round then ran again with every signal net
+routed again, as eco_rounds.sh does when a session of an incremental round fails, which threw away round
+1's wires. From 3c56b52 the step finds the pin through STA (``get_pins``, then ``sta::sta_to_db_pin``). On
+base_22's final database at SS with a 250 ps slew limit, six of whose violating pins have brackets, the
+step of ef28ba5 stopped on FLW-0107 (on ``u_tracker.complete_tag[6]$_DFF_P_/D``) and that of 3c56b52 gave
+seven nets.
+
+Cause 2: pin swaps on extracted wires
+-------------------------------------
+
+In rounds 3 and 4 the setup repair closed the path as it saw it and the route opened it again. Round 4 made
+two pin swaps and nothing else::
+
+       0* | ... |  -51.915 | ... | u_rob.g_line_slice\[7\].u_gate.u_icg/ENA
+    final | ... |   20.964 | ... | u_tracker.u_counts.g_128x64.u_macro/waddr_i
+    [INFO RSZ-0043] Swapped pins on 2 instances.
+
+A swapped pin has no node in the extracted wires, so its wire delay drops out. Run on base_23's final ECO
+database at SS (a probe session that loads it as the round does), the same repair took the OR3's delay from
+155.5 to 54.7 ps and the path from -43.5 to +58.6 ps, with the net's capacitance unchanged (35.5 and 34.9
+fF). From 3c56b52 the rounds routed incrementally repair setup without pin swaps (``-skip_pin_swap``). The
+first round and a round routed again in full keep them, since their estimate is of new wires anyway. With
+pin swaps left out, the probe's repair turned to buffering the OR3's net, which the probe's session could
+not estimate (RSZ-0075, then RSZ-0074 on another net), so the probe shows the fault but not the fix.
+
+Density about the late changes
+------------------------------
+
+The own floorplan check has missed the density about the transmit select in every final database (47.7%
+in base_22's against the mean of 42.5%). The windows are 20 um squares about the registers that the late
+changes edit, as they stand in the database. The flow clears a square about each register after global
+placement, but it placed the registers again together with their neighbours, and they followed their loads
+out of it. In base_22, ``tx_valid`` went from (210.1, 23.0) to (222.9, 18.0) um and ``skid_valid`` from
+(210.5, 23.8) to (172.1, 19.0) um, while the cleared square about (209, 21) um held 0.1 to 0.3%.
+``skid_valid``'s new window lay among the transmit side's header queues and their gated clocks. Its growth
+on base_22, in the two transmit-select windows together (um2 of 800, fill and taps left out):
+
+=================== ======= ============== ========== ============ ===== ====== ======
+Stage               Windows Block mean     Transmit   Other        Clock Hold   Repair
+                    (%)     (%)            registers  logic        bufs  bufs   bufs
+=================== ======= ============== ========== ============ ===== ====== ======
+after the spread    38.8    34.4           144.6      155.6        1.3   0      8.7
+placement           39.4    35.6           145.4      157.7        1.5   0      10.9
+tree                45.9    40.7           145.4      156.9        40.5  13.6   10.8
+final               47.7    42.5           145.4      157.1        40.5  16.7   21.8
+=================== ======= ============== ========== ============ ===== ====== ======
+
+With the registers held (FIRM) through the spread, the square keeps about the placement density plus the
+blockage's less 100%, so the flow's 20% left it nearly empty. Trials at placement on base_22's inputs, at
+4 threads (an unchanged run there repeated base_22 exactly, -76.8 ps and 712,845 um of wire):
+
+======================================= =============== ============ ============ ============
+Figure                                  base_22         Held, 20%    Held, 60%    Held, 65%
+======================================= =============== ============ ============ ============
+Transmit select / mean, placement (%)   39.4 / 35.6     0.7 / 35.6   18.2 / 35.6  26.5 / 35.6
+Transmit select / mean, tree (%)        45.9 / 40.7     4.7 / 40.9   23.8 / 40.6  33.7 / 40.6
+Transmit select / mean, global route    not measured    not run      not run      34.0 / 41.1
+Page-end windows, placement / tree (%)  35.1 / 36.6     1.3 / 1.8    12.6 / 13.6  16.0 / 17.2
+Setup at placement, WNS / TNS (ps)      -76.8 / -9,551  -46.5/-4,596 -60.5 / -505 -37.0 / -570
+Setup at the tree, WNS (ps)             -14.0           -49.2        -31.8        -26.6
+Setup at global route, WNS (ps)         -7.5            -10.0        -11.9        -23.3
+Global-route overflow                   0               0            0            0
+======================================= =============== ============ ============ ============
+
+At 60% the congestion estimate at the end of placement stopped on
+GRT-0228 twice, though the stage's own global route later ran clean. 3c56b52 takes 65%, the registers
+held: the own floorplan check held every target on that trial's placement, tree and global-route
+databases. Its setup at global route is 15.8 ps worse than base_22's, on the error counters
+(``count_read_errors``), which lie in no window, and the tree stage's worst path in every trial ran from
+``u_regs.response_toggle`` to ``s_axil_rdata`` (-26.6 ps against -1.3 ps), which the global route's repair
+closed. Neither is understood yet.
+
+Not checked
+-----------
+
+- base_23 has no sign-off verdict and no revision, since it was stopped once its timing ECO had missed.
+- The two ECO fixes have not run in a timing ECO yet, and the density change has not run past the global
+  route.
