@@ -141,7 +141,7 @@ Queue model
 
 The tracker model is too small to show how long ``ack_ready`` can stay low at the design's sizes, or whether a start can meet a full initial-count queue there. ``model/queue_bound.cpp`` looks at both in an abstract model of the queue (four entries, ``ack_ready`` low from three), the accept and update stages, the write port and the four splitter contexts. It enumerates every state reachable from reset, breadth first and one ``core_clk`` cycle per step, and prints the path to the longest hold and to the first start that meets a full queue. Byte counts, generations and the RAM's contents are left out, and the update stage's outcome is chosen freely instead.
 
-The contexts are loaded in rotation, at most every second cycle and only when idle, each with one of four kinds of transfer: a one-line get, a descriptor of length 0 or with an invalid opcode, a get on an invalid first page, and a get stopped at a later page with bytes outstanding. They start in rotation from the cycle after their load. The withheld count of a length-0 or invalid-opcode descriptor is due three cycles after its start. That of an invalid first page comes no sooner than seven cycles after the load and three after the start, and that of a page crossing no sooner than ten cycles after the load and six after the start. One withheld count is presented in a cycle, the lowest context's first, and the others wait. A context can be loaded again from the cycle after its withheld count, a one-line get's context from eight cycles after its load and four after its start, or in any later cycle. These timings are assumptions of the model, taken from simulation and from the RTL, and none of them is proved. The ten cycles of a page crossing are one less than the earliest seen in the bench runs.
+The contexts are loaded in rotation, at most every second cycle and only when idle, each with one of four kinds of transfer: a one-line get, a descriptor of length 0 or with an invalid opcode, a get on an invalid first page, and a get stopped at a later page with bytes outstanding. They start in rotation from the cycle after their load. The withheld count of a length-0 or invalid-opcode descriptor is due three cycles after its start. That of an invalid first page comes no sooner than seven cycles after the load and three after the start, and that of a page crossing no sooner than ten cycles after the load and six after the start. One withheld count is presented in a cycle, the lowest context's first, and the others wait. A context can be loaded again from the cycle after its withheld count, a one-line get's context from eight cycles after its load and four after its start, or in any later cycle. These timings are assumptions of the model, taken from simulation and from the RTL, and none of them is proved. The ten cycles of a page crossing are one less than the earliest seen in the bench runs. The model also lets a withheld count come in any later cycle, while the RTL delays it only for a later start or a translation lookup that waits (CE-T2).
 
 A network acknowledgment is accepted in any cycle with ``ack_ready`` high. In the update stage it writes back, writes nothing or completes its transfer, and it may take any count still in the queue, as one carrying that transfer's ID would. A withheld count takes its own transfer's count if that is still queued. One withheld at a page crossing writes back or writes nothing, and the others complete their transfer. Every cycle without a write-back writes the oldest count left in the queue to the RAM. A start that finds four counts in the queue at the start of its cycle waits, as rule 12 requires, and the model counts the states in which that happens. The options below loosen or tighten the model.
 
@@ -216,7 +216,9 @@ Every count must then finish at its right value, checked by acknowledging each t
 
 This form cannot be driven through the block's ports, and the bench has no case that brings a start to a full queue. The five starts of cycles 0 to 4 need five loaded splitter contexts. There are four, and they start in rotation, so the start of cycle 4 would come from the context that started ID 20 in cycle 0, which sends that get's request only in cycle 4. Cycles 0 to 3 alone do occur, in the write-back stream case below, whose gets start back to back on IDs 5, 6, 7 and 2 behind alternating acknowledgments of IDs 60 and 61 and fill the queue for one cycle with no start waiting. We found no other route. The descriptor queues load a context at most every second cycle, so two starts fall in consecutive cycles only when a hold releases two waiting contexts. With network acknowledgments alone, the fourth count enters only through two such starts behind an unbroken run of write-backs. Apart from a full queue, which is the state sought, the only hold is an exhausted ID pool. Each ID it gets back costs an acknowledgment that writes nothing, and the queue gives up a count in that cycle. Withheld acknowledgments open no route on their own either. While the queue holds three counts only withheld counts reach the update stage, and only a count withheld at a later page with bytes still outstanding writes back and so keeps the port from draining the queue. A count withheld for a length of 0, an invalid opcode or an invalid first page completes its transfer and leaves the port free, and a read error or poison withholds nothing. A withheld count whose initial count still waits in the queue takes that entry, which removes a count just as a free port does. The counts that keep the port busy must therefore have left the queue before the hold, and a free port drains the older counts first, so only an acknowledgment carrying the transfer's ID can take its count out early. The transfer's own first acknowledgment is accepted eight or more cycles after its start in every bench run, and the count withheld at the page crossing is presented eleven or more cycles after the transfer was loaded.
 
-A simulation with a monitor on the tracker's ``queue_full``, ``start_valid`` and ``id_valid``, which the bench itself may not reach, saw the queue full in one cycle over all twelve bench runs, with no start waiting. The queue model with its ID pool (Queue model above) finds no start that meets a full queue as long as a network acknowledgment takes a transfer's count from the queue no sooner than six cycles after its start, as one for its own packet must, because the request leaves four cycles after the start at the earliest (case ``own_ack``). Without that limit it finds a route (case ``route``). Late acknowledgments carrying the IDs of gets stopped at a page crossing, as a duplicate from each ID's previous transfer would, take their counts out within three cycles of their starts while a write-back stream fills the queue with counts of one-line gets, and the stopped gets' withheld counts then keep the port busy in the last two cycles. One of those withheld counts comes two cycles after its earliest cycle, as a wait for the translation port can make it. With every count withheld at a page crossing presented in its earliest cycle, no start meets a full queue even with such acknowledgments, whether that cycle is ten cycles after the load (case ``crossing_earliest``) or eleven, the earliest seen in simulation (case ``crossing``). No bench case reaches the route yet. With the ``!queue_full`` term removed from ``start_ready``, all twelve bench runs still pass. Rule 12 therefore rests on the tracker model alone at present. The earlier form of the case stays in ``model_cases`` as a stress case of starts, withheld bytes and write-backs together.
+A simulation with a monitor on the tracker's ``queue_full``, ``start_valid`` and ``id_valid``, which the bench itself may not reach, saw the queue full in one cycle over all twelve bench runs, with no start waiting. The queue model with its ID pool (Queue model above) finds no start that meets a full queue as long as a network acknowledgment takes a transfer's count from the queue no sooner than six cycles after its start, as one for its own packet must, because the request leaves four cycles after the start at the earliest (case ``own_ack``). Without that limit it finds a route (case ``route``). Late acknowledgments carrying the IDs of gets stopped at a page crossing, as a duplicate from each ID's previous transfer would, take their counts out within three cycles of their starts while a write-back stream fills the queue with counts of one-line gets, and the stopped gets' withheld counts then keep the port busy in the last two cycles. With every count withheld at a page crossing presented in its earliest cycle, no start meets a full queue even with such acknowledgments, whether that cycle is ten cycles after the load (case ``crossing_earliest``) or eleven, the earliest seen in simulation (case ``crossing``).
+
+The route cannot be driven through the ports. Once the queue holds three counts, ``ack_ready`` is low, and after the acknowledgment accepted just before the hold only withheld counts keep the write port busy. The start that brings the fourth count and the start that then meets the full queue come from contexts loaded at least two cycles apart, so at least two counts withheld at a page crossing must write back in consecutive cycles. They come from the two contexts that the last three starts do not use, which were loaded one after the other, and in the route the first of them comes two cycles after its earliest cycle. In the RTL such a count is presented eleven cycles after its load at the earliest, and only a later start or a translation lookup that waits delays it. The lookups of the older of two contexts are always served first, so the younger context's count follows the older one's by at least two cycles however the lookups wait. A table access holds the lookup port for one cycle. In simulations outside the bench, whose stimulus is not kept in the repository, one table read was swept across the lookups of two such gets loaded two to five cycles apart, and 600 random mixes of such gets, one-line gets and two-page gets were run around one table read. No two withheld counts came closer than two cycles. No proof of this spacing was run. Starts that wait for an ID are no help either. Each ID freed costs an update that writes nothing, as for the exhausted ID pool above, and when two such gets start in consecutive cycles behind a wait, the second start finds ``ack_ready`` low, so no acknowledgment can take its count out before its own withheld count does. We found no other route, so no bench case brings a start to a full queue, and with the ``!queue_full`` term removed from ``start_ready`` all twelve bench runs still pass. Rule 12 therefore rests on the tracker model alone, and the mutant without the term survives, since no stimulus at the ports that we found reaches the state in which the term matters. The earlier form of the case stays in ``model_cases`` as a stress case of starts, withheld bytes and write-backs together.
 
 **CE-T3, acknowledgment right behind a completion.** With the in-flight test at acceptance the model fails with ``acknowledgment applied to a free ID`` (case ``model_tracker_inflight_at_accept``). Bench case: ID 9 runs with 64 bytes left. In cycle 0 accept {9, current generation, 64}. In cycle 1 the update stage completes ID 9, and a second {9, current generation, 64} is accepted. In cycle 2 it must be dropped, ``STRAY_ACKS`` rises by one, and no second completion, write or over-count appears.
 

@@ -704,6 +704,15 @@ at the final stage come from extracted parasitics.
      - 0
      - 0
      - 16,704
+   * - ``base_23``
+     - e3a98ff, flow fabc41c (commit ef28ba5)
+     - make signoff from a clean clone; timing ECO missed setup at SS after four rounds (FLW-0107 in the second, pin swaps on extracted wires in the third and fourth); stopped by hand before the final stage, no verdict (base_23.rst)
+     - -43.5
+     - -87.9
+     - 8.2 at FF
+     - not read
+     - 0
+     - not read
 
 Records
 -------
@@ -769,6 +778,10 @@ Records
    * - ``base_21.rst``
      - The first make signoff to build all three misses only the port registers' clock spread, after a
        clock split of the timing ECO; the split leaves port registers on their leaves.
+   * - ``base_23.rst``
+     - The timing ECO's slew step takes STA's pin names, its incremental rounds swap no pins, and the
+       late-change registers stay in place while their windows are spread, which meets the density target
+       at placement and after the tree.
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
 base_17's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...
