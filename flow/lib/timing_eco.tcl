@@ -142,16 +142,17 @@ if {$mode eq "func"} {
     }
 
     # Every net that this session makes is made inside the global router's incremental session, whose end
-    # gives it guides, so that the shift session can route it again; in it, setup repair removes no buffer.
-    # Nor does it swap pins: a swapped pin has no node in the extracted wires, so its wire delay drops out
-    # of the estimate. In base_23's fourth round two swaps took the rob slices' clock-gate enables from
-    # -51.9 to +21.0 ps as the resizer saw them (the OR3 behind a 97 um wire from 155.5 to 54.7 ps), and
-    # the route gave -43.5 ps.
+    # gives it guides, so that the shift session can route it again. In it, setup is repaired by threshold
+    # and size alone, as in the revision ECO. A swapped pin has no node in the extracted wires, so its wire
+    # delay drops out of the estimate: in base_23's fourth round two swaps took the rob slices' clock-gate
+    # enables from -51.9 to +21.0 ps as the resizer saw them (the OR3 behind a 97 um wire from 155.5 to
+    # 54.7 ps), and the route gave -43.5 ps. Without swaps the resizer went on to buffering, which reads
+    # global routes that the routed database has only in part, and stopped on RSZ-0074.
     set setup_options {}
     if {$incremental} {
         hold_congestion_report 5_3_func_start
         global_route -start_incremental
-        set setup_options {-skip_buffer_removal -skip_pin_swap}
+        set setup_options {-sequence vt_swap,sizeup}
     }
     split_slow_clock_leaves $input eco_$round
 
