@@ -5,9 +5,9 @@ base_23 is ``make signoff`` from a clean clone of ef28ba5 (the flow of fabc41c),
 empty build folder and 8 threads, with nothing else on the machine but two jobs of up to 4 threads. Its
 timing ECO ended after four rounds with setup at SS still at -43.5 ps, on the enables of the reorder
 buffer's line-slice clock gates. It was stopped by hand at 21:51, as its final stage began, so it has no
-sign-off verdict and built no revision. Two faults of the ECO caused the miss, and commit 3c56b52 mends
-both. The same commit holds the late-change registers in place while their windows are spread, which meets
-the density target at placement and after the tree for the first time.
+sign-off verdict and built no revision. Two faults of the ECO caused the miss, and commits 3c56b52 and
+819ec3e mend them. 3c56b52 also holds the late-change registers in place while their windows are spread,
+which met the density target at placement and after the tree in a trial on base_22's inputs.
 
 The stages
 ----------
@@ -87,10 +87,31 @@ two pin swaps and nothing else::
 A swapped pin has no node in the extracted wires, so its wire delay drops out. Run on base_23's final ECO
 database at SS (a probe session that loads it as the round does), the same repair took the OR3's delay from
 155.5 to 54.7 ps and the path from -43.5 to +58.6 ps, with the net's capacitance unchanged (35.5 and 34.9
-fF). From 3c56b52 the rounds routed incrementally repair setup without pin swaps (``-skip_pin_swap``). The
-first round and a round routed again in full keep them, since their estimate is of new wires anyway. With
-pin swaps left out, the probe's repair turned to buffering the OR3's net, which the probe's session could
-not estimate (RSZ-0075, then RSZ-0074 on another net), so the probe shows the fault but not the fix.
+fF).
+
+3c56b52 first left pin swaps out of the rounds routed incrementally (``-skip_pin_swap``). A fifth round
+with that flow, run by hand on a copy of base_23's build folder, then went on to buffering the OR3's net,
+which reads global routes that a routed database has only in part, and stopped::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver _50297_/Y
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place2638/Y' and net 'net2638'
+
+In a make signoff, eco_rounds.sh would then have routed every net again, as in round 2. From 819ec3e those
+rounds repair setup by threshold and size alone (``-sequence vt_swap,sizeup``), as the revision ECO does
+for the same reason, so every net keeps its extracted wires and the estimate holds. The fifth round with
+819ec3e's flow, on a fresh copy of the same folder, resized 24 cells (14 up, 10 to another threshold) and
+saw +20.4 ps; its route (9 new or resized cells, 24 nets, 0 violations) and checks gave:
+
+========== ============ ============ ==========
+Corner     Setup func   Hold func    Slew
+========== ============ ============ ==========
+SS         +4.3 ps      +21.9 ps     0 misses
+TT         +136.8 ps    +17.0 ps     0 misses
+FF         +199.7 ps    +8.2 ps      0 misses
+========== ============ ============ ==========
+
+Shift met at every corner (+278.7 ps of setup at SS), and clock-pin slew at TT was 43.2 ps. That round is
+a trial on base_23's database and was not carried on to a final stage or sign-off.
 
 Density about the late changes
 ------------------------------
@@ -143,5 +164,5 @@ Not checked
 -----------
 
 - base_23 has no sign-off verdict and no revision, since it was stopped once its timing ECO had missed.
-- The two ECO fixes have not run in a timing ECO yet, and the density change has not run past the global
-  route.
+- The two ECO fixes have run in one trial round on base_23's database (above), and the density change
+  had not run past the global route when this was written.
