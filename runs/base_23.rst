@@ -1,5 +1,5 @@
-base_23: make signoff of ef28ba5, a timing ECO that did not close, and the density about the late changes
-=========================================================================================================
+base_23 and base_24: a timing ECO that did not close, its fixes, and the density about the late changes
+=======================================================================================================
 
 base_23 is ``make signoff`` from a clean clone of ef28ba5 (the flow of fabc41c), started at 19:58 with an
 empty build folder and 8 threads, with nothing else on the machine but two jobs of up to 4 threads. Its
@@ -160,9 +160,56 @@ databases. Its setup at global route is 15.8 ps worse than base_22's, on the err
 ``u_regs.response_toggle`` to ``s_axil_rdata`` (-26.6 ps against -1.3 ps), which the global route's repair
 closed. Neither is understood yet.
 
+base_24: the base alone at 819ec3e
+----------------------------------
+
+base_24 is ``make signoff REVISIONS=`` from a clean clone of 819ec3e (the base alone), started at 22:08 with
+an empty build folder and 8 threads, beside base_23's fifth round (6 threads) and a CI run until 22:44. It
+exited 0 at 23:49, 1 h 41 min after its start: **SIGNOFF PASS** on ``bte`` (28 checks), and every own
+check passed, the late-change density included, for the first time in a final database.
+
+============= ======== ==============================================================================
+Stage         Time     Result
+============= ======== ==============================================================================
+synthesis     68 s
+floorplan     44 s
+place         482 s    setup -37.0 ps, TNS -570.3 ps (ideal clocks), as the 65% trial
+tree          338 s    setup -26.6 ps at SS, TNS -355.1 ps, hold -17.3 ps
+global route  460 s    setup -19.5 ps at SS, TNS -24.6 ps
+route         937 s    0 violations; setup -27.4 ps at SS, 41 slew misses at SS (base_23: 186)
+timing ECO    2,017 s  clean after two rounds: 2,789 and 148 new or resized cells, 174 swaps
+final         133 s
+GDS           8 s
+============= ======== ==============================================================================
+
+The first round's route gave -34.3 ps at SS and its swaps +7.9 ps. The second, routed incrementally with the
+sizing-only repair, left setup at SS at +18.5 ps and took hold at FF from -10.7 to +8.6 ps. No round split a
+clock leaf, and no slew step or incremental route failed.
+
+============================= ============================================= ===============
+Item                          base_24                                       Limit
+============================= ============================================= ===============
+Setup func SS / TT / FF       +18.5 / +141.0 / +201.8 ps                    met
+Setup shift SS / TT / FF      +443.4 / +684.9 / +746.9 ps                   met
+Hold func and shift SS/TT/FF  +18.4 / +12.0 / +8.6 ps                       met
+Worst slew at SS              285.8 ps (``_69705_/A``)                      320 ps
+Port registers at SS          38.5 ps from the mean (1,564 registers)       47.1 ps
+core_clk at SS                mean 440.9 ps, skew 115.4 ps                  reported
+Static IR drop                2.10% (14.7 mV)                               3%
+Power                         141.6 mW, leakage 1.92 mW                     reported
+Utilization over the L        55.8%                                         70%
+SLVT share                    1.7%                                          35%
+Page-end windows              18.1% against the block's mean of 42.4%       the mean
+Transmit-select windows       36.0% against 42.4%                           the mean
+Scan shift, reset simulation  16 chains through; outputs known after resets passes
+============================= ============================================= ===============
+
+base_24 is the base alone. Both revisions were started on its build folder at 23:29 with the commands that
+make signoff runs, 4 threads each, so they are not part of one make signoff.
+
 Not checked
 -----------
 
 - base_23 has no sign-off verdict and no revision, since it was stopped once its timing ECO had missed.
-- The two ECO fixes have run in one trial round on base_23's database (above), and the density change
-  had not run past the global route when this was written.
+- base_24 ran the fixes and the density change through sign-off, for the base alone; it is not a release
+  run.

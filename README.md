@@ -8,13 +8,16 @@ The picture shows the routed base `base_17` (make signoff at 3d73b54): the L wit
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three, so the release is not signed off as the statement of work asks.** The latest, base_21 (the make signoff of 451aa27 from a clean checkout, runs/base_21.rst), was the first to build all three to the end, in 3 h 52 min. Its timing ECO was clean after four rounds, and every check passed on all three but one: **SIGNOFF FAIL** on `bte`, `bte_fair` and `bte_huge` on the clocks check, since six `m_axi_rdata` port registers were clocked 53.9 ps after the mean clock arrival at SS (53.5 and 51.1 ps in the revisions), against the 47.1 ps allowed. The timing ECO's second round had given them a clock buffer of their own for their clock-pin slew. Commit fabc41c keeps port registers out of that split, and base_22, a make signoff of fabc41c for the base alone (`make signoff REVISIONS=`) from a clean checkout, gave **SIGNOFF PASS** on `bte` (28 checks; port registers within 29.4 ps of the mean; setup at SS +12.8 ps), 1 h 52 min after its start. It built no revision, so it is not a release run. Both revisions, started by hand in base_22's build folder with the commands that make signoff runs, gave SIGNOFF PASS on `bte_fair` (29 checks; 18 cells added; setup at SS +14.9 ps) and on `bte_huge` (29 checks; 138 cells added; setup at SS +6.0 ps), without `--release` and before their own checks had ended (runs/base_21.rst). Earlier make signoff runs missed for other causes: base_20 (8bf78a0) on setup and slew at SS, which 24422ce mends, base_18 on memory and base_19 on time (runs/base_17.rst, runs/base_20.rst). Every own check passes on all three but the late-change density, a miss of three tries (below).
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three, so the release is not signed off as the statement of work asks.** base_21 (451aa27) built all three and failed all three on the port registers' clock spread alone, which fabc41c mends, and base_22, the base alone at fabc41c, passed (runs/base_21.rst). The latest, base_23, the make signoff of ef28ba5 from a clean checkout, missed setup at SS by 43.5 ps after the timing ECO's four rounds and was stopped before its final stage, with no verdict (runs/base_23.rst). Its second round had stopped on a pin name with brackets (FLW-0107) and routed every net again, and in its third and fourth rounds pin swaps hid a 97 um wire's delay from the repair, which saw the miss closed. Commits 3c56b52 and 819ec3e mend both; a fifth round with their flow on base_23's database was clean at every corner (setup at SS +4.3 ps). 3c56b52 also holds the late-change registers in place while their windows are spread, which on base_22's inputs met the density target after placement and after the tree for the first time (33.7% against a mean of 40.6% after the tree), and setup at placement went from -76.8 to -37.0 ps. base_24, the make signoff of 819ec3e for the base alone (`make signoff REVISIONS=`) from a clean checkout, gave **SIGNOFF PASS** on `bte` (28 checks; timing ECO clean after two rounds; setup at SS +18.5 ps) and passed every own check, the late-change density included (transmit select 36.0% and page-end registers 18.1% against a mean of 42.4%), 1 h 41 min after its start. It built no revision, so it is not a release run; both revisions were then started by hand on its build folder (not ended when this was written). Earlier make signoff runs missed for other causes: base_20 (8bf78a0) on setup and slew at SS, which 24422ce mends, base_18 on memory and base_19 on time (runs/base_17.rst, runs/base_20.rst). Every own check passes on the release's three but the late-change density (below).
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
 | `bte` | `base_17` (runs/base_17.rst) | `make signoff` from a clean clone of 3d73b54, started with an empty build folder, no stage run or stamp touched by hand | **SIGNOFF PASS**, 28 checks passed (`--record`), and 29 with `--release` (from a clone of c71c850, whose `bte` rows are base_17's); timing ECO clean after two rounds; the own floorplan check fails on the late-change density |
 | `bte_fair` | `bte_fair_17` (runs/base_17.rst) | `make rev-bte_fair` at 990577f on a copy of base_17's build folder, then its sign-off run (`--record`) and own checks, as `make signoff` runs them | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release` (from a clone of dbebd3e); 16 cells added, 18 resized, 1 moved, 1 removed; equivalence with the patched RTL passed |
 | `bte_huge` | `bte_huge_17` (runs/base_17.rst) | `make rev-bte_huge` at 990577f on the same copy, then its sign-off run and own checks | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release` (from a clone of 4d7cfe2); 138 cells added (all of the change), 123 resized, 6 moved, 46 removed; equivalence with the patched RTL passed |
+| `bte` | `base_24` (runs/base_23.rst) | `make signoff REVISIONS=` from a clean clone of 819ec3e, empty build folder: the base alone | **SIGNOFF PASS**, 28 checks (`--record`, rows not committed; no `--release`); timing ECO clean after two rounds, setup at SS +18.5 ps, hold at FF +8.6 ps; every own check passed, the late-change density included |
+| `bte` | `base_23` (runs/base_23.rst) | `make signoff` from a clean clone of ef28ba5 (flow of fabc41c), empty build folder | no verdict: the timing ECO missed setup at SS by 43.5 ps after four rounds (FLW-0107 in the second, pin swaps on extracted wires in the third and fourth), and the run was stopped by hand before its final stage; no revision built |
+| `bte` | `base_23r5` (runs/base_23.rst) | trial: a fifth timing-ECO round with 819ec3e's flow on a copy of base_23's build folder, run by hand | clean at every corner and mode, setup at SS +4.3 ps; not carried on to the final stage or sign-off |
 | `bte` | `base_21` (runs/base_21.rst) | `make signoff` from a clean clone of 451aa27 (flow of 24422ce), empty build folder | **SIGNOFF FAIL**, 27 passed; failed: clocks (six port registers 53.9 ps from the mean clock arrival at SS, 47.1 ps allowed); timing ECO clean after four rounds, setup at SS +14.9 ps |
 | `bte_fair` | `bte_fair_21` (runs/base_21.rst) | inside base_21's make signoff | **SIGNOFF FAIL**, 28 passed; failed: clocks (the base's port registers, 53.5 ps); 17 cells added, 21 resized, 0 moved, 1 removed; equivalence passed |
 | `bte_huge` | `bte_huge_21` (runs/base_21.rst) | inside base_21's make signoff | **SIGNOFF FAIL**, 28 passed; failed: clocks (51.1 ps); 138 cells added, 75 resized, 16 moved, 46 removed; equivalence passed |
@@ -59,26 +62,27 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 | Reset simulation, four-state | outputs known after each reset | passes on the RTL and both netlists | passes on the patched RTL and both netlists | passes on the patched RTL and both netlists |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | 100%, 99.6% |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of aae9288 in 890 s (beside base_22's timing ECO), and of 24422ce in 1,622 s | | |
+| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of 819ec3e in 953 s (beside base_24's global route), and of aae9288 in 890 s | | |
 
-base_17's figures are from its sign-off run inside the make signoff of 3d73b54 (runs/signoff.csv, recorded with `--record`) and its own checks there (runs/base_17.rst, runs/clocks.txt); `bte_fair`'s and `bte_huge`'s from their sign-off runs with `--record` on bte_fair_17 and bte_huge_17 and their own checks (runs/base_17.rst). The CI figures are from the last two CI runs; the files that CI runs are the same at aae9288 and at the commit of this README. The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
+base_17's figures are from its sign-off run inside the make signoff of 3d73b54 (runs/signoff.csv, recorded with `--record`) and its own checks there (runs/base_17.rst, runs/clocks.txt); `bte_fair`'s and `bte_huge`'s from their sign-off runs with `--record` on bte_fair_17 and bte_huge_17 and their own checks (runs/base_17.rst). The CI figures are from the last two CI runs; the files that CI runs are the same at 819ec3e and at the commit of this README. The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates.
 
 ## Closed and open
 
 Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds (the first routes every signal net again, the later ones only what they changed), threshold-voltage swaps on the routed database and the hold ECO, the base's sign-off in one `make signoff` (base_16, base_17), the revision ECO (edits, a detailed route from the kept guides, repair inside the global router's incremental session, a design-rule pass on the routed wires, the base's swaps and hold ECO, final step) and both revisions' sign-off on base_17, the hand-off views (an L-shaped LEF with the notch free, Liberty with arcs for every port that a cell uses, one corner per session and no driving cell, stand-alone SDC), the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, and CI.
 
-Met since the last release notes: both revisions pass sign-off on the base that `make signoff` signs off (bte_fair_17 and bte_huge_17 on base_17); the revision's route keeps the base's nets near their slews (in a trial on base_16's copy, `line_data[354]`'s net at 213.9 ps against 214.1 ps in the base, where the full reroute gave 361.0 ps); bte_huge adds 138 cells, all of the change, where bte_huge_16 added 152.
+Met since the last release notes: both revisions pass sign-off on the base that `make signoff` signs off (bte_fair_17 and bte_huge_17 on base_17); the revision's route keeps the base's nets near their slews (in a trial on base_16's copy, `line_data[354]`'s net at 213.9 ps against 214.1 ps in the base, where the full reroute gave 361.0 ps); bte_huge adds 138 cells, all of the change, where bte_huge_16 added 152. Since then: the late-change density target held in base_24's final database, the first to meet it, with the late-change registers held in place through the spread; the timing ECO's slew step takes STA's pin names (FLW-0107), and its incremental rounds repair setup by sizing alone, so that pin swaps no longer hide wire delay (runs/base_23.rst).
 
 Open, each with its row in signoff/pending or its record:
-- One `make signoff` from a clean checkout has not yet given SIGNOFF PASS on all three. base_21, the make signoff of 451aa27, built all three to the end and failed all three on the clocks check alone, on six port registers behind a clock split of the timing ECO (runs/base_21.rst). Earlier runs: base_17's make signoff signed off the base but its own revisions were stopped by hand (their revision ECO had stopped on RSZ-0074 in a trial), base_18 was killed by the kernel for memory, base_19 was stopped for time (runs/base_17.rst), and base_20 missed setup and slew at SS (runs/base_20.rst). The flow at fabc41c, whose clock split leaves port registers alone, has had no make signoff of all three; its base alone passed sign-off in base_22 (runs/base_21.rst). base_21 took 3 h 52 min for all three (2 h 17 min to the base's views, then the base's sign-off and own checks beside both revisions, about 1 h 35 min).
+- One `make signoff` from a clean checkout has not yet given SIGNOFF PASS on all three. base_21, the make signoff of 451aa27, built all three to the end and failed all three on the clocks check alone, on six port registers behind a clock split of the timing ECO (runs/base_21.rst). base_23, the make signoff of ef28ba5, missed setup at SS in its timing ECO and was stopped (runs/base_23.rst). Earlier runs: base_17's make signoff signed off the base but its own revisions were stopped by hand (their revision ECO had stopped on RSZ-0074 in a trial), base_18 was killed by the kernel for memory, base_19 was stopped for time (runs/base_17.rst), and base_20 missed setup and slew at SS (runs/base_20.rst). The flow at 819ec3e has had no make signoff of all three. base_21 took 3 h 52 min for all three (2 h 17 min to the base's views, then the base's sign-off and own checks beside both revisions, about 1 h 35 min).
 - The timing ECO's checks do not measure the port registers' clock spread about the mean, which sign-off limits to 5% of the period. From fabc41c the clock split leaves port registers on their leaves (FLW 120), which keeps its buffers off them, but a port register whose clock pin goes over the 60 ps limit then stays over it and the ECO reports a clock-pin slew miss. No run has met that yet.
-- The timing ECO's design-rule repair reads extracted wires and has no wire estimate, so it finds a net over its slew limit but cannot buffer it; from 24422ce such a net's driver takes its strongest twin, shown in one trial round (base_20r), and a net whose driver is the strongest already is left with a warning (FLW 119), which no run has met yet.
+- The timing ECO's design-rule repair reads extracted wires and has no wire estimate, so it finds a net over its slew limit but cannot buffer it; from 24422ce such a net's driver takes its strongest twin, shown in one trial round (base_20r), and a net whose driver is the strongest already is left with a warning (FLW 119), which no run has met yet. Until 3c56b52 that step looked STA's pin names up in odb, which escapes brackets, and stopped on FLW-0107 at the first such name (base_23's second round).
+- The timing ECO's rounds after the first repair setup by threshold and size alone from 819ec3e, because pin swaps hid wire delay from the estimate and buffering stopped on RSZ-0074 (runs/base_23.rst). A path that only a buffer can mend, such as a long wire behind a small driver, is therefore left to the first round, which routes every net again, or to the run again in full that follows a failed round. In base_23's case sizing sufficed (a fifth round, +4.3 ps at SS), but no make signoff has run with it yet.
 - Known weakness of the revision ECO: its repair runs in the session that routed the edits, and the resizer there still estimated the change's nets on the global router's partial routes (276 EST-0026 warnings in bte_huge_17) despite 990577f's parasitics source: it saw +13 ps where the extracted route gave -26.0 ps, and the base's threshold swaps then took bte_huge_17 to +1.6 ps at SS. Repair and design-rule steps in sessions of their own, as the base's timing ECO runs them, are not in the flow: a trial of them on base_17's copy (bte_huge_17d) gave no such warning and saw +13.0 ps, but the route of the repaired nets then stopped on a pin without access point and held 580 markers, and it was stopped by hand with no extracted figure (runs/base_20.rst). In bte_huge_21 the same in-session repair estimated +13.0 ps, and the route gave +5.9 ps with 288 such warnings (runs/base_21.rst).
 - Every signal net of a revision is routed again in detail, from the kept guides, so sign-off counts 47,544 nets rerouted in bte_fair_17 and 48,160 in bte_huge_17; the nets' slews and delays stayed near the base's, but their wires are not the base's.
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231) and then stay at a few hundred markers (base_15's second round, 253; eco_10d, 1,482; base_20's second round, 216, on a scan-enable pin); a failed round then runs again with every signal net routed again (runs/base_15.rst), which in base_20 took setup at SS from +5.5 to -42.5 ps before that round's swaps (runs/base_20.rst).
-- The flow does not repeat exactly at a fixed thread count: base_16, base_17 and base_18, with the same inputs and 8 threads, gave -6.7, -11.4 and -2.3 ps of setup at SS after the global route, and base_19's tree stage a TNS of -122.3 ps against the others' -122.4 ps, while placement repeated in all four. Each make signoff therefore makes a layout of its own, and a revision's figures hold for the base it was built on.
-- The standard-cell density about the transmit select is above the block's mean in every base and revision (base_17 and both revisions: 47.8% against 42.5%, the page-end registers' windows 38.0%). Three tries missed it: spreading the windows after global placement (base_07d, base_10), after the port buffers (met the mean but cost 231.2 ps of setup at placement and 358 global-routing overflows, base_09), and a reserve of free sites kept from placement to fill (45.1% after the tree against 45.9% without, place_10r). The transmit pipeline's registers, a quarter of the windows' area, sit at the transmit port (runs/base_10.rst).
-- Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run. The queue model (model/queue_bound.cpp, `make model-queue`) finds a route to a full queue only through acknowledgments that take a transfer's count within three cycles of its start, as late duplicates could, and with a page-crossing withheld count later than its earliest cycle, and no bench case drives it yet (doc/models.rst, CE-T2 and Queue model).
+- The flow does not repeat exactly at a fixed thread count: base_16, base_17 and base_18, with the same inputs and 8 threads, gave -6.7, -11.4 and -2.3 ps of setup at SS after the global route (and base_21, base_22 and base_23, at the same flow as each other from placement to the global route, -2.3, -7.5 and -9.9 ps), and base_19's tree stage a TNS of -122.3 ps against the others' -122.4 ps, while placement repeated in all four. Each make signoff therefore makes a layout of its own, and a revision's figures hold for the base it was built on.
+- The standard-cell density about the transmit select was above the block's mean in every final database before base_24, the release's included (base_17 and both revisions: 47.8% against 42.5%, the page-end registers' windows 38.0%; base_22: 47.7%). The flow cleared a square about each late-change register after global placement but placed the registers again with their neighbours, and they followed their loads out of it, 14 and 39 um in base_22, so the check measured windows that nothing had cleared (runs/base_23.rst). From 3c56b52 the registers stay in place through the spread, under blockages of 65%: on base_22's inputs the windows stood at 26.5% after placement and 33.7% after the tree, against means of 35.6% and 40.6%. In base_24's final database (819ec3e) the transmit select's windows held 36.0% and the page-end registers' 18.1% against the mean of 42.4%, and the own floorplan check held every target, but no make signoff of all three has run with it yet. Three earlier tries had missed: spreading the windows after global placement (base_07d, base_10), after the port buffers (met the mean but cost 231.2 ps of setup at placement and 358 global-routing overflows, base_09), and a reserve of free sites kept from placement to fill (45.1% after the tree against 45.9% without, place_10r).
+- Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run. The queue model's route to a full queue (model/queue_bound.cpp, `make model-queue`) needs two counts withheld at page crossings to write back in consecutive cycles, and the RTL presents the second at least two cycles after the first, in every stimulus tried outside the bench, so the route cannot be driven and the copy without the rule survives as a mutant that no port stimulus found kills. No proof of that spacing was run, so rule 12 rests on the tracker model alone (doc/models.rst, CE-T2 and Queue model).
 - The bench fails a hold of `ack_ready` longer than 15 cycles, the longest that the queue model finds, and its withheld-count case reaches 9. The bound holds only as far as the model's limits on the splitter's pace do, some of which were taken from simulation and not proved from the RTL (doc/interface.rst, Acknowledgment). Before aae9288 the bench failed at more than four cycles, which random stimulus outside the bench had exceeded.
 
 ## Layout of the repository
