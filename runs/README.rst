@@ -713,6 +713,33 @@ at the final stage come from extracted parasitics.
      - not read
      - 0
      - not read
+   * - ``base_24``
+     - e3a98ff, flow 819ec3e
+     - make signoff REVISIONS= from a clean clone, the base alone; timing ECO clean after two rounds; SIGNOFF PASS, 28 checks; every own check passed, the late-change density included (base_23.rst)
+     - 18.5
+     - 0.0
+     - 8.6 at FF
+     - 0
+     - 0
+     - 16,668
+   * - ``bte_fair_24``
+     - e3a98ff with eco/bte_fair.patch
+     - the revision commands of make signoff by hand in base_24's build folder; 19 cells added, 8 resized, 2 moved; SIGNOFF PASS, 29 checks; every own check passed (base_23.rst)
+     - 13.8
+     - 0.0
+     - 8.8 at FF
+     - not read
+     - 0
+     - 16,670
+   * - ``bte_huge_24``
+     - e3a98ff with eco/bte_huge.patch
+     - the revision commands of make signoff by hand in base_24's build folder; 138 cells added, 69 resized, 11 moved; SIGNOFF PASS, 29 checks; every own check passed (base_23.rst)
+     - 13.7
+     - 0.0
+     - 9.4 at FF
+     - not read
+     - 0
+     - 16,679
 
 Records
 -------

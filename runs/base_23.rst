@@ -205,11 +205,38 @@ Scan shift, reset simulation  16 chains through; outputs known after resets pass
 ============================= ============================================= ===============
 
 base_24 is the base alone. Both revisions were started on its build folder at 23:29 with the commands that
-make signoff runs, 4 threads each, so they are not part of one make signoff.
+make signoff runs (``make rev-NAME``, ``signoff run signoff/NAME.toml --record``, ``make rev-NAME-checks``),
+4 threads each, beside the base's sign-off, so they are not part of one make signoff. Both passed sign-off
+and every own check, and ended at 00:53:
+
+============================== ============================== ==============================
+Item                           bte_fair_24                    bte_huge_24
+============================== ============================== ==============================
+Verdict                        SIGNOFF PASS, 29 checks        SIGNOFF PASS, 29 checks
+Added, resized, moved, removed 19, 8, 2, 1                    138, 69, 11, 44
+Nets rerouted by the edits     60                             484
+Setup at SS after the route    -35.2 ps                       -166.3 ps
+Setup at SS after the repair   +13.8 ps (session saw +18.2)   +15.5 ps (session saw +17.8)
+Setup func SS / TT / FF        +13.8 / +139.1 / +200.8 ps     +13.7 / +141.7 / +203.9 ps
+Setup shift SS / TT / FF       +403.8 / +684.3 / +746.5 ps    +425.2 / +684.4 / +746.6 ps
+Hold SS / TT / FF (both modes) +19.1 / +12.3 / +8.8 ps        +19.6 / +13.0 / +9.4 ps
+Equivalence with patched RTL   passed                         passed
+Late-change windows            18.1% and 36.0%, mean 42.4%    18.4% and 36.0%, mean 42.4%
+SLVT share, utilization        1.7%, 55.8%                    1.8%, 55.9%
+Scan shift                     16 chains, 11,047 flops        16 chains, 11,053 flops
+Own checks                     all passed                     all passed
+Build time (edits to final)    2,837 s                        2,880 s
+============================== ============================== ==============================
+
+bte_huge_24's repair saw its result within 2.3 ps of the extracted figure and logged 62 EST-0026 warnings,
+against +13.0 seen and +5.9 ps extracted with 288 warnings in bte_huge_21. Neither revision had a
+``--release`` run, and their rows of runs/signoff.csv were not committed, since runs/signoff.csv holds the
+release's rows.
 
 Not checked
 -----------
 
 - base_23 has no sign-off verdict and no revision, since it was stopped once its timing ECO had missed.
-- base_24 ran the fixes and the density change through sign-off, for the base alone; it is not a release
-  run.
+- base_24 and its two revisions ran the fixes and the density change through sign-off and the own checks,
+  but as a make signoff of the base alone and two revision builds by hand, with no ``--release`` run, so
+  they are not a release run.

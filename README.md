@@ -8,7 +8,13 @@ The picture shows the routed base `base_17` (make signoff at 3d73b54): the L wit
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three, so the release is not signed off as the statement of work asks.** base_21 (451aa27) built all three and failed all three on the port registers' clock spread alone, which fabc41c mends, and base_22, the base alone at fabc41c, passed (runs/base_21.rst). The latest, base_23, the make signoff of ef28ba5 from a clean checkout, missed setup at SS by 43.5 ps after the timing ECO's four rounds and was stopped before its final stage, with no verdict (runs/base_23.rst). Its second round had stopped on a pin name with brackets (FLW-0107) and routed every net again, and in its third and fourth rounds pin swaps hid a 97 um wire's delay from the repair, which saw the miss closed. Commits 3c56b52 and 819ec3e mend both; a fifth round with their flow on base_23's database was clean at every corner (setup at SS +4.3 ps). 3c56b52 also holds the late-change registers in place while their windows are spread, which on base_22's inputs met the density target after placement and after the tree for the first time (33.7% against a mean of 40.6% after the tree), and setup at placement went from -76.8 to -37.0 ps. base_24, the make signoff of 819ec3e for the base alone (`make signoff REVISIONS=`) from a clean checkout, gave **SIGNOFF PASS** on `bte` (28 checks; timing ECO clean after two rounds; setup at SS +18.5 ps) and passed every own check, the late-change density included (transmit select 36.0% and page-end registers 18.1% against a mean of 42.4%), 1 h 41 min after its start. It built no revision, so it is not a release run; both revisions were then started by hand on its build folder (not ended when this was written). Earlier make signoff runs missed for other causes: base_20 (8bf78a0) on setup and slew at SS, which 24422ce mends, base_18 on memory and base_19 on time (runs/base_17.rst, runs/base_20.rst). Every own check passes on the release's three but the late-change density (below).
+Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes `bte_huge` (2 MB pages) and `bte_fair` (get fairness) as ECO revisions of it. **All three pass sign-off on one base:** base_17, the `make signoff` of commit 3d73b54 from a clean checkout, gave SIGNOFF PASS on `bte` (28 checks, and 29 with `--release`), and `make rev-bte_fair` and `make rev-bte_huge` at commit 990577f, run on a copy of base_17's build folder, gave SIGNOFF PASS on both revisions (29 checks each, and 30 with `--release`). **One `make signoff` has not yet given all three, so the release is not signed off as the statement of work asks.**
+
+base_21 (451aa27) built all three and failed all three on the port registers' clock spread alone, which fabc41c mends, and base_22, the base alone at fabc41c, passed (runs/base_21.rst). The latest, base_23, the make signoff of ef28ba5 from a clean checkout, missed setup at SS by 43.5 ps after the timing ECO's four rounds and was stopped before its final stage, with no verdict (runs/base_23.rst). Its second round had stopped on a pin name with brackets (FLW-0107) and routed every net again, and in its third and fourth rounds pin swaps hid a 97 um wire's delay from the repair, which saw the miss closed. Commits 3c56b52 and 819ec3e mend both; a fifth round with their flow on base_23's database was clean at every corner (setup at SS +4.3 ps). 3c56b52 also holds the late-change registers in place while their windows are spread, which on base_22's inputs met the density target after placement and after the tree for the first time (33.7% against a mean of 40.6% after the tree), and setup at placement went from -76.8 to -37.0 ps.
+
+base_24, the make signoff of 819ec3e for the base alone (`make signoff REVISIONS=`) from a clean checkout, gave **SIGNOFF PASS** on `bte` (28 checks; timing ECO clean after two rounds; setup at SS +18.5 ps) and passed every own check, the late-change density included (transmit select 36.0% and page-end registers 18.1% against a mean of 42.4%), 1 h 41 min after its start. It built no revision, so it is not a release run; both revisions, started by hand on its build folder with the commands that make signoff runs, gave **SIGNOFF PASS** on `bte_fair` (29 checks; 19 cells added, 2 moved; setup at SS +13.8 ps) and on `bte_huge` (29 checks; 138 cells added, 11 moved; setup at SS +13.7 ps), and every own check passed on both. So at 819ec3e all three pass sign-off and every own check, but from the base's make signoff plus two revision builds by hand, with no `--release` run: one `make signoff` of all three from a clean checkout, then `--release` for each, is what remains for release 1.0 (runs/base_23.rst).
+
+Earlier make signoff runs missed for other causes: base_20 (8bf78a0) on setup and slew at SS, which 24422ce mends, base_18 on memory and base_19 on time (runs/base_17.rst, runs/base_20.rst). Every own check passes on the release's three but the late-change density (below).
 
 | Revision | Run | Build | Verdict |
 |---|---|---|---|
@@ -16,6 +22,7 @@ Release 1.0 is the repository at the commit that carries this README. It holds t
 | `bte_fair` | `bte_fair_17` (runs/base_17.rst) | `make rev-bte_fair` at 990577f on a copy of base_17's build folder, then its sign-off run (`--record`) and own checks, as `make signoff` runs them | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release` (from a clone of dbebd3e); 16 cells added, 18 resized, 1 moved, 1 removed; equivalence with the patched RTL passed |
 | `bte_huge` | `bte_huge_17` (runs/base_17.rst) | `make rev-bte_huge` at 990577f on the same copy, then its sign-off run and own checks | **SIGNOFF PASS**, 29 checks passed (`--record`), and 30 with `--release` (from a clone of 4d7cfe2); 138 cells added (all of the change), 123 resized, 6 moved, 46 removed; equivalence with the patched RTL passed |
 | `bte` | `base_24` (runs/base_23.rst) | `make signoff REVISIONS=` from a clean clone of 819ec3e, empty build folder: the base alone | **SIGNOFF PASS**, 28 checks (`--record`, rows not committed; no `--release`); timing ECO clean after two rounds, setup at SS +18.5 ps, hold at FF +8.6 ps; every own check passed, the late-change density included |
+| `bte_fair`, `bte_huge` | `bte_fair_24`, `bte_huge_24` (runs/base_23.rst) | the revision commands of make signoff, by hand in base_24's build folder beside its sign-off | **SIGNOFF PASS** on both, 29 checks each (rows not committed, no `--release`); bte_fair 19 added, 8 resized, 2 moved, 1 removed, setup at SS +13.8 ps; bte_huge 138 added, 69 resized, 11 moved, 44 removed, setup at SS +13.7 ps; equivalence passed and every own check passed on both |
 | `bte` | `base_23` (runs/base_23.rst) | `make signoff` from a clean clone of ef28ba5 (flow of fabc41c), empty build folder | no verdict: the timing ECO missed setup at SS by 43.5 ps after four rounds (FLW-0107 in the second, pin swaps on extracted wires in the third and fourth), and the run was stopped by hand before its final stage; no revision built |
 | `bte` | `base_23r5` (runs/base_23.rst) | trial: a fifth timing-ECO round with 819ec3e's flow on a copy of base_23's build folder, run by hand | clean at every corner and mode, setup at SS +4.3 ps; not carried on to the final stage or sign-off |
 | `bte` | `base_21` (runs/base_21.rst) | `make signoff` from a clean clone of 451aa27 (flow of 24422ce), empty build folder | **SIGNOFF FAIL**, 27 passed; failed: clocks (six port registers 53.9 ps from the mean clock arrival at SS, 47.1 ps allowed); timing ECO clean after four rounds, setup at SS +14.9 ps |
@@ -77,7 +84,7 @@ Open, each with its row in signoff/pending or its record:
 - The timing ECO's checks do not measure the port registers' clock spread about the mean, which sign-off limits to 5% of the period. From fabc41c the clock split leaves port registers on their leaves (FLW 120), which keeps its buffers off them, but a port register whose clock pin goes over the 60 ps limit then stays over it and the ECO reports a clock-pin slew miss. No run has met that yet.
 - The timing ECO's design-rule repair reads extracted wires and has no wire estimate, so it finds a net over its slew limit but cannot buffer it; from 24422ce such a net's driver takes its strongest twin, shown in one trial round (base_20r), and a net whose driver is the strongest already is left with a warning (FLW 119), which no run has met yet. Until 3c56b52 that step looked STA's pin names up in odb, which escapes brackets, and stopped on FLW-0107 at the first such name (base_23's second round).
 - The timing ECO's rounds after the first repair setup by threshold and size alone from 819ec3e, because pin swaps hid wire delay from the estimate and buffering stopped on RSZ-0074 (runs/base_23.rst). A path that only a buffer can mend, such as a long wire behind a small driver, is therefore left to the first round, which routes every net again, or to the run again in full that follows a failed round. In base_23's case sizing sufficed (a fifth round, +4.3 ps at SS), but no make signoff has run with it yet.
-- Known weakness of the revision ECO: its repair runs in the session that routed the edits, and the resizer there still estimated the change's nets on the global router's partial routes (276 EST-0026 warnings in bte_huge_17) despite 990577f's parasitics source: it saw +13 ps where the extracted route gave -26.0 ps, and the base's threshold swaps then took bte_huge_17 to +1.6 ps at SS. Repair and design-rule steps in sessions of their own, as the base's timing ECO runs them, are not in the flow: a trial of them on base_17's copy (bte_huge_17d) gave no such warning and saw +13.0 ps, but the route of the repaired nets then stopped on a pin without access point and held 580 markers, and it was stopped by hand with no extracted figure (runs/base_20.rst). In bte_huge_21 the same in-session repair estimated +13.0 ps, and the route gave +5.9 ps with 288 such warnings (runs/base_21.rst).
+- Known weakness of the revision ECO: its repair runs in the session that routed the edits, and the resizer there still estimated the change's nets on the global router's partial routes (276 EST-0026 warnings in bte_huge_17) despite 990577f's parasitics source: it saw +13 ps where the extracted route gave -26.0 ps, and the base's threshold swaps then took bte_huge_17 to +1.6 ps at SS. Repair and design-rule steps in sessions of their own, as the base's timing ECO runs them, are not in the flow: a trial of them on base_17's copy (bte_huge_17d) gave no such warning and saw +13.0 ps, but the route of the repaired nets then stopped on a pin without access point and held 580 markers, and it was stopped by hand with no extracted figure (runs/base_20.rst). In bte_huge_21 the same in-session repair estimated +13.0 ps, and the route gave +5.9 ps with 288 such warnings (runs/base_21.rst). In bte_huge_24 it saw +17.8 ps against +15.5 ps extracted, with 62 such warnings (runs/base_23.rst).
 - Every signal net of a revision is routed again in detail, from the kept guides, so sign-off counts 47,544 nets rerouted in bte_fair_17 and 48,160 in bte_huge_17; the nets' slews and delays stayed near the base's, but their wires are not the base's.
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231) and then stay at a few hundred markers (base_15's second round, 253; eco_10d, 1,482; base_20's second round, 216, on a scan-enable pin); a failed round then runs again with every signal net routed again (runs/base_15.rst), which in base_20 took setup at SS from +5.5 to -42.5 ps before that round's swaps (runs/base_20.rst).
 - The flow does not repeat exactly at a fixed thread count: base_16, base_17 and base_18, with the same inputs and 8 threads, gave -6.7, -11.4 and -2.3 ps of setup at SS after the global route (and base_21, base_22 and base_23, at the same flow as each other from placement to the global route, -2.3, -7.5 and -9.9 ps), and base_19's tree stage a TNS of -122.3 ps against the others' -122.4 ps, while placement repeated in all four. Each make signoff therefore makes a layout of its own, and a revision's figures hold for the base it was built on.
