@@ -296,6 +296,9 @@ ci:
 # protocol models, outside CI
 include model/model.mk
 
+# formal check of the withheld counts' spacing, outside CI; it fails on the RTL as it stands (doc/models.rst, CE-T2)
+include formal/formal.mk
+
 # Abstract model of the initial-count queue and the ack_ready hold, outside CI. QUEUE_CASES may name
 # another case file.
 .PHONY: model-queue

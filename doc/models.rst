@@ -218,7 +218,22 @@ This form cannot be driven through the block's ports, and the bench has no case 
 
 A simulation with a monitor on the tracker's ``queue_full``, ``start_valid`` and ``id_valid``, which the bench itself may not reach, saw the queue full in one cycle over all twelve bench runs, with no start waiting. The queue model with its ID pool (Queue model above) finds no start that meets a full queue as long as a network acknowledgment takes a transfer's count from the queue no sooner than six cycles after its start, as one for its own packet must, because the request leaves four cycles after the start at the earliest (case ``own_ack``). Without that limit it finds a route (case ``route``). Late acknowledgments carrying the IDs of gets stopped at a page crossing, as a duplicate from each ID's previous transfer would, take their counts out within three cycles of their starts while a write-back stream fills the queue with counts of one-line gets, and the stopped gets' withheld counts then keep the port busy in the last two cycles. With every count withheld at a page crossing presented in its earliest cycle, no start meets a full queue even with such acknowledgments, whether that cycle is ten cycles after the load (case ``crossing_earliest``) or eleven, the earliest seen in simulation (case ``crossing``).
 
-The route cannot be driven through the ports. Once the queue holds three counts, ``ack_ready`` is low, and after the acknowledgment accepted just before the hold only withheld counts keep the write port busy. The start that brings the fourth count and the start that then meets the full queue come from contexts loaded at least two cycles apart, so at least two counts withheld at a page crossing must write back in consecutive cycles. They come from the two contexts that the last three starts do not use, which were loaded one after the other, and in the route the first of them comes two cycles after its earliest cycle. In the RTL such a count is presented eleven cycles after its load at the earliest, and only a later start or a translation lookup that waits delays it. The lookups of the older of two contexts are always served first, so the younger context's count follows the older one's by at least two cycles however the lookups wait. A table access holds the lookup port for one cycle. In simulations outside the bench, whose stimulus is not kept in the repository, one table read was swept across the lookups of two such gets loaded two to five cycles apart, and 600 random mixes of such gets, one-line gets and two-page gets were run around one table read. No two withheld counts came closer than two cycles. No proof of this spacing was run. Starts that wait for an ID are no help either. Each ID freed costs an update that writes nothing, as for the exhausted ID pool above, and when two such gets start in consecutive cycles behind a wait, the second start finds ``ack_ready`` low, so no acknowledgment can take its count out before its own withheld count does. We found no other route, so no bench case brings a start to a full queue, and with the ``!queue_full`` term removed from ``start_ready`` all twelve bench runs still pass. Rule 12 therefore rests on the tracker model alone, and the mutant without the term survives, since no stimulus at the ports that we found reaches the state in which the term matters. The earlier form of the case stays in ``model_cases`` as a stress case of starts, withheld bytes and write-backs together.
+No bench case drives the route through the ports yet. Once the queue holds three counts, ``ack_ready`` is low, and after the acknowledgment accepted just before the hold only withheld counts keep the write port busy. The start that brings the fourth count and the start that then meets the full queue come from contexts loaded at least two cycles apart, so at least two counts withheld at a page crossing must write back in consecutive cycles. We had taken it from simulations outside the bench that the RTL never presents two such counts in consecutive cycles, but it can. The formal check ``make formal-spacing`` (formal/spacing.sby) runs PDR on the splitter and the translation unit, with the tracker's readies, the table accesses and the descriptors free, and finds a counterexample 14 cycles from reset. It assumes only what the rest of the block guarantees: the tracker takes a withheld count in any cycle, the scan enable is low, and a descriptor queue never loads in consecutive cycles, which the same target proves by PDR on ``bte_desc_queue`` (a copy that can load every cycle fails it, tests/cases/formal_spacing_load_every_cycle.patch). Bounded runs of the same check give three ways in. Each was replayed in a simulation of the unchanged RTL with the bench's macro and cell models, whose stimulus is not kept in the repository, and gave the same cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycles
+     - How two crossings' counts come back to back
+   * - 14
+     - The tracker holds the starts of contexts 0 and 1 (no free ID, then ``start_ready`` low), each loaded with a transfer whose second page is invalid, and releases them in consecutive cycles. The counts are taken in cycles 13 and 14.
+   * - 16
+     - Starts never wait. A length-0 descriptor on context 0 asks for the withhold register in the same cycle as context 1's crossing and wins, so context 1's count comes a cycle late and meets context 2's.
+   * - 17
+     - Two gets, no wait. The older one's two-entry lookup window fills with its first page's entries, so its third lookup is served after the younger get's, and the younger count comes first, a cycle ahead of the older.
+
+So the route of the queue model is not ruled out at the ports, and whether a start can meet a full queue there is open. No bench case brings a start to a full queue, and with the ``!queue_full`` term removed from ``start_ready`` all twelve bench runs still pass. Rule 12 therefore rests on the tracker model alone, and the mutant without the term survives. The earlier form of the case stays in ``model_cases`` as a stress case of starts, withheld bytes and write-backs together.
 
 **CE-T3, acknowledgment right behind a completion.** With the in-flight test at acceptance the model fails with ``acknowledgment applied to a free ID`` (case ``model_tracker_inflight_at_accept``). Bench case: ID 9 runs with 64 bytes left. In cycle 0 accept {9, current generation, 64}. In cycle 1 the update stage completes ID 9, and a second {9, current generation, 64} is accepted. In cycle 2 it must be dropped, ``STRAY_ACKS`` rises by one, and no second completion, write or over-count appears.
 

@@ -1,0 +1,21 @@
+// SRAMs with free read data, so that the proofs hold for every memory content
+
+module fakeram_256x64 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [7:0]  addr_in,
+    input  logic [63:0] wd_in,
+    output logic [63:0] rd_out
+);
+endmodule
+
+module fakeram_256x128 (
+    input  logic         clk,
+    input  logic         ce_in,
+    input  logic         we_in,
+    input  logic [7:0]   addr_in,
+    input  logic [127:0] wd_in,
+    output logic [127:0] rd_out
+);
+endmodule
