@@ -233,7 +233,7 @@ No bench case drives the route through the ports yet. Once the queue holds three
    * - 17
      - Two gets, no wait. The older one's two-entry lookup window fills with its first page's entries, so its third lookup is served after the younger get's, and the younger count comes first, a cycle ahead of the older.
 
-So the route of the queue model is not ruled out at the ports, and whether a start can meet a full queue there is open. No bench case brings a start to a full queue, and with the ``!queue_full`` term removed from ``start_ready`` all twelve bench runs still pass. Rule 12 therefore rests on the tracker model alone, and the mutant without the term survives. The earlier form of the case stays in ``model_cases`` as a stress case of starts, withheld bytes and write-backs together.
+So the route of the queue model is not ruled out by that argument. We then looked for it in the RTL. A bounded cover over the splitter, the translation unit and the tracker, with the network's acknowledgments free (any ID, generation and count) and the other inputs held as in the spacing check with no table access, found no start that meets a full queue within 26 cycles of reset, or within 23 cycles of a state with any set of IDs in flight, although the queue itself fills within 20 and 9 cycles of those states. With the ``ack_ready`` hold taken out of a copy of the tracker, the same search finds such a start after 10 cycles. The queue model's route (crossing delay 11) was also driven through the same units in simulation. The RTL follows it cycle for cycle until the last two withheld counts, of which the first must come two cycles after its earliest cycle. The RTL presents it on time, a table access on its second lookup delays it by one cycle, and only one access fits in that window. No lower context has a withheld count to present in that cycle either, so the port is free in the cycle before the last start, which finds three counts. These searches are bounded, mostly leave out table accesses and were run with harnesses that are not kept in the repository, so they are no proof, and whether a start can meet a full queue at the ports is open. No bench case brings a start to a full queue, and with the ``!queue_full`` term removed from ``start_ready`` all twelve bench runs still pass. Rule 12 therefore rests on the tracker model alone, and the mutant without the term survives. The earlier form of the case stays in ``model_cases`` as a stress case of starts, withheld bytes and write-backs together.
 
 **CE-T3, acknowledgment right behind a completion.** With the in-flight test at acceptance the model fails with ``acknowledgment applied to a free ID`` (case ``model_tracker_inflight_at_accept``). Bench case: ID 9 runs with 64 bytes left. In cycle 0 accept {9, current generation, 64}. In cycle 1 the update stage completes ID 9, and a second {9, current generation, 64} is accepted. In cycle 2 it must be dropped, ``STRAY_ACKS`` rises by one, and no second completion, write or over-count appears.
 
