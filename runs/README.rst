@@ -741,6 +741,34 @@ at the final stage come from extracted parasitics.
      - 0
      - 16,679
 
+   * - ``base_25``
+     - e3a98ff, flow 819ec3e (commit 445adcd)
+     - make signoff from a clean clone, all three; timing ECO clean after two rounds; SIGNOFF PASS, 28 checks, and with ``--release``; every own check passed; release 1.0 (base_25.rst)
+     - 12.6
+     - 0.0
+     - 7.9 at FF
+     - 0
+     - 0
+     - 16,736
+   * - ``bte_fair_25``
+     - e3a98ff with eco/bte_fair.patch
+     - inside base_25's make signoff; 19 cells added, 6 resized, 0 moved, 1 removed; SIGNOFF PASS, 29 checks, and with ``--release``; every own check passed (base_25.rst)
+     - 11.7
+     - 0.0
+     - 8.0 at FF
+     - not read
+     - 0
+     - 16,739
+   * - ``bte_huge_25``
+     - e3a98ff with eco/bte_huge.patch
+     - inside base_25's make signoff; 139 cells added, 69 resized, 1 moved, 44 removed; SIGNOFF PASS, 29 checks, and with ``--release``; every own check passed (base_25.rst)
+     - 10.5
+     - 0.0
+     - 7.2 at FF
+     - not read
+     - 0
+     - 16,747
+
 Records
 -------
 
@@ -809,8 +837,11 @@ Records
      - The timing ECO's slew step takes STA's pin names, its incremental rounds swap no pins, and the
        late-change registers stay in place while their windows are spread, which meets the density target
        at placement and after the tree.
+   * - ``base_25.rst``
+     - One make signoff of 445adcd passes sign-off and every own check on all three, and ``--release`` on
+       each: release 1.0.
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
-base_17's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...
---record`` wrote for each design: ``bte`` from base_17's run, ``bte_huge`` and ``bte_fair`` from their runs
-on bte_huge_17 and bte_fair_17 (base_17.rst).
+base_25's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...
+--record`` wrote for each design in base_25's make signoff: ``bte`` from base_25, ``bte_huge`` and
+``bte_fair`` from bte_huge_25 and bte_fair_25 (base_25.rst).
