@@ -1,7 +1,7 @@
 Block transfer engine: integration notes
 ========================================
 
-``bte`` is a hard block with an L-shaped outline. Its bounding box is 273.24 by 136.62 um, and the northeast notch, from x = 163.944 um and y = 68.31 um to the box's corner, belongs to the doorbell and event-queue block. The block has one clock port, ``core_clk`` at 1.0625 GHz, and makes its own half-rate ``ctrl_clk`` for the register slave. Ports, formats and registers are specified in doc/interface.rst and the structure in doc/plan.rst. Figures below come from the routed base ``base_05`` (runs/base_05.rst), unless a figure names another run.
+``bte`` is a hard block with an L-shaped outline. Its bounding box is 273.24 by 136.62 um, and the northeast notch, from x = 163.944 um and y = 68.31 um to the box's corner, belongs to the doorbell and event-queue block. The block has one clock port, ``core_clk`` at 1.0625 GHz, and makes its own half-rate ``ctrl_clk`` for the register slave. Ports, formats and registers are specified in doc/interface.rst and the structure in doc/plan.rst. Figures below come from ``base_25``, the routed base of release 1.0 (runs/base_25.rst), unless a figure names another run.
 
 Pins
 ----
@@ -82,19 +82,19 @@ Clocks
      - Longest latency (ps)
      - ``tx_valid`` clock to output at 2.88 fF (ps)
    * - SS
-     - 298.0
-     - 468.1
-     - 618.7
+     - 380.4
+     - 503.9
+     - 676.0
    * - TT
-     - 229.8
-     - 364.1
-     - 455.4
+     - 288.0
+     - 384.9
+     - 503.3
    * - FF
-     - 190.3
-     - 306.0
-     - 363.2
+     - 234.4
+     - 318.6
+     - 406.5
 
-The latencies are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk`` in each corner's Liberty view of ``base_03``, and the last column is the rising ``cell_rise`` of ``tx_valid``. Each view was written with only its own corner loaded, so the fast view carries fast delays (363.2 ps at FF against 618.7 ps at SS for the same output).
+The latencies are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk`` in each corner's Liberty view, and the last column is the rising ``cell_rise`` of ``tx_valid``. Each view was written with only its own corner loaded, so the fast view carries fast delays (406.5 ps at FF against 676.0 ps at SS for the same output).
 
 ``ctrl_phase`` is a registered output on ``core_clk``. It is high in the core cycle before each ``ctrl_clk`` edge. The NIC's register master should run its AXI4-Lite side on ``core_clk`` with flops enabled by ``ctrl_phase``, so that it launches and captures only on ``ctrl_clk`` edges. Its paths to and from ``s_axil_*`` are then two-cycle paths of ``core_clk``, and because of that enable its SDC can declare them as multicycle paths (2 for setup, 1 for hold). ``ctrl_phase`` keeps toggling during a reset of one domain and stays low while both resets are asserted, because ``ctrl_clk`` stops then.
 
@@ -117,7 +117,7 @@ Asserting both together resets the whole NIC and returns the generation number t
 Port budgets
 ------------
 
-Each budget is the outside's share of the cycle on both inputs and outputs, counted from the mean arrival of ``core_clk`` at our own registers (about 460.7 ps at SS in ``base_05``). The minimum delay at every port is 0 ps, so an input must not change before the clock reaches our registers. What is left inside is the period less the budget and 30 ps of setup uncertainty.
+Each budget is the outside's share of the cycle on both inputs and outputs, counted from the mean arrival of ``core_clk`` at our own registers (438.1 ps at SS). The minimum delay at every port is 0 ps, so an input must not change before the clock reaches our registers. What is left inside is the period less the budget and 30 ps of setup uncertainty.
 
 ========================== =================================== ========== ================= ===========
 Interface                  Ports                               Clock      Outside (ps)      Inside (ps)
@@ -136,7 +136,7 @@ Every port in ``shift``    all but clock and resets            5 ns       2,000 
 Power
 -----
 
-The supply pins are the VDD and VSS straps on M7 across the whole L, 67 pin shapes for each rail. The block uses nothing above M7. The statement of work allows 3% static IR drop per rail, 21 mV at 0.7 V, and the block's share is counted from its own M7 pins. In ``base_05`` sign-off read 2.10% (14.7 mV) with ideal supplies on those pins, at 142.3 mW for the workload, with the SRAMs at their stated power. The chip's own drop from its bumps to our M7 pins comes on top and must be budgeted at the chip level. Power and IR drop rest on the SRAMs' stated figures and are estimates.
+The supply pins are the VDD and VSS straps on M7 across the whole L, 67 pin shapes for each rail. The block uses nothing above M7. The statement of work allows 3% static IR drop per rail, 21 mV at 0.7 V, and the block's share is counted from its own M7 pins. Sign-off read 2.10% (14.7 mV) with ideal supplies on those pins, at 141.6 mW for the workload, with the SRAMs at their stated power. The chip's own drop from its bumps to our M7 pins comes on top and must be budgeted at the chip level. Power and IR drop rest on the SRAMs' stated figures and are estimates.
 
 Scan
 ----
@@ -144,7 +144,7 @@ Scan
 The scan ports are ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``. Chains shift at 200 MHz on ``core_clk`` with ``scan_en`` at 1, which opens every clock gate, the ``ctrl_clk`` divider included, so both domains shift on ``core_clk``. ``scan_en`` must be held at 0 in functional mode, because a high ``scan_en`` would run the control domain at the core rate. Each ``scan_out`` is gated with ``scan_en`` beside its pin, so it is 0 in functional mode from reset on.
 
 ======================= ========== ==============================
-Chains                  Domain     Flops in each (``base_05``)
+Chains                  Domain     Flops in each
 ======================= ========== ==============================
 0 to 2, 4 to 15         core_clk   724 or 725
 3                       ctrl_clk   172
