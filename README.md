@@ -65,7 +65,7 @@ Open:
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231), and the failed round then runs again with every net routed again. No release run met it.
 - The flow does not repeat exactly at 8 threads after placement and the tree: base_21 to base_25 gave -2.3, -7.5, -9.9, -19.5 and -15.0 ps of setup at SS after the global route. Each make signoff makes a layout of its own, and a revision's figures hold for the base it was built on.
 - Two things seen in the density trials are not understood: the tree stage's worst path from `u_regs.response_toggle` to `s_axil_rdata` (-26.6 ps in base_24 and base_25, closed at the global route), and the error counters' paths at the global route.
-- Known limits of the hand-off views: the Liberty views have no arcs for the ports timed by `ctrl_clk` (their budgets are in doc/integration.rst), the SPEF is one extraction for every corner, and the SRAMs' views are typical only. doc/integration.rst gives base_25's clock latencies, IR drop and scan chains, and the pin spans of base_02, whose pins and outline every later base keeps.
+- Known limits of the hand-off views: the Liberty views have no arcs for the ports timed by `ctrl_clk` (their budgets are in doc/integration.rst), the SPEF is one extraction for every corner, and the SRAMs' views are typical only.
 
 ## Layout of the repository
 
