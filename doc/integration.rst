@@ -38,7 +38,7 @@ Pins on every edge follow bit order and stand 0.5 um deep. Vertical edges carry 
      - 66
    * - Descriptor (``desc_*``)
      - notch, west-facing edge
-     - y 68.4 to 136.4
+     - y 68.4 to 136.5
      - M4, M6
      - 262
    * - Completion (``cmpl_*``)
@@ -48,7 +48,7 @@ Pins on every edge follow bit order and stand 0.5 um deep. Vertical edges carry 
      - 130
    * - Scan (``scan_*``)
      - north
-     - x 30.4 to 128.7
+     - x 30.4 to 128.8
      - M5
      - 33
    * - Clock, resets and ``ctrl_phase``
@@ -62,7 +62,7 @@ Pins on every edge follow bit order and stand 0.5 um deep. Vertical edges carry 
      - M5
      - 114
 
-The spans are read from ``bte.lef`` of ``base_02``, which gives every pin's exact shape. The ``tx_payload`` byte lanes follow the order of the rotator's last stage.
+The spans are read from ``bte.lef`` of ``base_25``, which gives every pin's exact shape, and are rounded to 0.1 um. They are those of ``base_02``, the first base at the frozen outline. The ``tx_payload`` byte lanes follow the order of the rotator's last stage.
 
 The notch
 ---------
