@@ -62,7 +62,7 @@ GRT_KEY := $(call content_key,flow/lib/global_route.tcl $(LIB_FILES) $(SDC_FILE)
 GRT_STAMP := $(STAMPS)/5_1_grt.odb.$(GRT_KEY)
 ROUTE_KEY := $(call content_key,flow/lib/detail_route.tcl $(LIB_FILES),$(GRT_KEY))
 ROUTE_STAMP := $(STAMPS)/5_2_route.odb.$(ROUTE_KEY)
-ECO_KEY := $(call content_key,flow/lib/extract.tcl flow/lib/timing_eco.tcl flow/lib/timing_check.tcl flow/lib/timing_swap.tcl flow/lib/hold_eco.tcl flow/lib/eco_route.tcl flow/lib/open_nets.tcl flow/lib/eco_rounds.sh $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,final))
+ECO_KEY := $(call content_key,flow/lib/extract.tcl flow/lib/timing_eco.tcl flow/lib/timing_check.tcl flow/lib/timing_swap.tcl flow/lib/hold_eco.tcl flow/lib/eco_route.tcl flow/lib/open_nets.tcl flow/lib/eco_rounds.sh flow/lib/port_window.tcl flow/lib/scan.tcl $(LIB_FILES) $(SDC_FILE),$(ROUTE_KEY) $(call setup_through,final))
 ECO_STAMP := $(STAMPS)/5_3_eco.odb.$(ECO_KEY)
 FINAL_KEY := $(call content_key,flow/lib/final.tcl $(LIB_FILES) $(SDC_FILE),$(ECO_KEY) $(call setup_through,floorplan check))
 FINAL_STAMP := $(STAMPS)/6_final.odb.$(FINAL_KEY)
@@ -116,7 +116,7 @@ ECO_KEEP_MISSES ?= 0
 eco: $(ECO_STAMP)
 $(ECO_STAMP): $(ROUTE_STAMP)
 	$(call run_stage,5_3_eco.odb,openroad,ECO_KEEP_MISSES=$(ECO_KEEP_MISSES) flow/lib/eco_rounds.sh,$(ECO_KEY))
-	@grep -E "^(5_3_(round_[0-9]|eco|swap)|timing_check)|FLW-0061" $(BUILD)/logs/5_3_eco.odb.log
+	@grep -E "^(5_3_(round_[0-9]|eco|swap)|timing_check)|FLW-0061|FLW-013[1-5]" $(BUILD)/logs/5_3_eco.odb.log
 
 final: $(FINAL_STAMP)
 $(FINAL_STAMP): $(ECO_STAMP)
@@ -283,7 +283,8 @@ check-patches:
 		rm -rf $$dir; done; exit $$status
 
 # The test command of CI: sign-off's function checks on the RTL, then the flow through placement with its
-# own checks, sign-off's early run on the placed database, and the reset and scan-shift simulations
+# own checks, sign-off's early run on the placed database, the reset simulation, the reset-use check and
+# the scan-shift simulation
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) --no-print-directory check-patches
@@ -291,16 +292,11 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory reset-sim reset-sim-selftest
+	$(MAKE) --no-print-directory check-reset-use test-check-reset-use
 	$(MAKE) --no-print-directory scan-sim scan-sim-selftest SCAN_SIM_DB=$(BUILD)/3_place.odb
 
 # protocol models, outside CI
 include model/model.mk
 
-# formal check of the withheld counts' spacing, outside CI; it fails on the RTL as it stands (doc/models.rst, CE-T2)
+# formal check of the withheld counts' spacing, outside CI; it fails on the RTL as it stands (doc/models.rst, Formal check)
 include formal/formal.mk
-
-# Abstract model of the initial-count queue and the ack_ready hold, outside CI. QUEUE_CASES may name
-# another case file.
-.PHONY: model-queue
-model-queue:
-	sh model/queue_bound.sh $(MODEL_BUILD)/queue_bound $(QUEUE_CASES)

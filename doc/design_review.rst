@@ -110,7 +110,7 @@ Second review of the plan
    * - 16
      - While a long put's acknowledgments arrive every cycle, each count-RAM write is a write-back and no acknowledgment reaches zero. The initial counts of the short transfers behind it wait in their queue until the put completes, and the splitter stalls.
      - Medium
-     - The tracker holds ``ack_ready`` low while its initial-count queue is nearly full, so that a waiting count gets a write cycle. A write-back that the next acknowledgment of the same transfer repeats is skipped, and its cycle goes to the queue.
+     - A write-back that the next acknowledgment of the same transfer repeats is skipped, and its cycle goes to the initial-count queue. A start waits while that queue is full, and ``ack_ready`` is never held for it.
      - ``+test=workload``, long-then-short phase. With a start taking the lowest free ID it measures ``line_rate_late_ack_pct`` 100 against 99, so this is met
 
 Review of the transfer ID change
@@ -140,8 +140,8 @@ After the freeze a start takes the lowest free transfer ID rather than the next 
    * - 19
      - Acknowledgments of four transfers arrive in every cycle while short puts start back to back. ``ack_ready`` stays low for three cycles in a row, against "single cycles" in the interface and "one cycle" in the plan, because the drain waits for the write-back of the acknowledgment accepted just before.
      - Low
-     - The interface and the plan now give the rule as built, under which ``ack_ready`` can stay low for several cycles. The RTL stays as it is, since the workload measures 100 packets per 100 cycles in the long-then-short phase with it.
-     - ``+test=model_cases``, write-back stream, which sees three cycles (passes)
+     - ``ack_ready`` is low only in the cycles that take a withheld count, and a start waits while the initial-count queue is full instead, because each held cycle is an acknowledgment slot lost for good (Block transfer engine: interface, Acknowledgment).
+     - ``+test=workload``, phase with acknowledgments in any order, which measures ``line_rate_any_order_pct`` 99.97 against 99, and ``+test=model_cases``, write-back stream, where ``ack_ready`` stays high while four starts fill the queue and a fifth waits (pending)
    * - 20
      - ``ctrl_rst_n`` alone is asserted while a context holds a descriptor whose start the tracker has not yet taken. The specification did not say whether that transfer starts or goes back to its queue, which a driver needs to count its outstanding descriptors.
      - Low

@@ -106,13 +106,13 @@ Resets
 ================ =================================== ================================================
 Reset            Minimum length                      Ports after release
 ================ =================================== ================================================
-``core_rst_n``   32 ``core_clk`` cycles              Core ports come up within 2 ``core_clk`` cycles
+``core_rst_n``   32 ``core_clk`` cycles              Core ports come up within 3 ``core_clk`` cycles
 ``ctrl_rst_n``   32 ``core_clk`` cycles (16 of       The register slave comes up within 4 ``core_clk``
                  ``ctrl_clk``)                       cycles
 Both together    32 ``core_clk`` cycles              As above, after the divider restarts
 ================ =================================== ================================================
 
-Asserting both together resets the whole NIC and returns the generation number to 0. The AXI4 host interface must take ``core_rst_n`` as its own reset, because the read port is reset at both ends and the host interface must drop the reads outstanding at a core reset. The network must not be reset with the core, since acknowledgments still in flight are recognised as stale by their generation. While a domain is in reset its ready and valid outputs are low, and a register access that needs the core domain completes with SLVERR.
+Asserting both together resets the whole NIC and returns the generation number to 0. The AXI4 host interface must take ``core_rst_n`` as its own reset, because the read port is reset at both ends and the host interface must drop the reads outstanding at a core reset. The network must not be reset with the core, since acknowledgments still in flight are recognised as stale by their generation. While a domain is in reset its ready and valid outputs are low, from the moment the reset is asserted rather than from the next edge, and at power-up before the first ``core_clk`` edge. After a core reset's release, ``ack_ready`` is first high in the second ``core_clk`` cycle and ``desc_ready`` and ``m_axi_rready`` in the third, counting the cycle that the first edge after the release begins as the first. A register access that needs the core domain completes with SLVERR until ``STATUS`` bit 0 is set again, at the fourth ``ctrl_clk`` edge after the release.
 
 Port budgets
 ------------

@@ -56,7 +56,7 @@ A put reads ``length`` bytes from local memory and writes them to the remote nod
 
 A transfer takes its 7-bit ID when it starts and holds it until its completion is written to the completion ring, so at most 128 transfers are in flight. It takes the lowest ID that was free in the cycle before its start and not taken in that cycle (Block transfer engine: unit interfaces, Splitter and tracker). After a core reset every ID is free and the first transfer takes ID 0. A transfer may therefore take an ID that its queue, or any other queue, used a few cycles earlier, while that earlier completion still waits in the ring for its turn.
 
-Each queue holds 16 descriptors, counted from posting until their completion has left. The descriptor's slot is its posting count modulo 16, and the completion returns it. A descriptor for a full queue waits in the intake register with ``desc_ready`` low until that queue's oldest completion leaves, so it blocks every queue behind it. A descriptor for a disabled queue is stored, and waits until the queue is enabled.
+Each queue holds 16 descriptors, counted from posting until their completion has left. The descriptor's slot is its posting count modulo 16, and the completion returns it. A descriptor for a full queue waits in the intake register with ``desc_ready`` low until that queue's oldest completion leaves, so it blocks every queue behind it. A descriptor for a disabled queue is stored, and waits until the queue is enabled. Posts and loads share the queue RAM's single port. A load that meets a post waits one cycle and then goes first, and ``desc_ready`` is low in that cycle while the intake holds its descriptor. Under a stream of posts in every cycle, loads therefore take one cycle in three.
 
 Translation
 -----------
@@ -74,14 +74,14 @@ Bits     Field            Meaning
 63       reserved         Stored and returned
 ======== ================ ==================================================
 
-The physical address of byte ``va`` is ``{12'b0, frame, va[11:0]}``. A transfer is cut into segments at every local 4 KB boundary, and each segment is translated on its own. When a segment's entry is invalid, the transfer stops there: the packets already issued go out, no later read or packet is issued, and the transfer completes with the translation-fault status once every issued packet is acknowledged.
+The physical address of byte ``va`` is ``{12'b0, frame, va[11:0]}``. A transfer is cut into segments at every local 4 KB boundary, and each segment is translated on its own. When a segment's entry is invalid, the transfer stops there: the packets already issued go out, no later read or packet is issued, and the transfer completes with the translation-fault status once every issued packet is acknowledged. The last packet sent before the stop carries ``last``.
 
 Packets
 -------
 
 Each segment is cut at remote 64-byte line boundaries, so no packet crosses a remote line or a local page. A segment of ``L`` bytes at local line offset ``lo`` and remote line offset ``ro`` makes ``ceil((lo+L)/64)`` reads and ``ceil((ro+L)/64)`` packets. For example, a 256-byte put at local offset 8 and remote offset 0 makes 5 reads and 4 packets, and at local offset 0 and remote offset 40 it makes 4 reads and 5 packets. A 64-byte get at local page offset 0xFE0 makes two 32-byte requests.
 
-Packets of one transfer leave in address order. Put packets leave in transfer order. Get requests leave in transfer order among themselves, and a put packet and a get request that wait together leave in either order (puts are preferred).
+Packets of one transfer leave in address order. Put packets leave in transfer order. Get requests leave in transfer order among themselves, and a put packet and a get request that wait together leave in either order (puts are preferred). Gets of the full-rate size and up send their requests at line rate, as puts do.
 
 Header
 ~~~~~~
@@ -109,9 +109,9 @@ A get request carries no data. Its ``tx_payload[63:0]`` holds the local physical
 Host reads
 ----------
 
-A put issues one single-beat read for each local line that it touches: ``m_axi_araddr`` is the 64-byte aligned physical line address, ``arlen`` 0, ``arsize`` 6, ``arburst`` 1 (INCR), ``arcache`` 4'b0011, ``arprot`` 3'b000, and ``arid`` the reorder-buffer slot. Reads are issued in transfer order, and data may return in any order by ``rid``. ``m_axi_rready`` is high whenever the block is out of reset. ``rlast`` is ignored. A response other than OKAY marks the line poisoned, and every packet that takes bytes from that line is sent with ``poison`` set. The transfer then completes with the read-error status.
+A put issues one single-beat read for each local line that it touches: ``m_axi_araddr`` is the 64-byte aligned physical line address, ``arlen`` 0, ``arsize`` 6, ``arburst`` 1 (INCR), ``arcache`` 4'b0011, ``arprot`` 3'b000, and ``arid`` the reorder-buffer slot. Reads are issued in transfer order, and in line order within a transfer. Data may return in any order by ``rid``. ``m_axi_rready`` is high whenever the block is out of reset. ``rlast`` is ignored. A response other than OKAY marks the line poisoned, and every packet that takes bytes from that line is sent with ``poison`` set. The transfer then completes with the read-error status.
 
-The engine keeps line rate for read latencies of up to 48 cycles from the AR handshake to the R beat. Without contention, a put packet leaves on ``tx_*`` at most 8 cycles after the R beat that completes it.
+The engine keeps line rate for read latencies of up to 48 cycles from the AR handshake to the R beat. Reads issue at one per cycle, so a put that reads more local lines than it sends packets runs at one packet per line read (4 in 5 cycles for 256 bytes at local offset 8). Without contention, a put packet leaves on ``tx_*`` at most 8 cycles after the R beat that completes it.
 
 Acknowledgment
 --------------
@@ -128,13 +128,13 @@ Bits     Field            Meaning
 
 The network acknowledges each put packet once it is delivered, and each get request once its data has landed, with the packet's byte count. It may combine packets of one transfer into one acknowledgment, and acknowledgments may arrive in any order. Each acknowledgment subtracts its bytes from the transfer's count. The transfer completes when the count reaches zero.
 
-An acknowledgment is accepted and dropped when its generation is not the current one (counted in ``STALE_ACKS``), even if its ID is in flight again, or when its ID is not in flight (counted in ``STRAY_ACKS``). An acknowledgment that takes the count below zero completes the transfer at once with the over-count status (counted in ``OVERCOUNTS``). A duplicated acknowledgment therefore shows as an over-count, or, when it comes before the transfer's last one, as an early completion that the engine cannot tell from a correct run.
+An acknowledgment is accepted and dropped when its generation is not the current one (counted in ``STALE_ACKS`` whether or not its ID is in flight), or when its ID is not in flight (counted in ``STRAY_ACKS``). An acknowledgment that takes the count below zero completes the transfer at once with the over-count status (counted in ``OVERCOUNTS``). A duplicated acknowledgment therefore shows as an over-count, or, when it comes before the transfer's last one, as an early completion that the engine cannot tell from a correct run.
 
-After an over-count or an early completion, the transfer's remaining acknowledgments, withheld bytes and poison marks are stray only until its ID is taken again, which can happen two cycles after its completion record is written and under load usually does. From then on they are applied to the new transfer. Its count goes down by their bytes, so it can complete early or with the over-count status, and a late poison mark or withheld fault gives it a ``read_error``, ``xlate_fault`` or ``invalid`` status that is not its own. The network fault can thus show on a transfer of any queue. For example, if transfer A's completion record is written in cycle c and transfer B takes A's ID in c+2, a duplicated acknowledgment of A accepted in c or c+1 is counted in ``STRAY_ACKS``, and one accepted in c+2 or later is subtracted from B's count.
+After an over-count or an early completion, the transfer's remaining acknowledgments, withheld bytes and poison marks are stray only until its ID is taken again, which can happen two cycles after its completion record is written and under load usually does. From then on they are applied to the new transfer. Its count goes down by their bytes, so it can complete early or with the over-count status, and a late poison mark or withheld fault gives it a ``read_error``, ``xlate_fault`` or ``invalid`` status that is not its own. The network fault can thus show on a transfer of any queue. A completion record is written two cycles after the acknowledgment that completes its transfer is accepted. For example, if transfer A's completion record is written in cycle c and transfer B takes A's ID in c+2, a duplicated acknowledgment of A accepted in c or c+1 is counted in ``STRAY_ACKS``, and one accepted in c+2 or later is subtracted from B's count.
 
-``ack_ready`` is low in every cycle in which the tracker takes a withheld byte count, and in every cycle in which its initial-count queue holds three or more counts. The queue gives up one count in each cycle in which the count RAM's write port is free of a write-back, and a start can add one in the same cycle. In the first cycle of a hold the port still writes back the acknowledgment accepted just before. During the hold only withheld counts reach the update stage, and only one withheld at a later page with bytes still outstanding writes back, so the hold lasts while starts refill the queue and withheld counts keep coming. For example, four starts in consecutive cycles behind a stream of write-backs hold ``ack_ready`` low for three cycles, and four gets stopped at a page crossing, loaded behind such a stream and followed by four gets on an invalid page, hold it low for nine, with withheld counts and starts taking turns.
+``ack_ready`` is low in every cycle in which the tracker takes a withheld byte count, and in no other cycle out of reset. A transfer's initial count waits in a queue of four until the count RAM's write port has a cycle free of a write-back, which every completing acknowledgment gives, and a start waits while that queue is full. When acknowledgments of different transfers arrive in every cycle, starts therefore wait for completions rather than acknowledgments for the port. For example, with two long puts whose acknowledgments alternate in every cycle, four starts fill the queue and ``ack_ready`` stays high, and a fifth start waits until the stream pauses or an acknowledgment takes a waiting count from the queue.
 
-The testbench fails when ``ack_ready`` stays low for more than 15 cycles in a row. This limit is not a proved property of the RTL. It is the longest hold found by an enumeration of every reachable state of an abstract model of the queue, the update stage and the four splitter contexts (Block transfer engine: protocol models, Queue model), and it holds only as far as the model's limits do. The model lets a start wait any number of cycles and an acknowledgment arrive in any cycle with ``ack_ready`` high, but it keeps the splitter to a pace: a context is loaded at most every second cycle, one withheld count is presented in a cycle, and a count withheld at a later page comes no sooner than ten cycles after its context was loaded. Some of these limits were taken from simulation rather than proved from the RTL. The ten cycles, for one, are one less than the earliest seen in simulation.
+The testbench fails when ``ack_ready`` stays low for more than 15 cycles in a row. With ``SPLIT_CONTEXTS`` = 4 a run is as long as the withheld counts that the contexts present back to back.
 
 Completion
 ----------
@@ -154,7 +154,7 @@ Bits     Field            Meaning
 127:42   zero
 ======== ================ ==================================================
 
-A status of zero means every byte was delivered. Completions of one queue leave in posting order. Completions of different queues leave in any order. The transfer's ID is free for reuse once its completion is written to the completion ring.
+A status of zero means every byte was delivered. Completions of one queue leave in posting order. Completions of different queues leave in any order. The transfer's ID is free for reuse once its completion is written to the completion ring. A record written to the ring goes ahead of a completion's read, so completions wait while transfers complete in consecutive cycles.
 
 Clocks and resets
 -----------------
@@ -180,15 +180,16 @@ Reset                 Effect
                       and is loaded once ``enable`` is set again, whatever its queue's enable bit
                       is then. A table access in progress is abandoned. The generation keeps its
                       value. The AXI4-Lite ready and valid outputs are low during the reset.
-Both together         The whole NIC is reset. The generation returns to 0.
+Both together         The whole NIC is reset. When the two resets overlap, in any order, the
+                      generation is 0 once both are released.
 ===================== ==============================================================================
 
-The AXI4 read port is reset with the core, so the host interface must abandon reads outstanding at a core reset. The network is not reset with the core. A register access that needs the core domain (table, counters, ``ACTIVITY``) completes with SLVERR when the core domain is in reset at any time during the access.
+The AXI4 read port is reset with the core, so the host interface must abandon reads outstanding at a core reset. The network is not reset with the core. A register access that needs the core domain (table, counters, ``ACTIVITY``) completes with SLVERR when the core domain is in reset at any time before the core side answers it. The control side sees the core reset through two ``ctrl_clk`` flops after its synchronizer, so ``STATUS`` bit 0 falls at the second ``ctrl_clk`` edge after ``core_rst_n`` is asserted and rises at the fourth edge after its release, and the generation advances at the third edge after the assertion. Accesses that need the core complete with SLVERR while bit 0 is low.
 
 Registers
 ---------
 
-Registers are 32 bits wide at 16-bit byte addresses. A write with a byte strobe other than 4'b1111 completes with SLVERR and changes nothing. An unmapped address completes with DECERR. Writes to read-only registers complete with SLVERR.
+Registers are 32 bits wide at 16-bit byte addresses. A read returns the register as the edge of its AR handshake leaves it. An address that is not a multiple of 4 is unmapped. A write with a byte strobe other than 4'b1111 completes with SLVERR and changes nothing. An unmapped address completes with DECERR, whatever the strobe. Writes to read-only registers complete with SLVERR. Bits that the table does not list read as 0, and writes to them are ignored.
 
 ============== ==================== ===== ===== ============================================================
 Address        Name                 Type  Reset Description
@@ -219,7 +220,7 @@ Where two requests meet on one resource, the outcome is as follows.
 ================================================== ===============================================================
 Case                                               Outcome
 ================================================== ===============================================================
-Post and load on the queue RAM in one cycle        The post writes first, and the load waits a cycle
+Post and load on the queue RAM in one cycle        The post writes first, and the load goes in the next cycle
 Table write and lookup in one cycle                The write goes first, and the lookup waits and sees the new entry
 Two acknowledgments of one transfer in consecutive Both are applied in arrival order; the second sees the count
 cycles                                             left by the first

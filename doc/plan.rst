@@ -61,13 +61,13 @@ For example, a 256-byte put at local offset 8 and remote offset 0 reads five lin
 
 A get needs no read. Its context sends one header-only request per packet straight to ``bte_tx``, with the local physical address of the request's first byte in the low payload bits.
 
-**Contexts.** A context prepares one transfer at a time and turns over at most one transfer every 16 cycles (Block transfer engine: architecture plan, Units and pipeline). ``SPLIT_CONTEXTS`` is 4 in the plan and may be set from 2 to 6.
+**Contexts.** A context prepares one transfer at a time and turns over at least one transfer every 16 cycles. ``SPLIT_CONTEXTS`` is 4 in the plan and may be set from 2 to 6 (Block transfer engine: architecture plan, Units and pipeline).
 
 **Page boundary.** A transfer is cut into segments at every local 4 KB boundary, and each segment is translated and cut on its own, so no packet crosses a local page. A 64-byte get at local page offset 0xFE0 therefore makes two 32-byte requests. The test for the last line of a page compares the line address with the page under a mask, so that the huge-page change only widens the mask from bit 12 to bit 21. It is on the critical path and is built as a masked equality, never as a subtraction.
 
 **Headers.** ``bte_tx`` rebuilds each put header from two queues in flops. The per-transfer queue holds the ID, generation, node and first remote address, and the per-packet queue holds each packet's byte count and last flag, for up to 64 packets. A running remote address carries across a transfer's packets. The splitter stalls when either queue is full.
 
-**Tracker.** The tracker marks each live ID in a vector of 128 in-flight bits and offers the lowest free ID to the next start. The search over the bits runs a cycle ahead into flops, so a long put whose ID stays in flight holds up no other transfer. Every acknowledgment reads its transfer's count, subtracts and writes the count back. A second acknowledgment of the same transfer in the next cycle takes the new count through a one-cycle forward, so the subtract, the zero test and the forward multiplexer form one single-cycle loop. That second acknowledgment writes the count itself, so the first one's RAM write is skipped. The count RAM has one write port, and it takes at most one write per packet. The acknowledgment that brings a count to zero writes nothing, and the next transfer's initial count uses that slot, or a skipped one, from a small queue, which also forwards a count still waiting to its first acknowledgment. When acknowledgments of different transfers arrive every cycle there is no such slot, so while the initial-count queue holds three or more counts the tracker holds ``ack_ready`` low and the queue drains. The acknowledgment accepted just before the hold still writes back in its first cycle, and starts can keep adding counts, so the hold can last several cycles (doc/interface.rst, Acknowledgment). Holding ``ack_ready`` only while the update stage is busy would end such runs after one cycle, but we keep the simpler rule because the workload measures 100 packets per 100 cycles in its long-then-short phase and 99.97 at the full-rate size with it.
+**Tracker.** The tracker marks each live ID in a vector of 128 in-flight bits and offers the lowest free ID to the next start. The search over the bits runs a cycle ahead into flops, so a long put whose ID stays in flight holds up no other transfer. Every acknowledgment reads its transfer's count, subtracts and writes the count back. A second acknowledgment of the same transfer in the next cycle takes the new count through a one-cycle forward, so the subtract, the zero test and the forward multiplexer form one single-cycle loop. That second acknowledgment writes the count itself, so the first one's RAM write is skipped. The count RAM has one write port, and it takes at most one write per packet. The acknowledgment that brings a count to zero writes nothing, and the next transfer's initial count uses that slot, or a skipped one, from a queue of four, which also forwards a count still waiting to its first acknowledgment. When acknowledgments of different transfers arrive every cycle, only the completing ones leave the port free, one per transfer, which is as many slots as the starts need. A start therefore waits while the queue is full, and ``ack_ready`` is never held for the queue. Holding ``ack_ready`` instead loses an acknowledgment slot in every held cycle for good, because the network sends acknowledgments as fast as packets leave, and 256-byte puts acknowledged in any order ran at 93 to 98 packets per 100 cycles that way. With starts waiting they run at 99.97.
 
 For example, a 64 KB put is acknowledged one line per cycle while 256-byte puts start every four cycles. Each acknowledgment of the long put is followed by another one of the same transfer, so its write-backs are skipped and the short puts' initial counts take those slots. Held ``ack_ready`` cycles would instead be lost for good, because the acknowledgments arrive as fast as packets leave, and the backlog would keep every short put in flight longer until all 128 IDs were taken.
 
@@ -143,7 +143,7 @@ The arm's east edge is the tightest. With a pin on every fourth M4 track and eve
 Throughput
 ~~~~~~~~~~
 
-Full rate needs a new transfer every n cycles, where n is the transfer's length in lines. Each context starts at most one transfer per 16 cycles, so the contexts together start one every 16/``SPLIT_CONTEXTS`` cycles, and the full-rate transfer is the smallest whole number of lines at or above that.
+Full rate needs a new transfer every n cycles, where n is the transfer's length in lines. Each context starts at least one transfer every 16 cycles, so the contexts together start at least one every 16/``SPLIT_CONTEXTS`` cycles, and the full-rate transfer is the smallest whole number of lines at or above that.
 
 =================== ======================= ====================== ==========================
 ``SPLIT_CONTEXTS``  Cycles between starts   Full-rate transfer, n  Per-transfer header queue
@@ -275,9 +275,9 @@ Resets
 
 Each domain has its own active-low reset, ``core_rst_n`` and ``ctrl_rst_n``. Assertion is asynchronous, and release is synchronized by a two-flop ``bte_reset_sync`` in the domain. The synchronized reset drives synchronous resets on control flops only (valid bits, pointers, state and counters). Datapath registers and SRAM contents carry no reset, and no flop outside ``bte_reset_sync`` has an asynchronous reset. Every ready and valid at the ports is gated with the synchronized reset of its domain, so it drops in the cycle the reset is asserted rather than at the next edge, and no port accepts a transfer while the logic behind it is in reset.
 
-Every handshake between the domains is reset on both sides when either reset is asserted. Each side samples the other domain's synchronized reset at its own edges. A register access that needs the core domain completes with SLVERR if the core domain is in reset at any time during the access.
+A synchronized reset falls asynchronously, so it may only clear flops or gate outputs. Where a flop must decide on it as data, the flops of one decision could see the assertion at different edges. The control domain therefore takes the core reset for its decisions (the generation's edge, the read state's branch, ``STATUS`` bit 0 and the status of a core access) from ``core_up``, a copy of ``core_reset_ctrl_n`` through two more ``ctrl_clk`` flops, and both halves of the register handshake clear on that copy or on a control reset. The core half stops taking requests at the first core edge of its own reset but keeps its response toggle, so a reset is never read as a response. A register access that needs the core domain completes with SLVERR if the core domain is in reset at any time before the core half answers it. ``make check-reset-use`` checks the RTL for flops that take an asynchronously asserted reset as data.
 
-The generation number has 3 bits and is kept in the control domain. It advances by one, modulo 8, when the control domain sees a core reset begin. Only a core reset advances it, and it is cleared only while both resets are asserted together. Neither reset alone clears it. Headers carry it and acknowledgments return it, so acknowledgments of transfers dropped by a core reset are recognised as stale.
+The generation number has 3 bits and is kept in the control domain. It advances by one, modulo 8, when ``core_up`` falls. Only a core reset advances it, and it is cleared only while both resets are asserted together. Neither reset alone clears it. Headers carry it and acknowledgments return it, so acknowledgments of transfers dropped by a core reset are recognised as stale.
 
 ================================ ========================================================================
 Reset                            What it does inside the block
@@ -301,11 +301,11 @@ The effects seen at the ports are listed in doc/interface.rst (Clocks and resets
 
 Each reset must be held low for at least 32 ``core_clk`` cycles (16 ``ctrl_clk`` cycles). The figure covers the slowest things that a reset must clear:
 
-* Two-flop synchronizers. Because assertion is asynchronous, a domain's synchronized reset falls at once, and its control flops take it at their next edge, at most one ``ctrl_clk`` period (2 core cycles) later. The other domain's half of every handshake samples it within the same 2 cycles.
+* Two-flop synchronizers. Because assertion is asynchronous, a domain's synchronized reset falls at once, and its control flops take it at their next edge, at most one ``ctrl_clk`` period (2 core cycles) later. The control domain's ``core_up`` follows two ``ctrl_clk`` edges later, 4 more core cycles.
 * Pipelines. Valid bits and state are control flops, so every pipeline is empty from the first edge. A write already launched into a macro lands in the next cycle. Even a pipeline that drained from its head with its input held empty would be clear within the put path's 8 cycles.
 * One handshake round trip. A table access that has just started must have its answer arrive and be discarded while both halves are still held. The request reaches the core at the next core edge, the access (its turn at the SRAM port, the SRAM cycle and the answer register) takes 3 or 4 core cycles, and the answer reaches the control side at its next edge, about 8 core cycles in all.
 
-The longest chain is the round trip after the assertion has been seen, 2 + 8 = 10 core cycles, so 32 cycles leave a margin of more than three times. After release, each synchronizer lets its domain out of reset at its second edge, at most 2 core cycles later for the core domain and 4 for the control domain, plus the divider's restart after a reset of both.
+The longest chain is the round trip after ``core_up`` has fallen, 2 + 4 + 8 = 14 core cycles, so 32 cycles leave a margin of more than two times. After release, each synchronizer lets its domain out of reset at its second edge, at most 2 core cycles later for the core domain and 4 for the control domain, plus the divider's restart after a reset of both, and ``core_up`` rises two ``ctrl_clk`` edges after that.
 
 Modes and scan
 --------------

@@ -30,7 +30,7 @@ formal-spacing-selftest:
 		task=$$(sed -n 's/^Task: //p' $$case); \
 		rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb formal $$copy/; \
 		patch -p1 --fuzz=0 --batch -d $$copy < $$case > $$copy.patch.log 2>&1 || { echo "$$name does not apply"; status=1; continue; }; \
-		(cd $$copy && timeout $(FORMAL_TIMEOUT) $(SBY) -f -d $$copy/run formal/spacing.sby $$task > $$copy.log 2>&1); \
+		(cd $$copy && timeout $(FORMAL_TIMEOUT) $(SBY) -f -d $$copy/run formal/spacing.sby $$task > $$copy.log 2>&1) || true; \
 		if grep -q "^FAIL" $$copy/run/status 2>/dev/null; then echo "$$name: $$task fails as expected"; \
 		else echo "$$name: $$task gave no counterexample, see $$copy.log"; status=1; fi; \
 	done; exit $$status

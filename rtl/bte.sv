@@ -493,6 +493,7 @@ module bte #(
         .core_clk           (core_clk),
         .core_rst_n         (core_reset_n),
         .ctrl_rst_core_n    (ctrl_reset_core_n),
+        .ctrl_phase         (ctrl_phase),
         .s_axil_awvalid     (s_axil_awvalid),
         .s_axil_awready     (s_axil_awready),
         .s_axil_awaddr      (s_axil_awaddr),

@@ -60,6 +60,7 @@ module bte_axi_read (
     logic [5:0]  ar_id;
     logic [57:0] ar_skid_addr;
     logic [5:0]  ar_skid_id;
+    logic        ar_valid;
     logic        ar_free;
     logic        ar_load;
     logic        ar_skid_load;
@@ -73,7 +74,8 @@ module bte_axi_read (
         end
     end
 
-    assign m_axi_rready = active;
+    // A reset asserted mid-cycle must drop the handshakes at once, not at the next edge.
+    assign m_axi_rready = rst_n && active;
 
     // slot allocation
     assign slots_full = (alloc_ptr[5:0] == release_ptr[5:0]) && (alloc_ptr[6] != release_ptr[6]);
@@ -123,19 +125,20 @@ module bte_axi_read (
     assign {head_first, head_shift, head_yield} = tags[release_ptr[5:0]];
 
     // address channel skid buffer
+    assign m_axi_arvalid = rst_n && ar_valid;
     assign ar_free = !m_axi_arvalid || m_axi_arready;
     assign ar_load = (ar_skid_valid && m_axi_arready) || (rd_take && ar_free);
     assign ar_skid_load = rd_take && !ar_free;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            m_axi_arvalid <= 1'b0;
+            ar_valid <= 1'b0;
             ar_skid_valid <= 1'b0;
         end else begin
             if (ar_load) begin
-                m_axi_arvalid <= 1'b1;
+                ar_valid <= 1'b1;
             end else if (m_axi_arready) begin
-                m_axi_arvalid <= 1'b0;
+                ar_valid <= 1'b0;
             end
             if (ar_skid_load) begin
                 ar_skid_valid <= 1'b1;

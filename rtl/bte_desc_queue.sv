@@ -1,9 +1,10 @@
 // Descriptor queues: sixteen queues of sixteen descriptors in two 256x128 SRAMs,
 // addressed by queue and slot. A posted descriptor waits in the intake register
-// until its queue has room, then takes the single SRAM port ahead of any load.
-// Loads pick the enabled queues round robin, read both halves and offer the
-// descriptor from an output register. A slot stays occupied until the tracker
-// frees it, so head, load and tail pointers are kept for every queue.
+// until its queue has room, then takes the single SRAM port ahead of a load. A
+// load that loses the port to a post goes first in the next cycle, while the
+// intake holds. Loads pick the enabled queues round robin, read both halves and
+// offer the descriptor from an output register. A slot stays occupied until the
+// tracker frees it, so head, load and tail pointers are kept for every queue.
 module bte_desc_queue (
     input  logic         clk,
     input  logic         rst_n,
@@ -45,6 +46,9 @@ module bte_desc_queue (
     logic [3:0]   intake_queue;
     logic [255:0] intake_data;
     logic         intake_valid_next;
+    logic         intake_ready;
+    logic         load_blocked;
+    logic         load_first;
     logic [3:0]   intake_queue_next;
     logic [3:0]   intake_clk;
 
@@ -87,8 +91,10 @@ module bte_desc_queue (
     logic [3:0]   out_clk;
 
     // intake register
+    // desc_ready drops as soon as the synchronized reset is asserted, not at the next edge.
+    assign desc_ready = rst_n && intake_ready;
     assign accept = desc_valid && desc_ready;
-    assign post = intake_valid && !full[intake_queue];
+    assign post = intake_valid && !full[intake_queue] && !load_first;
     assign intake_valid_next = accept || (intake_valid && !post);
     assign intake_queue_next = accept ? desc_queue : intake_queue;
 
@@ -109,13 +115,19 @@ module bte_desc_queue (
         assign intake_data[64*slice +: 64] = data;
     end
 
+    // A load that lost the port to a post holds the intake for one cycle, so that a
+    // burst of posts cannot starve the loads.
+    assign load_blocked = candidate_valid && post && !read_pending && (!out_valid || load_ready);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             intake_valid <= 1'b0;
-            desc_ready <= 1'b0;
+            intake_ready <= 1'b0;
+            load_first <= 1'b0;
         end else begin
             intake_valid <= intake_valid_next;
-            desc_ready <= !intake_valid_next || !full_next[intake_queue_next];
+            intake_ready <= !intake_valid_next || (!full_next[intake_queue_next] && !load_blocked);
+            load_first <= load_blocked;
         end
         intake_queue <= intake_queue_next;
     end

@@ -1,9 +1,10 @@
 // AXI4-Lite register slave on ctrl_clk, with the control registers, the generation number and the
 // handshake that carries table, counter and ACTIVITY accesses into the core domain. We serve one
 // access at a time. Local registers answer from the control domain, and every other access flips a
-// request toggle that the core half answers by flipping a response toggle with 32 bits of data. Both
-// halves of the handshake clear when either reset is asserted, and an access that finds the core
-// domain in reset at any control edge before its response completes with SLVERR.
+// request toggle that the core half answers by flipping a response toggle with 32 bits of data. The
+// control side sees the core reset through two more ctrl_clk flops (core_up), and both halves of the
+// handshake clear on that view or on a control reset, so an access that the core reset meets before
+// its response completes with SLVERR.
 module bte_regs (
     // control domain
     input  logic         clk,
@@ -14,6 +15,7 @@ module bte_regs (
     input  logic         core_clk,
     input  logic         core_rst_n,
     input  logic         ctrl_rst_core_n,
+    input  logic         ctrl_phase,
 
     // AXI4-Lite slave
     input  logic         s_axil_awvalid,
@@ -97,13 +99,41 @@ module bte_regs (
     endfunction
 
     // reset views
+    // core_rst_ctrl_n falls asynchronously, so it only clears flops here. Every decision on ctrl_clk
+    // takes core_up, its copy through two flops, so that all flops see the same edge.
     logic nic_reset;
+    logic core_up_first;
+    logic core_up;
     logic handshake_rst_n;
     logic core_handshake_rst_n;
+    logic response_rst_n;
+    logic core_serving;
+    logic [1:0] control_edges;
+    logic control_valid;
+
+    always_ff @(posedge clk) begin
+        core_up_first <= core_rst_ctrl_n;
+        core_up <= core_up_first;
+    end
 
     assign nic_reset            = !rst_n && !core_rst_ctrl_n;
-    assign handshake_rst_n      = rst_n && core_rst_ctrl_n;
+    assign handshake_rst_n      = rst_n && core_up;
     assign core_handshake_rst_n = core_rst_n && ctrl_rst_core_n;
+    assign response_rst_n       = ctrl_rst_core_n && core_up && control_valid;
+
+    // A reset of both domains stops ctrl_clk, so the control flops, core_up among them, keep stale or
+    // unknown values until the clock returns, and the core leaves that reset first. The core sees
+    // their reset values until two ctrl_clk edges have passed, counted on core_clk from ctrl_phase,
+    // so that no signal reaching core flops falls asynchronously.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n && !ctrl_rst_core_n) begin
+            control_edges <= '0;
+        end else if (ctrl_phase && !control_valid) begin
+            control_edges <= control_edges + 2'd1;
+        end
+    end
+
+    assign control_valid = control_edges[1];
 
     state_t        state;
     logic          aw_held;
@@ -140,7 +170,7 @@ module bte_regs (
     assign write_start  = state == IDLE && aw_held && w_held;
 
     assign write_refused = !write_full || write_decode.id || write_decode.status || write_decode.activity
-                           || write_decode.counter || (write_decode.table_entry && !core_rst_ctrl_n);
+                           || write_decode.counter || (write_decode.table_entry && !core_up);
 
     assign write_response = write_decode == '0 ? RESP_DECERR
                           : write_refused      ? RESP_SLVERR
@@ -160,14 +190,14 @@ module bte_regs (
     assign read_core   = read_decode.activity || read_decode.counter || read_decode.table_entry;
 
     assign read_response = read_decode == '0             ? RESP_DECERR
-                         : read_core && !core_rst_ctrl_n ? RESP_SLVERR
+                         : read_core && !core_up         ? RESP_SLVERR
                          : RESP_OKAY;
 
-    assign read_request = read_core && core_rst_ctrl_n;
+    assign read_request = read_core && core_up;
 
     assign read_local_data = ({32{read_decode.id}} & ID_VALUE)
                            | {31'd0, read_decode.control && control_enable}
-                           | ({32{read_decode.status}} & {28'd0, generation_reg, core_rst_ctrl_n})
+                           | ({32{read_decode.status}} & {28'd0, generation_reg, core_up})
                            | ({32{read_decode.queue_enable}} & {16'd0, queue_enable_reg});
 
     // access sequence
@@ -270,13 +300,18 @@ module bte_regs (
         end
     end
 
-    // Neither reset alone clears the generation, so these flops take no rst_n. Each falling edge
-    // of core_rst_ctrl_n advances it, and only a reset of both domains together clears it.
+    // Neither reset alone clears the generation. Each falling edge of core_up advances it, and
+    // only a reset of both domains together clears it. core_running clears in a control reset, so
+    // that no edge is seen while core_up is still unknown after a reset of both.
     always_ff @(posedge clk) begin
-        core_running <= core_rst_ctrl_n;
+        if (!rst_n) begin
+            core_running <= 1'b0;
+        end else begin
+            core_running <= core_up;
+        end
         if (nic_reset) begin
             generation_reg <= '0;
-        end else if (core_running && !core_rst_ctrl_n) begin
+        end else if (core_running && !core_up) begin
             generation_reg <= generation_reg + 3'd1;
         end
     end
@@ -308,8 +343,8 @@ module bte_regs (
             read_data <= read_local_data;
         end
         if (core_finish) begin
-            response  <= core_rst_ctrl_n ? RESP_OKAY : RESP_SLVERR;
-            read_data <= core_rst_ctrl_n ? response_data : '0;
+            response  <= core_up ? RESP_OKAY : RESP_SLVERR;
+            read_data <= core_up ? response_data : '0;
         end
     end
 
@@ -323,13 +358,11 @@ module bte_regs (
     assign s_axil_rresp   = response;
     assign s_axil_rdata   = read_data;
 
-    // A reset of both domains stops ctrl_clk, so these flops keep stale values until the clock
-    // returns. We force what the core sees to the reset values meanwhile, because the core leaves
-    // that reset before the first control edge. Either reset alone leaves nic_reset low.
-    assign enable        = control_enable && !nic_reset;
-    assign queue_enable  = nic_reset ? '0 : queue_enable_reg;
-    assign generation    = nic_reset ? '0 : generation_reg;
-    assign request_level = request_toggle && !nic_reset;
+    // seen by the core
+    assign enable        = control_enable && control_valid;
+    assign queue_enable  = control_valid ? queue_enable_reg : '0;
+    assign generation    = control_valid ? generation_reg : '0;
+    assign request_level = request_toggle && control_valid;
 
     assign table_write = request_write;
     assign table_index = request_addr[11:3];
@@ -340,7 +373,7 @@ module bte_regs (
     logic [3:0]  counter_select;
     logic [31:0] counter_value;
 
-    assign new_request = request_level != response_toggle && !table_busy;
+    assign new_request = request_level != response_toggle && !table_busy && core_serving && core_up;
 
     assign counter_select = request_addr[5:2];
 
@@ -356,11 +389,20 @@ module bte_regs (
         endcase
     end
 
+    // The core reset stops the core half at once but leaves the response toggle alone. Both toggles
+    // clear together once core_up falls, so the control side never mistakes a reset for a response.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            core_serving <= 1'b0;
+        end else begin
+            core_serving <= 1'b1;
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         if (!core_handshake_rst_n) begin
-            response_toggle <= 1'b0;
-            table_busy      <= 1'b0;
-            table_req       <= 1'b0;
+            table_busy <= 1'b0;
+            table_req  <= 1'b0;
         end else begin
             table_req <= new_request && request_table;
             if (new_request && request_table) begin
@@ -368,9 +410,14 @@ module bte_regs (
             end else if (table_done) begin
                 table_busy <= 1'b0;
             end
-            if ((new_request && !request_table) || (table_busy && table_done)) begin
-                response_toggle <= !response_toggle;
-            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!response_rst_n) begin
+            response_toggle <= 1'b0;
+        end else if ((new_request && !request_table) || (table_busy && table_done)) begin
+            response_toggle <= !response_toggle;
         end
     end
 

@@ -4,7 +4,8 @@
 // registered into the update stage, which subtracts and writes the count back
 // unless the next acknowledgment is for the same transfer, with a forward
 // register that carries the newest count. New counts wait in a four-entry queue
-// for a cycle without a RAM write-back, and completion records wait in a
+// for a cycle without a RAM write-back, and a start waits while that queue is
+// full, so acknowledgments are never held for it. Completion records wait in a
 // 256-entry ring, indexed by queue and slot, until every earlier transfer of
 // their queue has left.
 module bte_tracker (
@@ -56,7 +57,6 @@ module bte_tracker (
 
     localparam int IDS = 128;
     localparam int ENTRIES = 4;
-    localparam int NEARLY_FULL = 3;
     localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
     localparam int OUT_DEPTH = 3;
 
@@ -109,9 +109,7 @@ module bte_tracker (
     logic [PAIRS-1:0]   queue_order;
     logic [ENTRIES-1:0] push;
     logic [ENTRIES-1:0] free_entry;
-    logic [2:0]         occupancy;
     logic               queue_full;
-    logic               nearly_full;
     logic [ENTRIES-1:0] queue_taken;
     logic [ENTRIES-1:0] drain_candidates;
     logic [ENTRIES-1:0] drain_pick;
@@ -274,11 +272,10 @@ module bte_tracker (
     end
 
     // accept stage, withheld bytes ahead of the network
-    // ack_ready is low while a withheld acknowledgment takes the stage and while
-    // the initial-count queue is nearly full, so that the write port gets a free
-    // cycle for a waiting count.
+    // Holding ack_ready to drain the initial-count queue would lose acknowledgment
+    // slots for good, because the network sends them as fast as packets leave.
     assign ack_word = ack_data;
-    assign ack_ready = rst_n && !withhold_valid && !nearly_full;
+    assign ack_ready = rst_n && !withhold_valid;
     assign network_take = ack_valid && ack_ready;
     assign withhold_ready = rst_n;
     assign withhold_take = withhold_valid && withhold_ready;
@@ -437,15 +434,7 @@ module bte_tracker (
         end
     end
 
-    always_comb begin
-        occupancy = '0;
-        for (int e = 0; e < ENTRIES; e++) begin
-            occupancy = occupancy + 3'(queue_valid[e]);
-        end
-    end
-
     assign queue_full = &queue_valid;
-    assign nearly_full = occupancy >= 3'(NEARLY_FULL);
     assign push = start_take ? free_entry : '0;
 
     always_ff @(posedge clk) begin

@@ -338,24 +338,27 @@ module bte_tx #(
     logic         out_free;
     logic         out_load;
     logic         skid_load;
+    logic         out_valid;
 
     assign in_valid = put_take || get_take;
     assign in_header = put_take ? put_header : get_head_header;
     assign in_payload = put_take ? put_data : {448'd0, get_head_addr};
 
+    // A reset asserted mid-cycle must drop tx_valid at once, not at the next edge.
+    assign tx_valid = rst_n && out_valid;
     assign out_free = !tx_valid || tx_ready;
     assign out_load = skid_valid ? tx_ready : (in_valid && out_free);
     assign skid_load = in_valid && !out_free;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            tx_valid <= 1'b0;
+            out_valid <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
             if (out_load) begin
-                tx_valid <= 1'b1;
+                out_valid <= 1'b1;
             end else if (tx_ready) begin
-                tx_valid <= 1'b0;
+                out_valid <= 1'b0;
             end
             if (skid_load) begin
                 skid_valid <= 1'b1;

@@ -1,4 +1,4 @@
-# Scan shift and four-state reset simulations, with their expected-failure tests
+# Scan shift and four-state reset simulations and the reset-use check, with their expected-failure tests
 
 BUILD       ?= build/bte
 SIM_DIR     ?= $(BUILD)/sim
@@ -7,7 +7,7 @@ PYTHON      ?= python3
 OPENROAD    ?= openroad
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 
-.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-reset-use test-check-reset-use
 
 # Scan shift through every chain of the final database, against the chain report of the stitching
 SCAN_SIM_DB     ?= $(BUILD)/6_final.odb
@@ -53,3 +53,25 @@ reset-sim-selftest:
 	done
 	@grep "s_axil_awready" $(RESET_SELFTEST)/result.txt
 	@echo "reset-sim fails on the missing reset as expected"
+
+# Flops that take an asynchronously asserted reset as data, on the RTL
+RESET_USE_RTL ?= rtl
+RESET_USE_DIR ?= $(BUILD)/reset_use
+check-reset-use:
+	$(PYTHON) scripts/check_reset_use.py --rtl $(RESET_USE_RTL) --out $(RESET_USE_DIR) --jobs $(SIM_THREADS)
+
+# The check must fail on RTL in which ctrl_phase holds while the control reset is asserted.
+RESET_USE_SELFTEST := $(RESET_USE_DIR)/selftest
+test-check-reset-use:
+	@rm -rf $(RESET_USE_SELFTEST) && mkdir -p $(RESET_USE_SELFTEST)
+	cp -r $(RESET_USE_RTL) $(RESET_USE_SELFTEST)/rtl
+	patch -p1 -d $(RESET_USE_SELFTEST) < tests/cases/reset_use_phase_held.patch
+	@if $(PYTHON) scripts/check_reset_use.py --rtl $(RESET_USE_SELFTEST)/rtl --out $(RESET_USE_SELFTEST) \
+		--jobs $(SIM_THREADS) > $(RESET_USE_SELFTEST)/result.txt 2>&1; then \
+		echo "check_reset_use passed RTL in which ctrl_phase takes ctrl_reset_core_n"; exit 1; fi
+	@for expected in "FLAG ctrl_phase: ctrl_reset_core_n by" "RESET USE FAIL: [0-9]* registers take"; do \
+		grep -q "$$expected" $(RESET_USE_SELFTEST)/result.txt || { cat $(RESET_USE_SELFTEST)/result.txt; \
+		echo "check_reset_use missed: $$expected"; exit 1; }; \
+	done
+	@grep -A2 "FLAG ctrl_phase" $(RESET_USE_SELFTEST)/result.txt
+	@echo "check_reset_use fails on the held phase as expected"

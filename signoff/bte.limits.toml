@@ -103,3 +103,15 @@ min = 99.0
 [[goal]]
 figure = "die_area_um2"
 max = 37331
+
+# full rate also holds when the network acknowledges packets in any order: 256-byte puts, reads at 48 cycles,
+# each packet acknowledged on its own 20 to 60 cycles after it leaves, acknowledgments delivered in any order
+[[goal]]
+figure = "bench_line_rate_any_order_pct"
+min = 99.0
+
+# and when software posts descriptors back to back: 256-byte puts offered on every cycle that desc_ready allows,
+# round robin over the sixteen queues, with one queue a descriptor ahead of the others
+[[goal]]
+figure = "bench_line_rate_post_burst_pct"
+min = 99.0

@@ -25,9 +25,11 @@ module bte_tb;
   localparam int          RESET_CYCLES = 32;
 
   // DUT ports
+  // The resets start high and fall at time 0, so that the asynchronous clears
+  // see an edge at power-up, as a four-state start from X would give them.
   logic         core_clk;
-  logic         core_rst_n;
-  logic         ctrl_rst_n;
+  logic         core_rst_n = 1'b1;
+  logic         ctrl_rst_n = 1'b1;
   logic         ctrl_phase;
   logic         scan_en;
   logic [15:0]  scan_in;
@@ -165,6 +167,7 @@ module bte_tb;
   int           ack_delay_max;
   int           ack_combine_pct;
   int           desc_gap_pct;
+  bit           ack_in_order;
   bit           ack_hold;
   bit           released[int];
   bit           withheld[int];
@@ -232,6 +235,10 @@ module bte_tb;
   bit           axil_read_active;
   int           core_reset_starts[$];
   int           core_reset_ends[$];
+  realtime      core_assert_times[$];
+  realtime      core_release_times[$];
+  realtime      read_taken_time;
+  realtime      ctrl_edge_times[$];
   int           table_accesses;
   bit           feeding;
 
@@ -275,9 +282,10 @@ module bte_tb;
     end
   endfunction
 
-  // clock
+  // clock, first rising edge half a period after time 0
   initial begin
     core_clk = 0;
+    wait (period_ns > 0.0);
     forever begin
       #(period_ns / 2.0);
       core_clk = ~core_clk;
@@ -316,6 +324,13 @@ module bte_tb;
     else begin
       ctrl_up = ctrl_up + 1;
       ctrl_age = 0;
+    end
+
+    // ctrl_clk rises at this edge when ctrl_phase was high in the cycle before
+    if (seen_phase === 1'b1) begin
+      ctrl_edge_times.push_back($realtime);
+      if (ctrl_edge_times.size() > 1024)
+        void'(ctrl_edge_times.pop_front());
     end
 
     if (armed && !failed) begin
@@ -364,7 +379,7 @@ module bte_tb;
         ack_ready_low = 0;
       if (ack_ready_low > ack_ready_low_max)
         ack_ready_low_max = ack_ready_low;
-      // longest hold of the queue model (make model-queue), not a proved bound
+      // bench limit on a run of withheld counts
       if (ack_ready_low > 15)
         fail("ack_ready low for more than 15 cycles in a row");
     end
@@ -428,6 +443,62 @@ module bte_tb;
 
   function automatic logic [91:0] ar_fields();
     return {seen_araddr, seen_arid, seen_arlen, seen_arsize, seen_arburst, seen_arcache, seen_arprot};
+  endfunction
+
+  // core readies and valids, read directly rather than at the falling edge
+  function automatic logic [5:0] core_ports();
+    return {desc_ready, ack_ready, m_axi_rready, m_axi_arvalid, tx_valid, cmpl_valid};
+  endfunction
+
+  function automatic string core_ports_text(logic [5:0] ports);
+    return $sformatf("desc_ready %0d ack_ready %0d m_axi_rready %0d m_axi_arvalid %0d tx_valid %0d cmpl_valid %0d",
+                     ports[5], ports[4], ports[3], ports[2], ports[1], ports[0]);
+  endfunction
+
+  // ctrl_clk edges after time first, up to and including time last
+  function automatic int ctrl_edges_between(realtime first, realtime last);
+    int count;
+    count = 0;
+    for (int i = ctrl_edge_times.size() - 1; i >= 0 && ctrl_edge_times[i] > first; i--)
+      if (ctrl_edge_times[i] <= last)
+        count = count + 1;
+    return count;
+  endfunction
+
+  // STATUS as the ctrl_clk edge at time taken leaves it. Bit 0 falls at the
+  // second edge after a core reset is asserted and rises at the fourth after
+  // its release, and the generation advances at the third. The generation
+  // is given as it stands once the last core reset has advanced it.
+  function automatic void status_rule(realtime taken, logic [2:0] generation, output bit up,
+                                      output logic [2:0] expected);
+    int last;
+    int since_assert;
+    last = -1;
+    foreach (core_assert_times[i])
+      if (core_assert_times[i] < taken)
+        last = i;
+    up = 1;
+    expected = generation;
+    if (last < 0)
+      return;
+    since_assert = ctrl_edges_between(core_assert_times[last], taken);
+    if (since_assert < 3)
+      expected = generation - 3'd1;
+    if (since_assert >= 2)
+      up = last < core_release_times.size() && core_release_times[last] < taken &&
+           ctrl_edges_between(core_release_times[last], taken) >= 4;
+    else if (last > 0)
+      up = ctrl_edges_between(core_release_times[last - 1], taken) >= 4;
+  endfunction
+
+  function automatic string status_edge_text(realtime taken);
+    int last;
+    last = core_assert_times.size() - 1;
+    if (last < 0)
+      return "a ctrl_clk edge before any core reset";
+    if (last < core_release_times.size() && core_release_times[last] < taken)
+      return $sformatf("ctrl_clk edge %0d after the core reset's release", ctrl_edges_between(core_release_times[last], taken));
+    return $sformatf("ctrl_clk edge %0d after the core reset's assertion", ctrl_edges_between(core_assert_times[last], taken));
   endfunction
 
   // completion sink
@@ -579,7 +650,8 @@ module bte_tb;
     tx_ready <= core_rst_n && chance(tx_ready_pct);
   endtask
 
-  // network: acknowledgments, out of order and sometimes combined
+  // network: acknowledgments, out of order and sometimes combined, or
+  // oldest first
   task automatic ack_agent();
     bit          present;
     int          pick;
@@ -612,7 +684,7 @@ module bte_tb;
         if (ack_pending[i].due <= cycle && (!ack_hold || released.exists(ack_pending[i].node)) &&
             !withheld.exists(ack_pending[i].node)) begin
           count = count + 1;
-          if (random_range(1, count) == 1)
+          if (ack_in_order ? count == 1 : random_range(1, count) == 1)
             pick = i;
         end
       if (pick >= 0) begin
@@ -640,6 +712,7 @@ module bte_tb;
   // timed process calls, which made the test sequence one C++ function that
   // took ten minutes to compile. Class methods stay separate functions.
   class bench_tests;
+    int status_aim;
 
     // sequencing helpers
     task cycles(int n);
@@ -726,8 +799,10 @@ module bte_tb;
             rdata = seen_rdata;
             done = 1;
           end
-          if (ar_pending && seen_arready)
+          if (ar_pending && seen_arready) begin
             ar_pending = 0;
+            read_taken_time = $realtime;
+          end
         end
         @(negedge core_clk);
         s_axil_awvalid = aw_pending;
@@ -966,11 +1041,48 @@ module bte_tb;
         fail($sformatf("COMPLETIONS %0d, expected %0d", value, model.completions));
     endtask
 
-    task check_status(logic [2:0] generation);
+    // One STATUS read, checked at the ctrl_clk edge of its AR handshake. The
+    // slave reads a local register in the cycle after that edge, so the read
+    // shows the register as the edge left it.
+    task read_status(logic [2:0] generation, output bit up);
       logic [31:0] value;
-      reg_read_core(REG_STATUS, value);
-      if (!value[0] || value[3:1] != generation)
-        fail($sformatf("STATUS %h, expected core up and generation %0d", value, generation));
+      logic [1:0]  resp;
+      logic [2:0]  expected;
+      reg_read(REG_STATUS, value, resp);
+      status_rule(read_taken_time, generation, up, expected);
+      if (resp != OKAY || value[0] != up || value[3:1] != expected)
+        fail($sformatf("STATUS %h answered %0d at %s, expected bit 0 %0d and generation %0d", value, resp,
+                       status_edge_text(read_taken_time), up, expected));
+    endtask
+
+    // Waits at a falling edge until a read started there is taken at the
+    // given ctrl_clk edge after time first, two edges on.
+    task aim_read(realtime first, int edge_number);
+      @(negedge core_clk);
+      while (ctrl_edges_between(first, $realtime) < edge_number - 2)
+        @(negedge core_clk);
+    endtask
+
+    // STATUS until the core is up. Right after a release the first read is
+    // aimed at the third or the fourth edge, in turn, so that the reads see
+    // both sides of the rise.
+    task check_status(logic [2:0] generation);
+      realtime released;
+      bit      up;
+      int      reads;
+      if (core_release_times.size() > 0) begin
+        released = core_release_times[$];
+        status_aim = 1 - status_aim;
+        if (ctrl_edges_between(released, $realtime) < 2)
+          aim_read(released, 3 + status_aim);
+      end
+      reads = 0;
+      do begin
+        read_status(generation, up);
+        reads = reads + 1;
+        if (!up && reads >= 4)
+          fail("STATUS bit 0 still low after four reads");
+      end while (!up);
     endtask
 
     task check_in_flight(int expected, string what);
@@ -989,6 +1101,7 @@ module bte_tb;
         ctrl_rst_n = 0;
       if (core) begin
         core_reset_starts.push_back(cycle + 1);
+        core_assert_times.push_back($realtime);
         if (ctrl) begin
           model.full_reset();
           network_flush = 1;
@@ -1010,6 +1123,7 @@ module bte_tb;
       if (core) begin
         core_rst_n = 1;
         core_reset_ends.push_back(cycle + 1);
+        core_release_times.push_back($realtime);
       end
       if (ctrl)
         ctrl_rst_n = 1;
@@ -1027,6 +1141,7 @@ module bte_tb;
       ack_delay_max = 40;
       ack_combine_pct = 25;
       desc_gap_pct = 0;
+      ack_in_order = 0;
       ack_hold = 0;
       released.delete();
       withheld.delete();
@@ -1207,6 +1322,36 @@ module bte_tb;
       end
     endtask
 
+    // Puts of one length at offset 0, round robin from queue 0 and at most
+    // one every spacing cycles, with at most limit outstanding. The stream
+    // ends after a whole round, so that every queue has taken as many.
+    task stream(int length, int spacing, int limit);
+      int queue;
+      int last;
+      queue = 0;
+      last = cycle - spacing;
+      while (feeding || queue != 0) begin
+        if (desc_fifo.size() < 4 && model.outstanding() + desc_fifo.size() < limit && cycle - last >= spacing) begin
+          void'(post(queue, 2'd0, length, next_local(length, 0, 64), next_remote(length, 0)));
+          queue = (queue + 1) % 16;
+          last = cycle;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // put packets over a window that opens after a warm-up
+    task count_window(int warmup, int length, output real rate);
+      cycles(warmup);
+      window_length = length;
+      window_packets = 0;
+      window_cycles = 0;
+      window_active = 1;
+      while (window_active)
+        @(posedge core_clk);
+      rate = 100.0 * real'(window_packets) / real'(length);
+    endtask
+
     task measure_window(int length, output real rate);
       int start;
       start = cycle;
@@ -1225,7 +1370,10 @@ module bte_tb;
       real rate;
       int  latency;
       int  node;
-      max_cycles = 40000;
+      int  start;
+      int  count;
+      int  taken;
+      max_cycles = 45000;
       bring_up(64);
 
       feeding = 1;
@@ -1263,6 +1411,68 @@ module bte_tb;
       $display("FIGURE line_rate_late_ack_pct %0.2f", rate);
       feeding = 0;
       wait_idle(5000, "late-ack drain");
+      check_counters();
+
+      // Every packet is acknowledged on its own and the acknowledgments of
+      // different transfers interleave, so the count RAM's write port takes
+      // a write-back for nearly every one.
+      latency_min = 48;
+      latency_max = 48;
+      ack_delay_min = 20;
+      ack_delay_max = 60;
+      ack_combine_pct = 0;
+      local_cursor = 0;
+      feeding = 1;
+      fork
+        stream(256, 2, 100);
+      join_none
+      count_window(800, 4000, rate);
+      $display("FIGURE line_rate_any_order_pct %0.2f", rate);
+      feeding = 0;
+      wait_idle(5000, "any-order drain");
+      check_counters();
+
+      // Descriptors offered in every cycle fill the queues, and the intake
+      // then follows the completions. On empty queues a read must still
+      // issue during the first burst of posts, since a load that meets a
+      // post waits only one cycle.
+      ack_delay_min = 40;
+      ack_delay_max = 40;
+      ack_in_order = 1;
+      local_cursor = 0;
+      start = cycle;
+      count = ar_count;
+      taken = desc_accepted;
+      feeding = 1;
+      fork
+        stream(256, 1, 1000);
+      join_none
+      while (ar_count == count) begin
+        @(posedge core_clk);
+        if (cycle - start > 2000)
+          fail("no read issued while descriptors were posted back to back");
+      end
+      taken = desc_accepted - taken;
+      count_window(800 - (cycle - start), 3000, rate);
+      $display("bench: line rate %0.2f with descriptors posted back to back on empty queues, first read after %0d were taken",
+               rate, taken);
+      feeding = 0;
+      wait_idle(5000, "back-to-back drain");
+
+      // Queue 0 one descriptor ahead of the others staggers the queues, so
+      // that a queue's slot frees the intake for the fifteen behind it.
+      void'(post(0, 2'd0, 64, next_local(64, 0, 64), next_remote(64, 0)));
+      wait_idle(1000, "stagger");
+      feeding = 1;
+      fork
+        stream(256, 1, 1000);
+      join_none
+      count_window(800, 3000, rate);
+      $display("FIGURE line_rate_post_burst_pct %0.2f", rate);
+      if (taken >= 256)
+        fail($sformatf("the first read on empty queues waited until %0d descriptors posted back to back were taken", taken));
+      feeding = 0;
+      wait_idle(5000, "post burst drain");
       check_counters();
     endtask
 
@@ -1537,6 +1747,7 @@ module bte_tb;
     task test_registers();
       logic [31:0] value;
       logic [1:0]  resp;
+      bit          up;
       logic [63:0] entry;
       logic [63:0] other;
       logic [31:0] staged;
@@ -1639,7 +1850,9 @@ module bte_tb;
         reset_pulse(1, 0, RESET_CYCLES);
         begin
           cycles(3);
-          reg_check(REG_STATUS, 32'h0, 32'h1);
+          read_status(model.generation, up);
+          if (up)
+            fail("STATUS read in a core reset was taken before bit 0 fell");
           core_access(0, REG_COMPLETIONS, 32'h0, resp, value, abandoned);
           core_access(1, REG_TABLE + 16'(8 * 400 + 4), 32'h1, resp, value, abandoned);
           reg_write(REG_CONTROL, 32'h1);
@@ -1837,6 +2050,7 @@ module bte_tb;
     task test_resets();
       logic [31:0] value;
       logic [1:0]  resp;
+      bit          up;
       bit          abandoned;
       int          stale_before;
       int          first_node;
@@ -1858,7 +2072,9 @@ module bte_tb;
         reset_pulse(1, 0, RESET_CYCLES);
         begin
           cycles(3);
-          reg_check(REG_STATUS, 32'h0, 32'h1);
+          read_status(model.generation, up);
+          if (up)
+            fail("STATUS read in a core reset was taken before bit 0 fell");
           core_access(0, REG_STALE_ACKS, 32'h0, resp, value, abandoned);
           core_access(1, REG_TABLE + 16'(8 * 450 + 4), 32'h0, resp, value, abandoned);
           start_traffic(4);
@@ -1960,6 +2176,149 @@ module bte_tb;
       void'(post(0, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
       wait_idle(2000, "after last control reset");
       check_counters();
+
+      core_ports_reset_case();
+      check_status(3'd2);
+      check_counters();
+      status_edges_case();
+      check_counters();
+    endtask
+
+    // STATUS and a counter read taken at chosen ctrl_clk edges around core
+    // resets alone: STATUS at the first, second and third edge after the
+    // assertion and the third, fourth and fifth after the release, and the
+    // counter at the third and fourth after the release, where it must give
+    // SLVERR and then OKAY.
+    task status_edges_case();
+      logic [31:0] value;
+      logic [1:0]  resp;
+      logic [2:0]  generation;
+      bit          up;
+      int          target;
+      int          taken;
+      for (int k = 1; k <= 5; k++) begin
+        generation = model.generation + 3'd1;
+        ctrl_edge();
+        fork
+          begin
+            ctrl_edge();
+            reset_pulse(1, 0, RESET_CYCLES);
+          end
+          if (k <= 3) begin
+            repeat (k - 1)
+              ctrl_edge();
+            read_status(generation, up);
+            taken = ctrl_edges_between(core_assert_times[$], read_taken_time);
+            $display("bench: STATUS read at ctrl_clk edge %0d after a core reset's assertion shows bit 0 %0d", taken, up);
+            if (taken != k)
+              fail($sformatf("STATUS read meant for edge %0d after the assertion was taken at edge %0d", k, taken));
+          end
+        join
+
+        // after the release
+        target = (k <= 3) ? k + 2 : k - 1;
+        aim_read(core_release_times[$], target);
+        if (k <= 3)
+          read_status(generation, up);
+        else
+          reg_read(REG_COMPLETIONS, value, resp);
+        taken = ctrl_edges_between(core_release_times[$], read_taken_time);
+        if (taken != target)
+          fail($sformatf("read meant for edge %0d after the release was taken at edge %0d", target, taken));
+        if (k <= 3)
+          $display("bench: STATUS read at ctrl_clk edge %0d after a core reset's release shows bit 0 %0d", taken, up);
+        else begin
+          $display("bench: COMPLETIONS read at ctrl_clk edge %0d after a core reset's release answered %0d", taken, resp);
+          if (resp != ((taken < 4) ? SLVERR : OKAY))
+            fail($sformatf("COMPLETIONS read at ctrl_clk edge %0d after the core reset's release answered %0d, expected %0d",
+                           taken, resp, (taken < 4) ? SLVERR : OKAY));
+        end
+      end
+      check_status(model.generation);
+    endtask
+
+    task check_core_ports_low(string when);
+      if (core_ports() != 6'b0)
+        fail($sformatf("core ports %s: %s", when, core_ports_text(core_ports())));
+    endtask
+
+    // A core reset alone asserted 250 ps after a rising edge, while a packet,
+    // a read and a descriptor are offered. The ports are read just after the
+    // assertion, 50 ps before and after every edge of the reset, and in the
+    // middle of each cycle after the release, where cycle k begins at the
+    // k-th rising edge after it.
+    task core_ports_reset_case();
+      string      names[6];
+      int         first_up[6];
+      int         waiting;
+      int         start;
+      logic [5:0] ports;
+      names = '{"desc_ready", "ack_ready", "m_axi_rready", "m_axi_arvalid", "tx_valid", "cmpl_valid"};
+      tx_ready_pct = 33;
+      arready_pct = 33;
+      latency_min = 20;
+      latency_max = 48;
+      ack_delay_min = 20;
+      ack_delay_max = 60;
+      start_traffic(40);
+
+      start = cycle;
+      do begin
+        if (desc_fifo.size() == 0)
+          start_traffic(1);
+        @(posedge core_clk);
+        #0.25;
+        if (cycle - start > 4000)
+          fail("a packet, a read and a descriptor were never offered together");
+      end while (!(desc_valid && tx_valid && m_axi_arvalid));
+
+      // assertion
+      core_rst_n = 0;
+      core_reset_starts.push_back(cycle + 1);
+      core_assert_times.push_back($realtime);
+      model.core_reset();
+      error_beats = 0;
+      tx_waiting = 0;
+      ar_waiting = 0;
+      cmpl_waiting = 0;
+      table_accesses = 0;
+      #0.001;
+      check_core_ports_low("just after core_rst_n fell");
+      for (int edge_count = 1; edge_count <= RESET_CYCLES; edge_count++) begin
+        @(negedge core_clk);
+        #(period_ns / 2.0 - 0.05);
+        check_core_ports_low($sformatf("before edge %0d of the core reset", edge_count));
+        @(posedge core_clk);
+        #0.05;
+        check_core_ports_low($sformatf("after edge %0d of the core reset", edge_count));
+      end
+
+      // release 100 ps after an edge
+      #0.05;
+      core_rst_n = 1;
+      core_reset_ends.push_back(cycle + 1);
+      core_release_times.push_back($realtime);
+      for (int i = 0; i < 6; i++)
+        first_up[i] = -1;
+      waiting = 6;
+      for (int k = 0; k < 1000 && waiting > 0; k++) begin
+        @(negedge core_clk);
+        #0.05;
+        ports = core_ports();
+        for (int i = 0; i < 6; i++)
+          if (first_up[i] < 0 && ports[5 - i]) begin
+            first_up[i] = k;
+            waiting = waiting - 1;
+          end
+      end
+      for (int i = 0; i < 6; i++)
+        $display("bench: after a core reset released 100 ps after an edge, %s is first high in cycle %0d", names[i],
+                 first_up[i]);
+      for (int i = 0; i < 3; i++)
+        if (first_up[i] < 0 || first_up[i] > 20)
+          fail($sformatf("%s not high within 20 cycles of the core reset's release", names[i]));
+      default_settings();
+      wait_idle(20000, "after a core reset between edges");
     endtask
 
     // After a core reset every ID is free, so the transfers started since
@@ -2316,6 +2675,7 @@ module bte_tb;
       wait_idle(5000, "ID reuse");
       check_counters();
 
+      start_wait_case();
       id_reuse_cases();
 
       // CE-M4: an acknowledgment held over seven core resets stays stale
@@ -2375,16 +2735,17 @@ module bte_tb;
     endtask
 
     // Four gets stopped at a page crossing are loaded two cycles apart behind
-    // a stream of write-backs, followed by four gets on an invalid page. Each
-    // count withheld at the crossing writes back while the next start refills
-    // the queue, so the withheld counts and the queue take turns holding
-    // ack_ready low. The stream's start is swept over the cycles around the
-    // loads, because its phase against the loads sets the length.
+    // a stream of write-backs, followed by four gets on an invalid page, so
+    // each round has eight withheld counts and ack_ready must be low in
+    // exactly eight cycles, however the counts fall against the stream and
+    // the starts. A run of low cycles is then at least one and at most eight
+    // long. The stream's start is swept over the cycles around the loads.
     task withheld_hold_case();
       int          puts[$];
       bte_transfer streams[$];
       int          run;
       int          longest;
+      int          low;
       ack_delay_min = 0;
       ack_delay_max = 0;
       longest = 0;
@@ -2414,19 +2775,25 @@ module bte_tb;
                 ack_inject.push_back(ack_word(streams[i], 64, streams[i].generation));
           end
           set_enable(1);
+          begin
+            run = 0;
+            low = 0;
+            while (!quiet()) begin
+              @(posedge core_clk);
+              run = seen_ack_ready ? 0 : run + 1;
+              low = low + (seen_ack_ready ? 0 : 1);
+              if (run > longest)
+                longest = run;
+            end
+          end
         join
-        run = 0;
-        while (!quiet()) begin
-          @(posedge core_clk);
-          run = seen_ack_ready ? 0 : run + 1;
-          if (run > longest)
-            longest = run;
-        end
         cycles(4);
+        if (low != 8)
+          fail($sformatf("withheld hold: ack_ready low in %0d cycles for eight withheld counts (stream %0d cycles in)", low, delay));
       end
-      $display("bench: withheld counts and starts held ack_ready low for %0d cycles in a row", longest);
-      if (longest < 9)
-        fail($sformatf("withheld hold: ack_ready stayed low for %0d cycles in a row, expected 9", longest));
+      $display("bench: eight withheld counts held ack_ready low for at most %0d cycles in a row", longest);
+      if (longest < 1 || longest > 8)
+        fail($sformatf("withheld hold: ack_ready stayed low for %0d cycles in a row, expected 1 to 8", longest));
       check_counters();
     endtask
 
@@ -2588,11 +2955,11 @@ module bte_tb;
       // every update writes back and no write-back is skipped. Four waiting
       // gets start back to back on IDs 5, 6, 7 and 2. ID 2's record is
       // written in the cycle the second start takes 6, so it is offered only
-      // to the fourth. The queue then holds three and four counts with the
-      // update stage busy, and ack_ready stays low for several cycles. The
-      // fourth get's count still waits in the queue when its first
-      // acknowledgment arrives, and its ID's RAM word still holds the 64
-      // bytes of the ID's last transfer.
+      // to the fourth. Their counts fill the initial-count queue and stay
+      // there while the stream lasts, and ack_ready stays high, because no
+      // count is withheld. The fourth get's count still waits in the queue
+      // when its first acknowledgment arrives, and its ID's RAM word still
+      // holds the 64 bytes of the ID's last transfer.
       free_id(60);
       free_id(61);
       puts.delete();
@@ -2634,8 +3001,8 @@ module bte_tb;
       for (int i = 0; i < 4; i++)
         expect_id(group[i], (i == 3) ? 2 : 5 + i, "write-back stream");
       $display("bench: write-back stream held ack_ready low for %0d cycles in a row", longest);
-      if (longest < 2)
-        fail("write-back stream: ack_ready never stayed low for two cycles");
+      if (longest != 0)
+        fail($sformatf("write-back stream: ack_ready low for %0d cycles in a row with no count withheld", longest));
       t = transfer_of(group[3]);
       if (t.acked != 64 || t.retired)
         fail("write-back stream: the fourth get's first acknowledgment was not counted");
@@ -2643,8 +3010,80 @@ module bte_tb;
       release_all(mine);
     endtask
 
-    // acknowledgments that reach a reused ID, and the initial-count queue
-    // kept nearly full while IDs are reused
+    // Five gets posted together behind two long puts whose acknowledgments
+    // alternate in every cycle. Every update writes back, so the first four
+    // counts fill the initial-count queue and the fifth get must not start
+    // until the stream pauses. The stream stops one pair short of the puts'
+    // last acknowledgments, so that the pause is an idle ack port rather
+    // than a completion. The gets find their IDs free, because an
+    // acknowledgment that frees an ID also frees a cycle of the write port,
+    // and an acknowledgment of a waiting count takes it from the queue.
+    task start_wait_case();
+      int          puts[$];
+      int          gets[$];
+      bte_transfer t;
+      bte_transfer fifth;
+      int          count;
+      int          run;
+      int          longest;
+      int          pause;
+      ack_delay_min = 0;
+      ack_delay_max = 0;
+      for (int i = 0; i < 2; i++) begin
+        puts.push_back(post(6, 2'd0, 4096, next_local(4096, 0, 32), next_remote(4096, 0)));
+        withheld[puts[i]] = 1;
+      end
+      wait_sent(3000, "start wait, puts");
+      foreach (puts[i])
+        drop_acks(puts[i]);
+      for (int k = 0; k < 63; k++)
+        foreach (puts[i])
+          ack_inject.push_back(ack_word(transfer_of(puts[i]), 64, transfer_of(puts[i]).generation));
+      count = acks_accepted;
+      wait_accepted(count + 4, 200, "start wait, stream");
+      for (int i = 0; i < 5; i++) begin
+        gets.push_back(post(2, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+        withheld[gets[i]] = 1;
+      end
+
+      run = 0;
+      longest = 0;
+      while (ack_inject.size() > 0 || ack_valid) begin
+        @(posedge core_clk);
+        run = seen_ack_ready ? 0 : run + 1;
+        if (run > longest)
+          longest = run;
+      end
+      pause = ack_accept_cycle;
+      if (longest != 0)
+        fail($sformatf("start wait: ack_ready low for %0d cycles in a row with no count withheld", longest));
+      for (int i = 0; i < 4; i++) begin
+        t = transfer_of(gets[i]);
+        if (t.packets_seen == 0 || t.first_packet_cycle > pause)
+          fail($sformatf("start wait: get %0d of five did not start while the stream lasted", i + 1));
+      end
+
+      // the fifth starts once the write port is free, with its own count
+      fifth = transfer_of(gets[4]);
+      wait_sent(500, "start wait, fifth get");
+      $display("bench: stream of write-backs ended in cycle %0d, fifth get's request left in cycle %0d", pause,
+               fifth.first_packet_cycle);
+      if (fifth.first_packet_cycle <= pause)
+        fail($sformatf("start wait: the fifth get's request left in cycle %0d, before the stream paused after cycle %0d",
+                       fifth.first_packet_cycle, pause));
+      release_all(gets);
+      wait_completed(fifth, 1000, "start wait, fifth get");
+      if (fifth.acked != 64 || fifth.overcount || fifth.read_error || fifth.fault || fifth.invalid)
+        fail("start wait: the fifth get did not complete with its 64 bytes and a zero status");
+      foreach (puts[i])
+        ack_inject.push_back(ack_word(transfer_of(puts[i]), 64, transfer_of(puts[i]).generation));
+      release_all(puts);
+      wait_idle(2000, "start wait");
+      check_counters();
+    endtask
+
+    // acknowledgments that reach a reused ID, and IDs reused while nearly
+    // every cycle writes a count back
     task id_reuse_cases();
       bte_transfer first;
       bte_transfer second;
@@ -2652,6 +3091,7 @@ module bte_tb;
       int          old_node;
       int          count;
       int          hold_cycles;
+      int          low;
       int          uses[int];
       int          reused;
       int          puts[$];
@@ -2717,7 +3157,9 @@ module bte_tb;
 
       // Acknowledgments of eight puts interleave, so nearly every cycle
       // writes a count back, while one-line gets and empty descriptors
-      // start, complete and hand their low IDs on.
+      // start, complete and hand their low IDs on. The eight empty
+      // descriptors are the only withheld counts, so ack_ready is low in
+      // exactly eight cycles.
       ack_delay_min = 0;
       ack_delay_max = 0;
       ack_hold = 1;
@@ -2725,20 +3167,23 @@ module bte_tb;
       puts.delete();
       for (int i = 0; i < 8; i++)
         puts.push_back(post(i, 2'd0, 1024, next_local(1024, 0, 32), next_remote(1024, 0)));
-      wait_sent(4000, "nearly full queue, puts");
+      wait_sent(4000, "interleaved write-backs, puts");
       node = next_node;
       ack_hold = 0;
       for (int i = 0; i < 40; i++)
         void'(post(8 + i % 8, 2'd1, (i % 5 == 4) ? 0 : 64, next_local(64, 0, 32), next_remote(64, 0)));
       hold_cycles = 0;
+      low = 0;
       count = 0;
       while (!quiet()) begin
         @(posedge core_clk);
         if (ack_valid && !seen_ack_ready)
           hold_cycles = hold_cycles + 1;
+        if (!seen_ack_ready)
+          low = low + 1;
         count = count + 1;
         if (count > 5000)
-          fail("nearly full queue: traffic did not drain");
+          fail("interleaved write-backs: traffic did not drain");
       end
       for (int n = node; n < next_node; n++)
         if (transfer_of(n) != null && transfer_of(n).id_bound)
@@ -2747,9 +3192,12 @@ module bte_tb;
       foreach (uses[id])
         if (uses[id] > 1)
           reused = reused + 1;
-      $display("bench: nearly full queue held ack_ready for %0d cycles, %0d IDs reused", hold_cycles, reused);
+      $display("bench: interleaved write-backs: ack_ready low in %0d cycles, %0d with an acknowledgment waiting, %0d IDs reused",
+               low, hold_cycles, reused);
       if (hold_cycles == 0 || reused == 0)
-        fail("nearly full queue: the queue never held ack_ready, or no ID was reused");
+        fail("interleaved write-backs: no withheld count held an acknowledgment back, or no ID was reused");
+      if (low != 8)
+        fail($sformatf("interleaved write-backs: ack_ready low in %0d cycles for eight withheld counts", low));
       check_counters();
     endtask
 
@@ -2766,16 +3214,17 @@ module bte_tb;
     endtask
 
     // Transfers whose first page is unmapped complete with no read or packet,
-    // one every two cycles, so 2^17 of them fit in a short run. Each stays
-    // within one local line, because one that spans lines loads more slowly.
-    // Acknowledgments of an old generation take the free cycles of the ack port.
+    // one every two or three cycles, so 2^17 of them fit in a short run. Each
+    // stays within one local line, because one that spans lines loads more
+    // slowly. Acknowledgments of an old generation take the free cycles of the
+    // ack port.
     task test_counters();
       int total;
       int posted;
       int queue;
       int offset;
       int length;
-      max_cycles = 300000;
+      max_cycles = 400000;
       total = 132000;
       set_queues(16'hFFFF);
       set_enable(1);
@@ -2818,6 +3267,7 @@ module bte_tb;
   initial begin
     core_rst_n = 0;
     ctrl_rst_n = 0;
+    core_assert_times.push_back($realtime);
     scan_en = 0;
     scan_in = 16'h0;
     m_axi_arready = 0;
@@ -2906,6 +3356,11 @@ module bte_tb;
     tests.default_settings();
     tests.self_test();
 
+    // both resets low from time 0, so the core ports are low before the first edge
+    #(period_ns / 4.0);
+    if (core_ports() != 6'b0)
+      fail($sformatf("core ports at power-up, before the first edge of core_clk: %s", core_ports_text(core_ports())));
+
     // both resets from the start, at the minimum length
     repeat (4) @(posedge core_clk);
     armed = 1;
@@ -2913,6 +3368,7 @@ module bte_tb;
     @(negedge core_clk);
     core_rst_n = 1;
     ctrl_rst_n = 1;
+    core_release_times.push_back($realtime);
     running = 1;
     tests.cycles(8);
 

@@ -60,7 +60,7 @@ set congestion_iterations 10
 # Registers at the logic that each late change edits, and the window about them that keeps room for its cells
 set eco_sites {
     page_compare {*u_context.read_page_end$* *u_context.packet_page_end$*}
-    transmit_select {tx_valid$* u_tx.skid_valid$*}
+    transmit_select {u_tx.out_valid$* u_tx.skid_valid$*}
 }
 set eco_window 20.0
 set eco_site_padding 3

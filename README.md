@@ -37,7 +37,7 @@ All figures are from base_25 and its revisions bte_fair_25 and bte_huge_25 (make
 | Power | reported | 141.6 mW, leakage 1.92 mW | 141.5 mW, leakage 1.92 mW | 141.6 mW, leakage 1.92 mW |
 | DRC, LVS, equivalence | clean | clean | clean; equivalent to the patched RTL | clean; equivalent to the patched RTL |
 | Router markers | none | 0 | 0 | 0 |
-| Line rate, 256-byte puts at 48 cycles of read latency | at least 99 | 99.97 | 99.97 | 99.97 |
+| Line rate, 256-byte puts at local and remote line offset 0 and 48 cycles of read latency | at least 99 | 99.97 | 99.97 | 99.97 |
 | Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 | 100 |
 | Gets under saturating puts | at least 25% of the port, gets alone at line rate | (not in the base) | (not in this revision) | 29.35%; gets alone 99.9 |
 | Put latency | at most 8 cycles | 7 | 7 | 7 |
@@ -58,14 +58,15 @@ The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% 
 Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, threshold-voltage swaps on the routed database and the hold ECO, the revision ECO (edits, a detailed route from the kept guides, repair inside the global router's incremental session, a design-rule pass on the routed wires, the base's swaps and hold ECO, final step), the hand-off views, the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, CI, and release 1.0's sign-off: one `make signoff` from a clean checkout with SIGNOFF PASS on all three and every own check passing, and `--release` on each. The late-change density target, missed in every final database before base_24, held in base_25 and both revisions.
 
 Open:
-- Rule 12 of the tracker (a start waits while the initial-count queue is full) is shown to be needed by the four-ID tracker model, but no bench case brings a start to a full queue through the ports, and a copy of the RTL without the rule passes every bench run, so it survives as a mutant. The argument that the state cannot be reached at the ports rested on two counts withheld at page crossings never reaching the tracker in consecutive cycles. `make formal-spacing` shows that they can (a PDR counterexample 14 cycles from reset), so that check fails and stays in as a listed miss. Bounded covers of the splitter, translation unit and tracker with free acknowledgments found no start meeting a full queue, but they are no proof, and whether the state can be reached at the ports is open (doc/models.rst, CE-T2).
-- The bench fails a hold of `ack_ready` longer than 15 cycles, the longest that the queue model finds. The bound holds only as far as the model's limits on the splitter's pace do, some of which were taken from simulation and not proved from the RTL (doc/interface.rst, Acknowledgment).
+- `make formal-spacing` fails on the RTL, because the splitter can present two counts withheld at page crossings in consecutive cycles (the shortest counterexample is 14 cycles from reset). Nothing in the design relies on that spacing, since a start that meets a full initial-count queue waits, and the bench reaches that state at the ports. The check stays outside CI as a listed miss (doc/models.rst, Formal check).
+- The tracker model (model/bte_tracker.m) holds `ack_ready` low while an initial count waits, which the RTL does not, so it checks no run in which a network acknowledgment is accepted while a count waits (doc/models.rst, Tracker model).
+- The bench fails a run of `ack_ready` low longer than 15 cycles. `ack_ready` is low only in cycles that take a withheld count, so such a run is one of withheld counts presented back to back, and no proof bounds its length (doc/interface.rst, Acknowledgment).
 - The timing ECO's rounds after the first repair setup by threshold and size alone (819ec3e), because pin swaps on extracted wires hid wire delay and buffering there stopped on RSZ-0074. A path that only a buffer can mend is left to the first round or to the full rerun after a failed round. Its design-rule repair reads extracted wires and cannot buffer either, so a net over its slew limit gets its driver's strongest twin and no more.
 - The revision ECO's repair runs in the session that routed the edits, where the resizer still estimates the change's nets on partial global routes (EST-0026). In bte_huge_25 it logged no such warning (62 in bte_huge_24), and the block stood at +10.5 ps at SS after the repair (runs/base_25.rst). Every signal net of a revision is routed again in detail from the kept guides, so the wires are not the base's, though their slews and delays stay near it.
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231), and the failed round then runs again with every net routed again. No release run met it.
 - The flow does not repeat exactly at 8 threads after placement and the tree: base_21 to base_25 gave -2.3, -7.5, -9.9, -19.5 and -15.0 ps of setup at SS after the global route. Each make signoff makes a layout of its own, and a revision's figures hold for the base it was built on.
 - Two things seen in the density trials are not understood: the tree stage's worst path from `u_regs.response_toggle` to `s_axil_rdata` (-26.6 ps in base_24 and base_25, closed at the global route), and the error counters' paths at the global route.
-- Known limits of the hand-off views: the Liberty views have no arcs for the ports timed by `ctrl_clk` (their budgets are in doc/integration.rst), the SPEF is one extraction for every corner, and the SRAMs' views are typical only.
+- Known limits of the hand-off views: the `s_axil_*` arcs of the Liberty views are against `core_clk` and hold only as the two-cycle paths of doc/integration.rst (Clocks, Views), the SPEF is one extraction for every corner, and the SRAMs' views are typical only.
 
 ## Layout of the repository
 
@@ -74,7 +75,7 @@ Open:
 | rtl/ | SystemVerilog, one module per file, top `bte` |
 | tb/ | testbench `bte_tb`, reference model, macro models, scan and reset benches |
 | doc/ | plan, interface, unit interfaces, review, models, integration notes |
-| model/ | Murphi models of the message flow and the tracker pipeline, and the queue model |
+| model/ | Murphi models of the message flow and the tracker pipeline |
 | formal/ | formal check of the withheld counts' spacing |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Tcl flow library (lib/), the block's stage scripts (bte/), the ECO revisions (eco.mk) and the netlist patch tool (lib/eco_patch.py) |
@@ -91,7 +92,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It dry-runs both late changes' patches on the tree (`make check-patches`), runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the flow through placement with the constraint, floorplan and scan checks, sign-off's early run on the placed database, and the four-state reset and scan-shift simulations with their expected failures. `make place` builds through placement, `make gds` through the timing ECO (`make eco`) and the final database to the GDS, and `make views` writes the hand-off views. `make checks` runs the own checks on the final database: floorplan, utilization, SLVT and scan targets, clock latency and skew at SS, FF and TT into runs/clocks.txt, the scan-shift simulation through every chain and the four-state reset simulation. `make rev-bte_huge` and `make rev-bte_fair` build a revision from the base's final database: the patched RTL's synthesis, the proved netlist patch, the ECO (the edits with their route and repair, then the base's threshold swaps, the base's hold ECO where hold misses at FF, and a final step, each in a session of its own), its GDS and views, and `make rev-bte_huge-checks` runs the own checks on it. `make eco` runs the timing ECO's rounds, with threshold-voltage swaps after each round's route and the hold ECO when hold alone misses after the last. `make signoff` is the clean rebuild of the base to GDS and views, then the sign-off run (with `--record`) and the own checks on the base, side by side with both revisions' builds, sign-off runs and own checks at four threads each, their logs in `build/bte/logs/signoff_*.log`. It keeps the base's database when the timing ECO's last round still misses, so that sign-off judges it, and fails at the end if any part failed. `make model` runs the protocol models and `make model-queue` the queue model, and `make formal-spacing` the formal check of the withheld counts' spacing, which fails on the RTL as it stands (all outside CI; doc/models.rst). `build/` should be a link to a scratch folder.
+It dry-runs both late changes' patches on the tree (`make check-patches`), runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the flow through placement with the constraint, floorplan and scan checks, sign-off's early run on the placed database, and the four-state reset and scan-shift simulations with their expected failures. `make place` builds through placement, `make gds` through the timing ECO (`make eco`) and the final database to the GDS, and `make views` writes the hand-off views. `make checks` runs the own checks on the final database: floorplan, utilization, SLVT and scan targets, clock latency and skew at SS, FF and TT into runs/clocks.txt, the scan-shift simulation through every chain and the four-state reset simulation. `make rev-bte_huge` and `make rev-bte_fair` build a revision from the base's final database: the patched RTL's synthesis, the proved netlist patch, the ECO (the edits with their route and repair, then the base's threshold swaps, the base's hold ECO where hold misses at FF, and a final step, each in a session of its own), its GDS and views, and `make rev-bte_huge-checks` runs the own checks on it. `make eco` runs the timing ECO's rounds, with threshold-voltage swaps after each round's route and the hold ECO when hold alone misses after the last. `make signoff` is the clean rebuild of the base to GDS and views, then the sign-off run (with `--record`) and the own checks on the base, side by side with both revisions' builds, sign-off runs and own checks at four threads each, their logs in `build/bte/logs/signoff_*.log`. It keeps the base's database when the timing ECO's last round still misses, so that sign-off judges it, and fails at the end if any part failed. `make model` runs the protocol models and `make formal-spacing` the formal check of the withheld counts' spacing, which fails on the RTL as it stands (both outside CI; doc/models.rst). `build/` should be a link to a scratch folder.
 
 ## Tools
 
