@@ -1,13 +1,13 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6675930..03522c3 100644
+index ff76eba..3e9d4c0 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -81,7 +81,11 @@ Packets
  
  Each segment is cut at remote 64-byte line boundaries, so no packet crosses a remote line or a local page. A segment of ``L`` bytes at local line offset ``lo`` and remote line offset ``ro`` makes ``ceil((lo+L)/64)`` reads and ``ceil((ro+L)/64)`` packets. For example, a 256-byte put at local offset 8 and remote offset 0 makes 5 reads and 4 packets, and at local offset 0 and remote offset 40 it makes 4 reads and 5 packets. A 64-byte get at local page offset 0xFE0 makes two 32-byte requests.
  
--Packets of one transfer leave in address order. Put packets leave in transfer order. Get requests leave in transfer order among themselves, and a put packet and a get request that wait together leave in either order (puts are preferred).
-+Packets of one transfer leave in address order. Put packets leave in transfer order, and get requests leave in transfer order among themselves.
+-Packets of one transfer leave in address order. Put packets leave in transfer order. Get requests leave in transfer order among themselves, and a put packet and a get request that wait together leave in either order (puts are preferred). Gets of the full-rate size and up send their requests at line rate, as puts do.
++Packets of one transfer leave in address order. Put packets leave in transfer order, and get requests leave in transfer order among themselves. Gets of the full-rate size and up send their requests at line rate, as puts do.
 +
 +When a put packet and a get request both wait for ``tx_*``, the put packet goes first unless three put packets in a row have left while a get request waited. The get request then goes next. Under a saturating put stream the get requests therefore take at least one packet in four (put, put, put, get), and put packets alone or get requests alone still leave at one per cycle. A cycle in which nothing can be taken, because ``tx_ready`` has been low, neither adds to the three nor clears them.
 +
@@ -15,7 +15,7 @@ index 6675930..03522c3 100644
  
  Header
  ~~~~~~
-@@ -226,5 +230,6 @@ written
+@@ -229,5 +233,6 @@ written
  Table write or counter read during a core reset    SLVERR; a table write hit by the reset may or may not land
  Control reset during a table access                The access is abandoned and both sides clear; a write may or may not land
  Completions of different queues ready together     Round robin over queues
@@ -24,7 +24,7 @@ index 6675930..03522c3 100644
 +                                                   left while a get request waited (see Packets)
  ================================================== ===============================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 52eed7f..cb2f0ea 100644
+index ec9683e..72e7541 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -44,7 +44,7 @@ The top ``bte`` joins nine units. SRAMs are instantiated only through ``bte_sram
@@ -68,7 +68,7 @@ index 7ae412d..4014ce5 100644
  -----------------------------
  
 diff --git a/rtl/bte_tx.sv b/rtl/bte_tx.sv
-index 6f69487..618a8e9 100644
+index fe1b4e0..77a11bd 100644
 --- a/rtl/bte_tx.sv
 +++ b/rtl/bte_tx.sv
 @@ -1,8 +1,9 @@
@@ -130,20 +130,20 @@ index 6f69487..618a8e9 100644
      logic         in_valid;
      logic [95:0]  in_header;
 diff --git a/tb/bte_tb.sv b/tb/bte_tb.sv
-index ba337b3..c25afb7 100644
+index 51e1615..f099181 100644
 --- a/tb/bte_tb.sv
 +++ b/tb/bte_tb.sv
-@@ -165,6 +165,9 @@ module bte_tb;
-   int           ack_delay_max;
+@@ -168,6 +168,9 @@ module bte_tb;
    int           ack_combine_pct;
    int           desc_gap_pct;
+   bit           ack_in_order;
 +  int           slow_read_period;
 +  int           slow_read_extra;
 +  int           slow_read_count;
    bit           ack_hold;
    bit           released[int];
    bit           withheld[int];
-@@ -212,6 +215,7 @@ module bte_tb;
+@@ -215,6 +218,7 @@ module bte_tb;
    int           get_packets;
    bit           window_active;
    int           window_packets;
@@ -151,7 +151,7 @@ index ba337b3..c25afb7 100644
    int           window_cycles;
    int           window_length;
    int           window_start_node;
-@@ -223,6 +227,13 @@ module bte_tb;
+@@ -226,6 +230,13 @@ module bte_tb;
    int           ack_ready_low_max;
    bit           stale_sending;
  
@@ -165,7 +165,7 @@ index ba337b3..c25afb7 100644
    // completions
    int           completions_seen;
    int           cmpl_queues[$];
-@@ -494,6 +505,11 @@ module bte_tb;
+@@ -566,6 +577,11 @@ module bte_tb;
        entry.id = seen_arid;
        entry.ready_cycle = cycle + random_range(latency_min, latency_max);
        entry.deadline = cycle + latency_max;
@@ -177,7 +177,7 @@ index ba337b3..c25afb7 100644
        reads.push_back(entry);
        ar_count = ar_count + 1;
      end
-@@ -544,6 +560,11 @@ module bte_tb;
+@@ -616,6 +632,11 @@ module bte_tb;
        else begin
          if (!seen_tx_header[10]) begin
            put_packets = put_packets + 1;
@@ -189,7 +189,7 @@ index ba337b3..c25afb7 100644
            if (window_active)
              window_packets = window_packets + 1;
            if (!window_active && window_start_node == int'(t.node) && t.packets_seen == 1) begin
-@@ -566,8 +587,12 @@ module bte_tb;
+@@ -638,8 +659,12 @@ module bte_tb;
                probe_max = latency;
            end
          end
@@ -203,7 +203,7 @@ index ba337b3..c25afb7 100644
  
          entry.data = {32'h0, 16'(int'(seen_tx_header[18:13]) + 1), 6'h0, seen_tx_header[9:0]};
          entry.due = cycle + random_range(ack_delay_min, ack_delay_max);
-@@ -578,6 +603,33 @@ module bte_tb;
+@@ -650,6 +675,33 @@ module bte_tb;
      tx_ready <= core_rst_n && chance(tx_ready_pct);
    endtask
  
@@ -234,10 +234,10 @@ index ba337b3..c25afb7 100644
 +    end
 +  endfunction
 +
-   // network: acknowledgments, out of order and sometimes combined
+   // network: acknowledgments, out of order and sometimes combined, or
+   // oldest first
    task automatic ack_agent();
-     bit          present;
-@@ -995,6 +1047,8 @@ module bte_tb;
+@@ -1109,6 +1161,8 @@ module bte_tb;
          else
            model.core_reset();
          error_beats = 0;
@@ -246,16 +246,16 @@ index ba337b3..c25afb7 100644
          tx_waiting = 0;
          ar_waiting = 0;
          cmpl_waiting = 0;
-@@ -1026,6 +1080,8 @@ module bte_tb;
-       ack_delay_max = 40;
+@@ -1142,6 +1196,8 @@ module bte_tb;
        ack_combine_pct = 25;
        desc_gap_pct = 0;
+       ack_in_order = 0;
 +      slow_read_period = 0;
 +      slow_read_extra = 0;
        ack_hold = 0;
        released.delete();
        withheld.delete();
-@@ -1265,6 +1321,84 @@ module bte_tb;
+@@ -1476,6 +1532,84 @@ module bte_tb;
        check_counters();
      endtask
  
@@ -340,7 +340,7 @@ index ba337b3..c25afb7 100644
      // offsets, packet and read counts, page crossings, gets and mixes
      task test_misaligned();
        int latency;
-@@ -2751,9 +2885,27 @@ module bte_tb;
+@@ -3259,9 +3393,27 @@ module bte_tb;
        check_counters();
      endtask
  
@@ -368,7 +368,7 @@ index ba337b3..c25afb7 100644
  
    // top-level flow
    initial begin
-@@ -2823,6 +2975,13 @@ module bte_tb;
+@@ -3332,6 +3484,13 @@ module bte_tb;
      ack_ready_low = 0;
      ack_ready_low_max = 0;
      stale_sending = 0;
@@ -382,7 +382,7 @@ index ba337b3..c25afb7 100644
      completions_seen = 0;
      axil_write_active = 0;
      axil_read_active = 0;
-@@ -2857,19 +3016,17 @@ module bte_tb;
+@@ -3372,19 +3531,17 @@ module bte_tb;
      running = 1;
      tests.cycles(8);
  

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 013652e..cfd3eaa 100644
+index ff76eba..c1ceefb 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -70,11 +70,17 @@ Bits     Field            Meaning
@@ -11,8 +11,8 @@ index 013652e..cfd3eaa 100644
  63       reserved         Stored and returned
  ======== ================ ==================================================
  
--The physical address of byte ``va`` is ``{12'b0, frame, va[11:0]}``. A transfer is cut into segments at every local 4 KB boundary, and each segment is translated on its own. When a segment's entry is invalid, the transfer stops there: the packets already issued go out, no later read or packet is issued, and the transfer completes with the translation-fault status once every issued packet is acknowledged.
-+The physical address of byte ``va`` is ``{12'b0, frame, va[11:0]}``, so every 4 KB piece of local memory is translated by its own entry, whatever the page size. A transfer is cut into segments at local page boundaries. When the entry of a piece is invalid, the transfer stops at the start of that piece: the packets already issued go out, no later read or packet is issued, and the transfer completes with the translation-fault status once every issued packet is acknowledged.
+-The physical address of byte ``va`` is ``{12'b0, frame, va[11:0]}``. A transfer is cut into segments at every local 4 KB boundary, and each segment is translated on its own. When a segment's entry is invalid, the transfer stops there: the packets already issued go out, no later read or packet is issued, and the transfer completes with the translation-fault status once every issued packet is acknowledged. The last packet sent before the stop carries ``last``.
++The physical address of byte ``va`` is ``{12'b0, frame, va[11:0]}``, so every 4 KB piece of local memory is translated by its own entry, whatever the page size. A transfer is cut into segments at local page boundaries. When the entry of a piece is invalid, the transfer stops at the start of that piece: the packets already issued go out, no later read or packet is issued, and the transfer completes with the translation-fault status once every issued packet is acknowledged. The last packet sent before the stop carries ``last``.
 +
 +A page is 4 KB unless its entries have ``huge`` set. Since a 2 MB page spans every index, the driver maps one by writing all 512 entries, entry ``i`` with ``huge`` set and the frame of the page's piece ``i`` (the frame of piece 0 plus ``i``). The frames of a 2 MB page are therefore contiguous. A put is not cut at the end of a piece whose entry has ``huge`` set, unless the next piece has index 0 (it starts the next 2 MB page) or its entry is invalid. A get is cut at every 4 KB boundary and ignores ``huge``, because the local address in a get request comes from the entry of the piece where the request starts, and keeping that entry after the splitter has moved on to the next would cost more logic than the change allows.
 +
@@ -23,7 +23,7 @@ index 013652e..cfd3eaa 100644
  Packets
  -------
 diff --git a/doc/plan.rst b/doc/plan.rst
-index dcb6f52..ea3cb9d 100644
+index ec9683e..345c7b0 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -1,7 +1,7 @@
@@ -37,7 +37,7 @@ index dcb6f52..ea3cb9d 100644
  
 @@ -63,7 +63,9 @@ A get needs no read. Its context sends one header-only request per packet straig
  
- **Contexts.** A context prepares one transfer at a time and turns over at most one transfer every 16 cycles (Block transfer engine: architecture plan, Units and pipeline). ``SPLIT_CONTEXTS`` is 4 in the plan and may be set from 2 to 6.
+ **Contexts.** A context prepares one transfer at a time and turns over at least one transfer every 16 cycles. ``SPLIT_CONTEXTS`` is 4 in the plan and may be set from 2 to 6 (Block transfer engine: architecture plan, Units and pipeline).
  
 -**Page boundary.** A transfer is cut into segments at every local 4 KB boundary, and each segment is translated and cut on its own, so no packet crosses a local page. A 64-byte get at local page offset 0xFE0 therefore makes two 32-byte requests. The test for the last line of a page compares the line address with the page under a mask, so that the huge-page change only widens the mask from bit 12 to bit 21. It is on the critical path and is built as a masked equality, never as a subtraction.
 +**Page boundary.** A transfer is cut into segments at every local page boundary, and each segment is translated and cut on its own, so no packet crosses a local page. A 64-byte get at local page offset 0xFE0 therefore makes two 32-byte requests. The test for the last line of a page compares the line address with the page under a mask. It is on the critical path and is built as a masked equality, never as a subtraction.
@@ -234,10 +234,10 @@ index 9c975fd..993749e 100644
            segment = left;
          if (!translate(va, pa)) begin
 diff --git a/tb/bte_tb.sv b/tb/bte_tb.sv
-index 2252b34..a7d3456 100644
+index 51e1615..419810b 100644
 --- a/tb/bte_tb.sv
 +++ b/tb/bte_tb.sv
-@@ -140,9 +140,11 @@ module bte_tb;
+@@ -142,9 +142,11 @@ module bte_tb;
    // bench state
    bte_ref       model;
    string        test_name;
@@ -249,7 +249,7 @@ index 2252b34..a7d3456 100644
    int           max_cycles;
    bit           failed;
    bit           armed;
-@@ -338,8 +340,8 @@ module bte_tb;
+@@ -353,8 +355,8 @@ module bte_tb;
        ack_agent();
      end
  
@@ -260,7 +260,7 @@ index 2252b34..a7d3456 100644
    end
  
    // Outputs are judged low from the fourth edge of a reset, since the
-@@ -801,10 +803,27 @@ module bte_tb;
+@@ -876,10 +878,27 @@ module bte_tb;
        frame = (40'(page) * 40'h9_E37B) ^ 40'h8_5A00_0000;
        entry = {random32(), random32()};
        entry[51:12] = frame;
@@ -288,7 +288,7 @@ index 2252b34..a7d3456 100644
      task table_write(int index, logic [63:0] entry);
        reg_write(REG_TABLE + 16'(8 * index), entry[31:0]);
        reg_write(REG_TABLE + 16'(8 * index + 4), entry[63:32]);
-@@ -1086,6 +1105,26 @@ module bte_tb;
+@@ -1201,6 +1220,26 @@ module bte_tb;
        message = probe.post(2, make_descriptor(2'd0, 300, LOCAL_BASE + 4096 * 3 + 'hF00, 16'd7, REMOTE_BASE + 5, 16'h0), 0, 0, t);
        if (!t.fault || t.expected_bytes != 256 || t.packets[t.packets.size() - 1].last_known)
          fail("model: fault at a page crossing");
@@ -315,7 +315,7 @@ index 2252b34..a7d3456 100644
        line = memory_line(64'h1234_5640);
        for (int b = 0; b < 64; b++)
          if (line[8 * b +: 8] != memory_byte(64'h1234_5640 + 64'(b)))
-@@ -2094,6 +2133,131 @@ module bte_tb;
+@@ -2453,6 +2492,131 @@ module bte_tb;
        check_status(3'(2 * (length + 3)));
      endtask
  
@@ -447,7 +447,7 @@ index 2252b34..a7d3456 100644
      // counterexamples of the protocol models, at the ports
      task expect_id(int node, int id, string what);
        bte_transfer t;
-@@ -2814,6 +2978,23 @@ module bte_tb;
+@@ -3263,6 +3427,23 @@ module bte_tb;
  
    bench_tests tests;
  
@@ -471,7 +471,7 @@ index 2252b34..a7d3456 100644
    // top-level flow
    initial begin
      core_rst_n = 0;
-@@ -2843,6 +3024,7 @@ module bte_tb;
+@@ -3293,6 +3474,7 @@ module bte_tb;
      s_axil_araddr = 0;
      s_axil_rready = 0;
      cycle = 0;
@@ -479,7 +479,7 @@ index 2252b34..a7d3456 100644
      failed = 0;
      armed = 0;
      running = 0;
-@@ -2895,6 +3077,8 @@ module bte_tb;
+@@ -3345,6 +3527,8 @@ module bte_tb;
        period_ns = 0.941177;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -488,7 +488,7 @@ index 2252b34..a7d3456 100644
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
-@@ -2916,19 +3100,12 @@ module bte_tb;
+@@ -3372,19 +3556,12 @@ module bte_tb;
      running = 1;
      tests.cycles(8);
  
