@@ -270,6 +270,8 @@ The divider only ever drops pulses, so ``ctrl_clk`` never gives two pulses in co
 
 ``ctrl_phase`` is a registered copy of the divider's enable. It is high in the core cycle before each ``ctrl_clk`` edge, so that the NIC's register master, which runs on ``core_clk``, can launch and capture its AXI4-Lite signals on the same edges.
 
+The port budgets count from the mean ``core_clk`` arrival at SS, so sign-off holds every register at a port within 5% of the period (47.06 ps) of that mean. The tree stage aims each port leaf's mean at 15 ps on estimated wires, but single registers then move with their leaf's route. In one run ``put_data[479]``, on a leaf under the notch's corner, stood 66.7 ps late after the detailed route, and in another it ended at 32.6 ps. The timing ECO therefore measures every port register after its last round, on the routed and extracted database with the measure that sign-off uses, and mends each register beyond an aim of 38 ps. A late one takes its clock from the net above its leaf buffer, one buffer earlier (24.6 ps for that register), and an early one gets a delay buffer in front of its clock pin. Only the changed clock nets are routed again, and the measure, the mend and the timing checks repeat up to three times. The stage fails if a register is still beyond 47.06 ps. The aim leaves 9 ps for what comes after the measure. The final stage adds only fill cells, and a revision routes its signal nets again from the kept guides, which moved the worst port register by 0.7 ps at most in earlier revisions.
+
 Resets
 ------
 

@@ -148,6 +148,13 @@ set clock_slew_limit 60
 set clock_split_margin 5
 set clock_split_reach 8
 set clock_split_buffer BUFx4_ASAP7_75t_L
+# Sign-off holds each port register's clock within 5% of the period (47.06 ps) of the core_clk mean at SS.
+# The tree aims at the leaves' means on estimated wires, and the rounds route clock nets again, so the
+# routed database is measured after the last round and a register beyond the aim is mended, up to
+# port_window_attempts times; doc/plan.rst derives the aim.
+set port_window_limit 47.06
+set port_window_aim 38
+set port_window_attempts 3
 
 # final
 # Filler and decap cells come in each flavour, so that every gap matches its neighbours' implant.

@@ -66,6 +66,53 @@ hold_alone() {
     return 0
 }
 
+# Timing misses left after the last round or a port-window mend: the stage fails, or with ECO_KEEP_MISSES=1
+# keeps its database for sign-off to judge.
+give_up() {
+    echo "5_3_eco: $1" >&2
+    if [ "${ECO_KEEP_MISSES:-0}" = 1 ]; then
+        { echo "5_3_eco: $1; the database is kept for sign-off to judge"
+          grep -h -E "^timing_check" "$BUILD"/logs/5_3_check_*.log; } > "$BUILD/reports/5_3_eco_missed.txt"
+        cat "$BUILD/reports/5_3_eco_missed.txt"
+        exit 0
+    fi
+    exit 1
+}
+
+# The checks again after a change, with the hold ECO when hold alone misses; 0 when clean
+clean_again() {
+    checked_with_swaps && return 0
+    if hold_alone; then
+        HOLD_STEP=list run "$FLOW_DIR/lib/hold_eco.tcl" || exit 1
+        HOLD_STEP=fix run "$FLOW_DIR/lib/hold_eco.tcl" || exit 1
+        checked_with_swaps && return 0
+    fi
+    return 1
+}
+
+# Port registers on the routed database, against the aim inside sign-off's window: each mend is routed,
+# extracted and checked, and a last measure fails where a register is still outside the window.
+port_window() {
+    local attempts attempt
+    attempts=$(sed -n 's/^set port_window_attempts //p' "$FLOW_DIR/$DESIGN/setup.tcl")
+    test -n "$attempts"
+    rm -f "$BUILD/reports/5_3_port_window.txt"
+    for attempt in $(seq 1 "$attempts"); do
+        rm -f "$BUILD/5_3_port_window.mended"
+        PORT_WINDOW_STEP=mend PORT_WINDOW_ATTEMPT=$attempt run "$FLOW_DIR/lib/port_window.tcl"
+        [ -f "$BUILD/5_3_port_window.mended" ] || break
+        echo "5_3_eco: port registers outside the aim mended, attempt $attempt"
+        clean_again || give_up "timing missed after the port window's mend $attempt"
+    done
+    PORT_WINDOW_STEP=measure PORT_WINDOW_ATTEMPT=$((attempts + 1)) run "$FLOW_DIR/lib/port_window.tcl"
+}
+
+finish() {
+    echo "5_3_eco: $1"
+    port_window
+    exit 0
+}
+
 rm -f "$BUILD/reports/5_3_eco_missed.txt"
 STAGE=5_2_route run "$FLOW_DIR/lib/extract.tcl"
 # The checks of the route give the first round its clock nets over the clock-pin slew limit; their misses
@@ -75,8 +122,7 @@ if check_all 5_2_route; then
 fi
 for round in $(seq 1 "$rounds"); do
     if eco_round "$round"; then
-        echo "5_3_eco: clean after $round round(s)"
-        exit 0
+        finish "clean after $round round(s)"
     fi
 done
 # When hold alone misses, the hold ECO buffers the failing endpoints' nets and routes them incrementally.
@@ -84,15 +130,7 @@ if hold_alone; then
     HOLD_STEP=list run "$FLOW_DIR/lib/hold_eco.tcl" || exit 1
     HOLD_STEP=fix run "$FLOW_DIR/lib/hold_eco.tcl" || exit 1
     if checked_with_swaps; then
-        echo "5_3_eco: clean after $rounds round(s) and the hold ECO"
-        exit 0
+        finish "clean after $rounds round(s) and the hold ECO"
     fi
 fi
-echo "5_3_eco: timing still missed after $rounds rounds" >&2
-if [ "${ECO_KEEP_MISSES:-0}" = 1 ]; then
-    { echo "5_3_eco: timing still missed after $rounds rounds; the database is kept for sign-off to judge"
-      grep -h -E "^timing_check" "$BUILD"/logs/5_3_check_*.log; } > "$BUILD/reports/5_3_eco_missed.txt"
-    cat "$BUILD/reports/5_3_eco_missed.txt"
-    exit 0
-fi
-exit 1
+give_up "timing still missed after $rounds rounds"
