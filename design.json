@@ -3,6 +3,7 @@
   "files": [
     "rtl/bte_clock_gate.sv",
     "rtl/bte_reset_sync.sv",
+    "rtl/bte_port_reset_sync.sv",
     "rtl/bte_sram_1rw.sv",
     "rtl/bte_sram_1r1w.sv",
     "rtl/bte_desc_queue.sv",

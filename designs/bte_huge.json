@@ -3,6 +3,7 @@
   "files": [
     "build/bte_huge/src/rtl/bte_clock_gate.sv",
     "build/bte_huge/src/rtl/bte_reset_sync.sv",
+    "build/bte_huge/src/rtl/bte_port_reset_sync.sv",
     "build/bte_huge/src/rtl/bte_sram_1rw.sv",
     "build/bte_huge/src/rtl/bte_sram_1r1w.sv",
     "build/bte_huge/src/rtl/bte_desc_queue.sv",

@@ -8,7 +8,7 @@ The block runs at 1.0625 GHz in ASAP7, placed flat, with about 50,000 standard c
 Units and pipeline
 ------------------
 
-The top ``bte`` joins nine units. SRAMs are instantiated only through ``bte_sram_1rw`` and ``bte_sram_1r1w``, clock gates through ``bte_clock_gate`` (ICG cells) and reset synchronizers through ``bte_reset_sync``. Each module has its own file.
+The top ``bte`` joins nine units. SRAMs are instantiated only through ``bte_sram_1rw`` and ``bte_sram_1r1w``, clock gates through ``bte_clock_gate`` (ICG cells) and reset synchronizers through ``bte_reset_sync`` and ``bte_port_reset_sync``. Each module has its own file.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ The port budgets count from the mean ``core_clk`` arrival at SS, so sign-off hol
 Resets
 ------
 
-Each domain has its own active-low reset, ``core_rst_n`` and ``ctrl_rst_n``. Assertion is asynchronous, and release is synchronized by a two-flop ``bte_reset_sync`` in the domain. The synchronized reset drives synchronous resets on control flops only (valid bits, pointers, state and counters). Datapath registers and SRAM contents carry no reset, and no flop outside ``bte_reset_sync`` has an asynchronous reset. Every ready and valid at the ports is gated with the synchronized reset of its domain, so it drops in the cycle the reset is asserted rather than at the next edge, and no port accepts a transfer while the logic behind it is in reset.
+Each domain has its own active-low reset, ``core_rst_n`` and ``ctrl_rst_n``. Assertion is asynchronous, and release is synchronized by a two-flop ``bte_reset_sync`` in the domain. The synchronized reset drives synchronous resets on control flops only (valid bits, pointers, state and counters). Datapath registers and SRAM contents carry no reset, and no flop outside the synchronizers has an asynchronous reset. Every ready and valid at the ports is gated with the synchronized reset of its domain, so it drops in the cycle the reset is asserted rather than at the next edge, and no port accepts a transfer while the logic behind it is in reset. The core ports take a synchronizer of their own (``bte_port_reset_sync``, with set rather than cleared stages so that synthesis keeps it apart), because the output budgets leave no time for the reset tree. The logic behind them uses its own flops, which the reset clears at the next edge.
 
 A synchronized reset falls asynchronously, so it may only clear flops or gate outputs. Where a flop must decide on it as data, the flops of one decision could see the assertion at different edges. The control domain therefore takes the core reset for its decisions (the generation's edge, the read state's branch, ``STATUS`` bit 0 and the status of a core access) from ``core_up``, a copy of ``core_reset_ctrl_n`` through two more ``ctrl_clk`` flops, and both halves of the register handshake clear on that copy or on a control reset. The core half stops taking requests at the first core edge of its own reset but keeps its response toggle, so a reset is never read as a response. A register access that needs the core domain completes with SLVERR if the core domain is in reset at any time before the core half answers it. ``make check-reset-use`` checks the RTL for flops that take an asynchronously asserted reset as data.
 

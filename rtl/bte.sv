@@ -78,6 +78,7 @@ module bte #(
     logic ctrl_reset_n;
     logic core_reset_ctrl_n;
     logic ctrl_reset_core_n;
+    logic core_port_reset;
     logic nic_reset;
     logic divider;
 
@@ -85,6 +86,12 @@ module bte #(
         .clk       (core_clk),
         .rst_in_n  (core_rst_n),
         .rst_out_n (core_reset_n)
+    );
+
+    bte_port_reset_sync u_core_port_reset_sync (
+        .clk        (core_clk),
+        .rst_in_n   (core_rst_n),
+        .port_reset (core_port_reset)
     );
 
     bte_reset_sync u_ctrl_reset_core_sync (
@@ -104,6 +111,18 @@ module bte #(
         .rst_in_n  (core_rst_n),
         .rst_out_n (core_reset_ctrl_n)
     );
+
+    // Core ports drop as soon as the core reset is asserted, not at the next edge, and at power-up.
+    // They take a synchronizer of their own, because the output budgets leave no time for the reset tree.
+    logic queue_desc_ready;
+    logic read_arvalid;
+    logic read_rready;
+    logic tx_out_valid;
+
+    assign desc_ready    = !core_port_reset && queue_desc_ready;
+    assign m_axi_arvalid = !core_port_reset && read_arvalid;
+    assign m_axi_rready  = !core_port_reset && read_rready;
+    assign tx_valid      = !core_port_reset && tx_out_valid;
 
     // The divider clears only while both domains are in reset, because either domain alone in reset
     // still needs ctrl_clk for the control flops and for its half of every handshake.
@@ -257,7 +276,7 @@ module bte #(
         .rst_n        (core_reset_n),
         .scan_en      (scan_en),
         .desc_valid   (desc_valid),
-        .desc_ready   (desc_ready),
+        .desc_ready   (queue_desc_ready),
         .desc_queue   (desc_queue),
         .desc_data    (desc_data),
         .load_valid   (load_valid),
@@ -356,7 +375,7 @@ module bte #(
         .rd_yield          (rd_yield),
         .rd_shift          (rd_shift),
         .rd_first          (rd_first),
-        .m_axi_arvalid     (m_axi_arvalid),
+        .m_axi_arvalid     (read_arvalid),
         .m_axi_arready     (m_axi_arready),
         .m_axi_araddr      (m_axi_araddr),
         .m_axi_arid        (m_axi_arid),
@@ -366,7 +385,7 @@ module bte #(
         .m_axi_arcache     (m_axi_arcache),
         .m_axi_arprot      (m_axi_arprot),
         .m_axi_rvalid      (m_axi_rvalid),
-        .m_axi_rready      (m_axi_rready),
+        .m_axi_rready      (read_rready),
         .m_axi_rdata       (m_axi_rdata),
         .m_axi_rid         (m_axi_rid),
         .m_axi_rresp       (m_axi_rresp),
@@ -445,7 +464,7 @@ module bte #(
         .get_local_addr   (get_local_addr),
         .poison_valid     (poison_valid),
         .poison_id        (poison_id),
-        .tx_valid         (tx_valid),
+        .tx_valid         (tx_out_valid),
         .tx_ready         (tx_ready),
         .tx_header        (tx_header),
         .tx_payload       (tx_payload)

@@ -74,8 +74,7 @@ module bte_axi_read (
         end
     end
 
-    // A reset asserted mid-cycle must drop the handshakes at once, not at the next edge.
-    assign m_axi_rready = rst_n && active;
+    assign m_axi_rready = active;
 
     // slot allocation
     assign slots_full = (alloc_ptr[5:0] == release_ptr[5:0]) && (alloc_ptr[6] != release_ptr[6]);
@@ -125,7 +124,7 @@ module bte_axi_read (
     assign {head_first, head_shift, head_yield} = tags[release_ptr[5:0]];
 
     // address channel skid buffer
-    assign m_axi_arvalid = rst_n && ar_valid;
+    assign m_axi_arvalid = ar_valid;
     assign ar_free = !m_axi_arvalid || m_axi_arready;
     assign ar_load = (ar_skid_valid && m_axi_arready) || (rd_take && ar_free);
     assign ar_skid_load = rd_take && !ar_free;

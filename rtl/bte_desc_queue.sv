@@ -91,8 +91,7 @@ module bte_desc_queue (
     logic [3:0]   out_clk;
 
     // intake register
-    // desc_ready drops as soon as the synchronized reset is asserted, not at the next edge.
-    assign desc_ready = rst_n && intake_ready;
+    assign desc_ready = intake_ready;
     assign accept = desc_valid && desc_ready;
     assign post = intake_valid && !full[intake_queue] && !load_first;
     assign intake_valid_next = accept || (intake_valid && !post);

@@ -344,8 +344,7 @@ module bte_tx #(
     assign in_header = put_take ? put_header : get_head_header;
     assign in_payload = put_take ? put_data : {448'd0, get_head_addr};
 
-    // A reset asserted mid-cycle must drop tx_valid at once, not at the next edge.
-    assign tx_valid = rst_n && out_valid;
+    assign tx_valid = out_valid;
     assign out_free = !tx_valid || tx_ready;
     assign out_load = skid_valid ? tx_ready : (in_valid && out_free);
     assign skid_load = in_valid && !out_free;

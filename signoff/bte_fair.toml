@@ -68,8 +68,8 @@ reason = "scan chains are stitched by placement after synthesis, and scan_en is 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["core_reset_ctrl_n", "core_reset_n", "u_core_reset_ctrl_sync.first_n", "u_core_reset_sync.first_n"]
-reason = "core reset port into two-flop synchronisers on core_clk and ctrl_clk: asserted asynchronously, released on the clock"
+to = ["core_reset_ctrl_n", "core_reset_n", "u_core_reset_ctrl_sync.first_n", "u_core_reset_sync.first_n", "u_core_port_reset_sync.first", "core_port_reset"]
+reason = "core reset port into two-flop synchronisers on core_clk and ctrl_clk: asserted asynchronously, released on the clock; and a second, set-style synchroniser on core_clk that gates the core ports"
 
 [[crossing]]
 scheme = "reset"
