@@ -43,15 +43,15 @@ One rule firing is one cycle. In each cycle the environment offers one input (no
    * - Stage
      - Work
    * - Accept
-     - Takes the withheld acknowledgment if one is offered (``ack_ready`` low in that cycle), or else a network acknowledgment while ``ack_ready`` is high. Presents the ID to the count RAM's read port. The read data appears in the next cycle.
+     - Takes the withheld acknowledgment if one is offered (``ack_ready`` low in that cycle), or else a network acknowledgment, also while initial counts wait in the queue. Presents the ID to the count RAM's read port. The read data appears in the next cycle.
    * - Update
      - Drops the acknowledgment if its generation is old or its ID is not in flight. Otherwise takes the count from the forward register if it holds this ID, else from the initial-count queue if the ID's count still waits there, else from the RAM. Subtracts and tests for zero. A positive result is written back, unless the acknowledgment accepted in the same cycle is a current one of the same ID, and goes to the forward register in either case. A zero or negative result writes nothing, completes the transfer and frees the ID at the end of the cycle.
 
-The write port takes the update stage's write-back. In any other cycle, a skipped write-back included, it takes the oldest waiting initial count. The model has four IDs, five transfers (so IDs are reused and a start can find none free), a queue of two entries and transfers of three bytes. A start needs a queue entry that is free at the start of the cycle, as in the design, whose push picks a free entry from the valid bits before that cycle's write or forward removes one. The environment picks each transfer's kind at start: whole (packets of 2 and 1 bytes), stopped (a 2-byte packet and a withheld byte), over-count (its second packet acknowledged with 2 bytes) or empty (length 0, a withheld acknowledgment of 0 bytes). A network acknowledgment can arrive in the cycle after its transfer starts, and a withheld one too. The RAM word of a free ID, and the read data of a read made in the same cycle as a write to its address, are undefined, and the model fails on any use of an undefined value.
+The write port takes the update stage's write-back. In any other cycle, a skipped write-back included, it takes the oldest waiting initial count. The model has four IDs, five transfers (so IDs are reused and a start can find none free), a queue of two entries and transfers of three bytes. A start needs a queue entry that is free at the start of the cycle, as in the design, whose push picks a free entry from the valid bits before that cycle's write or forward removes one. A transfer has one of four kinds: whole (packets of 2 and 1 bytes), stopped (a 2-byte packet and a withheld byte), over-count (its second packet acknowledged with 2 bytes) or empty (length 0, a withheld acknowledgment of 0 bytes). The environment chooses empty or three bytes at the start, and picks among the three-byte kinds only with the first input that tells them apart (the second packet's acknowledgment or the withheld byte). The runs are the same as with the kind picked at the start, and the states are about a fifth as many. The environment can offer a network acknowledgment in any cycle, because ``ack_ready`` is low only in a cycle that takes the withheld acknowledgment. A network acknowledgment can arrive in the cycle after its transfer starts, and a withheld one too. The RAM word of a free ID, and the read data of a read made in the same cycle as a write to its address, are undefined, and the model fails on any use of an undefined value.
 
 It checks that every update stage sees the transfer's latest count (data), that the RAM or the queue holds a live transfer's count except for one cycle after a skipped write-back, when the forward register holds it, and that no initial count is dropped on a full queue (no write lost), that the offered ID is never in flight and no start takes a live ID (ownership), that the write port never takes two writes, that no transfer completes with bytes outstanding and no acknowledgment is applied to a free ID, and that from every state a run exists in which every transfer completes and the queue drains (deadlock, a rumur liveness property).
 
-It leaves out the generation's value (an old acknowledgment is a flag), the status flags, the completion ring and the ID's owner record, the 128 IDs, the design's queue of 4 and counts above 3 bytes. Unlike the design, the model holds ``ack_ready`` low while the queue holds a count, so a network acknowledgment is accepted only in a cycle that begins with the queue empty. It therefore checks none of the runs in which the design accepts a network acknowledgment while an initial count waits. The model frees an ID at the end of the update stage's cycle, while the design clears the in-flight bit a cycle later from the completion record, so the model offers a freed ID one cycle sooner than the design does. Four IDs is the smallest number at which a full queue meets a start. Two IDs have their counts in the queue, a third keeps the port busy with its write-back in the cycle the queue fills, and the start needs a fourth that is free. At three IDs the model never reaches a full queue with a free ID, and without rule 12 it checked clean. At four IDs the run takes about four minutes on four threads, so ``make model`` runs on four.
+It leaves out the generation's value (an old acknowledgment is a flag), the status flags, the completion ring and the ID's owner record, the 128 IDs, the design's queue of 4 and counts above 3 bytes. The model frees an ID at the end of the update stage's cycle, while the design clears the in-flight bit a cycle later from the completion record, so the model offers a freed ID one cycle sooner than the design does. Four IDs is the smallest number at which a full queue meets a start. Two IDs have their counts in the queue, a third keeps the port busy with its write-back in the cycle the queue fills, and the start needs a fourth that is free. At three IDs the model never reaches a full queue with a free ID, and without rule 12 it checks clean.
 
 Decisions
 ---------
@@ -102,7 +102,7 @@ Each rule below had to be decided to write the models, and the specification mus
      - ``start_ready`` is low while the initial-count queue is full, and a start then waits. ``ack_ready`` is never held for the queue. A start needs an entry that is free at the start of its cycle, so a count written to the RAM in that cycle does not make room for it.
      - CE-T2
    * - 13
-     - A free write slot is any cycle without a write-back, not only the cycle of an acknowledgment that reaches zero. With zero-only slots, and ``ack_ready`` held while a count waits as in the model, the queue can wait forever.
+     - A free write slot is any cycle without a write-back, not only the cycle of an acknowledgment that reaches zero. The rule is needed for throughput, not for correctness. With zero-only slots the tracker model still checks clean, because a waiting count also leaves the queue through the forward at its transfer's first acknowledgment, but a start then waits on a full queue until some transfer completes. The bench case of CE-T2 depends on it, since its fifth get must start once the stream pauses, while no transfer completes.
      - tracker model
    * - 14
      - A cycle can remove two queue entries, one whose count an acknowledgment took by the forward and one written to the RAM. An entry taken by the forward is never written afterwards, since its stale initial count would overwrite the newer count.
@@ -130,11 +130,11 @@ Measured with ``model/check.sh`` as ``make model`` calls it, with the thread cou
 ================ ========== ============ ======= ======== ======
 Model            States     Rules fired  Threads Run time Result
 ================ ========== ============ ======= ======== ======
-``bte_messages`` 4,679,990  24,977,864   4       58 s     pass
-``bte_tracker``  1,355,385  13,302,023   4       233 s    pass
+``bte_messages`` 4,679,990  24,977,864   4       63 s     pass
+``bte_tracker``  361,127    3,950,628    4       48 s     pass
 ================ ========== ============ ======= ======== ======
 
-Compiling each verifier takes about 4 s more. The tracker model uses most of the five-minute limit even on four threads. Every cover in both models was hit, among them an old acknowledgment dropped while its ID was live again, an ID reused while its last completion still waited in the ring, ID 0 taken again with a higher ID free, a start on an ID above a free one (the search runs a cycle behind), a skipped write-back whose slot took an initial count, a start held back by a full queue while an ID was offered, a completion written behind an earlier transfer of its queue, an acknowledgment read in the cycle its initial count was written, and a cycle in which the queue lost one entry to the forward and wrote another.
+Compiling each verifier takes about 4 s more. Most of the tracker model's run is rumur's final liveness pass, which runs on one thread. Every cover in both models was hit, among them an old acknowledgment dropped while its ID was live again, an ID reused while its last completion still waited in the ring, ID 0 taken again with a higher ID free, a start on an ID above a free one (the search runs a cycle behind), a skipped write-back whose slot took an initial count, a start held back by a full queue while an ID was offered, also in a cycle that accepted a network acknowledgment, a network acknowledgment accepted while another transfer's initial count waited, a completion written behind an earlier transfer of its queue, an acknowledgment read in the cycle its initial count was written, and a cycle in which the queue lost one entry to the forward and wrote another.
 
 Formal check
 ------------
@@ -161,7 +161,7 @@ Cycle  Stimulus and expected behaviour
 
 A second form needs no withheld acknowledgment. Hold ID 7's count in the queue behind a port kept busy, accept in cycle c-1 an acknowledgment that brings another ID to zero, so that the port is free in cycle c, and accept ID 7's first acknowledgment (64 of 128) in cycle c. The queue writes ID 7 in cycle c, and in cycle c+1 the update stage must take 128 from the forward.
 
-**CE-T2, initial-count queue overflow.** Without rule 12 the model fails with ``initial count lost on a full queue`` (case ``model_tracker_no_start_wait``). The model's run starts a stopped transfer on ID 0 in cycle 0 and accepts its withheld byte in cycle 1, while ID 1 starts and the free port writes ID 0's count. In cycle 2 the update stage writes back ID 0's new count and ID 2 starts, so the queue holds IDs 1 and 2. In cycle 3 the start on ID 3 finds the queue full and its count is lost, although the port is free and writes ID 1's count in that cycle.
+**CE-T2, initial-count queue overflow.** Without rule 12 the model fails with ``initial count lost on a full queue`` (case ``model_tracker_no_start_wait``). The model's run starts a transfer on ID 0 in cycle 0 and accepts its first network acknowledgment in cycle 1, while ID 1 starts and the free port writes ID 0's count. In cycle 2 the update stage writes back ID 0's new count and ID 2 starts, so the queue holds IDs 1 and 2. In cycle 3 the start on ID 3 finds the queue full and its count is lost, although the port is free and writes ID 1's count in that cycle.
 
 At the design's sizes the queue fills in ordinary traffic. When the acknowledgments of two or more transfers interleave in every cycle, no write-back is skipped, and the port is free only for an acknowledgment that completes its transfer, so starts in between fill the queue and the next one must wait. Bench case (write-back stream, in ``model_cases``): the acknowledgments of two long puts alternate in every cycle, so every update writes back. Four gets start and fill the queue while ``ack_ready`` stays high, and a fifth get must wait at its start until the stream pauses. Without the wait, a copy of the RTL fails ``+test=workload``, where a transfer never drains and, in the phase with acknowledgments in any order, a transfer completes before its count has reached zero. ``model_cases`` also runs a stress case of starts, withheld bytes and bursts of write-backs together.
 
@@ -230,9 +230,6 @@ Broken cases
    * - ``model_tracker_inflight_at_accept``
      - In-flight test at acceptance
      - ``acknowledgment applied to a free ID``
-   * - ``model_tracker_zero_slot_only``
-     - Initial counts written only in zero slots
-     - liveness property violated
    * - ``model_tracker_search_keeps_offered``
      - ID search does not leave out the offered ID
      - ``the offered ID is free``
@@ -261,4 +258,4 @@ Broken cases
      - Completion leaves its ID in flight
      - ``a posted transfer can always make progress``
 
-All fourteen fail as expected on one thread. ``model_tracker_no_start_wait`` fails after 1,885 states. ``model_tracker_zero_slot_only`` takes longest (142,092 states, 43 s), because a liveness failure is found only once the whole state space is stored, and the others fail within 35,000 states and 1 s. ``model_messages_id_never_freed`` is a check of the deadlock property itself and has no bench case.
+All thirteen fail as expected on one thread. ``model_tracker_no_start_wait`` fails after 1,576 states. ``model_messages_id_never_freed`` takes longest (34,774 states, 1 s), because a liveness failure is found only once the whole state space is stored. It is a check of the deadlock property itself and has no bench case. The others fail within 3,000 states in under a second.

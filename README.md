@@ -59,7 +59,6 @@ Closed: the specification and plan, the review tables (doc/design_review.rst), t
 
 Open:
 - `make formal-spacing` fails on the RTL, because the splitter can present two counts withheld at page crossings in consecutive cycles (the shortest counterexample is 14 cycles from reset). Nothing in the design relies on that spacing, since a start that meets a full initial-count queue waits, and the bench reaches that state at the ports. The check stays outside CI as a listed miss (doc/models.rst, Formal check).
-- The tracker model (model/bte_tracker.m) holds `ack_ready` low while an initial count waits, which the RTL does not, so it checks no run in which a network acknowledgment is accepted while a count waits (doc/models.rst, Tracker model).
 - The bench fails a run of `ack_ready` low longer than 15 cycles. `ack_ready` is low only in cycles that take a withheld count, so such a run is one of withheld counts presented back to back, and no proof bounds its length (doc/interface.rst, Acknowledgment).
 - The timing ECO's rounds after the first repair setup by threshold and size alone (819ec3e), because pin swaps on extracted wires hid wire delay and buffering there stopped on RSZ-0074. A path that only a buffer can mend is left to the first round or to the full rerun after a failed round. Its design-rule repair reads extracted wires and cannot buffer either, so a net over its slew limit gets its driver's strongest twin and no more.
 - The revision ECO's repair runs in the session that routed the edits, where the resizer still estimates the change's nets on partial global routes (EST-0026). In bte_huge_25 it logged no such warning (62 in bte_huge_24), and the block stood at +10.5 ps at SS after the repair (runs/base_25.rst). Every signal net of a revision is routed again in detail from the kept guides, so the wires are not the base's, though their slews and delays stay near it.
