@@ -134,7 +134,7 @@ After an over-count or an early completion, the transfer's remaining acknowledgm
 
 ``ack_ready`` is low in every cycle in which the tracker takes a withheld byte count, and in no other cycle out of reset. A transfer's initial count waits in a queue of four until the count RAM's write port has a cycle free of a write-back, which every completing acknowledgment gives, and a start waits while that queue is full. When acknowledgments of different transfers arrive in every cycle, starts therefore wait for completions rather than acknowledgments for the port. For example, with two long puts whose acknowledgments alternate in every cycle, four starts fill the queue and ``ack_ready`` stays high, and a fifth start waits until the stream pauses or an acknowledgment takes a waiting count from the queue.
 
-The testbench fails when ``ack_ready`` stays low for more than 15 cycles in a row. With ``SPLIT_CONTEXTS`` = 4 a run is as long as the withheld counts that the contexts present back to back.
+The testbench fails when ``ack_ready`` stays low for more than 15 cycles in a row. The limit is for ``SPLIT_CONTEXTS`` = 4, and it is not a proved property of the RTL. A run is as long as the withheld counts that the contexts present back to back, and the longest seen in the bench is 2 cycles.
 
 Completion
 ----------
