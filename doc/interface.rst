@@ -130,11 +130,11 @@ The network acknowledges each put packet once it is delivered, and each get requ
 
 An acknowledgment is accepted and dropped when its generation is not the current one (counted in ``STALE_ACKS`` whether or not its ID is in flight), or when its ID is not in flight (counted in ``STRAY_ACKS``). An acknowledgment that takes the count below zero completes the transfer at once with the over-count status (counted in ``OVERCOUNTS``). A duplicated acknowledgment therefore shows as an over-count, or, when it comes before the transfer's last one, as an early completion that the engine cannot tell from a correct run.
 
-After an over-count or an early completion, the transfer's remaining acknowledgments, withheld bytes and poison marks are stray only until its ID is taken again, which can happen two cycles after its completion record is written and under load usually does. From then on they are applied to the new transfer. Its count goes down by their bytes, so it can complete early or with the over-count status, and a late poison mark or withheld fault gives it a ``read_error``, ``xlate_fault`` or ``invalid`` status that is not its own. The network fault can thus show on a transfer of any queue. A completion record is written two cycles after the acknowledgment that completes its transfer is accepted. For example, if transfer A's completion record is written in cycle c and transfer B takes A's ID in c+2, a duplicated acknowledgment of A accepted in c or c+1 is counted in ``STRAY_ACKS``, and one accepted in c+2 or later is subtracted from B's count.
+After an over-count or an early completion, the transfer's remaining acknowledgments, withheld bytes and poison marks are stray only until its ID is taken again, which can happen two cycles after its completion record is written and under load usually does. From then on they are applied to the new transfer. Its count goes down by their bytes, so it can complete early or with the over-count status, and a late poison mark or withheld fault gives it a ``read_error``, ``xlate_fault`` or ``invalid`` status that is not its own. The network fault can thus show on a transfer of any queue. A completion record is written three cycles after the acknowledgment that completes its transfer is accepted. For example, if transfer A's completion record is written in cycle c and transfer B takes A's ID in c+2, a duplicated acknowledgment of A accepted in c-1 or c is counted in ``STRAY_ACKS``, and one accepted in c+1 or later is subtracted from B's count.
 
-``ack_ready`` is low in every cycle in which the tracker takes a withheld byte count, and in no other cycle out of reset. A transfer's initial count waits in a queue of four until the count RAM's write port has a cycle free of a write-back, which every completing acknowledgment gives, and a start waits while that queue is full. When acknowledgments of different transfers arrive in every cycle, starts therefore wait for completions rather than acknowledgments for the port. For example, with two long puts whose acknowledgments alternate in every cycle, four starts fill the queue and ``ack_ready`` stays high, and a fifth start waits until the stream pauses or an acknowledgment takes a waiting count from the queue.
+``ack_ready`` is low in every cycle in which the tracker takes a withheld byte count, and in no other cycle out of reset. A transfer's initial count waits in a queue of eight until the count RAM's write port has a cycle free of a write-back, which every completing acknowledgment gives, and a start waits while that queue is full. When acknowledgments of different transfers arrive in every cycle, starts therefore wait for completions rather than acknowledgments for the port. For example, with two long puts whose acknowledgments alternate in every cycle, eight starts fill the queue and ``ack_ready`` stays high, and a ninth start waits until the stream pauses or an acknowledgment takes a waiting count from the queue.
 
-The testbench fails when ``ack_ready`` stays low for more than 15 cycles in a row. The limit is for ``SPLIT_CONTEXTS`` = 4, and it is not a proved property of the RTL. A run is as long as the withheld counts that the contexts present back to back, and the longest seen in the bench is 2 cycles.
+A run of low ``ack_ready`` cycles is as long as the run of withheld counts that the contexts present back to back. The testbench fails when ``ack_ready`` stays low for more than 15 cycles in a row. That limit is for ``SPLIT_CONTEXTS`` = 4, and no proof bounds the run.
 
 Completion
 ----------
@@ -184,7 +184,7 @@ Both together         The whole NIC is reset. When the two resets overlap, in an
                       generation is 0 once both are released.
 ===================== ==============================================================================
 
-The AXI4 read port is reset with the core, so the host interface must abandon reads outstanding at a core reset. The network is not reset with the core. A register access that needs the core domain (table, counters, ``ACTIVITY``) completes with SLVERR when the core domain is in reset at any time before the core side answers it. The control side sees the core reset through two ``ctrl_clk`` flops after its synchronizer, so ``STATUS`` bit 0 falls at the second ``ctrl_clk`` edge after ``core_rst_n`` is asserted and rises at the fourth edge after its release, and the generation advances at the third edge after the assertion. Accesses that need the core complete with SLVERR while bit 0 is low.
+The AXI4 read port is reset with the core, so the host interface must abandon reads outstanding at a core reset. The network is not reset with the core. A register access that needs the core domain (a table read, a write of an entry's high word, a counter read or ``ACTIVITY``) completes with SLVERR when the core domain is in reset at any time before the core side answers it. The control side sees the core reset through two ``ctrl_clk`` flops after its synchronizer, so ``STATUS`` bit 0 falls at the second ``ctrl_clk`` edge after ``core_rst_n`` is asserted and rises at the fourth edge after its release, and the generation advances at the third edge after the assertion. Accesses that need the core complete with SLVERR while bit 0 is low. The low word of a table entry is written to the staging register in the control domain, so its write needs no core access and completes with SLVERR only while bit 0 is low. A low word written during a core reset therefore stays in the staging register, and a write of the high word after the release writes the entry with it.
 
 Registers
 ---------
@@ -226,7 +226,10 @@ Two acknowledgments of one transfer in consecutive Both are applied in arrival o
 cycles                                             left by the first
 Acknowledgment before the transfer's count is      The count is taken from the waiting queue, not the RAM
 written
-Table write or counter read during a core reset    SLVERR; a table write hit by the reset may or may not land
+Table write or counter read during a core reset    SLVERR, except for the low word below; a table write hit by the
+                                                   reset may or may not land
+Write of a table entry's low word during a core    SLVERR only while ``STATUS`` bit 0 is low, and a word written
+reset                                              before it falls stays in the staging register
 Control reset during a table access                The access is abandoned and both sides clear; a write may or may not land
 Completions of different queues ready together     Round robin over queues
 Put packet and get request ready together          The put packet goes first

@@ -43,7 +43,7 @@ One rule firing is one cycle. In each cycle the environment offers one input (no
    * - Stage
      - Work
    * - Accept
-     - Takes the withheld acknowledgment if one is offered (``ack_ready`` low in that cycle), or else a network acknowledgment, also while initial counts wait in the queue. Presents the ID to the count RAM's read port. The read data appears in the next cycle.
+     - Takes the withheld acknowledgment if one is offered, or else a network acknowledgment, also while initial counts wait in the queue. In the RTL both come from the port register, which took them a cycle earlier (``ack_ready`` low in a cycle that takes a withheld count). Presents the ID to the count RAM's read port. The read data appears in the next cycle.
    * - Update
      - Drops the acknowledgment if its generation is old or its ID is not in flight. Otherwise takes the count from the forward register if it holds this ID, else from the initial-count queue if the ID's count still waits there, else from the RAM. Subtracts and tests for zero. A positive result is written back, unless the acknowledgment accepted in the same cycle is a current one of the same ID, and goes to the forward register in either case. A zero or negative result writes nothing, completes the transfer and frees the ID at the end of the cycle.
 
@@ -163,7 +163,7 @@ A second form needs no withheld acknowledgment. Hold ID 7's count in the queue b
 
 **CE-T2, initial-count queue overflow.** Without rule 12 the model fails with ``initial count lost on a full queue`` (case ``model_tracker_no_start_wait``). The model's run starts a transfer on ID 0 in cycle 0 and accepts its first network acknowledgment in cycle 1, while ID 1 starts and the free port writes ID 0's count. In cycle 2 the update stage writes back ID 0's new count and ID 2 starts, so the queue holds IDs 1 and 2. In cycle 3 the start on ID 3 finds the queue full and its count is lost, although the port is free and writes ID 1's count in that cycle.
 
-At the design's sizes the queue fills in ordinary traffic. When the acknowledgments of two or more transfers interleave in every cycle, no write-back is skipped, and the port is free only for an acknowledgment that completes its transfer, so starts in between fill the queue and the next one must wait. Bench case (write-back stream, in ``model_cases``): the acknowledgments of two long puts alternate in every cycle, so every update writes back. Four gets start and fill the queue while ``ack_ready`` stays high, and a fifth get must wait at its start until the stream pauses. Without the wait, a copy of the RTL fails ``+test=workload``, where a transfer never drains and, in the phase with acknowledgments in any order, a transfer completes before its count has reached zero. ``model_cases`` also runs a stress case of starts, withheld bytes and bursts of write-backs together.
+At the design's sizes the queue fills in ordinary traffic. When the acknowledgments of two or more transfers interleave in every cycle, no write-back is skipped, and the port is free only for an acknowledgment that completes its transfer, so starts in between fill the queue and the next one must wait. Bench case (write-back stream, in ``model_cases``): the acknowledgments of two long puts alternate in every cycle, so every update writes back. Eight gets start and fill the queue while ``ack_ready`` stays high, and a ninth get must wait at its start until the stream pauses. Without the wait, a copy of the RTL fails ``+test=workload``, where a transfer never drains and, in the phase with acknowledgments in any order, a transfer completes before its count has reached zero. ``model_cases`` also runs a stress case of starts, withheld bytes and bursts of write-backs together.
 
 **CE-T3, acknowledgment right behind a completion.** With the in-flight test at acceptance the model fails with ``acknowledgment applied to a free ID`` (case ``model_tracker_inflight_at_accept``). Bench case: ID 9 runs with 64 bytes left. In cycle 0 accept {9, current generation, 64}. In cycle 1 the update stage completes ID 9, and a second {9, current generation, 64} is accepted. In cycle 2 it must be dropped, ``STRAY_ACKS`` rises by one, and no second completion, write or over-count appears.
 

@@ -67,7 +67,7 @@ A get needs no read. Its context sends one header-only request per packet straig
 
 **Headers.** ``bte_tx`` rebuilds each put header from two queues in flops. The per-transfer queue holds the ID, generation, node and first remote address, and the per-packet queue holds each packet's byte count and last flag, for up to 64 packets. A running remote address carries across a transfer's packets. The splitter stalls when either queue is full.
 
-**Tracker.** The tracker marks each live ID in a vector of 128 in-flight bits and offers the lowest free ID to the next start. The search over the bits runs a cycle ahead into flops, so a long put whose ID stays in flight holds up no other transfer. Every acknowledgment reads its transfer's count, subtracts and writes the count back. A second acknowledgment of the same transfer in the next cycle takes the new count through a one-cycle forward, so the subtract, the zero test and the forward multiplexer form one single-cycle loop. That second acknowledgment writes the count itself, so the first one's RAM write is skipped. The count RAM has one write port, and it takes at most one write per packet. The acknowledgment that brings a count to zero writes nothing, and the next transfer's initial count uses that slot, or a skipped one, from a queue of four, which also forwards a count still waiting to its first acknowledgment. When acknowledgments of different transfers arrive every cycle, only the completing ones leave the port free, one per transfer, which is as many slots as the starts need. A start therefore waits while the queue is full, and ``ack_ready`` is never held for the queue. Holding ``ack_ready`` instead loses an acknowledgment slot in every held cycle for good, because the network sends acknowledgments as fast as packets leave, and 256-byte puts acknowledged in any order ran at 93 to 98 packets per 100 cycles that way. With starts waiting they run at 99.97.
+**Tracker.** The tracker marks each live ID in a vector of 128 in-flight bits and offers the lowest free ID to the next start. The search over the bits runs a cycle ahead into flops, so a long put whose ID stays in flight holds up no other transfer. Acknowledgments and withheld counts enter through a port register, so the count RAM's read address and write data start at flops rather than at ``ack_data``. Every acknowledgment reads its transfer's count, subtracts and writes the count back. A second acknowledgment of the same transfer in the next cycle takes the new count through a one-cycle forward, so the subtract, the zero test and the forward multiplexer form one single-cycle loop. That second acknowledgment writes the count itself, so the first one's RAM write is skipped. The count RAM has one write port, and it takes at most one write per packet. The acknowledgment that brings a count to zero writes nothing, and the next transfer's initial count uses that slot, or a skipped one, from a queue of eight, which also forwards a count still waiting to its first acknowledgment. When the acknowledgments of different transfers interleave, no write-back is skipped, and the only free slots are the completing acknowledgments, one per transfer. That is as many slots as the starts need on average, but with a wide spread of acknowledgment times and a random order they come in bunches. The queue must hold the starts of a gap between bunches, so it has eight entries, and a start waits while it is full. ``ack_ready`` is never held for the queue, because the network sends acknowledgments as fast as packets leave and a held cycle would be an acknowledgment slot lost for good.
 
 For example, a 64 KB put is acknowledged one line per cycle while 256-byte puts start every four cycles. Each acknowledgment of the long put is followed by another one of the same transfer, so its write-backs are skipped and the short puts' initial counts take those slots. Held ``ack_ready`` cycles would instead be lost for good, because the acknowledgments arrive as fast as packets leave, and the backlog would keep every short put in flight longer until all 128 IDs were taken.
 
@@ -270,7 +270,7 @@ The divider only ever drops pulses, so ``ctrl_clk`` never gives two pulses in co
 
 ``ctrl_phase`` is a registered copy of the divider's enable. It is high in the core cycle before each ``ctrl_clk`` edge, so that the NIC's register master, which runs on ``core_clk``, can launch and capture its AXI4-Lite signals on the same edges.
 
-The port budgets count from the mean ``core_clk`` arrival at SS, so sign-off holds every register at a port within 5% of the period (47.06 ps) of that mean. The tree stage aims each port leaf's mean at 15 ps on estimated wires, but single registers then move with their leaf's route. In one run ``put_data[479]``, on a leaf under the notch's corner, stood 66.7 ps late after the detailed route, and in another it ended at 32.6 ps. The timing ECO therefore measures every port register after its last round, on the routed and extracted database with the measure that sign-off uses, and mends each register beyond an aim of 38 ps. A late one takes its clock from the net above its leaf buffer, one buffer earlier (24.6 ps for that register), and an early one gets a delay buffer in front of its clock pin. Only the changed clock nets are routed again, and the measure, the mend and the timing checks repeat up to three times. The stage fails if a register is still beyond 47.06 ps. The aim leaves 9 ps for what comes after the measure. The final stage adds only fill cells, and a revision routes its signal nets again from the kept guides, which moved the worst port register by 0.7 ps at most in earlier revisions.
+The port budgets count from the mean ``core_clk`` arrival at SS, so sign-off holds every register at a port within 5% of the period (47.06 ps) of that mean. The tree stage aims each port leaf's mean at 15 ps on estimated wires, but single registers then move with their leaf's route, by more than the window on a leaf under the notch's corner. The timing ECO therefore measures every port register after its last round, on the routed and extracted database with the measure that sign-off uses, and mends each register beyond an aim of 38 ps. A late one takes its clock from the net above its leaf buffer, one buffer earlier (about 25 ps at SS), and an early one gets a delay buffer in front of its clock pin. Only the changed clock nets are routed again, and the measure, the mend and the timing checks repeat up to three times. The stage fails if a register is still beyond 47.06 ps. The aim leaves 9 ps for what comes after the measure. The final stage adds only fill cells, and a revision routes only its signal nets again, from the kept guides, so the clock routes stay as measured and only coupling to the new signal routes moves a register.
 
 Resets
 ------

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ff76eba..3e9d4c0 100644
+index fb7388f..248ff47 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -81,7 +81,11 @@ Packets
@@ -15,8 +15,8 @@ index ff76eba..3e9d4c0 100644
  
  Header
  ~~~~~~
-@@ -229,5 +233,6 @@ written
- Table write or counter read during a core reset    SLVERR; a table write hit by the reset may or may not land
+@@ -232,5 +236,6 @@ Write of a table entry's low word during a core    SLVERR only while ``STATUS``
+ reset                                              before it falls stays in the staging register
  Control reset during a table access                The access is abandoned and both sides clear; a write may or may not land
  Completions of different queues ready together     Round robin over queues
 -Put packet and get request ready together          The put packet goes first
@@ -24,7 +24,7 @@ index ff76eba..3e9d4c0 100644
 +                                                   left while a get request waited (see Packets)
  ================================================== ===============================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index ec9683e..72e7541 100644
+index 3c03090..edbde7f 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -44,7 +44,7 @@ The top ``bte`` joins nine units. SRAMs are instantiated only through ``bte_sram
@@ -68,7 +68,7 @@ index 7ae412d..4014ce5 100644
  -----------------------------
  
 diff --git a/rtl/bte_tx.sv b/rtl/bte_tx.sv
-index fe1b4e0..77a11bd 100644
+index 2b563fb..494e18a 100644
 --- a/rtl/bte_tx.sv
 +++ b/rtl/bte_tx.sv
 @@ -1,8 +1,9 @@
@@ -130,7 +130,7 @@ index fe1b4e0..77a11bd 100644
      logic         in_valid;
      logic [95:0]  in_header;
 diff --git a/tb/bte_tb.sv b/tb/bte_tb.sv
-index 51e1615..f099181 100644
+index 88a539e..6304d53 100644
 --- a/tb/bte_tb.sv
 +++ b/tb/bte_tb.sv
 @@ -168,6 +168,9 @@ module bte_tb;
@@ -255,7 +255,7 @@ index 51e1615..f099181 100644
        ack_hold = 0;
        released.delete();
        withheld.delete();
-@@ -1476,6 +1532,84 @@ module bte_tb;
+@@ -1496,6 +1552,84 @@ module bte_tb;
        check_counters();
      endtask
  
@@ -340,7 +340,7 @@ index 51e1615..f099181 100644
      // offsets, packet and read counts, page crossings, gets and mixes
      task test_misaligned();
        int latency;
-@@ -3259,9 +3393,27 @@ module bte_tb;
+@@ -3315,9 +3449,27 @@ module bte_tb;
        check_counters();
      endtask
  
@@ -368,7 +368,7 @@ index 51e1615..f099181 100644
  
    // top-level flow
    initial begin
-@@ -3332,6 +3484,13 @@ module bte_tb;
+@@ -3388,6 +3540,13 @@ module bte_tb;
      ack_ready_low = 0;
      ack_ready_low_max = 0;
      stale_sending = 0;
@@ -382,7 +382,7 @@ index 51e1615..f099181 100644
      completions_seen = 0;
      axil_write_active = 0;
      axil_read_active = 0;
-@@ -3372,19 +3531,17 @@ module bte_tb;
+@@ -3428,19 +3587,17 @@ module bte_tb;
      running = 1;
      tests.cycles(8);
  

@@ -1,13 +1,13 @@
 // Tracker: hands out the lowest free transfer ID, keeps each live transfer's
 // remaining byte count in a 128x64 register file and orders completions per
-// queue. An acknowledgment reads its count in the cycle it is accepted and is
-// registered into the update stage, which subtracts and writes the count back
-// unless the next acknowledgment is for the same transfer, with a forward
-// register that carries the newest count. New counts wait in a four-entry queue
-// for a cycle without a RAM write-back, and a start waits while that queue is
-// full, so acknowledgments are never held for it. Completion records wait in a
-// 256-entry ring, indexed by queue and slot, until every earlier transfer of
-// their queue has left.
+// queue. Acknowledgments and withheld counts pass a port register, then read
+// their count and are registered into the update stage, which subtracts and
+// writes the count back unless the next acknowledgment is for the same
+// transfer, with a forward register that carries the newest count. New counts
+// wait in an eight-entry queue for a cycle without a RAM write-back, and a
+// start waits while that queue is full, so acknowledgments are never held for
+// it. Completion records wait in a 256-entry ring, indexed by queue and slot,
+// until every earlier transfer of their queue has left.
 module bte_tracker (
     input  logic         clk,
     input  logic         rst_n,
@@ -56,7 +56,7 @@ module bte_tracker (
 );
 
     localparam int IDS = 128;
-    localparam int ENTRIES = 4;
+    localparam int ENTRIES = 8;
     localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
     localparam int OUT_DEPTH = 3;
 
@@ -123,9 +123,13 @@ module bte_tracker (
     logic [63:0]        ack_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // accept stage
+    // port register
     logic               withhold_take;
     logic               network_take;
+    logic               port_take;
+    logic               port_clk;
+
+    // accept stage
     logic               accept_valid;
     logic [6:0]         accept_id;
     logic [23:0]        accept_bytes;
@@ -271,30 +275,47 @@ module bte_tracker (
         end
     end
 
-    // accept stage, withheld bytes ahead of the network
+    // port register, withheld bytes ahead of the network
     // Holding ack_ready to drain the initial-count queue would lose acknowledgment
     // slots for good, because the network sends them as fast as packets leave.
+    // The register keeps the ports off the count RAM's address and write data.
     assign ack_word = ack_data;
     assign ack_ready = rst_n && !withhold_valid;
     assign network_take = ack_valid && ack_ready;
     assign withhold_ready = rst_n;
     assign withhold_take = withhold_valid && withhold_ready;
-    assign accept_valid = withhold_take || network_take;
+    assign port_take = withhold_take || network_take;
 
-    always_comb begin
-        if (withhold_valid) begin
-            accept_id = withhold_id;
-            accept_bytes = withhold_bytes;
-            accept_fault = withhold_fault;
-            accept_stale = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            accept_valid <= 1'b0;
         end else begin
-            accept_id = ack_word[6:0];
-            accept_bytes = {8'd0, ack_word[31:16]};
-            accept_fault = 2'b00;
-            accept_stale = ack_word[9:7] != generation;
+            accept_valid <= port_take;
         end
     end
 
+    bte_clock_gate u_port_gate (
+        .clk       (clk),
+        .enable    (port_take),
+        .scan_en   (scan_en),
+        .gated_clk (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+        if (withhold_valid) begin
+            accept_id <= withhold_id;
+            accept_bytes <= withhold_bytes;
+            accept_fault <= withhold_fault;
+            accept_stale <= 1'b0;
+        end else begin
+            accept_id <= ack_word[6:0];
+            accept_bytes <= {8'd0, ack_word[31:16]};
+            accept_fault <= 2'b00;
+            accept_stale <= ack_word[9:7] != generation;
+        end
+    end
+
+    // accept stage
     // The in-flight bit is looked up here, corrected for a start in this cycle
     // and for a completion in the record stage, whose bit clears only at the
     // end of this cycle, and in the update stage for a completion in this

@@ -110,6 +110,12 @@ max = 37331
 figure = "bench_line_rate_any_order_pct"
 min = 99.0
 
+# and when the acknowledgments spread wider: the same workload with each packet acknowledged on its own 1 to 300
+# cycles after it leaves, acknowledgments delivered in any order
+[[goal]]
+figure = "bench_line_rate_any_order_wide_pct"
+min = 99.0
+
 # and when software posts descriptors back to back: 256-byte puts offered on every cycle that desc_ready allows,
 # round robin over the sixteen queues, with one queue a descriptor ahead of the others
 [[goal]]

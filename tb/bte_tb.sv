@@ -1432,6 +1432,26 @@ module bte_tb;
       wait_idle(5000, "any-order drain");
       check_counters();
 
+      // As above with due times of 1 to 300 cycles, picked at random among
+      // the due ones, and the next descriptor offered with probability one
+      // half in each cycle after a take. The acknowledgments that complete a
+      // transfer, the only ones that leave the write port free, then come in
+      // bunches.
+      ack_delay_min = 1;
+      ack_delay_max = 300;
+      desc_gap_pct = 50;
+      local_cursor = 0;
+      feeding = 1;
+      fork
+        stream(256, 1, 1000);
+      join_none
+      count_window(800, 4000, rate);
+      $display("FIGURE line_rate_any_order_wide_pct %0.2f", rate);
+      feeding = 0;
+      wait_idle(5000, "wide any-order drain");
+      desc_gap_pct = 0;
+      check_counters();
+
       // Descriptors offered in every cycle fill the queues, and the intake
       // then follows the completions. On empty queues a read must still
       // issue during the first burst of posts, since a load that meets a
@@ -2858,6 +2878,8 @@ module bte_tb;
       int          run;
       int          longest;
       int          puts[$];
+      int          pause;
+      int          first_ack;
       logic [2:0]  generation;
 
       // every ID in flight again
@@ -2873,11 +2895,12 @@ module bte_tb;
       check_in_flight(128, "full table");
       generation = model.generation;
 
-      // A start waiting with no ID free takes a freed ID four cycles after
-      // the acknowledgment that frees it: accept, update, record and search.
-      // A get's request then leaves four cycles after its start. The offered
-      // ID reads 127 while none is free, so the header also shows that the
-      // ID is taken in the start cycle and not while the start waits.
+      // A start waiting with no ID free takes a freed ID five cycles after
+      // the acknowledgment that frees it: port register, accept, update,
+      // record and search. A get's request then leaves four cycles after its
+      // start. The offered ID reads 127 while none is free, so the header
+      // also shows that the ID is taken in the start cycle and not while the
+      // start waits.
       node = post(12, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0));
       withheld[node] = 1;
       mine.push_back(node);
@@ -2888,15 +2911,15 @@ module bte_tb;
       wait_sent(500, "freed ID");
       expect_id(node, 37, "freed ID");
       delay = transfer_of(node).first_packet_cycle - ack_accept_cycle;
-      if (delay != 8)
-        fail($sformatf("freed ID: request left %0d cycles after the freeing acknowledgment, expected 8", delay));
+      if (delay != 9)
+        fail($sformatf("freed ID: request left %0d cycles after the freeing acknowledgment, expected 9", delay));
 
-      // Late acknowledgment of the same generation, accepted 0 to 3 cycles
-      // after the record of its transfer, whose ID a waiting start takes two
-      // cycles after the record. Stale acknowledgments fill the cycles
-      // between. The first two are stray. The last two complete the new
-      // transfer, so its own acknowledgments are dropped from the network
-      // and another get takes the ID. The reference
+      // Late acknowledgment of the same generation, accepted from one cycle
+      // before to two cycles after the record of its transfer, whose ID a
+      // waiting start takes two cycles after the record. Stale
+      // acknowledgments fill the cycles between. The first two are stray. The
+      // last two complete the new transfer, so its own acknowledgments are
+      // dropped from the network and another get takes the ID. The reference
       // model cannot tell these apart, because it sees the new transfer's ID
       // only on its first request.
       for (int k = 0; k < 4; k++) begin
@@ -2914,7 +2937,7 @@ module bte_tb;
         wait_accepted(count + k + 3, 200, "late acknowledgment");
         late = transfer_of(node);
         if (model.stray_exact != stray + 1)
-          fail($sformatf("late acknowledgment %0d cycles after the record: the reference model applied it", k));
+          fail($sformatf("late acknowledgment %0d cycles after the record: the reference model applied it", k - 1));
         if (k >= 2) begin
           model.stray_exact = stray;
           late.acked = late.acked + 128;
@@ -2951,15 +2974,34 @@ module bte_tb;
       wait_sent(1000, "control reset, later descriptor");
       expect_id(group[0], 70, "control reset, later descriptor");
 
+      // Four waiting gets start back to back on IDs 5, 6, 7 and 2. ID 2's
+      // record is written in the cycle the second start takes 6, so it is
+      // offered only to the fourth.
+      group.delete();
+      for (int i = 0; i < 4; i++) begin
+        group.push_back(post(2, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
+        withheld[group[i]] = 1;
+        mine.push_back(group[i]);
+      end
+      expect_waiting(group, 200, "back-to-back starts");
+      free_id(5);
+      free_id(6);
+      free_id(7);
+      free_id(2);
+      wait_sent(500, "back-to-back starts");
+      for (int i = 0; i < 4; i++)
+        expect_id(group[i], (i == 3) ? 2 : 5 + i, "back-to-back starts");
+
       // Two long puts whose acknowledgments alternate in every cycle, so that
-      // every update writes back and no write-back is skipped. Four waiting
-      // gets start back to back on IDs 5, 6, 7 and 2. ID 2's record is
-      // written in the cycle the second start takes 6, so it is offered only
-      // to the fourth. Their counts fill the initial-count queue and stay
-      // there while the stream lasts, and ack_ready stays high, because no
-      // count is withheld. The fourth get's count still waits in the queue
-      // when its first acknowledgment arrives, and its ID's RAM word still
-      // holds the 64 bytes of the ID's last transfer.
+      // every update writes back and no write-back is skipped. IDs 8 to 15
+      // are freed ahead of the stream, because each freeing acknowledgment
+      // would let the queue write a count. Eight gets posted behind the
+      // stream take them, and their counts fill the initial-count queue and
+      // stay there while the stream lasts. ack_ready stays high, because no
+      // count is withheld. The eighth get's first acknowledgment is sent as
+      // soon as its request leaves, so it finds the count still in the queue
+      // and the RAM word of ID 15 still holding the 64 bytes of the ID's last
+      // transfer.
       free_id(60);
       free_id(61);
       puts.delete();
@@ -2970,49 +3012,63 @@ module bte_tb;
       end
       wait_sent(3000, "write-back stream, puts");
       expect_ids(puts, '{60, 61}, "write-back stream, puts");
-      group.delete();
-      for (int i = 0; i < 4; i++) begin
-        group.push_back(post(2, 2'd1, (i == 3) ? 128 : 64, next_local(128, 0, 32), next_remote(128, 0)));
-        withheld[group[i]] = 1;
-        mine.push_back(group[i]);
-      end
-      expect_waiting(group, 200, "write-back stream");
       foreach (puts[i])
         drop_acks(puts[i]);
-      free_id(5);
-      free_id(6);
-      free_id(7);
-      free_id(2);
+      count = acks_accepted;
+      for (int id = 8; id < 16; id++)
+        free_id(id);
+      wait_accepted(count + 8, 200, "write-back stream, freed IDs");
+      cycles(10);
       for (int i = 0; i < 64; i++) begin
         ack_inject.push_back(ack_word(transfer_of(puts[0]), 64, generation));
         ack_inject.push_back(ack_word(transfer_of(puts[1]), 64, generation));
-        if (i == 15)
-          ack_inject.push_back({32'h0, 16'd64, 6'h0, generation, 7'd2});
+      end
+      group.delete();
+      for (int i = 0; i < 8; i++) begin
+        group.push_back(post(0, 2'd1, (i == 7) ? 128 : 64, next_local(128, 0, 32), next_remote(128, 0)));
+        withheld[group[i]] = 1;
+        mine.push_back(group[i]);
       end
       run = 0;
       longest = 0;
+      first_ack = -1;
       while (ack_inject.size() > 0 || ack_valid) begin
         @(posedge core_clk);
         run = seen_ack_ready ? 0 : run + 1;
         if (run > longest)
           longest = run;
+        t = transfer_of(group[7]);
+        if (t != null) begin
+          if (first_ack == -1 && t.packets_seen > 0) begin
+            ack_inject.push_front(ack_word(t, 64, generation));
+            first_ack = 0;
+          end
+          if (first_ack == 0 && t.acked > 0)
+            first_ack = cycle;
+        end
       end
+      pause = ack_accept_cycle;
       wait_sent(500, "write-back stream");
-      for (int i = 0; i < 4; i++)
-        expect_id(group[i], (i == 3) ? 2 : 5 + i, "write-back stream");
+      for (int i = 0; i < 8; i++) begin
+        expect_id(group[i], 8 + i, "write-back stream");
+        if (transfer_of(group[i]).first_packet_cycle > pause)
+          fail($sformatf("write-back stream: get %0d of eight did not start while the stream lasted", i + 1));
+      end
       $display("bench: write-back stream held ack_ready low for %0d cycles in a row", longest);
       if (longest != 0)
         fail($sformatf("write-back stream: ack_ready low for %0d cycles in a row with no count withheld", longest));
-      t = transfer_of(group[3]);
+      t = transfer_of(group[7]);
+      if (first_ack <= 0 || first_ack >= pause)
+        fail("write-back stream: the eighth get's first acknowledgment did not arrive while the stream lasted");
       if (t.acked != 64 || t.retired)
-        fail("write-back stream: the fourth get's first acknowledgment was not counted");
-      drop_one_ack(group[3]);
+        fail("write-back stream: the eighth get's first acknowledgment was not counted");
+      drop_one_ack(group[7]);
       release_all(mine);
     endtask
 
-    // Five gets posted together behind two long puts whose acknowledgments
-    // alternate in every cycle. Every update writes back, so the first four
-    // counts fill the initial-count queue and the fifth get must not start
+    // Nine gets posted together behind two long puts whose acknowledgments
+    // alternate in every cycle. Every update writes back, so the first eight
+    // counts fill the initial-count queue and the ninth get must not start
     // until the stream pauses. The stream stops one pair short of the puts'
     // last acknowledgments, so that the pause is an idle ack port rather
     // than a completion. The gets find their IDs free, because an
@@ -3022,7 +3078,7 @@ module bte_tb;
       int          puts[$];
       int          gets[$];
       bte_transfer t;
-      bte_transfer fifth;
+      bte_transfer ninth;
       int          count;
       int          run;
       int          longest;
@@ -3041,7 +3097,7 @@ module bte_tb;
           ack_inject.push_back(ack_word(transfer_of(puts[i]), 64, transfer_of(puts[i]).generation));
       count = acks_accepted;
       wait_accepted(count + 4, 200, "start wait, stream");
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < 9; i++) begin
         gets.push_back(post(2, 2'd1, 64, next_local(64, 0, 32), next_remote(64, 0)));
         withheld[gets[i]] = 1;
       end
@@ -3057,24 +3113,24 @@ module bte_tb;
       pause = ack_accept_cycle;
       if (longest != 0)
         fail($sformatf("start wait: ack_ready low for %0d cycles in a row with no count withheld", longest));
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 8; i++) begin
         t = transfer_of(gets[i]);
         if (t.packets_seen == 0 || t.first_packet_cycle > pause)
-          fail($sformatf("start wait: get %0d of five did not start while the stream lasted", i + 1));
+          fail($sformatf("start wait: get %0d of nine did not start while the stream lasted", i + 1));
       end
 
-      // the fifth starts once the write port is free, with its own count
-      fifth = transfer_of(gets[4]);
-      wait_sent(500, "start wait, fifth get");
-      $display("bench: stream of write-backs ended in cycle %0d, fifth get's request left in cycle %0d", pause,
-               fifth.first_packet_cycle);
-      if (fifth.first_packet_cycle <= pause)
-        fail($sformatf("start wait: the fifth get's request left in cycle %0d, before the stream paused after cycle %0d",
-                       fifth.first_packet_cycle, pause));
+      // the ninth starts once the write port is free, with its own count
+      ninth = transfer_of(gets[8]);
+      wait_sent(500, "start wait, ninth get");
+      $display("bench: stream of write-backs ended in cycle %0d, ninth get's request left in cycle %0d", pause,
+               ninth.first_packet_cycle);
+      if (ninth.first_packet_cycle <= pause)
+        fail($sformatf("start wait: the ninth get's request left in cycle %0d, before the stream paused after cycle %0d",
+                       ninth.first_packet_cycle, pause));
       release_all(gets);
-      wait_completed(fifth, 1000, "start wait, fifth get");
-      if (fifth.acked != 64 || fifth.overcount || fifth.read_error || fifth.fault || fifth.invalid)
-        fail("start wait: the fifth get did not complete with its 64 bytes and a zero status");
+      wait_completed(ninth, 1000, "start wait, ninth get");
+      if (ninth.acked != 64 || ninth.overcount || ninth.read_error || ninth.fault || ninth.invalid)
+        fail("start wait: the ninth get did not complete with its 64 bytes and a zero status");
       foreach (puts[i])
         ack_inject.push_back(ack_word(transfer_of(puts[i]), 64, transfer_of(puts[i]).generation));
       release_all(puts);
