@@ -225,9 +225,11 @@ include flow/eco.mk
 # sign-off command and the own checks on each. The base's timing ECO keeps its database when misses remain
 # after its last round, so that sign-off judges them, and the target then fails. Once the base is built, the
 # revisions are built and signed off side by side with the base's sign-off, each at REVISION_THREADS threads
-# with its log in the base's logs folder. Every part runs, and the target fails if any part failed. A
-# revision whose build failed skips its own checks, which would only start the build again.
+# with its log in the base's logs folder, while the base's sign-off runs at SIGNOFF_THREADS. Every part runs,
+# and the target fails if any part failed. A revision whose build failed skips its own checks, which would
+# only start the build again.
 REVISION_THREADS ?= 4
+SIGNOFF_THREADS ?= $(NUM_THREADS)
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) --no-print-directory clean clean-revisions
@@ -242,7 +244,7 @@ signoff:
 		  exit $$result; } > $(BUILD)/logs/signoff_$$revision.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for revision in $(REVISIONS); do echo "== $$revision"; cat $(BUILD)/logs/signoff_$$revision.log; done; \
