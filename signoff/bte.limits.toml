@@ -121,3 +121,9 @@ min = 99.0
 [[goal]]
 figure = "bench_line_rate_post_burst_pct"
 min = 99.0
+
+# and when puts and gets share the descriptor stream: 256-byte transfers as in line_rate, one in sixteen a get chosen
+# at random, and half of them gets; put packets and get requests together, the lower of the two mixes
+[[goal]]
+figure = "bench_line_rate_mixed_pct"
+min = 99.0

@@ -218,6 +218,10 @@ module bte_tb;
   int           window_cycles;
   int           window_length;
   int           window_start_node;
+  bit           window_gets;
+  bit           order_check;
+  int           put_order[$];
+  int           get_order[$];
   bit           network_flush;
   int           axil_done_cycle;
   bit           probe_latency;
@@ -614,6 +618,8 @@ module bte_tb;
       if (message != "")
         fail(message);
       else begin
+        if (order_check && t.packets_seen == 1)
+          check_order(t);
         if (!seen_tx_header[10]) begin
           put_packets = put_packets + 1;
           if (window_active)
@@ -638,8 +644,11 @@ module bte_tb;
               probe_max = latency;
           end
         end
-        else
+        else begin
           get_packets = get_packets + 1;
+          if (window_active && window_gets)
+            window_packets = window_packets + 1;
+        end
 
         entry.data = {32'h0, 16'(int'(seen_tx_header[18:13]) + 1), 6'h0, seen_tx_header[9:0]};
         entry.due = cycle + random_range(ack_delay_min, ack_delay_max);
@@ -649,6 +658,21 @@ module bte_tb;
     end
     tx_ready <= core_rst_n && chance(tx_ready_pct);
   endtask
+
+  // A transfer's first packet or request, against the posting order of its
+  // kind. This holds only for a stream posted round robin over all sixteen
+  // queues, which the loader's round robin then takes in posting order.
+  function automatic void check_order(bte_transfer t);
+    int expected;
+    expected = -1;
+    if (t.opcode == 2'd0 && put_order.size() > 0)
+      expected = put_order.pop_front();
+    else if (t.opcode == 2'd1 && get_order.size() > 0)
+      expected = get_order.pop_front();
+    if (int'(t.node) != expected)
+      fail($sformatf("%s transfer %0d of node %0d left out of transfer order, expected node %0d",
+                     t.opcode == 2'd0 ? "put" : "get", t.serial, t.node, expected));
+  endfunction
 
   // network: acknowledgments, out of order and sometimes combined, or
   // oldest first
@@ -1322,17 +1346,27 @@ module bte_tb;
       end
     endtask
 
-    // Puts of one length at offset 0, round robin from queue 0 and at most
-    // one every spacing cycles, with at most limit outstanding. The stream
-    // ends after a whole round, so that every queue has taken as many.
-    task stream(int length, int spacing, int limit);
-      int queue;
-      int last;
+    // Transfers of one length at offset 0, round robin from queue 0 and at
+    // most one every spacing cycles, with at most limit outstanding. Each is
+    // a get with probability gets_in_sixteen / 16, and otherwise a put. The
+    // stream ends after a whole round, so that every queue has taken as many.
+    task stream(int length, int spacing, int limit, int gets_in_sixteen = 0);
+      int         queue;
+      int         last;
+      int         node;
+      logic [1:0] opcode;
       queue = 0;
       last = cycle - spacing;
       while (feeding || queue != 0) begin
         if (desc_fifo.size() < 4 && model.outstanding() + desc_fifo.size() < limit && cycle - last >= spacing) begin
-          void'(post(queue, 2'd0, length, next_local(length, 0, 64), next_remote(length, 0)));
+          opcode = 2'd0;
+          if (gets_in_sixteen > 0 && random32() % 16 < 32'(gets_in_sixteen))
+            opcode = 2'd1;
+          node = post(queue, opcode, length, next_local(length, 0, 64), next_remote(length, 0));
+          if (order_check && opcode == 2'd0)
+            put_order.push_back(node);
+          else if (order_check)
+            get_order.push_back(node);
           queue = (queue + 1) % 16;
           last = cycle;
         end
@@ -1352,6 +1386,37 @@ module bte_tb;
       rate = 100.0 * real'(window_packets) / real'(length);
     endtask
 
+    // One mix of gets and puts, with put packets and get requests counted
+    // together and each kind checked in transfer order
+    task measure_mixed(int gets_in_sixteen, output real rate);
+      int requests;
+      requests = get_packets;
+
+      // A lone transfer on queue 15 leaves the loader's round robin at queue
+      // 0, where the stream starts, so that loads follow the posting order.
+      local_cursor = 0;
+      void'(post(15, 2'd0, 64, next_local(64, 0, 64), next_remote(64, 0)));
+      wait_idle(1000, "mixed stream alignment");
+
+      window_gets = 1;
+      order_check = 1;
+      feeding = 1;
+      fork
+        stream(256, 1, 1000, gets_in_sixteen);
+      join_none
+      count_window(800, 4000, rate);
+      $display("bench: line rate %0.2f with gets at %0d in sixteen transfers", rate, gets_in_sixteen);
+      feeding = 0;
+      wait_idle(5000, "mixed drain");
+      if (put_order.size() > 0 || get_order.size() > 0)
+        fail($sformatf("%0d puts and %0d gets of the mixed stream never sent", put_order.size(), get_order.size()));
+      if (get_packets == requests)
+        fail("mixed stream sent no get request");
+      window_gets = 0;
+      order_check = 0;
+      check_counters();
+    endtask
+
     task measure_window(int length, output real rate);
       int start;
       start = cycle;
@@ -1365,15 +1430,17 @@ module bte_tb;
       rate = 100.0 * real'(window_packets) / real'(length);
     endtask
 
-    // sustained full-rate puts, small-put latency, and line rate with late acks
+    // sustained full-rate puts, small-put latency, line rate with late acks,
+    // and line rate of puts mixed with gets
     task test_workload();
       real rate;
+      real lowest;
       int  latency;
       int  node;
       int  start;
       int  count;
       int  taken;
-      max_cycles = 45000;
+      max_cycles = 60000;
       bring_up(64);
 
       feeding = 1;
@@ -1494,6 +1561,23 @@ module bte_tb;
       feeding = 0;
       wait_idle(5000, "post burst drain");
       check_counters();
+
+      // Gets mixed with puts on one stream, as in the wide any-order phase
+      // but with acknowledgments in order, first one in sixteen and then
+      // half of the transfers
+      latency_min = 48;
+      latency_max = 48;
+      ack_delay_min = 40;
+      ack_delay_max = 40;
+      ack_in_order = 1;
+      ack_combine_pct = 0;
+      desc_gap_pct = 50;
+      measure_mixed(1, rate);
+      lowest = rate;
+      measure_mixed(8, rate);
+      lowest = rate < lowest ? rate : lowest;
+      desc_gap_pct = 0;
+      $display("FIGURE line_rate_mixed_pct %0.2f", lowest);
     endtask
 
     // offsets, packet and read counts, page crossings, gets and mixes
@@ -3379,6 +3463,8 @@ module bte_tb;
     window_cycles = 0;
     window_length = 0;
     window_start_node = -1;
+    window_gets = 0;
+    order_check = 0;
     network_flush = 0;
     axil_done_cycle = -1;
     table_accesses = 0;
