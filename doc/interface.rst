@@ -83,6 +83,8 @@ Each segment is cut at remote 64-byte line boundaries, so no packet crosses a re
 
 Packets of one transfer leave in address order. Put packets leave in transfer order. Get requests leave in transfer order among themselves, and a put packet and a get request that wait together leave in either order (puts are preferred). Gets of the full-rate size and up send their requests at line rate, as puts do.
 
+A get request that waits for put packets waits at the transmit side, in a queue of 16 entries in which a segment takes one entry, and the transfers behind the get go on with their reads. Only a full queue holds up the next get and the transfers behind it.
+
 Header
 ~~~~~~
 
@@ -130,7 +132,7 @@ The network acknowledges each put packet once it is delivered, and each get requ
 
 An acknowledgment is accepted and dropped when its generation is not the current one (counted in ``STALE_ACKS`` whether or not its ID is in flight), or when its ID is not in flight (counted in ``STRAY_ACKS``). An acknowledgment that takes the count below zero completes the transfer at once with the over-count status (counted in ``OVERCOUNTS``). A duplicated acknowledgment therefore shows as an over-count, or, when it comes before the transfer's last one, as an early completion that the engine cannot tell from a correct run.
 
-After an over-count or an early completion, the transfer's remaining acknowledgments, withheld bytes and poison marks are stray only until its ID is taken again, which can happen two cycles after its completion record is written and under load usually does. From then on they are applied to the new transfer. Its count goes down by their bytes, so it can complete early or with the over-count status, and a late poison mark or withheld fault gives it a ``read_error``, ``xlate_fault`` or ``invalid`` status that is not its own. The network fault can thus show on a transfer of any queue. A completion record is written three cycles after the acknowledgment that completes its transfer is accepted. For example, if transfer A's completion record is written in cycle c and transfer B takes A's ID in c+2, a duplicated acknowledgment of A accepted in c-1 or c is counted in ``STRAY_ACKS``, and one accepted in c+1 or later is subtracted from B's count.
+After an over-count or an early completion, the transfer's remaining acknowledgments, withheld bytes and poison marks are stray only until its ID is taken again, which can happen two cycles after its completion record is written and under load usually does. From then on they are applied to the new transfer. Its count goes down by their bytes, so it can complete early or with the over-count status, and a late poison mark or withheld fault gives it a ``read_error``, ``xlate_fault`` or ``invalid`` status that is not its own. The network fault can thus show on a transfer of any queue. A completion record is written three cycles after the acknowledgment that completes its transfer is accepted. For example, if transfer A's completion record is written in cycle c and transfer B takes A's ID in c+2, a duplicated acknowledgment of A accepted from c-2 to c is counted in ``STRAY_ACKS``, and one accepted in c+1 or later is subtracted from B's count.
 
 ``ack_ready`` is low in every cycle in which the tracker takes a withheld byte count, and in no other cycle out of reset. A transfer's initial count waits in a queue of eight until the count RAM's write port has a cycle free of a write-back, which every completing acknowledgment gives, and a start waits while that queue is full. When acknowledgments of different transfers arrive in every cycle, starts therefore wait for completions rather than acknowledgments for the port. For example, with two long puts whose acknowledgments alternate in every cycle, eight starts fill the queue and ``ack_ready`` stays high, and a ninth start waits until the stream pauses or an acknowledgment takes a waiting count from the queue.
 
@@ -232,5 +234,5 @@ Write of a table entry's low word during a core    SLVERR only while ``STATUS`` 
 reset                                              before it falls stays in the staging register
 Control reset during a table access                The access is abandoned and both sides clear; a write may or may not land
 Completions of different queues ready together     Round robin over queues
-Put packet and get request ready together          The put packet goes first
+Put packet and get request ready together          The put packet goes first, and the get request waits in the get queue
 ================================================== ===============================================================

@@ -119,11 +119,14 @@ Signal                 Width Meaning
 ``get_ready``          1
 ``get_header``         96
 ``get_local_addr``     64    Local physical address of the request's first byte
+``get_follows``        1     Request continues the segment of the one before it
 ``poison_valid``       1     To the tracker: a poisoned packet left
 ``poison_id``          7
 ====================== ===== ===============================================
 
 The transmit side keeps a running remote address: the first packet of a transfer starts at ``xfer_remote_addr``, and each next packet starts where the last one ended. The per-transfer entry is popped with the transfer's last packet.
+
+Get requests wait in a queue of 16 entries. A request with ``get_follows`` set is counted into the entry of the request before it while that entry waits, so an entry holds a segment: the first request's header and local address, the number of requests after it, and the last one's byte count and last flag. The requests between the first and the last of a segment are whole remote lines. The head request is rebuilt in flops, with its remote and local addresses running on, and a request that finds the queue empty goes straight to the head.
 
 Registers and the core domain
 -----------------------------

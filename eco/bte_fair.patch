@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index fb7388f..248ff47 100644
+index bd967f0..88ad40d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -81,7 +81,11 @@ Packets
@@ -13,26 +13,27 @@ index fb7388f..248ff47 100644
 +
 +The select's count is not seen at the ports, but one consequence of it is. Once a get request has left, the next request of the same transfer in the same local page is already waiting, so at most three put packets leave between the two. The exception is the last request of a page that the transfer runs past, since it waits for the next page's translation. For example, a 4 KB get at a page boundary makes 64 requests, and between any two consecutive ones at most three put packets appear on ``tx_*``.
  
- Header
- ~~~~~~
-@@ -232,5 +236,6 @@ Write of a table entry's low word during a core    SLVERR only while ``STATUS``
+ A get request that waits for put packets waits at the transmit side, in a queue of 16 entries in which a segment takes one entry, and the transfers behind the get go on with their reads. Only a full queue holds up the next get and the transfers behind it.
+ 
+@@ -234,5 +238,7 @@ Write of a table entry's low word during a core    SLVERR only while ``STATUS``
  reset                                              before it falls stays in the staging register
  Control reset during a table access                The access is abandoned and both sides clear; a write may or may not land
  Completions of different queues ready together     Round robin over queues
--Put packet and get request ready together          The put packet goes first
+-Put packet and get request ready together          The put packet goes first, and the get request waits in the get queue
 +Put packet and get request ready together          The put packet goes first, unless three put packets in a row have
-+                                                   left while a get request waited (see Packets)
++                                                   left while a get request waited (see Packets), and the get request
++                                                   waits in the get queue
  ================================================== ===============================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 3c03090..edbde7f 100644
+index ecc3fcc..75c7e36 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -44,7 +44,7 @@ The top ``bte`` joins nine units. SRAMs are instantiated only through ``bte_sram
       -
     * - Transmit
       - ``bte_tx``
--     - Rebuilds each header from two header queues, puts put packets ahead of get requests, and drives ``tx_*`` from a registered skid buffer
-+     - Rebuilds each header from two header queues, puts put packets ahead of get requests but lets a waiting get through at least once in four packets, and drives ``tx_*`` from a registered skid buffer
+-     - Rebuilds each header from two header queues, keeps waiting get requests a segment an entry, puts put packets ahead of get requests, and drives ``tx_*`` from a registered skid buffer
++     - Rebuilds each header from two header queues, keeps waiting get requests a segment an entry, puts put packets ahead of get requests but lets a waiting get through at least once in four packets, and drives ``tx_*`` from a registered skid buffer
       -
     * - Tracker
       - ``bte_tracker``
@@ -46,14 +47,14 @@ index 3c03090..edbde7f 100644
  **Ordering models.** Completion order per queue, acknowledgment accounting and the tracker's read-modify-write with its forward are the block's ordering rules. They are to be checked in two small Murphi models, one of the message flow and one of the tracker pipeline cycle by cycle, before the tracker's RTL is written, and every counterexample becomes a testbench case in ``+test=model_cases``.
  
 diff --git a/doc/units.rst b/doc/units.rst
-index 7ae412d..4014ce5 100644
+index 878a7c7..f43444a 100644
 --- a/doc/units.rst
 +++ b/doc/units.rst
-@@ -125,6 +125,17 @@ Signal                 Width Meaning
+@@ -128,6 +128,17 @@ The transmit side keeps a running remote address: the first packet of a transfer
  
- The transmit side keeps a running remote address: the first packet of a transfer starts at ``xfer_remote_addr``, and each next packet starts where the last one ended. The per-transfer entry is popped with the transfer's last packet.
+ Get requests wait in a queue of 16 entries. A request with ``get_follows`` set is counted into the entry of the request before it while that entry waits, so an entry holds a segment: the first request's header and local address, the number of requests after it, and the last one's byte count and last flag. The requests between the first and the last of a segment are whole remote lines. The head request is rebuilt in flops, with its remote and local addresses running on, and a request that finds the queue empty goes straight to the head.
  
-+Get requests wait in a queue of two entries. The transmit select takes one packet per cycle, when the skid buffer is empty, from the rotator or from the head of that queue. A put packet wins unless ``puts_passed`` has reached 3, and then the get request goes and ``put_ready`` stays low, so the rotator keeps its packet for the next cycle.
++The transmit select takes one packet per cycle, when the skid buffer is empty, from the rotator or from the head request of the get queue. A put packet wins unless ``puts_passed`` has reached 3, and then the get request goes and ``put_ready`` stays low, so the rotator keeps its packet for the next cycle.
 +
 +================ ===== ===== ==============================================================
 +Register         Width Reset Meaning
@@ -68,7 +69,7 @@ index 7ae412d..4014ce5 100644
  -----------------------------
  
 diff --git a/rtl/bte_tx.sv b/rtl/bte_tx.sv
-index 2b563fb..494e18a 100644
+index 782e106..9b98670 100644
 --- a/rtl/bte_tx.sv
 +++ b/rtl/bte_tx.sv
 @@ -1,8 +1,9 @@
@@ -83,8 +84,8 @@ index 2b563fb..494e18a 100644
  module bte_tx #(
      parameter int SPLIT_CONTEXTS = 4
  ) (
-@@ -317,20 +318,38 @@ module bte_tx #(
-     end
+@@ -436,20 +437,38 @@ module bte_tx #(
+     assign get_head_addr = {12'd0, head_get_local};
  
      // transmit select
 -    // Put packets always win, so a get request goes only in a cycle without one.
@@ -130,7 +131,7 @@ index 2b563fb..494e18a 100644
      logic         in_valid;
      logic [95:0]  in_header;
 diff --git a/tb/bte_tb.sv b/tb/bte_tb.sv
-index 88a539e..6304d53 100644
+index 4234288..39a98b3 100644
 --- a/tb/bte_tb.sv
 +++ b/tb/bte_tb.sv
 @@ -168,6 +168,9 @@ module bte_tb;
@@ -147,11 +148,11 @@ index 88a539e..6304d53 100644
    int           get_packets;
    bit           window_active;
    int           window_packets;
-+  int           window_gets;
++  int           window_get_requests;
    int           window_cycles;
    int           window_length;
    int           window_start_node;
-@@ -226,6 +230,13 @@ module bte_tb;
+@@ -230,6 +234,13 @@ module bte_tb;
    int           ack_ready_low_max;
    bit           stale_sending;
  
@@ -165,7 +166,7 @@ index 88a539e..6304d53 100644
    // completions
    int           completions_seen;
    int           cmpl_queues[$];
-@@ -566,6 +577,11 @@ module bte_tb;
+@@ -570,6 +581,11 @@ module bte_tb;
        entry.id = seen_arid;
        entry.ready_cycle = cycle + random_range(latency_min, latency_max);
        entry.deadline = cycle + latency_max;
@@ -177,8 +178,8 @@ index 88a539e..6304d53 100644
        reads.push_back(entry);
        ar_count = ar_count + 1;
      end
-@@ -616,6 +632,11 @@ module bte_tb;
-       else begin
+@@ -622,6 +638,11 @@ module bte_tb;
+           check_order(t);
          if (!seen_tx_header[10]) begin
            put_packets = put_packets + 1;
 +          if (get_waiting) begin
@@ -189,23 +190,19 @@ index 88a539e..6304d53 100644
            if (window_active)
              window_packets = window_packets + 1;
            if (!window_active && window_start_node == int'(t.node) && t.packets_seen == 1) begin
-@@ -638,8 +659,12 @@ module bte_tb;
-               probe_max = latency;
-           end
-         end
--        else
-+        else begin
+@@ -648,6 +669,9 @@ module bte_tb;
            get_packets = get_packets + 1;
+           if (window_active && window_gets)
+             window_packets = window_packets + 1;
 +          if (window_active)
-+            window_gets = window_gets + 1;
++            window_get_requests = window_get_requests + 1;
 +          get_request_sent(t);
-+        end
+         end
  
          entry.data = {32'h0, 16'(int'(seen_tx_header[18:13]) + 1), 6'h0, seen_tx_header[9:0]};
-         entry.due = cycle + random_range(ack_delay_min, ack_delay_max);
-@@ -650,6 +675,33 @@ module bte_tb;
-     tx_ready <= core_rst_n && chance(tx_ready_pct);
-   endtask
+@@ -674,6 +698,33 @@ module bte_tb;
+                      t.opcode == 2'd0 ? "put" : "get", t.serial, t.node, expected));
+   endfunction
  
 +  // Once a get request has left, the next request of its page is already in the
 +  // transmit queue, so every put packet sent before that one went past a waiting
@@ -237,7 +234,7 @@ index 88a539e..6304d53 100644
    // network: acknowledgments, out of order and sometimes combined, or
    // oldest first
    task automatic ack_agent();
-@@ -1109,6 +1161,8 @@ module bte_tb;
+@@ -1133,6 +1184,8 @@ module bte_tb;
          else
            model.core_reset();
          error_beats = 0;
@@ -246,7 +243,7 @@ index 88a539e..6304d53 100644
          tx_waiting = 0;
          ar_waiting = 0;
          cmpl_waiting = 0;
-@@ -1142,6 +1196,8 @@ module bte_tb;
+@@ -1166,6 +1219,8 @@ module bte_tb;
        ack_combine_pct = 25;
        desc_gap_pct = 0;
        ack_in_order = 0;
@@ -255,8 +252,8 @@ index 88a539e..6304d53 100644
        ack_hold = 0;
        released.delete();
        withheld.delete();
-@@ -1496,6 +1552,84 @@ module bte_tb;
-       check_counters();
+@@ -1580,6 +1635,84 @@ module bte_tb;
+       $display("FIGURE line_rate_mixed_pct %0.2f", lowest);
      endtask
  
 +    // One-page gets over every queue. Twelve of them in flight keep the
@@ -298,12 +295,12 @@ index 88a539e..6304d53 100644
 +      join_none
 +      cycles(600);
 +      window_length = 1000;
-+      window_gets = 0;
++      window_get_requests = 0;
 +      window_cycles = 0;
 +      window_active = 1;
 +      while (window_active)
 +        @(posedge core_clk);
-+      rate = 100.0 * real'(window_gets) / 1000.0;
++      rate = 100.0 * real'(window_get_requests) / 1000.0;
 +      $display("FIGURE get_line_rate_pct %0.2f", rate);
 +      if (rate < 99.0)
 +        fail($sformatf("gets alone reached %0.2f requests per 100 cycles", rate));
@@ -340,7 +337,7 @@ index 88a539e..6304d53 100644
      // offsets, packet and read counts, page crossings, gets and mixes
      task test_misaligned();
        int latency;
-@@ -3315,9 +3449,27 @@ module bte_tb;
+@@ -3399,9 +3532,27 @@ module bte_tb;
        check_counters();
      endtask
  
@@ -368,7 +365,7 @@ index 88a539e..6304d53 100644
  
    // top-level flow
    initial begin
-@@ -3388,6 +3540,13 @@ module bte_tb;
+@@ -3474,6 +3625,13 @@ module bte_tb;
      ack_ready_low = 0;
      ack_ready_low_max = 0;
      stale_sending = 0;
@@ -377,12 +374,12 @@ index 88a539e..6304d53 100644
 +    longest_put_run = 0;
 +    contended_gets = 0;
 +    contended_puts = 0;
-+    window_gets = 0;
++    window_get_requests = 0;
 +    slow_read_count = 0;
      completions_seen = 0;
      axil_write_active = 0;
      axil_read_active = 0;
-@@ -3428,19 +3587,17 @@ module bte_tb;
+@@ -3514,19 +3672,17 @@ module bte_tb;
      running = 1;
      tests.cycles(8);
  

@@ -252,6 +252,7 @@ module bte #(
     logic         get_ready;
     logic [95:0]  get_header;
     logic [63:0]  get_local_addr;
+    logic         get_follows;
     logic         poison_valid;
     logic [6:0]   poison_id;
 
@@ -362,6 +363,7 @@ module bte #(
         .get_ready          (get_ready),
         .get_header         (get_header),
         .get_local_addr     (get_local_addr),
+        .get_follows        (get_follows),
         .count_xlate_faults (count_xlate_faults)
     );
 
@@ -462,6 +464,7 @@ module bte #(
         .get_ready        (get_ready),
         .get_header       (get_header),
         .get_local_addr   (get_local_addr),
+        .get_follows      (get_follows),
         .poison_valid     (poison_valid),
         .poison_id        (poison_id),
         .tx_valid         (tx_out_valid),

@@ -68,6 +68,7 @@ module bte_splitter #(
     input  logic         get_ready,
     output logic [95:0]  get_header,
     output logic [63:0]  get_local_addr,
+    output logic         get_follows,
 
     output logic [31:0]  count_xlate_faults
 );
@@ -371,6 +372,7 @@ module bte_splitter #(
         packet_id
     };
     assign get_local_addr = {12'b0, packet_frame, get_offset_this};
+    assign get_follows = !packet_segment_first;
 
     // the next request of a segment starts where this one ends
     always_ff @(posedge clk) begin

@@ -29,6 +29,7 @@ module bte_tx #(
     output logic         get_ready,
     input  logic [95:0]  get_header,
     input  logic [63:0]  get_local_addr,
+    input  logic         get_follows,
 
     // put payload from the rotator
     input  logic         put_valid,
@@ -57,10 +58,16 @@ module bte_tx #(
 
     localparam int PKT_DEPTH = 64;
     localparam int PKT_GROUP = 8;
-    localparam int GET_DEPTH = 2;
+    // Get entries cover the requests of 256-byte gets that wait behind put packets
+    // for one read latency of 48 cycles plus the pipeline, one segment an entry.
+    localparam int GET_DEPTH = 16;
+    localparam int GET_PTR = $clog2(GET_DEPTH);
+    localparam int GET_FIELDS = 61 + 16 + 6 + 3 + 7 + 52;
 
-    logic put_take;
-    logic get_take;
+    logic         put_take;
+    logic         get_take;
+    logic [95:0]  get_head_header;
+    logic [63:0]  get_head_addr;
 
     // per-transfer queue
     logic [XFER_BITS-1:0]   xfer_entries [XFER_DEPTH];
@@ -263,38 +270,80 @@ module bte_tx #(
     };
 
     // get request queue
-    logic [159:0] get_entries [GET_DEPTH];
-    logic         get_write_ptr;
-    logic         get_read_ptr;
-    logic [1:0]   get_count;
-    logic         get_push;
-    logic         get_pending;
-    logic [95:0]  get_head_header;
-    logic [63:0]  get_head_addr;
+    // A request that continues the segment of the request before it is counted into
+    // that request's entry while the entry still waits, so that one entry holds a
+    // whole segment and a get waiting behind put packets does not hold up its context.
+    // The head request is rebuilt in flops, its addresses running on as for puts.
+    logic [GET_FIELDS-1:0] get_fields [GET_DEPTH];
+    logic [6:0]            get_more [GET_DEPTH];
+    logic [5:0]            get_final_bytes_m1 [GET_DEPTH];
+    logic                  get_final_last [GET_DEPTH];
+    logic [GET_PTR-1:0]    get_write_ptr;
+    logic [GET_PTR-1:0]    get_read_ptr;
+    logic [GET_PTR-1:0]    get_tail_ptr;
+    logic [GET_PTR:0]      get_count;
+    logic                  get_push;
+    logic                  get_open;
+    logic                  get_append;
+    logic                  get_bypass;
+    logic                  get_store;
+    logic                  get_pop;
+    logic                  get_pending;
+    logic [GET_FIELDS-1:0] get_input_fields;
 
-    assign get_ready = (get_count != 2'(GET_DEPTH));
+    assign get_input_fields = {get_header[95:13], get_header[9:0], get_local_addr[51:0]};
+
+    assign get_ready = (get_count != (GET_PTR + 1)'(GET_DEPTH));
     assign get_push = get_valid && get_ready;
-    assign get_pending = (get_count != 2'd0);
+    assign get_tail_ptr = get_write_ptr - 1'b1;
+
+    // The tail entry can take more requests until it moves to the head.
+    assign get_open = (get_count > (GET_PTR + 1)'(get_pop)) && (get_more[get_tail_ptr] != 7'h7f);
+    assign get_append = get_push && get_follows && get_open;
+    assign get_store = get_push && !get_append && !get_bypass;
 
     for (genvar entry = 0; entry < GET_DEPTH; entry++) begin : g_get_entry
-        logic         entry_clk;
-        logic [159:0] data;
+        logic                  fields_clk;
+        logic                  count_clk;
+        logic                  fields_load;
+        logic                  count_load;
+        logic [GET_FIELDS-1:0] fields;
+        logic [6:0]            more;
+        logic [5:0]            final_bytes_m1;
+        logic                  final_last;
 
-        bte_clock_gate u_gate (
+        assign fields_load = get_store && get_write_ptr == GET_PTR'(entry);
+        assign count_load = fields_load || (get_append && get_tail_ptr == GET_PTR'(entry));
+
+        bte_clock_gate u_fields_gate (
             .clk       (clk),
-            .enable    (get_push && get_write_ptr == 1'(entry)),
+            .enable    (fields_load),
             .scan_en   (scan_en),
-            .gated_clk (entry_clk)
+            .gated_clk (fields_clk)
         );
 
-        always_ff @(posedge entry_clk) begin
-            data <= {get_local_addr, get_header};
+        bte_clock_gate u_count_gate (
+            .clk       (clk),
+            .enable    (count_load),
+            .scan_en   (scan_en),
+            .gated_clk (count_clk)
+        );
+
+        always_ff @(posedge fields_clk) begin
+            fields <= get_input_fields;
         end
 
-        assign get_entries[entry] = data;
-    end
+        always_ff @(posedge count_clk) begin
+            more <= fields_load ? 7'd0 : more + 7'd1;
+            final_bytes_m1 <= get_header[18:13];
+            final_last <= get_header[12];
+        end
 
-    assign {get_head_addr, get_head_header} = get_entries[get_read_ptr];
+        assign get_fields[entry] = fields;
+        assign get_more[entry] = more;
+        assign get_final_bytes_m1[entry] = final_bytes_m1;
+        assign get_final_last[entry] = final_last;
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -302,19 +351,89 @@ module bte_tx #(
             get_read_ptr <= '0;
             get_count <= '0;
         end else begin
-            if (get_push) begin
-                get_write_ptr <= !get_write_ptr;
+            if (get_store) begin
+                get_write_ptr <= get_write_ptr + 1'b1;
             end
-            if (get_take) begin
-                get_read_ptr <= !get_read_ptr;
+            if (get_pop) begin
+                get_read_ptr <= get_read_ptr + 1'b1;
             end
-            if (get_push && !get_take) begin
-                get_count <= get_count + 2'd1;
-            end else if (get_take && !get_push) begin
-                get_count <= get_count - 2'd1;
+            if (get_store && !get_pop) begin
+                get_count <= get_count + 1'b1;
+            end else if (get_pop && !get_store) begin
+                get_count <= get_count - 1'b1;
             end
         end
     end
+
+    // head request
+    logic        head_get_valid;
+    logic        head_get_free;
+    logic        head_get_load;
+    logic        head_get_step;
+    logic        head_get_clk;
+    logic [60:0] head_get_remote;
+    logic [15:0] head_get_node;
+    logic [5:0]  head_get_bytes_m1;
+    logic [2:0]  head_get_generation;
+    logic [6:0]  head_get_id;
+    logic [51:0] head_get_local;
+    logic [6:0]  head_get_left;
+    logic [5:0]  head_get_final_bytes_m1;
+    logic        head_get_final_last;
+    logic [6:0]  head_get_end;
+    logic [11:0] head_get_offset_next;
+
+    assign head_get_free = !head_get_valid || (get_take && head_get_left == 7'd0);
+    assign get_pop = head_get_free && (get_count != '0);
+    assign get_bypass = head_get_free && (get_count == '0) && get_push;
+    assign head_get_load = get_pop || get_bypass;
+    assign head_get_step = get_take && head_get_left != 7'd0;
+    assign get_pending = head_get_valid;
+
+    assign head_get_end = {1'b0, head_get_remote[5:0]} + {1'b0, head_get_bytes_m1} + 7'd1;
+    assign head_get_offset_next = head_get_local[11:0] + 12'(head_get_bytes_m1) + 12'd1;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            head_get_valid <= 1'b0;
+        end else if (head_get_free) begin
+            head_get_valid <= head_get_load;
+        end
+    end
+
+    bte_clock_gate u_head_get_gate (
+        .clk       (clk),
+        .enable    (head_get_load || head_get_step),
+        .scan_en   (scan_en),
+        .gated_clk (head_get_clk)
+    );
+
+    always_ff @(posedge head_get_clk) begin
+        if (head_get_load) begin
+            {head_get_remote, head_get_node, head_get_bytes_m1, head_get_generation, head_get_id, head_get_local} <=
+                get_bypass ? get_input_fields : get_fields[get_read_ptr];
+            head_get_left <= get_bypass ? 7'd0 : get_more[get_read_ptr];
+            head_get_final_bytes_m1 <= get_bypass ? get_header[18:13] : get_final_bytes_m1[get_read_ptr];
+            head_get_final_last <= get_bypass ? get_header[12] : get_final_last[get_read_ptr];
+        end else begin
+            head_get_remote <= {head_get_end[6] ? head_get_remote[60:6] + 55'd1 : head_get_remote[60:6], head_get_end[5:0]};
+            head_get_local[11:0] <= head_get_offset_next;
+            head_get_bytes_m1 <= (head_get_left == 7'd1) ? head_get_final_bytes_m1 : 6'd63;
+            head_get_left <= head_get_left - 7'd1;
+        end
+    end
+
+    assign get_head_header = {
+        head_get_remote,
+        head_get_node,
+        head_get_bytes_m1,
+        head_get_final_last && head_get_left == 7'd0,
+        1'b0,
+        1'b1,
+        head_get_generation,
+        head_get_id
+    };
+    assign get_head_addr = {12'd0, head_get_local};
 
     // transmit select
     // Put packets always win, so a get request goes only in a cycle without one.
