@@ -1,7 +1,7 @@
 Block transfer engine: design review
 ====================================
 
-The plan was read against the statement of work, before any design work, in passes that worked concrete cases through it by hand. Each finding below has the case that fails, and the plan now carries every fix (Design review of the architecture plan). A second review of the plan gave four more cases, each settled by a decision that the specification now states. A review of the later change to transfer ID allocation, and the first layouts, gave the findings from 17 on.
+The plan was read against the statement of work, before any design work, in passes that worked concrete cases through it by hand. Each finding below has the case that fails, and the plan now carries every fix (Design review of the architecture plan). A second review of the plan gave four more cases, each settled by a decision that the specification now states. A review of the later change to transfer ID allocation, the layouts and later bench cases gave the findings from 17 on.
 
 Covering tests are runs of the top-level testbench (``+test=NAME``) or stages of the flow. The results named here come from the bench at the current RTL and from the runs in runs/ that each row names. An item that has not run yet is marked pending.
 
@@ -141,7 +141,7 @@ After the freeze a start takes the lowest free transfer ID rather than the next 
      - Acknowledgments of four transfers arrive in every cycle while short puts start back to back. ``ack_ready`` stays low for three cycles in a row, against "single cycles" in the interface and "one cycle" in the plan, because the drain waits for the write-back of the acknowledgment accepted just before.
      - Low
      - ``ack_ready`` is low only in the cycles that take a withheld count, and a start waits while the initial-count queue is full instead, because each held cycle is an acknowledgment slot lost for good (Block transfer engine: interface, Acknowledgment).
-     - ``+test=workload``, phase with acknowledgments in any order, which measures ``line_rate_any_order_pct`` 99.97 against 99, and ``+test=model_cases``, write-back stream, where ``ack_ready`` stays high while four starts fill the queue and a fifth waits (pending)
+     - ``+test=workload``, phase with acknowledgments in any order, which measures ``line_rate_any_order_pct`` 99.97 against 99, and ``+test=model_cases``, write-back stream, where ``ack_ready`` stays high while eight starts fill the queue and a ninth waits
    * - 20
      - ``ctrl_rst_n`` alone is asserted while a context holds a descriptor whose start the tracker has not yet taken. The specification did not say whether that transfer starts or goes back to its queue, which a driver needs to count its outstanding descriptors.
      - Low
@@ -190,3 +190,18 @@ Findings from layout
      - High
      - Each round gives the driver of a net still over its slew limit after the repair the strongest cell of its kind, registers included (24422ce), and the stage allows four rounds.
      - base_20r, a trial on base_20's database: a fourth round took both registers from SDFHx2 to SDFHx4 and ended clean, and sign-off passed with setup at SS +16.9 ps (runs/base_20.rst). No make signoff of 24422ce has run, so the fix is open until one does
+   * - 27
+     - 256-byte puts acknowledged in any order, each packet due 1 to 300 cycles after it leaves, with the next descriptor offered at one half per cycle. No write-back is skipped, so the completing acknowledgments are the write port's only free cycles, and they come in bunches. A queue of four initial counts fills between bunches, starts wait in 11 to 18% of the cycles, and line rate falls to 97.7 to 98.6 against 99.
+     - High
+     - The initial-count queue has eight entries (Block transfer engine: plan, Tracker).
+     - ``+test=workload``, phase ``line_rate_any_order_wide_pct``, 99.72 to 99.97 on seeds 1 to 10, and ``+test=model_cases``, write-back stream and start wait with eight waiting counts
+   * - 28
+     - In base_26 (make signoff of 0ecd63f) an acknowledgment's ID went from ``ack_data`` through the same-transfer compare and the write-back skip to the select of the count RAM's write data. With 0.375 ns of input delay and the RAM clocked 48 ps before the mean, the path missed setup at SS by 19.8 ps after four ECO rounds.
+     - High
+     - Acknowledgments and withheld counts pass a port register before the accept stage, so the RAM's address and write data start at flops. A completion record is written one cycle later (Block transfer engine: interface, Acknowledgment).
+     - The make signoff of the mended RTL (runs/base_27.rst), pending until it ends
+   * - 29
+     - 256-byte transfers at line rate, each a get with probability 1/16 (or 1/2) and otherwise a put. A get needs no read, so its requests reach the transmit side while the put packets of earlier reads hold the port. The get queue of two filled, the get's context kept the packet turn, the contexts behind it could not finish, no read issued, and ``tx_*`` then idled for about one read latency. Line rate fell to 71 to 78 put packets and get requests per 100 cycles.
+     - High
+     - Waiting get requests are kept at the transmit side, a segment an entry in a queue of 16, so that a get's context is released while its requests wait (Block transfer engine: plan, Sizes and margins, Throughput).
+     - ``+test=workload``, phase ``line_rate_mixed_pct``, 99.70 to 99.97 on seeds 1 to 10, with put and get transfer order checked

@@ -51,7 +51,7 @@ The write port takes the update stage's write-back. In any other cycle, a skippe
 
 It checks that every update stage sees the transfer's latest count (data), that the RAM or the queue holds a live transfer's count except for one cycle after a skipped write-back, when the forward register holds it, and that no initial count is dropped on a full queue (no write lost), that the offered ID is never in flight and no start takes a live ID (ownership), that the write port never takes two writes, that no transfer completes with bytes outstanding and no acknowledgment is applied to a free ID, and that from every state a run exists in which every transfer completes and the queue drains (deadlock, a rumur liveness property).
 
-It leaves out the generation's value (an old acknowledgment is a flag), the status flags, the completion ring and the ID's owner record, the 128 IDs, the design's queue of 4 and counts above 3 bytes. The model frees an ID at the end of the update stage's cycle, while the design clears the in-flight bit a cycle later from the completion record, so the model offers a freed ID one cycle sooner than the design does. Four IDs is the smallest number at which a full queue meets a start. Two IDs have their counts in the queue, a third keeps the port busy with its write-back in the cycle the queue fills, and the start needs a fourth that is free. At three IDs the model never reaches a full queue with a free ID, and without rule 12 it checks clean.
+It leaves out the generation's value (an old acknowledgment is a flag), the status flags, the completion ring and the ID's owner record, the 128 IDs, the design's queue of 8 and counts above 3 bytes. The model frees an ID at the end of the update stage's cycle, while the design clears the in-flight bit a cycle later from the completion record, so the model offers a freed ID one cycle sooner than the design does. Four IDs is the smallest number at which a full queue meets a start. Two IDs have their counts in the queue, a third keeps the port busy with its write-back in the cycle the queue fills, and the start needs a fourth that is free. At three IDs the model never reaches a full queue with a free ID, and without rule 12 it checks clean.
 
 Decisions
 ---------
@@ -102,7 +102,7 @@ Each rule below had to be decided to write the models, and the specification mus
      - ``start_ready`` is low while the initial-count queue is full, and a start then waits. ``ack_ready`` is never held for the queue. A start needs an entry that is free at the start of its cycle, so a count written to the RAM in that cycle does not make room for it.
      - CE-T2
    * - 13
-     - A free write slot is any cycle without a write-back, not only the cycle of an acknowledgment that reaches zero. The rule is needed for throughput, not for correctness. With zero-only slots the tracker model still checks clean, because a waiting count also leaves the queue through the forward at its transfer's first acknowledgment, but a start then waits on a full queue until some transfer completes. The bench case of CE-T2 depends on it, since its fifth get must start once the stream pauses, while no transfer completes.
+     - A free write slot is any cycle without a write-back, not only the cycle of an acknowledgment that reaches zero. The rule is needed for throughput, not for correctness. With zero-only slots the tracker model still checks clean, because a waiting count also leaves the queue through the forward at its transfer's first acknowledgment, but a start then waits on a full queue until some transfer completes. The bench case of CE-T2 depends on it, since its ninth get must start once the stream pauses, while no transfer completes.
      - tracker model
    * - 14
      - A cycle can remove two queue entries, one whose count an acknowledgment took by the forward and one written to the RAM. An entry taken by the forward is never written afterwards, since its stale initial count would overwrite the newer count.
@@ -202,7 +202,7 @@ At the design's sizes the queue fills in ordinary traffic. When the acknowledgme
    * - Control reset in mid-traffic
      - Three gets on one queue hold IDs 0 to 2 over a control reset alone. The first transfer after it must take ID 3, and once the get on ID 1 has retired the next one must take ID 1.
    * - Freed ID with every ID in flight
-     - A get waits at its start while all 128 IDs are in flight. The acknowledgment that frees ID 37 is accepted in cycle a. The get must take ID 37, not the 127 that ``next_id`` holds meanwhile, and its request must leave in cycle a+8 (start in a+4, request four cycles later).
+     - A get waits at its start while all 128 IDs are in flight. The acknowledgment that frees ID 37 is accepted in cycle a. The get must take ID 37, not the 127 that ``next_id`` holds meanwhile, and its request must leave in cycle a+9 (start in a+5, request four cycles later).
    * - Late acknowledgment around the reuse
      - With every ID in flight, a 128-byte get waits while the one-line get on ID 40+k completes, followed by k+1 stale acknowledgments and a 128-byte acknowledgment of the completed get, which is accepted k cycles after its completion record (k from 0 to 3). The waiting get takes the ID two cycles after the record. For k of 0 and 1 the late acknowledgment is stray, and for 2 and 3 it completes the new get, whose ID another get then takes.
    * - Control reset with a start waiting

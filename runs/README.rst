@@ -768,6 +768,33 @@ at the final stage come from extracted parasitics.
      - not read
      - 0
      - 16,747
+   * - ``route_5363ce7``
+     - e3a98ff, flow of 5363ce7
+     - detailed route, to try the port-window step (base_26.rst): ``put_data[479]`` +66.7 ps from the core_clk mean at SS after the route; two mends took the worst port register to +31.0 ps
+     - -15.0 at global route
+     - -26.4
+     - 9.3
+     - 0
+     - 0
+     - not read
+   * - ``rel40``
+     - c6549f2
+     - placement, stopped; the port gating put the core reset's buffer tree into port and intake paths (base_26.rst)
+     - -64.7
+     - -6,605.8
+     - 19.0
+     - not read
+     - not read
+     - not read
+   * - ``base_26``
+     - 0ecd63f
+     - make signoff from a clean clone; timing ECO missed after four rounds; SIGNOFF FAIL on setup at SS alone (``ack_data`` into the count RAM's write data); no revision built (base_26.rst)
+     - -19.8
+     - -29.2
+     - 6.5 at FF
+     - 0
+     - 0
+     - 16,710
 
 Records
 -------
@@ -840,6 +867,9 @@ Records
    * - ``base_25.rst``
      - One make signoff of 445adcd passes sign-off and every own check on all three, and ``--release`` on
        each: release 1.0.
+   * - ``base_26.rst``
+     - The first make signoff of the mended RTL, the port-window step tried on release 1.0's route, and the
+       port gating that put the reset tree into the port paths (rel40).
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
 base_25's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...
