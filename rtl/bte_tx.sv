@@ -297,10 +297,11 @@ module bte_tx #(
     assign get_push = get_valid && get_ready;
     assign get_tail_ptr = get_write_ptr - 1'b1;
 
-    // The tail entry can take more requests until it moves to the head.
-    assign get_open = (get_count > (GET_PTR + 1)'(get_pop)) && (get_more[get_tail_ptr] != 7'h7f);
+    // The tail entry takes more requests only while another entry is ahead of it,
+    // so that no entry write waits for the transmit select of the same cycle.
+    assign get_open = (get_count > (GET_PTR + 1)'(1)) && (get_more[get_tail_ptr] != 7'h7f);
     assign get_append = get_push && get_follows && get_open;
-    assign get_store = get_push && !get_append && !get_bypass;
+    assign get_store = get_push && !get_append;
 
     for (genvar entry = 0; entry < GET_DEPTH; entry++) begin : g_get_entry
         logic                  fields_clk;
@@ -354,10 +355,10 @@ module bte_tx #(
             if (get_store) begin
                 get_write_ptr <= get_write_ptr + 1'b1;
             end
-            if (get_pop) begin
+            if (get_pop || get_bypass) begin
                 get_read_ptr <= get_read_ptr + 1'b1;
             end
-            if (get_store && !get_pop) begin
+            if (get_store && !get_pop && !get_bypass) begin
                 get_count <= get_count + 1'b1;
             end else if (get_pop && !get_store) begin
                 get_count <= get_count - 1'b1;
@@ -385,7 +386,7 @@ module bte_tx #(
 
     assign head_get_free = !head_get_valid || (get_take && head_get_left == 7'd0);
     assign get_pop = head_get_free && (get_count != '0);
-    assign get_bypass = head_get_free && (get_count == '0) && get_push;
+    assign get_bypass = head_get_free && (get_count == '0) && get_store;
     assign head_get_load = get_pop || get_bypass;
     assign head_get_step = get_take && head_get_left != 7'd0;
     assign get_pending = head_get_valid;
@@ -439,10 +440,23 @@ module bte_tx #(
     // Put packets always win, so a get request goes only in a cycle without one.
     logic skid_valid;
     logic headers_ready;
+    logic pkt_present_next;
+    logic xfer_present_next;
     logic put_wins;
     logic get_wins;
 
-    assign headers_ready = (pkt_count != 7'd0) && (xfer_count != '0);
+    // Occupancy of both header queues comes from a flop, because the select fans out
+    // to the whole payload.
+    assign pkt_present_next = pkt_push || pkt_count > 7'd1 || (pkt_count == 7'd1 && !pkt_pop);
+    assign xfer_present_next = xfer_push || xfer_count > (XFER_PTR + 1)'(1) || (xfer_count == (XFER_PTR + 1)'(1) && !xfer_pop);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            headers_ready <= 1'b0;
+        end else begin
+            headers_ready <= pkt_present_next && xfer_present_next;
+        end
+    end
     assign put_wins = put_valid && headers_ready;
     assign get_wins = get_pending && !put_wins;
 
