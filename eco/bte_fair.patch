@@ -47,12 +47,12 @@ index ecc3fcc..75c7e36 100644
  **Ordering models.** Completion order per queue, acknowledgment accounting and the tracker's read-modify-write with its forward are the block's ordering rules. They are to be checked in two small Murphi models, one of the message flow and one of the tracker pipeline cycle by cycle, before the tracker's RTL is written, and every counterexample becomes a testbench case in ``+test=model_cases``.
  
 diff --git a/doc/units.rst b/doc/units.rst
-index 878a7c7..f43444a 100644
+index 8282aaa..8894587 100644
 --- a/doc/units.rst
 +++ b/doc/units.rst
 @@ -128,6 +128,17 @@ The transmit side keeps a running remote address: the first packet of a transfer
  
- Get requests wait in a queue of 16 entries. A request with ``get_follows`` set is counted into the entry of the request before it while that entry waits, so an entry holds a segment: the first request's header and local address, the number of requests after it, and the last one's byte count and last flag. The requests between the first and the last of a segment are whole remote lines. The head request is rebuilt in flops, with its remote and local addresses running on, and a request that finds the queue empty goes straight to the head.
+ Get requests wait in a queue of 16 entries. A request with ``get_follows`` set is counted into the entry of the request before it while that entry waits behind another, so an entry holds a segment: the first request's header and local address, the number of requests after it, and the last one's byte count and last flag. The requests between the first and the last of a segment are whole remote lines. The head request is rebuilt in flops, with its remote and local addresses running on, and a request that finds the queue empty and the head free goes straight to the head. The entries' writes never depend on the transmit select of the same cycle, and the select itself reads the header queues' occupancy from a flop, because it fans out to the whole payload.
  
 +The transmit select takes one packet per cycle, when the skid buffer is empty, from the rotator or from the head request of the get queue. A put packet wins unless ``puts_passed`` has reached 3, and then the get request goes and ``put_ready`` stays low, so the rotator keeps its packet for the next cycle.
 +
@@ -69,7 +69,7 @@ index 878a7c7..f43444a 100644
  -----------------------------
  
 diff --git a/rtl/bte_tx.sv b/rtl/bte_tx.sv
-index 782e106..9b98670 100644
+index 794bb77..c4e8da2 100644
 --- a/rtl/bte_tx.sv
 +++ b/rtl/bte_tx.sv
 @@ -1,8 +1,9 @@
@@ -84,13 +84,15 @@ index 782e106..9b98670 100644
  module bte_tx #(
      parameter int SPLIT_CONTEXTS = 4
  ) (
-@@ -436,20 +437,38 @@ module bte_tx #(
+@@ -437,13 +438,17 @@ module bte_tx #(
      assign get_head_addr = {12'd0, head_get_local};
  
      // transmit select
 -    // Put packets always win, so a get request goes only in a cycle without one.
 -    logic skid_valid;
 -    logic headers_ready;
+-    logic pkt_present_next;
+-    logic xfer_present_next;
 -    logic put_wins;
 -    logic get_wins;
 +    // A put packet wins unless three put packets in a row have gone past a waiting
@@ -98,12 +100,19 @@ index 782e106..9b98670 100644
 +    // cycles that take something, so a low tx_ready neither adds to it nor clears it.
 +    logic       skid_valid;
 +    logic       headers_ready;
++    logic       pkt_present_next;
++    logic       xfer_present_next;
 +    logic       put_wins;
 +    logic       get_wins;
 +    logic [1:0] puts_passed;
 +    logic       get_turn;
  
-     assign headers_ready = (pkt_count != 7'd0) && (xfer_count != '0);
+     // Occupancy of both header queues comes from a flop, because the select fans out
+     // to the whole payload.
+@@ -458,13 +463,27 @@ module bte_tx #(
+         end
+     end
+ 
 -    assign put_wins = put_valid && headers_ready;
 +    assign get_turn = (puts_passed == 2'd3);
 +    assign put_wins = put_valid && headers_ready && !get_turn;

@@ -457,6 +457,7 @@ module bte_tx #(
             headers_ready <= pkt_present_next && xfer_present_next;
         end
     end
+
     assign put_wins = put_valid && headers_ready;
     assign get_wins = get_pending && !put_wins;
 
