@@ -795,6 +795,35 @@ at the final stage come from extracted parasitics.
      - 0
      - 0
      - 16,710
+   * - ``rel42``
+     - dbc137b
+     - global route at 12 threads, stopped: hold repair after the route (1,225 endpoints, worst -97.4 ps into
+       ``table_wdata[1]`` from the scan chain) overflowed 396 gcells in the south-west corner (GRT-0232)
+     - -24.2 at the tree
+     - -406.7 at the tree
+     - -24.3 at the tree
+     - 396 gcells
+     - not read
+     - 13,912 (synthesis)
+   * - ``rel44``
+     - 20e8f34
+     - tree, stopped: the transmit select reached every get entry's clock-gate enable (base_27.rst)
+     - -292.3 at placement, -42.6 at the tree
+     - -151,604.9 at placement, -768.5 at the tree
+     - -83.7 at FF
+     - not read
+     - not read
+     - 15,200 (synthesis)
+   * - ``base_27``
+     - 424ce01
+     - make signoff from a clean clone; in the timing ECO's first round when recorded, no sign-off result
+       (base_27.rst)
+     - -16.3 after the route
+     - not read
+     - -23.3 at FF after the route
+     - 0
+     - 0 after the route
+     - 15,136 (synthesis)
 
 Records
 -------
@@ -870,6 +899,9 @@ Records
    * - ``base_26.rst``
      - The first make signoff of the mended RTL, the port-window step tried on release 1.0's route, and the
        port gating that put the reset tree into the port paths (rel40).
+   * - ``base_27.rst``
+     - The make signoff of the RTL with the get queue, the global-route overflow of rel42 and the transmit
+       select in the get queue's clock gates (rel44).
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
 base_25's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...

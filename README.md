@@ -6,9 +6,29 @@
 
 The picture shows the routed base `base_25` (make signoff of 445adcd): the L with the notch at the top right, which belongs to the neighbouring block, the reorder buffer's register files in the south-west, the translation and descriptor RAMs on the north edge, the tracker's two macros under the notch, and the M7 supply straps over the standard cells.
 
+## This commit
+
+The RTL of this commit mends five defects of release 1.0 (5363ce7) and one of the first mends, each with a bench test that fails on the RTL before its mend and passes now, and it registers the acknowledgment port for timing:
+
+| Defect in release 1.0 | Mend | Test |
+|---|---|---|
+| `desc_ready`, `m_axi_arvalid`, `m_axi_rready` and `tx_valid` stayed high into a core reset, and showed their flops' values at power-up | each is gated at the top with the core reset's own port synchronizer (`bte_port_reset_sync`), so it is low from the moment `core_rst_n` falls | `+test=resets`: the six core ports at power-up and 1 ps after a mid-cycle core reset |
+| 256-byte puts acknowledged in any order ran at 93 to 98 packets per 100 cycles, because the tracker held `ack_ready` to drain its initial-count queue | `ack_ready` is low only while a withheld count is taken, and a start waits on a full queue | `line_rate_any_order_pct`: 95.28 in release 1.0, 99.97 now (limit 99) |
+| with acknowledgments due 1 to 300 cycles after their packets, in any order, the four-entry initial-count queue filled between the bunches of completing acknowledgments, and 256-byte puts ran at 97.7 to 98.6 (2c24754) | the queue has eight entries | `line_rate_any_order_wide_pct`: 97.70 to 98.60 on seeds 1 to 8 at 2c24754, 99.72 to 99.97 on seeds 1 to 10 now, 99.83 on the seed that sign-off runs (limit 99) |
+| 256-byte transfers with gets among the puts ran at 71 to 78 put packets and get requests per 100 cycles, because a get waiting behind put packets kept its context and the reads behind it stopped | waiting get requests are kept at the transmit side, a segment an entry in a queue of 16 (`bte_tx`), so a get's context is released while its requests wait | `line_rate_mixed_pct` (one get in sixteen, and half gets, the lower of the two): 71.47 to 75.50 on seeds 1 to 3 at 418e690, 99.70 to 99.97 on seeds 1 to 10 now, 99.90 on the seed that sign-off runs (limit 99) |
+| descriptors posted back to back starved the loads (87.70 packets per 100 cycles) | a load that meets a post goes in the next cycle while the intake holds | `line_rate_post_burst_pct`: 87.70 in release 1.0, 99.97 now (limit 99) |
+| the control domain took the core reset's asynchronous assertion as data (generation, read branch, `STATUS`, a core access's status) | those decisions take `core_up`, the reset through two more `ctrl_clk` flops, and the core side's view of the control registers is counted on `core_clk` | `make check-reset-use` (194 registers flagged on release 1.0, none now) and the exact `ctrl_clk` edges of `STATUS` in `+test=resets` |
+| (timing) base_26, the first layout of the mends, missed setup at SS by 19.8 ps from `ack_data` into the count RAM's write data | acknowledgments and withheld counts pass a port register before the tracker's accept stage, so a completion record is written three cycles after its acknowledgment | `+test=model_cases`: the freed-ID latency (9 cycles) and the stray window about a completion record |
+
+On this RTL sign-off's function checks passed at 424ce01 (`signoff run signoff/bte.toml --only lock,design,bench,coverage,mutants` on a clean clone at 4 threads, run fn46, beside a layout run): every bench run, line coverage 99.8% and branch coverage 99.4%, and 30 of 30 and 20 of 20 mutants caught. All twelve bench runs of both revisions, with their patches brought onto this RTL, pass as well (Verilator, outside sign-off), with `line_rate_mixed_pct` 99.60 on `bte_fair` and 99.78 on `bte_huge`.
+
+This RTL is not signed off. Its layout, base_27 (`make signoff` of 424ce01 from a clean clone, runs/base_27.rst), placed, built its tree (-11.8 ps at SS), routed globally without overflow (-46.3 ps at SS on the `core_clk` to `ctrl_clk` read-data crossing) and routed in detail with no violation (-16.3 ps at SS, hold -23.3 ps at FF), and was in the first round of its timing ECO when this README was written, with no sign-off result and neither revision built. The targets table below is therefore still release 1.0's, apart from the bench's line rates. Two runs before it set its RTL: rel42 (dbc137b) overflowed the global route in the south-west corner during hold repair, and rel44 (20e8f34) was stopped at the tree at -42.6 ps because the transmit select drove the get queue's clock gates, which 51cbe6c removed.
+
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that carries this README. It holds the base `bte` and the two late changes as ECO revisions of its final database: `bte_huge` (2 MB pages) and `bte_fair` (get fairness). Its figures come from one run, **base_25**: `make signoff` of commit 445adcd from a clean clone with an empty build folder, which rebuilt the base to GDS and views, built both revisions on it, and gave **SIGNOFF PASS on all three** (`bte` 28 checks, `bte_fair` and `bte_huge` 29 each), with every own check passing on each. make exited 0 after 3 h 16 min (the base's views after 1 h 50 min). `signoff run signoff/NAME.toml --release` then passed for each, from a clone of d411c28 (which carries base_25's rows of runs/signoff.csv) on base_25's build folder: SIGNOFF PASS on `bte` (29 checks), `bte_fair` (30) and `bte_huge` (30), the recorded figures matching in each. The record is runs/base_25.rst.
+Release 1.0 is the repository at 5363ce7, and its RTL is the one before the mends above. It holds the base `bte` and the two late changes as ECO revisions of its final database: `bte_huge` (2 MB pages) and `bte_fair` (get fairness). Its figures come from one run, **base_25**: `make signoff` of commit 445adcd from a clean clone with an empty build folder, which rebuilt the base to GDS and views, built both revisions on it, and gave **SIGNOFF PASS on all three** (`bte` 28 checks, `bte_fair` and `bte_huge` 29 each), with every own check passing on each. make exited 0 after 3 h 16 min (the base's views after 1 h 50 min). `signoff run signoff/NAME.toml --release` then passed for each, from a clone of d411c28 (which carries base_25's rows of runs/signoff.csv) on base_25's build folder: SIGNOFF PASS on `bte` (29 checks), `bte_fair` (30) and `bte_huge` (30), the recorded figures matching in each. The record is runs/base_25.rst.
+
+A later `make signoff` of 5363ce7 from a clean clone gave SIGNOFF FAIL on all three on the port-register window alone (`put_data[479]` 59.0, 59.7 and 59.3 ps from the `core_clk` mean at SS, against 47.06 ps), so base_25's pass was one draw of a spread that the flow did not control, and release 1.0 is not a repeatable build. The timing ECO now measures that window on the routed database and mends registers beyond an aim of 38 ps (doc/plan.rst, Clocks).
 
 | Revision | What changes | Cells added, resized, moved, removed | Nets rerouted | Setup at SS after the edits' route, then final | Verdict |
 |---|---|---|---|---|---|
@@ -20,7 +40,7 @@ Sign-off counts every signal net as rerouted, because the revision's detailed ro
 
 ## Targets and results
 
-All figures are from base_25 and its revisions bte_fair_25 and bte_huge_25 (make signoff of 445adcd): sign-off's report for each (runs/signoff.csv) and the own checks inside the same make signoff (runs/base_25.rst, runs/clocks.txt).
+All figures are release 1.0's, from base_25 and its revisions bte_fair_25 and bte_huge_25 (make signoff of 445adcd), apart from the four line-rate rows added with the mended RTL, which come from the bench alone: sign-off's report for each (runs/signoff.csv) and the own checks inside the same make signoff (runs/base_25.rst, runs/clocks.txt).
 
 | Target | Specification | `bte` (base_25) | `bte_huge` (bte_huge_25) | `bte_fair` (bte_fair_25) |
 |---|---|---|---|---|
@@ -39,6 +59,10 @@ All figures are from base_25 and its revisions bte_fair_25 and bte_huge_25 (make
 | Router markers | none | 0 | 0 | 0 |
 | Line rate, 256-byte puts at local and remote line offset 0 and 48 cycles of read latency | at least 99 | 99.97 | 99.97 | 99.97 |
 | Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 | 100 |
+| Line rate, 256-byte puts acknowledged in any order (mended RTL, bench at 424ce01) | at least 99 | 99.97 (release 1.0: 95.28) | 99.97 (patched, outside sign-off) | 99.97 (patched, outside sign-off) |
+| Line rate, the same with acknowledgments due 1 to 300 cycles after their packets (mended RTL, bench at 424ce01) | at least 99 | 99.83 | 99.65 (patched, outside sign-off) | 99.83 (patched, outside sign-off) |
+| Line rate, descriptors posted back to back (mended RTL, bench at 424ce01) | at least 99 | 99.97 (release 1.0: 87.70) | 99.97 (patched, outside sign-off) | 99.97 (patched, outside sign-off) |
+| Line rate, 256-byte puts with one get in sixteen and with half gets, the lower (mended RTL, bench at 424ce01) | at least 99 | 99.90 (418e690: 75.50) | 99.78 (patched, outside sign-off) | 99.60 (patched, outside sign-off) |
 | Gets under saturating puts | at least 25% of the port, gets alone at line rate | (not in the base) | (not in this revision) | 29.35%; gets alone 99.9 |
 | Put latency | at most 8 cycles | 7 | 7 | 7 |
 | Die area | at most 37,331 um2 | 37,330.0 | same outline | same outline |
@@ -55,16 +79,28 @@ The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% 
 
 ## Closed and open
 
-Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, threshold-voltage swaps on the routed database and the hold ECO, the revision ECO (edits, a detailed route from the kept guides, repair inside the global router's incremental session, a design-rule pass on the routed wires, the base's swaps and hold ECO, final step), the hand-off views, the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, CI, and release 1.0's sign-off: one `make signoff` from a clean checkout with SIGNOFF PASS on all three and every own check passing, and `--release` on each. The late-change density target, missed in every final database before base_24, held in base_25 and both revisions.
+Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff, with release 1.0's defects mended at c6549f2, 0ecd63f, 386b09f, 20e8f34 and 51cbe6c), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, threshold-voltage swaps on the routed database and the hold ECO, the revision ECO (edits, a detailed route from the kept guides, repair inside the global router's incremental session, a design-rule pass on the routed wires, the base's swaps and hold ECO, final step), the hand-off views, the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, CI, and release 1.0's sign-off: one `make signoff` from a clean checkout with SIGNOFF PASS on all three and every own check passing, and `--release` on each. The late-change density target, missed in every final database before base_24, held in base_25 and both revisions.
 
 Open:
+- One `make signoff` of this RTL from a clean checkout with SIGNOFF PASS on `bte`, `bte_huge` and `bte_fair`, every own check passing and the port window held on the routed layout. base_27 (424ce01) had reached the first round of its timing ECO (above), and the README's results stay release 1.0's until such a run ends. From base_27's stages, a whole run here takes more than five hours at 8 threads, most of it in detailed routing.
 - `make formal-spacing` fails on the RTL, because the splitter can present two counts withheld at page crossings in consecutive cycles (the shortest counterexample is 14 cycles from reset). Nothing in the design relies on that spacing, since a start that meets a full initial-count queue waits, and the bench reaches that state at the ports. The check stays outside CI as a listed miss (doc/models.rst, Formal check).
 - The bench fails a run of `ack_ready` low longer than 15 cycles. `ack_ready` is low only in cycles that take a withheld count, so such a run is one of withheld counts presented back to back, and no proof bounds its length (doc/interface.rst, Acknowledgment).
 - The timing ECO's rounds after the first repair setup by threshold and size alone (819ec3e), because pin swaps on extracted wires hid wire delay and buffering there stopped on RSZ-0074. A path that only a buffer can mend is left to the first round or to the full rerun after a failed round. Its design-rule repair reads extracted wires and cannot buffer either, so a net over its slew limit gets its driver's strongest twin and no more.
 - The revision ECO's repair runs in the session that routed the edits, where the resizer still estimates the change's nets on partial global routes (EST-0026). In bte_huge_25 it logged no such warning (62 in bte_huge_24), and the block stood at +10.5 ps at SS after the repair (runs/base_25.rst). Every signal net of a revision is routed again in detail from the kept guides, so the wires are not the base's, though their slews and delays stay near it.
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231), and the failed round then runs again with every net routed again. No release run met it.
 - The flow does not repeat exactly at 8 threads after placement and the tree: base_21 to base_25 gave -2.3, -7.5, -9.9, -19.5 and -15.0 ps of setup at SS after the global route. Each make signoff makes a layout of its own, and a revision's figures hold for the base it was built on.
-- Two things seen in the density trials are not understood: the tree stage's worst path from `u_regs.response_toggle` to `s_axil_rdata` (-26.6 ps in base_24 and base_25, closed at the global route), and the error counters' paths at the global route.
+- Two things seen in the density trials are not understood: the tree stage's worst path from `u_regs.response_toggle` to `s_axil_rdata` (-26.6 ps in base_24 and base_25, closed at the global route; in base_27 -46.3 ps at the global route, on a path that carried 13 hold buffers), and the error counters' paths at the global route.
+- A stream of one-line descriptors offered in every cycle now takes 2.67 cycles per descriptor, against 2 in release 1.0, because a load that meets a post goes in the next cycle while the intake holds (doc/interface.rst, Descriptor queues). No target covers that rate. The counters test's watchdog was raised from 300,000 to 400,000 cycles for it.
+- The reset-use check (`make check-reset-use`) lets a register without a reset take its own domain's reset as data, through the gated handshakes and clock-gate enables (192 such registers, listed in its own_domain.txt), because what it holds is dead once that reset is asserted. Registers with a reset of their own, and every register that another domain's reset reaches, must still take these resets only as a clear.
+- The timing ECO measures and mends the port registers' clock window after its last round, but a revision routes its nets again from the kept guides and is not measured again before sign-off, so a revision rests on the margin between the aim (38 ps) and the window (47.06 ps) (doc/plan.rst, Clocks).
+- doc/plan.rst states that a context turns over at least one transfer every 16 cycles. That holds for transfers up to the full-rate size (16 cycles measured at 256 bytes, 13.8 at 192), not for long transfers, which hold a context for about a cycle per line.
+- The bench's rate windows opened by `count_window` count packets over one cycle fewer than they divide by, so a full stream reads 99.97 and not 100. The error is 0.025 points against the design.
+- In the write-back stream case of `+test=model_cases`, a fault in the initial-count queue's last entry is caught only when the case drains, because the wrongly completed transfer waits in the completion ring behind earlier ones of its queue.
+- The bench's two any-order phases in `+test=workload` repeat the same dozen lines with other settings.
+- In `bte_tx`, the get head register's running remote address repeats the shape of the put header's running address (found by the duplicates tool), kept apart because the put side forms its line increment ahead for timing.
+- The reference model's read check accepts a transfer's first read for any waiting put whose first line matches, so put transfer order is checked at `tx_*` against posting order only in the mixed phase of `+test=workload`. That check relies on the loader's round robin over the queues, so the phase first posts a lone put to queue 15.
+- With the get queue the block has 64,036 cells after synthesis (55,433 before), and base_27's detailed route took 72 minutes against 22 in base_26.
+- rel42's hold repair after the global route overflowed 396 gcells in the south-west corner (runs/base_27.rst). base_27 met no overflow at that step, but the cause was not found.
 - Known limits of the hand-off views: the `s_axil_*` arcs of the Liberty views are against `core_clk` and hold only as the two-cycle paths of doc/integration.rst (Clocks, Views), the SPEF is one extraction for every corner, and the SRAMs' views are typical only.
 
 ## Layout of the repository
