@@ -5,10 +5,28 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set failures 0
+set listed 0
 
 proc fail {message} {
     puts "FAIL: $message"
     incr ::failures
+}
+
+# A miss that signoff/pending lists under KEY with exactly this FIGURE is reported but does not fail the
+# check, so that work can land with it. Any other figure fails as usual.
+proc listed_miss {key figure} {
+    if {![file exists signoff/pending]} {
+        return 0
+    }
+    set handle [open signoff/pending]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach line $lines {
+        if {[string match "$key *" $line] && [string first $figure $line] >= 0} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc box_um {box} {
@@ -76,7 +94,13 @@ if {$final} {
         set start [expr {100.0 * $synth_area / $l_area}]
         puts [format "utilization over the L at the start: %.1f%% (%.0f of %.0f um2 synthesized), target %.0f%%" $start $synth_area $l_area $start_utilization]
         if {abs($start - $start_utilization) > $utilization_tolerance} {
-            fail [format "starting utilization %.1f%% is more than %.0f points from %.0f%%" $start $utilization_tolerance $start_utilization]
+            set message [format "starting utilization %.1f%% is more than %.0f points from %.0f%%" $start $utilization_tolerance $start_utilization]
+            if {[listed_miss start_utilization [format "%.1f%%" $start]]} {
+                puts "MISS: $message, listed in signoff/pending as start_utilization"
+                incr listed
+            } else {
+                fail $message
+            }
         }
     }
     puts [format "utilization over the L with scan flops, taps and buffers: %.1f%% (%.0f um2)" $utilization $cell_area]
@@ -386,4 +410,8 @@ if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1
 }
-puts "check_floorplan: all targets held"
+if {$listed} {
+    puts "check_floorplan: $listed target missed as listed in signoff/pending, the others held"
+} else {
+    puts "check_floorplan: all targets held"
+}

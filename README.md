@@ -83,6 +83,7 @@ Closed: the specification and plan, the review tables (doc/design_review.rst), t
 
 Open:
 - One `make signoff` of this RTL from a clean checkout with SIGNOFF PASS on `bte`, `bte_huge` and `bte_fair`, every own check passing and the port window held on the routed layout. base_27 (424ce01) had reached the first round of its timing ECO (above), and the README's results stay release 1.0's until such a run ends. From base_27's stages, a whole run here takes more than five hours at 8 threads, most of it in detailed routing.
+- Starting utilization (signoff/pending, `start_utilization`): the synthesized area is 50.7% of the L (15,136 of 29,864 um2) against the statement of work's 46%, which `make check-floorplan` holds within 3 points. The outline was fixed at RTL freeze from 46.6%, and the get queue added 1,224 um2. The floorplan check reports the miss and passes only while that row names the same figure.
 - `make formal-spacing` fails on the RTL, because the splitter can present two counts withheld at page crossings in consecutive cycles (the shortest counterexample is 14 cycles from reset). Nothing in the design relies on that spacing, since a start that meets a full initial-count queue waits, and the bench reaches that state at the ports. The check stays outside CI as a listed miss (doc/models.rst, Formal check).
 - The bench fails a run of `ack_ready` low longer than 15 cycles. `ack_ready` is low only in cycles that take a withheld count, so such a run is one of withheld counts presented back to back, and no proof bounds its length (doc/interface.rst, Acknowledgment).
 - The timing ECO's rounds after the first repair setup by threshold and size alone (819ec3e), because pin swaps on extracted wires hid wire delay and buffering there stopped on RSZ-0074. A path that only a buffer can mend is left to the first round or to the full rerun after a failed round. Its design-rule repair reads extracted wires and cannot buffer either, so a net over its slew limit gets its driver's strongest twin and no more.
