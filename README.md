@@ -73,7 +73,7 @@ All figures are release 1.0's, from base_25 and its revisions bte_fair_25 and bt
 | Reset simulation, four-state | outputs known after each reset | passes on the RTL and both netlists | passes on the patched RTL and both netlists | passes on the patched RTL and both netlists |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | 100%, 99.6% |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of e72a1ea in 1,663 s at 6 threads (`.ci/run` with an empty HOME, run ci48, beside a layout run); the floorplan check reports the listed starting-utilization miss | | |
+| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of e72a1ea in 1,662 s at 6 threads (`.ci/run` with an empty HOME, run ci48, beside a layout run); the floorplan check reports the listed starting-utilization miss | | |
 
 The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates. The files that CI runs are the same at 3840abe and at the commit of this README. Earlier runs, among them base_17 and its revisions, which were release 1.0's figures before base_25, are in runs/README.rst.
 
