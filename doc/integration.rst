@@ -101,7 +101,7 @@ The latencies are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs o
 Resets
 ------
 
-``core_rst_n`` and ``ctrl_rst_n`` are active low. Assertion is asynchronous and release is synchronized inside, so neither needs alignment to ``core_clk``, only a clean edge.
+``core_rst_n`` and ``ctrl_rst_n`` are active low. Assertion is asynchronous and release is synchronized inside, so neither needs alignment to ``core_clk``, only a clean edge. Assert a reset while the other is asserted, or at least 4 ``core_clk`` cycles after the other's release.
 
 ================ =================================== ================================================
 Reset            Minimum length                      Ports after release

@@ -83,7 +83,7 @@ Each segment is cut at remote 64-byte line boundaries, so no packet crosses a re
 
 Packets of one transfer leave in address order. Put packets leave in transfer order. Get requests leave in transfer order among themselves, and a put packet and a get request that wait together leave in either order (puts are preferred). Gets of the full-rate size and up send their requests at line rate, as puts do.
 
-A get request that waits for put packets waits at the transmit side, in a queue of 16 entries in which a segment takes one entry, and the transfers behind the get go on with their reads. Only a full queue holds up the next get and the transfers behind it.
+A get request that waits for put packets waits at the transmit side, in a queue of 4 entries in which a segment takes one entry, and the transfers behind the get go on with their reads. Once two entries wait behind the request being sent, get requests go ahead of put packets until fewer wait. The put packets held back meanwhile wait in the reorder buffer, which has room for them because a get takes no slot. Only a full queue holds up the next get and the transfers behind it.
 
 Header
 ~~~~~~
@@ -163,7 +163,7 @@ Clocks and resets
 
 ``ctrl_clk`` runs at half the core rate. It is made inside the block, has a rising edge on every second ``core_clk`` edge, and never two in consecutive core cycles. ``ctrl_phase`` is high in the core cycle before each ``ctrl_clk`` edge, so the register master can align its AXI4-Lite signals to it. While both resets are asserted together, ``ctrl_clk`` and ``ctrl_phase`` stay low, and they start again after the release. In scan shift (``scan_en`` high) every clock gate is open and ``ctrl_clk`` follows ``core_clk``.
 
-Each reset is asserted asynchronously and released synchronously inside the block. Each must be held low for at least 32 ``core_clk`` cycles (16 ``ctrl_clk`` cycles).
+Each reset is asserted asynchronously and released synchronously inside the block. Each must be held low for at least 32 ``core_clk`` cycles (16 ``ctrl_clk`` cycles). Assert a reset while the other is asserted, or at least 4 ``core_clk`` cycles after the other's release. Within the first 3 cycles the other release is still passing its synchronizers, and the generation can end up at a value that the dropped transfers carried.
 
 ===================== ==============================================================================
 Reset                 Effect
@@ -234,5 +234,7 @@ Write of a table entry's low word during a core    SLVERR only while ``STATUS`` 
 reset                                              before it falls stays in the staging register
 Control reset during a table access                The access is abandoned and both sides clear; a write may or may not land
 Completions of different queues ready together     Round robin over queues
-Put packet and get request ready together          The put packet goes first, and the get request waits in the get queue
+Put packet and get request ready together          The put packet goes first, and the get request waits in the get
+                                                   queue, unless two entries of that queue wait behind the request
+                                                   being sent (see Packets)
 ================================================== ===============================================================

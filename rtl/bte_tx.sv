@@ -58,10 +58,11 @@ module bte_tx #(
 
     localparam int PKT_DEPTH = 64;
     localparam int PKT_GROUP = 8;
-    // Get entries cover the requests of 256-byte gets that wait behind put packets
-    // for one read latency of 48 cycles plus the pipeline, one segment an entry.
-    localparam int GET_DEPTH = 16;
+    // Get requests go ahead of put packets once GET_FIRST entries wait, so the
+    // queue only has to smooth the splitter's bursts of short segments.
+    localparam int GET_DEPTH = 4;
     localparam int GET_PTR = $clog2(GET_DEPTH);
+    localparam int GET_FIRST = 2;
     localparam int GET_FIELDS = 61 + 16 + 6 + 3 + 7 + 52;
 
     logic         put_take;
@@ -293,6 +294,8 @@ module bte_tx #(
 
     assign get_input_fields = {get_header[95:13], get_header[9:0], get_local_addr[51:0]};
 
+    logic [GET_PTR:0]      get_count_next;
+
     assign get_ready = (get_count != (GET_PTR + 1)'(GET_DEPTH));
     assign get_push = get_valid && get_ready;
     assign get_tail_ptr = get_write_ptr - 1'b1;
@@ -346,6 +349,15 @@ module bte_tx #(
         assign get_final_last[entry] = final_last;
     end
 
+    always_comb begin
+        get_count_next = get_count;
+        if (get_store && !get_pop && !get_bypass) begin
+            get_count_next = get_count + 1'b1;
+        end else if (get_pop && !get_store) begin
+            get_count_next = get_count - 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             get_write_ptr <= '0;
@@ -358,11 +370,7 @@ module bte_tx #(
             if (get_pop || get_bypass) begin
                 get_read_ptr <= get_read_ptr + 1'b1;
             end
-            if (get_store && !get_pop && !get_bypass) begin
-                get_count <= get_count + 1'b1;
-            end else if (get_pop && !get_store) begin
-                get_count <= get_count - 1'b1;
-            end
+            get_count <= get_count_next;
         end
     end
 
@@ -437,8 +445,11 @@ module bte_tx #(
     assign get_head_addr = {12'd0, head_get_local};
 
     // transmit select
-    // Put packets always win, so a get request goes only in a cycle without one.
+    // Put packets win unless the get queue is filling. Their lines then wait in
+    // the ROB, which has room for them because the gets that filled the queue
+    // took no slot.
     logic skid_valid;
+    logic get_first;
     logic headers_ready;
     logic pkt_present_next;
     logic xfer_present_next;
@@ -453,15 +464,17 @@ module bte_tx #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             headers_ready <= 1'b0;
+            get_first <= 1'b0;
         end else begin
             headers_ready <= pkt_present_next && xfer_present_next;
+            get_first <= get_count_next >= (GET_PTR + 1)'(GET_FIRST);
         end
     end
 
-    assign put_wins = put_valid && headers_ready;
+    assign put_wins = put_valid && headers_ready && !(get_first && get_pending);
     assign get_wins = get_pending && !put_wins;
 
-    assign put_ready = !skid_valid && headers_ready;
+    assign put_ready = !skid_valid && headers_ready && !(get_first && get_pending);
     assign put_take = put_wins && !skid_valid;
     assign get_take = get_wins && !skid_valid;
 

@@ -127,3 +127,10 @@ min = 99.0
 [[goal]]
 figure = "bench_line_rate_mixed_pct"
 min = 99.0
+
+# and when the transfers cross a local page: 256-byte transfers as in line_rate but at local page offset 0xF80 (and
+# 0xFC0), each on a page of its own, so that each makes two segments of 4 reads and 4 packets in all, half of them
+# gets; put packets and get requests together, the lowest of the mixes
+[[goal]]
+figure = "bench_line_rate_mixed_pages_pct"
+min = 99.0
