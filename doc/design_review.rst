@@ -203,5 +203,10 @@ Findings from layout
    * - 29
      - 256-byte transfers at line rate, each a get with probability 1/16 (or 1/2) and otherwise a put. A get needs no read, so its requests reach the transmit side while the put packets of earlier reads hold the port. The get queue of two filled, the get's context kept the packet turn, the contexts behind it could not finish, no read issued, and ``tx_*`` then idled for about one read latency. Line rate fell to 71 to 78 put packets and get requests per 100 cycles.
      - High
-     - Waiting get requests are kept at the transmit side, a segment an entry in a queue of 16, so that a get's context is released while its requests wait (Block transfer engine: plan, Sizes and margins, Throughput).
-     - ``+test=workload``, phase ``line_rate_mixed_pct``, 99.70 to 99.97 on seeds 1 to 10, with put and get transfer order checked
+     - Waiting get requests are kept at the transmit side, a segment an entry, so that a get's context is released while its requests wait. Row 30 gives the queue's present size (Block transfer engine: plan, Sizes and margins, Throughput).
+     - ``+test=workload``, phase ``line_rate_mixed_pct``, with put and get transfer order checked
+   * - 30
+     - The same mix with transfers that cross a local page (local page offset 0xF80 or 0xFC0, two segments each). The get queue of 16 segment entries held only 32 requests of such gets against the 56 that wait for earlier put packets, and once full it stopped the splitter with the packet turn held. Put packets and get requests ran at 98.7 to 99.9 per 100 cycles. The queue had also taken synthesis to 50.7% of the L against the starting utilization of 46%.
+     - High
+     - Get requests go ahead of put packets once two entries wait behind the request being sent, and the held-back put lines wait in the ROB, which has room because a get takes no slot. The queue has 4 entries, and synthesis gives 47.6% of the L (Block transfer engine: plan, Sizes and margins, Throughput).
+     - ``+test=workload``, phase ``line_rate_mixed_pages_pct``, and the floorplan check's starting utilization

@@ -1350,24 +1350,44 @@ module bte_tb;
     // most one every spacing cycles, with at most limit outstanding. Each is
     // a get with probability gets_in_sixteen / 16, and otherwise a put. The
     // stream ends after a whole round, so that every queue has taken as many.
-    task stream(int length, int spacing, int limit, int gets_in_sixteen = 0);
-      int         queue;
-      int         last;
-      int         node;
-      logic [1:0] opcode;
+    // A put or get page offset of 0 or more places each transfer of that kind
+    // at the offset on the next of 60 pages instead. A run length above 0
+    // replaces the draws with alternating runs of that many puts and gets.
+    task stream(int length, int spacing, int limit, int gets_in_sixteen = 0, int put_page_offset = -1,
+                int get_page_offset = -1, int run_length = 0);
+      int          queue;
+      int          last;
+      int          node;
+      int          posted;
+      int          page;
+      int          page_offset;
+      logic [1:0]  opcode;
+      logic [63:0] local_addr;
       queue = 0;
+      page = 0;
+      posted = 0;
       last = cycle - spacing;
       while (feeding || queue != 0) begin
         if (desc_fifo.size() < 4 && model.outstanding() + desc_fifo.size() < limit && cycle - last >= spacing) begin
           opcode = 2'd0;
-          if (gets_in_sixteen > 0 && random32() % 16 < 32'(gets_in_sixteen))
+          if (run_length > 0)
+            opcode = (posted / run_length) % 2 == 1 ? 2'd1 : 2'd0;
+          else if (gets_in_sixteen > 0 && random32() % 16 < 32'(gets_in_sixteen))
             opcode = 2'd1;
-          node = post(queue, opcode, length, next_local(length, 0, 64), next_remote(length, 0));
+          page_offset = opcode == 2'd0 ? put_page_offset : get_page_offset;
+          if (page_offset >= 0) begin
+            local_addr = page_addr(page, page_offset);
+            page = (page + 1) % 60;
+          end
+          else
+            local_addr = next_local(length, 0, 64);
+          node = post(queue, opcode, length, local_addr, next_remote(length, 0));
           if (order_check && opcode == 2'd0)
             put_order.push_back(node);
           else if (order_check)
             get_order.push_back(node);
           queue = (queue + 1) % 16;
+          posted++;
           last = cycle;
         end
         @(posedge core_clk);
@@ -1388,9 +1408,16 @@ module bte_tb;
 
     // One mix of gets and puts, with put packets and get requests counted
     // together and each kind checked in transfer order
-    task measure_mixed(int gets_in_sixteen, output real rate);
-      int requests;
+    task measure_mixed(int gets_in_sixteen, output real rate, input int put_page_offset = -1,
+                       input int get_page_offset = -1, input int run_length = 0);
+      int    requests;
+      string mix;
       requests = get_packets;
+      mix = "";
+      if (put_page_offset >= 0 || get_page_offset >= 0)
+        mix = $sformatf(", puts at local page offset 0x%0h and gets at 0x%0h", put_page_offset, get_page_offset);
+      if (run_length > 0)
+        mix = {mix, $sformatf(", in runs of %0d of each kind", run_length)};
 
       // A lone transfer on queue 15 leaves the loader's round robin at queue
       // 0, where the stream starts, so that loads follow the posting order.
@@ -1402,10 +1429,10 @@ module bte_tb;
       order_check = 1;
       feeding = 1;
       fork
-        stream(256, 1, 1000, gets_in_sixteen);
+        stream(256, 1, 1000, gets_in_sixteen, put_page_offset, get_page_offset, run_length);
       join_none
       count_window(800, 4000, rate);
-      $display("bench: line rate %0.2f with gets at %0d in sixteen transfers", rate, gets_in_sixteen);
+      $display("bench: line rate %0.2f with gets at %0d in sixteen transfers%s", rate, gets_in_sixteen, mix);
       feeding = 0;
       wait_idle(5000, "mixed drain");
       if (put_order.size() > 0 || get_order.size() > 0)
@@ -1435,12 +1462,13 @@ module bte_tb;
     task test_workload();
       real rate;
       real lowest;
+      real page_lowest;
       int  latency;
       int  node;
       int  start;
       int  count;
       int  taken;
-      max_cycles = 60000;
+      max_cycles = 80000;
       bring_up(64);
 
       feeding = 1;
@@ -1576,6 +1604,21 @@ module bte_tb;
       lowest = rate;
       measure_mixed(8, rate);
       lowest = rate < lowest ? rate : lowest;
+
+      // The same with half of the transfers gets, each cut at a local page
+      // into two segments, then with only the gets cut
+      measure_mixed(8, rate, 'hF80, 'hF80);
+      page_lowest = rate;
+      measure_mixed(8, rate, 'hFC0, 'hFC0);
+      page_lowest = rate < page_lowest ? rate : page_lowest;
+      measure_mixed(8, rate, 0, 'hF80);
+      page_lowest = rate < page_lowest ? rate : page_lowest;
+
+      // Alternating runs of 16 puts and 16 gets. Every run of gets then waits
+      // behind the put packets of a whole run, which the draws give only by chance.
+      measure_mixed(8, rate, 'hF80, 'hF80, 16);
+      page_lowest = rate < page_lowest ? rate : page_lowest;
+      $display("FIGURE line_rate_mixed_pages_pct %0.2f", page_lowest);
       desc_gap_pct = 0;
       $display("FIGURE line_rate_mixed_pct %0.2f", lowest);
     endtask
