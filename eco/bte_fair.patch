@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index bd967f0..88ad40d 100644
+index b51eb7b..7736231 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -81,7 +81,11 @@ Packets
@@ -9,31 +9,33 @@ index bd967f0..88ad40d 100644
 -Packets of one transfer leave in address order. Put packets leave in transfer order. Get requests leave in transfer order among themselves, and a put packet and a get request that wait together leave in either order (puts are preferred). Gets of the full-rate size and up send their requests at line rate, as puts do.
 +Packets of one transfer leave in address order. Put packets leave in transfer order, and get requests leave in transfer order among themselves. Gets of the full-rate size and up send their requests at line rate, as puts do.
 +
-+When a put packet and a get request both wait for ``tx_*``, the put packet goes first unless three put packets in a row have left while a get request waited. The get request then goes next. Under a saturating put stream the get requests therefore take at least one packet in four (put, put, put, get), and put packets alone or get requests alone still leave at one per cycle. A cycle in which nothing can be taken, because ``tx_ready`` has been low, neither adds to the three nor clears them.
++When a put packet and a get request both wait for ``tx_*``, the put packet goes first unless three put packets in a row have left while a get request waited, or the get queue is filling as described below. The get request then goes next. Under a saturating put stream the get requests therefore take at least one packet in four (put, put, put, get), and put packets alone or get requests alone still leave at one per cycle. A cycle in which nothing can be taken, because ``tx_ready`` has been low, neither adds to the three nor clears them.
 +
 +The select's count is not seen at the ports, but one consequence of it is. Once a get request has left, the next request of the same transfer in the same local page is already waiting, so at most three put packets leave between the two. The exception is the last request of a page that the transfer runs past, since it waits for the next page's translation. For example, a 4 KB get at a page boundary makes 64 requests, and between any two consecutive ones at most three put packets appear on ``tx_*``.
  
- A get request that waits for put packets waits at the transmit side, in a queue of 16 entries in which a segment takes one entry, and the transfers behind the get go on with their reads. Only a full queue holds up the next get and the transfers behind it.
+ A get request that waits for put packets waits at the transmit side, in a queue of 4 entries in which a segment takes one entry, and the transfers behind the get go on with their reads. Once two entries wait behind the request being sent, get requests go ahead of put packets until fewer wait. The put packets held back meanwhile wait in the reorder buffer, which has room for them because a get takes no slot. Only a full queue holds up the next get and the transfers behind it.
  
-@@ -234,5 +238,7 @@ Write of a table entry's low word during a core    SLVERR only while ``STATUS``
+@@ -234,7 +238,7 @@ Write of a table entry's low word during a core    SLVERR only while ``STATUS``
  reset                                              before it falls stays in the staging register
  Control reset during a table access                The access is abandoned and both sides clear; a write may or may not land
  Completions of different queues ready together     Round robin over queues
--Put packet and get request ready together          The put packet goes first, and the get request waits in the get queue
+-Put packet and get request ready together          The put packet goes first, and the get request waits in the get
+-                                                   queue, unless two entries of that queue wait behind the request
+-                                                   being sent (see Packets)
 +Put packet and get request ready together          The put packet goes first, unless three put packets in a row have
-+                                                   left while a get request waited (see Packets), and the get request
-+                                                   waits in the get queue
++                                                   left while a get request waited or two entries of the get queue
++                                                   wait behind the request being sent (see Packets)
  ================================================== ===============================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index ecc3fcc..75c7e36 100644
+index b96e802..1cddd9b 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -44,7 +44,7 @@ The top ``bte`` joins nine units. SRAMs are instantiated only through ``bte_sram
       -
     * - Transmit
       - ``bte_tx``
--     - Rebuilds each header from two header queues, keeps waiting get requests a segment an entry, puts put packets ahead of get requests, and drives ``tx_*`` from a registered skid buffer
-+     - Rebuilds each header from two header queues, keeps waiting get requests a segment an entry, puts put packets ahead of get requests but lets a waiting get through at least once in four packets, and drives ``tx_*`` from a registered skid buffer
+-     - Rebuilds each header from two header queues, keeps waiting get requests a segment an entry, puts put packets ahead of get requests until two get entries wait, and drives ``tx_*`` from a registered skid buffer
++     - Rebuilds each header from two header queues, keeps waiting get requests a segment an entry, puts put packets ahead of get requests until two get entries wait but lets a waiting get through at least once in four packets, and drives ``tx_*`` from a registered skid buffer
       -
     * - Tracker
       - ``bte_tracker``
@@ -47,14 +49,14 @@ index ecc3fcc..75c7e36 100644
  **Ordering models.** Completion order per queue, acknowledgment accounting and the tracker's read-modify-write with its forward are the block's ordering rules. They are to be checked in two small Murphi models, one of the message flow and one of the tracker pipeline cycle by cycle, before the tracker's RTL is written, and every counterexample becomes a testbench case in ``+test=model_cases``.
  
 diff --git a/doc/units.rst b/doc/units.rst
-index 8282aaa..8894587 100644
+index f8d21db..e6bde7b 100644
 --- a/doc/units.rst
 +++ b/doc/units.rst
 @@ -128,6 +128,17 @@ The transmit side keeps a running remote address: the first packet of a transfer
  
- Get requests wait in a queue of 16 entries. A request with ``get_follows`` set is counted into the entry of the request before it while that entry waits behind another, so an entry holds a segment: the first request's header and local address, the number of requests after it, and the last one's byte count and last flag. The requests between the first and the last of a segment are whole remote lines. The head request is rebuilt in flops, with its remote and local addresses running on, and a request that finds the queue empty and the head free goes straight to the head. The entries' writes never depend on the transmit select of the same cycle, and the select itself reads the header queues' occupancy from a flop, because it fans out to the whole payload.
+ Get requests wait in a queue of 4 entries. A request with ``get_follows`` set is counted into the entry of the request before it while that entry waits behind another, so an entry holds a segment: the first request's header and local address, the number of requests after it, and the last one's byte count and last flag. The requests between the first and the last of a segment are whole remote lines. The head request is rebuilt in flops, with its remote and local addresses running on, and a request that finds the queue empty and the head free goes straight to the head. The entries' writes never depend on the transmit select of the same cycle, and the select itself reads the header queues' occupancy from a flop, because it fans out to the whole payload. For the same reason ``get_first``, which lets the head request win over a put packet and holds ``put_ready`` low, is a flop set when the next count of waiting entries is two or more.
  
-+The transmit select takes one packet per cycle, when the skid buffer is empty, from the rotator or from the head request of the get queue. A put packet wins unless ``puts_passed`` has reached 3, and then the get request goes and ``put_ready`` stays low, so the rotator keeps its packet for the next cycle.
++The transmit select takes one packet per cycle, when the skid buffer is empty, from the rotator or from the head request of the get queue. A put packet wins unless ``puts_passed`` has reached 3 or ``get_first`` is set, and then the get request goes and ``put_ready`` stays low, so the rotator keeps its packet for the next cycle.
 +
 +================ ===== ===== ==============================================================
 +Register         Width Reset Meaning
@@ -69,7 +71,7 @@ index 8282aaa..8894587 100644
  -----------------------------
  
 diff --git a/rtl/bte_tx.sv b/rtl/bte_tx.sv
-index 794bb77..c4e8da2 100644
+index ab790ed..2bdd72e 100644
 --- a/rtl/bte_tx.sv
 +++ b/rtl/bte_tx.sv
 @@ -1,8 +1,9 @@
@@ -84,21 +86,27 @@ index 794bb77..c4e8da2 100644
  module bte_tx #(
      parameter int SPLIT_CONTEXTS = 4
  ) (
-@@ -437,13 +438,17 @@ module bte_tx #(
+@@ -445,16 +446,20 @@ module bte_tx #(
      assign get_head_addr = {12'd0, head_get_local};
  
      // transmit select
--    // Put packets always win, so a get request goes only in a cycle without one.
+-    // Put packets win unless the get queue is filling. Their lines then wait in
+-    // the ROB, which has room for them because the gets that filled the queue
+-    // took no slot.
 -    logic skid_valid;
+-    logic get_first;
 -    logic headers_ready;
 -    logic pkt_present_next;
 -    logic xfer_present_next;
 -    logic put_wins;
 -    logic get_wins;
-+    // A put packet wins unless three put packets in a row have gone past a waiting
-+    // get request, and then the get takes the next cycle. The count moves only in
-+    // cycles that take something, so a low tx_ready neither adds to it nor clears it.
++    // A put packet wins unless the get queue is filling, or three put packets in a
++    // row have gone past a waiting get request, and then the get takes the next
++    // cycle. Held-back put lines wait in the ROB, which has room for them because the
++    // gets that filled the queue took no slot. The count moves only in cycles that
++    // take something, so a low tx_ready neither adds to it nor clears it.
 +    logic       skid_valid;
++    logic       get_first;
 +    logic       headers_ready;
 +    logic       pkt_present_next;
 +    logic       xfer_present_next;
@@ -109,16 +117,16 @@ index 794bb77..c4e8da2 100644
  
      // Occupancy of both header queues comes from a flop, because the select fans out
      // to the whole payload.
-@@ -458,13 +463,27 @@ module bte_tx #(
+@@ -471,13 +476,27 @@ module bte_tx #(
          end
      end
  
--    assign put_wins = put_valid && headers_ready;
-+    assign get_turn = (puts_passed == 2'd3);
+-    assign put_wins = put_valid && headers_ready && !(get_first && get_pending);
++    assign get_turn = (puts_passed == 2'd3) || (get_first && get_pending);
 +    assign put_wins = put_valid && headers_ready && !get_turn;
      assign get_wins = get_pending && !put_wins;
  
--    assign put_ready = !skid_valid && headers_ready;
+-    assign put_ready = !skid_valid && headers_ready && !(get_first && get_pending);
 +    assign put_ready = !skid_valid && headers_ready && !get_turn;
      assign put_take = put_wins && !skid_valid;
      assign get_take = get_wins && !skid_valid;
@@ -140,7 +148,7 @@ index 794bb77..c4e8da2 100644
      logic         in_valid;
      logic [95:0]  in_header;
 diff --git a/tb/bte_tb.sv b/tb/bte_tb.sv
-index 4234288..39a98b3 100644
+index 15ebcc3..0e0a2ae 100644
 --- a/tb/bte_tb.sv
 +++ b/tb/bte_tb.sv
 @@ -168,6 +168,9 @@ module bte_tb;
@@ -261,7 +269,7 @@ index 4234288..39a98b3 100644
        ack_hold = 0;
        released.delete();
        withheld.delete();
-@@ -1580,6 +1635,84 @@ module bte_tb;
+@@ -1623,6 +1678,84 @@ module bte_tb;
        $display("FIGURE line_rate_mixed_pct %0.2f", lowest);
      endtask
  
@@ -346,7 +354,7 @@ index 4234288..39a98b3 100644
      // offsets, packet and read counts, page crossings, gets and mixes
      task test_misaligned();
        int latency;
-@@ -3399,9 +3532,27 @@ module bte_tb;
+@@ -3442,9 +3575,27 @@ module bte_tb;
        check_counters();
      endtask
  
@@ -374,7 +382,7 @@ index 4234288..39a98b3 100644
  
    // top-level flow
    initial begin
-@@ -3474,6 +3625,13 @@ module bte_tb;
+@@ -3517,6 +3668,13 @@ module bte_tb;
      ack_ready_low = 0;
      ack_ready_low_max = 0;
      stale_sending = 0;
@@ -388,7 +396,7 @@ index 4234288..39a98b3 100644
      completions_seen = 0;
      axil_write_active = 0;
      axil_read_active = 0;
-@@ -3514,19 +3672,17 @@ module bte_tb;
+@@ -3557,19 +3715,17 @@ module bte_tb;
      running = 1;
      tests.cycles(8);
  

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ff76eba..c1ceefb 100644
+index b51eb7b..30be352 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -70,11 +70,17 @@ Bits     Field            Meaning
@@ -23,7 +23,7 @@ index ff76eba..c1ceefb 100644
  Packets
  -------
 diff --git a/doc/plan.rst b/doc/plan.rst
-index ec9683e..345c7b0 100644
+index b96e802..a66a48f 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -1,7 +1,7 @@
@@ -46,7 +46,7 @@ index ec9683e..345c7b0 100644
  
  **Headers.** ``bte_tx`` rebuilds each put header from two queues in flops. The per-transfer queue holds the ID, generation, node and first remote address, and the per-packet queue holds each packet's byte count and last flag, for up to 64 packets. A running remote address carries across a transfer's packets. The splitter stalls when either queue is full.
  
-@@ -340,13 +342,13 @@ Two functional changes come after netlist freeze. Each stays within 150 added ce
+@@ -344,13 +346,13 @@ Two functional changes come after netlist freeze. Each stays within 150 added ce
  ================ ========================= =============================================================
  Revision         Configuration             Change
  ================ ========================= =============================================================
@@ -234,7 +234,7 @@ index 9c975fd..993749e 100644
            segment = left;
          if (!translate(va, pa)) begin
 diff --git a/tb/bte_tb.sv b/tb/bte_tb.sv
-index 51e1615..419810b 100644
+index 15ebcc3..f2798b6 100644
 --- a/tb/bte_tb.sv
 +++ b/tb/bte_tb.sv
 @@ -142,9 +142,11 @@ module bte_tb;
@@ -249,7 +249,7 @@ index 51e1615..419810b 100644
    int           max_cycles;
    bit           failed;
    bit           armed;
-@@ -353,8 +355,8 @@ module bte_tb;
+@@ -357,8 +359,8 @@ module bte_tb;
        ack_agent();
      end
  
@@ -260,7 +260,7 @@ index 51e1615..419810b 100644
    end
  
    // Outputs are judged low from the fourth edge of a reset, since the
-@@ -876,10 +878,27 @@ module bte_tb;
+@@ -900,10 +902,27 @@ module bte_tb;
        frame = (40'(page) * 40'h9_E37B) ^ 40'h8_5A00_0000;
        entry = {random32(), random32()};
        entry[51:12] = frame;
@@ -288,7 +288,7 @@ index 51e1615..419810b 100644
      task table_write(int index, logic [63:0] entry);
        reg_write(REG_TABLE + 16'(8 * index), entry[31:0]);
        reg_write(REG_TABLE + 16'(8 * index + 4), entry[63:32]);
-@@ -1201,6 +1220,26 @@ module bte_tb;
+@@ -1225,6 +1244,26 @@ module bte_tb;
        message = probe.post(2, make_descriptor(2'd0, 300, LOCAL_BASE + 4096 * 3 + 'hF00, 16'd7, REMOTE_BASE + 5, 16'h0), 0, 0, t);
        if (!t.fault || t.expected_bytes != 256 || t.packets[t.packets.size() - 1].last_known)
          fail("model: fault at a page crossing");
@@ -315,7 +315,7 @@ index 51e1615..419810b 100644
        line = memory_line(64'h1234_5640);
        for (int b = 0; b < 64; b++)
          if (line[8 * b +: 8] != memory_byte(64'h1234_5640 + 64'(b)))
-@@ -2453,6 +2492,131 @@ module bte_tb;
+@@ -2600,6 +2639,131 @@ module bte_tb;
        check_status(3'(2 * (length + 3)));
      endtask
  
@@ -447,7 +447,7 @@ index 51e1615..419810b 100644
      // counterexamples of the protocol models, at the ports
      task expect_id(int node, int id, string what);
        bte_transfer t;
-@@ -3263,6 +3427,23 @@ module bte_tb;
+@@ -3446,6 +3610,23 @@ module bte_tb;
  
    bench_tests tests;
  
@@ -471,7 +471,7 @@ index 51e1615..419810b 100644
    // top-level flow
    initial begin
      core_rst_n = 0;
-@@ -3293,6 +3474,7 @@ module bte_tb;
+@@ -3476,6 +3657,7 @@ module bte_tb;
      s_axil_araddr = 0;
      s_axil_rready = 0;
      cycle = 0;
@@ -479,7 +479,7 @@ index 51e1615..419810b 100644
      failed = 0;
      armed = 0;
      running = 0;
-@@ -3345,6 +3527,8 @@ module bte_tb;
+@@ -3530,6 +3712,8 @@ module bte_tb;
        period_ns = 0.941177;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -488,7 +488,7 @@ index 51e1615..419810b 100644
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
-@@ -3372,19 +3556,12 @@ module bte_tb;
+@@ -3557,19 +3741,12 @@ module bte_tb;
      running = 1;
      tests.cycles(8);
  
