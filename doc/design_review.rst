@@ -199,7 +199,7 @@ Findings from layout
      - In base_26 (make signoff of 0ecd63f) an acknowledgment's ID went from ``ack_data`` through the same-transfer compare and the write-back skip to the select of the count RAM's write data. With 0.375 ns of input delay and the RAM clocked 48 ps before the mean, the path missed setup at SS by 19.8 ps after four ECO rounds.
      - High
      - Acknowledgments and withheld counts pass a port register before the accept stage, so the RAM's address and write data start at flops. A completion record is written one cycle later (Block transfer engine: interface, Acknowledgment).
-     - The make signoff of the mended RTL, base_27 (runs/base_27.rst), pending: it had not ended when recorded
+     - The make signoff of the mended RTL, pending: base_27 and base_28 (runs/base_27.rst, runs/base_28.rst) ended in the timing ECO's first round
    * - 29
      - 256-byte transfers at line rate, each a get with probability 1/16 (or 1/2) and otherwise a put. A get needs no read, so its requests reach the transmit side while the put packets of earlier reads hold the port. The get queue of two filled, the get's context kept the packet turn, the contexts behind it could not finish, no read issued, and ``tx_*`` then idled for about one read latency. Line rate fell to 71 to 78 put packets and get requests per 100 cycles.
      - High

@@ -816,14 +816,34 @@ at the final stage come from extracted parasitics.
      - 15,200 (synthesis)
    * - ``base_27``
      - 424ce01
-     - make signoff from a clean clone; in the timing ECO's first round when recorded, no sign-off result
-       (base_27.rst)
+     - make signoff from a clean clone; ended with its session in the timing ECO's first round, no sign-off
+       result (base_27.rst)
      - -16.3 after the route
      - not read
      - -23.3 at FF after the route
      - 0
      - 0 after the route
      - 15,136 (synthesis)
+   * - ``base_28``
+     - cced633 (clone brought forward to 10e8b8f, no layout input changed)
+     - make signoff from a clean clone; ended with its session in the timing ECO's first round, no sign-off
+       result (base_28.rst)
+     - -35.4 at global route, -103.7 after the route
+     - -113.9 at global route, -2,618.1 after the route
+     - -8.4 at FF after the route
+     - 0
+     - 0 after the route
+     - 14,211.5 (synthesis)
+   * - ``exp47``
+     - cced633 with the global route's hold repair aimed at 20 ps (not committed)
+     - global route from base_28's tree, stopped: 9,586 hold endpoints under 20 ps, GRT-0232 after the
+       repair (base_28.rst)
+     - not read
+     - not read
+     - not read
+     - congestion too high
+     - not read
+     - not read
 
 Records
 -------
@@ -902,6 +922,9 @@ Records
    * - ``base_27.rst``
      - The make signoff of the RTL with the get queue, the global-route overflow of rel42 and the transmit
        select in the get queue's clock gates (rel44).
+   * - ``base_28.rst``
+     - The make signoff of the get-first select, and a trial of a higher hold margin at the global route
+       (exp47).
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
 base_25's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...

@@ -3,9 +3,8 @@ base_27: make signoff of the RTL with the get queue
 
 base_27 is ``make signoff`` from a clean clone of 424ce01, started at 17:06 with an empty build folder, 8
 threads for the flow, 6 for the base's sign-off and 4 for each revision. Its RTL carries every mend of the
-README's This commit table, the last of them the transmit side's get queue. It had not ended when this record was written: at 20:50 the
-base was in its timing ECO's first round, so base_27 has no sign-off result yet, and neither revision has
-been built.
+README's This commit table, the last of them the transmit side's get queue. At 20:50 the base was in its timing ECO's first round, and the run
+ended there with its working session, so base_27 has no sign-off result and neither revision was built.
 
 Two runs before it decided its RTL and are stopped runs, not sign-off attempts. ``rel42``, a make signoff
 of dbc137b at 12 threads, is below because its global route failed. ``rel44``, a make signoff of 20e8f34,
