@@ -41,7 +41,7 @@ Sign-off counts every signal net as rerouted, because the revision's detailed ro
 
 ## Targets and results
 
-All figures are release 1.0's, from base_25 and its revisions bte_fair_25 and bte_huge_25 (make signoff of 445adcd), apart from the five line-rate rows added with the mended RTL, which come from the bench alone, and this RTL's starting utilization, which comes from CI run ci49: sign-off's report for each (runs/signoff.csv) and the own checks inside the same make signoff (runs/base_25.rst, runs/clocks.txt).
+All figures are release 1.0's, from base_25 and its revisions bte_fair_25 and bte_huge_25 (make signoff of 445adcd): sign-off's report for each (runs/signoff.csv) and the own checks inside the same make signoff (runs/base_25.rst, runs/clocks.txt). The five line-rate rows added with the mended RTL come from the bench alone, and this RTL's starting utilization from CI run ci49.
 
 | Target | Specification | `bte` (base_25) | `bte_huge` (bte_huge_25) | `bte_fair` (bte_fair_25) |
 |---|---|---|---|---|
