@@ -83,7 +83,7 @@ Each segment is cut at remote 64-byte line boundaries, so no packet crosses a re
 
 Packets of one transfer leave in address order. Put packets leave in transfer order. Get requests leave in transfer order among themselves, and a put packet and a get request that wait together leave in either order (puts are preferred). Gets of the full-rate size and up send their requests at line rate, as puts do.
 
-A get request that waits for put packets waits at the transmit side, in a queue of 4 entries in which a segment takes one entry, and the transfers behind the get go on with their reads. Once two entries wait behind the request being sent, get requests go ahead of put packets until fewer wait. The put packets held back meanwhile wait in the reorder buffer, which has room for them because a get takes no slot. Only a full queue holds up the next get and the transfers behind it.
+A get request that waits for put packets waits at the transmit side, in a queue of 4 entries (8 at ``SPLIT_CONTEXTS`` = 2) in which a segment takes one entry, and the transfers behind the get go on with their reads. Once two entries wait behind the request being sent, get requests go ahead of put packets until fewer wait. The put packets held back meanwhile wait in the reorder buffer, which has room for them because a get takes no slot. Only a full queue holds up the next get and the transfers behind it.
 
 Header
 ~~~~~~
@@ -236,5 +236,6 @@ Control reset during a table access                The access is abandoned and b
 Completions of different queues ready together     Round robin over queues
 Put packet and get request ready together          The put packet goes first, and the get request waits in the get
                                                    queue, unless two entries of that queue wait behind the request
-                                                   being sent (see Packets)
+                                                   being sent (see Packets). The queue has 4 entries, 8 at
+                                                   ``SPLIT_CONTEXTS`` = 2
 ================================================== ===============================================================

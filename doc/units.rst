@@ -126,7 +126,7 @@ Signal                 Width Meaning
 
 The transmit side keeps a running remote address: the first packet of a transfer starts at ``xfer_remote_addr``, and each next packet starts where the last one ended. The per-transfer entry is popped with the transfer's last packet.
 
-Get requests wait in a queue of 4 entries. A request with ``get_follows`` set is counted into the entry of the request before it while that entry waits behind another, so an entry holds a segment: the first request's header and local address, the number of requests after it, and the last one's byte count and last flag. The requests between the first and the last of a segment are whole remote lines. The head request is rebuilt in flops, with its remote and local addresses running on, and a request that finds the queue empty and the head free goes straight to the head. The entries' writes never depend on the transmit select of the same cycle, and the select itself reads the header queues' occupancy from a flop, because it fans out to the whole payload. For the same reason ``get_first``, which lets the head request win over a put packet and holds ``put_ready`` low, is a flop set when the next count of waiting entries is two or more.
+Get requests wait in a queue of 4 entries, 8 at ``SPLIT_CONTEXTS`` = 2. A request with ``get_follows`` set is counted into the entry of the request before it while that entry waits behind another, so an entry holds a segment: the first request's header and local address, the number of requests after it, and the last one's byte count and last flag. The requests between the first and the last of a segment are whole remote lines. The head request is rebuilt in flops, with its remote and local addresses running on, and a request that finds the queue empty and the head free goes straight to the head. The entries' writes never depend on the transmit select of the same cycle, and the select itself reads the header queues' occupancy from a flop, because it fans out to the whole payload. For the same reason ``get_first``, which lets the head request win over a put packet and holds ``put_ready`` low, is a flop set when the next count of waiting entries is two or more.
 
 Registers and the core domain
 -----------------------------

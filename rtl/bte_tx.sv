@@ -59,8 +59,10 @@ module bte_tx #(
     localparam int PKT_DEPTH = 64;
     localparam int PKT_GROUP = 8;
     // Get requests go ahead of put packets once GET_FIRST entries wait, so the
-    // queue only has to smooth the splitter's bursts of short segments.
-    localparam int GET_DEPTH = 4;
+    // queue only has to smooth the splitter's bursts of short segments. At two
+    // contexts two gets in a row leave no context to read, and a page-crossing
+    // get takes two entries, so the queue then holds twice as many.
+    localparam int GET_DEPTH = (SPLIT_CONTEXTS == 2) ? 8 : 4;
     localparam int GET_PTR = $clog2(GET_DEPTH);
     localparam int GET_FIRST = 2;
     localparam int GET_FIELDS = 61 + 16 + 6 + 3 + 7 + 52;
