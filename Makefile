@@ -284,13 +284,14 @@ check-patches:
 		else cat $$dir/patch.log; echo "$$patch does not apply"; status=1; fi; \
 		rm -rf $$dir; done; exit $$status
 
-# The test command of CI: sign-off's function checks on the RTL, then the flow through placement with its
-# own checks, sign-off's early run on the placed database, the reset simulation, the reset-use check and
-# the scan-shift simulation
+# The test command of CI: sign-off's function checks on the RTL, the page-crossing mixes at two splitter
+# contexts, then the flow through placement with its own checks, sign-off's early run on the placed database,
+# the reset simulation, the reset-use check and the scan-shift simulation
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) --no-print-directory check-patches
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci -j $(NUM_THREADS)
+	$(MAKE) --no-print-directory bench-contexts
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory reset-sim reset-sim-selftest

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b51eb7b..7736231 100644
+index 3df815b..2c6914d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -81,7 +81,11 @@ Packets
@@ -13,21 +13,23 @@ index b51eb7b..7736231 100644
 +
 +The select's count is not seen at the ports, but one consequence of it is. Once a get request has left, the next request of the same transfer in the same local page is already waiting, so at most three put packets leave between the two. The exception is the last request of a page that the transfer runs past, since it waits for the next page's translation. For example, a 4 KB get at a page boundary makes 64 requests, and between any two consecutive ones at most three put packets appear on ``tx_*``.
  
- A get request that waits for put packets waits at the transmit side, in a queue of 4 entries in which a segment takes one entry, and the transfers behind the get go on with their reads. Once two entries wait behind the request being sent, get requests go ahead of put packets until fewer wait. The put packets held back meanwhile wait in the reorder buffer, which has room for them because a get takes no slot. Only a full queue holds up the next get and the transfers behind it.
+ A get request that waits for put packets waits at the transmit side, in a queue of 4 entries (8 at ``SPLIT_CONTEXTS`` = 2) in which a segment takes one entry, and the transfers behind the get go on with their reads. Once two entries wait behind the request being sent, get requests go ahead of put packets until fewer wait. The put packets held back meanwhile wait in the reorder buffer, which has room for them because a get takes no slot. Only a full queue holds up the next get and the transfers behind it.
  
-@@ -234,7 +238,7 @@ Write of a table entry's low word during a core    SLVERR only while ``STATUS``
+@@ -234,8 +238,8 @@ Write of a table entry's low word during a core    SLVERR only while ``STATUS``
  reset                                              before it falls stays in the staging register
  Control reset during a table access                The access is abandoned and both sides clear; a write may or may not land
  Completions of different queues ready together     Round robin over queues
 -Put packet and get request ready together          The put packet goes first, and the get request waits in the get
 -                                                   queue, unless two entries of that queue wait behind the request
--                                                   being sent (see Packets)
+-                                                   being sent (see Packets). The queue has 4 entries, 8 at
+-                                                   ``SPLIT_CONTEXTS`` = 2
 +Put packet and get request ready together          The put packet goes first, unless three put packets in a row have
 +                                                   left while a get request waited or two entries of the get queue
-+                                                   wait behind the request being sent (see Packets)
++                                                   wait behind the request being sent (see Packets). The queue has 4
++                                                   entries, 8 at ``SPLIT_CONTEXTS`` = 2
  ================================================== ===============================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b96e802..1cddd9b 100644
+index 867ac72..46435c5 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -44,7 +44,7 @@ The top ``bte`` joins nine units. SRAMs are instantiated only through ``bte_sram
@@ -49,12 +51,12 @@ index b96e802..1cddd9b 100644
  **Ordering models.** Completion order per queue, acknowledgment accounting and the tracker's read-modify-write with its forward are the block's ordering rules. They are to be checked in two small Murphi models, one of the message flow and one of the tracker pipeline cycle by cycle, before the tracker's RTL is written, and every counterexample becomes a testbench case in ``+test=model_cases``.
  
 diff --git a/doc/units.rst b/doc/units.rst
-index f8d21db..e6bde7b 100644
+index 4bd2fc3..b3604fc 100644
 --- a/doc/units.rst
 +++ b/doc/units.rst
 @@ -128,6 +128,17 @@ The transmit side keeps a running remote address: the first packet of a transfer
  
- Get requests wait in a queue of 4 entries. A request with ``get_follows`` set is counted into the entry of the request before it while that entry waits behind another, so an entry holds a segment: the first request's header and local address, the number of requests after it, and the last one's byte count and last flag. The requests between the first and the last of a segment are whole remote lines. The head request is rebuilt in flops, with its remote and local addresses running on, and a request that finds the queue empty and the head free goes straight to the head. The entries' writes never depend on the transmit select of the same cycle, and the select itself reads the header queues' occupancy from a flop, because it fans out to the whole payload. For the same reason ``get_first``, which lets the head request win over a put packet and holds ``put_ready`` low, is a flop set when the next count of waiting entries is two or more.
+ Get requests wait in a queue of 4 entries, 8 at ``SPLIT_CONTEXTS`` = 2. A request with ``get_follows`` set is counted into the entry of the request before it while that entry waits behind another, so an entry holds a segment: the first request's header and local address, the number of requests after it, and the last one's byte count and last flag. The requests between the first and the last of a segment are whole remote lines. The head request is rebuilt in flops, with its remote and local addresses running on, and a request that finds the queue empty and the head free goes straight to the head. The entries' writes never depend on the transmit select of the same cycle, and the select itself reads the header queues' occupancy from a flop, because it fans out to the whole payload. For the same reason ``get_first``, which lets the head request win over a put packet and holds ``put_ready`` low, is a flop set when the next count of waiting entries is two or more.
  
 +The transmit select takes one packet per cycle, when the skid buffer is empty, from the rotator or from the head request of the get queue. A put packet wins unless ``puts_passed`` has reached 3 or ``get_first`` is set, and then the get request goes and ``put_ready`` stays low, so the rotator keeps its packet for the next cycle.
 +
@@ -71,7 +73,7 @@ index f8d21db..e6bde7b 100644
  -----------------------------
  
 diff --git a/rtl/bte_tx.sv b/rtl/bte_tx.sv
-index ab790ed..2bdd72e 100644
+index bdf5136..34db1d0 100644
 --- a/rtl/bte_tx.sv
 +++ b/rtl/bte_tx.sv
 @@ -1,8 +1,9 @@
@@ -86,7 +88,7 @@ index ab790ed..2bdd72e 100644
  module bte_tx #(
      parameter int SPLIT_CONTEXTS = 4
  ) (
-@@ -445,16 +446,20 @@ module bte_tx #(
+@@ -447,16 +448,20 @@ module bte_tx #(
      assign get_head_addr = {12'd0, head_get_local};
  
      // transmit select
@@ -117,7 +119,7 @@ index ab790ed..2bdd72e 100644
  
      // Occupancy of both header queues comes from a flop, because the select fans out
      // to the whole payload.
-@@ -471,13 +476,27 @@ module bte_tx #(
+@@ -473,13 +478,27 @@ module bte_tx #(
          end
      end
  
@@ -148,10 +150,10 @@ index ab790ed..2bdd72e 100644
      logic         in_valid;
      logic [95:0]  in_header;
 diff --git a/tb/bte_tb.sv b/tb/bte_tb.sv
-index 15ebcc3..0e0a2ae 100644
+index 6924dd6..237802e 100644
 --- a/tb/bte_tb.sv
 +++ b/tb/bte_tb.sv
-@@ -168,6 +168,9 @@ module bte_tb;
+@@ -176,6 +176,9 @@ module bte_tb #(
    int           ack_combine_pct;
    int           desc_gap_pct;
    bit           ack_in_order;
@@ -161,7 +163,7 @@ index 15ebcc3..0e0a2ae 100644
    bit           ack_hold;
    bit           released[int];
    bit           withheld[int];
-@@ -215,6 +218,7 @@ module bte_tb;
+@@ -223,6 +226,7 @@ module bte_tb #(
    int           get_packets;
    bit           window_active;
    int           window_packets;
@@ -169,7 +171,7 @@ index 15ebcc3..0e0a2ae 100644
    int           window_cycles;
    int           window_length;
    int           window_start_node;
-@@ -230,6 +234,13 @@ module bte_tb;
+@@ -238,6 +242,13 @@ module bte_tb #(
    int           ack_ready_low_max;
    bit           stale_sending;
  
@@ -183,7 +185,7 @@ index 15ebcc3..0e0a2ae 100644
    // completions
    int           completions_seen;
    int           cmpl_queues[$];
-@@ -570,6 +581,11 @@ module bte_tb;
+@@ -578,6 +589,11 @@ module bte_tb #(
        entry.id = seen_arid;
        entry.ready_cycle = cycle + random_range(latency_min, latency_max);
        entry.deadline = cycle + latency_max;
@@ -195,7 +197,7 @@ index 15ebcc3..0e0a2ae 100644
        reads.push_back(entry);
        ar_count = ar_count + 1;
      end
-@@ -622,6 +638,11 @@ module bte_tb;
+@@ -630,6 +646,11 @@ module bte_tb #(
            check_order(t);
          if (!seen_tx_header[10]) begin
            put_packets = put_packets + 1;
@@ -207,7 +209,7 @@ index 15ebcc3..0e0a2ae 100644
            if (window_active)
              window_packets = window_packets + 1;
            if (!window_active && window_start_node == int'(t.node) && t.packets_seen == 1) begin
-@@ -648,6 +669,9 @@ module bte_tb;
+@@ -656,6 +677,9 @@ module bte_tb #(
            get_packets = get_packets + 1;
            if (window_active && window_gets)
              window_packets = window_packets + 1;
@@ -217,7 +219,7 @@ index 15ebcc3..0e0a2ae 100644
          end
  
          entry.data = {32'h0, 16'(int'(seen_tx_header[18:13]) + 1), 6'h0, seen_tx_header[9:0]};
-@@ -674,6 +698,33 @@ module bte_tb;
+@@ -682,6 +706,33 @@ module bte_tb #(
                       t.opcode == 2'd0 ? "put" : "get", t.serial, t.node, expected));
    endfunction
  
@@ -251,7 +253,7 @@ index 15ebcc3..0e0a2ae 100644
    // network: acknowledgments, out of order and sometimes combined, or
    // oldest first
    task automatic ack_agent();
-@@ -1133,6 +1184,8 @@ module bte_tb;
+@@ -1141,6 +1192,8 @@ module bte_tb #(
          else
            model.core_reset();
          error_beats = 0;
@@ -260,7 +262,7 @@ index 15ebcc3..0e0a2ae 100644
          tx_waiting = 0;
          ar_waiting = 0;
          cmpl_waiting = 0;
-@@ -1166,6 +1219,8 @@ module bte_tb;
+@@ -1174,6 +1227,8 @@ module bte_tb #(
        ack_combine_pct = 25;
        desc_gap_pct = 0;
        ack_in_order = 0;
@@ -269,7 +271,7 @@ index 15ebcc3..0e0a2ae 100644
        ack_hold = 0;
        released.delete();
        withheld.delete();
-@@ -1623,6 +1678,84 @@ module bte_tb;
+@@ -1661,6 +1716,84 @@ module bte_tb #(
        $display("FIGURE line_rate_mixed_pct %0.2f", lowest);
      endtask
  
@@ -354,7 +356,7 @@ index 15ebcc3..0e0a2ae 100644
      // offsets, packet and read counts, page crossings, gets and mixes
      task test_misaligned();
        int latency;
-@@ -3442,9 +3575,27 @@ module bte_tb;
+@@ -3480,9 +3613,28 @@ module bte_tb #(
        check_counters();
      endtask
  
@@ -370,6 +372,7 @@ index 15ebcc3..0e0a2ae 100644
 +        "handshake_reset": test_handshake_reset();
 +        "model_cases": test_model_cases();
 +        "counters":    test_counters();
++        "page_mixes":  test_page_mixes();
 +        "fairness":    test_fairness();
 +        default:       fail($sformatf("unknown test %s", name));
 +      endcase
@@ -382,7 +385,7 @@ index 15ebcc3..0e0a2ae 100644
  
    // top-level flow
    initial begin
-@@ -3517,6 +3668,13 @@ module bte_tb;
+@@ -3555,6 +3707,13 @@ module bte_tb #(
      ack_ready_low = 0;
      ack_ready_low_max = 0;
      stale_sending = 0;
@@ -396,7 +399,7 @@ index 15ebcc3..0e0a2ae 100644
      completions_seen = 0;
      axil_write_active = 0;
      axil_read_active = 0;
-@@ -3557,19 +3715,17 @@ module bte_tb;
+@@ -3595,20 +3754,17 @@ module bte_tb #(
      running = 1;
      tests.cycles(8);
  
@@ -411,6 +414,7 @@ index 15ebcc3..0e0a2ae 100644
 -      "handshake_reset": tests.test_handshake_reset();
 -      "model_cases": tests.test_model_cases();
 -      "counters":    tests.test_counters();
+-      "page_mixes":  tests.test_page_mixes();
 -      default:       fail($sformatf("unknown test %s", test_name));
 -    endcase
 +    tests.run(test_name);

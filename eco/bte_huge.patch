@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b51eb7b..30be352 100644
+index 3df815b..9baf2f8 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -70,11 +70,17 @@ Bits     Field            Meaning
@@ -23,7 +23,7 @@ index b51eb7b..30be352 100644
  Packets
  -------
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b96e802..a66a48f 100644
+index 867ac72..cca43ae 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -1,7 +1,7 @@
@@ -234,10 +234,10 @@ index 9c975fd..993749e 100644
            segment = left;
          if (!translate(va, pa)) begin
 diff --git a/tb/bte_tb.sv b/tb/bte_tb.sv
-index 15ebcc3..f2798b6 100644
+index 6924dd6..750eda7 100644
 --- a/tb/bte_tb.sv
 +++ b/tb/bte_tb.sv
-@@ -142,9 +142,11 @@ module bte_tb;
+@@ -150,9 +150,11 @@ module bte_tb #(
    // bench state
    bte_ref       model;
    string        test_name;
@@ -249,7 +249,7 @@ index 15ebcc3..f2798b6 100644
    int           max_cycles;
    bit           failed;
    bit           armed;
-@@ -357,8 +359,8 @@ module bte_tb;
+@@ -365,8 +367,8 @@ module bte_tb #(
        ack_agent();
      end
  
@@ -260,7 +260,7 @@ index 15ebcc3..f2798b6 100644
    end
  
    // Outputs are judged low from the fourth edge of a reset, since the
-@@ -900,10 +902,27 @@ module bte_tb;
+@@ -908,10 +910,27 @@ module bte_tb #(
        frame = (40'(page) * 40'h9_E37B) ^ 40'h8_5A00_0000;
        entry = {random32(), random32()};
        entry[51:12] = frame;
@@ -288,7 +288,7 @@ index 15ebcc3..f2798b6 100644
      task table_write(int index, logic [63:0] entry);
        reg_write(REG_TABLE + 16'(8 * index), entry[31:0]);
        reg_write(REG_TABLE + 16'(8 * index + 4), entry[63:32]);
-@@ -1225,6 +1244,26 @@ module bte_tb;
+@@ -1233,6 +1252,26 @@ module bte_tb #(
        message = probe.post(2, make_descriptor(2'd0, 300, LOCAL_BASE + 4096 * 3 + 'hF00, 16'd7, REMOTE_BASE + 5, 16'h0), 0, 0, t);
        if (!t.fault || t.expected_bytes != 256 || t.packets[t.packets.size() - 1].last_known)
          fail("model: fault at a page crossing");
@@ -315,7 +315,7 @@ index 15ebcc3..f2798b6 100644
        line = memory_line(64'h1234_5640);
        for (int b = 0; b < 64; b++)
          if (line[8 * b +: 8] != memory_byte(64'h1234_5640 + 64'(b)))
-@@ -2600,6 +2639,131 @@ module bte_tb;
+@@ -2638,6 +2677,131 @@ module bte_tb #(
        check_status(3'(2 * (length + 3)));
      endtask
  
@@ -447,7 +447,7 @@ index 15ebcc3..f2798b6 100644
      // counterexamples of the protocol models, at the ports
      task expect_id(int node, int id, string what);
        bte_transfer t;
-@@ -3446,6 +3610,23 @@ module bte_tb;
+@@ -3484,6 +3648,24 @@ module bte_tb #(
  
    bench_tests tests;
  
@@ -463,6 +463,7 @@ index 15ebcc3..f2798b6 100644
 +      "handshake_reset": tests.test_handshake_reset();
 +      "model_cases": tests.test_model_cases();
 +      "counters":    tests.test_counters();
++      "page_mixes":  tests.test_page_mixes();
 +      "huge_pages":  tests.test_huge_pages();
 +      default:       fail($sformatf("unknown test %s", test_name));
 +    endcase
@@ -471,7 +472,7 @@ index 15ebcc3..f2798b6 100644
    // top-level flow
    initial begin
      core_rst_n = 0;
-@@ -3476,6 +3657,7 @@ module bte_tb;
+@@ -3514,6 +3696,7 @@ module bte_tb #(
      s_axil_araddr = 0;
      s_axil_rready = 0;
      cycle = 0;
@@ -479,7 +480,7 @@ index 15ebcc3..f2798b6 100644
      failed = 0;
      armed = 0;
      running = 0;
-@@ -3530,6 +3712,8 @@ module bte_tb;
+@@ -3568,6 +3751,8 @@ module bte_tb #(
        period_ns = 0.941177;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -488,7 +489,7 @@ index 15ebcc3..f2798b6 100644
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
-@@ -3557,19 +3741,12 @@ module bte_tb;
+@@ -3595,20 +3780,12 @@ module bte_tb #(
      running = 1;
      tests.cycles(8);
  
@@ -503,6 +504,7 @@ index 15ebcc3..f2798b6 100644
 -      "handshake_reset": tests.test_handshake_reset();
 -      "model_cases": tests.test_model_cases();
 -      "counters":    tests.test_counters();
+-      "page_mixes":  tests.test_page_mixes();
 -      default:       fail($sformatf("unknown test %s", test_name));
 -    endcase
 +    run_test();

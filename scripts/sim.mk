@@ -1,4 +1,5 @@
-# Scan shift and four-state reset simulations and the reset-use check, with their expected-failure tests
+# Scan shift and four-state reset simulations, the reset-use check with the expected-failure tests, and the
+# page-crossing mixes at another number of splitter contexts
 
 BUILD       ?= build/bte
 SIM_DIR     ?= $(BUILD)/sim
@@ -7,7 +8,7 @@ PYTHON      ?= python3
 OPENROAD    ?= openroad
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 
-.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-reset-use test-check-reset-use
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-reset-use test-check-reset-use bench-contexts
 
 # Scan shift through every chain of the final database, against the chain report of the stitching
 SCAN_SIM_DB     ?= $(BUILD)/6_final.odb
@@ -75,3 +76,48 @@ test-check-reset-use:
 	done
 	@grep -A2 "FLAG ctrl_phase" $(RESET_USE_SELFTEST)/result.txt
 	@echo "check_reset_use fails on the held phase as expected"
+
+# The page-crossing mixes of the workload at BENCH_CONTEXTS splitter contexts, with transfers of that
+# setting's full-rate size, one run of the bench for each seed. The rtl and tb folders may be a patched copy,
+# such as a revision's src folder. The bench is built again when a source or the setting changes.
+# The bench may not override a parameter of the design, so the setting goes into the default of bte in a
+# copy of the RTL, and into the bench's own parameter, which sets the transfer size.
+BENCH_CONTEXTS       ?= 2
+BENCH_CONTEXTS_SEEDS ?= $(shell seq 1 32)
+BENCH_RTL_DIR        ?= rtl
+BENCH_TB_DIR         ?= tb
+BENCH_CONTEXTS_DIR   := $(SIM_DIR)/contexts
+BENCH_CONTEXTS_RTL   := $(sort $(wildcard $(BENCH_RTL_DIR)/*.sv))
+BENCH_CONTEXTS_TB    := $(BENCH_TB_DIR)/cells/asap7_icg.v $(sort $(wildcard $(BENCH_TB_DIR)/macros/*.sv)) \
+	$(BENCH_TB_DIR)/bte_ref.sv $(BENCH_TB_DIR)/bte_tb.sv
+BENCH_CONTEXTS_KEY   := $(call content_key,$(BENCH_CONTEXTS_RTL) $(BENCH_CONTEXTS_TB),$(BENCH_CONTEXTS))
+BENCH_CONTEXTS_STAMP := $(BENCH_CONTEXTS_DIR)/bench.$(BENCH_CONTEXTS_KEY)
+
+$(BENCH_CONTEXTS_STAMP):
+	@test -n "$(BENCH_CONTEXTS_RTL)" || { echo "no RTL in $(BENCH_RTL_DIR)"; exit 1; }
+	@rm -rf $(BENCH_CONTEXTS_DIR) && mkdir -p $(BENCH_CONTEXTS_DIR)/rtl
+	cp $(BENCH_CONTEXTS_RTL) $(BENCH_CONTEXTS_DIR)/rtl/
+	sed -i -E 's/^( *parameter int SPLIT_CONTEXTS = )[0-9]+$$/\1$(BENCH_CONTEXTS)/' $(BENCH_CONTEXTS_DIR)/rtl/bte.sv
+	@grep -qx " *parameter int SPLIT_CONTEXTS = $(BENCH_CONTEXTS)" $(BENCH_CONTEXTS_DIR)/rtl/bte.sv \
+		|| { echo "no default of SPLIT_CONTEXTS set in $(BENCH_CONTEXTS_DIR)/rtl/bte.sv"; exit 1; }
+	verilator --binary --timing -j $(SIM_THREADS) -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		--top-module bte_tb -GSPLIT_CONTEXTS=$(BENCH_CONTEXTS) -Mdir $(BENCH_CONTEXTS_DIR)/obj \
+		$(addprefix $(BENCH_CONTEXTS_DIR)/rtl/,$(notdir $(BENCH_CONTEXTS_RTL))) $(BENCH_CONTEXTS_TB) \
+		> $(BENCH_CONTEXTS_DIR)/build.log 2>&1 \
+		|| { tail -20 $(BENCH_CONTEXTS_DIR)/build.log; echo "verilator could not build the bench, see $(BENCH_CONTEXTS_DIR)/build.log"; exit 1; }
+	@touch $@
+
+# A seed fails unless its run ends in BENCH PASS with the figure printed.
+bench-contexts: $(BENCH_CONTEXTS_STAMP)
+	@failed=0; for seed in $(BENCH_CONTEXTS_SEEDS); do \
+		log=$(BENCH_CONTEXTS_DIR)/page_mixes_seed$$seed.log; \
+		$(BENCH_CONTEXTS_DIR)/obj/Vbte_tb +test=page_mixes +seed=$$seed > $$log 2>&1 || true; \
+		rates=$$(sed -n 's/^bench: line rate \([0-9.]*\) .*/\1/p' $$log | tr '\n' ' '); \
+		figure=$$(sed -n 's/^FIGURE line_rate_pages_contexts_pct //p' $$log); \
+		echo "bench-contexts: seed $$seed, rates $${rates}lowest $${figure:-missing}"; \
+		if grep "BENCH FAIL" $$log; then failed=$$((failed + 1)); \
+		elif [ -z "$$figure" ] || [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
+			echo "no figure or no BENCH PASS, see $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "bench-contexts: $$failed of $(words $(BENCH_CONTEXTS_SEEDS)) seeds failed at SPLIT_CONTEXTS = $(BENCH_CONTEXTS)"; exit 1; fi; \
+	echo "bench-contexts: $(words $(BENCH_CONTEXTS_SEEDS)) seeds pass at SPLIT_CONTEXTS = $(BENCH_CONTEXTS)"

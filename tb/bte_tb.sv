@@ -1,5 +1,7 @@
 // Self-checking top-level testbench of the block transfer engine
-module bte_tb;
+module bte_tb #(
+    parameter int SPLIT_CONTEXTS = 4
+);
   import bte_ref_pkg::*;
 
   // register map
@@ -23,6 +25,12 @@ module bte_tb;
   localparam logic [63:0] LOCAL_BASE  = 64'h0000_3A00_0000_0000;
   localparam logic [63:0] REMOTE_BASE = 64'h0155_0000_0000_0000;
   localparam int          RESET_CYCLES = 32;
+
+  // The contexts together start a transfer every 16 / SPLIT_CONTEXTS cycles,
+  // so full rate needs transfers of at least that many lines. The bench never
+  // overrides a parameter of the design, so a build at another setting must
+  // change the default of bte to match (make bench-contexts does both).
+  localparam int          FULL_RATE_BYTES = 64 * ((16 + SPLIT_CONTEXTS - 1) / SPLIT_CONTEXTS);
 
   // DUT ports
   // The resets start high and fall at time 0, so that the asynchronous clears
@@ -1406,8 +1414,8 @@ module bte_tb;
       rate = 100.0 * real'(window_packets) / real'(length);
     endtask
 
-    // One mix of gets and puts, with put packets and get requests counted
-    // together and each kind checked in transfer order
+    // One mix of full-rate gets and puts, with put packets and get requests
+    // counted together and each kind checked in transfer order
     task measure_mixed(int gets_in_sixteen, output real rate, input int put_page_offset = -1,
                        input int get_page_offset = -1, input int run_length = 0);
       int    requests;
@@ -1429,7 +1437,7 @@ module bte_tb;
       order_check = 1;
       feeding = 1;
       fork
-        stream(256, 1, 1000, gets_in_sixteen, put_page_offset, get_page_offset, run_length);
+        stream(FULL_RATE_BYTES, 1, 1000, gets_in_sixteen, put_page_offset, get_page_offset, run_length);
       join_none
       count_window(800, 4000, rate);
       $display("bench: line rate %0.2f with gets at %0d in sixteen transfers%s", rate, gets_in_sixteen, mix);
@@ -1455,6 +1463,47 @@ module bte_tb;
       while (window_active)
         @(posedge core_clk);
       rate = 100.0 * real'(window_packets) / real'(length);
+    endtask
+
+    // Half of the transfers gets, each cut at a local page into two segments,
+    // then with only the gets cut
+    task measure_page_mixes(output real lowest);
+      real rate;
+      measure_mixed(8, rate, 'hF80, 'hF80);
+      lowest = rate;
+      measure_mixed(8, rate, 'hFC0, 'hFC0);
+      lowest = rate < lowest ? rate : lowest;
+      measure_mixed(8, rate, 0, 'hF80);
+      lowest = rate < lowest ? rate : lowest;
+
+      // Alternating runs of 16 puts and 16 gets. Every run of gets then waits
+      // behind the put packets of a whole run, which the draws give only by chance.
+      measure_mixed(8, rate, 'hF80, 'hF80, 16);
+      lowest = rate < lowest ? rate : lowest;
+    endtask
+
+    // page-crossing mixes at the build's full-rate size
+    task test_page_mixes();
+      real lowest;
+      if (SPLIT_CONTEXTS < 2 || SPLIT_CONTEXTS > 6)
+        fail($sformatf("SPLIT_CONTEXTS %0d is outside 2 to 6", SPLIT_CONTEXTS));
+      bring_up(64);
+      $display("bench: %0d splitter contexts, %0d-byte transfers", SPLIT_CONTEXTS, FULL_RATE_BYTES);
+
+      // as in the workload's mixes
+      latency_min = 48;
+      latency_max = 48;
+      ack_delay_min = 40;
+      ack_delay_max = 40;
+      ack_in_order = 1;
+      ack_combine_pct = 0;
+      desc_gap_pct = 50;
+      measure_page_mixes(lowest);
+      desc_gap_pct = 0;
+      $display("FIGURE line_rate_pages_contexts_pct %0.2f", lowest);
+      if (lowest < 99.0)
+        fail($sformatf("page-crossing mixes of %0d-byte transfers reached %0.2f packets and requests per 100 cycles",
+                       FULL_RATE_BYTES, lowest));
     endtask
 
     // sustained full-rate puts, small-put latency, line rate with late acks,
@@ -1605,19 +1654,8 @@ module bte_tb;
       measure_mixed(8, rate);
       lowest = rate < lowest ? rate : lowest;
 
-      // The same with half of the transfers gets, each cut at a local page
-      // into two segments, then with only the gets cut
-      measure_mixed(8, rate, 'hF80, 'hF80);
-      page_lowest = rate;
-      measure_mixed(8, rate, 'hFC0, 'hFC0);
-      page_lowest = rate < page_lowest ? rate : page_lowest;
-      measure_mixed(8, rate, 0, 'hF80);
-      page_lowest = rate < page_lowest ? rate : page_lowest;
-
-      // Alternating runs of 16 puts and 16 gets. Every run of gets then waits
-      // behind the put packets of a whole run, which the draws give only by chance.
-      measure_mixed(8, rate, 'hF80, 'hF80, 16);
-      page_lowest = rate < page_lowest ? rate : page_lowest;
+      // the same across local pages
+      measure_page_mixes(page_lowest);
       $display("FIGURE line_rate_mixed_pages_pct %0.2f", page_lowest);
       desc_gap_pct = 0;
       $display("FIGURE line_rate_mixed_pct %0.2f", lowest);
@@ -3568,6 +3606,7 @@ module bte_tb;
       "handshake_reset": tests.test_handshake_reset();
       "model_cases": tests.test_model_cases();
       "counters":    tests.test_counters();
+      "page_mixes":  tests.test_page_mixes();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
