@@ -844,6 +844,26 @@ at the final stage come from extracted parasitics.
      - congestion too high
      - not read
      - not read
+   * - ``exp48``
+     - 2370e6b (the netlist of base_29)
+     - make route at 8 threads, stopped during the global route when base_29 started; place and tree as
+       base_28 and base_29 (base_29.rst)
+     - -30.2 after the tree
+     - -1,842.5 after the tree
+     - -64.7 at FF after the tree
+     - not reached
+     - not reached
+     - 14,211.5 (synthesis)
+   * - ``base_29``
+     - 39419d9 (clone brought forward to ee18bdd, no layout input changed)
+     - make signoff from a clean clone at 12 threads; in its detailed route when this table was written
+       (base_29.rst)
+     - -35.7 at global route
+     - -93.0 at global route
+     - -71.7 at FF at global route
+     - 0
+     - not reached
+     - 14,211.5 (synthesis)
 
 Records
 -------
@@ -925,6 +945,8 @@ Records
    * - ``base_28.rst``
      - The make signoff of the get-first select, and a trial of a higher hold margin at the global route
        (exp47).
+   * - ``base_29.rst``
+     - The make signoff of the get queue of 8 at two contexts.
 
 The clock report ``clocks.txt`` is written by ``scripts/check_clocks.tcl`` (``make check-clocks``) on
 base_25's final database, inside its make signoff. ``signoff.csv`` holds the rows that ``signoff run ...

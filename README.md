@@ -8,7 +8,7 @@ The picture shows the routed base `base_25` (make signoff of 445adcd): the L wit
 
 ## This commit
 
-The RTL of this commit mends five defects of release 1.0 (5363ce7) and two of the first mends, each with a bench test that fails on the RTL before its mend and passes now, and it registers the acknowledgment port for timing:
+The RTL of this commit mends five defects of release 1.0 (5363ce7) and three of the first mends, each with a bench test that fails on the RTL before its mend and passes now, and it registers the acknowledgment port for timing:
 
 | Defect in release 1.0 | Mend | Test |
 |---|---|---|
@@ -17,13 +17,14 @@ The RTL of this commit mends five defects of release 1.0 (5363ce7) and two of th
 | with acknowledgments due 1 to 300 cycles after their packets, in any order, the four-entry initial-count queue filled between the bunches of completing acknowledgments, and 256-byte puts ran at 97.7 to 98.6 (2c24754) | the queue has eight entries | `line_rate_any_order_wide_pct`: 97.70 to 98.60 on seeds 1 to 8 at 2c24754, 99.72 to 99.97 on seeds 1 to 10 now, 99.83 on the seed that sign-off runs (limit 99) |
 | 256-byte transfers with gets among the puts ran at 71 to 78 put packets and get requests per 100 cycles, because a get waiting behind put packets kept its context and the reads behind it stopped | waiting get requests are kept at the transmit side, a segment an entry (`bte_tx`), so a get's context is released while its requests wait | `line_rate_mixed_pct` (one get in sixteen, and half gets, the lower of the two): 71.47 to 75.50 on seeds 1 to 3 at 418e690, 99.58 to 99.95 on seeds 1 to 10 now, 99.67 on the seed that sign-off runs (limit 99) |
 | with the same mix crossing a local page, the get queue of 16 segment entries (20e8f34) held only 8 gets, and once full it stopped the splitter, so the rate fell to 83.5 with runs of 16 puts and 16 gets; the queue also took the starting utilization to 50.7% of the L | get requests go ahead of put packets once two entries wait, the held-back put lines wait in the reorder buffer, and the queue has 4 entries, so synthesis gives 47.6% of the L | `line_rate_mixed_pages_pct` (four mixes at local page offsets 0xF80 and 0xFC0, the lowest): 83.45 to 83.55 on seeds 1 to 8 at 015e4dc, 99.60 to 99.90 on seeds 1 to 10 now, 99.90 on sign-off's seed (limit 99); `make check-floorplan`'s starting utilization |
+| at two splitter contexts (`SPLIT_CONTEXTS` = 2, 512-byte transfers), gets crossing a local page at 0xFC0 took two entries each, filled the queue of 4 and held up the reads behind them (98.03 put packets and get requests per 100 cycles at worst) | the get queue has 8 entries at two contexts and stays at 4 at three to six, where the page-crossing mixes already held 99.53 or more | `make bench-contexts` (the four page-crossing mixes at 512 bytes and two contexts, seeds 1 to 32, in CI): 6 seeds below 99 at 2370e6b, lowest 98.03; none now, lowest 99.62 |
 | descriptors posted back to back starved the loads (87.70 packets per 100 cycles) | a load that meets a post goes in the next cycle while the intake holds | `line_rate_post_burst_pct`: 87.70 in release 1.0, 99.97 now (limit 99) |
 | the control domain took the core reset's asynchronous assertion as data (generation, read branch, `STATUS`, a core access's status) | those decisions take `core_up`, the reset through two more `ctrl_clk` flops, and the core side's view of the control registers is counted on `core_clk` | `make check-reset-use` (194 registers flagged on release 1.0, none now) and the exact `ctrl_clk` edges of `STATUS` in `+test=resets` |
 | (timing) base_26, the first layout of the mends, missed setup at SS by 19.8 ps from `ack_data` into the count RAM's write data | acknowledgments and withheld counts pass a port register before the tracker's accept stage, so a completion record is written three cycles after its acknowledgment | `+test=model_cases`: the freed-ID latency (9 cycles) and the stray window about a completion record |
 
-On this RTL sign-off's function checks passed at 10e8b8f (`signoff run signoff/bte.toml --only lock,design,bench,coverage,mutants` on a clean clone at 4 threads, run fn47, beside a layout run): every bench run, line coverage 99.8% and branch coverage 99.4%, and 30 of 30 and 20 of 20 mutants caught. All twelve bench runs of both revisions, with their patches brought onto this RTL, pass as well (Verilator, outside sign-off): on `bte_fair` `line_rate_mixed_pages_pct` 99.83, `line_rate_mixed_pct` 99.95, get share under saturating puts 32.85% and gets alone 99.90; on `bte_huge` 99.78 and 99.95.
+On this RTL sign-off's function checks passed at ee18bdd in CI (`.ci/run` on a clean clone with an empty HOME, run ci50, at 3 threads beside a layout run): every bench run, line coverage 99.8% and branch coverage 99.4%, and 30 of 30 and 20 of 20 mutants caught. `make bench-contexts` passed all 32 seeds in the same run. All twelve bench runs of both revisions, with their patches brought onto this RTL, pass as well (Verilator, outside sign-off): on `bte_fair` `line_rate_mixed_pages_pct` 99.83, `line_rate_mixed_pct` 99.95, get share under saturating puts 32.85% and gets alone 99.90; on `bte_huge` 99.78 and 99.95.
 
-This RTL is not signed off. Its layout, base_28 (`make signoff` of cced633 from a clean clone, its clone brought forward to 10e8b8f before sign-off with no layout input changed, runs/base_28.rst), placed, built its tree (-30.2 ps at SS), routed globally without overflow (-35.4 ps at SS) and in detail with no violation (-103.7 ps at SS on `m_axi_rvalid` into `rob_wr_poison`, hold -8.4 ps at FF), and was in the first round of its timing ECO, routing every signal net again, when this README was written, with no sign-off result and neither revision built. The targets table below is therefore still release 1.0's, apart from the bench's line rates and the starting utilization. The last layout that passed sign-off is release 1.0's base_25 (`make signoff` of 445adcd). The layout before base_28, base_27 (424ce01, with the get queue of 16), ended in the same ECO round (runs/base_27.rst).
+This RTL is not signed off. Its layout, base_29 (`make signoff` of 39419d9 from a clean clone at 12 threads, its clone brought forward to ee18bdd with no layout input changed, runs/base_29.rst), placed, built its tree (-30.2 ps at SS) and routed globally without overflow (-35.7 ps at SS), and was in its detailed route when this README was written, with no sign-off result and neither revision built. At the default of four contexts its netlist is that of cced633, whose layouts base_27 and base_28 both ended with their sessions in the timing ECO's first round (runs/base_28.rst). The targets table below is therefore still release 1.0's, apart from the bench's line rates and the starting utilization. The last layout that passed sign-off is release 1.0's base_25 (`make signoff` of 445adcd).
 
 ## Release 1.0
 
@@ -41,7 +42,7 @@ Sign-off counts every signal net as rerouted, because the revision's detailed ro
 
 ## Targets and results
 
-All figures are release 1.0's, from base_25 and its revisions bte_fair_25 and bte_huge_25 (make signoff of 445adcd): sign-off's report for each (runs/signoff.csv) and the own checks inside the same make signoff (runs/base_25.rst, runs/clocks.txt). The five line-rate rows added with the mended RTL come from the bench alone, and this RTL's starting utilization from CI run ci49.
+All figures are release 1.0's, from base_25 and its revisions bte_fair_25 and bte_huge_25 (make signoff of 445adcd): sign-off's report for each (runs/signoff.csv) and the own checks inside the same make signoff (runs/base_25.rst, runs/clocks.txt). The six line-rate rows added with the mended RTL come from the bench alone, and this RTL's starting utilization from CI run ci50.
 
 | Target | Specification | `bte` (base_25) | `bte_huge` (bte_huge_25) | `bte_fair` (bte_fair_25) |
 |---|---|---|---|---|
@@ -60,31 +61,32 @@ All figures are release 1.0's, from base_25 and its revisions bte_fair_25 and bt
 | Router markers | none | 0 | 0 | 0 |
 | Line rate, 256-byte puts at local and remote line offset 0 and 48 cycles of read latency | at least 99 | 99.97 | 99.97 | 99.97 |
 | Line rate, long put then 256-byte puts, late acknowledgments | at least 99 | 100 | 100 | 100 |
-| Line rate, 256-byte puts acknowledged in any order (mended RTL, bench at 10e8b8f) | at least 99 | 99.97 (release 1.0: 95.28) | 99.97 (patched, outside sign-off) | 99.97 (patched, outside sign-off) |
-| Line rate, the same with acknowledgments due 1 to 300 cycles after their packets (mended RTL, bench at 10e8b8f) | at least 99 | 99.83 | 99.65 (patched, outside sign-off) | 99.83 (patched, outside sign-off) |
-| Line rate, descriptors posted back to back (mended RTL, bench at 10e8b8f) | at least 99 | 99.97 (release 1.0: 87.70) | 99.97 (patched, outside sign-off) | 99.97 (patched, outside sign-off) |
-| Line rate, 256-byte puts with one get in sixteen and with half gets, the lower (mended RTL, bench at 10e8b8f) | at least 99 | 99.67 (418e690: 75.50) | 99.95 (patched, outside sign-off) | 99.95 (patched, outside sign-off) |
-| Line rate, the half mix across a local page, four mixes, the lowest (mended RTL, bench at 10e8b8f) | at least 99 | 99.90 (015e4dc: 83.47) | 99.78 (patched, outside sign-off) | 99.83 (patched, outside sign-off) |
+| Line rate, 256-byte puts acknowledged in any order (mended RTL, bench at ee18bdd) | at least 99 | 99.97 (release 1.0: 95.28) | 99.97 (patched, outside sign-off) | 99.97 (patched, outside sign-off) |
+| Line rate, the same with acknowledgments due 1 to 300 cycles after their packets (mended RTL, bench at ee18bdd) | at least 99 | 99.83 | 99.65 (patched, outside sign-off) | 99.83 (patched, outside sign-off) |
+| Line rate, descriptors posted back to back (mended RTL, bench at ee18bdd) | at least 99 | 99.97 (release 1.0: 87.70) | 99.97 (patched, outside sign-off) | 99.97 (patched, outside sign-off) |
+| Line rate, 256-byte puts with one get in sixteen and with half gets, the lower (mended RTL, bench at ee18bdd) | at least 99 | 99.67 (418e690: 75.50) | 99.95 (patched, outside sign-off) | 99.95 (patched, outside sign-off) |
+| Line rate, the half mix across a local page, four mixes, the lowest (mended RTL, bench at ee18bdd) | at least 99 | 99.90 (015e4dc: 83.47) | 99.78 (patched, outside sign-off) | 99.83 (patched, outside sign-off) |
+| Line rate at two splitter contexts, the four page-crossing mixes at 512 bytes, seeds 1 to 32, the lowest (`make bench-contexts`, RTL at 39419d9) | at least 99 | 99.62 (2370e6b: 98.03) | 99.58 (patched, outside sign-off) | 99.58 (patched, outside sign-off) |
 | Gets under saturating puts | at least 25% of the port, gets alone at line rate | (not in the base) | (not in this revision) | 29.35%; gets alone 99.9 |
 | Put latency | at most 8 cycles | 7 | 7 | 7 |
 | Die area | at most 37,331 um2 | 37,330.0 | same outline | same outline |
-| Utilization over the L | 46% at the start, at most 70% | 56.0%; this RTL starts at 47.6% (14,212 of 29,864 um2, CI run ci49) | 56.1% | 56.0% |
+| Utilization over the L | 46% at the start, at most 70% | 56.0%; this RTL starts at 47.6% (14,212 of 29,864 um2, CI run ci50) | 56.1% | 56.0% |
 | SLVT share | at most 35% | 1.9% | 2.1% | 1.9% |
 | Late-change windows' density (own check) | at most the block's mean | page-end registers 18.2%, transmit select 38.0%, mean 42.7% | page-end 18.4%, transmit select 38.0%, mean 42.7% | page-end 18.2%, transmit select 38.0%, mean 42.7% |
 | Scan chains (own checks) | 16, one domain each, within 10% inside a domain | 15 of 724 or 725 on `core_clk`, 1 of 172 on `ctrl_clk`; shift simulation passes on all 16 | targets held with the new flops (11,053); shift simulation passes on all 16 | targets held with the new flops (11,047); shift simulation passes on all 16 |
 | Reset simulation, four-state | outputs known after each reset | passes on the RTL and both netlists | passes on the patched RTL and both netlists | passes on the patched RTL and both netlists |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | 100%, 99.6% |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of 10e8b8f in 2,582 s at 6 threads (`.ci/run` with an empty HOME, run ci49, beside a layout run) | | |
+| CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of ee18bdd in 2,455 s at 3 threads (`.ci/run` with an empty HOME, run ci50, beside a layout run) | | |
 
-The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates. The files that CI runs are the same at 10e8b8f and at the commit of this README. Earlier runs, among them base_17 and its revisions, which were release 1.0's figures before base_25, are in runs/README.rst.
+The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates. The files that CI runs are the same at ee18bdd and at the commit of this README. Earlier runs, among them base_17 and its revisions, which were release 1.0's figures before base_25, are in runs/README.rst.
 
 ## Closed and open
 
-Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff, with release 1.0's defects mended at c6549f2, 0ecd63f, 386b09f, 20e8f34, 51cbe6c and cced633), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, threshold-voltage swaps on the routed database and the hold ECO, the revision ECO (edits, a detailed route from the kept guides, repair inside the global router's incremental session, a design-rule pass on the routed wires, the base's swaps and hold ECO, final step), the hand-off views, the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, CI, and release 1.0's sign-off: one `make signoff` from a clean checkout with SIGNOFF PASS on all three and every own check passing, and `--release` on each. The late-change density target, missed in every final database before base_24, held in base_25 and both revisions.
+Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff, with release 1.0's defects mended at c6549f2, 0ecd63f, 386b09f, 20e8f34, 51cbe6c, cced633 and 39419d9), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, threshold-voltage swaps on the routed database and the hold ECO, the revision ECO (edits, a detailed route from the kept guides, repair inside the global router's incremental session, a design-rule pass on the routed wires, the base's swaps and hold ECO, final step), the hand-off views, the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, CI, and release 1.0's sign-off: one `make signoff` from a clean checkout with SIGNOFF PASS on all three and every own check passing, and `--release` on each. The late-change density target, missed in every final database before base_24, held in base_25 and both revisions.
 
 Open:
-- One `make signoff` of this RTL from a clean checkout with SIGNOFF PASS on `bte`, `bte_huge` and `bte_fair`, every own check passing and the port window held on the routed layout. base_28 (above) reached the timing ECO about three hours after its start at 8 threads (the detailed route alone took 103 minutes), and the ECO's first round, which routes every signal net again, was still routing 80 minutes later, so a whole run takes longer than one working session here. The flow's run time has to come down before this item can close. Aiming the global route's hold repair above the ECO's margin, so that the ECO has less hold work, overflowed the global route (exp47, runs/base_28.rst).
+- One `make signoff` of this RTL from a clean checkout with SIGNOFF PASS on `bte`, `bte_huge` and `bte_fair`, every own check passing and the port window held on the routed layout. base_29 (above) was still in its detailed route three hours after its start at 12 threads. base_28, of the same netlist at 8 threads, reached the timing ECO after about three hours, and the ECO's first round, which routes every signal net again, was still routing 80 minutes later, so a whole run has so far taken longer than one working session here. Aiming the global route's hold repair above the ECO's margin, so that the ECO has less hold work, overflowed the global route (exp47, runs/base_28.rst).
 - `make formal-spacing` fails on the RTL, because the splitter can present two counts withheld at page crossings in consecutive cycles (the shortest counterexample is 14 cycles from reset). Nothing in the design relies on that spacing, since a start that meets a full initial-count queue waits, and the bench reaches that state at the ports. The check stays outside CI as a listed miss (doc/models.rst, Formal check).
 - The bench fails a run of `ack_ready` low longer than 15 cycles. `ack_ready` is low only in cycles that take a withheld count, so such a run is one of withheld counts presented back to back, and no proof bounds its length (doc/interface.rst, Acknowledgment).
 - The timing ECO's rounds after the first repair setup by threshold and size alone (819ec3e), because pin swaps on extracted wires hid wire delay and buffering there stopped on RSZ-0074. A path that only a buffer can mend is left to the first round or to the full rerun after a failed round. Its design-rule repair reads extracted wires and cannot buffer either, so a net over its slew limit gets its driver's strongest twin and no more.
