@@ -199,7 +199,7 @@ Findings from layout
      - In base_26 (make signoff of 0ecd63f) an acknowledgment's ID went from ``ack_data`` through the same-transfer compare and the write-back skip to the select of the count RAM's write data. With 0.375 ns of input delay and the RAM clocked 48 ps before the mean, the path missed setup at SS by 19.8 ps after four ECO rounds.
      - High
      - Acknowledgments and withheld counts pass a port register before the accept stage, so the RAM's address and write data start at flops. A completion record is written one cycle later (Block transfer engine: interface, Acknowledgment).
-     - The make signoff of the mended RTL, pending: base_27 and base_28 (runs/base_27.rst, runs/base_28.rst) ended in the timing ECO's first round
+     - The make signoff of the mended RTL, pending: base_27, base_28 and base_29 (runs/base_27.rst, runs/base_28.rst, runs/base_29.rst) did not end inside their sessions
    * - 29
      - 256-byte transfers at line rate, each a get with probability 1/16 (or 1/2) and otherwise a put. A get needs no read, so its requests reach the transmit side while the put packets of earlier reads hold the port. The get queue of two filled, the get's context kept the packet turn, the contexts behind it could not finish, no read issued, and ``tx_*`` then idled for about one read latency. Line rate fell to 71 to 78 put packets and get requests per 100 cycles.
      - High
@@ -210,3 +210,8 @@ Findings from layout
      - High
      - Get requests go ahead of put packets once two entries wait behind the request being sent, and the held-back put lines wait in the ROB, which has room because a get takes no slot. The queue has 4 entries, and synthesis gives 47.6% of the L (Block transfer engine: plan, Sizes and margins, Throughput).
      - ``+test=workload``, phase ``line_rate_mixed_pages_pct``, and the floorplan check's starting utilization
+   * - 31
+     - At ``SPLIT_CONTEXTS`` = 2, 512-byte transfers at local page offset 0xFC0, half of them gets, each cut into segments of one and seven lines. Two gets in a row hold both contexts, so no read issues until the get queue has taken one of them, and each get takes two of the queue's 4 entries. The queue filled, the reads missing meanwhile left ``tx_*`` idle 48 cycles later, and put packets and get requests ran at 98.03 per 100 cycles on the worst of 32 seeds.
+     - Medium
+     - The get queue has 8 entries at two contexts and stays at 4 at three to six, where the page-crossing mixes held 99.53 or more (Block transfer engine: plan, Throughput).
+     - ``make bench-contexts``, ``+test=page_mixes`` at two contexts on seeds 1 to 32

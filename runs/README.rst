@@ -856,13 +856,13 @@ at the final stage come from extracted parasitics.
      - 14,211.5 (synthesis)
    * - ``base_29``
      - 39419d9 (clone brought forward to ee18bdd, no layout input changed)
-     - make signoff from a clean clone at 12 threads; in its detailed route when this table was written
-       (base_29.rst)
-     - -35.7 at global route
-     - -93.0 at global route
-     - -71.7 at FF at global route
+     - make signoff from a clean clone at 12 threads; failed in the timing ECO's first round on a Tcl error
+       in the swap step, no sign-off result (base_29.rst)
+     - -35.7 at global route, -104.3 after the route, -61.8 after the ECO's first round
+     - -93.0 at global route, -1,918.6 after the ECO's first round
+     - -17.1 at FF after the ECO's first round
      - 0
-     - not reached
+     - 0 after the ECO's route
      - 14,211.5 (synthesis)
 
 Records

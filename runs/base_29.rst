@@ -41,8 +41,42 @@ global route  2,370 s  0 overflow; -134.4 ps at SS before repair; setup repair o
                        buffers in the design repair first); hold repair found 1,283 endpoints and
                        inserted 75 buffers, leaving ``scan_in[3]`` into ``table_wdata[26]``'s scan input
                        at -72.1 ps at FF (RSZ-0064); then setup -35.7 ps at SS, TNS -93.0 ps
+route         7,228 s  0 violations (24,996 after the first pass, 9 after the 16th iteration, 0 after
+                       the 42nd); at SS setup -104.3 ps in func, -234.4 ps in shift (TNS -39,179.6 ps),
+                       502 slew misses; hold -19.0 ps at FF in both modes
+timing ECO    round 1  design repair with 821 cells resized and 2,053 buffers on 1,247 nets; setup
+                       repair on 76 endpoints; hold repair on 805 endpoints (1,128 buffers) and 71 more
+                       (121 buffers); 4,144 new or resized cells; every signal net and 107 clock nets
+                       routed again (0 violations after 6 iterations), then setup -61.8 ps at SS in func
+                       and -171.2 ps in shift, hold -17.1 ps at FF, 179 slew misses at SS and clock-pin
+                       slews up to 89.5 ps at TT; the SLVT swaps after it stopped on a Tcl error
+                       (``timing_swap.tcl``, invalid command name "NULL"), and make signoff exited 2 at
+                       04:00
 ============= ======== ==============================================================================
+
+base_29 therefore has no sign-off result, and neither revision was built. The timing ECO's stage failed in
+its first round, 4 h 29 min after the start.
 
 The stages up to the tree gave the same figures as base_28 at 8 threads and as exp48 (the same netlist at
 8 threads, stopped during its global route when this run started). The global route did not: base_28's hold
 repair inserted 1,106 buffers there, this one 75.
+
+Where the time goes
+-------------------
+
+Twelve threads took the stages up to the tree a few percent faster than base_28's eight, and the global
+route and the detailed route longer (2,370 s and 7,228 s against 2,291 s and 6,172 s). The detailed route's
+first pass and first two iterations took 30 minutes and brought 24,996 violations to 4,799. The other 40
+iterations took 90 minutes, and the last 9 violations (metal spacing and shorts on M2 to M4) alone held it
+for 26 iterations. In those the router worked on a few regions, one or two threads at a time (CPU time
+about equal to the elapsed time, one to five minutes an iteration), so more threads do not shorten them.
+
+The hold repair at the global route stopped after 75 buffers (RSZ-0064) with the port path from
+``scan_in[3]`` still at -72.1 ps at FF, against base_28's 1,106 buffers there. The route then left 805
+endpoints under the ECO's hold margin, and the ECO's first round inserted 1,249 hold buffers and 2,053
+design-repair buffers (502 slew misses at SS after the route) before routing every signal net again.
+
+exp50 took this run's routed database as the input of a round routed incrementally (``ECO_ROUND=2`` on a
+copy, 3 threads), to see what the first round would cost without the full route. Its func session took
+386 s: 66 buffers for slew (no margin in an incremental round), 60 cells resized or swapped for setup
+(an incremental round does not buffer for setup), and 1,013 hold buffers on 714 endpoints.

@@ -24,7 +24,7 @@ The RTL of this commit mends five defects of release 1.0 (5363ce7) and three of 
 
 On this RTL sign-off's function checks passed at ee18bdd in CI (`.ci/run` on a clean clone with an empty HOME, run ci50, at 3 threads beside a layout run): every bench run, line coverage 99.8% and branch coverage 99.4%, and 30 of 30 and 20 of 20 mutants caught. `make bench-contexts` passed all 32 seeds in the same run. All twelve bench runs of both revisions, with their patches brought onto this RTL, pass as well (Verilator, outside sign-off): on `bte_fair` `line_rate_mixed_pages_pct` 99.83, `line_rate_mixed_pct` 99.95, get share under saturating puts 32.85% and gets alone 99.90; on `bte_huge` 99.78 and 99.95.
 
-This RTL is not signed off. Its layout, base_29 (`make signoff` of 39419d9 from a clean clone at 12 threads, its clone brought forward to ee18bdd with no layout input changed, runs/base_29.rst), placed, built its tree (-30.2 ps at SS) and routed globally without overflow (-35.7 ps at SS), and was in its detailed route when this README was written, with no sign-off result and neither revision built. At the default of four contexts its netlist is that of cced633, whose layouts base_27 and base_28 both ended with their sessions in the timing ECO's first round (runs/base_28.rst). The targets table below is therefore still release 1.0's, apart from the bench's line rates and the starting utilization. The last layout that passed sign-off is release 1.0's base_25 (`make signoff` of 445adcd).
+This RTL is not signed off. Its layout, base_29 (`make signoff` of 39419d9 from a clean clone at 12 threads, its clone brought forward to ee18bdd with no layout input changed, runs/base_29.rst), placed, built its tree (-30.2 ps at SS) and routed globally without overflow (-35.7 ps at SS) and in detail with no violation (-104.3 ps at SS, in 2 hours), and failed in the first round of its timing ECO after 4 h 29 min: the round routed every signal net again and ended at -61.8 ps at SS with 179 slew misses, and the threshold-voltage swaps after it stopped on a Tcl error in `flow/lib/timing_swap.tcl`. It has no sign-off result, and neither revision was built. At the default of four contexts its netlist is that of cced633, whose layouts base_27 and base_28 both ended with their sessions in the timing ECO's first round (runs/base_28.rst). The targets table below is therefore still release 1.0's, apart from the bench's line rates and the starting utilization. The last layout that passed sign-off is release 1.0's base_25 (`make signoff` of 445adcd).
 
 ## Release 1.0
 
@@ -86,11 +86,12 @@ The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% 
 Closed: the specification and plan, the review tables (doc/design_review.rst), the protocol models, the RTL (frozen at e3a98ff, with release 1.0's defects mended at c6549f2, 0ecd63f, 386b09f, 20e8f34, 51cbe6c, cced633 and 39419d9), the testbench with its reference model, the flow from synthesis to GDS with the scripted timing ECO in rounds, threshold-voltage swaps on the routed database and the hold ECO, the revision ECO (edits, a detailed route from the kept guides, repair inside the global router's incremental session, a design-rule pass on the routed wires, the base's swaps and hold ECO, final step), the hand-off views, the patches and benches of both late changes with a CI check that they apply, the netlist patch tool and its proofs, CI, and release 1.0's sign-off: one `make signoff` from a clean checkout with SIGNOFF PASS on all three and every own check passing, and `--release` on each. The late-change density target, missed in every final database before base_24, held in base_25 and both revisions.
 
 Open:
-- One `make signoff` of this RTL from a clean checkout with SIGNOFF PASS on `bte`, `bte_huge` and `bte_fair`, every own check passing and the port window held on the routed layout. base_29 (above) was still in its detailed route three hours after its start at 12 threads. base_28, of the same netlist at 8 threads, reached the timing ECO after about three hours, and the ECO's first round, which routes every signal net again, was still routing 80 minutes later, so a whole run has so far taken longer than one working session here. Aiming the global route's hold repair above the ECO's margin, so that the ECO has less hold work, overflowed the global route (exp47, runs/base_28.rst).
+- One `make signoff` of this RTL from a clean checkout with SIGNOFF PASS on `bte`, `bte_huge` and `bte_fair`, every own check passing and the port window held on the routed layout. base_29 (above) reached the timing ECO after 3 h 23 min at 12 threads, and its first round, which routes every signal net again, took another hour. The detailed route spent 70 of its 120 minutes on its last 9 violations, in iterations that used one or two threads (runs/base_29.rst). So far a whole run has taken longer than one working session here. Aiming the global route's hold repair above the ECO's margin, so that the ECO has less hold work, overflowed the global route (exp47, runs/base_28.rst).
 - `make formal-spacing` fails on the RTL, because the splitter can present two counts withheld at page crossings in consecutive cycles (the shortest counterexample is 14 cycles from reset). Nothing in the design relies on that spacing, since a start that meets a full initial-count queue waits, and the bench reaches that state at the ports. The check stays outside CI as a listed miss (doc/models.rst, Formal check).
 - The bench fails a run of `ack_ready` low longer than 15 cycles. `ack_ready` is low only in cycles that take a withheld count, so such a run is one of withheld counts presented back to back, and no proof bounds its length (doc/interface.rst, Acknowledgment).
 - The timing ECO's rounds after the first repair setup by threshold and size alone (819ec3e), because pin swaps on extracted wires hid wire delay and buffering there stopped on RSZ-0074. A path that only a buffer can mend is left to the first round or to the full rerun after a failed round. Its design-rule repair reads extracted wires and cannot buffer either, so a net over its slew limit gets its driver's strongest twin and no more.
 - The revision ECO's repair runs in the session that routed the edits, where the resizer still estimates the change's nets on partial global routes (EST-0026). In bte_huge_25 it logged no such warning (62 in bte_huge_24), and the block stood at +10.5 ps at SS after the repair (runs/base_25.rst). Every signal net of a revision is routed again in detail from the kept guides, so the wires are not the base's, though their slews and delays stay near it.
+- In base_29 the timing ECO's threshold-voltage swap step (`flow/lib/timing_swap.tcl`, setup step) stopped on a Tcl error, invalid command name "NULL", after the first round, and the stage failed. The cause is being traced on a copy of that database.
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231), and the failed round then runs again with every net routed again. No release run met it.
 - The flow does not repeat exactly at 8 threads after placement and the tree: base_21 to base_25 gave -2.3, -7.5, -9.9, -19.5 and -15.0 ps of setup at SS after the global route. Each make signoff makes a layout of its own, and a revision's figures hold for the base it was built on.
 - Two things seen in the density trials are not understood: the tree stage's worst path from `u_regs.response_toggle` to `s_axil_rdata` (-26.6 ps in base_24 and base_25, closed at the global route; in base_27 -46.3 ps at the global route, on a path that carried 13 hold buffers), and the error counters' paths at the global route.
@@ -101,6 +102,7 @@ Open:
 - The bench's rate windows opened by `count_window` count packets over one cycle fewer than they divide by, so a full stream reads 99.97 and not 100. The error is 0.025 points against the design.
 - In the write-back stream case of `+test=model_cases`, a fault in the initial-count queue's last entry is caught only when the case drains, because the wrongly completed transfer waits in the completion ring behind earlier ones of its queue.
 - The bench's two any-order phases in `+test=workload` repeat the same dozen lines with other settings.
+- `+test=page_mixes` sets the same seven traffic settings as the workload's mixed phase, in lines of its own (found by the duplicates tool). At two contexts, `+test=model_cases` and `+test=counters` assume four contexts and fail, and the workload's put-only phases still stream 256-byte transfers, below that setting's full-rate size, so `make bench-contexts` runs the page-crossing mixes alone.
 - In `bte_tx`, the get head register's running remote address repeats the shape of the put header's running address (found by the duplicates tool), kept apart because the put side forms its line increment ahead for timing.
 - The reference model's read check accepts a transfer's first read for any waiting put whose first line matches, so put transfer order is checked at `tx_*` against posting order only in the mixed phase of `+test=workload`. That check relies on the loader's round robin over the queues, so the phase first posts a lone put to queue 15.
 - The block has 57,659 cells after synthesis, against 55,433 before the get queue (dbc137b) and 64,036 with its first form of 16 entries (424ce01).
