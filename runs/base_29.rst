@@ -80,3 +80,18 @@ exp50 took this run's routed database as the input of a round routed incremental
 copy, 3 threads), to see what the first round would cost without the full route. Its func session took
 386 s: 66 buffers for slew (no margin in an incremental round), 60 cells resized or swapped for setup
 (an incremental round does not buffer for setup), and 1,013 hold buffers on 714 endpoints.
+
+The swap step's error
+---------------------
+
+The first round left a path to the output port ``m_axi_arvalid`` under the swap margin. The step walks each
+path's output pins, and for the port ``get_cells`` gives its driving buffer while ``sta::sta_to_db_pin``
+gives NULL, so the call on the port's net failed. exp51 ran the step alone on a copy of the round's
+database, 3 threads:
+
+=========================== ================================================================
+Step                        Result
+=========================== ================================================================
+as in base_29               Error: timing_swap.tcl, 89 invalid command name "NULL"
+ports passed over           312 cells swapped to SLVT, setup -61.8 ps before, -34.8 ps after at SS
+=========================== ================================================================

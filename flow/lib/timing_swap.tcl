@@ -58,12 +58,15 @@ if {$step eq "setup"} {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} continue
+                # A path's end at an output port has no pin in odb, though get_cells gives its driver there.
+                set db_pin [sta::sta_to_db_pin $pin]
+                if {$db_pin eq "NULL"} continue
                 set cell [get_cells -quiet -of_objects $pin]
                 if {$cell eq ""} continue
                 set inst [sta::sta_to_db_inst $cell]
                 set master [[$inst getMaster] getName]
                 # Registers, clock gates and the tree keep their cells, so that the clock arrivals stay.
-                set net [[sta::sta_to_db_pin $pin] getNet]
+                set net [$db_pin getNet]
                 if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [regexp {^(S?DF|DHL|DLL|ICG)} $master]
                     || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [slvt_twin $master] eq ""} continue
                 dict set names [get_full_name $cell] $master

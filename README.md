@@ -24,7 +24,7 @@ The RTL of this commit mends five defects of release 1.0 (5363ce7) and three of 
 
 On this RTL sign-off's function checks passed at ee18bdd in CI (`.ci/run` on a clean clone with an empty HOME, run ci50, at 3 threads beside a layout run): every bench run, line coverage 99.8% and branch coverage 99.4%, and 30 of 30 and 20 of 20 mutants caught. `make bench-contexts` passed all 32 seeds in the same run. All twelve bench runs of both revisions, with their patches brought onto this RTL, pass as well (Verilator, outside sign-off): on `bte_fair` `line_rate_mixed_pages_pct` 99.83, `line_rate_mixed_pct` 99.95, get share under saturating puts 32.85% and gets alone 99.90; on `bte_huge` 99.78 and 99.95.
 
-This RTL is not signed off. Its layout, base_29 (`make signoff` of 39419d9 from a clean clone at 12 threads, its clone brought forward to ee18bdd with no layout input changed, runs/base_29.rst), placed, built its tree (-30.2 ps at SS) and routed globally without overflow (-35.7 ps at SS) and in detail with no violation (-104.3 ps at SS, in 2 hours), and failed in the first round of its timing ECO after 4 h 29 min: the round routed every signal net again and ended at -61.8 ps at SS with 179 slew misses, and the threshold-voltage swaps after it stopped on a Tcl error in `flow/lib/timing_swap.tcl`. It has no sign-off result, and neither revision was built. At the default of four contexts its netlist is that of cced633, whose layouts base_27 and base_28 both ended with their sessions in the timing ECO's first round (runs/base_28.rst). The targets table below is therefore still release 1.0's, apart from the bench's line rates and the starting utilization. The last layout that passed sign-off is release 1.0's base_25 (`make signoff` of 445adcd).
+This RTL is not signed off. Its layout, base_29 (`make signoff` of 39419d9 from a clean clone at 12 threads, its clone brought forward to ee18bdd with no layout input changed, runs/base_29.rst), placed, built its tree (-30.2 ps at SS) and routed globally without overflow (-35.7 ps at SS) and in detail with no violation (-104.3 ps at SS, in 2 hours), and failed in the first round of its timing ECO after 4 h 29 min: the round routed every signal net again and ended at -61.8 ps at SS with 179 slew misses, and the threshold-voltage swaps after it stopped on a Tcl error in `flow/lib/timing_swap.tcl` (mended since, see Open). It has no sign-off result, and neither revision was built. At the default of four contexts its netlist is that of cced633, whose layouts base_27 and base_28 both ended with their sessions in the timing ECO's first round (runs/base_28.rst). The targets table below is therefore still release 1.0's, apart from the bench's line rates and the starting utilization. The last layout that passed sign-off is release 1.0's base_25 (`make signoff` of 445adcd).
 
 ## Release 1.0
 
@@ -91,7 +91,7 @@ Open:
 - The bench fails a run of `ack_ready` low longer than 15 cycles. `ack_ready` is low only in cycles that take a withheld count, so such a run is one of withheld counts presented back to back, and no proof bounds its length (doc/interface.rst, Acknowledgment).
 - The timing ECO's rounds after the first repair setup by threshold and size alone (819ec3e), because pin swaps on extracted wires hid wire delay and buffering there stopped on RSZ-0074. A path that only a buffer can mend is left to the first round or to the full rerun after a failed round. Its design-rule repair reads extracted wires and cannot buffer either, so a net over its slew limit gets its driver's strongest twin and no more.
 - The revision ECO's repair runs in the session that routed the edits, where the resizer still estimates the change's nets on partial global routes (EST-0026). In bte_huge_25 it logged no such warning (62 in bte_huge_24), and the block stood at +10.5 ps at SS after the repair (runs/base_25.rst). Every signal net of a revision is routed again in detail from the kept guides, so the wires are not the base's, though their slews and delays stay near it.
-- In base_29 the timing ECO's threshold-voltage swap step (`flow/lib/timing_swap.tcl`, setup step) stopped on a Tcl error, invalid command name "NULL", after the first round, and the stage failed. The cause is being traced on a copy of that database.
+- In base_29 the timing ECO's threshold-voltage swap step (`flow/lib/timing_swap.tcl`, setup step) stopped on a Tcl error, invalid command name "NULL", after the first round, and the stage failed. A path to the output port `m_axi_arvalid` was under the swap margin, and the port has no pin in odb. The step now passes over such a point. On a copy of base_29's database the old step stopped on the same error and the new one swapped 312 cells, from -61.8 to -34.8 ps at SS (exp51). No make signoff has run with the mended step.
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231), and the failed round then runs again with every net routed again. No release run met it.
 - The flow does not repeat exactly at 8 threads after placement and the tree: base_21 to base_25 gave -2.3, -7.5, -9.9, -19.5 and -15.0 ps of setup at SS after the global route. Each make signoff makes a layout of its own, and a revision's figures hold for the base it was built on.
 - Two things seen in the density trials are not understood: the tree stage's worst path from `u_regs.response_toggle` to `s_axil_rdata` (-26.6 ps in base_24 and base_25, closed at the global route; in base_27 -46.3 ps at the global route, on a path that carried 13 hold buffers), and the error counters' paths at the global route.
