@@ -95,3 +95,16 @@ Step                        Result
 as in base_29               Error: timing_swap.tcl, 89 invalid command name "NULL"
 ports passed over           312 cells swapped to SLVT, setup -61.8 ps before, -34.8 ps after at SS
 =========================== ================================================================
+
+Shift mode at SS
+----------------
+
+After the route and after the ECO's first round, setup in ``shift`` at SS was -234.4 and -171.2 ps, with
+TNS -39,179.6 and -28,044.8 ps. Every worst path runs from the ``scan_en`` port (2 ns of input delay) to
+the scan enables, and the worst, into ``tx_payload[57]``, passes 42 BUFx24 in series, ``wire*`` and
+``load_slew*`` repeaters of the resizer's design repair, for about 3.0 ns. The placement stage leaves the
+enable's distribution to ``repair_design``, which buffers the net along its Steiner tree, so the far
+enables sit at the end of a long chain. No round of the ECO rebuilds that tree: its repair only resizes
+and adds repeaters on nets over their slew limits. base_25 met shift at SS with +466.1 ps on the earlier
+RTL's placement. The installed ``repair_design`` also has ``-buffer_gain``, which buffers by fanout; it was
+not tried here.
