@@ -105,6 +105,12 @@ the scan enables, and the worst, into ``tx_payload[57]``, passes 42 BUFx24 in se
 ``load_slew*`` repeaters of the resizer's design repair, for about 3.0 ns. The placement stage leaves the
 enable's distribution to ``repair_design``, which buffers the net along its Steiner tree, so the far
 enables sit at the end of a long chain. No round of the ECO rebuilds that tree: its repair only resizes
-and adds repeaters on nets over their slew limits. base_25 met shift at SS with +466.1 ps on the earlier
+and adds repeaters on nets over their slew limits. From the tree stage on, the flow also sets the enable's
+setup paths false (``free_scan_enable`` in ``flow/lib/openroad.tcl``), so no setup repair sees them before
+the checks after the route. exp53 timed shift at SS on base_29's databases with placement parasitics
+(M3 wire values) and ideal clocks: +731.7 ps after placement, +499.1 ps after the tree and +517.0 ps after
+the global route, the last two on ``tx_payload[75]``'s enable behind 25 repeaters. The same paths with
+extracted wires and the built tree read -234.4 ps after the route, so the estimate at the earlier stages
+misses the chain's delay by about 750 ps. base_25 met shift at SS with +466.1 ps on the earlier
 RTL's placement. The installed ``repair_design`` also has ``-buffer_gain``, which buffers by fanout; it was
 not tried here.
