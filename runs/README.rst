@@ -864,6 +864,37 @@ at the final stage come from extracted parasitics.
      - 0
      - 0 after the ECO's route
      - 14,211.5 (synthesis)
+   * - ``exp50``
+     - ee18bdd (base_29's route)
+     - the timing ECO's incremental round on a copy of base_29's routed database at 3 threads: func session
+       386 s (1,013 hold buffers), the shift session's incremental route still in its first pass after 27
+       minutes when stopped (base_29.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``exp51``
+     - 78aa897 (base_29's first ECO round)
+     - the swap step alone on a copy of the round's database: the old step stops on the NULL error, the
+       mended one swaps 312 cells (base_29.rst)
+     - -61.8, then -34.8 after the swaps, at SS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``exp53``
+     - ee18bdd (base_29's databases)
+     - shift at SS with placement parasitics and ideal clocks after placement, tree and global route
+       (base_29.rst, Shift mode at SS)
+     - +731.7, +499.1, +517.0 in shift
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Records
 -------

@@ -79,7 +79,12 @@ design-repair buffers (502 slew misses at SS after the route) before routing eve
 exp50 took this run's routed database as the input of a round routed incrementally (``ECO_ROUND=2`` on a
 copy, 3 threads), to see what the first round would cost without the full route. Its func session took
 386 s: 66 buffers for slew (no margin in an incremental round), 60 cells resized or swapped for setup
-(an incremental round does not buffer for setup), and 1,013 hold buffers on 714 endpoints.
+(an incremental round does not buffer for setup), and 1,013 hold buffers on 714 endpoints. Its shift
+session then routed 2,440 nets incrementally, met a pin without access point on
+``u_splitter.context_frame[53]``'s scan input and routed that net again, and was still in its first pass
+after 27 minutes at 3 threads, when it was stopped to free the threads. So at this size an incremental
+route is not clearly faster than the full one at 12 threads, which took 46 minutes to 0 violations in the
+first round.
 
 The swap step's error
 ---------------------
