@@ -116,6 +116,14 @@ the checks after the route. exp53 timed shift at SS on base_29's databases with 
 (M3 wire values) and ideal clocks: +731.7 ps after placement, +499.1 ps after the tree and +517.0 ps after
 the global route, the last two on ``tx_payload[75]``'s enable behind 25 repeaters. The same paths with
 extracted wires and the built tree read -234.4 ps after the route, so the estimate at the earlier stages
-misses the chain's delay by about 750 ps. base_25 met shift at SS with +466.1 ps on the earlier
+misses the chain's delay by about 750 ps.
+
+Where the depth comes from: counted in buffers from the port to each of the 11,977 scan enables, the
+placed database's enable tree is 1 to 26 deep (the median near 10), from ``repair_design`` along the
+Steiner tree. The tree stage adds 14 to every enable: its hold repair put 8 BUFx2 in series between the
+``scan_en`` port and the port buffer, and more behind it, for the enables nearest the port. That repair
+sees no setup cost there, since the flow has set the enable's setup paths false, while sign-off's shift
+mode times them against a 2 ns input budget at SS. After the tree the enables are 16 to 40 deep, and the
+route and the ECO's design repair lengthened the worst path to 42 repeaters. base_25 met shift at SS with +466.1 ps on the earlier
 RTL's placement. The installed ``repair_design`` also has ``-buffer_gain``, which buffers by fanout; it was
 not tried here.
