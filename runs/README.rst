@@ -895,6 +895,16 @@ at the final stage come from extracted parasitics.
      - not read
      - not read
      - not read
+   * - ``exp54``
+     - ee18bdd with ``repair_design -buffer_gain 4.0`` at placement (not committed)
+     - placement from base_29's floorplan at 3 threads: enables 4 to 7 buffers from the port, 5,740 buffers
+       on 16,632 nets (base_29.rst)
+     - -127.7 at placement
+     - -20,501.5 at placement
+     - +5.0 at placement
+     - not read
+     - not read
+     - 17,355 (placement)
 
 Records
 -------

@@ -127,3 +127,10 @@ mode times them against a 2 ns input budget at SS. After the tree the enables ar
 route and the ECO's design repair lengthened the worst path to 42 repeaters. base_25 met shift at SS with +466.1 ps on the earlier
 RTL's placement. The installed ``repair_design`` also has ``-buffer_gain``, which buffers by fanout; it was
 not tried here.
+
+exp54 placed base_29's floorplan again with ``repair_design -buffer_gain 4.0`` in place of the plain repair
+(3 threads, not committed). The enables then sat 4 to 7 buffers from the port (1,870 at 4, 9,906 at 5),
+against 1 to 26. But the option buffered every net by fanout: 5,740 buffers on 16,632 nets, 17,355 um2 of
+cells against 15,671 um2 after placement, and the option is marked deprecated (RSZ-0149). Setup at
+placement was -127.7 ps, TNS -20,501.5 ps, against -160.8 and -16,874.8 ps. A tree built for the enable
+alone would keep the depth without that area.
