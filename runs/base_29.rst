@@ -134,3 +134,20 @@ against 1 to 26. But the option buffered every net by fanout: 5,740 buffers on 1
 cells against 15,671 um2 after placement, and the option is marked deprecated (RSZ-0149). Setup at
 placement was -127.7 ps, TNS -20,501.5 ps, against -160.8 and -16,874.8 ps. A tree built for the enable
 alone would keep the depth without that area.
+
+exp52 continued base_29's timing ECO from its first round's database with the mended swap step (a copy of
+the build folder, ``flow/lib/eco_rounds.sh`` from its checks after round 1 on, 12 threads, not a make
+signoff):
+
+============================ ============================================================================
+Step                         Result
+============================ ============================================================================
+swaps after round 1          312 cells to SLVT; setup -34.8 ps at SS in func, hold -17.1 ps at FF
+round 2 (incremental)        343 new or resized cells, 652 nets routed again; func clean at every corner
+                             (setup +7.0 ps at SS, hold +0.8 ps at FF, clock-pin slew 54.7 ps at TT);
+                             shift -171.0 ps at SS; 120 to 129 slew misses
+round 3 (incremental)        16 new or resized cells, 30 nets routed again, 0 route violations
+============================ ============================================================================
+
+So the ECO closes the functional mode in two rounds once the swap step works, and what is left is the
+scan enable's chain and the slew misses on it.
