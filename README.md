@@ -24,7 +24,7 @@ The RTL of this commit mends five defects of release 1.0 (5363ce7) and three of 
 
 On this RTL sign-off's function checks passed at ee18bdd in CI (`.ci/run` on a clean clone with an empty HOME, run ci50, at 3 threads beside a layout run): every bench run, line coverage 99.8% and branch coverage 99.4%, and 30 of 30 and 20 of 20 mutants caught. `make bench-contexts` passed all 32 seeds in the same run. All twelve bench runs of both revisions, with their patches brought onto this RTL, pass as well (Verilator, outside sign-off): on `bte_fair` `line_rate_mixed_pages_pct` 99.83, `line_rate_mixed_pct` 99.95, get share under saturating puts 32.85% and gets alone 99.90; on `bte_huge` 99.78 and 99.95.
 
-This RTL is not signed off. Its layout, base_29 (`make signoff` of 39419d9 from a clean clone at 12 threads, its clone brought forward to ee18bdd with no layout input changed, runs/base_29.rst), placed, built its tree (-30.2 ps at SS) and routed globally without overflow (-35.7 ps at SS) and in detail with no violation (-104.3 ps at SS, in 2 hours), and failed in the first round of its timing ECO after 4 h 29 min: the round routed every signal net again and ended at -61.8 ps at SS with 179 slew misses, and the threshold-voltage swaps after it stopped on a Tcl error in `flow/lib/timing_swap.tcl` (mended since, see Open). It has no sign-off result, and neither revision was built. At the default of four contexts its netlist is that of cced633, whose layouts base_27 and base_28 both ended with their sessions in the timing ECO's first round (runs/base_28.rst). The targets table below is therefore still release 1.0's, apart from the bench's line rates and the starting utilization. The last layout that passed sign-off is release 1.0's base_25 (`make signoff` of 445adcd).
+This RTL is not signed off. Its layout, base_29 (`make signoff` of 39419d9 from a clean clone at 12 threads, its clone brought forward to ee18bdd with no layout input changed, runs/base_29.rst), placed, built its tree (-30.2 ps at SS) and routed globally without overflow (-35.7 ps at SS) and in detail with no violation (-104.3 ps at SS, in 2 hours), and failed in the first round of its timing ECO after 4 h 29 min: the round routed every signal net again and ended at -61.8 ps at SS with 179 slew misses, and the threshold-voltage swaps after it stopped on a Tcl error in `flow/lib/timing_swap.tcl` (mended since, see Open). It has no sign-off result, and neither revision was built. The run also showed that shift mode misses setup at SS by 171 to 234 ps on the scan enable's repeater chain, which no ECO round mends (see Open), so the next layout needs a flow change first. At the default of four contexts its netlist is that of cced633, whose layouts base_27 and base_28 both ended with their sessions in the timing ECO's first round (runs/base_28.rst). The targets table below is therefore still release 1.0's, apart from the bench's line rates and the starting utilization. The last layout that passed sign-off is release 1.0's base_25 (`make signoff` of 445adcd).
 
 ## Release 1.0
 
