@@ -888,10 +888,10 @@ at the final stage come from extracted parasitics.
    * - ``exp52``
      - 78aa897 (base_29's first ECO round)
      - the timing ECO's later rounds on a copy of base_29's build folder: func clean at every corner after
-       round 2, shift -171.0 at SS (base_29.rst)
-     - +7.0 in func, -171.0 in shift, at SS
-     - 0.0 in func, -27,995.1 in shift
-     - +0.8 at FF
+       round 2, shift -171.0 at SS after round 4, where the stage gave up (base_29.rst)
+     - +6.5 in func, -171.0 in shift, at SS
+     - 0.0 in func, -28,000.1 in shift
+     - +9.5 at FF
      - not read
      - 0 after each incremental route
      - not read

@@ -147,7 +147,11 @@ round 2 (incremental)        343 new or resized cells, 652 nets routed again; fu
                              (setup +7.0 ps at SS, hold +0.8 ps at FF, clock-pin slew 54.7 ps at TT);
                              shift -171.0 ps at SS; 120 to 129 slew misses
 round 3 (incremental)        16 new or resized cells, 30 nets routed again, 0 route violations
+round 4 (incremental)        1 resized cell, 2 nets routed again; func +6.5 ps at SS, hold +9.5 ps at FF;
+                             shift -171.0 ps at SS (TNS -28,000.1 ps); 120 to 129 slew misses; the stage
+                             gave up after its last round and kept the database (05:44)
 ============================ ============================================================================
 
-So the ECO closes the functional mode in two rounds once the swap step works, and what is left is the
-scan enable's chain and the slew misses on it.
+So the ECO closes the functional mode in two rounds once the swap step works. What is left is the scan
+enable's chain in shift and 120 to 129 slew misses, which were not traced to their nets. exp52's final
+stage and sign-off were still running when the session that started them ended, and have no record.
