@@ -91,7 +91,7 @@ Open:
 - The bench fails a run of `ack_ready` low longer than 15 cycles. `ack_ready` is low only in cycles that take a withheld count, so such a run is one of withheld counts presented back to back, and no proof bounds its length (doc/interface.rst, Acknowledgment).
 - The timing ECO's rounds after the first repair setup by threshold and size alone (819ec3e), because pin swaps on extracted wires hid wire delay and buffering there stopped on RSZ-0074. A path that only a buffer can mend is left to the first round or to the full rerun after a failed round. Its design-rule repair reads extracted wires and cannot buffer either, so a net over its slew limit gets its driver's strongest twin and no more.
 - The revision ECO's repair runs in the session that routed the edits, where the resizer still estimates the change's nets on partial global routes (EST-0026). In bte_huge_25 it logged no such warning (62 in bte_huge_24), and the block stood at +10.5 ps at SS after the repair (runs/base_25.rst). Every signal net of a revision is routed again in detail from the kept guides, so the wires are not the base's, though their slews and delays stay near it.
-- In base_29 the timing ECO's threshold-voltage swap step (`flow/lib/timing_swap.tcl`, setup step) stopped on a Tcl error, invalid command name "NULL", after the first round, and the stage failed. A path to the output port `m_axi_arvalid` was under the swap margin, and the port has no pin in odb. The step now passes over such a point. On a copy of base_29's database the old step stopped on the same error and the new one swapped 312 cells, from -61.8 to -34.8 ps at SS (exp51). Continuing base_29's ECO on a copy with the mended step (exp52), its second round closed the functional mode at every corner (setup +7.0 ps at SS, hold +0.8 ps at FF), and shift stayed at -171.0 ps (next item). No make signoff has run with the mended step.
+- In base_29 the timing ECO's threshold-voltage swap step (`flow/lib/timing_swap.tcl`, setup step) stopped on a Tcl error, invalid command name "NULL", after the first round, and the stage failed. A path to the output port `m_axi_arvalid` was under the swap margin, and the port has no pin in odb. The step now passes over such a point. On a copy of base_29's database the old step stopped on the same error and the new one swapped 312 cells, from -61.8 to -34.8 ps at SS (exp51). Continuing base_29's ECO on a copy with the mended step (exp52), its second round closed the functional mode at every corner (setup +7.0 ps at SS, hold +0.8 ps at FF), and shift stayed at -171.0 ps (next item) through its fourth and last round, with 120 to 129 slew misses not yet traced to their nets. No make signoff has run with the mended step.
 - In base_29, setup in `shift` at SS missed by 234.4 ps after the route and 171.2 ps after the ECO's first round, from the `scan_en` port through up to 42 repeaters in series that the placement's design repair put on the enable's net (runs/base_29.rst, Shift mode at SS). The placed enable tree is already up to 26 buffers deep, and the tree stage's hold repair, which sees no setup cost on those paths because the flow sets them false, adds 14 in series at its root. No ECO round rebuilds that net, so a layout of this RTL cannot pass until the enable gets a buffer tree of bounded depth and its hold is repaired at the leaves.
 - The timing ECO's incremental route can stop on a pin without access point (DRT-1231), and the failed round then runs again with every net routed again. No release run met it.
 - The flow does not repeat exactly at 8 threads after placement and the tree: base_21 to base_25 gave -2.3, -7.5, -9.9, -19.5 and -15.0 ps of setup at SS after the global route. Each make signoff makes a layout of its own, and a revision's figures hold for the base it was built on.
