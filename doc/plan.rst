@@ -157,7 +157,9 @@ Full rate holds for host read latencies up to 48 cycles from the AR handshake to
 
 The per-transfer header queue binds first. An entry is pushed when a put starts and popped with its last packet, at most n + 48 + 8 cycles later (n cycles to issue the reads, 48 of read latency and 8 of put latency). At one start every n cycles the queue needs ceil((48+n+8)/n) entries, which gives the last column of the table. At 4 contexts, for example, it needs ceil(60/4) = 15. The per-packet queue holds each entry for at most 48 + 8 = 56 cycles and has 64.
 
-A get needs no read, so its requests reach the transmit side while the port still carries the put packets of reads issued up to 56 cycles earlier. If put packets always went first, the requests would have to wait for those packets, and a queue of 56 requests would be needed to keep the reads going. That is 14 entries for 256-byte gets in one page but 28 for gets that cross a page, since each segment takes an entry. Instead the get queue has 4 entries, and get requests go first once two entries wait behind the request being sent. At 2 contexts it has 8. There two gets in a row hold both contexts, so no read issues until the queue has taken one of them, and a 512-byte get that crosses a page takes two entries. ``make bench-contexts`` builds the bench at 2 contexts and runs the four page-crossing mixes below at 512 bytes on seeds 1 to 32. With 4 entries the lowest rate was 98.03 and 6 seeds fell below 99, all in the mix at 0xFC0. With 8 the lowest is 99.62. At 3, 5 and 6 contexts the same mixes at those settings' full-rate sizes gave 99.53 or more with 4 entries. The put lines held back then wait in the ROB. Lines read but not sent and requests cut but not sent can only add up in a cycle in which the port sends nothing, and in such a cycle no request waits and only the reads of the last 52 cycles are in flight. So the ROB's 64 slots cover the held-back lines. The workload run measures 256-byte transfers with one get in sixteen and with half of them gets, and prints the lower rate as ``FIGURE line_rate_mixed_pct``, put packets and get requests together. It repeats the half mix with transfers at local page offset 0xF80 and 0xFC0, with gets at 0xF80 among puts at offset 0, and at 0xF80 in runs of 16 puts and 16 gets, and prints the lowest as ``FIGURE line_rate_mixed_pages_pct``. Both limits are 99.
+A get needs no read, so its requests reach the transmit side while the port still carries the put packets of reads issued up to 56 cycles earlier. If put packets always went first, the requests would have to wait for those packets, and a queue of 56 requests would be needed to keep the reads going. That is 14 entries for 256-byte gets in one page but 28 for gets that cross a page, since each segment takes an entry. Instead the get queue has 4 entries, and get requests go first once two entries wait behind the request being sent. The put lines held back then wait in the ROB. Lines read but not sent and requests cut but not sent can only add up in a cycle in which the port sends nothing, and in such a cycle no request waits and only the reads of the last 52 cycles are in flight. So the ROB's 64 slots cover the held-back lines. The workload run measures 256-byte transfers with one get in sixteen and with half of them gets, and prints the lower rate as ``FIGURE line_rate_mixed_pct``, put packets and get requests together. It repeats the half mix with transfers at local page offset 0xF80 and 0xFC0, with gets at 0xF80 among puts at offset 0, and at 0xF80 in runs of 16 puts and 16 gets, and prints the lowest as ``FIGURE line_rate_mixed_pages_pct``. Both limits are 99.
+
+At 2 contexts the get queue has 8 entries. There two gets in a row hold both contexts, so no read issues until the queue has taken one of them, and a 512-byte get that crosses a page takes two entries. ``make bench-contexts`` builds the bench at 2 contexts and runs the four page-crossing mixes at 512 bytes on seeds 1 to 32. With 4 entries the lowest rate was 98.03 and 6 seeds fell below 99, all in the mix at 0xFC0. With 8 the lowest is 99.62. At 3, 5 and 6 contexts the same mixes at those settings' full-rate sizes gave 99.53 or more with 4 entries.
 
 The workload run measures the rate at 48 cycles of latency with reordering and prints ``FIGURE line_rate_pct``, the put packets per 100 cycles over a steady window. The specification's limit on it is 99.
 
