@@ -79,7 +79,7 @@ All figures are release 1.0's, from base_25 and its revisions bte_fair_25 and bt
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | CI (`make ci` on a clean clone, empty HOME) | under 180 minutes | passed on a clean clone of ee18bdd in 2,455 s at 3 threads (`.ci/run` with an empty HOME, run ci50, beside a layout run) | | |
 
-The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates. The files that CI runs are the same at ee18bdd and at the commit of this README, apart from doc/plan.rst, to which CI's patch check applies the patches, and `make check-patches` passes at this commit. Earlier runs, among them base_17 and its revisions, which were release 1.0's figures before base_25, are in runs/README.rst.
+The slacks, power and IR drop rest on the SRAMs' typical-only views, with a 10% derate on their delays and the statement of work's power for each macro, so they are estimates. The files that CI runs are the same at ee18bdd and at the commit of this README, apart from documents in doc/, which CI's patch check copies before it applies the patches, and `make check-patches` passes at this commit. Earlier runs, among them base_17 and its revisions, which were release 1.0's figures before base_25, are in runs/README.rst.
 
 ## Closed and open
 
