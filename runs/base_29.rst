@@ -154,4 +154,5 @@ round 4 (incremental)        1 resized cell, 2 nets routed again; func +6.5 ps a
 
 So the ECO closes the functional mode in two rounds once the swap step works. What is left is the scan
 enable's chain in shift and 120 to 129 slew misses, which were not traced to their nets. exp52's final
-stage and sign-off were still running when the session that started them ended, and have no record.
+stage was stopped soon after it started, because its sign-off could not end in the time left, so it has no
+sign-off result.
